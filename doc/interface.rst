@@ -1,0 +1,278 @@
+Melanite-CP interface
+=====================
+
+This document gives what is seen at the chip's pins, at the ports of the
+hardened lane, and in the SPI registers. The function behind them is in
+*Melanite-CP specification*.
+
+Chip pins
+---------
+
+All inputs use ``sg13g2_IOPadIn``. All outputs use one output pad type, chosen
+for the 10 pF board load, so the delays of ``out_clk`` and ``out_data`` match.
+
+================================  =====  =========  ==============================================
+Pin                               Dir    Clock      Function
+================================  =====  =========  ==============================================
+``clk``                           in     \-         core clock, 100 MHz
+``rst_n``                         in     async      chip reset, active low
+``sync``                          in     async      rising edge starts a new epoch
+``linkK_clk`` (K = 0 to 3)        in     \-         forwarded link clock, 100 MHz
+``linkK_frame``                   in     linkK_clk  high on the first byte of a frame
+``linkK_data[7:0]``               in     linkK_clk  frame bytes, most significant byte first
+``out_clk``                       out    \-         forwarded output clock
+``out_frame``                     out    out_clk    high on the first word of a pair
+``out_data[15:0]``                out    out_clk    pair words
+``spi_sclk``                      in     \-         SPI clock, up to 10 MHz, mode 0
+``spi_cs_n``                      in     spi_sclk   SPI chip select, active low
+``spi_mosi``                      in     spi_sclk   SPI data in
+``spi_miso``                      out    spi_sclk   SPI data out, 0 while ``spi_cs_n`` is high
+``irq``                           out    async      high while any unmasked status bit is set
+``test_mode``                     in     static     1 selects test mode
+``scan_en``                       in     clk        scan shift enable, acts only in test mode
+================================  =====  =========  ==============================================
+
+Timing at the pins
+~~~~~~~~~~~~~~~~~~
+
+* Link inputs are valid from 1.0 ns to 4.0 ns after their clock's rising
+  edge, and are sampled on the next rising edge.
+* ``out_data`` and ``out_frame`` change within 1.0 ns of the rising edge of
+  ``out_clk``, into 10 pF.
+* ``spi_mosi`` and ``spi_cs_n`` may change up to 45% of the SPI period after
+  the rising edge of ``spi_sclk``. ``spi_miso`` is launched on the rising edge
+  of ``spi_sclk`` and is valid 45% of the period before the next one.
+* The first rising edge of ``spi_sclk`` comes at least 50 ns after
+  ``spi_cs_n`` falls, and ``spi_cs_n`` rises at least 50 ns after the last
+  edge and stays high at least 100 ns.
+* In scan shift the tester drives inputs up to 4 ns after the rising edge of
+  ``clk`` (40 ns period) and samples outputs at the next rising edge.
+
+Pad order
+~~~~~~~~~
+
+Each edge holds 22 pads. West and east run from south to north, north and
+south from west to east.
+
+=====  ==============================================================================
+Edge   Pads in order
+=====  ==============================================================================
+west   VSS, VDD, link1 group, link0 group
+east   VSS, VDD, link3 group, link2 group
+north  IOVDD, IOVSS, ``out_data[0]`` to ``out_data[7]``, ``out_clk``, ``out_frame``,
+       ``out_data[8]`` to ``out_data[15]``, IOVSS, IOVDD
+south  VDD, VSS, IOVDD, IOVSS, VDD, VSS, ``rst_n``, ``sync``, ``test_mode``,
+       ``scan_en``, ``clk``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``,
+       ``spi_miso``, ``irq``, VDD, VSS, IOVDD, IOVSS, VDD, VSS
+=====  ==============================================================================
+
+A link group is ``data[0]`` to ``data[3]``, ``clk``, ``frame``, ``data[4]``
+to ``data[7]``, so the clock pad sits in the middle of its data pads. That is
+68 signal pads and 20 supply pads (6 VDD, 6 VSS, 4 IOVDD, 4 IOVSS).
+
+Test mode
+~~~~~~~~~
+
+With ``test_mode`` = 1, scan chain c (0 to 7) enters on
+``link{c/2}_data[c%2]`` and leaves on ``out_data[c]``. ``out_data[15:8]``,
+``out_frame`` and ``out_clk`` keep their functions.
+
+SPI protocol
+------------
+
+SPI mode 0, most significant bit first. A transfer starts with ``spi_cs_n``
+falling. The chip samples ``spi_mosi`` on each rising edge of ``spi_sclk``.
+
+==========  ===============  ===========================================================
+Command     Transfer bits    Layout
+==========  ===============  ===========================================================
+0x02 write  56               command byte, 16-bit register address, 32-bit data
+0x0B read   64               command byte, 16-bit register address, turnaround byte,
+                             32-bit data on ``spi_miso``
+==========  ===============  ===========================================================
+
+In a read, the chip launches data bit 31 on the 32nd rising edge and each
+following bit on the next edge, and the master samples bit 31 on the 33rd
+rising edge and bit 0 on the 64th. The register is read in the core clock
+during the turnaround byte, so the word is consistent. Any other command is
+ignored, and so are bits after the last. A write takes effect once the
+56th edge has passed, whenever ``spi_cs_n`` then rises. A transfer cut short
+does nothing.
+
+Registers
+---------
+
+Registers are 32 bits wide and addressed by word. Unlisted bits read 0 and
+ignore writes. Unlisted addresses read 0. RW registers read back what was
+written. W1C bits are cleared by writing 1.
+
+=======  ================  ======  ============  ===============================================
+Address  Name              Access  Reset         Bits
+=======  ================  ======  ============  ===============================================
+0x0000   ``ID``            RO      0x4D430001    chip identifier
+0x0001   ``LANE_CTRL``     RW      0             [3:0] lane enable
+0x0002   ``LINK_CTRL``     RW      0             [3:0] link enable, [7:4] link soft reset
+0x0003   ``ENERGY_WIN``    RW      0x028A015E    [9:0] ``e_low`` (350), [25:16] ``e_high`` (650)
+0x0004   ``COINC_WIN``     RW      48            [15:0] W, in timestamp counts (6 ns)
+0x0005   ``RETENTION``     RW      400           [15:0] R, in timestamp counts (50 ns)
+0x0006   ``HOLDOFF``       RW      256           [11:0] hold-off, in core cycles
+0x0007   ``SYNC_GUARD``    RW      192           [11:0] guard time after ``sync``, core cycles
+0x0008   ``WIN_IDLE``      RW      1024          [12:0] window idle clear, core cycles
+0x0010   ``IRQ_STATUS``    W1C     0             see below
+0x0011   ``IRQ_MASK``      RW      0             same bits as ``IRQ_STATUS``
+0x0012   ``STATUS``        RO      \-            [0] epoch, [1] BIST running, [5:2] lane busy,
+                                                 [6] merge empty, [7] memory access busy
+0x0020   ``MEM_CTRL``      RW      0             [1:0] lane, [4] memory (0 map, 1 calibration),
+                                                 [8] auto-increment
+0x0021   ``MEM_ADDR``      RW      0             [9:0] word address
+0x0022   ``MEM_WDATA_HI``  RW      0             [15:0] bits 47:32 of the calibration word
+0x0023   ``MEM_WDATA_LO``  RW      0             [31:0] bits 31:0; a write starts the memory write
+0x0024   ``MEM_READ``      WO      \-            a write of any value starts a memory read
+0x0025   ``MEM_RDATA_LO``  RO      0             bits 31:0 of the last word read
+0x0026   ``MEM_RDATA_HI``  RO      0             bits 47:32 of the last word read
+0x0030   ``BIST_CTRL``     WO      \-            [0] writing 1 starts BIST
+0x0031   ``BIST_STATUS``   RO      0             [0] done, [1] running, [2] last start refused,
+                                                 [3] all 12 macros passed
+0x0032   ``BIST_FAIL``     RO      0             bit 3k+m: lane k, memory m (0 map,
+                                                 1 calibration, 2 singles buffer)
+0x0033   ``BIST_CYCLES``   RO      0             cycles from start to done of the last run
+0x0040   counters          RO/C    0             see below
+=======  ================  ======  ============  ===============================================
+
+Interrupt status
+~~~~~~~~~~~~~~~~
+
+=====  =====================================================================
+Bit    Set when
+=====  =====================================================================
+0      BIST done
+1      BIST start refused
+2      SPI memory access refused (BIST running, or an access still busy)
+3      link framing error on any link
+4      singles buffer drop on any lane
+5      late single at the merge
+6      window overflow
+7      pair FIFO drop
+=====  =====================================================================
+
+A status bit that is set by hardware in the cycle in which SPI clears it
+stays set. ``irq`` is high while ``IRQ_STATUS`` and ``IRQ_MASK`` share a set
+bit.
+
+Counters
+~~~~~~~~
+
+Counters are 32 bits and stop at their largest value. A write of any value
+to a counter's address clears it. When the clear meets an increment in the
+same cycle, the event is counted and the counter reads 1 afterwards.
+
+=================  =======================================
+Address            Counter
+=================  =======================================
+0x0040 + 8k + 0    lane k: events accepted
+0x0040 + 8k + 1    lane k: crystal map rejects
+0x0040 + 8k + 2    lane k: energy rejects
+0x0040 + 8k + 3    lane k: singles buffer drops
+0x0040 + 8k + 4    lane k: singles taken by the merge
+0x0040 + 8k + 5    link k: framing errors
+0x0060             merge: late singles
+0x0061             merge: epoch drops
+0x0062             window: singles forwarded into the window
+0x0063             window: pairs formed
+0x0064             window: multiples
+0x0065             window: overflows
+0x0066             pair FIFO drops
+0x0067             pairs sent on the output link
+=================  =======================================
+
+Memory access
+~~~~~~~~~~~~~
+
+Write ``MEM_CTRL`` and ``MEM_ADDR``, then, for a calibration word,
+``MEM_WDATA_HI``, and last ``MEM_WDATA_LO``, which writes the whole word in
+one access. A map write takes bits 15:0 of ``MEM_WDATA_LO``. A write to
+``MEM_READ`` reads the word into ``MEM_RDATA_LO`` and ``MEM_RDATA_HI``. An
+access completes within 8 core cycles, well inside one SPI transfer. With
+auto-increment set, ``MEM_ADDR`` increments after each access.
+
+An access while BIST runs, or while the previous access is still busy, is
+refused and sets ``IRQ_STATUS`` bit 2. Nothing is written or read.
+
+Lane ports
+----------
+
+Every lane port is registered at the lane's boundary, so the top sees a flop
+close to each pin.
+
+===================  =====  =====  =============================================================
+Port                 Dir    Width  Function
+===================  =====  =====  =============================================================
+``clk``              in     1      core clock
+``rst_n``            in     1      core reset, already synchronized
+``ev_valid``         in     1      an event is presented in this cycle
+``ev_data``          in     80     the event
+``ev_stamp``         in     16     arrival stamp
+``ev_epoch``         in     1      epoch tag
+``sg_valid``         out    1      push of one single, costs one credit
+``sg_data``          out    59     epoch tag, arrival stamp and single
+``sg_credit``        in     1      one credit returned
+``cfg_enable``       in     1      the lane accepts events
+``cfg_module``       in     2      module number, tied at the top
+``cfg_e_low``        in     10     energy window, low end
+``cfg_e_high``       in     10     energy window, high end
+``mem_req``          in     1      start of a memory access, one cycle
+``mem_write``        in     1      the access is a write
+``mem_sel``          in     1      0 crystal map, 1 calibration
+``mem_addr``         in     10     word address (calibration: bits 7:0)
+``mem_wdata``        in     48     write data (map: bits 15:0)
+``mem_ack``          out    1      the access has completed, one cycle
+``mem_rdata``        out    48     read data, valid with ``mem_ack``
+``bist_active``      in     1      BIST mode: functional ``A_MEN`` held low
+``bist_en``          in     1      drives ``A_BIST_EN`` of the three macros
+``bist_addr``        in     10     March address
+``bist_wen``         in     1      March write
+``bist_ren``         in     1      March read
+``bist_data``        in     1      data background, written to every bit
+``bist_expect``      in     1      expected value of every bit of this read
+``bist_clear``       in     1      clears the fail flags
+``bist_fail``        out    3      sticky fail flags: [0] map, [1] calibration, [2] buffer
+``st_event``         out    1      pulse: event accepted
+``st_map_reject``    out    1      pulse: crystal map reject
+``st_energy_reject`` out    1      pulse: energy reject
+``st_buffer_drop``   out    1      pulse: singles buffer drop
+``st_busy``          out    1      pipeline, buffer, output register or memory access not empty
+``test_mode``        in     1      test mode
+``scan_en``          in     1      scan shift enable
+``scan_in``          in     2      lane scan chains in
+``scan_out``         out    2      lane scan chains out
+===================  =====  =====  =============================================================
+
+``cfg_*`` are static while the lane is enabled. A disabled lane ignores
+``ev_valid`` and still sends the singles that it holds. ``mem_req`` comes at
+most once until ``mem_ack``.
+
+Where requests meet
+-------------------
+
+==========================================  ====================================================
+Requests                                    Outcome
+==========================================  ====================================================
+SPI access and pipeline read, one memory    The pipeline reads. The SPI access waits for the
+                                            next cycle in which the pipeline does not use that
+                                            memory, and then completes.
+SPI calibration write and an event that     The event reads the whole old word or the whole new
+reads the same word                         word, according to the cycle of the memory write.
+Buffer write and buffer read, one cycle     The write is done. The read waits for the next cycle.
+SPI clear and hardware increment            The counter reads 1 afterwards.
+SPI clear and hardware set of a status bit  The bit stays set.
+Credit return and push in one cycle         The lane's credit count is unchanged.
+BIST start and functional traffic           The start is refused unless every lane is disabled
+                                            and idle, and ``BIST_STATUS`` bit 2 is set.
+SPI memory access during BIST               Refused, ``IRQ_STATUS`` bit 2 set, nothing done.
+``sync`` and frames in flight               Events entering the core during the guard time are
+                                            dropped at the merge. The output link completes its
+                                            frame, and the pair FIFO and window are cleared.
+``sync`` and an SPI write in one cycle      Independent; both take effect.
+Two forwards due in one cycle               The oldest head goes, then the others in later
+                                            cycles.
+==========================================  ====================================================

@@ -1,0 +1,27 @@
+// Reset synchronizer
+
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic meta;
+  logic released;
+
+  // assert asynchronously, release on the second edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta <= 1'b0;
+      released <= 1'b0;
+    end else begin
+      meta <= 1'b1;
+      released <= meta;
+    end
+  end
+
+  // bypass in test mode so scan controls the reset directly
+  assign rst_n_out = test_mode ? rst_n : released;
+
+endmodule

@@ -1,0 +1,43 @@
+# Lane partition: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 10000
+
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func", "bist"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = "*"
+modes = ["func", "bist", "shift"]
+uncertainty_ns = [0.05, 0.3]
+
+[[goal]]
+figure = "bench_event_latency_cycles"
+max = 17
