@@ -1,0 +1,149 @@
+#!/usr/bin/env python3
+# Melanite-CP reference model checks
+
+import os
+import sys
+import traceback
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.join(os.path.dirname(HERE), "model"))
+
+import melanite_model as model  # noqa: E402
+
+
+def plain_map():
+    return [model.pack_map((address >> 6) * 16 + ((address & 31) >> 1), True) for address in range(1024)]
+
+
+def single(t, lane, crystal=1, energy=511, layer=0):
+    return model.pack_single(t % model.TS_MOD, energy, crystal, layer, lane)
+
+
+def test_hand_computed_event():
+    map_words = [model.pack_map(0, False)] * 1024
+    map_words[(22 << 5) | 16] = model.pack_map(7, True, 0x55)
+    cal_words = [0] * 256
+    cal_words[7] = model.pack_cal(32768, -5, 10, 32, 40)
+    word = model.pack_event(100, 200, 300, 400, 1000, 3)
+    r = model.lane_event(word, 2, map_words, cal_words, 0, 1023)
+    assert (r["front"], r["total"]) == (1000, 2000)
+    assert (r["x"], r["y"], r["q"]) == (16, 22, 32)
+    assert r["crystal"] == 7 and r["outcome"] == "single"
+    assert r["energy"] == 1000
+    assert r["t"] == model.TS_MOD - 2
+    assert r["layer"] == 2
+    assert r["single"] == ((model.TS_MOD - 2) << 22) | (1000 << 12) | (7 << 4) | (2 << 2) | 2
+
+
+def test_divider_saturation_and_zero_divisors():
+    map_words = [model.pack_map(0, True)] * 1024
+    cal_words = [model.pack_cal(65535, 0, 0, 0, 0)] * 256
+    zero = model.lane_event(model.pack_event(0, 0, 0, 0, 0, 0), 0, map_words, cal_words, 0, 1023)
+    assert (zero["x"], zero["y"], zero["q"], zero["energy"]) == (31, 31, 63, 0)
+    back_only = model.lane_event(model.pack_event(0, 0, 0, 0, 77, 0), 0, map_words, cal_words, 0, 1023)
+    assert (back_only["x"], back_only["y"], back_only["q"]) == (31, 31, 0)
+    # B + C = F gives 32, and E = 0 gives 64; both stop at the largest quotient
+    edge = model.lane_event(model.pack_event(0, 10, 20, 0, 0, 0), 0, map_words, cal_words, 0, 1023)
+    assert (edge["x"], edge["y"], edge["q"]) == (31, 21, 63)
+    full = model.lane_event(model.pack_event(4095, 4095, 4095, 4095, 4095, 0), 0, map_words, cal_words, 0, 1023)
+    assert (full["front"], full["total"], full["energy"]) == (16380, 20475, 1023)
+    assert (full["x"], full["y"], full["q"]) == (16, 16, 51)
+
+
+def test_map_reject_and_energy_window():
+    map_words = [model.pack_map(3, False)] * 1024
+    cal_words = [model.pack_cal(65536 // 4, 0, 0, 0, 0)] * 256
+    word = model.pack_event(1000, 1000, 1000, 1000, 0, 0)
+    assert model.lane_event(word, 0, map_words, cal_words, 0, 1023)["outcome"] == "map_reject"
+    map_words = [model.pack_map(3, True)] * 1024
+    assert model.lane_event(word, 0, map_words, cal_words, 1000, 1000)["outcome"] == "single"
+    assert model.lane_event(word, 0, map_words, cal_words, 1001, 1023)["outcome"] == "energy_reject"
+    assert model.lane_event(word, 0, map_words, cal_words, 0, 999)["outcome"] == "energy_reject"
+
+
+def test_crc8():
+    assert model.crc8(int.from_bytes(b"123456789", "big"), 72) == 0xF4
+    assert model.crc8(0x01, 8) == 0x07
+    assert model.crc8(0x80, 8) == 0x89
+    assert model.crc8(0, 88) == 0
+
+
+def test_pair_words():
+    word88 = model.pack_pair88(single(800, 0), single(805, 2), 0, 1, 0)
+    word96 = model.pair96(word88)
+    assert word96 >> 8 == word88
+    assert model.crc8(word96, 96) == 0
+    words = model.output_words(word96)
+    assert len(words) == 6 and words[0] == word96 >> 80 and words[5] == word96 & 0xFFFF
+    assert sum(w << (80 - 16 * i) for i, w in enumerate(words)) == word96
+
+
+def test_r3_sequence():
+    for retention, expected in ((610, 1), (10, 0)):
+        window = model.Window(10, retention)
+        window.forward(single(805, 2))
+        window.forward(single(1300, 0))
+        pair = window.forward(single(800, 0))
+        assert len(window.pairs) == expected
+        if expected:
+            fields = model.unpack_pair88(pair)
+            assert model.unpack_single(fields["single_a"])["t"] == 800
+            assert model.unpack_single(fields["single_b"])["t"] == 805
+            assert (fields["multiple"], fields["late"], window.late) == (0, 1, 1)
+
+
+def test_multiple_takes_newest():
+    window = model.Window(48, 400)
+    window.forward(single(100, 0))
+    window.forward(single(105, 1))
+    pair = window.forward(single(103, 2))
+    fields = model.unpack_pair88(pair)
+    assert model.unpack_single(fields["single_a"])["t"] == 105
+    assert fields["multiple"] == 1 and window.multiples == 1
+    pair = window.forward(single(101, 3))
+    fields = model.unpack_pair88(pair)
+    assert model.unpack_single(fields["single_a"])["t"] == 100
+    assert fields["multiple"] == 0 and window.multiples == 1
+    # Same head and paired entries never match
+    assert window.forward(single(104, 0)) is None
+
+
+def test_retire_and_overflow():
+    window = model.Window(48, 400, depth=16)
+    for i in range(17):
+        window.forward(single(1000 + i, 0))
+    assert window.overflows == 1
+    window = model.Window(48, 400, depth=16)
+    for i in range(17):
+        window.forward(single(1000 + 401 * i, 0))
+    assert window.overflows == 0
+
+
+def test_merge_order_across_wrap():
+    lanes = [[{"word": single(model.TS_MOD - 10, 0), "t": model.TS_MOD - 10, "lane": 0, "start": 0, "index": 0}],
+             [{"word": single(5, 1), "t": 5, "lane": 1, "start": 1, "index": 0}],
+             [{"word": single(model.TS_MOD - 10, 2), "t": model.TS_MOD - 10, "lane": 2, "start": 3, "index": 0}],
+             []]
+    order = [s["lane"] for s in model.merge_order(lanes, "sorted")]
+    assert order == [0, 2, 1]
+    assert [s["lane"] for s in model.merge_order(lanes, "heads")] == order
+
+
+def main():
+    tests = [(name, f) for name, f in sorted(globals().items()) if name.startswith("test_")]
+    failures = 0
+    for name, function in tests:
+        try:
+            function()
+            print("PASS %s" % name)
+        except Exception:
+            failures += 1
+            print("FAIL %s" % name)
+            traceback.print_exc()
+    print("%d passed, %d failed" % (len(tests) - failures, failures))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
