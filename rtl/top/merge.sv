@@ -1,0 +1,211 @@
+// Four-lane time-order merge
+
+module merge (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic [3:0]  sg_valid,
+  input  logic [58:0] sg_data0,
+  input  logic [58:0] sg_data1,
+  input  logic [58:0] sg_data2,
+  input  logic [58:0] sg_data3,
+  output logic [3:0]  sg_credit,
+  input  logic [3:0]  lane_enable,
+  input  logic [11:0] holdoff,
+  input  logic        epoch,
+  input  logic [15:0] cycle_count,
+  input  logic        flush,
+  input  logic        forward_ready,
+  output logic        fwd_valid,
+  output logic [41:0] fwd_single,
+  output logic        fwd_late,
+  output logic        fwd_epoch,
+  output logic        st_late,
+  output logic        st_epoch_drop,
+  output logic [3:0]  st_epoch_drop_lane,
+  output logic [3:0]  st_taken,
+  output logic        empty
+);
+
+  // A last single older than this many idle cycles is forgotten, so that a
+  // long pause, in which the timestamps may wrap, flags no late single.
+  localparam logic [11:0] LAST_EXPIRY = 12'd4095;
+
+  logic [58:0] push_data [4];
+  logic [3:0]  head_valid;
+  logic [58:0] head [4];
+  logic [19:0] head_time [4];
+  logic [15:0] head_age [4];
+
+  logic [3:0]  stale;
+  logic [3:0]  candidate;
+  logic [3:0]  older [4];
+  logic [3:0]  oldest;
+  logic [3:0]  aged;
+  logic [3:0]  late;
+  logic        complete;
+  logic        forward;
+  logic [3:0]  pop;
+
+  logic [41:0] oldest_single;
+  logic        oldest_late;
+
+  logic [19:0] last_time;
+  logic        last_valid;
+  logic        last_epoch;
+  logic [11:0] last_age;
+
+  // sign of a - b, or of a - b - 1 when at_most is set
+  function automatic logic difference_sign(input logic [19:0] a, input logic [19:0] b, input logic at_most);
+    return $signed(a - b - 20'(at_most)) < 20'sd0;
+  endfunction
+
+  assign push_data[0] = sg_data0;
+  assign push_data[1] = sg_data1;
+  assign push_data[2] = sg_data2;
+  assign push_data[3] = sg_data3;
+
+  // input FIFOs
+  for (genvar k = 0; k < 4; k++) begin : g_lane
+    merge_fifo u_fifo (
+      .clk(clk),
+      .rst_n(rst_n),
+      .test_mode(test_mode),
+      .flush(flush),
+      .push(sg_valid[k]),
+      .push_data(push_data[k]),
+      .pop(pop[k]),
+      .head_valid(head_valid[k]),
+      .head_data(head[k])
+    );
+
+    assign head_time[k] = head[k][41:22];
+    assign head_age[k] = cycle_count - head[k][57:42];
+    assign aged[k] = head_age[k] >= {4'd0, holdoff};
+
+    // drop heads of the old epoch
+    assign stale[k] = head_valid[k] & (head[k][58] != epoch);
+    assign candidate[k] = head_valid[k] & ~stale[k];
+
+    // compare with the last single forwarded
+    assign late[k] = last_valid & (last_epoch == epoch) & difference_sign(head_time[k], last_time, 1'b0);
+  end
+
+  // Compare every pair of heads once. The sign of a - b - 1 makes the lower
+  // lane the older one between equal timestamps.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      older[i] = 4'b0000;
+    end
+    for (int i = 0; i < 4; i++) begin
+      for (int j = i + 1; j < 4; j++) begin
+        older[i][j] = difference_sign(head_time[i], head_time[j], 1'b1);
+        older[j][i] = ~older[i][j];
+      end
+    end
+  end
+
+  // pick the oldest candidate
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      oldest[k] = candidate[k];
+      for (int j = 0; j < 4; j++) begin
+        if (j != k) begin
+          oldest[k] = oldest[k] & (~candidate[j] | older[k][j]);
+        end
+      end
+    end
+  end
+
+  // Forward when every enabled lane shows a head or the oldest has waited
+  // out the hold-off. A disabled lane still drains, in time order with the
+  // rest, but is not waited for.
+  assign complete = &(candidate | ~lane_enable);
+  assign forward = forward_ready & (|oldest) & (complete | (|(oldest & aged)));
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      pop[k] = stale[k] | (forward & oldest[k]);
+    end
+  end
+
+  // select the oldest head
+  always_comb begin
+    oldest_single = 42'd0;
+    oldest_late = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      oldest_single = oldest_single | ({42{oldest[k]}} & head[k][41:0]);
+      oldest_late = oldest_late | (oldest[k] & late[k]);
+    end
+  end
+
+  // register the forwarded single
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fwd_valid <= 1'b0;
+      fwd_late <= 1'b0;
+      fwd_epoch <= 1'b0;
+    end else if (flush) begin
+      fwd_valid <= 1'b0;
+      fwd_late <= 1'b0;
+    end else begin
+      fwd_valid <= forward;
+      if (forward) begin
+        fwd_late <= oldest_late;
+        fwd_epoch <= epoch;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (forward) begin
+      fwd_single <= oldest_single;
+    end
+  end
+
+  // remember the last single forwarded
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_valid <= 1'b0;
+      last_epoch <= 1'b0;
+      last_age <= 12'd0;
+    end else if (flush) begin
+      last_valid <= 1'b0;
+      last_age <= 12'd0;
+    end else if (forward) begin
+      last_valid <= 1'b1;
+      last_epoch <= epoch;
+      last_age <= 12'd0;
+    end else if (last_age == LAST_EXPIRY) begin
+      last_valid <= 1'b0;
+    end else begin
+      last_age <= last_age + 12'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (forward) begin
+      last_time <= oldest_single[41:22];
+    end
+  end
+
+  // return credits and report
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sg_credit <= 4'b0000;
+      st_taken <= 4'b0000;
+      st_epoch_drop_lane <= 4'b0000;
+      st_epoch_drop <= 1'b0;
+      st_late <= 1'b0;
+    end else begin
+      sg_credit <= pop;
+      st_taken <= pop;
+      st_epoch_drop_lane <= stale;
+      st_epoch_drop <= |stale;
+      st_late <= forward & oldest_late;
+    end
+  end
+
+  assign empty = ~(|head_valid) & ~fwd_valid;
+
+endmodule

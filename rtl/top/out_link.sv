@@ -1,0 +1,59 @@
+// Output link
+
+module out_link (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        pair_valid,
+  input  logic [87:0] pair_data,
+  output logic        pair_pop,
+  input  logic        clear,
+  output logic        out_frame_q,
+  output logic [15:0] out_data_q,
+  output logic        st_sent
+);
+
+  logic [7:0]  crc;
+  logic [79:0] words_rest;
+  logic [2:0]  words_left;
+
+  crc8 u_crc8 (
+    .data(pair_data),
+    .crc(crc)
+  );
+
+  // Take the next pair as the last word of the previous one leaves, but not
+  // at a clear, when the FIFO head is a pair of the old epoch.
+  assign pair_pop = pair_valid & (words_left == 3'd0) & ~clear;
+
+  // count the words of the frame
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words_left <= 3'd0;
+      out_frame_q <= 1'b0;
+      out_data_q <= 16'd0;
+      st_sent <= 1'b0;
+    end else begin
+      st_sent <= pair_pop;
+      out_frame_q <= pair_pop;
+      if (pair_pop) begin
+        words_left <= 3'd5;
+        out_data_q <= pair_data[87:72];
+      end else if (words_left != 3'd0) begin
+        words_left <= words_left - 3'd1;
+        out_data_q <= words_rest[79:64];
+      end else begin
+        out_data_q <= 16'd0;
+      end
+    end
+  end
+
+  // shift out words 1 to 5, the last one ending with the CRC
+  always_ff @(posedge clk) begin
+    if (pair_pop) begin
+      words_rest <= {pair_data[71:0], crc};
+    end else begin
+      words_rest <= {words_rest[63:0], 16'd0};
+    end
+  end
+
+endmodule
