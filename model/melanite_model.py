@@ -139,6 +139,21 @@ def unpack_cal(word):
     }
 
 
+MEMORY_MAP = 0
+MEMORY_CAL = 1
+MEMORY_WORDS = {MEMORY_MAP: 1024, MEMORY_CAL: 256}
+
+
+def pack_load(memory, address, data):
+    assert memory in MEMORY_WORDS and 0 <= address < MEMORY_WORDS[memory]
+    assert 0 <= data < (1 << 48)
+    return (memory << 60) | (address << 48) | data
+
+
+def unpack_load(word):
+    return {"memory": word >> 60, "address": (word >> 48) & 0xFFF, "data": word & ((1 << 48) - 1)}
+
+
 def pack_single(t, energy, crystal, layer, module):
     return (t << 22) | (energy << 12) | (crystal << 4) | (layer << 2) | module
 
@@ -212,6 +227,25 @@ def run_lane(events, module, map_words, cal_words, e_low, e_high, accepting=True
     counts[4] = len(singles)
     counts = [min(COUNTER_MAX, c) for c in counts]
     return singles, counts
+
+
+def memory_reads(events, map_words, cal_words):
+    """(memory, address) of every word the lane reads for these events.
+
+    A map reject still reads the calibration word its map entry names.
+    """
+    reads = set()
+    for _, word in events:
+        r = lane_event(word, 0, map_words, cal_words, 0, 1023)
+        reads.add((MEMORY_MAP, r["map_address"]))
+        reads.add((MEMORY_CAL, r["crystal"]))
+    return reads
+
+
+def load_list(events, map_words, cal_words):
+    """Sparse load words for these events, sorted by memory, then address."""
+    contents = {MEMORY_MAP: map_words, MEMORY_CAL: cal_words}
+    return [pack_load(m, a, contents[m][a]) for m, a in sorted(memory_reads(events, map_words, cal_words))]
 
 
 # Time order
@@ -487,10 +521,64 @@ def load_case(directory):
     return writes, maps, cals, events
 
 
+def check_load_lists(directory, writes, maps, cals, events, result):
+    """Check load_k.hex against the events, then rerun with only the listed words.
+
+    Every word left out of the load lists is corrupted for the rerun, so a read
+    of an unlisted word changes the singles, pairs or counts.
+    """
+    failures = 0
+    loaded_maps, loaded_cals = [], []
+    for lane in range(LANES):
+        name = os.path.join(directory, "load_%d.hex" % lane)
+        if not os.path.exists(os.path.join(directory, "events_%d.hex" % lane)):
+            loaded_maps.append(maps[lane])
+            loaded_cals.append(cals[lane])
+            continue
+        if not os.path.exists(name):
+            print("FAIL load_%d.hex missing" % lane)
+            return 1
+        entries = read_hex(name)
+        keys = [(e >> 60, (e >> 48) & 0xFFF) for e in entries]
+        if keys != sorted(set(keys)):
+            print("FAIL load_%d.hex not sorted by memory and address, or repeats a word" % lane)
+            failures += 1
+        contents = {MEMORY_MAP: maps[lane], MEMORY_CAL: cals[lane]}
+        for entry, (memory, address) in zip(entries, keys):
+            if memory not in contents or address >= len(contents[memory]):
+                print("FAIL load_%d.hex: no memory %d word %d" % (lane, memory, address))
+                failures += 1
+            elif entry & ((1 << 48) - 1) != contents[memory][address]:
+                print("FAIL load_%d.hex: memory %d word 0x%03X differs from the full contents"
+                      % (lane, memory, address))
+                failures += 1
+        reads = memory_reads(events[lane], maps[lane], cals[lane])
+        missing = sorted(reads - set(keys))
+        extra = sorted(set(keys) - reads)
+        for memory, address in missing:
+            print("FAIL load_%d.hex: memory %d word 0x%03X is read but not listed" % (lane, memory, address))
+        for memory, address in extra:
+            print("FAIL load_%d.hex: memory %d word 0x%03X is listed but never read" % (lane, memory, address))
+        failures += len(missing) + len(extra)
+        listed = set(keys)
+        loaded_maps.append([w if (MEMORY_MAP, a) in listed else w ^ 0x80FF for a, w in enumerate(maps[lane])])
+        loaded_cals.append([w if (MEMORY_CAL, a) in listed else w ^ ((1 << 48) - 1)
+                            for a, w in enumerate(cals[lane])])
+        print("     load_%d.hex: %d map words, %d calibration words"
+              % (lane, sum(1 for m, _ in keys if m == MEMORY_MAP), sum(1 for m, _ in keys if m == MEMORY_CAL)))
+    sparse = run_chip(writes, loaded_maps, loaded_cals, events, result["order"])
+    for key in ("singles", "pairs", "counts"):
+        if sparse[key] != result[key]:
+            print("FAIL %s differ when only the listed words are loaded" % key)
+            failures += 1
+    return failures
+
+
 def check_case(directory, order):
     writes, maps, cals, events = load_case(directory)
     result = run_chip(writes, maps, cals, events, order)
-    failures = 0
+    result["order"] = order
+    failures = check_load_lists(directory, writes, maps, cals, events, result)
     for lane in range(LANES):
         name = os.path.join(directory, "singles_%d.hex" % lane)
         if os.path.exists(name):

@@ -78,10 +78,17 @@ def event_word(sums, timestamp):
 # Memories of the top cases
 
 class LaneMemories:
-    def __init__(self, rng, offset_low, offset_high, invalid_fraction, offsets=None):
+    """Full map and calibration contents, of which the events use only a few positions.
+
+    The top testbench loads over SPI only the words that the events read, so the
+    events of one lane use `positions` map words, in runs of four consecutive
+    addresses that give two consecutive crystals each, so the load can use the
+    auto-increment. The invalid entries name crystals of the valid ones, so no
+    other calibration word is read.
+    """
+
+    def __init__(self, rng, offset_low, offset_high, invalid_fraction, offsets=None, positions=32):
         self.map_words = []
-        self.valid_cells = []
-        self.invalid_cells = []
         for y in range(32):
             for x in range(32):
                 crystal = (y >> 1) * 16 + (x >> 1)
@@ -90,7 +97,6 @@ class LaneMemories:
                 if not valid:
                     crystal = rng.randrange(256)
                 self.map_words.append(model.pack_map(crystal, valid, spare))
-                (self.valid_cells if valid else self.invalid_cells).append((x, y))
         self.cal_words = []
         for crystal in range(256):
             gain = int(round(511 * 65536 / (6000 * rng.uniform(0.9, 1.1))))
@@ -101,6 +107,21 @@ class LaneMemories:
             thresholds = (rng.randint(24, 30), rng.randint(34, 40), rng.randint(44, 50))
             self.cal_words.append(model.pack_cal(gain, offset, *thresholds))
 
+        # Choose the positions the events use, a few of them invalid
+        starts = rng.sample([(x, y) for y in range(32) for x in range(0, 32, 4)], positions // 4)
+        cells = [(x + i, y) for x, y in starts for i in range(4)]
+        rng.shuffle(cells)
+        invalid = max(2, round(invalid_fraction * positions)) if invalid_fraction > 0 else 0
+        self.invalid_cells = cells[:invalid]
+        self.valid_cells = cells[invalid:]
+        for x, y in self.valid_cells:
+            self.map_words[y * 32 + x] = model.pack_map((y >> 1) * 16 + (x >> 1), True,
+                                                        self.map_words[y * 32 + x] >> 8)
+        crystals = sorted({self.crystal(cell) for cell in self.valid_cells})
+        for x, y in self.invalid_cells:
+            self.map_words[y * 32 + x] = model.pack_map(rng.choice(crystals), False,
+                                                        self.map_words[y * 32 + x] >> 8)
+
     def crystal(self, cell):
         return model.unpack_map(self.map_words[cell[1] * 32 + cell[0]])["crystal"]
 
@@ -110,10 +131,15 @@ class LaneMemories:
     def gain(self, cell):
         return model.unpack_cal(self.cal_words[self.crystal(cell)])["gain"]
 
+    def set_offset(self, cell, offset):
+        fields = model.unpack_cal(self.cal_words[self.crystal(cell)])
+        self.cal_words[self.crystal(cell)] = model.pack_cal(fields["gain"], offset, fields["thr0"],
+                                                            fields["thr1"], fields["thr2"])
 
 
-def offset_span(memories):
-    offsets = [model.unpack_cal(w)["offset"] for m in memories for w in m.cal_words]
+def offset_span(frames_by_lane):
+    """Span of the offsets in the calibration words that the frames read."""
+    offsets = [f["offset"] for frames in frames_by_lane for f in frames]
     return max(offsets) - min(offsets)
 
 
@@ -223,12 +249,8 @@ def mirror_lane(rng, memories, frames_a, lane, phase_shift, jitter=20, hit_optio
     return frames
 
 
-def remove_ambiguity(hits, memories, e_low, e_high, coinc_window):
-    """Drop detections so that no group of singles within W holds more than two.
-
-    A group of two has at most one possible pair, which every forward order
-    finds, so the pairs do not depend on the order.
-    """
+def singles_of(hits, memories, e_low, e_high):
+    """Detections that give a single, sorted by corrected time."""
     singles = []
     for lane, lane_hits in enumerate(hits):
         for hit in lane_hits:
@@ -237,10 +259,24 @@ def remove_ambiguity(hits, memories, e_low, e_high, coinc_window):
                                        e_low, e_high)["outcome"]
             if outcome == "single":
                 singles.append(hit)
-    singles.sort(key=corrected)
+    return sorted(singles, key=corrected)
+
+
+def drop_hits(hits, drop):
+    for lane in range(len(hits)):
+        hits[lane] = [h for h in hits[lane] if id(h) not in drop]
+    return len(drop)
+
+
+def remove_ambiguity(hits, memories, e_low, e_high, coinc_window):
+    """Drop detections so that no group of singles within W holds more than two.
+
+    A group of two has at most one possible pair, which every forward order
+    finds, so the pairs do not depend on the order.
+    """
     drop = set()
     group = []
-    for hit in singles + [None]:
+    for hit in singles_of(hits, memories, e_low, e_high) + [None]:
         if hit is not None and group and corrected(hit) - corrected(group[-1]) <= coinc_window:
             group.append(hit)
             continue
@@ -248,9 +284,24 @@ def remove_ambiguity(hits, memories, e_low, e_high, coinc_window):
             keep = [h for h in group if h["partner"] in group][:2] or group[:2]
             drop.update(id(h) for h in group if h not in keep)
         group = [hit]
-    for lane in range(len(hits)):
-        hits[lane] = [h for h in hits[lane] if id(h) not in drop]
-    return len(drop)
+    return drop_hits(hits, drop)
+
+
+def limit_window_fill(hits, memories, e_low, e_high, depth, interval):
+    """Drop detections so that fewer than `depth` singles lie within `interval` counts.
+
+    The window then never shifts out a live entry. The interval must cover R
+    plus the lateness that offsets cause, because the merge does not forward in
+    time order then.
+    """
+    drop = set()
+    kept = []
+    for hit in singles_of(hits, memories, e_low, e_high):
+        if len(kept) >= depth - 1 and corrected(hit) - corrected(kept[-(depth - 1)]) <= interval:
+            drop.add(id(hit))
+        else:
+            kept.append(hit)
+    return drop_hits(hits, drop)
 
 
 def queued_lane(rng, detections, min_delay=MODULE_EARLIEST, extra_delay=0):
@@ -406,6 +457,16 @@ def write_case(case, stats):
     for check in case.get("checks", []):
         check(result, notes)
 
+    # List the memory words that the events read
+    loads = {}
+    for k in case["lanes"]:
+        loads[k] = model.load_list(case["events"][k], case["maps"][k], case["cals"][k])
+        used = [sum(1 for w in loads[k] if w >> 60 == m) for m in (model.MEMORY_MAP, model.MEMORY_CAL)]
+        limit = case.get("load_limit")
+        assert limit is None or max(used) <= limit, "%s: lane %d reads %d map and %d calibration words" % (
+            case["name"], k, used[0], used[1])
+        case.setdefault("used", {})[k] = used
+
     # Write the files
     write_hex(directory, "config.hex", 12, [(a << 32) | d for a, d in case["writes"]],
               [model.REGISTER_NAMES.get(a, "0x%04X" % a) for a, _ in case["writes"]])
@@ -415,6 +476,7 @@ def write_case(case, stats):
         model.write_hex(os.path.join(directory, "events_%d.hex" % k), 28,
                         [(start << 80) | word for start, word in case["events"][k]])
         model.write_hex(os.path.join(directory, "singles_%d.hex" % k), 11, result["singles"][k])
+        model.write_hex(os.path.join(directory, "load_%d.hex" % k), 16, loads[k])
     if case.get("pairs", True):
         model.write_hex(os.path.join(directory, "pairs.hex"), 22, result["pairs"])
     counts = counts_for(result, case["lanes"])
@@ -422,19 +484,39 @@ def write_case(case, stats):
               [model.counter_name(a) for a, _ in counts])
     with open(os.path.join(directory, "case.txt"), "w") as handle:
         handle.write("Generated by tests/gen_cases.py, do not edit by hand.\n\n")
-        handle.write(case["text"].strip() + "\n")
+        handle.write(case["text"].strip() + "\n\n")
+        handle.write(load_text(case) + "\n")
 
     events = sum(len(case["events"][k]) for k in case["lanes"])
     singles = sum(len(result["singles"][k]) for k in case["lanes"])
-    line = "%-20s events %5d  singles %5d" % (case["name"], events, singles)
+    traffic = max([start + 10 for k in case["lanes"] for start, _ in case["events"][k][-1:]] or [0])
+    line = "%-20s events %5d  singles %5d  traffic %6d cycles" % (case["name"], events, singles, traffic)
     if case.get("pairs", True):
         line += "  pairs %5d  multiples %3d  late %2d  overflows %d" % (
             len(result["pairs"]), result["counts"][model.CNT_MULTIPLES],
             result["counts"][model.CNT_LATE], result["counts"][model.CNT_OVERFLOWS])
     print(line)
+    print("    events per lane %s, map words %s, calibration words %s" % (
+        "/".join(str(len(case["events"][k])) for k in case["lanes"]),
+        "/".join(str(case["used"][k][0]) for k in case["lanes"]),
+        "/".join(str(case["used"][k][1]) for k in case["lanes"])))
     for note in notes:
         print("    " + note)
     stats.append((case["name"], events, singles, len(result["pairs"])))
+
+
+def load_text(case):
+    """Sentence of case.txt on load_k.hex ({memory[3:0], address[11:0], data[47:0]}, memory 0 map, 1 calibration)."""
+    def each(index):
+        values = [str(case["used"][k][index]) for k in case["lanes"]]
+        return values[0] if len(values) == 1 else ", ".join(values[:-1]) + " and " + values[-1]
+    if len(case["lanes"]) == 1:
+        return ("The events read %s map words and %s calibration words, all listed in load_0.hex by memory "
+                "and address, so a bench may load only those. map_0.hex and cal_0.hex hold the full contents."
+                % (each(0), each(1)))
+    return ("The events of lanes 0 to 3 read %s map words and %s calibration words, all listed in "
+            "load_k.hex by memory and address, so the top testbench loads only those. map_k.hex and "
+            "cal_k.hex hold the full contents." % (each(0), each(1)))
 
 
 def write_hex(directory, name, digits, entries, comments):
@@ -444,7 +526,7 @@ def write_hex(directory, name, digits, entries, comments):
 def top_case(name, text, writes, memories, lane_frames, base, **extra):
     case = {"name": name, "text": text, "writes": writes, "lanes": [0, 1, 2, 3],
             "maps": [m.map_words for m in memories], "cals": [m.cal_words for m in memories],
-            "events": [frames_to_events(lane_frames[k], base) for k in range(4)]}
+            "events": [frames_to_events(lane_frames[k], base) for k in range(4)], "load_limit": 32}
     case.update(extra)
     return case
 
@@ -613,14 +695,15 @@ def full_rate_top(seed, count, sending, fraction, offset_range=(-160, 160), inva
 
 def top_workload():
     base = model.TS_MOD - 400_000
-    rng, memories, frames, made = full_rate_top(2001, 2000, [0, 1, 2, 3], 0.30)
+    rng, memories, frames, made = full_rate_top(2001, 1000, [0, 1, 2, 3], 0.30)
     writes = [energy_window(350, 650)] + enables(0xF, 0xF)
-    text = ("Four links at full rate, a frame every 10 link cycles each, 2,000 events per link. Each "
-            "timestamp lies 29 to 135 core cycles before its frame, the timestamps wrap twice (near "
-            "cycles 5,000 and 18,100), offsets span at most 320 counts, and %d constructed coincidences "
+    delays = [f["start"] * CPC - f["raw"] for lane in frames for f in lane]
+    text = ("Four links at full rate, a frame every 10 link cycles each, 1,000 events per link. Each "
+            "timestamp lies %d to %d core cycles before its frame, the timestamps wrap once (near "
+            "cycle 5,000), offsets span at most 320 counts, and %d constructed coincidences "
             "across heads lie within 20 counts. W, R and hold-off keep their reset values. The chip forwards in time "
             "order, so the pairs, flags and counts are exact. Used by the top testbench as the sustained "
-            "workload." % made)
+            "workload." % (min(delays) // CPC, -(-max(delays) // CPC), made))
     return top_case("top_workload", text, writes, memories, frames, base)
 
 
@@ -663,7 +746,7 @@ def top_r3():
                 "raw": raw, "start": start, "lane": lane}
 
     frames = [[frame(0, 17, 1000, 0), frame(0, 34, 1100, 10)], [], [frame(2, 51, 805, 0)], []]
-    span = offset_span(memories)
+    span = offset_span(frames)
     coinc_window = 10
     retention = coinc_window + span
     writes = [energy_window(350, 650), reg(model.REG_COINC_WIN, coinc_window),
@@ -689,11 +772,16 @@ def top_r3():
 def top_offsets():
     rng = random.Random(2004)
     memories = [LaneMemories(rng, -8192, 8191, 0.0) for _ in range(4)]
-    duration = 64_000
-    hits = [detections(rng, memories[k], 160, duration, k, {"map_reject": 0.0, "compton_fraction": 0.1})
+
+    # Put both ends of the offset range on used crystals
+    memories[0].set_offset(memories[0].valid_cells[0], -8192)
+    memories[2].set_offset(memories[2].valid_cells[0], 8191)
+    duration = 11_800
+    hits = [detections(rng, memories[k], 80, duration, k, {"map_reject": 0.0, "compton_fraction": 0.1})
             for k in range(4)]
-    made = make_coincidences(rng, hits, [0, 1], [2, 3], 0.4, keep_start=False)
+    made = make_coincidences(rng, hits, [0, 1], [2, 3], 0.8, keep_start=False)
     dropped = remove_ambiguity(hits, memories, 300, 700, 48)
+    dropped += limit_window_fill(hits, memories, 300, 700, model.WINDOW_DEPTH, 1.25 * (48 + offset_span(hits)))
     frames = []
     worst = 0
     for k in range(4):
@@ -701,7 +789,7 @@ def top_offsets():
         worst = max(worst, delay)
         frames.append(lane)
     check_module_bound(frames)
-    span = offset_span(memories)
+    span = offset_span(frames)
     coinc_window = 48
     retention = coinc_window + span
     holdoff = 173 - 4 + -(-span // CPC) + 130
@@ -719,23 +807,26 @@ def top_offsets():
                      "%d detections dropped; pairs equal to those on time-sorted singles"
                      % (span, retention, holdoff, worst, made, dropped))
 
-    text = ("Four links at a low rate (a frame every 160 cycles on average, 64,000 cycles) with crystal "
+    gap = 4 * duration / sum(len(f) for f in frames)
+    text = ("Four links at a low rate (a frame every %d cycles on average, %s cycles) with crystal "
             "offsets over the whole signed 14-bit range (span %d counts), R = W + span = %d and a hold-off "
             "of %d cycles (the specification's sum with this offset span, plus room for queues). Offsets "
             "reorder singles inside a lane, so some singles are late. No group of singles within W holds more "
-            "than two, so the pairs equal those on time-sorted singles except for the late flag (pair bit 10, "
+            "than two, and fewer than 16 singles lie within 1.25 R, so the window never overflows. The "
+            "pairs equal those on time-sorted singles except for the late flag (pair bit 10, "
             "bit 2 of the 88-bit word); pairs.hex and the late counter follow the merge's order, in which the "
-            "oldest head of the lane queues goes first. Used by the top testbench." % (span, retention, holdoff))
+            "oldest head of the lane queues goes first. Used by the top testbench."
+            % (gap, "{:,}".format(duration), span, retention, holdoff))
     return top_case("top_offsets", text, writes, memories, frames, 0, in_order=False, order="heads",
                     checks=[check])
 
 
 def top_lane_disabled():
     base = 300_000
-    rng, memories, frames, made = full_rate_top(2005, 1200, [0, 1, 2, 3], 0.30, enabled=(0, 2, 3))
+    rng, memories, frames, made = full_rate_top(2005, 800, [0, 1, 2, 3], 0.30, enabled=(0, 2, 3))
     writes = [energy_window(350, 650)] + enables(0xD, 0xF)
     text = ("Lane 1 disabled while its link stays enabled and carries full-rate frames, which the lane "
-            "must ignore. Lanes 0, 2 and 3 run at full rate (1,200 frames each) with about 30% of events "
+            "must ignore. Lanes 0, 2 and 3 run at full rate (800 frames each) with about 30% of events "
             "in coincidence. The merge counts only enabled lanes, so no single waits out the hold-off and "
             "none is dropped. Used by the top testbench.")
     case = top_case("top_lane_disabled", text, writes, memories, frames, base)
@@ -744,10 +835,10 @@ def top_lane_disabled():
 
 def top_silent_link():
     base = 500_000
-    rng, memories, frames, made = full_rate_top(2006, 1200, [0, 1, 2], 0.30)
+    rng, memories, frames, made = full_rate_top(2006, 800, [0, 1, 2], 0.30)
     writes = [energy_window(350, 650)] + enables(0xF, 0xF)
     text = ("Link 3 and lane 3 enabled but link 3 silent (no frames). Links 0, 1 and 2 at full rate "
-            "(1,200 frames each), about 30% of events in coincidence between head A and lane 2. Every "
+            "(800 frames each), about 30% of events in coincidence between head A and lane 2. Every "
             "single is forwarded when its age reaches the hold-off (256), in time order, with no drop. "
             "Used by the top testbench.")
     return top_case("top_silent_link", text, writes, memories, frames, base)
@@ -757,7 +848,7 @@ def top_load95():
     rng = random.Random(2007)
     base = 700_000
     memories = [LaneMemories(rng, -160, 160, 0.03) for _ in range(4)]
-    duration = 12_000
+    duration = 8_000
     hits = [detections(rng, memories[k], 10.5, duration, k) for k in range(4)]
     made = make_coincidences(rng, hits, [0, 1], [2, 3], 0.3, keep_start=False)
     frames = []
@@ -774,7 +865,7 @@ def top_load95():
         notes.append("link load %s, worst timestamp to frame start %d cycles"
                      % (" ".join("%.3f" % x for x in load), worst))
 
-    text = ("Four links at about 95%% load (%s) for 12,000 cycles. Detections arrive at random with a "
+    text = ("Four links at about 95%% load (%s) for 8,000 cycles. Detections arrive at random with a "
             "dead time of 5 cycles, and each module sends them in order after a latency of 20 to 80 cycles "
             "and its own queue, so a frame starts up to %d cycles after its timestamp (the bound is 150); "
             "a detection that would exceed the bound is discarded by the module. Coincidences come "

@@ -62,6 +62,21 @@ def test_map_reject_and_energy_window():
     assert model.lane_event(word, 0, map_words, cal_words, 0, 999)["outcome"] == "energy_reject"
 
 
+def test_load_list():
+    map_words = [model.pack_map(0, True)] * 1024
+    map_words[(22 << 5) | 16] = model.pack_map(7, False)
+    cal_words = [model.pack_cal(1000 + c, 0, 0, 0, 0) for c in range(256)]
+    events = [(0, model.pack_event(100, 200, 300, 400, 1000, 3)), (10, model.pack_event(0, 0, 0, 0, 0, 0)),
+              (20, model.pack_event(100, 200, 300, 400, 50, 9))]
+    # The map reject at (16, 22) still reads calibration word 7
+    assert model.memory_reads(events, map_words, cal_words) == {(0, 720), (0, 1023), (1, 7), (1, 0)}
+    words = model.load_list(events, map_words, cal_words)
+    assert words == [model.pack_load(0, 720, map_words[720]), model.pack_load(0, 1023, map_words[1023]),
+                     model.pack_load(1, 0, cal_words[0]), model.pack_load(1, 7, cal_words[7])]
+    assert words[3] == (1 << 60) | (7 << 48) | cal_words[7]
+    assert model.unpack_load(words[1]) == {"memory": 0, "address": 1023, "data": map_words[1023]}
+
+
 def test_crc8():
     assert model.crc8(int.from_bytes(b"123456789", "big"), 72) == 0xF4
     assert model.crc8(0x01, 8) == 0x07
