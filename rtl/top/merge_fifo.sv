@@ -46,9 +46,13 @@ module merge_fifo (
       .gclk(entry_clk)
     );
 
+    logic [58:0] entry;
+
     always_ff @(posedge entry_clk) begin
-      storage[i] <= push_data;
+      entry <= push_data;
     end
+
+    assign storage[i] = entry;
   end
 
   // show the head

@@ -7,6 +7,8 @@ module out_link (
   input  logic [87:0] pair_data,
   output logic        pair_pop,
   input  logic        clear,
+  input  logic        test_mode,
+  input  logic [7:0]  scan_tail,
   output logic        out_frame_q,
   output logic [15:0] out_data_q,
   output logic        st_sent
@@ -15,6 +17,7 @@ module out_link (
   logic [7:0]  crc;
   logic [79:0] words_rest;
   logic [2:0]  words_left;
+  logic [15:0] word_next;
 
   crc8 u_crc8 (
     .data(pair_data),
@@ -24,6 +27,17 @@ module out_link (
   // Take the next pair as the last word of the previous one leaves, but not
   // at a clear, when the FIFO head is a pair of the old epoch.
   assign pair_pop = pair_valid & (words_left == 3'd0) & ~clear;
+
+  // select the next word
+  always_comb begin
+    if (pair_pop) begin
+      word_next = pair_data[87:72];
+    end else if (words_left != 3'd0) begin
+      word_next = words_rest[79:64];
+    end else begin
+      word_next = 16'd0;
+    end
+  end
 
   // count the words of the frame
   always_ff @(posedge clk or negedge rst_n) begin
@@ -37,13 +51,14 @@ module out_link (
       out_frame_q <= pair_pop;
       if (pair_pop) begin
         words_left <= 3'd5;
-        out_data_q <= pair_data[87:72];
       end else if (words_left != 3'd0) begin
         words_left <= words_left - 3'd1;
-        out_data_q <= words_rest[79:64];
-      end else begin
-        out_data_q <= 16'd0;
       end
+      out_data_q[15:8] <= word_next[15:8];
+
+      // In test mode the chain tails pass through the pad flops, so every
+      // output keeps the same flop-to-pad path and no mux adds skew.
+      out_data_q[7:0] <= test_mode ? scan_tail : word_next[7:0];
     end
   end
 
