@@ -192,7 +192,10 @@ new single and counts it as a buffer drop.
 A single bypasses the buffer into the output register only when the buffer
 is empty, no buffer read is in flight, and the output register is free or is
 being emptied in that cycle. Singles leave the lane in the order in which they
-were assembled.
+were assembled. The buffer keeps one read in flight, so a backlog drains at one
+single every two cycles, five times the lane's full event rate. The buffer is
+full at 512 stored singles, and the capture and output registers hold two
+more.
 
 Credits
 ~~~~~~~
@@ -206,9 +209,11 @@ Memory access from SPI
 ~~~~~~~~~~~~~~~~~~~~~~
 
 SPI reaches the map and calibration memories through the lane's ``mem_*``
-port. The pipeline always wins. An access waits for the next cycle in which
-its memory is not read by the pipeline, which is at most two cycles at the
-full event rate. A calibration word is assembled in a staging register at the
+port. The pipeline always wins. The pipeline reads the map in cycle 5 of each
+accepted event and the calibration memory in cycle 7 of each event whose map
+entry is valid. An access waits for the next cycle in which its memory is not
+read by the pipeline, which at the link rate (one event in ten cycles) is at
+most one cycle. ``mem_ack`` then comes four cycles after ``mem_req``. A calibration word is assembled in a staging register at the
 top and written in one access, so an event reads either the old or the new
 word, never a mix. A read captures the whole word at once.
 
@@ -228,8 +233,13 @@ cycle.
 
 A head whose epoch tag differs from the current epoch is taken and dropped in
 the cycle in which it reaches the head, and counted as an epoch drop. A single
-that is older than the last one forwarded is flagged late, counted and still
-forwarded.
+that is older than the last one forwarded in the same epoch is flagged late,
+counted and still forwarded. The last single is forgotten after a flush or
+after 4,095 cycles without a forward. Several old-epoch heads are dropped in
+one cycle, one for each lane, and each is counted.
+
+Heads of a disabled lane still take part in the oldest-first pick, so its
+FIFO drains, but the merge never waits for a disabled lane.
 
 The merge forwards nothing while the pair FIFO lacks room for a pair from
 every single already forwarded and not yet through the window. The singles
@@ -274,11 +284,18 @@ as the newest entry, and every entry moves one place towards the end. The
 entry at the end leaves the window. If it was valid and not retired in that
 cycle it is counted as a window overflow.
 
+The multiple, late and epoch flags of a pair come from the arriving single.
+A pair is counted when it is formed, also when the pair FIFO drops it. The
+window counts a forwarded single when it is inserted.
+
 R must be at least W plus the span of the loaded time offsets, because the
 offsets reorder singles within one lane by up to that span. The window is
 cleared at the rising edge of ``sync`` and when no single has been forwarded
 for ``WIN_IDLE`` core cycles, so that no entry survives a wrap of the
-timestamps. ``WIN_IDLE`` must exceed the hold-off plus R/80 plus 32 cycles and
+timestamps. The idle count runs from the last insertion. A clear also drops
+the single in the compare stage and the singles that reach the window in the
+three cycles after it, which can only be old-epoch singles from the merge's
+pipeline. ``WIN_IDLE`` must exceed the hold-off plus R/80 plus 32 cycles and
 must stay below 6,000 cycles.
 
 Pairs enter an 8-entry pair FIFO. A full FIFO drops the pair and counts it.
@@ -326,7 +343,10 @@ The frame and data inputs are captured on ``linkK_clk`` in flops beside the
 pads. A byte with ``linkK_frame`` high starts a frame. Bytes with the frame
 input low before a frame has started are ignored. A frame input high within
 the ten bytes of a frame is a framing error: the partial frame is dropped and
-counted, and a new frame starts with that byte.
+counted, and a new frame starts with that byte. The framing error counter
+counts at most one error in four link cycles, with three more held, so a
+frame input stuck high is undercounted. Clearing a link's enable abandons a
+frame in progress without an error.
 
 The assembled event is handed to the core clock through two holding
 registers, used in turn, and a toggle that is synchronized into the core
@@ -340,7 +360,9 @@ Epochs and sync
 
 ``sync`` is synchronized to ``clk``. Its rising edge toggles the epoch bit,
 clears the window and the pair FIFO, and starts the guard time of
-``SYNC_GUARD`` core cycles. The output link completes a frame in progress.
+``SYNC_GUARD`` core cycles. The output link completes a frame in progress and then takes only pairs
+formed after the edge. While it has no pair to send, ``out_frame`` and
+``out_data`` are 0.
 An event that enters the core during the guard time gets the old epoch tag,
 and every other event gets the current epoch. The merge then drops every
 single with the old tag. The guard time covers the events whose timestamps
