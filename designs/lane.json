@@ -2,6 +2,7 @@
   "top": "lane",
   "files": [
     "rtl/common/sync_bit.sv",
+    "rtl/common/test_mux.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/clock_mux.sv",
     "rtl/common/clock_gate.sv",

@@ -235,8 +235,8 @@ A head whose epoch tag differs from the current epoch is taken and dropped in
 the cycle in which it reaches the head, and counted as an epoch drop. A single
 that is older than the last one forwarded in the same epoch is flagged late,
 counted and still forwarded. The last single is forgotten after a flush or
-after 4,095 cycles without a forward. Several old-epoch heads are dropped in
-one cycle, one for each lane, and each is counted.
+after 4,095 cycles without a forward. Old-epoch heads are dropped one a cycle,
+lowest lane first, and each is counted.
 
 Heads of a disabled lane still take part in the oldest-first pick, so its
 FIFO drains, but the merge never waits for a disabled lane.

@@ -22,6 +22,11 @@ module reset_sync (
   end
 
   // bypass in test mode so scan controls the reset directly
-  assign rst_n_out = test_mode ? rst_n : released;
+  test_mux u_bypass (
+    .func_in(released),
+    .test_in(rst_n),
+    .select_test(test_mode),
+    .out(rst_n_out)
+  );
 
 endmodule

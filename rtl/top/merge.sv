@@ -41,6 +41,7 @@ module merge (
   logic [3:0]  candidate;
   logic [3:0]  older [4];
   logic [3:0]  oldest;
+  logic [3:0]  stale_pick;
   logic [3:0]  aged;
   logic [3:0]  late;
   logic        complete;
@@ -123,9 +124,20 @@ module merge (
   assign complete = &(candidate | ~lane_enable);
   assign forward = forward_ready & (|oldest) & (complete | (|(oldest & aged)));
 
+  // Drop one old-epoch head a cycle, lowest lane first, so that the drop
+  // counter sees every single.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      pop[k] = stale[k] | (forward & oldest[k]);
+      stale_pick[k] = stale[k];
+      for (int j = 0; j < k; j++) begin
+        stale_pick[k] = stale_pick[k] & ~stale[j];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      pop[k] = stale_pick[k] | (forward & oldest[k]);
     end
   end
 
@@ -200,8 +212,8 @@ module merge (
     end else begin
       sg_credit <= pop;
       st_taken <= pop;
-      st_epoch_drop_lane <= stale;
-      st_epoch_drop <= |stale;
+      st_epoch_drop_lane <= stale_pick;
+      st_epoch_drop <= |stale_pick;
       st_late <= forward & oldest_late;
     end
   end

@@ -23,6 +23,7 @@ module spi_slave (
   logic        shift_rst_n;
   logic        cs_n_sampled;
   logic        armed;
+  logic        select_rst_n;
 
   logic [6:0]  edge_count;
   logic [30:0] shift_in;
@@ -73,7 +74,14 @@ module spi_slave (
   end
 
   // hold the shift logic in reset while deselected, or from the pins in test mode
-  assign shift_rst_n = test_mode ? rst_n : (rst_n & armed & ~spi_cs_n);
+  assign select_rst_n = rst_n & armed & ~spi_cs_n;
+
+  test_mux u_reset_bypass (
+    .func_in(select_rst_n),
+    .test_in(rst_n),
+    .select_test(test_mode),
+    .out(shift_rst_n)
+  );
 
   // count edges and shift MOSI in
   always_ff @(posedge sclk or negedge shift_rst_n) begin

@@ -1,0 +1,197 @@
+Melanite-CP design review
+=========================
+
+The plan was reviewed before design work against the requirements only, by
+working concrete cases through it. A second review of the plan added six
+cases. Each finding below has the fix that the specification now holds and
+the test or run that covers it. Test names are the testbench runs as they
+appear in the sign-off configuration (``lane`` or ``melanite`` bench, then
+the run's plusargs).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Four links at full rate need 0.4 singles a cycle from the merge. With a
+       registered ready at both ends a take costs 4 to 6 cycles, and a third
+       of the singles are dropped.
+     - high
+     - Each lane pushes on credit into a 4-entry FIFO at the merge.
+     - TBD
+   * - R2
+     - Registered valid and ready let the merge take one single twice and
+       lose the one behind it.
+     - high
+     - ``sg_valid`` is a one-cycle push that costs a credit, ``sg_credit``
+       returns one, and the lane starts with 4 credits.
+     - TBD
+   * - R3
+     - Offsets reorder singles inside a lane (1300 then 800 on lane 0, 805 on
+       lane 2, W = 10), and the pair 800/805 is lost when 805 is retired or
+       an unsigned difference rejects it.
+     - high
+     - Signed 20-bit difference, match on abs(d) within W, retire only when
+       d exceeds R, with R at least W plus the offset span. The timestamp
+       LSB is 125 ps.
+     - TBD
+   * - R4
+     - With one lane disabled or silent, every head waits out the hold-off,
+       and about 70% of singles are dropped.
+     - medium
+     - Only enabled lanes count, and the wait is the single's age from its
+       arrival stamp.
+     - TBD
+   * - R5
+     - At 90 to 95% link load, events queue in the modules for up to 95
+       cycles, so disorder exceeds one frame time and singles arrive late.
+     - medium
+     - The modules must start a frame within 1.5 us of the timestamp, and
+       the hold-off (12 bits, reset value 256 cycles) follows from it.
+     - TBD
+   * - R6
+     - Bypass "when the buffer is empty" lets a later single overwrite or
+       overtake an earlier one.
+     - medium
+     - Bypass only when the buffer is empty, no read is in flight and the
+       output register is free or being emptied.
+     - TBD
+   * - R7
+     - An SPI map read granted in the cycle of a pipeline read swaps their
+       data or stalls a pipeline that has no ready.
+     - medium
+     - The pipeline always wins, and SPI waits for an idle cycle of that
+       memory.
+     - TBD
+   * - R8
+     - A calibration word written as two SPI writes lets an event read the
+       new gain with the old offset.
+     - medium
+     - A staging register and one memory write when the low word arrives.
+     - TBD
+   * - R9
+     - A reset of the SPI logic by ``spi_cs_n`` loses a write that the core
+       has not taken, and a synchronized release loses the first bits after
+       ``rst_n``.
+     - medium
+     - Shift logic reset asynchronously by ``spi_cs_n`` high or ``rst_n``
+       low. The request toggle and holding register are reset by ``rst_n``
+       alone.
+     - TBD
+   * - R10
+     - BIST started with singles still waiting lets March data leave as a
+       single, and an SPI map write during BIST is acknowledged and lost.
+     - medium
+     - Start refused unless every lane is disabled and idle, ``A_MEN`` held
+       low around each ``A_BIST_EN`` change, SPI memory access refused
+       during BIST, pointers reset at the end.
+     - TBD
+   * - R11
+     - The output pad into 10 pF leaves 0.29 ns of the 1.0 ns window, and a
+       launch from the center column adds more skew than that.
+     - medium
+     - Each output bit launched from a flop beside its pad, ``out_clk``
+       forwarded through a matched cell beside its pad, one balanced branch.
+     - TBD
+   * - R12
+     - MISO shifted on the falling edge misses the 45% budget by about
+       0.6 ns.
+     - medium
+     - MISO changes just after the rising edge and has a full period.
+     - TBD
+   * - R13
+     - The keep-out and lane 1 leave the west link strip no edge with the
+       south band.
+     - medium
+     - Lane columns raised to leave a channel above the keep-out, and the
+       west supply pads placed facing the keep-out.
+     - TBD
+   * - R14
+     - ``sync`` under traffic clears the merge while old-epoch events are in
+       flight, so old singles pair in the new epoch.
+     - medium
+     - Each event carries an epoch tag from the receiver, and the merge
+       drops old-epoch singles.
+     - TBD
+   * - R15
+     - Counting the bound at the lane input register leaves the crossing
+       out.
+     - low
+     - The bound counts from presentation on ``ev_*``.
+     - TBD
+   * - R16
+     - An SPI clear meeting a hardware increment has no stated outcome.
+     - low
+     - The event is counted, so the counter reads 1, and a status bit stays
+       set.
+     - TBD
+   * - R17
+     - The 6-bit depth ratio was compared against 8-bit thresholds.
+     - low
+     - Thresholds of 6 bits in the calibration word.
+     - TBD
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An event with an old timestamp that enters the core just after the
+       ``sync`` edge gets the new epoch, counts as newer than every new
+       single and blocks its lane.
+     - high
+     - Events entering during the guard time after the edge (``SYNC_GUARD``,
+       reset value 192 cycles) get the old epoch tag and are dropped at the
+       merge.
+     - TBD
+   * - S2
+     - A window entry survives a quiet period of a whole timestamp period
+       and pairs with a single 2^20 counts later.
+     - medium
+     - The window is cleared after ``WIN_IDLE`` cycles with no forwarded
+       single.
+     - TBD
+   * - S3
+     - The merge releases a backlog at one single a cycle after a long
+       hold-off, and the pair FIFO overflows below the rated pair rate.
+     - medium
+     - The merge forwards only while the pair FIFO has room for a pair from
+       every single in flight.
+     - TBD
+   * - S4
+     - A 10-bit arrival stamp wraps, so the age never reaches a hold-off
+       above 1,023 and a head can wait 1,024 extra cycles.
+     - medium
+     - The arrival stamp is 16 bits in the buffer word and ``sg_data``, and
+       the hold-off is 12 bits.
+     - TBD
+   * - S5
+     - After ``rst_n`` rises in mid-transfer, the SPI takes the rest of the
+       bits as a new command.
+     - medium
+     - The SPI shift logic stays in reset until the core clock has sampled
+       ``spi_cs_n`` high.
+     - TBD
+   * - S6
+     - The epoch was listed as a static lane setting, although it must travel
+       with each event.
+     - medium
+     - ``ev_stamp`` and ``ev_epoch`` are lane ports captured with
+       ``ev_valid``.
+     - TBD
