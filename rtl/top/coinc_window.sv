@@ -23,8 +23,7 @@ module coinc_window #(
   output logic        st_pair,
   output logic        st_multiple,
   output logic        st_overflow,
-  output logic        st_pair_drop,
-  output logic        empty
+  output logic        st_pair_drop
 );
 
   localparam int LAST = WINDOW_DEPTH - 1;
@@ -247,6 +246,5 @@ module coinc_window #(
     end
   end
 
-  assign empty = ~(|entry_valid) & ~single_valid & ~pair_valid;
 
 endmodule

@@ -591,7 +591,6 @@ module melanite (
     .fwd_epoch(fwd_epoch),
     .st_late(merge_late),
     .st_epoch_drop(merge_epoch_drop),
-    .st_epoch_drop_lane(),
     .st_taken(lane_taken),
     .empty(merge_empty)
   );
@@ -618,8 +617,7 @@ module melanite (
     .st_pair(window_pair),
     .st_multiple(window_multiple),
     .st_overflow(window_overflow),
-    .st_pair_drop(pair_drop),
-    .empty()
+    .st_pair_drop(pair_drop)
   );
 
   // send the pairs

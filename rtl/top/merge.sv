@@ -22,7 +22,6 @@ module merge (
   output logic        fwd_epoch,
   output logic        st_late,
   output logic        st_epoch_drop,
-  output logic [3:0]  st_epoch_drop_lane,
   output logic [3:0]  st_taken,
   output logic        empty
 );
@@ -206,13 +205,11 @@ module merge (
     if (!rst_n) begin
       sg_credit <= 4'b0000;
       st_taken <= 4'b0000;
-      st_epoch_drop_lane <= 4'b0000;
       st_epoch_drop <= 1'b0;
       st_late <= 1'b0;
     end else begin
       sg_credit <= pop;
       st_taken <= pop;
-      st_epoch_drop_lane <= stale_pick;
       st_epoch_drop <= |stale_pick;
       st_late <= forward & oldest_late;
     end
