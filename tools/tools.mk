@@ -1,0 +1,35 @@
+# Tool commands of the make flow
+
+# Synthesis: $(call synthesize,TOP,RESET,RTL,SDC,NETLIST,STAGES,LOG)
+synthesize = SYNTH_TOP='$(1)' SYNTH_RESET='$(2)' SYNTH_RTL='$(3)' SYNTH_SDC='$(4)' SYNTH_OUT='$(5)' SYNTH_STAGES='$(6)' \
+	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_LEFS='$(SYNTH_LEFS)' SYNTH_DONT_USE='$(DONT_USE)' \
+	SYNTH_THREADS=$(THREADS) SYNTH_SDC_DIR='$(SDC_HELPER_DIR)' \
+	gatesyn tools/synth.tcl > $(7) 2>&1
+
+# Cell counts of a synthesized netlist: $(call count_cells,REPORT,SUMMARY)
+count_cells = awk -f tools/cell_counts.awk $(1) > $(2)
+
+# Reference of the RTL for the equivalence check, without the outputs that
+# the netlist doesn't compare: $(call equivalence_reference,TOP,RTL,REFERENCE,LOG,REMOVED)
+equivalence_reference = gatesyn ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --remove-port ,$(5)) \
+	--findings $(3).findings -o $(3) $(2) > $(4) 2>&1
+
+# Copy of a netlist without the outputs that the check doesn't compare:
+# $(call equivalence_netlist,NETLIST,COPY,REMOVED)
+equivalence_netlist = awk -v ports='$(3)' -f tools/drop_ports.awk $(1) > $(2)
+
+# Equivalence job from the template, with inputs held at constants such as
+# {scan_en: 0}: $(call equivalence_job,TOP,REFERENCE,NETLIST,STAGES,JOB,CONSTANTS)
+equivalence_job = sed -e 's|@TOP@|$(1)|g' -e 's|@REFERENCE@|$(2)|g' -e 's|@NETLIST@|$(3)|g' \
+	-e 's|@STAGES@|$(4)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(SYNTH_LIBS))|g' \
+	-e 's|@CONSTANTS@|$(or $(6),{})|g' -e 's|@THREADS@|$(THREADS)|g' tools/equiv_job.yaml.in > $(5)
+
+# Equivalence check, run in its own real folder: $(call equivalence,FOLDER,JOB,LOG)
+equivalence = ( cd $(1) && eqcheck --config $(2) > $(3) 2>&1 )
+
+# Layout step: $(call layout,SCRIPT,LOG)
+layout = laypnr -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
+
+
+comma := ,
+space := $(subst ,, )
