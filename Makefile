@@ -1,0 +1,240 @@
+# Melanite-CP build
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := lane
+.SHELLFLAGS := -e -o pipefail -c
+THREADS := 4
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+
+# Kit views. The layout reads the flow platform's technology and cell views,
+# the ones that sign-off reads a DEF with, and the PDK's Liberty.
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
+CELL_SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_TYP_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_FAST_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+WIRE_RC := $(PLATFORM)/setRC.tcl
+EXTRACTION_RULES := $(PLATFORM)/IHP_rcx_patterns.rules
+
+# The SDC sources the port budget procedures of the sign-off command
+SDC_HELPER_DIR := /opt/signoff
+
+# Pads and the bus holder never serve as logic, and scan flops are swapped in
+# after the floorplan
+DONT_USE := sg13g2_IOPad* sg13g2_sighold sg13g2_sdf*
+
+# Lane design
+LANE := build/lane
+LANE_MACROS := RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+LANE_MACRO_LEFS := $(foreach macro,$(LANE_MACROS),$(PLATFORM)/lef/$(macro).lef)
+LANE_MACRO_SLOW_LIBS := $(foreach macro,$(LANE_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+LANE_LEFS := $(TECH_LEF) $(CELL_LEF) $(LANE_MACRO_LEFS)
+LANE_SLOW_LIBS := $(CELL_SLOW_LIB) $(LANE_MACRO_SLOW_LIBS)
+
+# The macros' fast views are characterized at -55 C
+LANE_TYP_LIBS := $(CELL_TYP_LIB) $(foreach macro,$(LANE_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+LANE_FAST_LIBS := $(CELL_FAST_LIB) $(foreach macro,$(LANE_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+LANE_RTL ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/lane.json"))["files"]))' 2>/dev/null), \
+	$(wildcard rtl/common/*.sv rtl/lane/*.sv))
+LANE_FUNC_SDC := constraints/lane/func.sdc constraints/lane/boundary.sdc constraints/lane/ports.sdc
+LANE_FLOW := tools/tools.mk flow/lib/flow.tcl flow/lib/scan.tcl flow/lane/setup.tcl
+
+# Content stamps. A stage runs again only when the digest of its input files
+# and settings differs from the one that it recorded, or an output is missing.
+STAMPS := build/stamps
+digest = { printf '%s\n' '$(2)'; sha256sum $(1) </dev/null; } | sha256sum | cut -d' ' -f1
+unchanged = [ -f $(STAMPS)/$(1) ] && ls $(3) >/dev/null 2>&1 && [ "$$($(call digest,$(2),$(4)))" = "$$(cat $(STAMPS)/$(1))" ]
+record = mkdir -p $(STAMPS) && $(call digest,$(2),$(3)) > $(STAMPS)/$(1)
+show_log = { echo "$(1) failed, last lines of $(2):"; tail -n 30 $(2); exit 1; }
+
+# Layout steps read their inputs from the environment
+lane_flow_env = FLOW_LEFS='$(LANE_LEFS)' FLOW_LIBS='$(LANE_SLOW_LIBS)' FLOW_SDC='$(LANE_FUNC_SDC)' \
+	FLOW_RC='$(WIRE_RC)' FLOW_RCX='$(EXTRACTION_RULES)' FLOW_OUT='$(LANE)' FLOW_NETLIST='$(LANE)/synth/lane.v'
+
+.PHONY: lane lane-synth lane-equiv lane-equiv-place lane-floorplan lane-place lane-cts lane-route lane-eco lane-abstract lane-picture lane-early clean-lane FORCE
+FORCE:
+
+# Lane through placement, with both equivalence checks and the picture
+lane: lane-equiv lane-place lane-equiv-place lane-picture
+
+# Synthesis at the slow corner, macros' views last
+$(LANE)/synth/lane.v lane-equiv: SYNTH_LIBS = $(LANE_SLOW_LIBS)
+$(LANE)/synth/lane.v lane-equiv: SYNTH_LEFS = $(LANE_LEFS)
+LANE_SYNTH_INPUTS := $(LANE_RTL) $(LANE_FUNC_SDC) tools/tools.mk tools/synth.tcl tools/cell_counts.awk $(LANE_SLOW_LIBS) $(LANE_LEFS)
+LANE_SYNTH_SETTINGS := $(DONT_USE) $(THREADS)
+lane-synth: $(LANE)/synth/lane.v
+	@cat $(LANE)/synth/lane.counts.txt
+$(LANE)/synth/lane.v: FORCE
+	@if $(call unchanged,lane-synth,$(LANE_SYNTH_INPUTS),$@,$(LANE_SYNTH_SETTINGS)); then \
+	  echo "lane-synth: up to date"; \
+	else \
+	  echo "lane-synth: synthesizing lane from $(words $(LANE_RTL)) files"; \
+	  rm -rf $(LANE)/synth && mkdir -p $(LANE)/synth; \
+	  start=$$(date +%s); \
+	  $(call synthesize,lane,rst_n,$(LANE_RTL),$(LANE_FUNC_SDC),$@,$(LANE)/synth/stages,$(LANE)/synth/synth.log) \
+	    || $(call show_log,lane-synth,$(LANE)/synth/synth.log); \
+	  $(call count_cells,$(LANE)/synth/lane.cells.txt,$(LANE)/synth/lane.counts.txt); \
+	  echo "lane-synth: done in $$(( $$(date +%s) - start )) s"; \
+	  $(call record,lane-synth,$(LANE_SYNTH_INPUTS),$(LANE_SYNTH_SETTINGS)); \
+	fi
+
+# Equivalence of the synthesized netlist with the RTL. The checker refuses
+# paths through links, so it runs in the real build folder.
+LANE_EQUIV := $(LANE)/equivalence
+LANE_EQUIV_INPUTS := $(LANE_RTL) $(LANE)/synth/lane.v tools/tools.mk tools/equiv_job.yaml.in $(LANE_SLOW_LIBS)
+lane-equiv: $(LANE)/synth/lane.v FORCE
+	@if $(call unchanged,lane-equiv,$(LANE_EQUIV_INPUTS),$(LANE_EQUIV)/report.json,$(THREADS)); then \
+	  echo "lane-equiv: up to date (passed)"; \
+	else \
+	  echo "lane-equiv: proving the synthesized lane equal to its RTL"; \
+	  rm -rf $(LANE_EQUIV) && mkdir -p $(LANE_EQUIV)/in; \
+	  start=$$(date +%s); \
+	  $(call equivalence_reference,lane,$(LANE_RTL),$(LANE_EQUIV)/in/reference.v,$(LANE_EQUIV)/reference.log) \
+	    || $(call show_log,lane-equiv reference,$(LANE_EQUIV)/reference.log); \
+	  cp $(LANE)/synth/lane.v $(LANE_EQUIV)/in/lane.v; \
+	  cp -r $(LANE)/synth/stages $(LANE_EQUIV)/in/stages; \
+	  $(call equivalence_job,lane,in/reference.v,in/lane.v,in/stages,$(LANE_EQUIV)/job.yaml); \
+	  $(call equivalence,$$(realpath $(LANE_EQUIV)),job.yaml,run.log) \
+	    && echo "lane-equiv: pass in $$(( $$(date +%s) - start )) s" \
+	    || { status=$$?; echo "lane-equiv: FAIL with exit $$status"; tail -n 30 $(LANE_EQUIV)/run.log; exit 1; }; \
+	  $(call record,lane-equiv,$(LANE_EQUIV_INPUTS),$(THREADS)); \
+	fi
+
+# Equivalence of the placed netlist, with its scan chains, with the RTL. Shift
+# is held off, and the scan outputs, which the RTL ties low, are compared in
+# neither design.
+LANE_EQUIV_PLACE := $(LANE)/equivalence_place
+LANE_EQUIV_PLACE_INPUTS := $(LANE_RTL) $(LANE)/place.v tools/tools.mk tools/equiv_job.yaml.in tools/drop_ports.awk $(LANE_SLOW_LIBS)
+$(LANE)/place.v: $(LANE)/place.odb
+lane-equiv-place: SYNTH_LIBS = $(LANE_SLOW_LIBS)
+lane-equiv-place: $(LANE)/place.v FORCE
+	@if $(call unchanged,lane-equiv-place,$(LANE_EQUIV_PLACE_INPUTS),$(LANE_EQUIV_PLACE)/report.json,$(THREADS)); then \
+	  echo "lane-equiv-place: up to date (passed)"; \
+	else \
+	  echo "lane-equiv-place: proving the placed lane equal to its RTL"; \
+	  rm -rf $(LANE_EQUIV_PLACE) && mkdir -p $(LANE_EQUIV_PLACE)/in; \
+	  start=$$(date +%s); \
+	  $(call equivalence_reference,lane,$(LANE_RTL),$(LANE_EQUIV_PLACE)/in/reference.v,$(LANE_EQUIV_PLACE)/reference.log,scan_out) \
+	    || $(call show_log,lane-equiv-place reference,$(LANE_EQUIV_PLACE)/reference.log); \
+	  $(call equivalence_netlist,$(LANE)/place.v,$(LANE_EQUIV_PLACE)/in/lane.v,scan_out); \
+	  cp -r $(LANE)/synth/stages $(LANE_EQUIV_PLACE)/in/stages; \
+	  $(call equivalence_job,lane,in/reference.v,in/lane.v,in/stages,$(LANE_EQUIV_PLACE)/job.yaml,{scan_en: 0}); \
+	  $(call equivalence,$$(realpath $(LANE_EQUIV_PLACE)),job.yaml,run.log) \
+	    && echo "lane-equiv-place: pass in $$(( $$(date +%s) - start )) s" \
+	    || { status=$$?; echo "lane-equiv-place: FAIL with exit $$status"; tail -n 30 $(LANE_EQUIV_PLACE)/run.log; exit 1; }; \
+	  $(call record,lane-equiv-place,$(LANE_EQUIV_PLACE_INPUTS),$(THREADS)); \
+	fi
+
+# Floorplan, pins, scan flops and grid
+LANE_FLOORPLAN_INPUTS := $(LANE)/synth/lane.v $(LANE_FUNC_SDC) $(LANE_FLOW) flow/lane/floorplan.tcl $(LANE_LEFS) $(LANE_SLOW_LIBS)
+lane-floorplan: $(LANE)/floorplan.odb
+$(LANE)/floorplan.odb: $(LANE)/synth/lane.v FORCE
+	@if $(call unchanged,lane-floorplan,$(LANE_FLOORPLAN_INPUTS),$@ $(LANE)/floorplan.def,$(THREADS)); then \
+	  echo "lane-floorplan: up to date"; \
+	else \
+	  echo "lane-floorplan: floorplan, pins, scan flops and grid"; \
+	  start=$$(date +%s); \
+	  $(lane_flow_env) $(call layout,flow/lane/floorplan.tcl,$(LANE)/floorplan.log) \
+	    || $(call show_log,lane-floorplan,$(LANE)/floorplan.log); \
+	  echo "lane-floorplan: done in $$(( $$(date +%s) - start )) s"; \
+	  $(call record,lane-floorplan,$(LANE_FLOORPLAN_INPUTS),$(THREADS)); \
+	fi
+
+# Global placement, scan stitching, repair and detailed placement
+LANE_PLACE_INPUTS := $(LANE)/floorplan.odb $(LANE_FUNC_SDC) $(LANE_FLOW) flow/lane/place.tcl $(LANE_SLOW_LIBS)
+lane-place: $(LANE)/place.odb
+	@for report in place place_func; do echo "$$report:"; sed -n '/== report_wns/,/== report_check_types/p' $(LANE)/$$report.rpt | grep -v '^==' | grep . | sed 's/^/  /'; done
+$(LANE)/place.odb: $(LANE)/floorplan.odb FORCE
+	@if $(call unchanged,lane-place,$(LANE_PLACE_INPUTS),$@ $(LANE)/place.def,$(THREADS)); then \
+	  echo "lane-place: up to date"; \
+	else \
+	  echo "lane-place: placement, scan chains and repair"; \
+	  start=$$(date +%s); \
+	  $(lane_flow_env) $(call layout,flow/lane/place.tcl,$(LANE)/place.log) \
+	    || $(call show_log,lane-place,$(LANE)/place.log); \
+	  echo "lane-place: done in $$(( $$(date +%s) - start )) s"; \
+	  $(call record,lane-place,$(LANE_PLACE_INPUTS),$(THREADS)); \
+	fi
+
+# Clock tree and routing
+LANE_CTS_INPUTS := $(LANE)/place.odb $(LANE_FUNC_SDC) $(LANE_FLOW) flow/lane/cts.tcl $(LANE_SLOW_LIBS)
+lane-cts: $(LANE)/cts.odb
+$(LANE)/cts.odb: $(LANE)/place.odb FORCE
+	@if $(call unchanged,lane-cts,$(LANE_CTS_INPUTS),$@,$(THREADS)); then \
+	  echo "lane-cts: up to date"; \
+	else \
+	  echo "lane-cts: clock tree and repair"; \
+	  $(lane_flow_env) $(call layout,flow/lane/cts.tcl,$(LANE)/cts.log) || $(call show_log,lane-cts,$(LANE)/cts.log); \
+	  $(call record,lane-cts,$(LANE_CTS_INPUTS),$(THREADS)); \
+	fi
+
+LANE_ROUTE_INPUTS := $(LANE)/cts.odb $(LANE_FUNC_SDC) $(LANE_FLOW) flow/lane/route.tcl $(LANE_SLOW_LIBS)
+lane-route: $(LANE)/route.odb
+$(LANE)/route.odb: $(LANE)/cts.odb FORCE
+	@if $(call unchanged,lane-route,$(LANE_ROUTE_INPUTS),$@,$(THREADS)); then \
+	  echo "lane-route: up to date"; \
+	else \
+	  echo "lane-route: global and detailed routing"; \
+	  $(lane_flow_env) $(call layout,flow/lane/route.tcl,$(LANE)/route.log) || $(call show_log,lane-route,$(LANE)/route.log); \
+	  $(call record,lane-route,$(LANE_ROUTE_INPUTS),$(THREADS)); \
+	fi
+
+LANE_ECO_INPUTS := $(LANE)/route.odb $(LANE_FUNC_SDC) $(LANE_FLOW) flow/lane/eco.tcl $(LANE_SLOW_LIBS) $(LANE_ECO)
+lane-eco: $(LANE)/eco.odb
+$(LANE)/eco.odb: $(LANE)/route.odb FORCE
+	@if $(call unchanged,lane-eco,$(LANE_ECO_INPUTS),$@,$(THREADS)); then \
+	  echo "lane-eco: up to date"; \
+	else \
+	  echo "lane-eco: change $(or $(LANE_ECO),none) on the routed lane"; \
+	  FLOW_ECO='$(LANE_ECO)' $(lane_flow_env) $(call layout,flow/lane/eco.tcl,$(LANE)/eco.log) || $(call show_log,lane-eco,$(LANE)/eco.log); \
+	  $(call record,lane-eco,$(LANE_ECO_INPUTS),$(THREADS)); \
+	fi
+
+# Abstract and timing views of the routed lane for the top, one session a
+# corner, from the constraints without the boundary's drivers and loads
+LANE_ABSTRACT := $(LANE)/abstract
+LANE_VIEW_SDC := $(filter-out constraints/lane/boundary.sdc,$(LANE_FUNC_SDC))
+LANE_ABSTRACT_INPUTS := $(LANE)/route.odb $(LANE_VIEW_SDC) $(LANE_FLOW) flow/lane/abstract.tcl \
+	$(LANE_SLOW_LIBS) $(LANE_TYP_LIBS) $(LANE_FAST_LIBS)
+lane_view = FLOW_VIEW_SDC='$(LANE_VIEW_SDC)' FLOW_LIBS='$(2)' FLOW_VIEW=$(LANE_ABSTRACT)/lane_$(1).lib $(3) \
+	$(call layout,flow/lane/abstract.tcl,$(LANE_ABSTRACT)/$(1).log) || $(call show_log,lane-abstract $(1),$(LANE_ABSTRACT)/$(1).log)
+lane-abstract: $(LANE_ABSTRACT)/lane.lef
+$(LANE_ABSTRACT)/lane.lef: $(LANE)/route.odb FORCE
+	@if $(call unchanged,lane-abstract,$(LANE_ABSTRACT_INPUTS),$@ $(LANE_ABSTRACT)/lane_*.lib,$(THREADS)); then \
+	  echo "lane-abstract: up to date"; \
+	else \
+	  echo "lane-abstract: abstract and timing views at three corners"; \
+	  rm -rf $(LANE_ABSTRACT) && mkdir -p $(LANE_ABSTRACT); \
+	  $(lane_flow_env) $(call lane_view,slow_1p08V_125C,$(LANE_SLOW_LIBS),FLOW_VIEW_LEF=$@); \
+	  $(lane_flow_env) $(call lane_view,typ_1p20V_25C,$(LANE_TYP_LIBS)); \
+	  $(lane_flow_env) $(call lane_view,fast_1p32V_m40C,$(LANE_FAST_LIBS)); \
+	  $(call record,lane-abstract,$(LANE_ABSTRACT_INPUTS),$(THREADS)); \
+	fi
+
+# Picture of the placed lane
+lane-picture: $(LANE)/lane_placed.png
+$(LANE)/lane_placed.png: $(LANE)/place.odb FORCE
+	@if $(call unchanged,lane-picture,$(LANE)/place.def flow/lib/picture.tcl,$@,); then \
+	  echo "lane-picture: up to date"; \
+	else \
+	  echo "lane-picture: drawing $@"; \
+	  FLOW_LEFS='$(LANE_LEFS)' PICTURE_DEF=$(LANE)/place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -threads $(THREADS) -no_init -no_splash -exit flow/lib/picture.tcl > $(LANE)/picture.log 2>&1 \
+	    || $(call show_log,lane-picture,$(LANE)/picture.log); \
+	  $(call record,lane-picture,$(LANE)/place.def flow/lib/picture.tcl,); \
+	fi
+
+# Early sign-off of the constraints on the placed lane
+lane-early: $(LANE)/place.odb
+	signoff run -j $(THREADS) signoff/lane.toml --early $(LANE)/place.def --out build/signoff/lane.early
+
+clean-lane:
+	rm -rf $(LANE) $(STAMPS)/lane-*
+
+# Chip top
+-include flow/melanite.mk

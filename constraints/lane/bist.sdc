@@ -1,0 +1,18 @@
+# Lane BIST mode
+
+# Core clock. The March runs at the functional rate with no exceptions, and
+# its controls enter through the lane's own registers, so this mode times the
+# same paths as functional operation.
+create_clock -name clk -period 10.0 [get_ports clk]
+set_clock_uncertainty -setup 0.3 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test mode and scan shift are off while the March runs.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]

@@ -1,0 +1,33 @@
+# Lane settings
+
+source flow/lib/flow.tcl
+source flow/lib/scan.tcl
+
+set design lane
+
+# Macros
+set map_master RM_IHPSG13_1P_1024x16_c2_bm_bist
+set calibration_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set buffer_master RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# Signal layers, with TopMetal1 left to the grid
+set signal_layers Metal2-Metal5
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# Test controls, held by each mode and free in the layout steps
+set mode_controls {test_mode scan_en}
+
+# Scan flops and chains
+set scan_map {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_cells [dict values $scan_map]
+set scan_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
+set scan_enable scan_en
+
+# The first stage of every synchronizer is named meta in its wrapper.
+set scan_avoid_end {*.meta$*}

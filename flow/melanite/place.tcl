@@ -1,0 +1,181 @@
+# Melanite placement
+
+source flow/melanite/setup.tcl
+
+load_stage pdn
+set block [ord::get_db_block]
+
+# Swap the top's flops for scan flops, keeping their places, regions and
+# fixed output flops. Their scan enable is the one that the lanes get, which
+# the RTL gates with test_mode.
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set enable [[[$block findInst u_lane0] findITerm scan_en] getNet]
+if {$enable eq "NULL"} { error "place: the lanes' scan enable is not connected" }
+set flops {}
+foreach inst [$block getInsts] {
+  if {[dict exists $scan_twins [[$inst getMaster] getName]]} { lappend flops $inst }
+}
+foreach inst $flops {
+  set status [$inst getPlacementStatus]
+  set group [$inst getGroup]
+  set twin [[ord::get_db] findMaster [dict get $scan_twins [[$inst getMaster] getName]]]
+  set inst [scan_replace_instance $inst $twin]
+  [$inst findITerm SCE] connect $enable
+  if {$group ne "NULL"} { $group addInst $inst }
+  if {$status eq "FIRM"} { $inst setPlacementStatus FIRM }
+}
+puts "place: [llength $flops] flops swapped for scan flops, enable [$enable getName]"
+global_connect
+save_stage scan
+
+# Keep the nets between the pads and the chip ports as they are. Their 10 pF
+# board load lies beyond the pads' Liberty limits, which repair would
+# otherwise answer with buffers outside the pads.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set_dont_touch [get_nets [[$bterm getNet] getName]]
+}
+
+# Place globally
+global_placement -timing_driven -density $place_density
+save_stage global
+
+# Stitch the chain segments by location. Segment c enters on the pad of
+# link{c/2}_data[c%2], runs through one eighth of the top's scan flops and
+# leaves into scan_in[c%2] of lane c/2. The west half of the flops feeds
+# lanes 0 and 1, the east half lanes 2 and 3, each half cut into four bands
+# from north to south.
+set scan_cells [dict values $scan_twins]
+set chain_flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $scan_cells} { lappend chain_flops $inst }
+}
+
+# A synchronizer's first stage travels with its second stage and is
+# stitched right before it, so that it feeds no other flop.
+proc second_stage {inst} {
+  if {![string match {*meta*} [$inst getName]]} { return NULL }
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} { return NULL }
+  set next NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" &&
+        [[[$iterm getInst] getMaster] getName] in $::scan_cells} {
+      set next [$iterm getInst]
+    }
+  }
+  return $next
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Units of one flop, or of a first stage and its second stage
+set follows {}
+foreach inst $chain_flops {
+  set next [second_stage $inst]
+  if {$next ne "NULL"} { dict set follows $next $inst }
+}
+set units {}
+foreach inst $chain_flops {
+  if {[dict exists $follows $inst]} continue
+  set unit [list $inst]
+  set next [second_stage $inst]
+  if {$next ne "NULL"} { lappend unit $next }
+  lassign [center $inst] x y
+  lappend units [list $x $y $unit]
+}
+
+# Cut a list of units, sorted, into parts of nearly equal flop counts
+proc cut_units {units parts} {
+  set total 0
+  foreach unit $units { incr total [llength [lindex $unit 2]] }
+  set result {}
+  set part {}
+  set count 0
+  set index 1
+  foreach unit $units {
+    lappend part $unit
+    incr count [llength [lindex $unit 2]]
+    if {$index < $parts && $count * $parts >= $total * $index} {
+      lappend result $part
+      set part {}
+      incr index
+    }
+  }
+  lappend result $part
+  return $result
+}
+
+lassign [cut_units [lsort -integer -index 0 $units] 2] west east
+set bands {}
+foreach half [list $west $east] {
+  foreach part [cut_units [lsort -integer -decreasing -index 1 $half] 4] { lappend bands $part }
+}
+
+# Order a band's flops in a serpentine of 40 um rows, starting at the pad's side
+set row_height [dbu 40.0]
+set lengths {}
+for {set c 0} {$c < $scan_segments} {incr c} {
+  set link [expr {$c / 2}]
+  set bit [expr {$c % 2}]
+  set west_side [expr {$link < 2}]
+  set keyed {}
+  foreach unit [lindex $bands $c] {
+    lassign $unit x y members
+    set row [expr {($y / $row_height)}]
+    set along [expr {($row % 2) == $west_side ? -$x : $x}]
+    lappend keyed [list $row $along $members]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -decreasing -index 0 $keyed]
+
+  # Thread the chain from the pad's net to the lane's scan input
+  set pad [$block findInst [pad_of_port "link${link}_data\[$bit\]"]]
+  set previous [[$pad findITerm p2c] getNet]
+  set count 0
+  foreach item $keyed {
+    foreach inst [lindex $item 2] {
+      [$inst findITerm SCD] connect $previous
+      set q [$inst findITerm Q]
+      set previous [$q getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+        $q connect $previous
+      }
+      incr count
+    }
+  }
+  set scan_in [[$block findInst u_lane$link] findITerm "scan_in\[$bit\]"]
+  set old [$scan_in getNet]
+  $scan_in disconnect
+  if {$old ne "NULL"} { scan_remove_dead $old }
+  $scan_in connect $previous
+  lappend lengths $count
+  puts "place: segment $c from link${link}_data\[$bit\] into u_lane$link/scan_in\[$bit\] through $count flops"
+}
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+puts "place: segments of $shortest to $longest flops"
+save_stage stitch
+
+# Place in detail, then repair setup on the placed wires
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+save_stage place
+
+# Report placed timing at the slow corner
+estimate_parasitics -placement
+report_stage place

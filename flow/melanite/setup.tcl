@@ -1,0 +1,80 @@
+# Melanite setup
+
+source flow/lib/flow.tcl
+source flow/lib/scan.tcl
+
+# Floorplan settings, in microns. The core is a whole number of sites and
+# rows, and its lower left corner lies on the site and track grid.
+set core_x 240.00
+set core_y 241.92
+set core_sites 4848
+set core_rows 492
+set die_margin 240.0
+set keepout_size 300.0
+set south_band 350.0
+set receiver_strip 70.0
+set lane_gap 30.0
+set target_utilization 52.0
+
+# Window region, sized from the cells of the window at this density
+set window_prefix u_coinc_window
+set window_density 0.55
+
+# Placement settings
+set place_density 0.60
+
+# Scan settings: top chain segments, each entering on a link data pad and
+# leaving into one scan input of a lane
+set scan_segments 8
+
+# Signal routing layers
+set signal_layers Metal2-TopMetal1
+
+# Sizes in database units
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc microns {units} {
+  return [expr {double($units) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+# Core and keep-out boxes in microns
+proc core_box {} {
+  set core [[ord::get_db_block] getCoreArea]
+  return [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+}
+
+proc keepout_box {} {
+  lassign [core_box] x0 y0
+  return [list $x0 $y0 [expr {$x0 + $::keepout_size}] [expr {$y0 + $::keepout_size}]]
+}
+
+# Instances of the lane, by master
+proc lane_instances {} {
+  return [lsort [lmap inst [instances_of_master lane] { $inst getName }]]
+}
+
+# Instances whose names begin with a prefix, in either hierarchy separator
+proc instances_under {prefix} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match "${prefix}.*" $name] || [string match "${prefix}/*" $name]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Pad of a chip port: the pad cell on the port's net
+proc pad_of_port {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL"} { error "pads: no port $port" }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] in {PAD PAD_INPUT PAD_OUTPUT PAD_INOUT PAD_POWER}} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  error "pads: port $port reaches no pad"
+}

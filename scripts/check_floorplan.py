@@ -1,0 +1,557 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check of a placed DEF against the flow's settings."""
+
+import argparse
+import re
+import sys
+
+SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"}
+SUPPLY_MASTERS = {"VDD": "sg13g2_IOPadVdd", "VSS": "sg13g2_IOPadVss",
+                  "IOVDD": "sg13g2_IOPadIOVdd", "IOVSS": "sg13g2_IOPadIOVss"}
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lefs(paths):
+    """Size, class and pin directions of each macro."""
+    macros = {}
+    for path in paths:
+        name = None
+        pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                macros[name] = {"size": (0.0, 0.0), "class": "", "pins": {}}
+            elif name is None:
+                continue
+            elif words[0] == "CLASS" and pin is None:
+                macros[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif words[0] == "SIZE":
+                macros[name]["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1]
+                macros[name]["pins"][pin] = "INOUT"
+            elif words[0] == "DIRECTION" and pin is not None:
+                macros[name]["pins"][pin] = words[1]
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == name:
+                    name = None
+    return macros
+
+
+def statements(text):
+    """The '- ... ;' statements of a DEF section."""
+    body = re.sub(r"#[^\n]*", "", text)
+    for part in re.split(r";\s*\n", body):
+        part = part.strip()
+        if part.startswith("-"):
+            yield part[1:].split()
+
+
+def section(text, name):
+    match = re.search(r"^%s\b[^\n]*\n(.*?)^END %s" % (name, name), text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {}
+    design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) for v in re.search(r"DIEAREA\s*\(\s*(-?\d+) (-?\d+)\s*\)\s*\(\s*(-?\d+) (-?\d+)", text).groups()]
+    design["die"] = die
+    rows = []
+    for match in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count_x, count_y, step_x, step_y = (int(v) for v in match.groups())
+        rows.append((x, y, x + count_x * max(step_x, 1), y + count_y * max(step_y, 1)))
+    design["rows"] = rows
+    components = {}
+    for words in statements(section(text, "COMPONENTS")):
+        name, master = words[0], words[1]
+        entry = {"master": master, "at": None, "orient": None, "status": None}
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                entry["at"] = (int(words[index + 2]), int(words[index + 3]))
+                entry["orient"] = words[index + 5]
+                entry["status"] = word
+        components[name] = entry
+    design["components"] = components
+    pins = {}
+    for words in statements(section(text, "PINS")):
+        net = words[words.index("NET") + 1] if "NET" in words else words[0]
+        use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
+        pins[words[0]] = {"net": net, "use": use}
+    design["pins"] = pins
+    nets = {}
+    wires = []
+    for words in statements(section(text, "NETS")):
+        name = words[0]
+        connections = []
+        index = 1
+        while index < len(words) and words[index] == "(":
+            connections.append((words[index + 1], words[index + 2]))
+            index += 4
+        nets[name] = connections
+        wires.extend((name, layer, box) for layer, box in route_segments(words[index:]))
+    design["nets"] = nets
+    design["wires"] = wires
+    special = []
+    for words in statements(section(text, "SPECIALNETS")):
+        special.extend((words[0], layer, box) for layer, box in route_segments(words))
+    design["special"] = special
+    blockages = []
+    for words in statements(section(text, "BLOCKAGES")):
+        joined = " ".join(words)
+        kind = words[1] if words[0] == "LAYER" else "PLACEMENT"
+        for match in re.finditer(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", joined):
+            blockages.append((kind, tuple(int(v) for v in match.groups())))
+    design["blockages"] = blockages
+    return design
+
+
+def route_segments(words):
+    """Layer and bounding box of each wire and via of a routed net."""
+    layer = None
+    last = None
+    half = 0
+    index = 0
+    while index < len(words):
+        word = words[index]
+        if word in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD") and index + 1 < len(words):
+            layer = words[index + 1]
+            last = None
+            half = 0
+            index += 2
+            if index < len(words) and re.match(r"^\d+$", words[index]):
+                half = int(words[index]) // 2
+                index += 1
+            continue
+        if word == "(" and layer is not None and index + 3 < len(words) and words[index + 3] == ")":
+            x = last[0] if words[index + 1] == "*" else int(words[index + 1])
+            y = last[1] if words[index + 2] == "*" else int(words[index + 2])
+            start = last if last is not None else (x, y)
+            yield layer, (min(start[0], x) - half, min(start[1], y) - half, max(start[0], x) + half, max(start[1], y) + half)
+            last = (x, y)
+            index += 4
+            continue
+        if word == "RECT" and layer is not None and last is not None:
+            box = [int(words[index + 2]), int(words[index + 3]), int(words[index + 6]), int(words[index + 7])]
+            yield layer, (last[0] + box[0], last[1] + box[1], last[0] + box[2], last[1] + box[3])
+            index += 9
+            continue
+        index += 1
+
+
+def size_of(design, macros, name):
+    entry = design["components"][name]
+    width, height = macros[entry["master"]]["size"]
+    dbu = design["dbu"]
+    width, height = round(width * dbu), round(height * dbu)
+    if entry["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return width, height
+
+
+def box_of(design, macros, name):
+    x, y = design["components"][name]["at"]
+    width, height = size_of(design, macros, name)
+    return (x, y, x + width, y + height)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+class Checker:
+    def __init__(self):
+        self.failures = 0
+
+    def result(self, name, passed, detail):
+        print("%s  %-22s %s" % ("PASS" if passed else "FAIL", name, detail))
+        if not passed:
+            self.failures += 1
+
+
+def area_um2(design, macros, names):
+    total = 0.0
+    for name in names:
+        width, height = macros[design["components"][name]["master"]]["size"]
+        total += width * height
+    return total
+
+
+def is_core_cell(macros, master):
+    kind = macros[master]["class"]
+    return kind.startswith("CORE") and "SPACER" not in kind and "ANTENNACELL" not in kind
+
+
+def sram_names(design):
+    return [n for n, e in design["components"].items() if e["master"].startswith("RM_IHPSG13")]
+
+
+def check_layers(check, design):
+    bad = [(net, layer) for net, layer, _ in design["wires"] if layer not in SIGNAL_LAYERS and not layer.startswith("Via") and not layer.startswith("TopVia")]
+    routed = len(design["wires"])
+    check.result("signal_layers", not bad,
+                 "%d signal wire segments, %d outside Metal1 to TopMetal1%s" %
+                 (routed, len(bad), "" if not bad else " (e.g. %s on %s)" % bad[0]))
+
+
+def connections_by_pin(design):
+    table = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            table[(inst, pin)] = net
+    return table
+
+
+def trace_chain(design, macros, start_net, is_end):
+    """Flops from a net through SCD pins, across buffer trees, until is_end(net) names the end."""
+    pin_net = connections_by_pin(design)
+    count = 0
+    net = start_net
+    visited = set()
+    while True:
+        # Search the buffer tree below the net for the next scan input or the end
+        queue = [net]
+        found = None
+        while queue and found is None:
+            current = queue.pop(0)
+            if current in visited:
+                continue
+            visited.add(current)
+            end = is_end(current)
+            if end:
+                return count, end
+            for inst, pin in design["nets"].get(current, []):
+                if inst == "PIN":
+                    continue
+                master = design["components"][inst]["master"]
+                if pin == "SCD":
+                    found = inst
+                    break
+                if re.match(r"sg13g2_(buf|inv|dlygate)", master) and macros[master]["pins"].get(pin) == "INPUT":
+                    outputs = [p for p, d in macros[master]["pins"].items() if d == "OUTPUT"]
+                    queue.append(pin_net.get((inst, outputs[0])))
+        if found is None:
+            return count, None
+        count += 1
+        net = pin_net.get((found, "Q"))
+
+
+def check_chains(check, design, macros, chains, balance):
+    lengths = []
+    for name, start, is_end in chains:
+        count, end = trace_chain(design, macros, start, is_end)
+        if end is None:
+            check.result("chain_" + name, False, "%d flops traced from net %s, no end reached" % (count, start))
+        else:
+            print("      chain %s: %d flops into %s" % (name, count, end))
+        lengths.append(count if end else 0)
+    spread = (max(lengths) - min(lengths)) / max(max(lengths), 1)
+    check.result("chains", len(lengths) == len(chains) and min(lengths) > 0 and spread <= balance,
+                 "%d chains of %d to %d flops, spread %.1f%% (limit %.0f%%)" %
+                 (len(lengths), min(lengths), max(lengths), 100 * spread, 100 * balance))
+
+
+def parse_pad_order(path):
+    """Edge lists of the pad order table in the interface document."""
+    text = open(path).read()
+    part = text[text.index("Pad order"):]
+    part = part[:part.index("Test mode")]
+    edges = {}
+    current = None
+    for line in part.splitlines():
+        match = re.match(r"^(west|east|north|south)\s+(.*)$", line)
+        if match:
+            current = match.group(1)
+            edges[current] = match.group(2)
+        elif current and line.startswith("       ") and line.strip() and not line.startswith("====="):
+            edges[current] += " " + line.strip()
+        elif line.startswith("====="):
+            current = None
+    group = re.search(r"A link group is (.*?), so", text, re.S).group(1)
+    group_names = [g.strip() for g in re.split(r",| and ", group.replace("\n", " ")) if g.strip()]
+    result = {}
+    for edge, items in edges.items():
+        names = []
+        for item in [i.strip() for i in items.split(",")]:
+            match = re.match(r"^(link\d) group$", item)
+            span = re.match(r"^``(\w+)\[(\d+)\]`` to ``\w+\[(\d+)\]``$", item)
+            if match:
+                names.extend(expand_group(match.group(1), group_names))
+            elif span:
+                names.extend("%s[%d]" % (span.group(1), bit) for bit in range(int(span.group(2)), int(span.group(3)) + 1))
+            else:
+                names.append(item.strip("`"))
+        result[edge] = names
+    return result
+
+
+def expand_group(link, group):
+    names = []
+    for item in group:
+        span = re.match(r"^``(\w+)\[(\d+)\]`` to ``\w+\[(\d+)\]``$", item.strip())
+        if span:
+            names.extend("%s_%s[%d]" % (link, span.group(1), bit) for bit in range(int(span.group(2)), int(span.group(3)) + 1))
+        elif item.strip():
+            names.append("%s_%s" % (link, item.strip("` ")))
+    return names
+
+
+def pad_edge(design, macros, name):
+    """Edge of a pad, from its long side, and its place along the edge."""
+    x0, y0, x1, y1 = box_of(design, macros, name)
+    die = design["die"]
+    if x1 - x0 > y1 - y0:
+        edge = "west" if x0 - die[0] < die[2] - x1 else "east"
+        return edge, (y0 + y1) / 2
+    edge = "south" if y0 - die[1] < die[3] - y1 else "north"
+    return edge, (x0 + x1) / 2
+
+
+def check_pads(check, design, macros, order):
+    pad_of_port = {}
+    for port, info in design["pins"].items():
+        for inst, pin in design["nets"].get(info["net"], []):
+            if inst != "PIN" and pin == "pad":
+                pad_of_port[port] = inst
+    placed = {}
+    for name, entry in design["components"].items():
+        if macros[entry["master"]]["class"].startswith("PAD") and "SPACER" not in macros[entry["master"]]["class"] and entry["at"]:
+            edge, along = pad_edge(design, macros, name)
+            placed.setdefault(edge, []).append((along, name))
+    supply_of = {v: k for k, v in SUPPLY_MASTERS.items()}
+    port_of_pad = {v: k for k, v in pad_of_port.items()}
+    wrong = []
+    for edge, names in order.items():
+        seen = [n for _, n in sorted(placed.get(edge, []))]
+        found = [port_of_pad.get(n, supply_of.get(design["components"][n]["master"], "?")) for n in seen]
+        if found != names:
+            wrong.append("%s: %d pads, first difference at %s" %
+                         (edge, len(found), next((i for i, (a, b) in enumerate(zip(found, names)) if a != b), min(len(found), len(names)))))
+    total = sum(len(v) for v in placed.values())
+    check.result("pad_order", not wrong and total == 88,
+                 "%d pads on four edges%s" % (total, "" if not wrong else "; " + "; ".join(wrong)))
+
+
+def check_keepout(check, design, macros, box):
+    cells = [n for n, e in design["components"].items() if e["at"] and overlaps(box_of(design, macros, n), box)]
+    rows = [r for r in design["rows"] if overlaps(r, box)]
+    wires = [w for w in design["wires"] if w[1] != "TopMetal2" and overlaps(w[2], box)]
+    special = [w for w in design["special"] if w[1] != "TopMetal2" and not w[1].startswith("TopVia2") and overlaps(w[2], box)]
+    covering = [kind for kind, b in design["blockages"] if b[0] <= box[0] and b[1] <= box[1] and b[2] >= box[2] and b[3] >= box[3]]
+    placement = "PLACEMENT" in covering
+    layers = set(covering)
+    detail = "%d cells, %d rows, %d signal and %d supply shapes below TopMetal2" % (len(cells), len(rows), len(wires), len(special))
+    if cells:
+        detail += " (e.g. %s)" % cells[0]
+    check.result("keepout", not cells and not rows and not wires and not special, detail)
+    missing = sorted(SIGNAL_LAYERS - layers)
+    check.result("keepout_blockages", placement and not missing,
+                 "placement blockage %s, routing blockages missing on %s" % ("present" if placement else "missing", missing or "none"))
+
+
+def check_top_metal2(check, design):
+    """The kit's TM2.bR: 5 um between TopMetal2 lines over 5 um wide that run side by side for over 50 um."""
+    dbu = design["dbu"]
+    shapes = sorted({w[2] for w in design["special"] if w[1] == "TopMetal2"})
+    wide = [b for b in shapes if min(b[2] - b[0], b[3] - b[1]) > 5 * dbu]
+    close = 0
+    example = None
+    for i, a in enumerate(wide):
+        for b in wide[i + 1:]:
+            if b[0] > a[2] + 5 * dbu:
+                break
+            gap_x = max(b[0] - a[2], a[0] - b[2])
+            gap_y = max(b[1] - a[3], a[1] - b[3])
+            run_x = min(a[2], b[2]) - max(a[0], b[0])
+            run_y = min(a[3], b[3]) - max(a[1], b[1])
+            if (0 < gap_y < 5 * dbu and run_x > 50 * dbu) or (0 < gap_x < 5 * dbu and run_y > 50 * dbu):
+                close += 1
+                example = example or (a, b)
+    check.result("top_metal2_spacing", close == 0,
+                 "%d wide TopMetal2 supply shapes, %d pairs closer than 5 um along over 50 um%s" %
+                 (len(wide), close, "" if not example else " (e.g. %s and %s)" % example))
+
+
+def check_top(check, args, settings, design, macros):
+    dbu = design["dbu"]
+    core_x = float(settings["core_x"])
+    core_y = float(settings["core_y"])
+    core_w = int(settings["core_sites"]) * 0.48
+    core_h = int(settings["core_rows"]) * 3.78
+    size = float(settings["keepout_size"])
+    rows_x = min(r[0] for r in design["rows"]) / dbu
+    rows_y = min(r[1] for r in design["rows"]) / dbu
+    check.result("core_origin", abs(rows_x - core_x) < 0.01 and abs(rows_y - core_y) < 0.01,
+                 "rows start at %.2f %.2f, settings give %.2f %.2f" % (rows_x, rows_y, core_x, core_y))
+    keepout = tuple(round(v * dbu) for v in (core_x, core_y, core_x + size, core_y + size))
+
+    # Utilization: the top's cells, and each lane's cells and SRAMs, over the core
+    top_cells = [n for n, e in design["components"].items() if is_core_cell(macros, e["master"])]
+    top_area = area_um2(design, macros, top_cells)
+    lanes = sorted(n for n, e in design["components"].items() if e["master"] == "lane")
+    if args.lane_def:
+        lane = read_def(args.lane_def)
+        lane_cells = [n for n, e in lane["components"].items() if is_core_cell(macros, e["master"])]
+        lane_area = area_um2(lane, macros, lane_cells) + area_um2(lane, macros, sram_names(lane))
+        source = args.lane_def
+    elif args.lane_area:
+        lane_area = args.lane_area
+        source = "the given lane area"
+    else:
+        check.result("utilization", False, "no lane DEF or lane area given")
+        lane_area = None
+    if lane_area is not None:
+        utilization = 100 * (top_area + len(lanes) * lane_area) / (core_w * core_h)
+        target = float(settings["target_utilization"])
+        check.result("utilization", abs(utilization - target) <= args.util_tolerance,
+                     "%.1f%% (target %.0f%% +- %.0f): top cells %.0f um2, %d lanes of %.0f um2 from %s, core %.0f x %.0f um" %
+                     (utilization, target, args.util_tolerance, top_area, len(lanes), lane_area, source, core_w, core_h))
+
+    check_keepout(check, design, macros, keepout)
+    check_pads(check, design, macros, parse_pad_order(args.pad_order))
+
+    # Lanes: the west column as drawn, the east column mirrored about the vertical axis
+    middle = (design["die"][0] + design["die"][2]) / 2
+    wrong = []
+    for name in lanes:
+        x0, _, x1, _ = box_of(design, macros, name)
+        expected = "N" if (x0 + x1) / 2 < middle else "FN"
+        if design["components"][name]["orient"] != expected:
+            wrong.append("%s %s (want %s)" % (name, design["components"][name]["orient"], expected))
+    check.result("macro_orientation", len(lanes) == 4 and not wrong,
+                 "%d lanes%s" % (len(lanes), "" if not wrong else ": " + ", ".join(wrong)))
+
+    # Chain segments from the link data pads into the lanes' scan inputs
+    pin_net = connections_by_pin(design)
+    pad_of_port = {}
+    for port, info in design["pins"].items():
+        for inst, pin in design["nets"].get(info["net"], []):
+            if inst != "PIN" and pin == "pad":
+                pad_of_port[port] = inst
+    chains = []
+    for c in range(int(settings["scan_segments"])):
+        lane, bit = c // 2, c % 2
+        start = pin_net.get((pad_of_port["link%d_data[%d]" % (lane, bit)], "p2c"))
+        target = "u_lane%d/scan_in[%d]" % (lane, bit)
+        scan_in = pin_net.get(("u_lane%d" % lane, "scan_in[%d]" % bit))
+
+        def is_end(net, scan_in=scan_in, target=target):
+            return target if net == scan_in else None
+        chains.append(("segment%d" % c, start, is_end))
+    check_chains(check, design, macros, chains, args.balance)
+    check_layers(check, design)
+    check_top_metal2(check, design)
+
+
+def check_lane(check, args, settings, design, macros):
+    dbu = design["dbu"]
+    die = design["die"]
+
+    # Utilization: cells and SRAMs over the core rows' extent
+    rows = design["rows"]
+    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
+    cells = [n for n, e in design["components"].items() if is_core_cell(macros, e["master"])]
+    srams = sram_names(design)
+    utilization = 100 * (area_um2(design, macros, cells) + area_um2(design, macros, srams)) / core_area
+    check.result("utilization", abs(utilization - args.target_util) <= args.util_tolerance,
+                 "%.1f%% (target %.0f%% +- %.0f) with %d cells and %d SRAMs" %
+                 (utilization, args.target_util, args.util_tolerance, len(cells), len(srams)))
+
+    # SRAM pins, on the bottom edge of the drawn macro, face the logic: more room
+    # on the pin side than on the far side
+    wrong = []
+    for name in srams:
+        x0, y0, x1, y1 = box_of(design, macros, name)
+        orient = design["components"][name]["orient"]
+        room = {"below": y0 - core[1], "above": core[3] - y1}
+        pin_side = {"N": "below", "FN": "below", "S": "above", "FS": "above"}.get(orient)
+        if pin_side is None:
+            wrong.append("%s %s" % (name, orient))
+            continue
+        far_side = "above" if pin_side == "below" else "below"
+        if room[pin_side] <= room[far_side] or room[pin_side] < 20 * dbu:
+            wrong.append("%s pins %s with %.0f um there" % (name, pin_side, room[pin_side] / dbu))
+    check.result("macro_orientation", len(srams) == 3 and not wrong,
+                 "%d SRAMs%s" % (len(srams), "" if not wrong else ": " + "; ".join(wrong)))
+
+    # Pin sides: events from the west, singles to the east
+    text = open(args.def_file).read()
+    sides = {}
+    for words in statements(section(text, "PINS")):
+        joined = " ".join(words)
+        match = re.search(r"PLACED \( (-?\d+) (-?\d+) \)", joined) or re.search(r"FIXED \( (-?\d+) (-?\d+) \)", joined)
+        if match:
+            x, y = int(match.group(1)), int(match.group(2))
+            distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+            sides[words[0]] = min(distances, key=distances.get)
+    wrong = [p for p, s in sides.items() if (p.startswith("ev_") and s != "west") or (p.startswith("sg_") and s != "east")]
+    events = [p for p in sides if p.startswith("ev_")]
+    singles = [p for p in sides if p.startswith("sg_")]
+    check.result("pin_sides", events and singles and not wrong,
+                 "%d event pins west, %d single pins east%s" % (len(events), len(singles), "" if not wrong else ", wrong: " + ", ".join(wrong[:4])))
+
+    # Two chains, each from scan_in[i] to scan_out[i]
+    chains = []
+    for bit in range(args.chains):
+        start = design["pins"]["scan_in[%d]" % bit]["net"]
+        out_net = design["pins"]["scan_out[%d]" % bit]["net"]
+
+        def is_end(net, out_net=out_net, bit=bit):
+            return "scan_out[%d]" % bit if net == out_net else None
+        chains.append(("chain%d" % bit, start, is_end))
+    check_chains(check, design, macros, chains, args.balance)
+    check_layers(check, design)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", choices=("top", "lane"), required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--settings", help="the level's flow setup with its floorplan settings")
+    parser.add_argument("--pad-order", help="the interface document with the pad order (top)")
+    parser.add_argument("--lane-def", help="placed lane, whose cells and SRAMs count into the top's utilization")
+    parser.add_argument("--lane-area", type=float, help="cell and SRAM area of one lane, when no lane DEF is given")
+    parser.add_argument("--target-util", type=float, default=52.0, help="lane utilization target in percent")
+    parser.add_argument("--util-tolerance", type=float, default=3.0, help="in percentage points")
+    parser.add_argument("--chains", type=int, default=2, help="lane chains")
+    parser.add_argument("--balance", type=float, default=0.05, help="largest chain length spread")
+    args = parser.parse_args()
+
+    print("check_floorplan: %s level, %s" % (args.level, args.def_file))
+    macros = read_lefs(args.lef)
+    design = read_def(args.def_file)
+    missing = sorted({e["master"] for e in design["components"].values()} - set(macros))
+    check = Checker()
+    if missing:
+        check.result("views", False, "no LEF for %s" % ", ".join(missing))
+        return 1
+    try:
+        if args.level == "top":
+            settings = read_settings(args.settings)
+            check_top(check, args, settings, design, macros)
+        else:
+            check_lane(check, args, {}, design, macros)
+    except (KeyError, ValueError, IndexError) as error:
+        check.result("run", False, "stopped on %s: %s" % (type(error).__name__, error))
+    print("check_floorplan: %s" % ("pass" if check.failures == 0 else "%d checks failed" % check.failures))
+    return 1 if check.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,160 @@
+include = "signoff/melanite.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/melanite/synth/melanite.v"
+def = "build/melanite/route.def"
+gds = "build/melanite/melanite.gds"
+
+# Pad views beside the kit's cells
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/melanite/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/melanite/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/melanite/shift.sdc"]
+
+# Hardened lane, placed four times
+[[macro]]
+name = "lane"
+lef = "build/lane/abstract/lane.lef"
+gds = "build/lane/lane.gds"
+lib = { slow = "build/lane/abstract/lane_slow_1p08V_125C.lib", typical = "build/lane/abstract/lane_typ_1p20V_25C.lib", fast = "build/lane/abstract/lane_fast_1p32V_m40C.lib" }
+report = "build/signoff/lane/report.json"
+
+# SRAMs inside the lanes
+[[macro]]
+name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Scan: the top's flops are swapped for scan flops after the floorplan and
+# stitched after global placement. The chains use existing pads.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = []
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow"
+
+# Scan shift at the tester: inputs driven up to 4 ns after the clock edge,
+# outputs sampled at the next edge, both at the pins
+[[timing.port]]
+name = "link*_data"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "link*_frame"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "spi_cs_n"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "spi_mosi"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "out_data"
+modes = ["shift"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "out_frame"
+modes = ["shift"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "spi_miso"
+modes = ["shift"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 0.0]
+
+# Interrupt level, settled within one core period at the pin
+[[timing.port]]
+name = "irq"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.0]
+
+# Output pads into the board's 10 pF, beyond the pads' Liberty limits
+[[timing.macro_pin]]
+name = ["u_pad_ring.u_pad_out_*/pad", "u_pad_ring.u_pad_spi_miso/pad", "u_pad_ring.u_pad_irq/pad"]
+reason = "the board load of 10 pF lies within the output pads' delay tables but above their max_capacitance"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "chip reset, released through a synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed, so the tester drives every reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["sync"]
+reason = "outside pin, synchronized to clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+reason = "outside pin, synchronized to clk so that the SPI shift logic leaves reset after the core has seen it high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx*.event_toggle", "u_rx*.error_toggle"]
+reason = "link receiver toggles into the core clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx*.g_holding*"]
+reason = "event holding registers, loaded by the core side after the event toggle is synchronized"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spi_slave.write_toggle", "u_spi_slave.read_toggle", "u_spi_slave.read_ack_toggle"]
+reason = "SPI request and acknowledge toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi_slave.write_addr_hold", "u_spi_slave.write_data_hold", "u_spi_slave.read_addr_hold", "u_spi_slave.read_data_hold"]
+reason = "SPI holding registers, read after the toggle that follows them is synchronized"
