@@ -269,8 +269,8 @@ That is 173 cycles. The hold-off register has 12 bits, and its reset value of
 Coincidence window
 ------------------
 
-The window holds ``WINDOW_DEPTH`` entries in flops, in the order in which
-they were inserted. Each entry holds a single, a valid flag and a paired flag.
+The window holds ``WINDOW_DEPTH`` entries in flops (12, see Size), in the
+order in which they were inserted. Each entry holds a single, a valid flag and a paired flag.
 
 For each forwarded single S, each valid entry E computes in one cycle the
 signed 20-bit difference d = t(S) - t(E). E matches when |d| <= W, E is from
@@ -388,6 +388,40 @@ lane. A frame in progress is lost. After ``rst_n`` rises the SPI shift logic
 stays in reset until the core clock has sampled ``spi_cs_n`` high, so the
 rest of a transfer that began in reset is ignored. The first transfer may
 start 100 ns after ``rst_n`` rises, with ``spi_cs_n`` high until then.
+
+Size
+----
+
+The cell counts below come from synthesis at the slow corner with every
+register kept, buffers and ties left out, for the trial netlist (run
+``trial-1`` in the run table). The unit figures of the top come from
+synthesis of each unit alone, so they add up to slightly less than the top's
+own count.
+
+==========================================  ========  ===========
+Unit                                        Planned   Synthesized
+==========================================  ========  ===========
+lane (each of four)                         5,000     4,752
+link receivers (4)                          2,000     2,324
+merge with its four input FIFOs             3,000     3,086
+coincidence window at 12, pair FIFO         5,000     4,382
+output link                                 (above)   538
+SPI, registers, BIST controller, resets     3,000     about 7,000
+pads                                        \-        88
+top, whole                                  13,000    17,662
+chip (top and four lanes)                   33,000    36,670
+==========================================  ========  ===========
+
+``WINDOW_DEPTH`` is set to 12, the end of the accepted range nearest to
+32,000 cells. A depth of 16 adds about 870 cells. The chip still exceeds
+32,000 by 15%, mostly because the register block holds 32 counters of 32 bits
+(about 3,800 cells with their read multiplexer). The estimates above replace
+the plan's, and no function was cut to meet the figure.
+
+At a depth of 12 the window holds every single of the last 12 forwarded. At
+four full-rate links (0.4 singles a cycle) and the reset value of R
+(400 counts, 5 cycles), about two singles are live, so the depth is not a
+limit at the rated load.
 
 Memory BIST
 -----------

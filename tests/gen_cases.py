@@ -812,11 +812,11 @@ def top_offsets():
             "offsets over the whole signed 14-bit range (span %d counts), R = W + span = %d and a hold-off "
             "of %d cycles (the specification's sum with this offset span, plus room for queues). Offsets "
             "reorder singles inside a lane, so some singles are late. No group of singles within W holds more "
-            "than two, and fewer than 16 singles lie within 1.25 R, so the window never overflows. The "
+            "than two, and fewer than %d singles lie within 1.25 R, so the window never overflows. The "
             "pairs equal those on time-sorted singles except for the late flag (pair bit 10, "
             "bit 2 of the 88-bit word); pairs.hex and the late counter follow the merge's order, in which the "
             "oldest head of the lane queues goes first. Used by the top testbench."
-            % (gap, "{:,}".format(duration), span, retention, holdoff))
+            % (gap, "{:,}".format(duration), span, retention, holdoff, model.WINDOW_DEPTH))
     return top_case("top_offsets", text, writes, memories, frames, 0, in_order=False, order="heads",
                     checks=[check])
 

@@ -1,7 +1,7 @@
 // Coincidence window
 
 module coinc_window #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,
