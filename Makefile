@@ -56,7 +56,7 @@ show_log = { echo "$(1) failed, last lines of $(2):"; tail -n 30 $(2); exit 1; }
 lane_flow_env = FLOW_LEFS='$(LANE_LEFS)' FLOW_LIBS='$(LANE_SLOW_LIBS)' FLOW_SDC='$(LANE_FUNC_SDC)' \
 	FLOW_RC='$(WIRE_RC)' FLOW_RCX='$(EXTRACTION_RULES)' FLOW_OUT='$(LANE)' FLOW_NETLIST='$(LANE)/synth/lane.v'
 
-.PHONY: lane lane-synth lane-equiv lane-equiv-place lane-floorplan lane-place lane-cts lane-route lane-eco lane-abstract lane-picture lane-early clean-lane FORCE
+.PHONY: lane-check lane lane-synth lane-equiv lane-equiv-place lane-floorplan lane-place lane-cts lane-route lane-eco lane-abstract lane-picture lane-early clean-lane FORCE
 FORCE:
 
 # Lane through placement, with both equivalence checks and the picture
@@ -237,4 +237,9 @@ clean-lane:
 	rm -rf $(LANE) $(STAMPS)/lane-*
 
 # Chip top
+# Floorplan and scan targets of the placed lane
+lane-check: $(LANE)/place.odb
+	python3 scripts/check_floorplan.py --level lane --def $(LANE)/place.def \
+	  --settings flow/lane/setup.tcl --lef $(LANE_LEFS)
+
 -include flow/melanite.mk

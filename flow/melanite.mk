@@ -9,10 +9,9 @@ MELANITE_CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
 IO_LEF := $(PLATFORM)/lef/sg13g2_io.lef
 IO_SLOW_LIB := $(PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 
-# The lane is hardened, so the top reads its abstract and timing view. Until
-# the lane flow has written them, a view of the planned outline stands in.
-MELANITE_LANE_LEF ?= $(firstword $(wildcard $(LANE)/abstract/lane.lef) $(MELANITE)/lane_plan/lane.lef)
-MELANITE_LANE_LIB ?= $(firstword $(wildcard $(LANE)/abstract/lane_slow_1p08V_125C.lib) $(MELANITE)/lane_plan/lane.lib)
+# The lane is hardened, so the top reads its abstract and timing view
+MELANITE_LANE_LEF := $(LANE)/abstract/lane.lef
+MELANITE_LANE_LIB := $(LANE)/abstract/lane_slow_1p08V_125C.lib
 
 MELANITE_LEFS := $(MELANITE_TECH_LEF) $(MELANITE_CELL_LEF) $(IO_LEF) $(MELANITE_LANE_LEF)
 MELANITE_SLOW_LIBS := $(CELL_SLOW_LIB) $(IO_SLOW_LIB) $(MELANITE_LANE_LIB)
@@ -38,7 +37,7 @@ melanite-synth: $(MELANITE)/synth/melanite.v
 	@cat $(MELANITE)/synth/melanite.counts.txt
 $(MELANITE)/synth/melanite.v: SYNTH_LIBS := $(MELANITE_SLOW_LIBS)
 $(MELANITE)/synth/melanite.v: SYNTH_LEFS := $(MELANITE_LEFS)
-$(MELANITE)/synth/melanite.v: FORCE
+$(MELANITE)/synth/melanite.v: $(LANE)/abstract/lane.lef FORCE
 	@if $(call unchanged,melanite-synth,$(MELANITE_SYNTH_INPUTS),$@,$(MELANITE_SYNTH_SETTINGS)); then \
 	  echo "melanite-synth: up to date"; \
 	else \

@@ -468,9 +468,10 @@ def check_lane(check, args, settings, design, macros):
     cells = [n for n, e in design["components"].items() if is_core_cell(macros, e["master"])]
     srams = sram_names(design)
     utilization = 100 * (area_um2(design, macros, cells) + area_um2(design, macros, srams)) / core_area
-    check.result("utilization", abs(utilization - args.target_util) <= args.util_tolerance,
+    target = float(settings["target_utilization"])
+    check.result("utilization", abs(utilization - target) <= args.util_tolerance,
                  "%.1f%% (target %.0f%% +- %.0f) with %d cells and %d SRAMs" %
-                 (utilization, args.target_util, args.util_tolerance, len(cells), len(srams)))
+                 (utilization, target, args.util_tolerance, len(cells), len(srams)))
 
     # SRAM pins, on the bottom edge of the drawn macro, face the logic: more room
     # on the pin side than on the far side
@@ -527,7 +528,6 @@ def main():
     parser.add_argument("--pad-order", help="the interface document with the pad order (top)")
     parser.add_argument("--lane-def", help="placed lane, whose cells and SRAMs count into the top's utilization")
     parser.add_argument("--lane-area", type=float, help="cell and SRAM area of one lane, when no lane DEF is given")
-    parser.add_argument("--target-util", type=float, default=52.0, help="lane utilization target in percent")
     parser.add_argument("--util-tolerance", type=float, default=3.0, help="in percentage points")
     parser.add_argument("--chains", type=int, default=2, help="lane chains")
     parser.add_argument("--balance", type=float, default=0.05, help="largest chain length spread")
@@ -546,7 +546,8 @@ def main():
             settings = read_settings(args.settings)
             check_top(check, args, settings, design, macros)
         else:
-            check_lane(check, args, {}, design, macros)
+            settings = read_settings(args.settings)
+            check_lane(check, args, settings, design, macros)
     except (KeyError, ValueError, IndexError) as error:
         check.result("run", False, "stopped on %s: %s" % (type(error).__name__, error))
     print("check_floorplan: %s" % ("pass" if check.failures == 0 else "%d checks failed" % check.failures))

@@ -10,6 +10,11 @@ set map_master RM_IHPSG13_1P_1024x16_c2_bm_bist
 set calibration_master RM_IHPSG13_1P_256x48_c2_bm_bist
 set buffer_master RM_IHPSG13_1P_512x64_c2_bm_bist
 
+# The three SRAMs set the outline and take 300,626 um2 of the 610,000 um2
+# core, so with the cells the lane is about 72% full. The chip's 52% counts
+# the whole top core, lanes included.
+set target_utilization 72.0
+
 # Signal layers, with TopMetal1 left to the grid
 set signal_layers Metal2-Metal5
 set pin_layer_horizontal Metal3
