@@ -56,7 +56,7 @@ show_log = { echo "$(1) failed, last lines of $(2):"; tail -n 30 $(2); exit 1; }
 lane_flow_env = FLOW_LEFS='$(LANE_LEFS)' FLOW_LIBS='$(LANE_SLOW_LIBS)' FLOW_SDC='$(LANE_FUNC_SDC)' \
 	FLOW_RC='$(WIRE_RC)' FLOW_RCX='$(EXTRACTION_RULES)' FLOW_OUT='$(LANE)' FLOW_NETLIST='$(LANE)/synth/lane.v'
 
-.PHONY: lane-check lane lane-synth lane-equiv lane-equiv-place lane-floorplan lane-place lane-cts lane-route lane-eco lane-abstract lane-picture lane-early clean-lane FORCE
+.PHONY: ci floorplan-check-test lane-check lane lane-synth lane-equiv lane-equiv-place lane-floorplan lane-place lane-cts lane-route lane-eco lane-abstract lane-picture lane-early clean-lane FORCE
 FORCE:
 
 # Lane through placement, with both equivalence checks and the picture
@@ -239,7 +239,17 @@ clean-lane:
 # Chip top
 # Floorplan and scan targets of the placed lane
 lane-check: $(LANE)/place.odb
-	python3 scripts/check_floorplan.py --level lane --def $(LANE)/place.def \
-	  --settings flow/lane/setup.tcl --lef $(LANE_LEFS)
+	python3 scripts/check_floorplan.py $(LANE_CHECK_ARGS)
+
+# Checks of every landing
+ci:
+	bash scripts/run_checks.sh scripts/ci_checks.txt
 
 -include flow/melanite.mk
+
+# The floorplan check, seen to fail on broken copies of both placed levels
+LANE_CHECK_ARGS = --level lane --def $(LANE)/place.def --settings flow/lane/setup.tcl --lef $(LANE_LEFS)
+floorplan-check-test: lane-check melanite-check
+	python3 tests/check_floorplan_bad_input.py --lane "$(LANE_CHECK_ARGS)" --top "$(MELANITE_CHECK_ARGS)"
+
+

@@ -114,10 +114,10 @@ $(MELANITE)/melanite_placed.png: $(MELANITE)/place.odb FORCE
 	fi
 
 # Floorplan and scan targets of the placed top
+MELANITE_CHECK_ARGS = --level top --def $(MELANITE)/place.def --settings flow/melanite/setup.tcl \
+	--lef $(MELANITE_LEFS) $(LANE_MACRO_LEFS) --lane-def $(LANE)/place.def --pad-order doc/interface.rst
 melanite-check: $(MELANITE)/place.odb
-	python3 scripts/check_floorplan.py --level top --def $(MELANITE)/place.def \
-	  --settings flow/melanite/setup.tcl --lef $(MELANITE_LEFS) $(LANE_MACRO_LEFS) \
-	  --lane-def $(LANE)/place.def --pad-order doc/interface.rst
+	python3 scripts/check_floorplan.py $(MELANITE_CHECK_ARGS)
 
 # Early sign-off of the constraints on the placed top
 melanite-early: $(MELANITE)/place.odb
