@@ -41,11 +41,19 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=latency",
-      "+test=random"
+      "+test=random +module=3",
+      "+test=credits",
+      "+test=bypass",
+      "+test=buffer_full",
+      "+test=energy_map",
+      "+test=thresholds",
+      "+test=memaccess",
+      "+test=bist",
+      "+test=reset"
     ]
   },
   "spec": "doc/specification.rst",
@@ -59,7 +67,9 @@
   "flow": {
     "config": "flow/lane/setup.tcl",
     "sdc": [
-      "constraints/lane/func.sdc"
+      "constraints/lane/func.sdc",
+      "constraints/lane/boundary.sdc",
+      "constraints/lane/ports.sdc"
     ]
   },
   "goal": null,
