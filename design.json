@@ -87,7 +87,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +spi_ns=20 +spi_bulk_ns=10",
+      "+test=coinc +spi_ns=20 +spi_bulk_ns=10",
+      "+test=bist +spi_ns=20 +spi_bulk_ns=10",
+      "+test=spi +spi_bulk_ns=20",
+      "+test=link +spi_ns=20 +spi_bulk_ns=10",
+      "+test=sync +spi_ns=20 +spi_bulk_ns=10",
+      "+test=reset +spi_ns=20 +spi_bulk_ns=10 +phase=3 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=offsets +spi_ns=20 +spi_bulk_ns=10",
+      "+test=lanes +spi_ns=20 +spi_bulk_ns=10",
+      "+test=load +spi_ns=20 +spi_bulk_ns=10",
+      "+test=holdoff +spi_ns=20 +spi_bulk_ns=10",
+      "+test=reset +spi_ns=20 +spi_bulk_ns=10 +phase=8 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/specification.rst",
@@ -95,7 +106,8 @@
   "macros": [
     "RM_IHPSG13_1P_1024x16_c2_bm_bist",
     "RM_IHPSG13_1P_256x48_c2_bm_bist",
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "lane"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -24,6 +24,7 @@ module spi_slave (
   logic        cs_n_sampled;
   logic        armed;
   logic        select_rst_n;
+  logic        transfer_armed;
 
   logic [6:0]  edge_count;
   logic [30:0] shift_in;
@@ -73,8 +74,10 @@ module spi_slave (
     end
   end
 
-  // hold the shift logic in reset while deselected, or from the pins in test mode
-  assign select_rst_n = rst_n & armed & ~spi_cs_n;
+  // Hold the shift logic in reset while deselected, or from the pins in test
+  // mode. The armed flag stays out of this reset so that the reset always
+  // asserts on an edge of rst_n or spi_cs_n.
+  assign select_rst_n = rst_n & ~spi_cs_n;
 
   test_mux u_reset_bypass (
     .func_in(select_rst_n),
@@ -93,6 +96,17 @@ module spi_slave (
         edge_count <= edge_count + 7'd1;
       end
       shift_in <= {shift_in[29:0], spi_mosi};
+    end
+  end
+
+  // A transfer counts only if the core had seen chip select high since reset
+  // when it began. The armed flag is settled by then, because it changes
+  // only while chip select is high or rst_n is low.
+  always_ff @(posedge sclk or negedge shift_rst_n) begin
+    if (!shift_rst_n) begin
+      transfer_armed <= 1'b0;
+    end else if (edge_count == 7'd0) begin
+      transfer_armed <= armed;
     end
   end
 
@@ -117,7 +131,7 @@ module spi_slave (
   always_ff @(posedge sclk or negedge shift_rst_n) begin
     if (!shift_rst_n) begin
       shift_out <= 32'd0;
-    end else if (edge_count == 7'd31 && command == COMMAND_READ) begin
+    end else if (edge_count == 7'd31 && command == COMMAND_READ && transfer_armed) begin
       shift_out <= read_acked ? read_data_hold : 32'd0;
     end else begin
       shift_out <= {shift_out[30:0], 1'b0};
@@ -135,12 +149,12 @@ module spi_slave (
       read_toggle <= 1'b0;
       read_addr_hold <= 16'd0;
     end else begin
-      if (edge_count == 7'd55 && command == COMMAND_WRITE) begin
+      if (edge_count == 7'd55 && command == COMMAND_WRITE && transfer_armed) begin
         write_toggle <= ~write_toggle;
         write_addr_hold <= address;
         write_data_hold <= {shift_in, spi_mosi};
       end
-      if (edge_count == 7'd23 && command == COMMAND_READ) begin
+      if (edge_count == 7'd23 && command == COMMAND_READ && transfer_armed) begin
         read_toggle <= ~read_toggle;
         read_addr_hold <= {shift_in[14:0], spi_mosi};
       end

@@ -1,0 +1,1897 @@
+// Melanite-CP chip testbench sequences
+
+`timescale 1ns / 1ps
+
+import melanite_tb_pkg::*;
+
+class melanite_bench;
+
+  virtual melanite_pins pins;
+
+  // Register map
+  localparam logic [15:0] R_ID = 16'h0000;
+  localparam logic [15:0] R_LANE_CTRL = 16'h0001;
+  localparam logic [15:0] R_LINK_CTRL = 16'h0002;
+  localparam logic [15:0] R_ENERGY_WIN = 16'h0003;
+  localparam logic [15:0] R_COINC_WIN = 16'h0004;
+  localparam logic [15:0] R_RETENTION = 16'h0005;
+  localparam logic [15:0] R_HOLDOFF = 16'h0006;
+  localparam logic [15:0] R_SYNC_GUARD = 16'h0007;
+  localparam logic [15:0] R_WIN_IDLE = 16'h0008;
+  localparam logic [15:0] R_IRQ_STATUS = 16'h0010;
+  localparam logic [15:0] R_IRQ_MASK = 16'h0011;
+  localparam logic [15:0] R_STATUS = 16'h0012;
+  localparam logic [15:0] R_MEM_CTRL = 16'h0020;
+  localparam logic [15:0] R_MEM_ADDR = 16'h0021;
+  localparam logic [15:0] R_MEM_WDATA_HI = 16'h0022;
+  localparam logic [15:0] R_MEM_WDATA_LO = 16'h0023;
+  localparam logic [15:0] R_MEM_READ = 16'h0024;
+  localparam logic [15:0] R_MEM_RDATA_LO = 16'h0025;
+  localparam logic [15:0] R_MEM_RDATA_HI = 16'h0026;
+  localparam logic [15:0] R_BIST_CTRL = 16'h0030;
+  localparam logic [15:0] R_BIST_STATUS = 16'h0031;
+  localparam logic [15:0] R_BIST_FAIL = 16'h0032;
+  localparam logic [15:0] R_BIST_CYCLES = 16'h0033;
+  localparam logic [15:0] C_LATE = 16'h0060;
+  localparam logic [15:0] C_EPOCH_DROP = 16'h0061;
+  localparam logic [15:0] C_FORWARDED = 16'h0062;
+  localparam logic [15:0] C_PAIRS = 16'h0063;
+  localparam logic [15:0] C_MULTIPLES = 16'h0064;
+  localparam logic [15:0] C_OVERFLOWS = 16'h0065;
+  localparam logic [15:0] C_PAIR_DROPS = 16'h0066;
+  localparam logic [15:0] C_SENT = 16'h0067;
+
+  // Lane counter offsets
+  localparam int L_ACCEPTED = 0;
+  localparam int L_MAP_REJECT = 1;
+  localparam int L_ENERGY_REJECT = 2;
+  localparam int L_BUFFER_DROP = 3;
+  localparam int L_TAKEN = 4;
+  localparam int L_FRAMING = 5;
+
+  localparam int MAX_EVENTS = 16384;
+  localparam int MAX_PAIRS = 16384;
+
+  // ------------------------------------------------------------------
+  // Bench state
+
+  string test_name = "";
+  int errors = 0;
+  int seed = 1;
+  int phase_step = 0;
+  real clk_period = 10.0;
+  real spi_period = 100.0;
+  real spi_bulk_period = 100.0;
+
+  // Bench copies of the chip's settings and memories
+  logic [15:0] map_image [4][1024];
+  logic [47:0] cal_image [4][256];
+  int set_e_low = 350;
+  int set_e_high = 650;
+  int set_window = 48;
+  int set_retention = 400;
+  int set_holdoff = 256;
+  int set_guard = 192;
+  int set_win_idle = 1024;
+  bit epoch = 1'b0;
+
+  // ------------------------------------------------------------------
+  // Reporting
+
+  function void fail(string message);
+    errors++;
+    if (errors <= 40) $display("BENCH FAIL [%s] %0.3f us: %s", test_name, $realtime / 1000.0, message);
+  endfunction
+
+  function void note(string message);
+    $display("[%s] %0.1f us: %s", test_name, $realtime / 1000.0, message);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Link transmitters
+
+  typedef struct packed {
+    logic [31:0] start;
+    logic [79:0] event_word;
+    logic [31:0] id;
+  } frame_t;
+
+  frame_t schedule_q [4][$];
+  longint link_cycle [4];
+  bit link_busy [4];
+  bit link_clock_on [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  real link_half [4] = '{5.001, 4.999, 5.000, 4.998};
+  int next_frame_id = 1;
+  realtime frame_start_time [int];
+  realtime frame_end_time [int];
+  bit frame_done [int];
+  int frame_link [int];
+  realtime last_frame_end = 0;
+
+  // Link k: its clock, and each byte launched on the falling edge, half a
+  // period before the chip samples it. Launching with the edge saves one
+  // simulator wake-up a cycle. The clock stops while link_clock_on is low.
+  task link_tx(int k);
+    int byte_index;
+    frame_t current;
+    real half;
+    real start;
+    bit stopped;
+    byte_index = 10;
+    stopped = 1'b0;
+    current = '0;
+    link_cycle[k] = 0;
+    link_busy[k] = 1'b0;
+    half = link_half[k];
+    start = 1.3 + 2.3 * k + 0.61 * phase_step;
+    while (start >= 10.0) start = start - 10.0;
+    #(start);
+    forever begin
+      if (!link_clock_on[k]) begin
+        stopped = 1'b1;
+        #(50.0);
+        continue;
+      end
+      if (stopped) begin
+        stopped = 1'b0;
+        #(start);
+      end
+      pins.link_clk[k] = 1'b1;
+      #(half);
+      pins.link_clk[k] = 1'b0;
+      link_cycle[k] = link_cycle[k] + 1;
+      if (schedule_q[k].size() > 0 && longint'(schedule_q[k][0].start) <= link_cycle[k]) begin
+        if (longint'(schedule_q[k][0].start) < link_cycle[k])
+          fail($sformatf("link %0d frame %0d scheduled in the past", k, schedule_q[k][0].id));
+        current = schedule_q[k].pop_front();
+        byte_index = 0;
+        frame_start_time[int'(current.id)] = $realtime;
+        link_busy[k] = 1'b1;
+      end
+      if (byte_index < 10) begin
+        pins.link_frame[k] = (byte_index == 0);
+        pins.link_data[k] = current.event_word[79 - 8 * byte_index -: 8];
+        byte_index++;
+        if (byte_index == 10) begin
+          frame_end_time[int'(current.id)] = $realtime + half;
+          frame_done[int'(current.id)] = 1'b1;
+          last_frame_end = $realtime + half;
+        end
+      end else begin
+        pins.link_frame[k] = 1'b0;
+        pins.link_data[k] = 8'($urandom);
+        link_busy[k] = 1'b0;
+      end
+      #(half);
+    end
+  endtask
+
+  // Start or stop the link clocks; frames need them running
+  task links_on();
+    for (int k = 0; k < 4; k++) link_clock_on[k] = 1'b1;
+    #(100.0);
+  endtask
+
+  task links_off();
+    while (!links_idle()) #(100.0);
+    for (int k = 0; k < 4; k++) link_clock_on[k] = 1'b0;
+    #(30.0);
+  endtask
+
+
+  // Queue a frame on link k, cycles link cycles from now; returns its id
+  function int send_frame(int k, longint cycles, logic [79:0] event_word);
+    frame_t f;
+    if (!link_clock_on[k]) fail($sformatf("bench: frame queued on link %0d with its clock stopped", k));
+    f.start = 32'(link_cycle[k] + cycles);
+    f.event_word = event_word;
+    f.id = next_frame_id;
+    frame_link[next_frame_id] = k;
+    next_frame_id++;
+    queue_frame(k, f);
+    return int'(f.id);
+  endfunction
+
+  // Keep each link's queue in start order
+  function void queue_frame(int k, frame_t f);
+    int position;
+    position = schedule_q[k].size();
+    while (position > 0 && schedule_q[k][position - 1].start > f.start) position--;
+    schedule_q[k].insert(position, f);
+  endfunction
+
+  function int send_frame_at(int k, longint link_cycle_number, logic [79:0] event_word);
+    frame_t f;
+    if (!link_clock_on[k]) fail($sformatf("bench: frame queued on link %0d with its clock stopped", k));
+    f.start = 32'(link_cycle_number);
+    f.event_word = event_word;
+    f.id = next_frame_id;
+    frame_link[next_frame_id] = k;
+    next_frame_id++;
+    queue_frame(k, f);
+    return int'(f.id);
+  endfunction
+
+  // Link cycle of link k that starts closest after a time
+  function longint link_cycle_at(int k, realtime when);
+    realtime ahead;
+    ahead = when - $realtime;
+    if (ahead < 0) ahead = 0;
+    return link_cycle[k] + longint'(ahead / (2.0 * link_half[k])) + 1;
+  endfunction
+
+  function bit links_idle();
+    for (int k = 0; k < 4; k++) if (schedule_q[k].size() > 0 || link_busy[k]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Output link receiver, sampling on the falling edge of out_clk
+
+
+  function longint cycle_now();
+    return longint'(($realtime - 0.37) / clk_period);
+  endfunction
+
+
+  // ------------------------------------------------------------------
+  // SPI master, mode 0, MSB first
+
+  realtime spi_cs_rise = 0;
+  realtime spi_last_edge = 0;
+  real spi_lead = 50.0;
+
+  task spi_transfer(input int edges, input logic [63:0] bits, output logic [31:0] read_word,
+                              input real trail = 50.0);
+    realtime gap;
+    logic early_sample;
+    logic late_sample;
+    read_word = '0;
+    gap = spi_cs_rise + 100.0 - $realtime;
+    if (gap > 0) #(gap);
+    if (pins.rst_n && pins.spi_miso !== 1'b0) fail("spi_miso not 0 while spi_cs_n is high");
+    pins.spi_mosi = bits[63];
+    pins.spi_cs_n = 1'b0;
+    #(spi_lead);
+    for (int e = 1; e <= edges; e++) begin
+      pins.spi_sclk = 1'b1;
+      spi_last_edge = $realtime;
+      #(0.3 * spi_period);
+      pins.spi_mosi = (e < 64) ? bits[63 - e] : 1'b0;
+      #(0.2 * spi_period);
+      pins.spi_sclk = 1'b0;
+      if (e < edges) begin
+        #(0.05 * spi_period);
+        early_sample = pins.spi_miso;
+        #(0.44 * spi_period);
+        late_sample = pins.spi_miso;
+        if (e >= 32 && e <= 63) begin
+          read_word[31 - (e - 32)] = early_sample;
+          if (early_sample !== late_sample) fail($sformatf("spi_miso changed between edges %0d and %0d", e, e + 1));
+        end
+        #(0.01 * spi_period);
+      end
+    end
+    if (trail > 0.5 * spi_period) #(trail - 0.5 * spi_period);
+    pins.spi_cs_n = 1'b1;
+    pins.spi_mosi = 1'b0;
+    spi_cs_rise = $realtime;
+  endtask
+
+  task reg_write(input logic [15:0] address, input logic [31:0] data, input real trail = 50.0);
+    logic [31:0] unused;
+    spi_transfer(56, {8'h02, address, data, 8'h00}, unused, trail);
+  endtask
+
+  task reg_read(input logic [15:0] address, output logic [31:0] data);
+    spi_transfer(64, {8'h0B, address, 8'h00, 32'h0}, data);
+  endtask
+
+  task reg_expect(input logic [15:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected) fail($sformatf("%s (0x%04h) reads 0x%08h, expected 0x%08h", name, address, value, expected));
+  endtask
+
+  task reg_expect_range(input logic [15:0] address, input longint low, input longint high, input string name);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (longint'(value) < low || longint'(value) > high)
+      fail($sformatf("%s (0x%04h) reads %0d, expected %0d to %0d", name, address, value, low, high));
+  endtask
+
+  function logic [15:0] lane_counter(int lane, int index);
+    return 16'(16'h0040 + 8 * lane + index);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Memory access over SPI
+
+  task mem_write_word(input int lane, input int memory, input int address, input logic [47:0] word);
+    reg_write(R_MEM_CTRL, 32'(lane) | (32'(memory) << 4));
+    reg_write(R_MEM_ADDR, 32'(address));
+    if (memory == 1) reg_write(R_MEM_WDATA_HI, {16'h0, word[47:32]});
+    reg_write(R_MEM_WDATA_LO, word[31:0]);
+    if (memory == 0) map_image[lane][address] = word[15:0];
+    else cal_image[lane][address] = word;
+  endtask
+
+  task mem_read_word(input int lane, input int memory, input int address, output logic [47:0] word);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_write(R_MEM_CTRL, 32'(lane) | (32'(memory) << 4));
+    reg_write(R_MEM_ADDR, 32'(address));
+    reg_write(R_MEM_READ, 32'h0);
+    reg_read(R_MEM_RDATA_LO, low);
+    reg_read(R_MEM_RDATA_HI, high);
+    word = {high[15:0], low};
+  endtask
+
+  // Load a set of words with auto-increment, one address run at a time
+  task mem_load(input int lane, input int memory, input bit used [], input bit full);
+    int depth;
+    bit in_run;
+    logic [47:0] word;
+    real saved_period;
+    depth = (memory == 0) ? 1024 : 256;
+    in_run = 1'b0;
+    saved_period = spi_period;
+    spi_period = spi_bulk_period;
+    reg_write(R_MEM_CTRL, 32'(lane) | (32'(memory) << 4) | 32'h100);
+    for (int a = 0; a < depth; a++) begin
+      if (full || used[a]) begin
+        if (!in_run) reg_write(R_MEM_ADDR, 32'(a));
+        in_run = 1'b1;
+        word = (memory == 0) ? {32'h0, map_image[lane][a]} : cal_image[lane][a];
+        if (memory == 1) reg_write(R_MEM_WDATA_HI, {16'h0, word[47:32]});
+        reg_write(R_MEM_WDATA_LO, word[31:0]);
+      end else begin
+        in_run = 1'b0;
+      end
+    end
+    reg_write(R_MEM_CTRL, 32'h0);
+    spi_period = saved_period;
+  endtask
+
+  // Read some words back and compare with the bench's copy
+  task mem_spot_check(input int lane, input int memory, input int first, input int count);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [47:0] expected;
+    reg_write(R_MEM_CTRL, 32'(lane) | (32'(memory) << 4) | 32'h100);
+    reg_write(R_MEM_ADDR, 32'(first));
+    for (int a = first; a < first + count; a++) begin
+      reg_write(R_MEM_READ, 32'h0);
+      reg_read(R_MEM_RDATA_LO, low);
+      if (memory == 1) reg_read(R_MEM_RDATA_HI, high);
+      else high = 32'h0;
+      expected = (memory == 0) ? {32'h0, map_image[lane][a]} : cal_image[lane][a];
+      if ({high[15:0], low} !== expected)
+        fail($sformatf("lane %0d memory %0d word %0d reads %012h, expected %012h", lane, memory, a, {high[15:0], low}, expected));
+    end
+    reg_expect(R_MEM_ADDR, 32'((first + count) & 32'h3FF), "MEM_ADDR after auto-increment reads");
+    reg_write(R_MEM_CTRL, 32'h0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Settings
+
+  task set_register(input logic [15:0] address, input logic [31:0] data);
+    reg_write(address, data);
+    case (address)
+      R_ENERGY_WIN: begin
+        set_e_low = int'(data[9:0]);
+        set_e_high = int'(data[25:16]);
+      end
+      R_COINC_WIN: set_window = int'(data[15:0]);
+      R_RETENTION: set_retention = int'(data[15:0]);
+      R_HOLDOFF: set_holdoff = int'(data[11:0]);
+      R_SYNC_GUARD: set_guard = int'(data[11:0]);
+      R_WIN_IDLE: set_win_idle = int'(data[12:0]);
+      default: ;
+    endcase
+  endtask
+
+  task settings_to_reset_values();
+    set_e_low = 350;
+    set_e_high = 650;
+    set_window = 48;
+    set_retention = 400;
+    set_holdoff = 256;
+    set_guard = 192;
+    set_win_idle = 1024;
+    epoch = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Expected pairs
+
+  typedef struct {
+    logic [87:0] pair;
+    int frame_a;
+    int frame_b;
+    bit optional;
+    bit forbidden;
+  } plan_t;
+
+  plan_t plans [$];
+
+  function void plan_pair(logic [87:0] pair, int frame_a, int frame_b);
+    plan_t p;
+    p.pair = pair;
+    p.frame_a = frame_a;
+    p.frame_b = frame_b;
+    p.optional = 1'b0;
+    p.forbidden = 1'b0;
+    plans.push_back(p);
+  endfunction
+
+  // Compare the received pairs with the plan as multisets
+  function void check_pairs(string phase);
+    int mandatory [string];
+    int optional [string];
+    int forbidden [string];
+    string key;
+    int missing;
+    int unexpected;
+    int matched;
+    missing = 0;
+    unexpected = 0;
+    matched = 0;
+    foreach (plans[i]) begin
+      key = $sformatf("%022h", plans[i].pair);
+      if (plans[i].forbidden) forbidden[key] = 1;
+      else if (plans[i].optional) begin
+        if (optional.exists(key)) optional[key]++;
+        else optional[key] = 1;
+      end else begin
+        if (mandatory.exists(key)) mandatory[key]++;
+        else mandatory[key] = 1;
+      end
+    end
+    foreach (pins.got_pairs[i]) begin
+      key = $sformatf("%022h", pins.got_pairs[i]);
+      if (mandatory.exists(key) && mandatory[key] > 0) begin
+        mandatory[key]--;
+        matched++;
+      end else if (optional.exists(key) && optional[key] > 0) begin
+        optional[key]--;
+        matched++;
+      end else begin
+        unexpected++;
+        if (forbidden.exists(key))
+          fail($sformatf("%s: pair that must not leave, at cycle %0d: %s", phase, pins.got_cycles[i], pair_text(pins.got_pairs[i])));
+        else
+          fail($sformatf("%s: unexpected pair at cycle %0d: %s", phase, pins.got_cycles[i], pair_text(pins.got_pairs[i])));
+      end
+    end
+    foreach (mandatory[k]) begin
+      if (mandatory[k] > 0) begin
+        logic [87:0] p;
+        void'($sscanf(k, "%h", p));
+        missing += mandatory[k];
+        if (missing <= 10) fail($sformatf("%s: missing pair %s", phase, pair_text(p)));
+      end
+    end
+    if (missing > 10) fail($sformatf("%s: %0d pairs missing in all", phase, missing));
+    note($sformatf("%s: %0d pairs received, %0d matched, %0d planned, %0d missing, %0d unexpected",
+                   phase, pins.got_pairs.size(), matched, plans.size(), missing, unexpected));
+    plans.delete();
+    pins.got_pairs.delete();
+    pins.got_cycles.delete();
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Directed traffic
+  //
+  // Every lane uses map address {16, 16} for its kept singles and address 0
+  // for map rejects. Timestamps follow the module time base, restarted at
+  // each sync edge.
+
+  localparam int SHAPE_ADDRESS = 528;
+  realtime epoch_start = 0;
+  int lane_offset [4] = '{3, -2, 1, 0};
+
+  function logic [79:0] directed_event(int kind, int back, int unsigned ts);
+    if (kind == MAP_REJECT) return make_event(300, 0, 0, 0, 300, ts);
+    if (kind == ENERGY_REJECT) return make_event(200, 200, 200, 200, 1200, ts);
+    return make_event(200, 200, 200, 200, back, ts);
+  endfunction
+
+  function void directed_images(int k);
+    map_image[k][SHAPE_ADDRESS] = 16'h8000 | 16'h5500 | 16'(8'h10 + k);
+    map_image[k][0] = 16'h7F00 | 16'(8'h20 + k);
+    cal_image[k][8'h10 + k] = {16'h8000, 14'(lane_offset[k]), 6'd20, 6'd40, 6'd50};
+  endfunction
+
+  task load_directed(input int k);
+    directed_images(k);
+    mem_write_word(k, 0, SHAPE_ADDRESS, {32'h0, map_image[k][SHAPE_ADDRESS]});
+    reg_write(R_MEM_ADDR, 32'h0);
+    reg_write(R_MEM_WDATA_LO, {16'h0, map_image[k][0]});
+    mem_write_word(k, 1, 8'h10 + k, cal_image[k][8'h10 + k]);
+  endtask
+
+  task load_directed_all();
+    for (int k = 0; k < 4; k++) load_directed(k);
+  endtask
+
+  // Module timestamp of a moment, in counts since the last sync edge
+  function int unsigned module_time(realtime when);
+    return int'(longint'((when - epoch_start) * 8.0)) & TS_MASK;
+  endfunction
+
+  function logic [41:0] expected_single(logic [79:0] ev, int k, output int kind);
+    logic [41:0] s;
+    logic [15:0] entry;
+    entry = map_image[k][map_address(ev)];
+    kind = single_of(ev, k, entry, cal_image[k][entry[7:0]], set_e_low, set_e_high, s);
+    return s;
+  endfunction
+
+  int stream_frames [4];
+  int stream_kept [4];
+  int stream_pairs = 0;
+  int stream_ids [$];
+
+  // Full-rate slots on the given links, one coincidence per slot (lanes 0
+  // and 2 in even slots, lanes 1 and 3 in odd ones); lag is the time from
+  // event to frame start in counts
+  task stream(input int slots, input bit [3:0] links, input int lag = 600, input int spacing = 10,
+              input bit dense = 1'b0, input real start_delay = 30.0);
+    longint start_cycle [4];
+    realtime slot_time;
+    int unsigned base;
+    int unsigned ts [4];
+    logic [79:0] ev [4];
+    int id [4];
+    logic [41:0] s [4];
+    int kind [4];
+    int back;
+    for (int k = 0; k < 4; k++) start_cycle[k] = link_cycle_at(k, $realtime + start_delay);
+    for (int n = 0; n < slots; n++) begin
+      slot_time = $realtime + start_delay + n * spacing * clk_period;
+      base = (module_time(slot_time) - lag) & TS_MASK;
+      if (dense) begin
+        ts[0] = base;
+        ts[2] = base + 5;
+        ts[1] = base + 250;
+        ts[3] = base + 254;
+      end else if (n % 2 == 0) begin
+        ts[0] = base;
+        ts[2] = base + 5;
+        ts[1] = base + 250;
+        ts[3] = base + 520;
+      end else begin
+        ts[1] = base + 250;
+        ts[3] = base + 254;
+        ts[0] = base;
+        ts[2] = base + 520;
+      end
+      for (int k = 0; k < 4; k++) begin
+        id[k] = 0;
+        kind[k] = -1;
+        if (links[k]) begin
+          back = 200 + ((n * 7 + k * 13) % 100);
+          ev[k] = directed_event(KEPT, back, ts[k] & TS_MASK);
+          s[k] = expected_single(ev[k], k, kind[k]);
+          id[k] = send_frame_at(k, start_cycle[k] + n * spacing, ev[k]);
+          stream_ids.push_back(id[k]);
+          stream_frames[k]++;
+          if (kind[k] == KEPT) stream_kept[k]++;
+        end
+      end
+      if ((dense || n % 2 == 0) && kind[0] == KEPT && kind[2] == KEPT) begin
+        plan_pair(make_pair(s[0], s[2], 1'b0, 1'b0, epoch), id[0], id[2]);
+        stream_pairs++;
+      end
+      if ((dense || n % 2 == 1) && kind[1] == KEPT && kind[3] == KEPT) begin
+        plan_pair(make_pair(s[1], s[3], 1'b0, 1'b0, epoch), id[1], id[3]);
+        stream_pairs++;
+      end
+    end
+  endtask
+
+  function void stream_reset_counts();
+    for (int k = 0; k < 4; k++) begin
+      stream_frames[k] = 0;
+      stream_kept[k] = 0;
+    end
+    stream_pairs = 0;
+    stream_ids.delete();
+  endfunction
+
+  // One coincidence between two lanes, frames starting after the given delay
+  task coincidence(input int ka, input int kb, input realtime delay, output int id_a, output int id_b,
+                             input int dt = 4, input bit expect_pair = 1'b1);
+    int unsigned ts;
+    logic [79:0] ev_a;
+    logic [79:0] ev_b;
+    logic [41:0] s_a;
+    logic [41:0] s_b;
+    int kind_a;
+    int kind_b;
+    ts = (module_time($realtime + delay) - 600) & TS_MASK;
+    ev_a = directed_event(KEPT, 250, ts);
+    ev_b = directed_event(KEPT, 260, (ts + dt) & TS_MASK);
+    s_a = expected_single(ev_a, ka, kind_a);
+    s_b = expected_single(ev_b, kb, kind_b);
+    id_a = send_frame_at(ka, link_cycle_at(ka, $realtime + delay), ev_a);
+    id_b = send_frame_at(kb, link_cycle_at(kb, $realtime + delay), ev_b);
+    if (expect_pair) plan_pair(make_pair(s_a, s_b, 1'b0, 1'b0, epoch), id_a, id_b);
+  endtask
+
+  // Wait drain_end every frame is out, the merge has released its heads and
+  // the output link has been quiet for a while
+  task drain(input int extra_cycles = 0);
+    logic [31:0] status;
+    realtime drain_end;
+    for (int waited = 0; !links_idle(); waited++) begin
+    if (waited == 5000) begin
+        fail($sformatf("frames not sent: queues %0d %0d %0d %0d, link cycles %0d %0d %0d %0d, clocks %b%b%b%b",
+                       schedule_q[0].size(), schedule_q[1].size(), schedule_q[2].size(), schedule_q[3].size(),
+                       link_cycle[0], link_cycle[1], link_cycle[2], link_cycle[3],
+                       link_clock_on[0], link_clock_on[1], link_clock_on[2], link_clock_on[3]));
+        break;
+      end
+      #(100.0);
+    end
+    drain_end = last_frame_end + (set_holdoff + 150 + extra_cycles) * clk_period;
+    if (drain_end > $realtime) #(drain_end - $realtime);
+    for (int tries = 0; tries < 200; tries++) begin
+      reg_read(R_STATUS, status);
+      if (status[6] && status[5:2] == 4'b0 && !status[7]) break;
+      if (tries == 199) fail($sformatf("chip does not drain, STATUS 0x%08h", status));
+    end
+    for (int waited = 0; pins.rx_count != 0 || cycle_now() - pins.last_pair_cycle < 100; waited++) begin
+      if (waited == 2000) begin
+        fail($sformatf("output link still sending pairs 200 us after the traffic, %0d received", pins.got_pairs.size()));
+        break;
+      end
+      #(100.0);
+    end
+  endtask
+
+  task cycles(input int n);
+    #(n * clk_period);
+  endtask
+
+  task clear_counters(input bit lanes_too = 1'b1);
+    for (logic [15:0] a = 16'h0060; a <= 16'h0067; a++) reg_write(a, 32'h0);
+    if (lanes_too)
+      for (int k = 0; k < 4; k++)
+        for (int i = 0; i < 6; i++) reg_write(lane_counter(k, i), 32'h0);
+  endtask
+
+  task check_stream_counters(input string phase, input bit [3:0] links);
+    for (int k = 0; k < 4; k++) begin
+      if (links[k]) begin
+        reg_expect(lane_counter(k, L_ACCEPTED), 32'(stream_frames[k]), $sformatf("%s: lane %0d events accepted", phase, k));
+        reg_expect(lane_counter(k, L_TAKEN), 32'(stream_kept[k]), $sformatf("%s: lane %0d singles taken", phase, k));
+      end
+    end
+    reg_expect(C_PAIRS, 32'(stream_pairs), $sformatf("%s: pairs formed", phase));
+    reg_expect(C_SENT, 32'(stream_pairs), $sformatf("%s: pairs sent", phase));
+    reg_expect(C_LATE, 32'h0, $sformatf("%s: late singles", phase));
+    reg_expect(C_OVERFLOWS, 32'h0, $sformatf("%s: window overflows", phase));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Reset
+
+  task chip_reset(input real low_ns = 50.0);
+    if (pins.rst_n !== 1'b1) begin
+    pins.rst_n = 1'b1;
+      #(1.0);
+    end
+    pins.rst_n = 1'b0;
+    #(low_ns);
+    pins.rst_n = 1'b1;
+    settings_to_reset_values();
+    spi_cs_rise = $realtime;
+    pins.rx_enable = 1'b1;
+  endtask
+
+  task enable_all(input bit [3:0] lanes = 4'hF, input bit [3:0] links = 4'hF);
+    reg_write(R_LANE_CTRL, {28'h0, lanes});
+    reg_write(R_LINK_CTRL, {28'h0, links});
+    links_on();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Case files
+
+  logic [111:0] case_events [0:MAX_EVENTS];
+  logic [87:0] case_pairs [0:MAX_PAIRS];
+  logic [47:0] case_config [0:255];
+  logic [47:0] case_counts [0:255];
+  logic [15:0] case_map [0:1024];
+  logic [47:0] case_cal [0:256];
+  logic [41:0] case_singles [0:MAX_EVENTS];
+  longint case_expected_taken [4];
+  longint case_traffic_cycles = 0;
+  longint case_frames = 0;
+
+  task run_case(input string name, input bit full_load, input bit measure_rate = 1'b0);
+    string dir;
+    int n;
+    int lanes_on;
+    logic [31:0] link_ctrl;
+    bit used_map [];
+    bit used_cal [];
+    longint base [4];
+    logic [41:0] s;
+    int kind;
+    int mismatches;
+    longint last_start;
+    logic [31:0] forwarded_a;
+    logic [31:0] forwarded_b;
+    longint cycle_a;
+    longint cycle_b;
+    realtime t0;
+    dir = {"tests/cases/", name, "/"};
+    note($sformatf("case %s", name));
+
+    // Read maps and calibration
+    for (int k = 0; k < 4; k++) begin
+      case_map[0] = 'x;
+      $readmemh({dir, $sformatf("map_%0d.hex", k)}, case_map);
+      if (case_map[0] !== 16'd1024) fail($sformatf("%s map_%0d.hex holds %0d words", name, k, case_map[0]));
+      for (int a = 0; a < 1024; a++) map_image[k][a] = case_map[a + 1];
+      case_cal[0] = 'x;
+      $readmemh({dir, $sformatf("cal_%0d.hex", k)}, case_cal);
+      if (case_cal[0] !== 48'd256) fail($sformatf("%s cal_%0d.hex holds %0d words", name, k, case_cal[0]));
+      for (int a = 0; a < 256; a++) cal_image[k][a] = case_cal[a + 1];
+    end
+
+    // Apply settings, keeping enables for last
+    case_config[0] = 'x;
+    $readmemh({dir, "config.hex"}, case_config);
+    n = int'(case_config[0]);
+    if ($isunknown(case_config[0]) || n > 255) begin
+      fail($sformatf("%s config.hex unreadable", name));
+      n = 0;
+    end
+    lanes_on = 0;
+    link_ctrl = 32'h0;
+    for (int i = 1; i <= n; i++) begin
+      if (case_config[i][47:32] == R_LANE_CTRL) lanes_on = int'(case_config[i][3:0]);
+      if (case_config[i][47:32] == R_LINK_CTRL) link_ctrl = case_config[i][31:0];
+      else if (case_config[i][47:32] != R_LANE_CTRL) set_register(case_config[i][47:32], case_config[i][31:0]);
+    end
+
+    // Load memories, all words or only those the events use
+    for (int k = 0; k < 4; k++) begin
+      used_map = new[1024];
+      used_cal = new[256];
+      if (!full_load) begin
+        case_events[0] = '0;
+        $readmemh({dir, $sformatf("events_%0d.hex", k)}, case_events);
+        for (int i = 1; i <= int'(case_events[0]); i++) begin
+          logic [9:0] a;
+          a = map_address(case_events[i][79:0]);
+          used_map[a] = 1'b1;
+          if (map_image[k][a][15]) used_cal[map_image[k][a][7:0]] = 1'b1;
+        end
+      end
+      mem_load(k, 0, used_map, full_load);
+      mem_load(k, 1, used_cal, full_load);
+      if (k == 1 || k == 2) begin
+        for (int a = 1023; a >= 0; a--) if (used_map[a] || full_load) begin
+          mem_spot_check(k, 0, a, 1);
+          break;
+        end
+        for (int a = 0; a < 256; a++) if (used_cal[a] || full_load) begin
+          mem_spot_check(k, 1, a, 1);
+          break;
+        end
+      end
+      note($sformatf("lane %0d memories loaded", k));
+    end
+    reg_write(R_LANE_CTRL, 32'(lanes_on));
+    reg_write(R_LINK_CTRL, link_ctrl);
+    links_on();
+
+    // Cross-check the expected singles with the bench's own computation
+    mismatches = 0;
+    for (int k = 0; k < 4; k++) begin
+      int m;
+      case_events[0] = '0;
+      case_singles[0] = '0;
+      $readmemh({dir, $sformatf("events_%0d.hex", k)}, case_events);
+      $readmemh({dir, $sformatf("singles_%0d.hex", k)}, case_singles);
+      m = 1;
+      for (int i = 1; i <= int'(case_events[0]); i++) begin
+        s = expected_single(case_events[i][79:0], k, kind);
+        if (kind == KEPT && lanes_on[k] && link_ctrl[k]) begin
+          if (m > int'(case_singles[0]) || case_singles[m] !== s) mismatches++;
+          m++;
+        end
+      end
+      if (m - 1 != int'(case_singles[0]) && lanes_on[k] && link_ctrl[k]) mismatches++;
+      case_expected_taken[k] = longint'(case_singles[0]);
+    end
+    if (mismatches > 0) fail($sformatf("%s: %0d singles of the case differ from the bench's computation", name, mismatches));
+
+    // Expected pairs
+    case_pairs[0] = 'x;
+    $readmemh({dir, "pairs.hex"}, case_pairs);
+    if ($isunknown(case_pairs[0])) fail($sformatf("%s pairs.hex unreadable", name));
+    else for (int i = 1; i <= int'(case_pairs[0]); i++) plan_pair(case_pairs[i], 0, 0);
+
+    // Start every link at the same moment
+    t0 = $realtime + 40.0;
+    last_start = 0;
+    case_frames = 0;
+    for (int k = 0; k < 4; k++) begin
+      base[k] = link_cycle_at(k, t0);
+      case_events[0] = '0;
+      $readmemh({dir, $sformatf("events_%0d.hex", k)}, case_events);
+      for (int i = 1; i <= int'(case_events[0]); i++) begin
+        void'(send_frame_at(k, base[k] + longint'(case_events[i][111:80]), case_events[i][79:0]));
+        if (longint'(case_events[i][111:80]) > last_start) last_start = longint'(case_events[i][111:80]);
+        case_frames++;
+      end
+    end
+    case_traffic_cycles = last_start + 10;
+    note($sformatf("%0d frames over %0d link cycles", case_frames, case_traffic_cycles));
+    pins.first_pair_start = -1;
+    pins.pairs_timed = 0;
+    pins.pair_starts.delete();
+
+    // Measure the forward rate over the middle of the traffic
+    if (measure_rate) begin
+      #((0.2 * case_traffic_cycles) * clk_period);
+      reg_read(C_FORWARDED, forwarded_a);
+      cycle_a = cycle_now();
+      #((0.55 * case_traffic_cycles) * clk_period);
+      reg_read(C_FORWARDED, forwarded_b);
+      cycle_b = cycle_now();
+      begin
+        real rate;
+        real offered;
+        rate = real'(forwarded_b - forwarded_a) / real'(cycle_b - cycle_a);
+        note($sformatf("forwarded singles per cycle %0.3f over %0d cycles (%0.1f M singles/s)",
+                       rate, cycle_b - cycle_a, rate * 1000.0 / clk_period));
+        offered = 0.0;
+        for (int k = 0; k < 4; k++) offered += real'(case_expected_taken[k]);
+        offered = offered / real'(case_traffic_cycles);
+        note($sformatf("singles offered by the case %0.3f a cycle", offered));
+        if (rate < 0.97 * offered) fail($sformatf("forward rate %0.3f singles a cycle, below the offered %0.3f", rate, offered));
+      end
+    end
+
+    drain();
+    check_pairs(name);
+
+    // Expected counters
+    case_counts[0] = 'x;
+    $readmemh({dir, "counts.hex"}, case_counts);
+    if ($isunknown(case_counts[0])) fail($sformatf("%s counts.hex unreadable", name));
+    else for (int i = 1; i <= int'(case_counts[0]); i++)
+      reg_expect(case_counts[i][47:32], case_counts[i][31:0], $sformatf("%s counter", name));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tests
+
+  // Workload: four links at full rate, sustained
+  task test_workload();
+    logic [31:0] value;
+    logic [31:0] forwarded_a;
+    logic [31:0] forwarded_b;
+    longint cycle_a;
+    longint cycle_b;
+    longint singles;
+    real rate;
+    chip_reset();
+    run_case("top_workload", 1'b0, 1'b1);
+    singles = 0;
+    for (int k = 0; k < 4; k++) begin
+    reg_expect(lane_counter(k, L_BUFFER_DROP), 32'h0, $sformatf("lane %0d buffer drops", k));
+      reg_read(lane_counter(k, L_TAKEN), value);
+      singles += longint'(value);
+    end
+    reg_read(C_SENT, value);
+    note($sformatf("throughput: %0d singles and %0d pairs in %0d cycles of traffic, %0.3f singles a cycle",
+                   singles, value, case_traffic_cycles, real'(singles) / real'(case_traffic_cycles)));
+
+    // Every event kept: 0.4 singles a cycle must leave the merge
+    note("full rate with every event kept");
+    load_directed_all();
+    clear_counters();
+    stream_reset_counts();
+    stream(700, 4'hF);
+    #(150 * 10 * clk_period);
+    reg_read(C_FORWARDED, forwarded_a);
+    cycle_a = cycle_now();
+    #(400 * 10 * clk_period);
+    reg_read(C_FORWARDED, forwarded_b);
+    cycle_b = cycle_now();
+    rate = real'(forwarded_b - forwarded_a) / real'(cycle_b - cycle_a);
+    note($sformatf("forwarded singles per cycle %0.4f over %0d cycles (%0.1f M singles/s, %0.1f M pairs/s)",
+                   rate, cycle_b - cycle_a, rate * 1000.0 / clk_period, rate * 250.0 / clk_period));
+    if (rate < 0.399) fail($sformatf("forward rate %0.4f singles a cycle at full link rate, below 0.4", rate));
+    drain();
+    check_pairs("full rate");
+    check_stream_counters("full rate", 4'hF);
+    for (int k = 0; k < 4; k++) reg_expect(lane_counter(k, L_BUFFER_DROP), 32'h0, "buffer drops at full rate");
+  endtask
+
+  // Saturating coincidence load: pair spacing once the output link is
+  // busy, from the first pair that follows its predecessor back to back
+  task test_coinc();
+    real mean;
+    real whole;
+    int first;
+    int longer;
+    longint gap;
+    chip_reset();
+    run_case("top_coinc_saturate", 1'b0);
+    if (pins.pair_starts.size() < 20) begin
+      fail("too few pairs to time the output link");
+      $display("FIGURE pair_cycles 999");
+    end else begin
+      first = -1;
+      longer = 0;
+      for (int i = 1; i < pins.pair_starts.size(); i++) begin
+        gap = pins.pair_starts[i] - pins.pair_starts[i - 1];
+        if (gap < 6) fail($sformatf("pairs %0d cycles apart on the output link", gap));
+        if (gap == 6 && first < 0) first = i - 1;
+        if (gap > 6 && first >= 0) begin
+          longer++;
+          if (longer <= 8) note($sformatf("gap of %0d cycles before pair %0d under saturation", gap, i));
+        end
+      end
+      if (first < 0) first = 0;
+      whole = real'(pins.pair_starts[pins.pair_starts.size() - 1] - pins.pair_starts[0]) / real'(pins.pair_starts.size() - 1);
+      mean = real'(pins.pair_starts[pins.pair_starts.size() - 1] - pins.pair_starts[first]) /
+             real'(pins.pair_starts.size() - 1 - first);
+      note($sformatf("%0d pairs: %0.3f cycles a pair over the whole run, %0.3f from pair %0d on, %0d longer gaps",
+                     pins.pair_starts.size(), whole, mean, first, longer));
+      $display("FIGURE pair_cycles %0.2f", mean);
+      if (mean > 6.0) fail($sformatf("mean %0.2f cycles per pair, above 6", mean));
+    end
+  endtask
+
+  // Memory BIST
+  task test_bist();
+    int id_a;
+    int id_b;
+    realtime t_start;
+    realtime t_done;
+    logic [31:0] value;
+    logic [31:0] bist_cycles;
+    logic [31:0] rdata_lo;
+    logic [31:0] rdata_hi;
+    longint measured;
+    chip_reset();
+    load_directed_all();
+
+    // Refuse a start while a coincidence backlog waits in the buffers
+    note("BIST start with singles in flight");
+    enable_all();
+    stream_reset_counts();
+    stream(300, 4'hF, 600, 10, 1'b1);
+    while (!links_idle()) #(100.0);
+    reg_write(R_LANE_CTRL, 32'h0);
+    reg_write(R_BIST_CTRL, 32'h1);
+    t_start = spi_last_edge;
+    reg_read(R_STATUS, value);
+    if (value[1] || (value[6] && value[5:2] == 4'h0))
+      fail($sformatf("STATUS 0x%08h after a start with singles in flight", value));
+    reg_expect(R_BIST_STATUS, 32'h4, "BIST_STATUS after a start with singles in flight");
+    reg_expect(R_IRQ_STATUS, 32'h2, "IRQ_STATUS after a refused start");
+
+    // Let the backlog go and wait for an idle chip
+    reg_write(R_LANE_CTRL, 32'hF);
+    drain();
+    check_pairs("refused BIST start");
+    reg_expect(C_PAIR_DROPS, 32'h0, "pair FIFO drops with a backlog");
+    reg_expect(C_SENT, 32'(stream_pairs), "pairs sent with a backlog");
+    reg_write(R_LANE_CTRL, 32'h0);
+    reg_write(R_LINK_CTRL, 32'h0);
+    links_off();
+    reg_write(R_IRQ_STATUS, 32'hFF);
+    begin
+      logic [47:0] word;
+      mem_read_word(2, 1, 8'h12, word);
+      rdata_hi = {16'h0, word[47:32]};
+      rdata_lo = word[31:0];
+    end
+
+    // Run BIST and time it on irq
+    note("BIST run");
+    reg_write(R_IRQ_MASK, 32'h1);
+    reg_write(R_BIST_CTRL, 32'h1);
+    t_start = spi_last_edge;
+    reg_read(R_BIST_STATUS, value);
+    if (value[1:0] !== 2'b10) fail($sformatf("BIST_STATUS 0x%08h while BIST runs", value));
+    reg_read(R_STATUS, value);
+    if (!value[1]) fail($sformatf("STATUS 0x%08h does not show BIST running", value));
+    reg_write(R_MEM_READ, 32'h0);
+    reg_write(R_MEM_WDATA_LO, 32'h12345678);
+    reg_expect(R_IRQ_STATUS, 32'h4, "IRQ_STATUS after memory accesses during BIST");
+    reg_expect(R_MEM_RDATA_LO, rdata_lo, "MEM_RDATA_LO after a refused read");
+    reg_expect(R_MEM_RDATA_HI, rdata_hi, "MEM_RDATA_HI after a refused read");
+    reg_expect(R_MEM_ADDR, 32'h12, "MEM_ADDR after refused accesses");
+    // Poll irq every cycle, with a time-out; disable fork would also stop the link transmitters
+    t_done = 0;
+    while (pins.irq !== 1'b1 && $realtime < t_start + 200000.0) #(clk_period);
+    t_done = $realtime;
+    if (pins.irq !== 1'b1) fail("no BIST done interrupt within 200 us");
+    measured = longint'((t_done - t_start) / clk_period);
+    reg_read(R_BIST_CYCLES, bist_cycles);
+    note($sformatf("BIST_CYCLES %0d, %0d cycles from the start write's last edge to irq", bist_cycles, measured));
+    if (longint'(bist_cycles) > measured || longint'(bist_cycles) < measured - 20)
+      fail($sformatf("BIST_CYCLES %0d against %0d measured at the pins", bist_cycles, measured));
+    $display("FIGURE bist_cycles %0d", (longint'(bist_cycles) > measured) ? longint'(bist_cycles) : measured);
+    if (measured > 12000) fail($sformatf("BIST takes %0d cycles, above 12,000", measured));
+    reg_expect(R_BIST_STATUS, 32'h9, "BIST_STATUS after the run");
+    reg_expect(R_BIST_FAIL, 32'h0, "BIST_FAIL after the run");
+    reg_expect(R_IRQ_STATUS, 32'h5, "IRQ_STATUS after the run");
+    reg_write(R_IRQ_STATUS, 32'h1);
+    cycles(10);
+    if (pins.irq !== 1'b0) fail("irq stays high after clearing BIST done");
+    reg_expect(R_IRQ_STATUS, 32'h4, "IRQ_STATUS after clearing bit 0");
+    reg_read(R_STATUS, value);
+    if (value[1]) fail("STATUS shows BIST running after done");
+
+    // Reload and run traffic
+    note("traffic after BIST and reload");
+    load_directed_all();
+    mem_spot_check(3, 1, 8'h13, 1);
+    clear_counters();
+    enable_all();
+    stream_reset_counts();
+    stream(120, 4'hF);
+    drain();
+    check_pairs("after BIST");
+    check_stream_counters("after BIST", 4'hF);
+    for (int k = 0; k < 4; k++) reg_expect(lane_counter(k, L_BUFFER_DROP), 32'h0, "buffer drops after BIST");
+  endtask
+
+  // Registers, SPI protocol and its resets
+  task test_spi();
+    logic [31:0] value;
+    logic [31:0] pattern;
+    real spec_period;
+    int id_a;
+    int id_b;
+    logic [15:0] rw_address [13] = '{R_LANE_CTRL, R_LINK_CTRL, R_ENERGY_WIN, R_COINC_WIN, R_RETENTION, R_HOLDOFF,
+                                     R_SYNC_GUARD, R_WIN_IDLE, R_IRQ_MASK, R_MEM_CTRL, R_MEM_ADDR, R_MEM_WDATA_HI,
+                                     R_MEM_WDATA_LO};
+    logic [31:0] rw_mask [13] = '{32'hF, 32'hFF, 32'h03FF03FF, 32'hFFFF, 32'hFFFF, 32'hFFF, 32'hFFF, 32'h1FFF,
+                                  32'hFF, 32'h113, 32'h3FF, 32'hFFFF, 32'hFFFFFFFF};
+    logic [31:0] rw_reset [13] = '{32'h0, 32'h0, 32'h028A015E, 32'd48, 32'd400, 32'd256, 32'd192, 32'd1024,
+                                   32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+    chip_reset();
+
+    // First transfer 100 ns after rst_n rises
+    note("first transfer after reset");
+    reg_write(R_HOLDOFF, 32'h321);
+    reg_expect(R_HOLDOFF, 32'h321, "HOLDOFF written by the first transfer");
+    reg_expect(R_ID, 32'h4D430001, "ID");
+
+    // Reset values, at the bulk rate to save time
+    note("reset values");
+    chip_reset();
+    spec_period = spi_period;
+    spi_period = spi_bulk_period;
+    foreach (rw_address[i]) reg_expect(rw_address[i], rw_reset[i], "reset value");
+    reg_expect(R_IRQ_STATUS, 32'h0, "IRQ_STATUS reset value");
+    reg_expect(R_STATUS, 32'h40, "STATUS after reset");
+    reg_expect(R_MEM_RDATA_LO, 32'h0, "MEM_RDATA_LO reset value");
+    reg_expect(R_MEM_RDATA_HI, 32'h0, "MEM_RDATA_HI reset value");
+    reg_expect(R_BIST_STATUS, 32'h0, "BIST_STATUS reset value");
+    reg_expect(R_BIST_FAIL, 32'h0, "BIST_FAIL reset value");
+    reg_expect(R_BIST_CYCLES, 32'h0, "BIST_CYCLES reset value");
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < 6; i++) reg_expect(lane_counter(k, i), 32'h0, "lane counter reset value");
+    for (logic [15:0] a = 16'h0060; a <= 16'h0067; a++) reg_expect(a, 32'h0, "counter reset value");
+    if (pins.irq !== 1'b0) fail("irq high after reset");
+
+    // Every RW register, all ones and a pattern
+    note("read back of RW registers");
+    foreach (rw_address[i]) begin
+      reg_write(rw_address[i], 32'hFFFFFFFF);
+      reg_expect(rw_address[i], rw_mask[i], "RW register written with all ones");
+      pattern = $urandom();
+      reg_write(rw_address[i], pattern);
+      reg_expect(rw_address[i], pattern & rw_mask[i], "RW register written with a pattern");
+      if (rw_address[i] == R_MEM_CTRL) reg_write(R_MEM_CTRL, 32'h0);
+      if (rw_address[i] == R_LINK_CTRL) reg_write(R_LINK_CTRL, 32'h0);
+    end
+    foreach (rw_address[i]) reg_write(rw_address[i], rw_reset[i]);
+    settings_to_reset_values();
+
+    // Read-only and unlisted addresses
+    reg_write(R_ID, 32'h0);
+    reg_expect(R_ID, 32'h4D430001, "ID after a write");
+    reg_write(R_BIST_CYCLES, 32'hFFFF);
+    reg_expect(R_BIST_CYCLES, 32'h0, "BIST_CYCLES after a write");
+    reg_write(16'h0009, 32'hFFFFFFFF);
+    reg_write(16'h0046, 32'hFFFFFFFF);
+    foreach (rw_address[i]) reg_expect(rw_address[i], rw_reset[i], "RW register after writes to unlisted addresses");
+    reg_expect(16'h0009, 32'h0, "unlisted address 0x0009");
+    reg_expect(16'h0013, 32'h0, "unlisted address 0x0013");
+    reg_expect(16'h0046, 32'h0, "unlisted address 0x0046");
+    reg_expect(16'h0068, 32'h0, "unlisted address 0x0068");
+    reg_expect(16'hFFFF, 32'h0, "unlisted address 0xFFFF");
+
+    // Unknown command, short and long transfers
+    note("commands and transfer lengths");
+    spi_period = spec_period;
+    spi_transfer(56, {8'h03, R_HOLDOFF, 32'h00000ABC, 8'h00}, value);
+    reg_expect(R_HOLDOFF, 32'd256, "HOLDOFF after an unknown command");
+    spi_transfer(55, {8'h02, R_HOLDOFF, 32'h00000ABC, 8'h00}, value);
+    reg_expect(R_HOLDOFF, 32'd256, "HOLDOFF after a transfer cut at 55 bits");
+    spi_transfer(30, {8'h02, R_HOLDOFF, 32'h00000ABC, 8'h00}, value);
+    reg_expect(R_HOLDOFF, 32'd256, "HOLDOFF after a transfer cut at 30 bits");
+    spi_transfer(61, {8'h02, R_HOLDOFF, 32'h00000ABC, 8'h55}, value);
+    reg_expect(R_HOLDOFF, 32'hABC, "HOLDOFF after a transfer with 5 extra bits");
+    set_register(R_HOLDOFF, 32'd256);
+
+    // Minimum chip select timing: rise 50 ns after the last edge, high 100 ns
+    note("minimum chip select timing");
+    reg_write(R_COINC_WIN, 32'h1234, 50.0);
+    reg_write(R_RETENTION, 32'h2345, 50.0);
+    reg_write(R_SYNC_GUARD, 32'h0456, 50.0);
+    reg_expect(R_COINC_WIN, 32'h1234, "COINC_WIN after a minimum-time write");
+    reg_expect(R_RETENTION, 32'h2345, "RETENTION after a minimum-time write");
+    reg_expect(R_SYNC_GUARD, 32'h0456, "SYNC_GUARD after a minimum-time write");
+    set_register(R_COINC_WIN, 48);
+    set_register(R_RETENTION, 400);
+    set_register(R_SYNC_GUARD, 192);
+
+    // Memory access with auto-increment at minimum spacing: exactly one access each
+    note("memory access");
+    reg_write(R_MEM_CTRL, 32'h100);
+    reg_write(R_MEM_ADDR, 32'd100);
+    for (int i = 0; i < 4; i++) begin
+      map_image[0][100 + i] = 16'hA000 + 16'(i * 16'h0111);
+      reg_write(R_MEM_WDATA_LO, {16'hFFFF, map_image[0][100 + i]}, 50.0);
+    end
+    reg_expect(R_MEM_ADDR, 32'd104, "MEM_ADDR after four writes");
+    spi_period = spi_bulk_period;
+    mem_spot_check(0, 0, 100, 4);
+    cal_image[3][255] = 48'hBEEF_1234_5678;
+    mem_write_word(3, 1, 255, cal_image[3][255]);
+    cal_image[3][0] = 48'h0102_0304_0506;
+    mem_write_word(3, 1, 0, cal_image[3][0]);
+    mem_spot_check(3, 1, 255, 1);
+    reg_write(R_MEM_CTRL, 32'h113);
+    reg_write(R_MEM_ADDR, 32'd0);
+    reg_write(R_MEM_READ, 32'h0);
+    reg_expect(R_MEM_RDATA_HI, 32'h0102, "MEM_RDATA_HI of calibration word 0");
+    reg_expect(R_MEM_RDATA_LO, 32'h03040506, "MEM_RDATA_LO of calibration word 0");
+    reg_expect(R_MEM_ADDR, 32'd1, "MEM_ADDR after a read");
+    reg_write(R_MEM_CTRL, 32'h0);
+    map_image[1][1023] = 16'h8765;
+    mem_write_word(1, 0, 1023, {32'h0, map_image[1][1023]});
+    mem_spot_check(1, 0, 1023, 1);
+
+    // Status, mask and irq
+    note("interrupt status and mask");
+    load_directed_all();
+    reg_write(R_LANE_CTRL, 32'h1);
+    links_on();
+    reg_write(R_BIST_CTRL, 32'h1);
+    reg_expect(R_BIST_STATUS, 32'h4, "BIST_STATUS after a refused start");
+    reg_expect(R_IRQ_STATUS, 32'h2, "IRQ_STATUS after a refused start");
+    if (pins.irq !== 1'b0) fail("irq high with IRQ_MASK 0");
+    reg_write(R_LINK_CTRL, 32'h1);
+    begin
+      logic [79:0] ev;
+      ev = directed_event(KEPT, 250, module_time($realtime));
+      void'(send_frame(0, 5, ev));
+      void'(send_frame(0, 9, ev));
+      void'(send_frame(0, 30, ev));
+    end
+    cycles(80);
+    reg_expect(R_IRQ_STATUS, 32'hA, "IRQ_STATUS after a framing error");
+    reg_expect(lane_counter(0, L_FRAMING), 32'h1, "link 0 framing errors");
+    reg_expect(lane_counter(0, L_ACCEPTED), 32'h2, "lane 0 events accepted around a framing error");
+    reg_write(R_IRQ_MASK, 32'h8);
+    cycles(10);
+    if (pins.irq !== 1'b1) fail("irq low with IRQ_MASK 0x08 and status 0x0A");
+    reg_write(R_IRQ_MASK, 32'h4);
+    cycles(10);
+    if (pins.irq !== 1'b0) fail("irq high with IRQ_MASK 0x04 and status 0x0A");
+    reg_write(R_IRQ_MASK, 32'h2);
+    reg_write(R_IRQ_STATUS, 32'h0);
+    reg_expect(R_IRQ_STATUS, 32'hA, "IRQ_STATUS after writing 0");
+    reg_write(R_IRQ_STATUS, 32'h8);
+    reg_expect(R_IRQ_STATUS, 32'h2, "IRQ_STATUS after clearing bit 3");
+    if (pins.irq !== 1'b1) fail("irq low with IRQ_MASK 0x02 and status 0x02");
+    reg_write(R_IRQ_STATUS, 32'hFF);
+    cycles(10);
+    reg_expect(R_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing all");
+    if (pins.irq !== 1'b0) fail("irq high after clearing all");
+
+    // Counter clear
+    reg_write(lane_counter(0, L_FRAMING), 32'h5);
+    reg_expect(lane_counter(0, L_FRAMING), 32'h0, "framing errors after a clear");
+    reg_write(lane_counter(0, L_ACCEPTED), 32'h0);
+    reg_expect(lane_counter(0, L_ACCEPTED), 32'h0, "events accepted after a clear");
+    drain();
+    pins.got_pairs.delete();
+    pins.got_cycles.delete();
+
+    // Clear meeting increments: link 0 sends every 10 link cycles while the
+    // clear lands at 13 different moments of the frame period
+    note("counter clears under traffic");
+    for (int j = 0; j < 13; j++) begin
+      realtime t_edge;
+
+      int after_max;
+      int after_min;
+      int ids [$];
+      logic [79:0] ev;
+      t_edge = $realtime + 100.0 + spi_lead + 55 * spi_period;
+      ev = directed_event(KEPT, 250, module_time($realtime));
+      for (int f = 0; f < 12; f++)
+        ids.push_back(send_frame_at(0, link_cycle_at(0, t_edge - 600.0 + j * 7.7 + f * 100.0), ev));
+      reg_write(lane_counter(0, L_ACCEPTED), 32'h0);
+      while (!links_idle()) #(100.0);
+      cycles(40);
+      after_min = 0;
+      after_max = 0;
+      foreach (ids[f]) begin
+        if (frame_end_time[ids[f]] > t_edge + 150.0) after_min++;
+        if (frame_end_time[ids[f]] + 120.0 > t_edge) after_max++;
+      end
+      reg_expect_range(lane_counter(0, L_ACCEPTED), after_min, after_max, $sformatf("events accepted after clear %0d", j));
+      reg_write(lane_counter(0, L_ACCEPTED), 32'h0);
+    end
+
+    // Status clear meeting a set: framing errors every few cycles across the clear
+    begin
+      logic [79:0] ev;
+      realtime t_edge;
+      ev = directed_event(KEPT, 250, module_time($realtime));
+      t_edge = $realtime + 100.0 + spi_lead + 55 * spi_period;
+      for (int f = 0; f < 40; f++) void'(send_frame_at(0, link_cycle_at(0, t_edge - 200.0 + f * 20.0), ev));
+      reg_write(R_IRQ_STATUS, 32'h8);
+      while (!links_idle()) #(100.0);
+      cycles(20);
+      reg_expect(R_IRQ_STATUS, 32'h8, "framing error status set again after a clear under errors");
+      reg_write(R_IRQ_STATUS, 32'hFF);
+    end
+    reg_write(R_LANE_CTRL, 32'h0);
+    reg_write(R_LINK_CTRL, 32'h0);
+    drain();
+    pins.got_pairs.delete();
+    pins.got_cycles.delete();
+
+    // Calibration word rewritten under traffic
+    test_calibration_rewrite();
+
+    // rst_n rising in the middle of a transfer: the rest is ignored
+    note("reset release during a transfer");
+    spi_period = spec_period;
+    pins.rst_n = 1'b0;
+    #(200.0);
+    fork
+      spi_transfer(56, {8'h02, R_HOLDOFF, 32'h00000777, 8'h00}, value);
+      begin
+        #(spi_lead + 20.5 * spi_period);
+        pins.rst_n = 1'b1;
+      end
+    join
+    settings_to_reset_values();
+    reg_expect(R_HOLDOFF, 32'd256, "HOLDOFF after a write that began in reset");
+
+    // rst_n pulse inside a transfer
+    fork
+      spi_transfer(56, {8'h02, R_HOLDOFF, 32'h00000778, 8'h00}, value);
+      begin
+        #(spi_lead + 40.2 * spi_period);
+        pins.rst_n = 1'b0;
+        #(50.0);
+        pins.rst_n = 1'b1;
+      end
+    join
+    reg_expect(R_HOLDOFF, 32'd256, "HOLDOFF after a write cut by a reset pulse");
+    reg_write(R_HOLDOFF, 32'h779);
+    reg_expect(R_HOLDOFF, 32'h779, "HOLDOFF after the next write");
+  endtask
+
+  // Rewrite one calibration word while its crystal is in use
+  task test_calibration_rewrite();
+    logic [47:0] old_word;
+    logic [47:0] new_word;
+    logic [41:0] s_old;
+    logic [41:0] s_new;
+    logic [41:0] s_partner;
+    int kind;
+    int ids [$];
+    logic [79:0] events [$];
+    int seen_new;
+    int seen_old_after_new;
+    int unmatched;
+    note("calibration word rewritten under traffic");
+    load_directed(0);
+    load_directed(2);
+    old_word = {16'h8000, 14'(10), 6'd20, 6'd40, 6'd50};
+    new_word = {16'h8C00, 14'(-10), 6'd45, 6'd50, 6'd60};
+    mem_write_word(0, 1, 8'h10, old_word);
+    reg_write(R_MEM_CTRL, 32'h10);
+    reg_write(R_MEM_ADDR, 32'h10);
+    enable_all(4'b0101, 4'b0101);
+    cycles(20);
+
+    // Lanes 0 and 2 in coincidence every 20 link cycles for about 25 us
+    begin
+      longint s0;
+      longint s2;
+      realtime t;
+      s0 = link_cycle_at(0, $realtime + 50.0);
+      s2 = link_cycle_at(2, $realtime + 50.0);
+      for (int n = 0; n < 125; n++) begin
+        int unsigned ts;
+        logic [79:0] ev;
+        logic [79:0] partner;
+        t = $realtime + 50.0 + n * 200.0;
+        ts = (module_time(t) - 600) & TS_MASK;
+        ev = directed_event(KEPT, 200 + (n % 90), ts);
+        partner = directed_event(KEPT, 260, ts);
+        events.push_back(ev);
+        ids.push_back(send_frame_at(0, s0 + 20 * n, ev));
+        void'(send_frame_at(2, s2 + 20 * n, partner));
+      end
+    end
+    #(9000.0);
+    reg_write(R_MEM_WDATA_HI, {16'h0, new_word[47:32]});
+    #(3000.0);
+    reg_write(R_MEM_WDATA_LO, new_word[31:0]);
+    cal_image[0][8'h10] = new_word;
+    drain();
+
+    // Every lane 0 single is the old or the new word's, and old never follows new
+    seen_new = 0;
+    seen_old_after_new = 0;
+    unmatched = 0;
+    foreach (pins.got_pairs[i]) begin
+      logic [41:0] a;
+      logic [41:0] b;
+      bit found;
+      a = pins.got_pairs[i][87:46];
+      b = pins.got_pairs[i][45:4];
+      found = 1'b0;
+      foreach (events[n]) begin
+        void'(single_of(events[n], 0, map_image[0][SHAPE_ADDRESS], old_word, set_e_low, set_e_high, s_old));
+        void'(single_of(events[n], 0, map_image[0][SHAPE_ADDRESS], new_word, set_e_low, set_e_high, s_new));
+        if (a === s_old) begin
+          found = 1'b1;
+          if (seen_new > 0) seen_old_after_new++;
+        end else if (a === s_new) begin
+          found = 1'b1;
+          seen_new++;
+        end
+      end
+      if (!found) begin
+        unmatched++;
+        fail($sformatf("lane 0 single matches neither calibration word: %s", pair_text(pins.got_pairs[i])));
+      end
+      if (b[1:0] != 2'd2) fail("partner of a lane 0 single is not from lane 2");
+    end
+    note($sformatf("%0d pairs, %0d with the new word", pins.got_pairs.size(), seen_new));
+    if (pins.got_pairs.size() != 125) fail($sformatf("%0d pairs in the calibration rewrite, expected 125", pins.got_pairs.size()));
+    if (seen_new == 0 || seen_new == 125) fail("the rewrite did not fall inside the traffic");
+    if (seen_old_after_new > 0) fail($sformatf("%0d singles with the old word after one with the new", seen_old_after_new));
+    pins.got_pairs.delete();
+    pins.got_cycles.delete();
+    plans.delete();
+    load_directed(0);
+    reg_write(R_LANE_CTRL, 32'h0);
+    reg_write(R_LINK_CTRL, 32'h0);
+  endtask
+
+  // Framing errors, link enables and a link soft reset under traffic
+  task test_link();
+    int id_a;
+    int id_b;
+    logic [79:0] ev;
+    logic [41:0] s;
+    int kind;
+    realtime t_edge;
+    realtime t_release;
+    chip_reset();
+    load_directed_all();
+    enable_all();
+
+    // Frames cut by a new frame at bytes 1, 5 and 9 of link 1
+    note("framing errors");
+    stream_reset_counts();
+    for (int cut = 1; cut <= 9; cut += 4) begin
+      int unsigned ts;
+      longint c1;
+      longint c3;
+      logic [79:0] lost;
+      logic [79:0] kept_event;
+      logic [79:0] partner;
+      int id1;
+      int id3;
+      ts = (module_time($realtime + 200.0) - 600) & TS_MASK;
+      lost = directed_event(KEPT, 270, ts);
+      kept_event = directed_event(KEPT, 280, (ts + 1000) & TS_MASK);
+      partner = directed_event(KEPT, 290, (ts + 1003) & TS_MASK);
+      c1 = link_cycle_at(1, $realtime + 200.0);
+      c3 = link_cycle_at(3, $realtime + 200.0);
+      void'(send_frame_at(1, c1, lost));
+      id1 = send_frame_at(1, c1 + cut, kept_event);
+      void'(send_frame_at(3, c3, directed_event(KEPT, 290, ts & TS_MASK)));
+      id3 = send_frame_at(3, c3 + cut + 40, partner);
+      plan_pair(make_pair(expected_single(kept_event, 1, kind), expected_single(partner, 3, kind), 1'b0, 1'b0, epoch), id1, id3);
+      #(2000.0);
+    end
+    drain();
+    check_pairs("framing errors");
+    reg_expect(lane_counter(1, L_FRAMING), 32'd3, "link 1 framing errors");
+    reg_expect(lane_counter(1, L_ACCEPTED), 32'd3, "lane 1 events accepted");
+    reg_expect(lane_counter(3, L_ACCEPTED), 32'd6, "lane 3 events accepted");
+    reg_expect(lane_counter(3, L_FRAMING), 32'd0, "link 3 framing errors");
+    reg_expect(R_IRQ_STATUS, 32'h8, "IRQ_STATUS after framing errors");
+
+    // A disabled link ignores its frames
+    note("link enable");
+    reg_write(R_LINK_CTRL, 32'hD);
+    clear_counters();
+    stream_reset_counts();
+    stream(20, 4'hF);
+    drain();
+    plans.delete();
+    reg_expect(lane_counter(1, L_ACCEPTED), 32'd0, "lane 1 events accepted with link 1 disabled");
+    reg_expect(lane_counter(0, L_ACCEPTED), 32'd20, "lane 0 events accepted with link 1 disabled");
+    reg_expect(C_PAIRS, 32'd10, "pairs with link 1 disabled");
+    pins.got_pairs.delete();
+    pins.got_cycles.delete();
+    reg_write(R_LINK_CTRL, 32'hF);
+
+    // Soft reset of link 1 in mid-traffic while the others run
+    note("link soft reset under traffic");
+    clear_counters();
+    stream_reset_counts();
+    stream(400, 4'hF);
+    #(10000.0);
+    t_edge = $realtime + 100.0 + spi_lead + 55 * spi_period;
+    reg_write(R_LINK_CTRL, 32'h2F);
+    #(3000.0);
+    t_release = $realtime + 100.0 + spi_lead + 55 * spi_period;
+    reg_write(R_LINK_CTRL, 32'h0F);
+    while (!links_idle()) #(100.0);
+    foreach (plans[i]) begin
+      bit touches_link1;
+      touches_link1 = (plans[i].pair[47:46] == 2'd1);
+      if (touches_link1 && frame_end_time[plans[i].frame_a] > t_edge - 100.0 && frame_start_time[plans[i].frame_a] < t_release + 150.0)
+        plans[i].optional = 1'b1;
+    end
+    drain();
+    check_pairs("link soft reset");
+    reg_expect(lane_counter(1, L_FRAMING), 32'd0, "link 1 framing errors after soft reset");
+    for (int k = 0; k < 4; k++) begin
+      if (k != 1) reg_expect(lane_counter(k, L_ACCEPTED), 32'(stream_frames[k]), $sformatf("lane %0d events during link 1 soft reset", k));
+      reg_expect(lane_counter(k, L_BUFFER_DROP), 32'd0, "buffer drops during link soft reset");
+    end
+    begin
+      int lost_min;
+      int lost_max;
+      lost_min = 0;
+      lost_max = 0;
+      foreach (stream_ids[i]) begin
+        int id;
+        id = stream_ids[i];
+        if (frame_link[id] == 1) begin
+          if (frame_start_time[id] > t_edge + 150.0 && frame_end_time[id] < t_release) lost_min++;
+          if (frame_end_time[id] > t_edge - 50.0 && frame_start_time[id] < t_release + 150.0) lost_max++;
+        end
+      end
+      reg_expect_range(lane_counter(1, L_ACCEPTED), stream_frames[1] - lost_max, stream_frames[1] - lost_min,
+                       "lane 1 events across its soft reset");
+    end
+    reg_expect(C_LATE, 32'h0, "late singles during link soft reset");
+  endtask
+
+  // sync at several phases of a frame under traffic
+  task test_sync();
+    real phase_ns [4] = '{3.0, 34.0, 71.5, 97.0};
+    logic [31:0] value;
+    int dropped_min;
+    int dropped_max;
+    chip_reset();
+    load_directed_all();
+    enable_all();
+    clear_counters();
+
+    // Four sync edges under traffic. The last two slots before the second
+    // stream start just after the edge and carry timestamps from before it.
+    dropped_min = 0;
+    dropped_max = 0;
+    for (int i = 0; i < 4; i++) begin
+      int first_plan;
+      realtime t0;
+      realtime t_sync;
+      first_plan = plans.size();
+      stream_reset_counts();
+      t0 = $realtime;
+      stream(32, 4'hF);
+      t_sync = t0 + 30.0 + 30 * 10 * clk_period + phase_ns[i];
+      #(t_sync - $realtime);
+      fork
+        begin
+          pins.sync = 1'b1;
+          #(40.0);
+          pins.sync = 1'b0;
+        end
+      join_none
+      epoch = ~epoch;
+      epoch_start = t_sync;
+      note($sformatf("sync %0d at %0.1f ns into a frame period", i, phase_ns[i]));
+      stream(150, 4'hF, 600, 10, 1'b0, t0 + 30.0 + 32 * 10 * clk_period + 30.0 - $realtime);
+      classify_sync(first_plan, t_sync, dropped_min, dropped_max);
+      if (i == 1) begin
+        reg_read(R_STATUS, value);
+        if (value[0] !== epoch) fail($sformatf("STATUS epoch %0b after two sync edges", value[0]));
+      end
+      while (!links_idle()) #(100.0);
+    end
+    drain();
+    check_pairs("sync");
+    reg_read(C_EPOCH_DROP, value);
+    note($sformatf("epoch drops %0d, expected %0d to %0d", value, dropped_min, dropped_max));
+    if (int'(value) < dropped_min || int'(value) > dropped_max)
+      fail($sformatf("epoch drops %0d, expected %0d to %0d", value, dropped_min, dropped_max));
+    reg_expect(C_LATE, 32'h0, "late singles across sync");
+    reg_read(R_STATUS, value);
+    if (value[0] !== epoch) fail($sformatf("STATUS epoch %0b after four sync edges", value[0]));
+
+    // sync and an SPI write in the same cycle
+    note("sync meeting an SPI write");
+    begin
+      realtime t_edge;
+      t_edge = $realtime + 100.0 + spi_lead + 55 * spi_period;
+      fork
+        reg_write(R_HOLDOFF, 32'h0300);
+        begin
+          #(t_edge - $realtime + 30.0);
+          pins.sync = 1'b1;
+          #(40.0);
+          pins.sync = 1'b0;
+        end
+      join
+      epoch = ~epoch;
+      epoch_start = t_edge + 30.0;
+      set_holdoff = 32'h300;
+      reg_expect(R_HOLDOFF, 32'h300, "HOLDOFF written in the cycle of a sync edge");
+      reg_read(R_STATUS, value);
+      if (value[0] !== epoch) fail("epoch did not toggle at a sync edge that met an SPI write");
+    end
+
+    // Traffic in the new epoch still pairs on every lane
+    #((set_guard + 20) * clk_period);
+    stream_reset_counts();
+    stream(40, 4'hF);
+    drain();
+    check_pairs("after sync meeting a write");
+  endtask
+
+  // Mark pairs and singles around a sync edge. Pairs formed well before it
+  // and those entering after the guard time must leave, those entering
+  // during the guard time must not, and the rest may go either way.
+  function void classify_sync(int first_plan, realtime t_sync, inout int dropped_min, inout int dropped_max);
+    realtime guard_end;
+    realtime guard_start;
+    realtime start_a;
+    realtime start_b;
+    realtime start_min;
+    realtime end_max;
+    guard_start = t_sync + 20.0;
+    guard_end = t_sync + (set_guard + 6) * clk_period;
+    for (int i = first_plan; i < plans.size(); i++) begin
+    start_a = schedule_start(plans[i].frame_a);
+      start_b = schedule_start(plans[i].frame_b);
+      start_min = (start_a < start_b) ? start_a : start_b;
+      end_max = ((start_a > start_b) ? start_a : start_b) + 100.0;
+      if (end_max < t_sync - 3000.0 || start_min > guard_end) begin
+      end else if (start_min > guard_start && end_max + 80.0 < t_sync + set_guard * clk_period) begin
+        plans[i].forbidden = 1'b1;
+      end else begin
+        plans[i].optional = 1'b1;
+      end
+    end
+    foreach (stream_ids[i]) begin
+      realtime start;
+      start = schedule_start(stream_ids[i]);
+      if (start > guard_start && start + 180.0 < t_sync + set_guard * clk_period) begin
+        dropped_min++;
+        dropped_max++;
+      end else if (start + 100.0 > t_sync - 1000.0 && start < guard_end) begin
+        dropped_max++;
+      end
+    end
+  endfunction
+
+  // Planned start of a queued frame
+  function realtime schedule_start(int id);
+    if (frame_start_time.exists(id)) return frame_start_time[id];
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < schedule_q[k].size(); i++) begin
+        frame_t f;
+        f = schedule_q[k][i];
+        if (int'(f.id) == id) return $realtime + real'(longint'(f.start) - link_cycle[k]) * 2.0 * link_half[k];
+      end
+    end
+    return 0;
+  endfunction
+
+  // Resets alone, together, at minimum length and across a crossing
+  task test_reset();
+    logic [31:0] value;
+    real first_reset;
+    real first_gap;
+    real saved_period;
+    int id_a;
+    int id_b;
+    // The run starts from the simulator's random state: reset at minimum length
+    note("reset at minimum length from the start state");
+    if (!$value$plusargs("first_reset_ns=%f", first_reset)) first_reset = 50.0;
+    if (!$value$plusargs("first_gap_ns=%f", first_gap)) first_gap = 100.0;
+    saved_period = spi_period;
+    spi_period = 100.0;
+    chip_reset(first_reset);
+    spi_cs_rise = $realtime + first_gap - 100.0;
+    pins.rx_enable = 1'b1;
+    reg_write(R_WIN_IDLE, 32'h456);
+    reg_expect(R_WIN_IDLE, 32'h456, "WIN_IDLE written 100 ns after reset");
+    reg_expect(R_STATUS, 32'h40, "STATUS after reset from the start state");
+    reg_expect(R_IRQ_STATUS, 32'h0, "IRQ_STATUS after reset from the start state");
+    reg_expect(R_LINK_CTRL, 32'h0, "LINK_CTRL after reset from the start state");
+    reg_expect(C_SENT, 32'h0, "pairs sent after reset from the start state");
+    if (pins.irq !== 1'b0) fail("irq after reset from the start state");
+    if (pins.got_pairs.size() != 0) fail("pairs left the chip after reset");
+    set_register(R_WIN_IDLE, 1024);
+    spi_period = saved_period;
+
+    // rst_n in mid-traffic
+    note("rst_n in mid-traffic");
+    load_directed_all();
+    enable_all();
+    stream_reset_counts();
+    stream(300, 4'hF);
+    #(15000.0);
+    pins.rst_n = 1'b0;
+    #(50.0);
+    pins.rst_n = 1'b1;
+    begin
+      realtime t_reset;
+      t_reset = $realtime;
+      foreach (plans[i])
+        if (schedule_start(plans[i].frame_b) > t_reset - 3000.0) plans[i].optional = 1'b1;
+    end
+    settings_to_reset_values();
+    spi_cs_rise = $realtime;
+    reg_expect(R_LANE_CTRL, 32'h0, "LANE_CTRL after rst_n in mid-traffic");
+    reg_expect(R_HOLDOFF, 32'd256, "HOLDOFF after rst_n in mid-traffic");
+    while (!links_idle()) #(100.0);
+    cycles(300);
+    reg_expect(lane_counter(0, L_ACCEPTED), 32'h0, "events accepted while links are disabled after reset");
+    reg_expect(C_FORWARDED, 32'h0, "singles forwarded after reset with links disabled");
+    check_pairs("rst_n in mid-traffic");
+    enable_all();
+    stream_reset_counts();
+    stream(100, 4'hF);
+    drain();
+    check_pairs("after rst_n");
+    check_stream_counters("after rst_n", 4'hF);
+
+    // rst_n across the crossing of one event, each nanosecond step of a few cycles
+    note("rst_n across the link crossing of an event");
+    for (int j = 0; j < 10; j++) begin
+      realtime t_end;
+      int id;
+      logic [79:0] ev;
+      ev = directed_event(KEPT, 250, module_time($realtime));
+      id = send_frame(1, 3, ev);
+      while (!frame_start_time.exists(id)) #(5.0);
+      t_end = frame_start_time[id] + 80.0 + j * 9.3;
+      if (t_end > $realtime) #(t_end - $realtime);
+      pins.rst_n = 1'b0;
+      #(50.0);
+      pins.rst_n = 1'b1;
+      settings_to_reset_values();
+      spi_cs_rise = $realtime;
+      enable_all();
+      coincidence(1, 2, 100.0, id_a, id_b);
+      drain();
+      reg_expect(lane_counter(1, L_ACCEPTED), 32'h1, $sformatf("lane 1 events after a reset at step %0d", j));
+      check_pairs($sformatf("reset step %0d", j));
+    end
+
+    // Link soft reset across the crossing: assertion and release
+    note("link soft reset across the link crossing");
+    clear_counters();
+    for (int j = 0; j < 10; j++) begin
+      realtime t_edge;
+      int id_before;
+      int id_after;
+      int ia;
+      int ib;
+      logic [79:0] ev;
+      t_edge = $realtime + 100.0 + spi_lead + 55 * spi_period;
+      // event whose crossing meets the reset
+      coincidence(2, 1, t_edge - $realtime - 60.0 + j * 9.1, ia, ib);
+      plans[plans.size() - 1].optional = 1'b1;
+      reg_write(R_LINK_CTRL, 32'h4F);
+      // frames at full rate across the release
+      t_edge = $realtime + 100.0 + spi_lead + 55 * spi_period;
+      for (int f = 0; f < 8; f++) begin
+        coincidence(2, 0, t_edge - $realtime - 100.0 + j * 3.3 + f * 100.0, ia, ib);
+        if (t_edge - 100.0 + j * 3.3 + f * 100.0 < t_edge + 150.0) plans[plans.size() - 1].optional = 1'b1;
+      end
+      reg_write(R_LINK_CTRL, 32'h0F);
+      drain();
+      check_pairs($sformatf("soft reset step %0d", j));
+    end
+    reg_expect(lane_counter(2, L_FRAMING), 32'h0, "link 2 framing errors after soft resets");
+
+    // spi_cs_n alone: a cut transfer does nothing and the next one 100 ns later works
+    note("chip select resets");
+    spi_transfer(40, {8'h02, R_COINC_WIN, 32'h00000077, 8'h00}, value);
+    reg_write(R_COINC_WIN, 32'h66, 50.0);
+    reg_expect(R_COINC_WIN, 32'h66, "COINC_WIN after a cut transfer and a full one");
+    set_register(R_COINC_WIN, 48);
+
+    // All resets together: rst_n while a link is in soft reset and a transfer runs
+    note("all resets together");
+    reg_write(R_LINK_CTRL, 32'h8F);
+    fork
+      spi_transfer(56, {8'h02, R_RETENTION, 32'h00000555, 8'h00}, value);
+      begin
+        #(spi_lead + 30.3 * spi_period);
+        pins.rst_n = 1'b0;
+        #(50.0);
+        pins.rst_n = 1'b1;
+      end
+    join
+    settings_to_reset_values();
+    reg_expect(R_LINK_CTRL, 32'h0, "LINK_CTRL after rst_n during a soft reset");
+    reg_expect(R_RETENTION, 32'd400, "RETENTION after a write cut by rst_n");
+    enable_all();
+    clear_counters();
+    stream_reset_counts();
+    stream(60, 4'hF);
+    drain();
+    check_pairs("after all resets together");
+    check_stream_counters("after all resets together", 4'hF);
+  endtask
+
+
+  // Offsets reorder singles within a lane
+  task test_offsets();
+    chip_reset();
+    run_case("top_r3", 1'b0);
+    chip_reset();
+    run_case("top_offsets", 1'b0);
+  endtask
+
+  // A disabled lane and a silent link
+  task test_lanes();
+    chip_reset();
+    run_case("top_lane_disabled", 1'b0);
+    for (int k = 0; k < 4; k++) reg_expect(lane_counter(k, L_BUFFER_DROP), 32'h0, "buffer drops with a lane disabled");
+    chip_reset();
+    run_case("top_silent_link", 1'b0);
+    for (int k = 0; k < 4; k++) reg_expect(lane_counter(k, L_BUFFER_DROP), 32'h0, "buffer drops with a silent link");
+  endtask
+
+  // High link load and a burst after a long hold-off
+  task test_load();
+    chip_reset();
+    run_case("top_load95", 1'b0);
+    reg_expect(C_LATE, 32'h0, "late singles at 95% load");
+    chip_reset();
+    run_case("top_holdoff_burst", 1'b0);
+  endtask
+
+  // Window idle clear across a wrap, and hold-off near 1,024 and beyond
+  task test_holdoff();
+    int id_a;
+    int id_b;
+    logic [31:0] value;
+    chip_reset();
+    load_directed_all();
+    enable_all();
+
+    // One single, a quiet period of 2^20 + 5 counts, then one more
+    note("window entry across a timestamp wrap");
+    begin
+      int unsigned ts;
+      logic [79:0] first_event;
+      logic [79:0] second_event;
+      ts = (module_time($realtime + 100.0) - 600) & TS_MASK;
+      first_event = directed_event(KEPT, 250, ts);
+      second_event = directed_event(KEPT, 260, (ts + 5) & TS_MASK);
+      void'(send_frame(0, 10, first_event));
+      #((1048581.0 / 8.0));
+      void'(send_frame(2, 10, second_event));
+      drain();
+      if (pins.got_pairs.size() != 0) fail($sformatf("%0d pairs across a wrap of the timestamps", pins.got_pairs.size()));
+      check_pairs("wrap");
+      reg_expect(C_FORWARDED, 32'd2, "singles forwarded around the wrap");
+      reg_expect(C_PAIRS, 32'd0, "pairs formed around the wrap");
+    end
+
+    // Two heads in the same cycle with lane 3 quiet, hold-off near and past 1,024
+    note("hold-off of 1,023 and 1,500 cycles");
+    for (int h = 0; h < 2; h++) begin
+      set_register(R_WIN_IDLE, 5000);
+      set_register(R_HOLDOFF, (h == 0) ? 1023 : 1500);
+      for (int j = 0; j < 3; j++) begin
+        realtime t_frames;
+        longint budget;
+        coincidence(0, 2, 200.0 + j * 3.4, id_a, id_b);
+        t_frames = $realtime + 200.0;
+        while (pins.got_pairs.size() == 0 && $realtime < t_frames + (set_holdoff + 1200) * clk_period) #(10.0);
+        budget = longint'((($realtime - t_frames) / clk_period));
+        note($sformatf("hold-off %0d: pair left %0d cycles after the frames", set_holdoff, budget));
+        if (budget > set_holdoff + 80) fail($sformatf("hold-off %0d: pair after %0d cycles", set_holdoff, budget));
+        drain();
+        check_pairs($sformatf("hold-off %0d step %0d", set_holdoff, j));
+      end
+    end
+  endtask
+
+
+  // Start the bench's processes and run one test
+  task run();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if ($value$plusargs("spi_ns=%f", spi_period)) ;
+    spi_bulk_period = spi_period;
+    if ($value$plusargs("spi_bulk_ns=%f", spi_bulk_period)) ;
+    clk_period = pins.clk_period;
+    if (!$value$plusargs("phase=%d", phase_step)) phase_step = 0;
+    void'($urandom(seed));
+    for (int k = 0; k < 4; k++) begin
+    for (int a = 0; a < 1024; a++) map_image[k][a] = 16'h0;
+      for (int a = 0; a < 256; a++) cal_image[k][a] = 48'h0;
+      pins.link_frame[k] = 1'b0;
+      pins.link_data[k] = 8'h00;
+    end
+    $display("[%s] Melanite-CP chip testbench, clk %0.2f ns, phase step %0d", test_name, clk_period, phase_step);
+    fork
+      link_tx(0);
+      link_tx(1);
+      link_tx(2);
+      link_tx(3);
+    join_none
+    #(3.0);
+    case (test_name)
+      "workload": test_workload();
+      "coinc": test_coinc();
+      "bist": test_bist();
+      "spi": test_spi();
+      "link": test_link();
+      "sync": test_sync();
+      "reset": test_reset();
+      "offsets": test_offsets();
+      "lanes": test_lanes();
+      "load": test_load();
+      "holdoff": test_holdoff();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    errors += pins.rx_errors;
+    if (errors == 0) begin
+      $display("[%s] done at %0.1f us", test_name, $realtime / 1000.0);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL [%s] %0d errors", test_name, errors);
+    end
+  endtask
+
+  function new(virtual melanite_pins pins_in);
+    pins = pins_in;
+  endfunction
+
+endclass
