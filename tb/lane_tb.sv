@@ -15,6 +15,7 @@ module lane_tb;
   localparam int BUFFER_DEPTH = 512;
   localparam int LATENCY_LIMIT = 17;
   localparam int MEM_LATENCY_LIMIT = 8;
+  localparam int BUSY_RISE = 2;
 
   typedef enum int {
     CREDIT_PROMPT,
@@ -188,6 +189,17 @@ module lane_tb;
   // BIST observation
   bit bist_watch = 1;
 
+  // BIST mode edges seen by a memory access
+  bit mem_bist_edge = 0;
+  int unsigned bist_rise_cycle = NEVER;
+  int unsigned bist_fall_cycle = NEVER;
+
+  // Busy flag bookkeeping
+  logic busy_last = 1'b0;
+  int unsigned busy_hold_until = 0;
+  int unsigned reset_release_cycle = 0;
+  bit reset_credit = 0;
+
   // One-cycle inputs and the cycle that set them
   int unsigned ev_set_cycle = NEVER;
   int unsigned mem_set_cycle = NEVER;
@@ -325,6 +337,15 @@ module lane_tb;
     latency = int'(cycle - mem_req_cycle);
     limit = MEM_LATENCY_LIMIT;
     if (!mem_strict) limit += count_events((mem_req_cycle > 17) ? mem_req_cycle - 17 : 0, cycle);
+
+    // An access that meets BIST mode waits until bist_active has fallen
+    if (mem_bist_edge && mem_req_cycle >= bist_rise_cycle) begin
+      if (bist_fall_cycle == NEVER || cycle <= bist_fall_cycle) begin
+        fail($sformatf("memory access issued in cycle %0d acknowledged while bist_active is high", mem_req_cycle));
+      end else if (bist_fall_cycle > mem_req_cycle) begin
+        limit += int'(bist_fall_cycle - mem_req_cycle);
+      end
+    end
     if (latency > limit) begin
       fail($sformatf("memory access took %0d cycles, limit %0d", latency, limit));
     end
@@ -343,6 +364,30 @@ module lane_tb;
     mem_pending = 0;
     mem_ack_cycle = cycle;
     mem_accesses++;
+  endfunction
+
+  // Check st_busy against what the lane holds, before this cycle's pulses are counted
+  function automatic void check_busy();
+    int held;
+    bit started;
+    bit mem_started;
+    bit needed;
+    held = seen_events - seen_map_rejects - seen_energy_rejects - seen_drops - pushes;
+    started = cycle >= reset_release_cycle + BUSY_RISE &&
+              event_ring[(cycle - BUSY_RISE) % RING] == cycle - BUSY_RISE;
+    mem_started = mem_pending && cycle == mem_req_cycle + BUSY_RISE;
+    if (held < 0) fail($sformatf("%0d more outcomes than accepted events", -held));
+    if (started && st_event !== 1'b1) fail($sformatf("no st_event %0d cycles after an accepted event", BUSY_RISE));
+    needed = started || held > 0 || cycle <= busy_hold_until ||
+             (mem_pending && cycle >= mem_req_cycle + BUSY_RISE);
+    if (needed && st_busy !== 1'b1) begin
+      fail($sformatf("st_busy low with %0d events held, memory access %s", held,
+                     mem_pending ? "outstanding" : "idle"));
+    end
+    if (!needed && st_busy === 1'b1) fail("st_busy high with the lane empty");
+    if (st_busy === 1'b1 && busy_last === 1'b0 && !started && !mem_started) begin
+      fail($sformatf("st_busy rose with no event or memory access presented %0d cycles before", BUSY_RISE));
+    end
   endfunction
 
   // Choose the credit return of this cycle
@@ -411,8 +456,12 @@ module lane_tb;
       end
       if (st_busy !== 1'b0) fail("st_busy not low in reset");
       if (bist_fail !== 3'b000) fail("bist_fail not clear in reset");
-      sg_credit = 1'($urandom);
+      sg_credit = reset_credit ? 1'b1 : 1'($urandom);
     end else if (monitor_on) begin
+      check_busy();
+
+      // The flag falls the cycle after a reject or an acknowledge, two after a push
+      if (sg_valid === 1'b1 && cycle + 1 > busy_hold_until) busy_hold_until = cycle + 1;
       if (sg_valid === 1'b1) check_push();
       else if (sg_valid !== 1'b0) fail("sg_valid is unknown");
       if (mem_ack === 1'b1) check_ack();
@@ -431,6 +480,7 @@ module lane_tb;
     end else begin
       sg_credit = 1'b0;
     end
+    busy_last = (rst_n === 1'b1) ? st_busy : 1'b0;
 
     if (cycle > watchdog_cycles) begin
       fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
@@ -1118,6 +1168,65 @@ module lane_tb;
     drain("random traffic");
   endtask
 
+  // Split a front sum over the four anodes
+  function automatic logic [79:0] event_with_sums(input int unsigned front, input int unsigned back);
+    int unsigned part [4];
+    int unsigned left;
+    left = front;
+    for (int i = 0; i < 3; i++) begin
+      int unsigned low;
+      int unsigned high;
+      low = (left > 4095 * (3 - i)) ? left - 4095 * (3 - i) : 0;
+      high = (left < 4095) ? left : 4095;
+      part[i] = $urandom_range(low, high);
+      left -= part[i];
+    end
+    part[3] = left;
+    return make_event(part[0], part[1], part[2], part[3], back, $urandom);
+  endfunction
+
+  // Depth ratios within a few counts of each quotient step, with thresholds at Q and Q + 1
+  task automatic ratio_boundaries();
+    int events;
+    events = 0;
+    $display("[%s] depth ratio next to every quotient boundary", test_name);
+    for (int m = 1; m <= 63; m++) begin
+      for (int n = 0; n < 6; n++) begin
+        int d;
+        int unsigned total;
+        int unsigned front;
+        bit found;
+        logic [79:0] ev;
+        position_t p;
+        logic [7:0] crystal;
+        int above;
+        d = $urandom_range(0, 16) - 8;
+        found = 0;
+
+        // Find a total T for which 64 F = m T + d has a whole F and an energy E = T - F in range
+        for (int tries = 0; tries < 400 && !found; tries++) begin
+          total = $urandom_range(600, 20475);
+          if ((int'(m * total) + d) % 64 == 0 && int'(m * total) + d > 0) begin
+            front = (m * total + d) / 64;
+            found = front <= 16380 && front <= total && total - front <= 4095;
+          end
+        end
+        if (!found) continue;
+        ev = event_with_sums(front, total - front);
+        p = position(ev);
+        above = (p.q < 63) ? int'(p.q) + 1 : 63;
+        crystal = 8'($urandom);
+        write_map({p.y, p.x}, {1'b1, 7'($urandom), crystal});
+        write_cal(crystal, {16'($urandom), 14'($urandom), p.q, 6'(above), 6'($urandom)});
+        present(ev);
+        step(3);
+        events++;
+      end
+    end
+    drain("ratio boundaries");
+    $display("[%s] %0d events next to quotient boundaries", test_name, events);
+  endtask
+
   // Depth layer beside each threshold
   task automatic run_thresholds();
     run_case("lane_thresholds", 0, 0);
@@ -1163,6 +1272,7 @@ module lane_tb;
       step(3);
     end
     drain("thresholds");
+    ratio_boundaries();
   endtask
 
   // Memory access during full-rate events
@@ -1331,6 +1441,130 @@ module lane_tb;
     end
   endtask
 
+  // Address outside the words 200 to 203 that the short March below uses
+  function automatic logic [9:0] edge_address(input bit sel);
+    logic [9:0] addr;
+    do begin
+      addr = 10'($urandom);
+      if (sel) addr[9:8] = 2'b00;
+    end while (addr[7:2] == 6'd50);
+    return addr;
+  endfunction
+
+  // One BIST sequence with a memory access issued at a chosen cycle around an edge of BIST mode
+  task automatic bist_edge_access(input bit at_exit, input int offset, input bit write, input bit sel);
+    logic [9:0] addr;
+    logic [47:0] previous;
+    logic [47:0] value;
+    int w;
+    addr = edge_address(sel);
+    w = word_index(sel, addr);
+    previous = {$urandom, $urandom};
+    value = {$urandom, $urandom};
+    if (!sel) begin
+      previous[47:16] = '0;
+      value[47:16] = '0;
+    end
+    mem_access(1, sel, addr, previous);
+    mem_bist_edge = 1;
+    bist_rise_cycle = NEVER;
+    bist_fall_cycle = NEVER;
+
+    // Enter, with the access at offset from the rise of bist_active
+    for (int i = -2; i <= 3; i++) begin
+      if (i == 0) begin
+        bist_active = 1'b1;
+        bist_rise_cycle = cycle;
+      end
+      if (i == 2) bist_en = 1'b1;
+      if (!at_exit && i == offset) mem_issue(write, sel, addr, value);
+      bist_idle(1);
+    end
+    bist_flag_clear();
+
+    // Write and read back both backgrounds at words 200 to 203 of all three memories
+    for (int b = 0; b < 2; b++) begin
+      for (int a = 200; a < 204; a++) bist_op(1, 0, a, 1'(b));
+      for (int a = 200; a < 204; a++) bist_op(0, 1, a, 1'(b));
+    end
+    bist_idle(8);
+    if (bist_fail !== 3'b000) fail($sformatf("short March beside an access at a BIST edge: bist_fail %b", bist_fail));
+
+    // Leave, with the access at offset from the fall of bist_en
+    for (int i = -2; i <= 5; i++) begin
+      if (i == 0) bist_en = 1'b0;
+      if (i == 2) begin
+        bist_active = 1'b0;
+        bist_fall_cycle = cycle;
+      end
+      if (at_exit && i == offset) mem_issue(write, sel, addr, value);
+      bist_idle(1);
+    end
+    mem_wait();
+    mem_bist_edge = 0;
+    if (bist_fail !== 3'b000) fail($sformatf("bist_fail %b after an access at a BIST edge", bist_fail));
+
+    // Read the word back in functional mode
+    mem_access(0, sel, addr, {$urandom, $urandom});
+    if (current_word(w) !== (write ? (sel ? value : {32'd0, value[15:0]}) : previous)) begin
+      fail("bench lost track of the word written at a BIST edge");
+    end
+  endtask
+
+  task automatic run_bist_edges();
+    $display("[%s] memory access at each cycle around the edges of BIST mode", test_name);
+    bist_watch = 0;
+    for (int sel = 0; sel < 2; sel++) begin
+      for (int write = 0; write < 2; write++) begin
+        for (int offset = -1; offset <= 3; offset++) bist_edge_access(0, offset, 1'(write), 1'(sel));
+        for (int offset = -1; offset <= 4; offset++) bist_edge_access(1, offset, 1'(write), 1'(sel));
+      end
+    end
+    $display("[%s] cycle %0d: %0d accesses around BIST edges done", test_name, cycle, 2 * 2 * 11);
+    buffer_pointers_after_bist();
+    bist_watch = 1;
+  endtask
+
+  // Singles after BIST must start at buffer word 0, which still holds the March background before
+  task automatic buffer_pointers_after_bist();
+    logic [79:0] ev [8];
+    $display("[%s] buffer pointers restart at word 0 after BIST", test_name);
+    configure(2'd1, 0, 1023);
+    for (int i = 0; i < 8; i++) begin
+      position_t p;
+      logic [7:0] crystal;
+      ev[i] = random_event();
+      p = position(ev[i]);
+      crystal = 8'($urandom);
+      write_map({p.y, p.x}, {1'b1, 7'($urandom), crystal});
+      write_cal(crystal, {16'($urandom), 14'($urandom), 18'($urandom)});
+    end
+
+    // Four singles are pushed, one waits in the output register and three go to words 0 to 2
+    credit_mode = CREDIT_HOLD;
+    for (int i = 0; i < 8; i++) begin
+      present(ev[i]);
+      step();
+    end
+    step(30);
+    credit_mode = CREDIT_PROMPT;
+    drain("singles after BIST");
+    cfg_enable = 1'b0;
+    step(5);
+
+    bist_enter();
+    bist_flag_clear();
+    for (int a = 3; a < 6; a++) bist_op(0, 1, a, 0);
+    bist_idle(8);
+    if (bist_fail[2] !== 1'b0) fail("buffer words 3 to 5 changed after BIST, where no single was written");
+    for (int a = 0; a < 3; a++) bist_op(0, 1, a, 0);
+    bist_idle(8);
+    if (bist_fail[2] !== 1'b1) fail("buffer words 0 to 2 hold no single, so the pointers did not restart at 0 after BIST");
+    bist_flag_clear();
+    bist_check(3'b000, "flags cleared after the buffer check");
+    bist_exit();
+  endtask
+
   task automatic run_bist();
     int unsigned start;
     make_contents(90, 3000, 8000);
@@ -1421,6 +1655,7 @@ module lane_tb;
     bist_check(3'b000, "cleared again");
     bist_exit();
     bist_watch = 1;
+    run_bist_edges();
 
     // Reload and run through the buffer again
     $display("[%s] reload and traffic after BIST", test_name);
@@ -1461,6 +1696,56 @@ module lane_tb;
     singles_seen = 0;
   endfunction
 
+  // Assert reset asynchronously after the rising edge, hold it over two edges, release at a falling edge
+  task automatic pulse_reset();
+    real delay;
+    @(posedge clk);
+    delay = 0.5 + (period_ns / 2.0 - 1.0) * real'($urandom_range(0, 1000)) / 1000.0;
+    #(delay);
+    rst_n = 1'b0;
+    reset_bench_state();
+    step(3);
+    rst_n = 1'b1;
+    reset_release_cycle = cycle;
+  endtask
+
+  // Check an event and a map read straight after a reset
+  task automatic check_after_reset(input string where);
+    logic [79:0] ev;
+    int unsigned release_cycle;
+    release_cycle = cycle;
+    ev = passing_event();
+    present(ev);
+    mem_issue(0, 0, map_address(ev), {$urandom, $urandom});
+    step();
+    mem_wait();
+    while (singles_seen == 0 && cycle < release_cycle + 30) step();
+    if (singles_seen == 0) fail($sformatf("%s: no single from the event after reset", where));
+    mem_access(0, 1, 10'(current_word(int'(map_address(ev))) & 48'hFF), {$urandom, $urandom});
+    drain(where, 3000, 0);
+  endtask
+
+  // Reset at every cycle of an event's and an SPI read's trip through the map read
+  task automatic reset_sweep();
+    credit_mode = CREDIT_PROMPT;
+    $display("[%s] reset at each cycle of a map read", test_name);
+    for (int offset = 0; offset <= 12; offset++) begin
+      logic [79:0] ev;
+      ev = passing_event();
+      present(ev);
+      step(offset);
+      pulse_reset();
+      check_after_reset($sformatf("reset %0d cycles after an event", offset));
+    end
+    for (int offset = 0; offset <= 6; offset++) begin
+      mem_issue(0, 0, 10'($urandom), {$urandom, $urandom});
+      step(offset);
+      pulse_reset();
+      check_after_reset($sformatf("reset %0d cycles after a map read", offset));
+    end
+    $display("[%s] cycle %0d: reset sweep done", test_name, cycle);
+  endtask
+
   task automatic run_reset();
     make_contents(85, 3000, 8000);
     load_memories();
@@ -1487,14 +1772,29 @@ module lane_tb;
       #(delay);
       rst_n = 1'b0;
       reset_bench_state();
+
+      // Drive credit and BIST inputs high up to the last edge in reset, which must not keep them
       for (int i = 0; i < 6; i++) begin
         @(negedge clk);
         present(random_event());
         if (i == 2) mem_issue(1, 0, 10'($urandom), {$urandom, $urandom});
+        reset_credit = (i >= 3);
+        bist_en = (i >= 3);
+        bist_wen = (i >= 3);
+        bist_ren = (i >= 4);
+        bist_clear = 1'b1;
+        clear_set_cycle = cycle;
       end
 
       // Event and access in the first cycle after reset
       rst_n = 1'b1;
+      reset_release_cycle = cycle;
+      reset_credit = 0;
+      sg_credit = 1'b0;
+      bist_en = 1'b0;
+      bist_wen = 1'b0;
+      bist_ren = 1'b0;
+      bist_clear = 1'b0;
       credit_mode = CREDIT_PROMPT;
       present(passing_event());
       addr = 10'($urandom);
@@ -1521,8 +1821,10 @@ module lane_tb;
         step($urandom_range(1, 3));
       end
       drain($sformatf("round %0d after reset", round));
+      check_credit_count($sformatf("round %0d after reset", round));
     end
-    check_credit_count("after reset");
+    reset_sweep();
+    check_credit_count("after the reset sweep");
 
     // A disabled lane ignores events and still sends what it holds
     $display("[%s] disable with singles held", test_name);
@@ -1597,6 +1899,7 @@ module lane_tb;
     monitor_on = 1;
     step(4);
     rst_n = 1'b1;
+    reset_release_cycle = cycle;
     step(2);
 
     case (test_name)
