@@ -56,7 +56,7 @@ show_log = { echo "$(1) failed, last lines of $(2):"; tail -n 30 $(2); exit 1; }
 lane_flow_env = FLOW_LEFS='$(LANE_LEFS)' FLOW_LIBS='$(LANE_SLOW_LIBS)' FLOW_SDC='$(LANE_FUNC_SDC)' \
 	FLOW_RC='$(WIRE_RC)' FLOW_RCX='$(EXTRACTION_RULES)' FLOW_OUT='$(LANE)' FLOW_NETLIST='$(LANE)/synth/lane.v'
 
-.PHONY: ci floorplan-check-test lane-check lane lane-synth lane-equiv lane-equiv-place lane-floorplan lane-place lane-cts lane-route lane-eco lane-abstract lane-picture lane-early clean-lane FORCE
+.PHONY: ci floorplan-check-test lane-check lane lane-synth lane-equiv lane-equiv-place lane-floorplan lane-place lane-cts lane-route lane-eco lane-gds lane-abstract lane-views lane-signoff lane-picture lane-routed-picture lane-early clean-lane FORCE
 FORCE:
 
 # Lane through placement, with both equivalence checks and the picture
@@ -184,27 +184,54 @@ $(LANE)/route.odb: $(LANE)/cts.odb FORCE
 	  $(call record,lane-route,$(LANE_ROUTE_INPUTS),$(THREADS)); \
 	fi
 
-LANE_ECO_INPUTS := $(LANE)/route.odb $(LANE_FUNC_SDC) $(LANE_FLOW) flow/lane/eco.tcl $(LANE_SLOW_LIBS) $(LANE_ECO)
+# Repairs on the extracted routed lane, with an optional change script in
+# LANE_ECO: limits, setup, hold at the fast corner and antennas
+LANE_ECO_INPUTS := $(LANE)/route.odb $(LANE_FUNC_SDC) $(LANE_FLOW) flow/lane/eco.tcl $(LANE_SLOW_LIBS) $(LANE_FAST_LIBS) $(LANE_ECO)
 lane-eco: $(LANE)/eco.odb
 $(LANE)/eco.odb: $(LANE)/route.odb FORCE
-	@if $(call unchanged,lane-eco,$(LANE_ECO_INPUTS),$@,$(THREADS)); then \
+	@if $(call unchanged,lane-eco,$(LANE_ECO_INPUTS),$@ $(LANE)/eco.def $(LANE)/eco.v,$(THREADS)); then \
 	  echo "lane-eco: up to date"; \
 	else \
-	  echo "lane-eco: change $(or $(LANE_ECO),none) on the routed lane"; \
-	  FLOW_ECO='$(LANE_ECO)' $(lane_flow_env) $(call layout,flow/lane/eco.tcl,$(LANE)/eco.log) || $(call show_log,lane-eco,$(LANE)/eco.log); \
+	  echo "lane-eco: change $(or $(LANE_ECO),none) and repairs on the routed lane"; \
+	  start=$$(date +%s); \
+	  FLOW_ECO='$(LANE_ECO)' FLOW_FAST_LIBS='$(LANE_FAST_LIBS)' $(lane_flow_env) \
+	    $(call layout,flow/lane/eco.tcl,$(LANE)/eco.log) || $(call show_log,lane-eco,$(LANE)/eco.log); \
+	  echo "lane-eco: done in $$(( $$(date +%s) - start )) s"; \
 	  $(call record,lane-eco,$(LANE_ECO_INPUTS),$(THREADS)); \
+	fi
+
+# GDS of the final lane: the DEF streamed with the kit's cell and SRAM
+# layouts in place of their abstracts
+LANE_GDS := $(LANE)/lane.gds
+LANE_CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+LANE_MACRO_GDS := $(foreach macro,$(LANE_MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+LANE_GDS_INPUTS := $(LANE)/eco.def flow/lane/stream.py $(LANE_LEFS) $(LANE_CELL_GDS) $(LANE_MACRO_GDS) \
+	$(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.map
+lane-gds: $(LANE_GDS)
+$(LANE_GDS): $(LANE)/eco.odb FORCE
+	@if $(call unchanged,lane-gds,$(LANE_GDS_INPUTS),$@,); then \
+	  echo "lane-gds: up to date"; \
+	else \
+	  echo "lane-gds: streaming $(LANE)/eco.def"; \
+	  start=$$(date +%s); \
+	  klayout -zz -r flow/lane/stream.py -rd def_file=$(LANE)/eco.def -rd out_file=$@ -rd top=lane \
+	    -rd work_dir=$(LANE)/gds -rd technology=$(PLATFORM)/sg13g2.lyt -rd map_file=$(PLATFORM)/sg13g2.map \
+	    -rd lef_files='$(LANE_LEFS)' -rd gds_files='$(LANE_CELL_GDS) $(LANE_MACRO_GDS)' \
+	    > $(LANE)/gds.log 2>&1 || $(call show_log,lane-gds,$(LANE)/gds.log); \
+	  echo "lane-gds: done in $$(( $$(date +%s) - start )) s"; \
+	  $(call record,lane-gds,$(LANE_GDS_INPUTS),); \
 	fi
 
 # Abstract and timing views of the routed lane for the top, one session a
 # corner, from the constraints without the boundary's drivers and loads
 LANE_ABSTRACT := $(LANE)/abstract
 LANE_VIEW_SDC := $(filter-out constraints/lane/boundary.sdc,$(LANE_FUNC_SDC))
-LANE_ABSTRACT_INPUTS := $(LANE)/route.odb $(LANE_VIEW_SDC) $(LANE_FLOW) flow/lane/abstract.tcl \
+LANE_ABSTRACT_INPUTS := $(LANE)/eco.odb $(LANE_VIEW_SDC) $(LANE_FLOW) flow/lane/abstract.tcl \
 	$(LANE_SLOW_LIBS) $(LANE_TYP_LIBS) $(LANE_FAST_LIBS)
 lane_view = FLOW_VIEW_SDC='$(LANE_VIEW_SDC)' FLOW_LIBS='$(2)' FLOW_VIEW=$(LANE_ABSTRACT)/lane_$(1).lib $(3) \
 	$(call layout,flow/lane/abstract.tcl,$(LANE_ABSTRACT)/$(1).log) || $(call show_log,lane-abstract $(1),$(LANE_ABSTRACT)/$(1).log)
 lane-abstract: $(LANE_ABSTRACT)/lane.lef
-$(LANE_ABSTRACT)/lane.lef: $(LANE)/route.odb FORCE
+$(LANE_ABSTRACT)/lane.lef: $(LANE)/eco.odb FORCE
 	@if $(call unchanged,lane-abstract,$(LANE_ABSTRACT_INPUTS),$@ $(LANE_ABSTRACT)/lane_*.lib,$(THREADS)); then \
 	  echo "lane-abstract: up to date"; \
 	else \
@@ -214,6 +241,28 @@ $(LANE_ABSTRACT)/lane.lef: $(LANE)/route.odb FORCE
 	  $(lane_flow_env) $(call lane_view,typ_1p20V_25C,$(LANE_TYP_LIBS)); \
 	  $(lane_flow_env) $(call lane_view,fast_1p32V_m40C,$(LANE_FAST_LIBS)); \
 	  $(call record,lane-abstract,$(LANE_ABSTRACT_INPUTS),$(THREADS)); \
+	fi
+
+# Hand-off views of the lane for the top: abstract, Liberty at three
+# corners, SPEF and netlist from the abstract step, and the GDS
+lane-views: lane-abstract lane-gds
+	@ls $(LANE_ABSTRACT)/lane.lef $(LANE_ABSTRACT)/lane_*.lib $(LANE_ABSTRACT)/lane_*.spef $(LANE_ABSTRACT)/lane.v $(LANE_GDS)
+
+# Whole sign-off of the lane
+lane-signoff: lane-gds
+	signoff run -j $(THREADS) signoff/lane.toml --out build/signoff/lane
+
+# Picture of the routed lane
+lane-routed-picture: $(LANE)/lane_routed.png
+$(LANE)/lane_routed.png: $(LANE)/eco.odb FORCE
+	@if $(call unchanged,lane-routed-picture,$(LANE)/eco.def flow/lib/picture.tcl,$@,); then \
+	  echo "lane-routed-picture: up to date"; \
+	else \
+	  echo "lane-routed-picture: drawing $@"; \
+	  FLOW_LEFS='$(LANE_LEFS)' PICTURE_DEF=$(LANE)/eco.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -threads $(THREADS) -no_init -no_splash -exit flow/lib/picture.tcl > $(LANE)/routed_picture.log 2>&1 \
+	    || $(call show_log,lane-routed-picture,$(LANE)/routed_picture.log); \
+	  $(call record,lane-routed-picture,$(LANE)/eco.def flow/lib/picture.tcl,); \
 	fi
 
 # Picture of the placed lane

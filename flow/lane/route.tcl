@@ -28,8 +28,8 @@ repair_antennas
 detailed_route
 check_antennas
 
-# Fill the rows with filler cells alone, because decap cells break rule M1.b
-filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+# Fill the rows
+filler_placement $fill_cells
 global_connect
 
 # Report

@@ -36,3 +36,12 @@ set scan_enable scan_en
 
 # The first stage of every synchronizer is named meta in its wrapper.
 set scan_avoid_end {*.meta$*}
+
+# Fill with filler cells alone, because decap cells break rule M1.b
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# Hold slack that the ECO keeps in hand at the fast corner
+set eco_hold_margin 0.05
+
+# Antenna diode, for repairs and beside each input pin
+set antenna_diode sg13g2_antennanp
