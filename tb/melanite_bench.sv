@@ -100,6 +100,10 @@ class melanite_bench;
   longint link_cycle [4];
   bit link_busy [4];
   bit link_clock_on [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  bit link_running [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  int link_rises [4] = '{0, 0, 0, 0};
+  bit reset_clocks = 1'b0;
+  realtime reset_clocks_until = 0;
   real link_half [4] = '{5.001, 4.999, 5.000, 4.998};
   int next_frame_id = 1;
   realtime frame_start_time [int];
@@ -110,7 +114,8 @@ class melanite_bench;
 
   // Link k: its clock, and each byte launched on the falling edge, half a
   // period before the chip samples it. Launching with the edge saves one
-  // simulator wake-up a cycle. The clock stops while link_clock_on is low.
+  // simulator wake-up a cycle. The clock stops while link_clock_on is low,
+  // except through a chip reset and a few cycles after it.
   task link_tx(int k);
     int byte_index;
     frame_t current;
@@ -127,9 +132,10 @@ class melanite_bench;
     while (start >= 10.0) start = start - 10.0;
     #(start);
     forever begin
-      if (!link_clock_on[k]) begin
+      if (!link_clock_on[k] && !reset_clocks && $realtime >= reset_clocks_until) begin
         stopped = 1'b1;
-        #(50.0);
+        link_running[k] = 1'b0;
+        #(5.0);
         continue;
       end
       if (stopped) begin
@@ -137,6 +143,8 @@ class melanite_bench;
         #(start);
       end
       pins.link_clk[k] = 1'b1;
+      link_rises[k]++;
+      link_running[k] = 1'b1;
       #(half);
       pins.link_clk[k] = 1'b0;
       link_cycle[k] = link_cycle[k] + 1;
@@ -240,12 +248,21 @@ class melanite_bench;
   realtime spi_cs_rise = 0;
   realtime spi_last_edge = 0;
   real spi_lead = 50.0;
+  bit spi_slow_next = 1'b0;
+
+  // Period of the next transfer: the first after each chip reset runs at 10 MHz
+  function real spi_next_period();
+    return spi_slow_next ? 100.0 : spi_period;
+  endfunction
 
   task spi_transfer(input int edges, input logic [63:0] bits, output logic [31:0] read_word,
                               input real trail = 50.0);
     realtime gap;
     logic early_sample;
     logic late_sample;
+    real period;
+    period = spi_next_period();
+    spi_slow_next = 1'b0;
     read_word = '0;
     gap = spi_cs_rise + 100.0 - $realtime;
     if (gap > 0) #(gap);
@@ -256,23 +273,23 @@ class melanite_bench;
     for (int e = 1; e <= edges; e++) begin
       pins.spi_sclk = 1'b1;
       spi_last_edge = $realtime;
-      #(0.3 * spi_period);
+      #(0.3 * period);
       pins.spi_mosi = (e < 64) ? bits[63 - e] : 1'b0;
-      #(0.2 * spi_period);
+      #(0.2 * period);
       pins.spi_sclk = 1'b0;
       if (e < edges) begin
-        #(0.05 * spi_period);
+        #(0.05 * period);
         early_sample = pins.spi_miso;
-        #(0.44 * spi_period);
+        #(0.44 * period);
         late_sample = pins.spi_miso;
         if (e >= 32 && e <= 63) begin
           read_word[31 - (e - 32)] = early_sample;
           if (early_sample !== late_sample) fail($sformatf("spi_miso changed between edges %0d and %0d", e, e + 1));
         end
-        #(0.01 * spi_period);
+        #(0.01 * period);
       end
     end
-    if (trail > 0.5 * spi_period) #(trail - 0.5 * spi_period);
+    if (trail > 0.5 * period) #(trail - 0.5 * period);
     pins.spi_cs_n = 1'b1;
     pins.spi_mosi = 1'b0;
     spi_cs_rise = $realtime;
@@ -679,14 +696,60 @@ class melanite_bench;
   // ------------------------------------------------------------------
   // Reset
 
-  task chip_reset(input real low_ns = 50.0);
-    if (pins.rst_n !== 1'b1) begin
+  realtime reset_fall = 0;
+  realtime reset_rise = 0;
+  int reset_link_rises [4];
+  int reset_clk_rises = 0;
+
+  // Assert rst_n with every link clock running. A two-state simulator
+  // applies an asynchronous reset only on an edge of the reset or on a clock
+  // edge, and a link-domain reset (chip reset and soft reset bit) can be low
+  // from the start state with no edge, so only the link clocks reset it.
+  task reset_assert();
+    bit waiting;
+    reset_clocks = 1'b1;
+    do begin
+      waiting = 1'b0;
+      for (int k = 0; k < 4; k++) if (!link_running[k]) waiting = 1'b1;
+      if (waiting) #(1.0);
+    end while (waiting);
+    pins.rst_n = 1'b0;
+    reset_fall = $realtime;
+    for (int k = 0; k < 4; k++) reset_link_rises[k] = link_rises[k];
+    reset_clk_rises = pins.clk_rises;
+  endtask
+
+  // Release rst_n at the specification's minimum length or later: low_ns,
+  // and five rising edges of clk and of every link clock. The link clocks
+  // keep running for 60 ns so that their reset synchronizers release.
+  task reset_release(input real low_ns = 50.0);
+    bit waiting;
+    do begin
+      waiting = ($realtime - reset_fall < low_ns) || (pins.clk_rises - reset_clk_rises < 5);
+      for (int k = 0; k < 4; k++) if (link_rises[k] - reset_link_rises[k] < 5) waiting = 1'b1;
+      if (waiting) #(0.5);
+    end while (waiting);
     pins.rst_n = 1'b1;
+    reset_rise = $realtime;
+    reset_clocks_until = $realtime + 60.0;
+    reset_clocks = 1'b0;
+    spi_slow_next = 1'b1;
+  endtask
+
+  task reset_pulse(input real low_ns = 50.0);
+    reset_assert();
+    reset_release(low_ns);
+  endtask
+
+  // Reset the chip; the first reset after power-up waits until rst_n has
+  // been high for 1 ns and chip select has risen, so that it acts on edges
+  task chip_reset(input real low_ns = 50.0);
+    while (!pins.powered || pins.spi_cs_n !== 1'b1) #(1.0);
+    if (pins.rst_n !== 1'b1) begin
+      pins.rst_n = 1'b1;
       #(1.0);
     end
-    pins.rst_n = 1'b0;
-    #(low_ns);
-    pins.rst_n = 1'b1;
+    reset_pulse(low_ns);
     settings_to_reset_values();
     spi_cs_rise = $realtime;
     pins.rx_enable = 1'b1;
@@ -895,6 +958,14 @@ class melanite_bench;
     reg_read(C_SENT, value);
     note($sformatf("throughput: %0d singles and %0d pairs in %0d cycles of traffic, %0.3f singles a cycle",
                    singles, value, case_traffic_cycles, real'(singles) / real'(case_traffic_cycles)));
+
+    // Clear every counter while most hold a count from the case
+    note("counter clears after traffic");
+    clear_counters();
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < 6; i++)
+        reg_expect(lane_counter(k, i), 32'h0, $sformatf("lane %0d counter %0d after a clear", k, i));
+    for (logic [15:0] a = 16'h0060; a <= 16'h0067; a++) reg_expect(a, 32'h0, "counter after a clear");
 
     // Every event kept: 0.4 singles a cycle must leave the merge
     note("full rate with every event kept");
@@ -1130,6 +1201,10 @@ class melanite_bench;
     reg_expect(R_HOLDOFF, 32'd256, "HOLDOFF after a transfer cut at 30 bits");
     spi_transfer(61, {8'h02, R_HOLDOFF, 32'h00000ABC, 8'h55}, value);
     reg_expect(R_HOLDOFF, 32'hABC, "HOLDOFF after a transfer with 5 extra bits");
+    spi_transfer(70, {8'h02, R_HOLDOFF, 32'h00000ABD, 8'h55}, value);
+    reg_expect(R_HOLDOFF, 32'hABD, "HOLDOFF after a write of 70 bits");
+    spi_transfer(68, {8'h0B, R_ID, 8'h00, 32'h0}, value);
+    if (value !== 32'h4D430001) fail($sformatf("ID read in a transfer of 68 bits gives 0x%08h", value));
     set_register(R_HOLDOFF, 32'd256);
 
     // Minimum chip select timing: rise 50 ns after the last edge, high 100 ns
@@ -1270,13 +1345,13 @@ class melanite_bench;
     // rst_n rising in the middle of a transfer: the rest is ignored
     note("reset release during a transfer");
     spi_period = spec_period;
-    pins.rst_n = 1'b0;
+    reset_assert();
     #(200.0);
     fork
       spi_transfer(56, {8'h02, R_HOLDOFF, 32'h00000777, 8'h00}, value);
       begin
-        #(spi_lead + 20.5 * spi_period);
-        pins.rst_n = 1'b1;
+        #(spi_lead + 20.5 * spi_next_period());
+        reset_release();
       end
     join
     settings_to_reset_values();
@@ -1286,10 +1361,8 @@ class melanite_bench;
     fork
       spi_transfer(56, {8'h02, R_HOLDOFF, 32'h00000778, 8'h00}, value);
       begin
-        #(spi_lead + 40.2 * spi_period);
-        pins.rst_n = 1'b0;
-        #(50.0);
-        pins.rst_n = 1'b1;
+        #(spi_lead + 40.2 * spi_next_period());
+        reset_pulse();
       end
     join
     reg_expect(R_HOLDOFF, 32'd256, "HOLDOFF after a write cut by a reset pulse");
@@ -1434,6 +1507,23 @@ class melanite_bench;
     reg_expect(lane_counter(3, L_FRAMING), 32'd0, "link 3 framing errors");
     reg_expect(R_IRQ_STATUS, 32'h8, "IRQ_STATUS after framing errors");
 
+    // A frame cut by a new frame at its last byte, on every link: the partial
+    // frame must not complete as an event
+    note("frames cut at their last byte");
+    clear_counters();
+    for (int k = 0; k < 4; k++) begin
+      longint c;
+      c = link_cycle_at(k, $realtime + 100.0 + 37.0 * k);
+      void'(send_frame_at(k, c, directed_event(MAP_REJECT, 300, module_time($realtime))));
+      void'(send_frame_at(k, c + 9, directed_event(MAP_REJECT, 300, module_time($realtime))));
+    end
+    drain();
+    for (int k = 0; k < 4; k++) begin
+      reg_expect(lane_counter(k, L_FRAMING), 32'd1, $sformatf("link %0d framing errors after a cut at byte 9", k));
+      reg_expect(lane_counter(k, L_ACCEPTED), 32'd1, $sformatf("lane %0d events after a cut at byte 9", k));
+      reg_expect(lane_counter(k, L_MAP_REJECT), 32'd1, $sformatf("lane %0d map rejects after a cut at byte 9", k));
+    end
+
     // A disabled link ignores its frames
     note("link enable");
     reg_write(R_LINK_CTRL, 32'hD);
@@ -1574,6 +1664,72 @@ class melanite_bench;
     stream(40, 4'hF);
     drain();
     check_pairs("after sync meeting a write");
+
+    test_sync_edge_events();
+  endtask
+
+  // Two back-to-back frames on link 0, timed against the sync pulse so that
+  // their events enter the core about 5 cycles before and 5 cycles after the
+  // synchronized edge. Both carry the old epoch tag and must be dropped as
+  // epoch drops. Each has a partner on lane 2, 4 counts later, that enters
+  // after the guard time, so a single that escaped the drop would pair.
+  task test_sync_edge_events();
+    realtime t_first;
+    realtime t_sync;
+    realtime t_partner;
+    int unsigned ts [2];
+    logic [79:0] ev [2];
+    logic [41:0] old_single [2];
+    int id [2];
+    int kind;
+    note("events entering the core 5 cycles before and after a sync edge");
+    set_register(R_HOLDOFF, 256);
+    clear_counters();
+
+    // Start an epoch 2.4 us ahead, so that its guard time has ended before the edge
+    pins.sync = 1'b1;
+    epoch = ~epoch;
+    epoch_start = $realtime;
+    #(40.0);
+    pins.sync = 1'b0;
+    t_first = epoch_start + 2300.0;
+    for (int i = 0; i < 2; i++) begin
+      ts[i] = (module_time(t_first + i * 100.0) - 600) & TS_MASK;
+      ev[i] = directed_event(KEPT, 240 + 20 * i, ts[i]);
+      old_single[i] = expected_single(ev[i], 0, kind);
+    end
+    id[0] = send_frame_at(0, link_cycle_at(0, t_first), ev[0]);
+    id[1] = send_frame_at(0, link_cycle_at(0, t_first) + 10, ev[1]);
+
+    // Raise sync 60 ns after the last byte of the first frame is sampled
+    while (!frame_start_time.exists(id[0])) #(1.0);
+    t_sync = frame_start_time[id[0]] + 9.5 * 2.0 * link_half[0] + 60.0;
+    #(t_sync - $realtime);
+    pins.sync = 1'b1;
+    epoch = ~epoch;
+    epoch_start = t_sync;
+    #(40.0);
+    pins.sync = 1'b0;
+
+    // Partners in the new time base, entering after the guard time
+    for (int i = 0; i < 2; i++) begin
+      t_partner = epoch_start + real'(ts[i] + 4 + 600) / 8.0;
+      if (t_partner < t_sync + (set_guard + 30) * clk_period) fail("bench: sync partner inside the guard time");
+      void'(send_frame_at(2, link_cycle_at(2, t_partner), directed_event(KEPT, 250, (ts[i] + 4) & TS_MASK)));
+    end
+    drain();
+    foreach (pins.got_pairs[i])
+      for (int j = 0; j < 2; j++)
+        if (pins.got_pairs[i][87:46] === old_single[j])
+          fail($sformatf("single of an event entering %0s a sync edge left in a pair: %s",
+                         (j == 0) ? "before" : "after", pair_text(pins.got_pairs[i])));
+    check_pairs("events around a sync edge");
+    reg_expect(C_EPOCH_DROP, 32'd2, "epoch drops of events entering around a sync edge");
+    reg_expect(lane_counter(0, L_ACCEPTED), 32'd2, "lane 0 events around a sync edge");
+    reg_expect(lane_counter(2, L_ACCEPTED), 32'd2, "lane 2 partner events after a sync edge");
+    reg_expect(C_FORWARDED, 32'd2, "singles forwarded around a sync edge");
+    reg_expect(C_PAIRS, 32'd0, "pairs formed around a sync edge");
+    reg_expect(C_LATE, 32'd0, "late singles around a sync edge");
   endtask
 
   // Mark pairs and singles around a sync edge. Pairs formed well before it
@@ -1660,9 +1816,7 @@ class melanite_bench;
     stream_reset_counts();
     stream(300, 4'hF);
     #(15000.0);
-    pins.rst_n = 1'b0;
-    #(50.0);
-    pins.rst_n = 1'b1;
+    reset_pulse();
     begin
       realtime t_reset;
       t_reset = $realtime;
@@ -1685,6 +1839,26 @@ class melanite_bench;
     check_pairs("after rst_n");
     check_stream_counters("after rst_n", 4'hF);
 
+    // rst_n while lane 3 drains a backlog from its singles buffer, one core
+    // cycle later each time, so that one reset meets a buffer read in flight.
+    // The merge holds each lane 3 single for the hold-off, since the other
+    // lanes stay silent. Nothing may leave the lanes after the reset.
+    note("rst_n while a singles buffer drains");
+    for (int j = 0; j < 10; j++) begin
+      realtime t_start;
+      enable_all();
+      t_start = $realtime;
+      stream(60, 4'b1000);
+      #(t_start + 30.0 + (450 + j) * clk_period - $realtime);
+      reset_pulse();
+      settings_to_reset_values();
+      spi_cs_rise = $realtime;
+      while (!links_idle()) #(100.0);
+      cycles(300);
+      reg_expect(lane_counter(3, L_TAKEN), 32'h0, $sformatf("lane 3 singles taken after a reset at drain step %0d", j));
+      reg_expect(C_FORWARDED, 32'h0, $sformatf("singles forwarded after a reset at drain step %0d", j));
+    end
+
     // rst_n across the crossing of one event, each nanosecond step of a few cycles
     note("rst_n across the link crossing of an event");
     for (int j = 0; j < 10; j++) begin
@@ -1696,9 +1870,7 @@ class melanite_bench;
       while (!frame_start_time.exists(id)) #(5.0);
       t_end = frame_start_time[id] + 80.0 + j * 9.3;
       if (t_end > $realtime) #(t_end - $realtime);
-      pins.rst_n = 1'b0;
-      #(50.0);
-      pins.rst_n = 1'b1;
+      reset_pulse();
       settings_to_reset_values();
       spi_cs_rise = $realtime;
       enable_all();
@@ -1748,10 +1920,8 @@ class melanite_bench;
     fork
       spi_transfer(56, {8'h02, R_RETENTION, 32'h00000555, 8'h00}, value);
       begin
-        #(spi_lead + 30.3 * spi_period);
-        pins.rst_n = 1'b0;
-        #(50.0);
-        pins.rst_n = 1'b1;
+        #(spi_lead + 30.3 * spi_next_period());
+        reset_pulse();
       end
     join
     settings_to_reset_values();
@@ -1792,6 +1962,14 @@ class melanite_bench;
     reg_expect(C_LATE, 32'h0, "late singles at 95% load");
     chip_reset();
     run_case("top_holdoff_burst", 1'b0);
+  endtask
+
+  // Wait until the core cycle count, and so the arrival stamp, has bit 13 at
+  // 0 for at least the given number of cycles
+  task wait_stamp_low(input int span);
+    longint count;
+    count = longint'(($realtime - reset_rise) / clk_period) - 3;
+    if ((count % 16384) > 8192 - span - 100) #((16384 - (count % 16384) + 100) * clk_period);
   endtask
 
   // Window idle clear across a wrap, and hold-off near 1,024 and beyond
@@ -1840,6 +2018,27 @@ class melanite_bench;
         check_pairs($sformatf("hold-off %0d step %0d", set_holdoff, j));
       end
     end
+
+    // A lane 1 single waits alone, and an older one from lane 2 arrives
+    // within the hold-off: the merge must forward the older one first. Eight
+    // rounds pass through every entry of the lane 1 FIFO, with arrival stamps
+    // that have bit 13 at 0.
+    note("older single arriving within the hold-off");
+    set_register(R_HOLDOFF, 256);
+    set_register(R_WIN_IDLE, 1024);
+    clear_counters();
+    wait_stamp_low(8 * (set_holdoff + 60));
+    for (int n = 0; n < 8; n++) begin
+      int unsigned ts;
+      ts = (module_time($realtime + 100.0) - 600) & TS_MASK;
+      void'(send_frame_at(1, link_cycle_at(1, $realtime + 100.0), directed_event(KEPT, 250, ts)));
+      void'(send_frame_at(2, link_cycle_at(2, $realtime + 400.0), directed_event(KEPT, 260, (ts - 100) & TS_MASK)));
+      #((set_holdoff + 60) * clk_period);
+    end
+    drain();
+    check_pairs("older single within the hold-off");
+    reg_expect(C_FORWARDED, 32'd16, "singles forwarded with older singles arriving late");
+    reg_expect(C_LATE, 32'd0, "late singles with older singles arriving within the hold-off");
   endtask
 
 
@@ -1847,6 +2046,10 @@ class melanite_bench;
   task run();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    // Take the SPI period from +spi_ns and +spi_bulk_ns. Most runs clock SPI
+    // at 50 to 100 MHz, outside the specified range of up to 10 MHz, only to
+    // fit the simulation time. The spi run and the first transfer after every
+    // chip reset stay at 10 MHz.
     if ($value$plusargs("spi_ns=%f", spi_period)) ;
     spi_bulk_period = spi_period;
     if ($value$plusargs("spi_bulk_ns=%f", spi_bulk_period)) ;
@@ -1866,7 +2069,7 @@ class melanite_bench;
       link_tx(2);
       link_tx(3);
     join_none
-    #(3.0);
+    while (!pins.powered) #(1.0);
     case (test_name)
       "workload": test_workload();
       "coinc": test_coinc();
@@ -1881,6 +2084,7 @@ class melanite_bench;
       "holdoff": test_holdoff();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    note($sformatf("output timing checked at %0d changes of out_frame and out_data", pins.out_changes));
     errors += pins.rx_errors;
     if (errors == 0) begin
       $display("[%s] done at %0.1f us", test_name, $realtime / 1000.0);

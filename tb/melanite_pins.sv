@@ -22,6 +22,8 @@ interface melanite_pins;
   logic scan_en;
 
   real clk_period;
+  int clk_rises = 0;
+  bit powered = 1'b0;
 
   // Output link receiver results
   logic [87:0] got_pairs [$];
@@ -33,6 +35,7 @@ interface melanite_pins;
   int pairs_timed = 0;
   int rx_count = 0;
   int rx_errors = 0;
+  int out_changes = 0;
   bit rx_enable = 1'b0;
 
 endinterface

@@ -56,9 +56,17 @@ module melanite_tb;
     pins.spi_mosi = 1'b0;
     pins.test_mode = 1'b0;
     pins.scan_en = 1'b0;
-    // Raise chip select after power-up so its reset acts in a random start state
-    #(0.5);
+
+    // Power up with rst_n high and chip select low for three core cycles,
+    // then raise chip select. A two-state simulator applies an asynchronous
+    // reset only on an edge of the reset or on a clock edge, and the SPI shift
+    // logic is reset by the synchronized core reset and chip select alone, with
+    // no clock running. Its reset must therefore fall once from high, which
+    // needs the core reset released with chip select low from a random start.
+    while (pins.clk_rises < 3) #(1.0);
+    #(1.0);
     pins.spi_cs_n = 1'b1;
+    pins.powered = 1'b1;
   end
 
   // Core clock from +period_ns
@@ -70,6 +78,8 @@ module melanite_tb;
     #(0.37);
     forever #(pins.clk_period / 2.0) clk = ~clk;
   end
+
+  always @(posedge clk) pins.clk_rises++;
 
   // Output link receiver, sampling on the falling edge of out_clk
   logic [95:0] rx_word;
@@ -107,6 +117,26 @@ module melanite_tb;
       end
     end else if ($isunknown(out_frame)) begin
       rx_fail("out_frame unknown");
+    end
+  end
+
+  // Assert the output timing that the timing constraints rely on. They check
+  // out_data and out_frame against the out_clk edge that launches them, with
+  // a multicycle of 0 for setup and -1 for hold. That holds only if the
+  // outputs change within 1.0 ns after a rising edge of out_clk, inside its
+  // high half period, and so are stable across the falling edge where the
+  // FPGA samples. An asynchronous reset is exempt.
+  realtime out_clk_rise = -1.0;
+
+  always @(posedge out_clk) out_clk_rise = $realtime;
+
+  always @(out_frame or out_data) begin
+    if (pins.rst_n === 1'b1 && pins.rx_enable) begin
+      pins.out_changes++;
+      if (out_clk !== 1'b1 || out_clk_rise < 0.0 || $realtime - out_clk_rise > 1.0) begin
+        rx_fail($sformatf("out_frame or out_data changed with out_clk %b, %0.3f ns after its rising edge",
+                          out_clk, $realtime - out_clk_rise));
+      end
     end
   end
 
