@@ -33,3 +33,10 @@ layout = laypnr -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
 
 comma := ,
 space := $(subst ,, )
+
+# Simulation in four states, output on stdout: $(call simulate,FILE_LIST,TOP)
+simulate = poppy sim -f $(1) --top $(2) --threads $(THREADS)
+
+# Simulation from a random two-state start of one module and its children:
+# $(call simulate_random,FILE_LIST,TOP,MODULE,SEED)
+simulate_random = $(call simulate,$(1),$(2)) --seed $(4) --two-state=random:$(4) --two-state-module $(3)
