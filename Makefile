@@ -295,6 +295,7 @@ ci:
 	bash scripts/run_checks.sh scripts/ci_checks.txt
 
 -include flow/melanite.mk
+-include flow/checks.mk
 
 # The floorplan check, seen to fail on broken copies of both placed levels
 LANE_CHECK_ARGS = --level lane --def $(LANE)/place.def --settings flow/lane/setup.tcl --lef $(LANE_LEFS)
