@@ -4,9 +4,8 @@ Melanite-CP design review
 The plan was reviewed before design work against the requirements only, by
 working concrete cases through it. A second review of the plan added six
 cases. Each finding below has the fix that the specification now holds and
-the test or run that covers it. Test names are the testbench runs as they
-appear in the sign-off configuration (``lane`` or ``melanite`` bench, then
-the run's plusargs).
+the test or run that covers it. A test is named by its bench (``lane`` or
+``melanite``) and the run's plusargs in the design description.
 
 First review
 ------------
@@ -26,14 +25,14 @@ First review
        of the singles are dropped.
      - high
      - Each lane pushes on credit into a 4-entry FIFO at the merge.
-     - TBD
+     - ``melanite`` ``+test=workload``: 0.40 singles a cycle forwarded, no buffer drop; ``+test=coinc``: ``pair_cycles`` 6.00
    * - R2
      - Registered valid and ready let the merge take one single twice and
        lose the one behind it.
      - high
      - ``sg_valid`` is a one-cycle push that costs a credit, ``sg_credit``
        returns one, and the lane starts with 4 credits.
-     - TBD
+     - ``lane`` ``+test=credits``: credits returned late and in bursts, every single once and in order
    * - R3
      - Offsets reorder singles inside a lane (1300 then 800 on lane 0, 805 on
        lane 2, W = 10), and the pair 800/805 is lost when 805 is retired or
@@ -42,41 +41,41 @@ First review
      - Signed 20-bit difference, match on abs(d) within W, retire only when
        d exceeds R, with R at least W plus the offset span. The timestamp
        LSB is 125 ps.
-     - TBD
+     - ``melanite`` ``+test=offsets``: the exact sequence (case ``top_r3``) and random offsets over the full range (case ``top_offsets``)
    * - R4
      - With one lane disabled or silent, every head waits out the hold-off,
        and about 70% of singles are dropped.
      - medium
      - Only enabled lanes count, and the wait is the single's age from its
        arrival stamp.
-     - TBD
+     - ``melanite`` ``+test=lanes``: lane 1 disabled, then link 3 silent, the others at full rate, no drop
    * - R5
      - At 90 to 95% link load, events queue in the modules for up to 95
        cycles, so disorder exceeds one frame time and singles arrive late.
      - medium
      - The modules must start a frame within 1.5 us of the timestamp, and
        the hold-off (12 bits, reset value 256 cycles) follows from it.
-     - TBD
+     - ``melanite`` ``+test=load``: 95% link load with module queueing up to the bound (case ``top_load95``), no late single
    * - R6
      - Bypass "when the buffer is empty" lets a later single overwrite or
        overtake an earlier one.
      - medium
      - Bypass only when the buffer is empty, no read is in flight and the
        output register is free or being emptied.
-     - TBD
+     - ``lane`` ``+test=bypass``: credits withheld at random under back-to-back events
    * - R7
      - An SPI map read granted in the cycle of a pipeline read swaps their
        data or stalls a pipeline that has no ready.
      - medium
      - The pipeline always wins, and SPI waits for an idle cycle of that
        memory.
-     - TBD
+     - ``lane`` ``+test=memaccess``: map and calibration reads and writes during full-rate events
    * - R8
      - A calibration word written as two SPI writes lets an event read the
        new gain with the old offset.
      - medium
      - A staging register and one memory write when the low word arrives.
-     - TBD
+     - ``melanite`` ``+test=spi``: a calibration word rewritten under traffic, each pair from the whole old or new word
    * - R9
      - A reset of the SPI logic by ``spi_cs_n`` loses a write that the core
        has not taken, and a synchronized release loses the first bits after
@@ -85,7 +84,7 @@ First review
      - Shift logic reset asynchronously by ``spi_cs_n`` high or ``rst_n``
        low. The request toggle and holding register are reset by ``rst_n``
        alone.
-     - TBD
+     - ``melanite`` ``+test=spi`` (write with ``spi_cs_n`` rising 50 ns after the last edge) and ``+test=reset`` (first transfer 100 ns after ``rst_n``)
    * - R10
      - BIST started with singles still waiting lets March data leave as a
        single, and an SPI map write during BIST is acknowledged and lost.
@@ -93,51 +92,51 @@ First review
      - Start refused unless every lane is disabled and idle, ``A_MEN`` held
        low around each ``A_BIST_EN`` change, SPI memory access refused
        during BIST, pointers reset at the end.
-     - TBD
+     - ``melanite`` ``+test=bist``: refused start with singles in flight, refused SPI access, correct pairs after reload; ``lane`` ``+test=bist``: accesses at each BIST edge
    * - R11
      - The output pad into 10 pF leaves 0.29 ns of the 1.0 ns window, and a
        launch from the center column adds more skew than that.
      - medium
      - Each output bit launched from a flop beside its pad, ``out_clk``
        forwarded through a matched cell beside its pad, one balanced branch.
-     - TBD
+     - sign-off timing of ``out_data`` and ``out_frame`` at both corners; every ``melanite`` run asserts the 1.0 ns output window at the pins
    * - R12
      - MISO shifted on the falling edge misses the 45% budget by about
        0.6 ns.
      - medium
      - MISO changes just after the rising edge and has a full period.
-     - TBD
+     - sign-off timing of ``spi_miso``; ``melanite`` ``+test=spi`` samples MISO at 55% and 99% of the period
    * - R13
      - The keep-out and lane 1 leave the west link strip no edge with the
        south band.
      - medium
      - Lane columns raised to leave a channel above the keep-out, and the
        west supply pads placed facing the keep-out.
-     - TBD
+     - the floorplan check in CI (keep-out empty and blocked, pad order) and the top's global route
    * - R14
      - ``sync`` under traffic clears the merge while old-epoch events are in
        flight, so old singles pair in the new epoch.
      - medium
      - Each event carries an epoch tag from the receiver, and the merge
        drops old-epoch singles.
-     - TBD
+     - ``melanite`` ``+test=sync``: ``sync`` at four phases of a frame, no pair across epochs, drop count in bounds
    * - R15
      - Counting the bound at the lane input register leaves the crossing
        out.
      - low
      - The bound counts from presentation on ``ev_*``.
-     - TBD
+     - ``lane`` ``+test=latency``: ``FIGURE event_latency_cycles`` 13, held to 17 by the sign-off goal
    * - R16
      - An SPI clear meeting a hardware increment has no stated outcome.
      - low
      - The event is counted, so the counter reads 1, and a status bit stays
        set.
-     - TBD
+     - ``melanite`` ``+test=spi``: a clear swept over 13 positions around increments; the pins cannot show the exact cycle, so the check bounds the count
    * - R17
      - The 6-bit depth ratio was compared against 8-bit thresholds.
      - low
      - Thresholds of 6 bits in the calibration word.
-     - TBD
+     - ``lane`` ``+test=thresholds``: ratios at, below and above each threshold
 
 Second review
 -------------
@@ -159,39 +158,39 @@ Second review
      - Events entering during the guard time after the edge (``SYNC_GUARD``,
        reset value 192 cycles) get the old epoch tag and are dropped at the
        merge.
-     - TBD
+     - ``melanite`` ``+test=sync``: events with old timestamps entering after the edge are dropped and block no lane
    * - S2
      - A window entry survives a quiet period of a whole timestamp period
        and pairs with a single 2^20 counts later.
      - medium
      - The window is cleared after ``WIN_IDLE`` cycles with no forwarded
        single.
-     - TBD
+     - ``melanite`` ``+test=holdoff``: one single, a quiet period past ``WIN_IDLE``, then a single 5 counts later modulo 2^20, and no pair
    * - S3
      - The merge releases a backlog at one single a cycle after a long
        hold-off, and the pair FIFO overflows below the rated pair rate.
      - medium
      - The merge forwards only while the pair FIFO has room for a pair from
        every single in flight.
-     - TBD
+     - ``melanite`` ``+test=load``: case ``top_holdoff_burst``, every pair of the model out
    * - S4
      - A 10-bit arrival stamp wraps, so the age never reaches a hold-off
        above 1,023 and a head can wait 1,024 extra cycles.
      - medium
      - The arrival stamp is 16 bits in the buffer word and ``sg_data``, and
        the hold-off is 12 bits.
-     - TBD
+     - ``melanite`` ``+test=holdoff``: hold-offs of 1,023 and 1,500 with two heads in one cycle and lane 3 quiet
    * - S5
      - After ``rst_n`` rises in mid-transfer, the SPI takes the rest of the
        bits as a new command.
      - medium
      - The SPI shift logic stays in reset until the core clock has sampled
        ``spi_cs_n`` high.
-     - TBD
+     - ``melanite`` ``+test=spi``: ``rst_n`` rising in mid-transfer, the rest ignored
    * - S6
      - The epoch was listed as a static lane setting, although it must travel
        with each event.
      - medium
      - ``ev_stamp`` and ``ev_epoch`` are lane ports captured with
        ``ev_valid``.
-     - TBD
+     - ``melanite`` ``+test=sync``: events entering 5 cycles before and after the edge are dropped as old epoch; ``lane`` ``+test=random`` checks the stamp and epoch carried with each single
