@@ -27,7 +27,8 @@ melanite_flow_env = FLOW_LEFS='$(MELANITE_LEFS)' FLOW_LIBS='$(MELANITE_SLOW_LIBS
 	FLOW_OUT='$(MELANITE)' FLOW_NETLIST='$(MELANITE)/synth/melanite.v'
 
 .PHONY: melanite-synth melanite-floorplan melanite-pdn melanite-place melanite-picture \
-	melanite-check melanite-early clean-melanite
+	melanite-check melanite-early clean-melanite melanite-cts melanite-route melanite-eco melanite-gds \
+	melanite-routed-picture melanite-final-check melanite-flat-timing melanite-signoff-backend melanite-signoff
 
 # Synthesis at the slow corner
 MELANITE_SYNTH_INPUTS := $(MELANITE_RTL) $(MELANITE_SDC_FILES) tools/synth.tcl tools/cell_counts.awk \
@@ -100,6 +101,99 @@ $(MELANITE)/place.odb: $(MELANITE)/pdn.odb FORCE
 	  $(call record,melanite-place,$(MELANITE_PLACE_INPUTS),$(THREADS)); \
 	fi
 
+# Clock trees and repair against them
+MELANITE_CTS_INPUTS := $(MELANITE)/place.odb $(MELANITE_SDC_FILES) $(MELANITE_FLOW) flow/melanite/cts.tcl \
+	$(MELANITE_SLOW_LIBS)
+melanite-cts: $(MELANITE)/cts.odb
+	@sed -n '/== report_wns/,/== report_check_types/p' $(MELANITE)/cts.rpt | grep -v '^==' | grep .
+$(MELANITE)/cts.odb: $(MELANITE)/place.odb FORCE
+	@if $(call unchanged,melanite-cts,$(MELANITE_CTS_INPUTS),$@ $(MELANITE)/cts.def,$(THREADS)); then \
+	  echo "melanite-cts: up to date"; \
+	else \
+	  echo "melanite-cts: output branch, clock trees and repair"; \
+	  start=$$(date +%s); \
+	  $(melanite_flow_env) $(call layout,flow/melanite/cts.tcl,$(MELANITE)/cts.log) \
+	    || $(call show_log,melanite-cts,$(MELANITE)/cts.log); \
+	  echo "melanite-cts: done in $$(( $$(date +%s) - start )) s"; \
+	  $(call record,melanite-cts,$(MELANITE_CTS_INPUTS),$(THREADS)); \
+	fi
+
+# Lane edge diodes, global and detailed routing, fill cells
+MELANITE_ROUTE_INPUTS := $(MELANITE)/cts.odb $(MELANITE_SDC_FILES) $(MELANITE_FLOW) flow/melanite/route.tcl \
+	$(MELANITE_SLOW_LIBS)
+melanite-route: $(MELANITE)/route.odb
+	@sed -n '/== report_wns/,/== report_check_types/p' $(MELANITE)/route.rpt | grep -v '^==' | grep .
+$(MELANITE)/route.odb: $(MELANITE)/cts.odb FORCE
+	@if $(call unchanged,melanite-route,$(MELANITE_ROUTE_INPUTS),$@ $(MELANITE)/route.def,$(THREADS)); then \
+	  echo "melanite-route: up to date"; \
+	else \
+	  echo "melanite-route: diodes, global and detailed routing"; \
+	  start=$$(date +%s); \
+	  $(melanite_flow_env) $(call layout,flow/melanite/route.tcl,$(MELANITE)/route.log) \
+	    || $(call show_log,melanite-route,$(MELANITE)/route.log); \
+	  echo "melanite-route: done in $$(( $$(date +%s) - start )) s"; \
+	  $(call record,melanite-route,$(MELANITE_ROUTE_INPUTS),$(THREADS)); \
+	fi
+
+# Repairs on the routed database, with an optional change script, in the
+# functional mode and then in scan shift
+MELANITE_ECO ?=
+MELANITE_ECO_INPUTS := $(MELANITE)/route.odb $(MELANITE_SDC_FILES) $(MELANITE_FLOW) flow/melanite/eco.tcl \
+	$(MELANITE_SLOW_LIBS) $(MELANITE_ECO)
+melanite-eco: $(MELANITE)/eco.odb
+	@sed -n '/== report_wns/,/== report_check_types/p' $(MELANITE)/eco.rpt | grep -v '^==' | grep .
+$(MELANITE)/eco.odb: $(MELANITE)/route.odb FORCE
+	@if $(call unchanged,melanite-eco,$(MELANITE_ECO_INPUTS),$@ $(MELANITE)/eco.def,$(THREADS)); then \
+	  echo "melanite-eco: up to date"; \
+	else \
+	  echo "melanite-eco: change $(or $(MELANITE_ECO),none) and repairs on the routed top"; \
+	  start=$$(date +%s); \
+	  FLOW_ECO='$(MELANITE_ECO)' FLOW_ECO_FROM=route FLOW_ECO_TO=eco_func $(melanite_flow_env) \
+	    $(call layout,flow/melanite/eco.tcl,$(MELANITE)/eco_func.log) || $(call show_log,melanite-eco,$(MELANITE)/eco_func.log); \
+	  FLOW_ECO_FROM=eco_func FLOW_ECO_TO=eco $(melanite_flow_env) FLOW_SDC=constraints/melanite/shift.sdc \
+	    $(call layout,flow/melanite/eco.tcl,$(MELANITE)/eco.log) || $(call show_log,melanite-eco shift,$(MELANITE)/eco.log); \
+	  echo "melanite-eco: done in $$(( $$(date +%s) - start )) s"; \
+	  $(call record,melanite-eco,$(MELANITE_ECO_INPUTS),$(THREADS)); \
+	fi
+
+# GDS of the chip: the final DEF streamed with the kit's cell and pad layouts
+# and the lanes' own stream, the kit's seal ring at the die edge, and the
+# kit's metal fill. Its Activ and GatPoly fill had not ended after 20 minutes
+# on this die, so it is left out.
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+kit_klayout = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+MELANITE_GDS := $(MELANITE)/melanite.gds
+MELANITE_CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+MELANITE_IO_GDS := $(PLATFORM)/gds/sg13g2_io.gds
+MELANITE_GDS_INPUTS := $(MELANITE)/eco.def flow/melanite/stream.py flow/melanite/fill.py flow/melanite/setup.tcl $(MELANITE_LEFS) \
+	$(LANE)/lane.gds $(MELANITE_CELL_GDS) $(MELANITE_IO_GDS) $(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.map
+melanite-gds: $(MELANITE_GDS)
+$(MELANITE_GDS): $(MELANITE)/eco.odb FORCE
+	@if $(call unchanged,melanite-gds,$(MELANITE_GDS_INPUTS),$@,); then \
+	  echo "melanite-gds: up to date"; \
+	else \
+	  echo "melanite-gds: streaming $(MELANITE)/eco.def with the lanes, seal ring and fill"; \
+	  start=$$(date +%s); \
+	  mkdir -p $(MELANITE)/gds; \
+	  die=$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ).*/\1 \2/p' $(MELANITE)/eco.def); \
+	  set -- $$die; \
+	  $(kit_klayout) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$(( $$2 / 1000 )) -rd height=$$(( $$1 / 1000 )) \
+	    -rd output=$(MELANITE)/gds/sealring.gds > $(MELANITE)/gds/sealring.log 2>&1 \
+	    || $(call show_log,melanite-gds seal ring,$(MELANITE)/gds/sealring.log); \
+	  klayout -zz -r flow/melanite/stream.py -rd def_file=$(MELANITE)/eco.def -rd out_file=$(MELANITE)/gds/unfilled.gds \
+	    -rd top=melanite -rd work_dir=$(MELANITE)/gds -rd technology=$(PLATFORM)/sg13g2.lyt -rd map_file=$(PLATFORM)/sg13g2.map \
+	    -rd lef_files='$(MELANITE_LEFS)' -rd block_files='$(LANE)/lane.gds' \
+	    -rd gds_files='$(MELANITE_CELL_GDS) $(MELANITE_IO_GDS)' -rd seal_file=$(MELANITE)/gds/sealring.gds \
+	    > $(MELANITE)/gds/stream.log 2>&1 || $(call show_log,melanite-gds stream,$(MELANITE)/gds/stream.log); \
+	  ( cd $(MELANITE)/gds && $(kit_klayout) -r $(KIT_SCRIPTS)/filler.py -rd output_file=kit_fill.gds -rd no_activ \
+	    unfilled.gds ) > $(MELANITE)/gds/kit_fill.log 2>&1 || $(call show_log,melanite-gds kit fill,$(MELANITE)/gds/kit_fill.log); \
+	  klayout -zz -r flow/melanite/fill.py -rd in_file=$(MELANITE)/gds/kit_fill.gds -rd out_file=$@ \
+	    -rd settings=flow/melanite/setup.tcl \
+	    > $(MELANITE)/gds/fill.log 2>&1 || $(call show_log,melanite-gds fill,$(MELANITE)/gds/fill.log); \
+	  echo "melanite-gds: done in $$(( $$(date +%s) - start )) s"; \
+	  $(call record,melanite-gds,$(MELANITE_GDS_INPUTS),); \
+	fi
+
 # Picture of the placed top
 melanite-picture: $(MELANITE)/melanite_placed.png
 $(MELANITE)/melanite_placed.png: $(MELANITE)/place.odb FORCE
@@ -125,4 +219,56 @@ melanite-early: $(MELANITE)/place.odb
 
 clean-melanite:
 	rm -rf $(MELANITE)/synth $(MELANITE)/*.odb $(MELANITE)/*.def $(MELANITE)/*.log $(MELANITE)/*.rpt \
-	  $(STAMPS)/melanite-*
+	  $(MELANITE)/*.v $(MELANITE)/gds $(MELANITE)/flat $(MELANITE_GDS) $(STAMPS)/melanite-*
+
+# Flat timing of the chip with both levels' final netlists and parasitics,
+# each mode at the slow and the fast corner. The top's come from its
+# sign-off run, the lane's from its hand-off views.
+MELANITE_SIGNOFF_OUT ?= build/signoff/melanite.backend
+FLAT_LANE_NETLIST ?= $(LANE)/abstract/lane.v
+FLAT_LANE_SPEF_DIR ?= $(LANE)/abstract
+FLAT_SRAM_LIBS = $(foreach macro,$(LANE_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_$(1).lib)
+flat_libs_slow_1p08V_125C = $(CELL_SLOW_LIB) $(IO_SLOW_LIB) $(call FLAT_SRAM_LIBS,slow_1p08V_125C)
+flat_libs_fast_1p32V_m40C = $(CELL_FAST_LIB) $(PLATFORM)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(call FLAT_SRAM_LIBS,fast_1p32V_m55C)
+melanite-flat-timing:
+	@mkdir -p $(MELANITE)/flat; failed=0; \
+	for mode in func bist shift; do \
+	  for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    libs="$(flat_libs_slow_1p08V_125C)"; [ $$corner = fast_1p32V_m40C ] && libs="$(flat_libs_fast_1p32V_m40C)"; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=constraints/melanite/$$mode.sdc \
+	    FLAT_TOP_NETLIST=$(MELANITE_SIGNOFF_OUT)/layout/final.v FLAT_TOP_SPEF=$(MELANITE_SIGNOFF_OUT)/parasitics/$$corner.spef \
+	    FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF_DIR)/lane_$$corner.spef \
+	      sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(MELANITE)/flat/$$mode.$$corner.log 2>&1 \
+	      || failed=1; \
+	    grep '^flat: .*\(WNS\|FAIL\|pass\)' $(MELANITE)/flat/$$mode.$$corner.log \
+	      || { echo "flat: $$mode $$corner stopped, last lines:"; tail -5 $(MELANITE)/flat/$$mode.$$corner.log; failed=1; }; \
+	  done; \
+	done; \
+	[ $$failed -eq 0 ] && echo "melanite-flat-timing: pass" || { echo "melanite-flat-timing: FAIL"; exit 1; }
+
+# Picture of the routed top
+melanite-routed-picture: $(MELANITE)/melanite_routed.png
+$(MELANITE)/melanite_routed.png: $(MELANITE)/eco.odb FORCE
+	@if $(call unchanged,melanite-routed-picture,$(MELANITE)/eco.def flow/lib/picture.tcl,$@,); then \
+	  echo "melanite-routed-picture: up to date"; \
+	else \
+	  echo "melanite-routed-picture: drawing $@"; \
+	  FLOW_LEFS='$(MELANITE_LEFS)' PICTURE_DEF=$(MELANITE)/eco.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -threads $(THREADS) -no_init -no_splash -exit flow/lib/picture.tcl > $(MELANITE)/routed_picture.log 2>&1 \
+	    || $(call show_log,melanite-routed-picture,$(MELANITE)/routed_picture.log); \
+	  $(call record,melanite-routed-picture,$(MELANITE)/eco.def flow/lib/picture.tcl,); \
+	fi
+
+# Floorplan, keep-out and layer checks of the final layout, and the
+# TopMetal2 spacing of the GDS
+MELANITE_FINAL_CHECK_ARGS = $(subst $(MELANITE)/place.def,$(MELANITE)/eco.def,$(MELANITE_CHECK_ARGS))
+melanite-final-check: $(MELANITE_GDS)
+	python3 scripts/check_floorplan.py $(MELANITE_FINAL_CHECK_ARGS)
+	python3 scripts/check_tm2_spacing.py $(MELANITE_GDS) --report $(MELANITE)/tm2_spacing.txt
+
+# Sign-off of the back end, and the whole run
+melanite-signoff-backend: $(MELANITE_GDS)
+	signoff run signoff/melanite.toml --only layout,decks,timing,logic --out $(MELANITE_SIGNOFF_OUT) -j $(THREADS)
+
+melanite-signoff: $(MELANITE_GDS)
+	signoff run signoff/melanite.toml --out build/signoff/melanite -j $(THREADS)

@@ -4,3 +4,7 @@ lane-first-pass-2,lane,eco,0.990,0.000,0.077,,0,136514,"SIGNOFF PASS; hold repai
 lane-first-pass-3,lane,eco,0.990,0.000,0.052,,0,137325,"sign-off FAIL on frozen:clock_tree; 205 input diodes legalized with all cells free moved 6 clock buffers"
 lane-first-pass-4,lane,eco,0.990,0.000,0.052,,0,137325,"SIGNOFF PASS; input diodes and hold buffers legalized with the other cells locked, figures recorded"
 lane-first-pass-5,lane,eco,0.990,0.000,0.052,,0,137325,"SIGNOFF PASS, 31 passed, with the record compared against run 4; no pending row"
+melanite-first-pass-1,melanite,route,,,,37,5419,,"window region at a density of 0.55; all router markers inside it; not extracted"
+melanite-first-pass-2,melanite,route,,,,630,,,"window region at 0.35 across the centre column; global route stopped, up to 437% at lane 2's pin edge"
+melanite-first-pass-3,melanite,eco,-0.025,-0.036,0.039,0,0,658273,"sign-off layout,timing,logic: 2 window to pair FIFO ends miss setup at slow; shift hold met after a shift-mode ECO"
+melanite-first-pass-4,melanite,eco,-0.033,-0.052,0.038,0,7,658570,"sign-off with decks: LVS 21 of 21, DRC only density rules (7); flat timing WNS -0.231 ns at slow"

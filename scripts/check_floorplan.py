@@ -146,9 +146,14 @@ def route_segments(words):
             index += 4
             continue
         if word == "RECT" and layer is not None and last is not None:
-            box = [int(words[index + 2]), int(words[index + 3]), int(words[index + 6]), int(words[index + 7])]
+            # A routed patch is RECT ( dx0 dy0 dx1 dy1 ), a pin box RECT ( x0 y0 ) ( x1 y1 )
+            if words[index + 4] == ")":
+                box = [int(words[index + 2]), int(words[index + 3]), int(words[index + 6]), int(words[index + 7])]
+                index += 9
+            else:
+                box = [int(words[index + 2]), int(words[index + 3]), int(words[index + 4]), int(words[index + 5])]
+                index += 7
             yield layer, (last[0] + box[0], last[1] + box[1], last[0] + box[2], last[1] + box[3])
-            index += 9
             continue
         index += 1
 

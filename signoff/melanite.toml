@@ -3,8 +3,14 @@ design = "design.json"
 
 [files]
 synth = "build/melanite/synth/melanite.v"
-def = "build/melanite/route.def"
+def = "build/melanite/eco.def"
 gds = "build/melanite/melanite.gds"
+
+# The kit's cell views with its pad library beside them, as the layout was made
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
+gds = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"]
+netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
 
 # Pad views beside the kit's cells
 [[corner]]
@@ -158,3 +164,24 @@ reason = "SPI request and acknowledge toggles"
 scheme = "qualified"
 from = ["u_spi_slave.write_addr_hold", "u_spi_slave.write_data_hold", "u_spi_slave.read_addr_hold", "u_spi_slave.read_data_hold"]
 reason = "SPI holding registers, read after the toggle that follows them is synchronized"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_block.link_enable"]
+reason = "link enables from the registers, synchronized into each link clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reg_block.link_soft_reset"]
+reason = "link soft resets from the registers, released through the link's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_spi_slave.armed"]
+to = ["u_spi_slave.transfer_armed"]
+reason = "the armed flag changes only while spi_cs_n is high or rst_n is low, and the SPI clock does not run then, so it is still when a transfer samples it"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reset_ctrl.u_reset_sync.released"]
+reason = "the synchronized core reset resets the SPI shift logic asynchronously, without a synchronizer, because spi_sclk runs only during transfers that start 100 ns after rst_n rises"

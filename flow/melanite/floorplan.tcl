@@ -84,7 +84,8 @@ foreach row [$block getRows] {
       # Keep the part of the row east of the keep-out
       set site [$row getSite]
       set site_width [$site getWidth]
-      set start [expr {[lindex $dbu_keepout 2] + $site_width}]
+      set core_left [dbu $core_x]
+      set start [expr {$core_left + $site_width * (([lindex $dbu_keepout 2] - $core_left) / $site_width + 1)}]
       set count [expr {([$box xMax] - $start) / $site_width}]
       set orient [$row getOrient]
       set y [$box yMin]
@@ -103,8 +104,8 @@ foreach inst $window {
   set master [$inst getMaster]
   set window_area [expr {$window_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set center_left [expr {$west_x + $lane_width}]
-set center_right $east_x
+set center_left [expr {$west_x + $lane_width + $window_channel}]
+set center_right [expr {$east_x - $window_channel}]
 set window_width [expr {$center_right - $center_left}]
 set window_height [expr {3.78 * ceil($window_area / $window_density / $window_width / 3.78)}]
 set window_top [expr {$core_top - 3.78 * 8}]
@@ -119,13 +120,6 @@ puts [format "floorplan: window region %.0f x %.0f um for %d cells of %.0f um2" 
 # Place each output flop beside its pad, and the clock forward cell beside
 # the out_clk pad, so that the output link's skew comes from the pads alone.
 # The cells between a flop and its pad (the scan output mux) go one row below.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return NULL
-}
-
 proc place_beside_pad {inst pad depth} {
   set box [$pad getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -144,8 +138,7 @@ proc place_beside_pad {inst pad depth} {
   error "floorplan: no row for [$inst getName] beside [$pad getName]"
 }
 
-set output_ports [concat out_frame [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} { set _ "out_data\[$bit\]" }]]
-foreach port $output_ports {
+foreach port [output_link_ports] {
   set pad [$block findInst [pad_of_port $port]]
   set cell [driver_of [[$pad findITerm c2p] getNet]]
   set depth 0
@@ -164,6 +157,12 @@ foreach port $output_ports {
     incr depth
   }
   if {$cell eq "NULL"} { error "floorplan: $port has no driver" }
+
+  # Take the flop of double drive, whose clock-to-output delay comes
+  # nearest to the forward cell's delay
+  if {[[$cell getMaster] getName] eq "sg13g2_dfrbpq_1"} {
+    $cell swapMaster [[ord::get_db] findMaster sg13g2_dfrbpq_2]
+  }
   place_beside_pad $cell $pad 0
   puts "floorplan: [$cell getName] beside the $port pad"
 }
@@ -171,5 +170,18 @@ set pad [$block findInst [pad_of_port out_clk]]
 set forward [driver_of [[$pad findITerm c2p] getNet]]
 place_beside_pad $forward $pad 0
 puts "floorplan: [$forward getName] beside the out_clk pad"
+
+# Drive each of these pads through one strong buffer in the row above its
+# launch cell, so that every pad sees the same edge and the flops and the
+# forward cell differ only in their own delay
+foreach port [concat [output_link_ports] out_clk] {
+  set pad [$block findInst [pad_of_port $port]]
+  set name [string map {[ _ ] _} $port]
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins "[$pad getName]/c2p"] \
+    -buffer_name ${name}_pad_driver -net_name ${name}_pad]
+  place_beside_pad [$block findInst [get_full_name $buffer]] $pad -1
+  set_dont_touch $buffer
+}
+puts "floorplan: output link pads driven through sg13g2_buf_8"
 
 save_stage floorplan

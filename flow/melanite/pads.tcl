@@ -6,10 +6,10 @@ add_global_connection -net VSS -pin_pattern {^vss$} -ground
 add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 
-# Make pad rows with the pads flush with the die edge
+# Make pad rows inside the seal ring's margin
 make_fake_io_site -name melanite_corner_site -width 180 -height 180
 make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
-  -corner_site melanite_corner_site -offset 0
+  -corner_site melanite_corner_site -offset $seal_margin
 
 # Supply pads of each kind, taken in name order
 set supply_masters {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss IOVDD sg13g2_IOPadIOVdd IOVSS sg13g2_IOPadIOVss}
@@ -97,8 +97,12 @@ foreach a $pad_boxes {
 }
 puts "pads: [llength $pad_boxes] pads placed"
 
-# Pin each chip port on its pad's bond pin, so that the placer sees it fixed
+# Pin each chip port on its pad's bond pin, so that the placer sees it fixed.
+# The pin reaches 1 um beyond the pad towards the die edge, because
+# extraction stops on a port pin that lies wholly inside a cell's pin.
 set pin_layer [[ord::get_db_tech] findLayer Metal3]
+set die [$block getDieArea]
+set reach [expr {round(1.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 foreach bterm [$block getBTerms] {
   set pad_pin NULL
   foreach iterm [[$bterm getNet] getITerms] {
@@ -106,7 +110,15 @@ foreach bterm [$block getBTerms] {
   }
   if {$pad_pin eq "NULL"} { error "pads: port [$bterm getName] has no pad" }
   set box [$pad_pin getBBox]
+  set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+  set gaps [list [expr {$x0 - [$die xMin]}] [expr {[$die xMax] - $x1}] [expr {$y0 - [$die yMin]}] [expr {[$die yMax] - $y1}]]
+  switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+    0 { set x0 [expr {$x0 - $reach}] }
+    1 { set x1 [expr {$x1 + $reach}] }
+    2 { set y0 [expr {$y0 - $reach}] }
+    3 { set y1 [expr {$y1 + $reach}] }
+  }
   set bpin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $bpin $pin_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  odb::dbBox_create $bpin $pin_layer $x0 $y0 $x1 $y1
   $bpin setPlacementStatus FIRM
 }

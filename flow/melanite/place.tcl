@@ -41,9 +41,25 @@ foreach bterm [$block getBTerms] {
   set_dont_touch [get_nets [[$bterm getNet] getName]]
 }
 
+# Keep each output flop's nets to its pad free of repair cells, so that the
+# output link's delays come from the flop, its wire, the pad driver of the
+# floorplan and the pad alone
+set output_nets {}
+foreach port [output_link_ports] {
+  set pad [$block findInst [pad_of_port $port]]
+  set pad_net [[$pad findITerm c2p] getNet]
+  set net [[[driver_of $pad_net] findITerm A] getNet]
+  if {![[[driver_of $net] getMaster] isSequential]} { error "place: $port is not driven by a flop" }
+  set_dont_touch [get_nets [list [$pad_net getName] [$net getName]]]
+  lappend output_nets $net
+}
+
 # Place globally
 global_placement -timing_driven -density $place_density
 save_stage global
+
+# Free the output flop nets for the scan stitch
+foreach net $output_nets { unset_dont_touch [get_nets [$net getName]] }
 
 # Stitch the chain segments by location. Segment c enters on the pad of
 # link{c/2}_data[c%2], runs through one eighth of the top's scan flops and
@@ -165,6 +181,24 @@ set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 puts "place: segments of $shortest to $longest flops"
 save_stage stitch
+
+# Isolate the scan load on each output flop's net behind a buffer of its
+# own, which hold repair may then pad, and keep the net itself as it is.
+foreach net $output_nets {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[$iterm getInst] isDoNotTouch]} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {[llength $loads]} {
+    set name [string map {. _ [ _ ] _ \\ _ $ _} [$net getName]]
+    lassign [[driver_of $net] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins $loads] \
+      -location [list [microns $x] [microns $y]] -buffer_name ${name}_scan -net_name ${name}_scan
+  }
+  set_dont_touch [get_nets [$net getName]]
+}
 
 # Place in detail, then repair setup on the placed wires
 estimate_parasitics -placement

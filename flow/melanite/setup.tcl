@@ -4,21 +4,28 @@ source flow/lib/flow.tcl
 source flow/lib/scan.tcl
 
 # Floorplan settings, in microns. The core is a whole number of sites and
-# rows, and its lower left corner lies on the site and track grid.
-set core_x 240.00
-set core_y 241.92
+# rows, and its lower left corner lies on the site and track grid. The pad
+# ring stands 60 um inside the die edge, where the seal ring goes, and the
+# core lies 60 um inside the pads, which leaves room for the core ring.
+set core_x 300.00
+set core_y 302.40
 set core_sites 4848
 set core_rows 492
-set die_margin 240.0
+set die_margin 300.0
+set seal_margin 60.0
 set keepout_size 300.0
 set south_band 350.0
 set receiver_strip 70.0
 set lane_gap 30.0
 set target_utilization 52.0
 
-# Window region, sized from the cells of the window at this density
+# Window region, sized from the cells of the window at this density. Its
+# compare logic is dense in wires, and at 0.55 it did not route.
 set window_prefix u_coinc_window
-set window_density 0.55
+set window_density 0.45
+
+# Channel kept between the window region and each lane's pin edge
+set window_channel 40.0
 
 # Placement settings
 set place_density 0.60
@@ -65,6 +72,21 @@ proc instances_under {prefix} {
     }
   }
   return $found
+}
+
+# Driver instance of a net, or NULL
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+# Output ports of the forwarded link, which launch from flops beside their pads
+proc output_link_ports {} {
+  set ports out_frame
+  for {set bit 0} {$bit < 16} {incr bit} { lappend ports "out_data\[$bit\]" }
+  return $ports
 }
 
 # Pad of a chip port: the pad cell on the port's net

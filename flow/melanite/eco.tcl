@@ -1,0 +1,72 @@
+# Melanite ECO
+
+source flow/melanite/setup.tcl
+
+# Start from the routed stage or from an earlier ECO session. Each session
+# repairs the mode of its constraints, so shift hold gets a session of its own.
+set from_stage [expr {[info exists ::env(FLOW_ECO_FROM)] ? $::env(FLOW_ECO_FROM) : "route"}]
+set to_stage [expr {[info exists ::env(FLOW_ECO_TO)] ? $::env(FLOW_ECO_TO) : "eco"}]
+puts "eco: $from_stage to $to_stage with $::env(FLOW_SDC)"
+load_stage $from_stage
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+estimate_parasitics -global_routing
+
+# Count what the routed layout still misses at the slow corner
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Apply the change script of the ECO, if one is given
+if {[info exists ::env(FLOW_ECO)] && $::env(FLOW_ECO) ne ""} {
+  puts "eco: applying $::env(FLOW_ECO)"
+  source $::env(FLOW_ECO)
+}
+
+# Repair setup and hold on the routed nets' estimates. Slew and load were
+# repaired before routing: here repair_design would buffer thousands of
+# nets that meet their limits.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+# The estimates read about 0.05 ns better than the sign-off's extraction on
+# the window's paths, so setup is repaired to a margin of 0.1 ns.
+repair_timing -setup -skip_pin_swap -setup_margin 0.1
+repair_timing -hold -hold_margin 0.03
+
+# Legalize with the unchanged cells locked, so that only new and resized
+# cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+      [dict get $before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+global_route -end_incremental
+
+# Route what the repairs touched, then cure antennas again
+detailed_route -output_drc [stage_file ${to_stage}_drc rpt]
+check_antennas -report_file [stage_file ${to_stage}_antenna rpt]
+
+# Fill the rows again with filler cells alone
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
+# Report on the global routes. Extraction refuses the ports' nets, whose
+# pins overlap the pads' bond pins without a wire of the router, so the
+# sign-off's extraction is the one that times the routed layout.
+estimate_parasitics -global_routing
+report_stage $to_stage
+report_clock_skew -digits 3 >> [stage_file $to_stage rpt]
+report_clock_latency -digits 3 >> [stage_file $to_stage rpt]
+save_stage $to_stage
