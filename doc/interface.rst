@@ -204,48 +204,48 @@ Lane ports
 Every lane port is registered at the lane's boundary, so the top sees a flop
 close to each pin.
 
-===================  =====  =====  =============================================================
-Port                 Dir    Width  Function
-===================  =====  =====  =============================================================
-``clk``              in     1      core clock
-``rst_n``            in     1      core reset, already synchronized
-``ev_valid``         in     1      an event is presented in this cycle
-``ev_data``          in     80     the event
-``ev_stamp``         in     16     arrival stamp
-``ev_epoch``         in     1      epoch tag
-``sg_valid``         out    1      push of one single, costs one credit
-``sg_data``          out    59     epoch tag, arrival stamp and single
-``sg_credit``        in     1      one credit returned
-``cfg_enable``       in     1      the lane accepts events
-``cfg_module``       in     2      module number, tied at the top
-``cfg_e_low``        in     10     energy window, low end
-``cfg_e_high``       in     10     energy window, high end
-``mem_req``          in     1      start of a memory access, one cycle
-``mem_write``        in     1      the access is a write
-``mem_sel``          in     1      0 crystal map, 1 calibration
-``mem_addr``         in     10     word address (calibration: bits 7:0)
-``mem_wdata``        in     48     write data (map: bits 15:0)
-``mem_ack``          out    1      the access has completed, one cycle
-``mem_rdata``        out    48     read data, valid with ``mem_ack``
-``bist_active``      in     1      BIST mode: functional ``A_MEN`` held low
-``bist_en``          in     1      drives ``A_BIST_EN`` of the three macros
-``bist_addr``        in     10     March address
-``bist_wen``         in     1      March write
-``bist_ren``         in     1      March read
-``bist_data``        in     1      data background, written to every bit
-``bist_expect``      in     1      expected value of every bit of this read
-``bist_clear``       in     1      clears the fail flags
-``bist_fail``        out    3      sticky fail flags: [0] map, [1] calibration, [2] buffer
-``st_event``         out    1      pulse: event accepted
-``st_map_reject``    out    1      pulse: crystal map reject
-``st_energy_reject`` out    1      pulse: energy reject
-``st_buffer_drop``   out    1      pulse: singles buffer drop
-``st_busy``          out    1      pipeline, buffer, output register or memory access not empty
-``test_mode``        in     1      test mode
-``scan_en``          in     1      scan shift enable
-``scan_in``          in     2      lane scan chains in
-``scan_out``         out    2      lane scan chains out
-===================  =====  =====  =============================================================
+=====================  =====  =====  =============================================================
+Port                   Dir    Width  Function
+=====================  =====  =====  =============================================================
+``clk``                in     1      core clock
+``rst_n``              in     1      core reset, already synchronized
+``ev_valid``           in     1      an event is presented in this cycle
+``ev_data``            in     80     the event
+``ev_stamp``           in     16     arrival stamp
+``ev_epoch``           in     1      epoch tag
+``sg_valid``           out    1      push of one single, costs one credit
+``sg_data``            out    59     epoch tag, arrival stamp and single
+``sg_credit``          in     1      one credit returned
+``cfg_enable``         in     1      the lane accepts events
+``cfg_module``         in     2      module number, tied at the top
+``cfg_e_low``          in     10     energy window, low end
+``cfg_e_high``         in     10     energy window, high end
+``mem_req``            in     1      start of a memory access, one cycle
+``mem_write``          in     1      the access is a write
+``mem_sel``            in     1      0 crystal map, 1 calibration
+``mem_addr``           in     10     word address (calibration: bits 7:0)
+``mem_wdata``          in     48     write data (map: bits 15:0)
+``mem_ack``            out    1      the access has completed, one cycle
+``mem_rdata``          out    48     read data, valid with ``mem_ack``
+``bist_active``        in     1      BIST mode: functional ``A_MEN`` held low
+``bist_en``            in     1      drives ``A_BIST_EN`` of the three macros
+``bist_addr``          in     10     March address
+``bist_wen``           in     1      March write
+``bist_ren``           in     1      March read
+``bist_data``          in     1      data background, written to every bit
+``bist_expect``        in     1      expected value of every bit of this read
+``bist_clear``         in     1      clears the fail flags
+``bist_fail``          out    3      sticky fail flags: [0] map, [1] calibration, [2] buffer
+``st_event``           out    1      pulse: event accepted
+``st_map_reject``      out    1      pulse: crystal map reject
+``st_energy_reject``   out    1      pulse: energy reject
+``st_buffer_drop``     out    1      pulse: singles buffer drop
+``st_busy``            out    1      pipeline, buffer, output register or memory access not empty
+``test_mode``          in     1      test mode
+``scan_en``            in     1      scan shift enable
+``scan_in``            in     2      lane scan chains in
+``scan_out``           out    2      lane scan chains out
+=====================  =====  =====  =============================================================
 
 ``cfg_*`` are static while the lane is enabled. A disabled lane ignores
 ``ev_valid`` and still sends the singles that it holds. ``mem_req`` comes at

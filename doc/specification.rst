@@ -29,16 +29,16 @@ Modules 0 and 1 form head A, and modules 2 and 3 form head B. Link k feeds
 lane k. Both levels are signed off in the modes ``func``, ``bist`` and
 ``shift``.
 
-=============================  ==================  =========  =========================================
-Clock (SDC name)               Source              Period     Modes
-=============================  ==================  =========  =========================================
-``clk``                        port ``clk``        10 ns      func, bist
-``clk``                        port ``clk``        40 ns      shift (scan shift at 25 MHz)
-``link0_clk`` to ``link3_clk`` ports of the same   10 ns      func, bist; asynchronous to ``clk`` and
-                               names                          to each other
-``spi_sclk``                   port ``spi_sclk``   100 ns     func, bist; asynchronous
-``out_clk``                    port ``out_clk``    forwarded  func, bist; generated from ``clk``
-=============================  ==================  =========  =========================================
+================================  ==================  =========  =========================================
+Clock (SDC name)                  Source              Period     Modes
+================================  ==================  =========  =========================================
+``clk``                           port ``clk``        10 ns      func, bist
+``clk``                           port ``clk``        40 ns      shift (scan shift at 25 MHz)
+``link0_clk`` to ``link3_clk``    ports of the same   10 ns      func, bist; asynchronous to ``clk`` and
+                                  names                          to each other
+``spi_sclk``                      port ``spi_sclk``   100 ns     func, bist; asynchronous
+``out_clk``                       port ``out_clk``    forwarded  func, bist; generated from ``clk``
+================================  ==================  =========  =========================================
 
 In test mode (``test_mode`` = 1) clock multiplexers put ``clk`` on the link and
 SPI domains, reset synchronizers are bypassed and every clock gate is enabled
@@ -273,7 +273,7 @@ The window holds ``WINDOW_DEPTH`` entries in flops (12, see Size), in the
 order in which they were inserted. Each entry holds a single, a valid flag and a paired flag.
 
 For each forwarded single S, each valid entry E computes in one cycle the
-signed 20-bit difference d = t(S) - t(E). E matches when |d| <= W, E is from
+signed 20-bit difference d = t(S) - t(E). E matches when ``|d| <= W``, E is from
 the opposing head (module bit 1 differs) and E is not yet paired. The newest
 matching entry is paired with S. That entry and S are both marked paired, so a
 single takes part in at most one pair. A single with two or more matching
@@ -422,6 +422,80 @@ At a depth of 12 the window holds every single of the last 12 forwarded. At
 four full-rate links (0.4 singles a cycle) and the reset value of R
 (400 counts, 5 cycles), about two singles are live, so the depth is not a
 limit at the rated load.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from the west and east links to the
+center and out at the north. The figures are those of run
+``melanite-first-pass-4``.
+
+================================  ==============================================================
+Item                              Value
+================================  ==============================================================
+die                               2,928 x 2,463 um
+core                              2,327.04 x 1,859.76 um, lower left corner at (300.00, 302.40)
+pad ring                          60 um inside the die edge, so the seal ring fits outside it
+core utilization                  52% planned, 55.0% routed, counting every standard cell and the
+                                  twelve SRAMs over the core
+lane                              883.68 x 699.30 um, 72% full (its SRAMs set the outline)
+south band                        350 um high, the keep-out at its west end
+keep-out                          300 x 300 um at the southwest core corner
+link receiver strips              70 um wide, between the core's west and east edges and the lanes
+gap between lanes in a column     30 um
+================================  ==============================================================
+
+The core was widened from the plan's 2,050 um, which would have held the
+cells at 55% before the clock tree and repair, so the center column is about
+420 um wide. Lanes 0 and 1 stand in the west column in orientation N, lane 1
+lower, and lanes 2 and 3 in the east column mirrored about the vertical axis,
+so the event pins face the link pads and the single and control pins face the
+center. The lower lanes stand on the south band, which leaves a channel
+above the keep-out from the west strip to the band. The keep-out carries a
+placement blockage and routing blockages on Metal1 to TopMetal1, and has no
+rows, no fill below TopMetal2 and no grid but TopMetal2 straps.
+
+The center column holds the merge, and above it, near the output pads, the
+coincidence window and pair FIFO in one placement region at a density of
+0.45, with a 40 um channel to each lane's pin edge. At 0.55 the region did
+not route. The south band holds SPI, the registers, the BIST controller, the
+reset and sync logic and the clock entry.
+
+Inside a lane the singles buffer lies along the bottom with its pins facing
+up, the crystal map stands at the top left and the calibration memory at the
+top right, both with their pins facing down. The logic fills the band between
+the pin edges. Event pins are on the west edge and every other pin, the
+clock included, on the east edge.
+
+Power grid
+----------
+
+Standard-cell rails are on Metal1. Inside each lane, Metal5 straps cross the
+SRAM supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``, upright on Metal4) and
+TopMetal1 straps are the lane's supply pins. The top has TopMetal1 straps
+(4 um wide, 40 um pitch) over its rows and TopMetal2 straps (8 um wide,
+60 um pitch) across the whole core, joined to the lanes' TopMetal1 pins, and
+a core ring on TopMetal1 and TopMetal2 (10 um wide, 6 um apart) fed by the
+core supply pads. Metal5 carries the grid inside the lanes only, because
+Metal5 straps at the top blocked the stacked vias from the rails to
+TopMetal1 and left rows unfed. TopMetal2 lines wider than 5 um keep 5 um
+from each other wherever they run side by side for over 50 um. The 3% static
+IR drop is shared as 1% inside a lane and 2% at the top.
+
+Clock trees
+-----------
+
+The top's ``clk`` tree balances its own 5,407 sinks against the four lane
+clock pins, using the lane's insertion delay from its slow timing view
+(1.19 ns). The sign-off run of ``melanite-first-pass-4`` reads a latency of
+2.48 ns at the slow corner, a skew of 0.523 ns and a port register skew of
+0.325 ns. Every clock net keeps the kit's fanout limit of 8.
+
+The output flops (``sg13g2_sdfrbpq_2``) and the ``out_clk`` forward cell hang
+on one branch of their own at the middle of the north pads, and each output
+pad is driven through one ``sg13g2_buf_8``. The link clocks and ``spi_sclk``
+reach their flops through the test clock multiplexers with local trees.
+``scan_en`` has its own buffer tree.
 
 Memory BIST
 -----------
