@@ -18,8 +18,9 @@ View                   Lane                                   Chip
 GDS                    ``build/lane/lane.gds``                ``build/melanite/melanite.gds``
 LEF abstract           ``build/lane/abstract/lane.lef``       \-
 Liberty, per corner    ``build/lane/abstract/lane_*.lib``     \-
-Netlist                ``build/lane/final.v``                 ``build/melanite/final.v``
-SPEF, per corner       ``build/lane/abstract/lane_*.spef``    ``build/melanite/*.spef``
+Netlist                ``build/lane/abstract/lane.v``         ``build/melanite/eco.v``
+SPEF, per corner       ``build/lane/abstract/lane_*.spef``    the sign-off run's extraction,
+                                                              ``build/signoff/melanite/parasitics/``
 SDC, per mode          ``constraints/lane/*.sdc``             ``constraints/melanite/*.sdc``
 =====================  =====================================  =========================================
 
