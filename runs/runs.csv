@@ -1,4 +1,6 @@
 run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
+trial-1,lane,place,0.360,0.000,-0.679,,,101883,"trial synthesis 4,752 logic cells; placed at the slow corner with ideal clock; hold shown before the tree, into the buffer A_DIN pins"
+trial-1,melanite,place,-4.117,-69.880,0.476,,,1661391,"trial synthesis 17,662 logic cells at WINDOW_DEPTH 12 (18,520 at 16); internal paths +1.606 ns; out_* ports fail only with ideal clocks before the tree"
 lane-first-pass-1,lane,route,0.990,0.000,0.030,1,0,135790,"sign-off FAIL on record alone (runs/signoff.csv had no row); hold 0.030 ns at fast into the map's A_ADDR[6]"
 lane-first-pass-2,lane,eco,0.990,0.000,0.077,,0,136514,"SIGNOFF PASS; hold repair at fast with a 0.05 ns margin: 101 buffers, 5 resizes; figures recorded, then compared (31 passed)"
 lane-first-pass-3,lane,eco,0.990,0.000,0.052,,0,137325,"sign-off FAIL on frozen:clock_tree; 205 input diodes legalized with all cells free moved 6 clock buffers"
