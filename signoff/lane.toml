@@ -71,6 +71,8 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # a feed point. The rows are those over u_lane0 in the top's floorplan; the
 # other lanes see the same pitch at another offset.
 [power]
+# The random run is the lane's sustained event stream
+workload = "test=random,module=3"
 sources.VDD = [
   ["TopMetal1", 43.08, 40.92], ["TopMetal1", 93.48, 40.92], ["TopMetal1", 143.88, 40.92], ["TopMetal1", 194.28, 40.92], ["TopMetal1", 244.68, 40.92], ["TopMetal1", 295.08, 40.92], ["TopMetal1", 345.48, 40.92], ["TopMetal1", 395.88, 40.92], ["TopMetal1", 446.28, 40.92], ["TopMetal1", 496.68, 40.92], ["TopMetal1", 547.08, 40.92], ["TopMetal1", 597.48, 40.92], ["TopMetal1", 647.88, 40.92], ["TopMetal1", 698.28, 40.92], ["TopMetal1", 748.68, 40.92], ["TopMetal1", 799.08, 40.92], ["TopMetal1", 849.48, 40.92],
   ["TopMetal1", 43.08, 100.92], ["TopMetal1", 93.48, 100.92], ["TopMetal1", 143.88, 100.92], ["TopMetal1", 194.28, 100.92], ["TopMetal1", 244.68, 100.92], ["TopMetal1", 295.08, 100.92], ["TopMetal1", 345.48, 100.92], ["TopMetal1", 395.88, 100.92], ["TopMetal1", 446.28, 100.92], ["TopMetal1", 496.68, 100.92], ["TopMetal1", 547.08, 100.92], ["TopMetal1", 597.48, 100.92], ["TopMetal1", 647.88, 100.92], ["TopMetal1", 698.28, 100.92], ["TopMetal1", 748.68, 100.92], ["TopMetal1", 799.08, 100.92], ["TopMetal1", 849.48, 100.92],
