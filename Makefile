@@ -209,17 +209,20 @@ LANE_GDS_INPUTS := $(LANE)/eco.def flow/lane/stream.py $(LANE_LEFS) $(LANE_CELL_
 	$(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.map
 lane-gds: $(LANE_GDS)
 $(LANE_GDS): $(LANE)/eco.odb FORCE
-	@if $(call unchanged,lane-gds,$(LANE_GDS_INPUTS),$@,); then \
+	@if $(call unchanged,lane-gds,$(LANE_GDS_INPUTS) flow/lane/fill.py,$@,); then \
 	  echo "lane-gds: up to date"; \
 	else \
 	  echo "lane-gds: streaming $(LANE)/eco.def"; \
 	  start=$$(date +%s); \
-	  klayout -zz -r flow/lane/stream.py -rd def_file=$(LANE)/eco.def -rd out_file=$@ -rd top=lane \
+	  klayout -zz -r flow/lane/stream.py -rd def_file=$(LANE)/eco.def -rd out_file=$(LANE)/gds/unfilled.gds -rd top=lane \
 	    -rd work_dir=$(LANE)/gds -rd technology=$(PLATFORM)/sg13g2.lyt -rd map_file=$(PLATFORM)/sg13g2.map \
 	    -rd lef_files='$(LANE_LEFS)' -rd gds_files='$(LANE_CELL_GDS) $(LANE_MACRO_GDS)' \
 	    > $(LANE)/gds.log 2>&1 || $(call show_log,lane-gds,$(LANE)/gds.log); \
+	  echo "lane-gds: metal, Activ and GatPoly fill"; \
+	  $${PYTHON_EXE:-python3} flow/lane/fill.py $(LANE)/gds/unfilled.gds $@ --inset 3.0 --block 'RM_IHPSG13_*' \
+	    --threads $(THREADS) > $(LANE)/fill.log 2>&1 || $(call show_log,lane-gds fill,$(LANE)/fill.log); \
 	  echo "lane-gds: done in $$(( $$(date +%s) - start )) s"; \
-	  $(call record,lane-gds,$(LANE_GDS_INPUTS),); \
+	  $(call record,lane-gds,$(LANE_GDS_INPUTS) flow/lane/fill.py,); \
 	fi
 
 # Abstract and timing views of the routed lane for the top, one session a

@@ -169,7 +169,7 @@ MELANITE_GDS_INPUTS := $(MELANITE)/eco.def flow/melanite/stream.py flow/melanite
 	$(LANE)/lane.gds $(MELANITE_CELL_GDS) $(MELANITE_IO_GDS) $(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.map
 melanite-gds: $(MELANITE_GDS)
 $(MELANITE_GDS): $(MELANITE)/eco.odb FORCE
-	@if $(call unchanged,melanite-gds,$(MELANITE_GDS_INPUTS),$@,); then \
+	@if $(call unchanged,melanite-gds,$(MELANITE_GDS_INPUTS) flow/lane/fill.py,$@,); then \
 	  echo "melanite-gds: up to date"; \
 	else \
 	  echo "melanite-gds: streaming $(MELANITE)/eco.def with the lanes, seal ring and fill"; \
@@ -185,13 +185,10 @@ $(MELANITE_GDS): $(MELANITE)/eco.odb FORCE
 	    -rd lef_files='$(MELANITE_LEFS)' -rd block_files='$(LANE)/lane.gds' \
 	    -rd gds_files='$(MELANITE_CELL_GDS) $(MELANITE_IO_GDS)' -rd seal_file=$(MELANITE)/gds/sealring.gds \
 	    > $(MELANITE)/gds/stream.log 2>&1 || $(call show_log,melanite-gds stream,$(MELANITE)/gds/stream.log); \
-	  ( cd $(MELANITE)/gds && $(kit_klayout) -r $(KIT_SCRIPTS)/filler.py -rd output_file=kit_fill.gds -rd no_activ \
-	    unfilled.gds ) > $(MELANITE)/gds/kit_fill.log 2>&1 || $(call show_log,melanite-gds kit fill,$(MELANITE)/gds/kit_fill.log); \
-	  klayout -zz -r flow/melanite/fill.py -rd in_file=$(MELANITE)/gds/kit_fill.gds -rd out_file=$@ \
-	    -rd settings=flow/melanite/setup.tcl \
-	    > $(MELANITE)/gds/fill.log 2>&1 || $(call show_log,melanite-gds fill,$(MELANITE)/gds/fill.log); \
+	  $${PYTHON_EXE:-python3} flow/melanite/fill.py $(MELANITE)/gds/unfilled.gds $@ --settings flow/melanite/setup.tcl \
+	    --threads $(THREADS) > $(MELANITE)/gds/fill.log 2>&1 || $(call show_log,melanite-gds fill,$(MELANITE)/gds/fill.log); \
 	  echo "melanite-gds: done in $$(( $$(date +%s) - start )) s"; \
-	  $(call record,melanite-gds,$(MELANITE_GDS_INPUTS),); \
+	  $(call record,melanite-gds,$(MELANITE_GDS_INPUTS) flow/lane/fill.py,); \
 	fi
 
 # Picture of the placed top

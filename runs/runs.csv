@@ -10,3 +10,5 @@ melanite-first-pass-1,melanite,route,,,,37,5419,,"window region at a density of 
 melanite-first-pass-2,melanite,route,,,,630,,,"window region at 0.35 across the centre column; global route stopped, up to 437% at lane 2's pin edge"
 melanite-first-pass-3,melanite,eco,-0.025,-0.036,0.039,0,0,658273,"sign-off layout,timing,logic: 2 window to pair FIFO ends miss setup at slow; shift hold met after a shift-mode ECO"
 melanite-first-pass-4,melanite,eco,-0.033,-0.052,0.038,0,7,658570,"sign-off with decks: LVS 21 of 21, DRC only density rules (7); flat timing WNS -0.231 ns at slow"
+melanite-second-round-1,melanite,eco,0.026,0.000,0.023,,0,658486,"output pad flops out of the scan swap, IOVDD and IOVSS pins on their pads, power workload at SPI 100 ns; sign-off layout,timing,logic,project: setup and grid met, power 58.25 mW with the lanes by Liberty, IR 0.20%; scan shift 25 passed; flat timing WNS -0.182 ns at slow"
+melanite-second-round-2,melanite,eco,-0.182,-11.078,,,,,"trial on a copy: setup repair on the layout's own extraction with a 0.3 ns margin changed no cell; removing 332 buffers on those paths left -4.88 ns; not taken into the flow"

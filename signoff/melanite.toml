@@ -56,6 +56,21 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# Power from the workload with SPI at its signed-off 100 ns, which loads
+# the memories over about 2 ms and needs a longer watchdog. The window is
+# the first case's sustained traffic on all four links, after the loads.
+[power]
+mode = "func"
+workload = "+test=workload +spi_ns=100 +spi_bulk_ns=100 +limit_us=4000"
+from_ns = 2060000
+to_ns = 2150000
+
+# Core supply feeds: one point on the core ring straight inward from each
+# core supply pad. The south pads reach the ring through the pad ring's own
+# rails, which the drop analysis does not model.
+sources.VDD = [["TopMetal2", 309.0, 273.4], ["TopMetal2", 745.0, 273.4], ["TopMetal2", 2053.0, 273.4], ["TopMetal2", 2489.0, 273.4], ["TopMetal1", 271.0, 378.0], ["TopMetal1", 2656.04, 378.0]]
+sources.VSS = [["TopMetal2", 418.0, 289.4], ["TopMetal2", 854.0, 289.4], ["TopMetal2", 2162.0, 289.4], ["TopMetal2", 2598.0, 289.4], ["TopMetal1", 287.0, 289.0], ["TopMetal1", 2640.04, 289.0]]
+
 # Scan: the top's flops are swapped for scan flops after the floorplan and
 # stitched after global placement. The chains use existing pads.
 [[inserted]]

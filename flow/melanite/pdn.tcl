@@ -61,4 +61,38 @@ foreach net {VDD VSS} {
 }
 if {$inside} { error "pdn: $inside grid shapes below TopMetal2 in the keep-out" }
 
+# Give the I/O supplies their chip pins on the bond terminals of their own
+# pads. They join the pad ring by abutment alone, and the supply enters there.
+set top_layer [[ord::get_db_tech] findLayer TopMetal2]
+set die [$block getDieArea]
+foreach {supply master type} {IOVDD sg13g2_IOPadIOVdd POWER IOVSS sg13g2_IOPadIOVss GROUND} {
+  set net [$block findNet $supply]
+  if {$net eq "NULL"} { error "pdn: no net $supply" }
+  $net setSpecial
+  set bterm [$block findBTerm $supply]
+  if {$bterm eq "NULL"} { set bterm [odb::dbBTerm_create $net $supply] }
+  $bterm setSigType $type
+  $bterm setIoType INOUT
+  $bterm setSpecial
+  set pads [instances_of_master $master]
+  foreach pad $pads {
+    # Take the pad's bond terminal, the 3 um strip along its outer edge
+    set box [$pad getBBox]
+    set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+    set gaps [list [expr {$x0 - [$die xMin]}] [expr {[$die xMax] - $x1}] [expr {$y0 - [$die yMin]}] [expr {[$die yMax] - $y1}]]
+    set inset [dbu 5.0]
+    set depth [dbu 3.0]
+    switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+      0 { set pin [list $x0 [expr {$y0 + $inset}] [expr {$x0 + $depth}] [expr {$y1 - $inset}]] }
+      1 { set pin [list [expr {$x1 - $depth}] [expr {$y0 + $inset}] $x1 [expr {$y1 - $inset}]] }
+      2 { set pin [list [expr {$x0 + $inset}] $y0 [expr {$x1 - $inset}] [expr {$y0 + $depth}]] }
+      3 { set pin [list [expr {$x0 + $inset}] [expr {$y1 - $depth}] [expr {$x1 - $inset}] $y1] }
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $top_layer {*}$pin
+    $bpin setPlacementStatus FIRM
+  }
+  puts "pdn: $supply pins on [llength $pads] pads"
+}
+
 save_stage pdn

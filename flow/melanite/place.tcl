@@ -16,9 +16,25 @@ set scan_twins {
 }
 set enable [[[$block findInst u_lane0] findITerm scan_en] getNet]
 if {$enable eq "NULL"} { error "place: the lanes' scan enable is not connected" }
+
+# Find the pad flops of out_data[0] to [7], the last stage of each chain.
+# In test mode the RTL already feeds them the lane chain's tail on D, so
+# they stay plain flops, out of the swap and out of the top segments.
+set chain_ends {}
+for {set c 0} {$c < $scan_segments} {incr c} {
+  set pad [$block findInst [pad_of_port "out_data\[$c\]"]]
+  set pad_driver [driver_of [[$pad findITerm c2p] getNet]]
+  set flop [driver_of [[$pad_driver findITerm A] getNet]]
+  if {$flop eq "NULL" || ![[$flop getMaster] isSequential]} { error "place: out_data\[$c\] has no pad flop" }
+  lappend chain_ends [$flop getName]
+}
+puts "place: [llength $chain_ends] output pad flops end the chains as plain flops"
+
 set flops {}
 foreach inst [$block getInsts] {
-  if {[dict exists $scan_twins [[$inst getMaster] getName]]} { lappend flops $inst }
+  if {[dict exists $scan_twins [[$inst getMaster] getName]] && [$inst getName] ni $chain_ends} {
+    lappend flops $inst
+  }
 }
 foreach inst $flops {
   set status [$inst getPlacementStatus]
