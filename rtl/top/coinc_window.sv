@@ -49,8 +49,8 @@ module coinc_window #(
   logic        idle_expired;
   logic        insert;
 
-  logic [41:0] entry [WINDOW_DEPTH];
-  logic [WINDOW_DEPTH-1:0] entry_clock;
+  logic [41:0] entry [WINDOW_DEPTH + 1];
+  logic [WINDOW_DEPTH:0]   entry_clock;
   logic [WINDOW_DEPTH-1:0] entry_valid;
   logic [WINDOW_DEPTH-1:0] entry_paired;
   logic [WINDOW_DEPTH-1:0] live;
@@ -64,9 +64,17 @@ module coinc_window #(
   logic [87:0] pair;
 
   logic        pair_full;
+  logic        pair_push_drop;
   logic [3:0]  pair_count;
   logic [3:0]  pair_free;
-  logic [1:0]  in_flight;
+  logic [2:0]  in_flight;
+  logic        pair_pending;
+  logic        pick_clock;
+  logic [WINDOW_DEPTH-1:0] pick_q;
+  logic        multiple_q;
+  logic        late_q;
+  logic        epoch_q;
+  logic        head_b_q;
 
   assign window_clear = clear | flush;
   assign discard = window_clear | (discard_count != 2'd0);
@@ -148,19 +156,46 @@ module coinc_window #(
   assign any_match = |match;
   assign multiple = |(match & ~pick);
 
+  // Keep the pick for one cycle and assemble the pair from the entries after
+  // the insertion, so that the compare ends at a few registers. The single is
+  // then entry 0 and the partner has moved one place on, into the spill
+  // register if it was the oldest entry.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_pending <= 1'b0;
+    end else begin
+      pair_pending <= insert & any_match;
+    end
+  end
+
+  clock_gate u_pick_gate (
+    .clk(clk),
+    .enable(insert & any_match),
+    .test_enable(test_mode),
+    .gclk(pick_clock)
+  );
+
+  always_ff @(posedge pick_clock) begin
+    pick_q <= pick;
+    multiple_q <= multiple;
+    late_q <= single_late;
+    epoch_q <= single_epoch;
+    head_b_q <= single[1];
+  end
+
   always_comb begin
     partner = 42'd0;
     for (int e = 0; e < WINDOW_DEPTH; e++) begin
-      partner = partner | ({42{pick[e]}} & entry[e]);
+      partner = partner | ({42{pick_q[e]}} & entry[e + 1]);
     end
   end
 
   // assemble the pair, head A first
   always_comb begin
-    if (single[1]) begin
-      pair = {partner, single, multiple, single_late, single_epoch, 1'b0};
+    if (head_b_q) begin
+      pair = {partner, entry[0], multiple_q, late_q, epoch_q, 1'b0};
     end else begin
-      pair = {single, partner, multiple, single_late, single_epoch, 1'b0};
+      pair = {entry[0], partner, multiple_q, late_q, epoch_q, 1'b0};
     end
   end
 
@@ -177,7 +212,7 @@ module coinc_window #(
     end
   end
 
-  for (genvar e = 0; e < WINDOW_DEPTH; e++) begin : g_entry
+  for (genvar e = 0; e <= WINDOW_DEPTH; e++) begin : g_entry
     clock_gate u_entry_gate (
       .clk(clk),
       .enable(insert),
@@ -206,7 +241,7 @@ module coinc_window #(
     .rst_n(rst_n),
     .test_mode(test_mode),
     .clear(window_clear),
-    .push(insert & any_match),
+    .push(pair_pending & ~window_clear),
     .push_data(pair),
     .pop(pair_pop),
     .head_valid(pair_valid),
@@ -216,18 +251,21 @@ module coinc_window #(
   );
 
   // Hold the merge while the pair FIFO lacks room for a pair from every
-  // single in flight: the one in the compare stage, the one in the merge
-  // output register and the one that the merge may forward in this cycle.
+  // single in flight: the pair being assembled, the single in the compare
+  // stage, the one in the merge output register and the one that the merge
+  // may forward in this cycle.
   assign pair_free = 4'd8 - pair_count;
-  assign in_flight = 2'(single_valid) + 2'(fwd_valid) + 2'(forward_ready);
+  assign in_flight = 3'(pair_pending) + 3'(single_valid) + 3'(fwd_valid) + 3'(forward_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       forward_ready <= 1'b0;
     end else begin
-      forward_ready <= pair_free > {2'd0, in_flight};
+      forward_ready <= pair_free > {1'd0, in_flight};
     end
   end
+
+  assign pair_push_drop = pair_pending & ~window_clear & pair_full;
 
   // report
   always_ff @(posedge clk or negedge rst_n) begin
@@ -242,7 +280,7 @@ module coinc_window #(
       st_pair <= insert & any_match;
       st_multiple <= insert & multiple;
       st_overflow <= insert & live[LAST] & ~retire[LAST];
-      st_pair_drop <= insert & any_match & pair_full;
+      st_pair_drop <= pair_push_drop;
     end
   end
 
