@@ -537,3 +537,11 @@ synchronizer.
 
 Scan flops are swapped in after the floorplan and stitched by location after
 the first global placement.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8f3b237, the change that assembles each pair in
+the cycle after the window compare. From there on an RTL change needs a
+reason from a report, a review or a failing test, and a change asked for as
+an ECO is a patch in ``eco/`` on a copy of the frozen design.
