@@ -249,7 +249,19 @@ Port                   Dir    Width  Function
 
 ``cfg_*`` are static while the lane is enabled. A disabled lane ignores
 ``ev_valid`` and still sends the singles that it holds. ``mem_req`` comes at
-most once until ``mem_ack``.
+most once until ``mem_ack``, and the other ``mem_*`` inputs are held from
+``mem_req`` until ``mem_ack``. An access that arrives while ``bist_active``
+is high waits until the functional memory enable is released and then
+completes, so ``mem_ack`` never comes while ``bist_active`` is high. The lane
+stays disabled and idle, with its four credits returned, for a whole BIST
+run.
+
+``st_busy`` rises two cycles after an accepted event or a ``mem_req`` and
+stays high while an event is unresolved or an access is outstanding. It
+falls in the cycle after the last reject, drop or ``mem_ack``, and two
+cycles after the last push. While ``rst_n`` is low every other input may
+take any value, and the lane leaves reset with four credits and no BIST pin
+enabled.
 
 Where requests meet
 -------------------
