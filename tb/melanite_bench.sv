@@ -1955,13 +1955,206 @@ class melanite_bench;
     for (int k = 0; k < 4; k++) reg_expect(lane_counter(k, L_BUFFER_DROP), 32'h0, "buffer drops with a silent link");
   endtask
 
-  // High link load and a burst after a long hold-off
+  // High link load, a burst after a long hold-off and the pair FIFO pause
   task test_load();
     chip_reset();
     run_case("top_load95", 1'b0);
     reg_expect(C_LATE, 32'h0, "late singles at 95% load");
     chip_reset();
     run_case("top_holdoff_burst", 1'b0);
+    pair_pause();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Pair FIFO pause
+
+  localparam int PAUSE_GROUPS = 36;
+  localparam int PAUSE_GROUP_COUNTS = 2400;
+  localparam int WINDOW_ENTRIES = 12;
+  localparam int PAIR_FIFO_ENTRIES = 8;
+
+  logic [41:0] window_single [WINDOW_ENTRIES];
+  int window_frame [WINDOW_ENTRIES];
+  bit window_valid [WINDOW_ENTRIES];
+  bit window_paired [WINDOW_ENTRIES];
+  int window_pairs = 0;
+  int window_multiples = 0;
+  int window_overflows = 0;
+
+  function void window_clear();
+    for (int e = 0; e < WINDOW_ENTRIES; e++) begin
+      window_valid[e] = 1'b0;
+      window_paired[e] = 1'b0;
+    end
+    window_pairs = 0;
+    window_multiples = 0;
+    window_overflows = 0;
+  endfunction
+
+  // Insert one forwarded single into the bench's window, entry 0 newest,
+  // and plan the pair it forms
+  function void window_insert(logic [41:0] s, int frame);
+    int match_count;
+    int pick;
+    int d;
+    bit retire [WINDOW_ENTRIES];
+    match_count = 0;
+    pick = -1;
+    for (int e = 0; e < WINDOW_ENTRIES; e++) begin
+      retire[e] = 1'b0;
+      if (window_valid[e]) begin
+        d = ts_diff(int'(s[41:22]), int'(window_single[e][41:22]));
+        retire[e] = d > set_retention;
+        if (!window_paired[e] && window_single[e][1] != s[1] && d <= set_window && d >= -set_window) begin
+          match_count++;
+          if (pick < 0) pick = e;
+        end
+      end
+    end
+    if (pick >= 0) begin
+      plan_pair(make_pair(s, window_single[pick], match_count > 1, 1'b0, epoch),
+                s[1] ? window_frame[pick] : frame, s[1] ? frame : window_frame[pick]);
+      window_paired[pick] = 1'b1;
+      window_pairs++;
+      if (match_count > 1) window_multiples++;
+    end
+    if (window_valid[WINDOW_ENTRIES - 1] && !retire[WINDOW_ENTRIES - 1]) window_overflows++;
+    for (int e = WINDOW_ENTRIES - 1; e > 0; e--) begin
+      window_single[e] = window_single[e - 1];
+      window_frame[e] = window_frame[e - 1];
+      window_valid[e] = window_valid[e - 1] && !retire[e - 1];
+      window_paired[e] = window_paired[e - 1];
+    end
+    window_single[0] = s;
+    window_frame[0] = frame;
+    window_valid[0] = 1'b1;
+    window_paired[0] = pick >= 0;
+  endfunction
+
+  // Send groups of twelve singles a few counts apart, six of head A on lanes
+  // 0 and 1 first, then six of head B on lanes 2 and 3, so that every B
+  // single pairs with an A entry. That is 0.2 pairs a cycle against the
+  // link's 0.167, so the pair FIFO fills and a backlog builds in the singles
+  // buffers, and the merge then releases B singles back to back between
+  // pauses. One more single on every lane, apart in time, keeps a head in
+  // every lane until the last group has gone.
+  task pair_pause();
+    longint start_cycle [4];
+    int unsigned t0;
+    int unsigned t;
+    logic [79:0] ev;
+    logic [41:0] s;
+    int kind;
+    int id;
+    int slot;
+    int singles;
+    logic [41:0] order_single [$];
+    int order_frame [$];
+    int order_slot [$];
+    int frames [4];
+    int held;
+    int received_then;
+    int run;
+    int longest;
+    longint gap;
+    note("pair FIFO pause: a pair from every B single at up to one a cycle");
+    chip_reset();
+    load_directed_all();
+    enable_all();
+    window_clear();
+    for (int k = 0; k < 4; k++) begin
+      start_cycle[k] = link_cycle_at(k, $realtime + 200.0);
+      frames[k] = 0;
+    end
+    t0 = (module_time($realtime + 200.0) - 600) & TS_MASK;
+
+    // Queue the frames and list the singles in merge order
+    for (int g = 0; g <= PAUSE_GROUPS; g++) begin
+      for (int i = 0; i < 3; i++) begin
+        for (int k = 0; k < 4; k++) begin
+          if (g == PAUSE_GROUPS && i > 0) continue;
+          if (g < PAUSE_GROUPS) begin
+            slot = 12 * g + ((k >= 2) ? 6 : 0) + 2 * i + (k % 2);
+            t = t0 + PAUSE_GROUP_COUNTS * g + ((k >= 2) ? 6 : 0) + 2 * i + (k % 2);
+          end else begin
+            slot = 12 * g + k;
+            t = t0 + PAUSE_GROUP_COUNTS * g + 100 * k;
+          end
+          ev = directed_event(KEPT, 200 + ((3 * g + i) * 7 + k * 13) % 100, (t - lane_offset[k]) & TS_MASK);
+          s = expected_single(ev, k, kind);
+          if (kind != KEPT || s[41:22] != 20'(t)) fail($sformatf("pair pause: lane %0d event %0d not kept at %0d", k, 3 * g + i, t));
+          id = send_frame_at(k, start_cycle[k] + 10 * (3 * g + i), ev);
+          frames[k]++;
+          order_slot.push_back(slot);
+          order_single.push_back(s);
+          order_frame.push_back(id);
+        end
+      end
+    end
+    singles = order_slot.size();
+
+    // Sort by slot, which is time order with the lower lane first
+    for (int n = 0; n < singles; n++) begin
+      for (int m = n + 1; m < singles; m++) begin
+        if (order_slot[m] < order_slot[n]) begin
+          slot = order_slot[n];
+          order_slot[n] = order_slot[m];
+          order_slot[m] = slot;
+          s = order_single[n];
+          order_single[n] = order_single[m];
+          order_single[m] = s;
+          id = order_frame[n];
+          order_frame[n] = order_frame[m];
+          order_frame[m] = id;
+        end
+      end
+    end
+    for (int n = 0; n < singles; n++) window_insert(order_single[n], order_frame[n]);
+    note($sformatf("pair pause: %0d singles, %0d pairs, %0d multiples and %0d overflows planned",
+                   singles, window_pairs, window_multiples, window_overflows));
+    pins.first_pair_start = -1;
+    pins.pairs_timed = 0;
+    pins.pair_starts.delete();
+
+    // Count the pairs still to come once every single is in its lane. More
+    // than the pair FIFO and the pipeline behind it hold means the merge held
+    // singles back.
+    while (!links_idle()) #(10.0);
+    #(100.0 * clk_period);
+    received_then = pins.got_pairs.size();
+    held = window_pairs - received_then;
+    note($sformatf("pair pause: %0d of %0d pairs still to leave 100 cycles after the last frame", held, window_pairs));
+    if (held <= PAIR_FIFO_ENTRIES + 6)
+      fail($sformatf("pair pause: only %0d pairs left after the traffic, the merge never held singles back", held));
+
+    drain();
+
+    // Every pair once, at the link rate while the backlog lasted
+    longest = 0;
+    run = 0;
+    for (int i = 1; i < pins.pair_starts.size(); i++) begin
+      gap = pins.pair_starts[i] - pins.pair_starts[i - 1];
+      if (gap < 6) fail($sformatf("pair pause: pairs %0d cycles apart on the output link", gap));
+      if (gap == 6) run++;
+      else run = 0;
+      if (run > longest) longest = run;
+    end
+    note($sformatf("pair pause: %0d pairs on the link, longest run %0d pairs at 6 cycles", pins.pair_starts.size(), longest + 1));
+    if (longest + 1 < window_pairs - 12)
+      fail($sformatf("pair pause: longest run at the link rate %0d pairs of %0d", longest + 1, window_pairs));
+    check_pairs("pair pause");
+    reg_expect(C_PAIR_DROPS, 32'h0, "pair pause: pair FIFO drops");
+    reg_expect(C_PAIRS, 32'(window_pairs), "pair pause: pairs formed");
+    reg_expect(C_SENT, 32'(window_pairs), "pair pause: pairs sent");
+    reg_expect(C_FORWARDED, 32'(singles), "pair pause: singles forwarded");
+    reg_expect(C_MULTIPLES, 32'(window_multiples), "pair pause: multiples");
+    reg_expect(C_OVERFLOWS, 32'(window_overflows), "pair pause: window overflows");
+    reg_expect(C_LATE, 32'h0, "pair pause: late singles");
+    for (int k = 0; k < 4; k++) begin
+      reg_expect(lane_counter(k, L_ACCEPTED), 32'(frames[k]), $sformatf("pair pause: lane %0d events accepted", k));
+      reg_expect(lane_counter(k, L_TAKEN), 32'(frames[k]), $sformatf("pair pause: lane %0d singles taken", k));
+      reg_expect(lane_counter(k, L_BUFFER_DROP), 32'h0, $sformatf("pair pause: lane %0d buffer drops", k));
+    end
   endtask
 
   // Wait until the core cycle count, and so the arrival stamp, has bit 13 at
