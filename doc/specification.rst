@@ -241,8 +241,10 @@ lowest lane first, and each is counted.
 Heads of a disabled lane still take part in the oldest-first pick, so its
 FIFO drains, but the merge never waits for a disabled lane.
 
-The merge forwards nothing while the pair FIFO lacks room for a pair from
-every single already forwarded and not yet through the window. The singles
+The merge forwards a single only while the pair FIFO has room for a pair
+from it and from every single already forwarded and not yet through the
+window. Pausing earlier than that is allowed, because the output link never
+runs short as long as the FIFO holds seven pairs. The singles
 buffers then hold the backlog, so a burst after a long hold-off never
 overflows the pair FIFO.
 
