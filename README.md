@@ -26,7 +26,7 @@ each row with its figure:
 
 * the chip's DRC density rules (Activ, GatPoly and metal coverage), until the
   own tiled fill lands;
-* the chip's mutant check, 22 of 30 caught against a bar of 26: the
+* the chip's mutant check, 23 of 30 caught against a bar of 26: the
   survivors and why most of them cannot show at the pins are listed there;
 * the chip's equivalence and RTL checks on the eight lane `scan_in` pins that
   the scan stitch rewires. These rows start with `tool:`, because the
