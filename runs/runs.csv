@@ -13,3 +13,5 @@ melanite-first-pass-4,melanite,eco,-0.033,-0.052,0.038,0,7,658570,"sign-off with
 melanite-second-round-1,melanite,eco,0.026,0.000,0.023,,0,658486,"output pad flops out of the scan swap, IOVDD and IOVSS pins on their pads, power workload at SPI 100 ns; sign-off layout,timing,logic,project: setup and grid met, power 58.25 mW with the lanes by Liberty, IR 0.20%; scan shift 25 passed; flat timing WNS -0.182 ns at slow"
 melanite-second-round-2,melanite,eco,-0.182,-11.078,,,,,"trial on a copy: setup repair on the layout's own extraction with a 0.3 ns margin changed no cell; removing 332 buffers on those paths left -4.88 ns; not taken into the flow"
 melanite-round-3,melanite,eco,0.018,0.000,0.057,0,,,"pair assembled one cycle after the window compare (RTL); sign-off slack in func, bist and shift at three corners passes, worst setup on the output window (out_data[14]); flat timing passes every mode and corner (worst setup 0.006 ns); decks not run"
+fill-1,lane,gds,0.990,0.000,0.052,,0,137325,"SIGNOFF PASS on the filled GDS (30 passed): Metal1 to Metal5 fill outside the SRAMs, Activ and GatPoly outside cells; figures recorded again for power_mw (3.109 against 2.681 mW, random event stream workload)"
+fill-2,melanite,gds,,,,,0,,"own fill in the lanes and the top in place of the kit's filler; DRC alone passes all 863 rules (before: AFil.g, GFil.g, M2.j and M2Fil.h to M5Fil.h with 35 markers); Activ 38.22%, GatPoly 16.06%, Metal2 42.53%"

@@ -7,7 +7,7 @@ lane,excepted_endpoints,0
 lane,exceptions,6
 lane,hold_slack_ns,0.052428
 lane,period_ns,10
-lane,power_mw,2.68053
+lane,power_mw,3.10918
 lane,setup_slack_ns,0.990177
 lane,synth_cells,4862
 lane,timed_endpoints,10551
