@@ -56,7 +56,7 @@ show_log = { echo "$(1) failed, last lines of $(2):"; tail -n 30 $(2); exit 1; }
 lane_flow_env = FLOW_LEFS='$(LANE_LEFS)' FLOW_LIBS='$(LANE_SLOW_LIBS)' FLOW_SDC='$(LANE_FUNC_SDC)' \
 	FLOW_RC='$(WIRE_RC)' FLOW_RCX='$(EXTRACTION_RULES)' FLOW_OUT='$(LANE)' FLOW_NETLIST='$(LANE)/synth/lane.v'
 
-.PHONY: ci signoff views floorplan-check-test lane-check lane lane-synth lane-equiv lane-equiv-place lane-floorplan lane-place lane-cts lane-route lane-eco lane-gds lane-abstract lane-views lane-signoff lane-picture lane-routed-picture lane-early clean-lane FORCE
+.PHONY: ci signoff views runs-pictures floorplan-check-test lane-check lane lane-synth lane-equiv lane-equiv-place lane-floorplan lane-place lane-cts lane-route lane-eco lane-gds lane-abstract lane-views lane-signoff lane-picture lane-routed-picture lane-early clean-lane FORCE
 FORCE:
 
 # Lane through placement, with both equivalence checks and the picture
@@ -296,6 +296,11 @@ lane-check: $(LANE)/place.odb
 # Checks of every landing
 ci:
 	bash scripts/run_checks.sh scripts/ci_checks.txt
+
+# Small copies of the routed pictures for runs/, which are committed
+runs-pictures: lane-routed-picture melanite-routed-picture
+	convert $(LANE)/lane_routed.png -resize 640x -colors 128 PNG8:runs/lane/lane_routed.png
+	convert $(MELANITE)/melanite_routed.png -resize 800x -colors 128 PNG8:runs/melanite/melanite_routed.png
 
 # Hand-off views of both levels
 views: lane-views melanite-gds

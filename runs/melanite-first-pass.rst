@@ -20,18 +20,18 @@ The die grew from 2808 x 2343 um to 2928 x 2463 um, so that the pad ring
 stands 60 um inside the die edge and the seal ring fits outside it. The core
 (2327.04 x 1859.76 um) and its place relative to the pads did not change.
 
-=====================  ===============================================  ============================
-Run                    Layout                                           Result
-=====================  ===============================================  ============================
-``melanite-first-      window region at a density of 0.55              5,419 router markers, all
-pass-1``                                                                in the window region
-``melanite-first-      window region at 0.35 across the whole centre    global route stopped, up to
-pass-2``               column                                           437% at lane 2's pin edge
-``melanite-first-      window region at 0.45 with a 40 um channel to    setup -0.025 ns (2 ends),
-pass-3``               each lane, shift hold ECO                        hold met, no router marker
-``melanite-first-      ECO repaired to a 0.1 ns setup margin            setup -0.033 ns (2 ends), see
-pass-4``                                                                the pending list
-=====================  ===============================================  ============================
+=========================  ===============================================  ============================
+Run                        Layout                                           Result
+=========================  ===============================================  ============================
+``melanite-first-pass-1``  window region at a density of 0.55               5,419 router markers, all
+                                                                            in the window region
+``melanite-first-pass-2``  window region at 0.35 across the whole centre    global route stopped, up to
+                           column                                           437% at lane 2's pin edge
+``melanite-first-pass-3``  window region at 0.45 with a 40 um channel to    setup -0.025 ns (2 ends),
+                           each lane, shift hold ECO                        hold met, no router marker
+``melanite-first-pass-4``  ECO repaired to a 0.1 ns setup margin            setup -0.033 ns (2 ends),
+                                                                            listed as open
+=========================  ===============================================  ============================
 
 Output link
 -----------
