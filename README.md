@@ -8,11 +8,12 @@ pairs from opposing heads leave on a 16-bit output link. SPI loads the
 memories and settings, runs the March C- memory BIST and reads status. The
 chip has eight scan chains and an 88-pad ring, and runs its core at 100 MHz.
 
-![Routed lane](runs/lane/lane_routed.png)
+![Routed chip](runs/melanite/melanite_routed.png)
 
-The picture shows the routed lane (run `lane-first-pass-5`), with the crystal
-map at the top left, the calibration memory at the top right and the singles
-buffer along the bottom.
+The picture shows the routed chip (run `melanite-round-3`, drawn by
+`make runs-pictures`): the four lanes in two columns, lanes 2 and 3
+mirrored, the merge, window and output link in the center column under the
+north pads, and the empty keep-out at the southwest core corner.
 
 ## Status
 
@@ -24,8 +25,6 @@ every mode at both corners, with flat timing across the levels passing too
 (run `melanite-round-3`). What is still open stands in `signoff/pending`,
 each row with its figure:
 
-* the chip's DRC density rules (Activ, GatPoly and metal coverage), until the
-  own tiled fill lands;
 * the chip's mutant check, 23 of 30 caught against a bar of 26: the
   survivors and why most of them cannot show at the pins are listed there;
 * the chip's equivalence and RTL checks on the eight lane `scan_in` pins that
@@ -34,8 +33,7 @@ each row with its figure:
   own checks stand in: the floorplan check traces every chain segment into
   its lane pin, and the scan shift simulation (`make scan-shift-check`)
   shifts a pattern through all eight chains of the netlist;
-* the chip's `levels` and `record` checks, which need a lane run on the
-  lane's current GDS and a recorded chip run.
+* the chip's `record` check, until a whole chip run is recorded.
 
 The RTL is frozen at commit 8f3b237. From there on an RTL change needs a
 reason from a report, a review or a failing test.
@@ -64,7 +62,7 @@ grid inside the lanes.
 | Static IR drop | 1% lane, 2% top | lane 0.026%, top 0.31% | `lane-first-pass-5`, second round of `melanite-first-pass` |
 | Scan chains | 8, within 5% | 1,374 to 1,375 flops, 0.07% spread | `make scan-shift-check` |
 | Size | about 32,000 cells | 36,670 logic cells | `trial-1` |
-| DRC and LVS, no waiver | clean | lane clean; chip LVS clean, DRC density rules open | `lane-first-pass-5`, `melanite-first-pass-4` |
+| DRC and LVS, no waiver | clean | lane clean; chip DRC clean over 863 rules, density included; chip LVS clean | `fill-1`, `fill-2`, `melanite-first-pass-4` |
 
 ## Building and testing
 
