@@ -15,3 +15,4 @@ melanite-second-round-2,melanite,eco,-0.182,-11.078,,,,,"trial on a copy: setup 
 melanite-round-3,melanite,eco,0.018,0.000,0.057,0,,,"pair assembled one cycle after the window compare (RTL); sign-off slack in func, bist and shift at three corners passes, worst setup on the output window (out_data[14]); flat timing passes every mode and corner (worst setup 0.006 ns); decks not run"
 fill-1,lane,gds,0.990,0.000,0.052,,0,137325,"SIGNOFF PASS on the filled GDS (30 passed): Metal1 to Metal5 fill outside the SRAMs, Activ and GatPoly outside cells; figures recorded again for power_mw (3.109 against 2.681 mW, random event stream workload)"
 fill-2,melanite,gds,,,,,0,,"own fill in the lanes and the top in place of the kit's filler; DRC alone passes all 863 rules (before: AFil.g, GFil.g, M2.j and M2Fil.h to M5Fil.h with 35 markers); Activ 38.22%, GatPoly 16.06%, Metal2 42.53%"
+melanite-final-1,melanite,eco,0.018,0.000,0.057,0,0,652970,"whole chip sign-off with --record on the filled GDS: 27 passed (DRC 863 rules, LVS, slack in all modes and corners, gatesim, coverage, levels), open mutants 76.7%, equiv and rtl on the rewired lane scan inputs; record failed only on its now removed pending row; IR 0.32%, power 70.3 mW"

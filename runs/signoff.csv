@@ -12,3 +12,19 @@ lane,setup_slack_ns,0.990177
 lane,synth_cells,4862
 lane,timed_endpoints,10551
 lane,wire_length_um,380750
+melanite,bench_bist_cycles,10266
+melanite,bench_pair_cycles,6
+melanite,cell_area_um2,652970
+melanite,core_area_um2,4.32774e+06
+melanite,die_area_um2,7.21166e+06
+melanite,excepted_endpoints,7292
+melanite,exceptions,18
+melanite,hold_slack_ns,0.057051
+melanite,max_delays_ns,65
+melanite,multicycles,-1
+melanite,period_ns,10
+melanite,power_mw,70.3446
+melanite,setup_slack_ns,0.018414
+melanite,synth_cells,18752
+melanite,timed_endpoints,46944
+melanite,wire_length_um,2.36879e+06

@@ -14,7 +14,9 @@ set_output_delay -clock out_clk -min 1.0 $out_outputs
 
 # Compare out_data with the out_clk edge that it leaves with. The data and
 # the forwarded clock are launched by the same clk edge, so the setup check
-# moves onto that edge and the hold check follows it.
+# moves onto that edge and the hold check follows it. Every run of the chip
+# testbench asserts that out_data and out_frame change only within 1.0 ns
+# after a rising edge of out_clk.
 set_multicycle_path -setup 0 -from [get_clocks clk] -to [get_clocks out_clk]
 # Keep the hold check on the launching edge, as the setup check above.
 set_multicycle_path -hold -1 -from [get_clocks clk] -to [get_clocks out_clk]
