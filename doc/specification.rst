@@ -489,9 +489,9 @@ Clock trees
 
 The top's ``clk`` tree balances its own 5,407 sinks against the four lane
 clock pins, using the lane's insertion delay from its slow timing view
-(1.19 ns). The sign-off run of ``melanite-first-pass-4`` reads a latency of
-2.48 ns at the slow corner, a skew of 0.523 ns and a port register skew of
-0.325 ns. Every clock net keeps the kit's fanout limit of 8.
+(1.19 ns). The sign-off run ``melanite-final-1`` reads a latency of
+2.60 ns at the slow corner, a skew of 0.399 ns, a port register skew of
+0.217 ns and a clock-pin slew of 58 ps at the typical corner. Every clock net keeps the kit's fanout limit of 8.
 
 The output flops (``sg13g2_sdfrbpq_2``) and the ``out_clk`` forward cell hang
 on one branch of their own at the middle of the north pads, and each output

@@ -22,8 +22,10 @@ sign-off run ends SIGNOFF PASS (run `lane-first-pass-5`). The chip top is
 routed, streamed with the four lanes, seal ring and fill, and passes LVS,
 routing, antennas, the clock and electrical checks, and setup and hold in
 every mode at both corners, with flat timing across the levels passing too
-(run `melanite-round-3`). What is still open stands in `signoff/pending`,
-each row with its figure:
+(run `melanite-round-3`). Its whole sign-off run on the filled GDS passes
+27 checks, DRC over 863 rules and LVS among them, and ends open on the rows
+below (run `melanite-final-1`). What is still open stands in
+`signoff/pending`, each row with its figure:
 
 * the chip's mutant check, 23 of 30 caught against a bar of 26: the
   survivors and why most of them cannot show at the pins are listed there;
@@ -33,7 +35,6 @@ each row with its figure:
   own checks stand in: the floorplan check traces every chain segment into
   its lane pin, and the scan shift simulation (`make scan-shift-check`)
   shifts a pattern through all eight chains of the netlist;
-* the chip's `record` check, until a whole chip run is recorded.
 
 The RTL is frozen at commit 8f3b237. From there on an RTL change needs a
 reason from a report, a review or a failing test.
@@ -49,7 +50,7 @@ grid inside the lanes.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, slow 1.08 V 125 C, 5% OCV, 300 ps | 10 ns | lane +0.990 ns, chip +0.018 ns setup slack | `lane-first-pass-5`, `melanite-round-3` |
+| Core clock, slow 1.08 V 125 C, 5% OCV, 300 ps | 10 ns | lane +0.990 ns, chip +0.018 ns setup slack | `lane-first-pass-5`, `melanite-final-1` |
 | Hold at the fast corner | 0 ns or more | lane +0.052 ns, chip +0.057 ns | same |
 | Flat timing across the levels | no negative slack | +0.006 ns setup, +0.045 ns hold | `melanite-round-3` |
 | Event to single | 17 cycles or fewer | 13 cycles | lane bench `+test=latency` |
@@ -59,10 +60,10 @@ grid inside the lanes.
 | Output data against `out_clk` into 10 pF | within 1.0 ns | met at both corners (+0.018 ns worst) | `melanite-round-3` |
 | Core utilization | 52% | 52.5% placed, 55.0% routed | `trial-1`, `melanite-first-pass-4` |
 | Keep-out, 300 x 300 um | empty below TopMetal2 | 0 cells and 0 shapes | floorplan check |
-| Static IR drop | 1% lane, 2% top | lane 0.026%, top 0.31% | `lane-first-pass-5`, second round of `melanite-first-pass` |
+| Static IR drop | 1% lane, 2% top | lane 0.026%, top 0.32% | `lane-first-pass-5`, `melanite-final-1` |
 | Scan chains | 8, within 5% | 1,374 to 1,375 flops, 0.07% spread | `make scan-shift-check` |
 | Size | about 32,000 cells | 36,670 logic cells | `trial-1` |
-| DRC and LVS, no waiver | clean | lane clean; chip DRC clean over 863 rules, density included; chip LVS clean | `fill-1`, `fill-2`, `melanite-first-pass-4` |
+| DRC and LVS, no waiver | clean | both levels clean, the chip over 863 rules, density included | `fill-1`, `melanite-final-1` |
 
 ## Building and testing
 
