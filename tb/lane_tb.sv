@@ -488,7 +488,7 @@ module lane_tb;
     end
   end
 
-  // Drive helpers, all called at a falling edge
+  // Drive tasks, all called at a falling edge
   task automatic step(input int n = 1);
     repeat (n) @(negedge clk);
   endtask
