@@ -303,8 +303,7 @@ runs-pictures: lane-routed-picture melanite-routed-picture
 	convert $(MELANITE)/melanite_routed.png -resize 800x -colors 128 PNG8:runs/melanite/melanite_routed.png
 
 # Hand-off views of both levels
-views: lane-views melanite-gds
-	@ls $(MELANITE_GDS) $(MELANITE)/eco.v $(MELANITE)/eco.def constraints/lane/*.sdc constraints/melanite/*.sdc
+views: handoff-views
 
 # Every level to GDS with its sign-off run, and the project's own checks
 signoff:
@@ -312,6 +311,8 @@ signoff:
 
 -include flow/melanite.mk
 -include flow/checks.mk
+-include flow/views.mk
+-include flow/bist_final.mk
 
 # The floorplan check, seen to fail on broken copies of both placed levels
 LANE_CHECK_ARGS = --level lane --def $(LANE)/place.def --settings flow/lane/setup.tcl --lef $(LANE_LEFS)

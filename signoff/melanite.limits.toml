@@ -114,3 +114,9 @@ max = 6
 [[goal]]
 figure = "bench_bist_cycles"
 max = 12000
+
+# Outline: the core at 52% utilization (the top's cells and the four lanes'
+# cells and SRAMs), with the pad ring around it
+[[goal]]
+figure = "die_area_um2"
+max = 7260000
