@@ -74,10 +74,10 @@ sources.VSS = [["TopMetal2", 418.0, 289.4], ["TopMetal2", 854.0, 289.4], ["TopMe
 # Scan: the top's flops are swapped for scan flops after the floorplan and
 # stitched after global placement. The chains use existing pads.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = []
 stage = "layout"
-reason = "scan flops and chains are added by the layout flow"
+reason = "scan flops and chains are added by the layout flow; the output multiplexer's scan input moves from the lanes' scan outputs to the ends of the top's chain segments, which only test mode selects, so equivalence is judged in the functional mode"
 
 # Scan shift at the tester: inputs driven up to 4 ns after the clock edge,
 # outputs sampled at the next edge, both at the pins

@@ -77,11 +77,13 @@ save_stage global
 # Free the output flop nets for the scan stitch
 foreach net $output_nets { unset_dont_touch [get_nets [$net getName]] }
 
-# Stitch the chain segments by location. Segment c enters on the pad of
-# link{c/2}_data[c%2], runs through one eighth of the top's scan flops and
-# leaves into scan_in[c%2] of lane c/2. The west half of the flops feeds
-# lanes 0 and 1, the east half lanes 2 and 3, each half cut into four bands
-# from north to south.
+# Stitch the chain segments by location, in the order that the RTL wires.
+# Chain c enters on the pad of link{c/2}_data[c%2] straight into scan_in[c%2]
+# of lane c/2, leaves the lane on its scan_out, runs through one eighth of the
+# top's scan flops toward the north pads, and ends in the output multiplexer
+# ahead of the out_data[c] pad flop. The west half of the flops follows lanes
+# 0 and 1, the east half lanes 2 and 3, each half cut into four bands from
+# north to south.
 set scan_cells [dict values $scan_twins]
 set chain_flops {}
 foreach inst [$block getInsts] {
@@ -152,7 +154,8 @@ foreach half [list $west $east] {
   foreach part [cut_units [lsort -integer -decreasing -index 1 $half] 4] { lappend bands $part }
 }
 
-# Order a band's flops in a serpentine of 40 um rows, starting at the pad's side
+# Order a band's flops in a serpentine of 40 um rows, from south to north,
+# starting each band on its lane's side
 set row_height [dbu 40.0]
 set lengths {}
 for {set c 0} {$c < $scan_segments} {incr c} {
@@ -160,18 +163,36 @@ for {set c 0} {$c < $scan_segments} {incr c} {
   set bit [expr {$c % 2}]
   set west_side [expr {$link < 2}]
   set keyed {}
+  set first_row {}
   foreach unit [lindex $bands $c] {
     lassign $unit x y members
-    set row [expr {($y / $row_height)}]
-    set along [expr {($row % 2) == $west_side ? -$x : $x}]
-    lappend keyed [list $row $along $members]
+    set row [expr {$y / $row_height}]
+    if {$first_row eq {} || $row < $first_row} { set first_row $row }
+    lappend keyed [list $row $x $members]
   }
+  set keyed [lmap item $keyed {
+    lassign $item row x members
+    list $row [expr {(($row - $first_row) % 2 == 0) == $west_side ? $x : -$x}] $members
+  }]
   set keyed [lsort -integer -index 1 $keyed]
-  set keyed [lsort -integer -decreasing -index 0 $keyed]
+  set keyed [lsort -integer -increasing -index 0 $keyed]
 
-  # Thread the chain from the pad's net to the lane's scan input
-  set pad [$block findInst [pad_of_port "link${link}_data\[$bit\]"]]
-  set previous [[$pad findITerm p2c] getNet]
+  # Take the output multiplexer's scan input off the lane's scan output
+  set lane [$block findInst u_lane$link]
+  set scan_out_net [[$lane findITerm "scan_out\[$bit\]"] getNet]
+  if {$scan_out_net eq "NULL"} { error "place: u_lane$link/scan_out\[$bit\] is not connected" }
+  set tail_loads {}
+  foreach iterm [$scan_out_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend tail_loads $iterm }
+  }
+  if {[llength $tail_loads] != 1} {
+    error "place: u_lane$link/scan_out\[$bit\] drives [llength $tail_loads] inputs, not the output multiplexer alone"
+  }
+  set tail_load [lindex $tail_loads 0]
+  $tail_load disconnect
+
+  # Thread the segment from the lane's scan output into that multiplexer input
+  set previous $scan_out_net
   set count 0
   foreach item $keyed {
     foreach inst [lindex $item 2] {
@@ -185,13 +206,9 @@ for {set c 0} {$c < $scan_segments} {incr c} {
       incr count
     }
   }
-  set scan_in [[$block findInst u_lane$link] findITerm "scan_in\[$bit\]"]
-  set old [$scan_in getNet]
-  $scan_in disconnect
-  if {$old ne "NULL"} { scan_remove_dead $old }
-  $scan_in connect $previous
+  $tail_load connect $previous
   lappend lengths $count
-  puts "place: segment $c from link${link}_data\[$bit\] into u_lane$link/scan_in\[$bit\] through $count flops"
+  puts "place: segment $c from u_lane$link/scan_out\[$bit\] through $count flops into [[$tail_load getInst] getName]/[[$tail_load getMTerm] getName] ahead of out_data\[$c\]"
 }
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
