@@ -313,6 +313,7 @@ signoff:
 -include flow/checks.mk
 -include flow/views.mk
 -include flow/bist_final.mk
+-include flow/clock_report.mk
 
 # The floorplan check, seen to fail on broken copies of both placed levels
 LANE_CHECK_ARGS = --level lane --def $(LANE)/place.def --settings flow/lane/setup.tcl --lef $(LANE_LEFS)
