@@ -148,8 +148,60 @@ def trace(design, net, stop):
         net = design.net_of(flop, "Q")
 
 
+def segment(design, net):
+    """Follow a chain from net through scan flops while it feeds exactly one
+    scan input. Return the flops, the inversions modulo 2 and the net after
+    the last flop, or raise on a fork or a loop."""
+    flops = []
+    inversions = 0
+    while True:
+        stages = [stage for stage in design.next_stages(net) if stage[0] == "flop"]
+        if not stages:
+            return flops, inversions, net
+        if len(stages) > 1:
+            names = ", ".join(f"{name}/{pin}" for _, name, pin, _ in stages)
+            raise LookupError(f"after {len(flops)} flops, net {net} feeds {names}")
+        flop = stages[0][1]
+        inversions ^= stages[0][3]
+        if flop in flops:
+            raise LookupError(f"the chain loops at {flop}")
+        flops.append(flop)
+        net = design.net_of(flop, "Q")
+
+
+def second_stage(design, flop):
+    """The flop whose data input a synchronizer's first stage drives,
+    through buffers"""
+    frontier, seen = [design.net_of(flop, "Q")], set()
+    while frontier:
+        net = frontier.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for instance, cell, pin in design.loads.get(net, []):
+            buffer = design.is_buffer(cell)
+            if buffer and not buffer[2]:
+                frontier.append(design.net_of(instance, buffer[1]))
+            elif pin == "D" and "Q" in design.cells.get(cell, {}):
+                return instance
+    return None
+
+
+def synchronizer_order(design, flops, following):
+    """First stages of synchronizers that a chain part does not pass straight
+    into their own second stage, as (flop, the stage after it)"""
+    found = []
+    for index, flop in enumerate(flops):
+        if "meta" not in flop:
+            continue
+        after = flops[index + 1] if index + 1 < len(flops) else following
+        if after != second_stage(design, flop):
+            found.append((flop, after))
+    return found
+
+
 def output_tail(design, net, flop):
-    """The output flop as the last stage of a chain whose lane tail is net:
+    """The output flop as the last stage of a chain whose segment ends on net:
     on its scan input, or on its data input through logic while its scan
     enable is tied low. None if the tail doesn't reach it."""
     for kind, name, pin, inverted in design.next_stages(net):
@@ -248,50 +300,83 @@ def main():
                    + (", inverting" if inverted else ""))
         except LookupError as error:
             result(False, f"lane chain {bit} from {port_in} does not reach {port_out}: {error}")
+    lane_flops = {name for name, (cell, _) in lane.module.instances.items() if lane.is_scan_flop(cell)
+                  and lane.net_of(name, SCAN_ENABLE) != "1'b0"}
+    lane_stitched = set().union(*(set(flops) for flops, _ in lane_chains.values()))
+    if len(lane_chains) == 2:
+        result(lane_stitched == lane_flops, f"lane chains hold {len(lane_stitched)} of the lane's {len(lane_flops)} scan flops")
 
-    # Trace each chip chain: input pad, top segment, lane chain, output flop
+    # Trace each chip chain in the RTL's order: the link data pad into the
+    # lane's scan input, the lane's half chain, the top segment from the
+    # lane's scan output, and the output multiplexer into the pad flop
     lengths = {}
-    ends = {}
     inversions = {}
+    stitched = {}
     for chain in range(CHAINS):
         link, bit = chain // 2, chain % 2
         lane_name = f"u_lane{link}"
         try:
             _, net = pad_net(top, f"link{link}_data[{bit}]", "p2c")
-            segment, inverted = trace(top, net, lambda kind, name, pin: kind == "block" and name == lane_name and pin == f"scan_in[{bit}]")
+            front, front_inverted = trace(top, net, lambda kind, name, pin: kind == "block" and name == lane_name
+                                          and pin == f"scan_in[{bit}]")
+            if bit not in lane_chains:
+                raise LookupError(f"lane chain {bit} is broken")
+            tail_net = top.module.instances[lane_name][1]["scan_out"][1 - bit]
+            flops, segment_inverted, last_net = segment(top, tail_net)
             _, out_net = pad_net(top, f"out_data[{chain}]", "c2p")
             output_flop = top.source_flop(out_net)
             if output_flop is None:
                 raise LookupError(f"out_data[{chain}] is not driven by a flop")
-            if bit not in lane_chains:
-                raise LookupError(f"lane chain {bit} is broken")
-            tail_net = top.module.instances[lane_name][1]["scan_out"][1 - bit]
-            tail = output_tail(top, tail_net, output_flop)
-            if tail is not None:
-                tail, tail_inverted = tail
+            tail = output_tail(top, last_net, output_flop)
             if tail is None:
-                feeder = top.source_flop(top.net_of(output_flop, SCAN_IN)) if top.is_scan_flop(top.module.instances[output_flop][0]) else None
-                raise LookupError(f"{lane_name}/scan_out[{bit}] does not reach the output flop {output_flop}, "
-                                  f"which shifts from {feeder or 'no flop'} instead")
-            full = segment + lane_chains[bit][0] + tail
-            inversions[chain] = inverted ^ lane_chains[bit][1] ^ tail_inverted
+                others = []
+                for other in range(CHAINS):
+                    other_flop = top.source_flop(pad_net(top, f"out_data[{other}]", "c2p")[1])
+                    if other != chain and other_flop and output_tail(top, last_net, other_flop):
+                        others.append(f"out_data[{other}]")
+                last = flops[-1] if flops else f"{lane_name}/scan_out[{bit}]"
+                raise LookupError(f"the segment from {lane_name}/scan_out[{bit}] ends after {len(flops)} flops at {last}, "
+                                  f"which does not reach the output flop {output_flop}"
+                                  + (f" but the flop of {', '.join(others)}" if others else ""))
+            tail_flops, tail_inverted = tail
+            stitched[chain] = front + flops
+            full = front + lane_chains[bit][0] + flops + tail_flops
+            inversions[chain] = front_inverted ^ lane_chains[bit][1] ^ segment_inverted ^ tail_inverted
             lengths[chain] = len(full)
-            ends[chain] = full[-1]
-            report(f"chain {chain}: {len(segment)} top flops, {len(lane_chains[bit][0])} in {lane_name}, "
-                   f"output flop {output_flop}, {len(full)} in all" + (", inverting" if inversions[chain] else ""))
+            report(f"chain {chain}: link{link}_data[{bit}], {len(front)} top flops, {len(lane_chains[bit][0])} in "
+                   f"{lane_name}, {len(flops)} top flops from {flops[0] if flops else '-'} to "
+                   f"{flops[-1] if flops else '-'}, output flop {output_flop}, {len(full)} in all"
+                   + (", inverting" if inversions[chain] else ""))
             result(True, f"chain {chain} traced from link{link}_data[{bit}] to out_data[{chain}]")
+
+            # A first stage must never end the chain or one of its parts
+            parts = [(top, front, f"{lane_name}/scan_in[{bit}]"), (lane, lane_chains[bit][0], f"{lane_name}/scan_out[{bit}]"),
+                     (top, flops, output_flop)]
+            ends = [part[-1] for _, part, _ in parts if part] + [output_flop]
+            first_stages = [flop for flop in ends if "meta" in flop]
+            result(not first_stages, f"chain {chain} ends on {output_flop}, its parts on {', '.join(ends[:-1])}"
+                   + (f"; synchronizer first stage at an end: {', '.join(first_stages)}" if first_stages else ""))
+            for design, part, following in parts:
+                for flop, after in synchronizer_order(design, part, following):
+                    report(f"note: chain {chain} passes from the synchronizer first stage {flop} to {after}, "
+                           f"not to its second stage {second_stage(design, flop)}")
         except LookupError as error:
             result(False, f"chain {chain} trace: {error}")
 
-    # Balance and chain ends
+    # Balance, and every top scan flop on one chain
     if len(lengths) == CHAINS:
         longest, shortest = max(lengths.values()), min(lengths.values())
         spread = (longest - shortest) / shortest
         result(spread <= BALANCE, f"chain lengths {shortest} to {longest}, spread {100 * spread:.2f}% "
                f"of the shortest (limit {100 * BALANCE:.0f}%)")
-    for chain, last in sorted(ends.items()):
-        result("meta" not in last, f"chain {chain} ends on {last}")
-
+        scan_flops = {name for name, (cell, _) in top.module.instances.items() if top.is_scan_flop(cell)
+                      and top.net_of(name, SCAN_ENABLE) != "1'b0"}
+        on_chains = [flop for flops in stitched.values() for flop in flops]
+        missing = sorted(scan_flops - set(on_chains))
+        twice = len(on_chains) - len(set(on_chains))
+        result(not missing and not twice, f"top chain segments hold {len(set(on_chains))} of the top's {len(scan_flops)} "
+               f"scan flops" + (f", {len(missing)} on no chain (e.g. {missing[0]})" if missing else "")
+               + (f", {twice} on two chains" if twice else ""))
     # Shift a random pattern through all chains at once. Where a trace
     # failed, the length is estimated from the flop counts, so that the
     # simulation can still show where each input's pattern comes out.

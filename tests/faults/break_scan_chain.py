@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+"""Deliberate test bug: a chip netlist with a broken scan chain
+
+Rewrites the first of the given netlists that exists, in place. With --cut
+the scan input of one flop of a top chain segment is tied low, so that the
+chain stops there. With --swap the scan inputs of two flops of one segment,
+ten apart, are exchanged, so that the chain skips the flops between them,
+which then shift in a loop of their own.
+"""
+
+import argparse
+import os
+import re
+import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scan"))
+import netlist  # noqa: E402
+import scan_shift  # noqa: E402
+
+
+def escaped(name):
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else "\\" + name + " "
+
+
+def set_scan_input(text, instance, net):
+    """Text of the netlist with the instance's scan input on net"""
+    start = text.find(" " + escaped(instance))
+    if start < 0:
+        raise LookupError(f"no instance {instance}")
+    end = text.index(";", start)
+    body, count = re.subn(r"\.SCD\((?:\\\S+ |[^()\s]+)\s*\)", lambda _: f".SCD({escaped(net)})", text[start:end])
+    if count != 1:
+        raise LookupError(f"{instance} has {count} scan inputs")
+    return text[:start] + body + text[end:]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlists", nargs="+", help="top netlists, the first that exists is changed")
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--lane-netlist", required=True, help="netlist that defines the lane's ports")
+    kind = parser.add_mutually_exclusive_group(required=True)
+    kind.add_argument("--cut", action="store_true")
+    kind.add_argument("--swap", action="store_true")
+    parser.add_argument("--chain", type=int, default=2)
+    parser.add_argument("--position", type=int, default=300, help="flop of the segment, counted from the lane")
+    args = parser.parse_args()
+
+    path = next((path for path in args.netlists if os.path.exists(path)), None)
+    if path is None:
+        print("break_scan_chain: none of the netlists exists")
+        return 1
+
+    # Trace the segment that leaves the chain's lane
+    cells = netlist.liberty_cells(args.liberty)
+    lane = netlist.read_modules(args.lane_netlist)["lane"]
+    top = scan_shift.Design(netlist.read_modules(path)["melanite"], cells, {"lane": lane})
+    link, bit = args.chain // 2, args.chain % 2
+    tail = top.module.instances[f"u_lane{link}"][1]["scan_out"][1 - bit]
+    flops, _, _ = scan_shift.segment(top, tail)
+    if len(flops) < args.position + 11:
+        print(f"break_scan_chain: segment {args.chain} has only {len(flops)} flops")
+        return 1
+
+    # Break it
+    text = open(path).read()
+    first = flops[args.position]
+    if args.cut:
+        text = set_scan_input(text, first, "1'b0")
+        print(f"break_scan_chain: {path}: scan input of {first}, flop {args.position} of segment {args.chain}, tied low")
+    else:
+        second = flops[args.position + 10]
+        first_net, second_net = top.net_of(first, "SCD"), top.net_of(second, "SCD")
+        text = set_scan_input(set_scan_input(text, first, second_net), second, first_net)
+        print(f"break_scan_chain: {path}: scan inputs of {first} and {second}, flops {args.position} and "
+              f"{args.position + 10} of segment {args.chain}, exchanged")
+    with open(path, "w") as out:
+        out.write(text)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
