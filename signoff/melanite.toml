@@ -65,11 +65,11 @@ workload = "+test=workload +spi_ns=100 +spi_bulk_ns=100 +limit_us=4000"
 from_ns = 2060000
 to_ns = 2150000
 
-# Core supply feeds: one point on the core ring straight inward from each
-# core supply pad. The south pads reach the ring through the pad ring's own
-# rails, which the drop analysis does not model.
-sources.VDD = [["TopMetal2", 309.0, 273.4], ["TopMetal2", 745.0, 273.4], ["TopMetal2", 2053.0, 273.4], ["TopMetal2", 2489.0, 273.4], ["TopMetal1", 271.0, 378.0], ["TopMetal1", 2656.04, 378.0]]
-sources.VSS = [["TopMetal2", 418.0, 289.4], ["TopMetal2", 854.0, 289.4], ["TopMetal2", 2162.0, 289.4], ["TopMetal2", 2598.0, 289.4], ["TopMetal1", 287.0, 289.0], ["TopMetal1", 2640.04, 289.0]]
+# Core supply feeds: the joints where each core supply pad's own strap meets
+# the core ring, as the grid step lists them in supply_sources.txt. The pad
+# ring's rails are not counted on.
+sources.VDD = [["TopMetal1", 2656.04, 354.95], ["TopMetal1", 2656.04, 397.45], ["TopMetal2", 309.00, 273.40], ["TopMetal2", 745.00, 273.40], ["TopMetal2", 2053.00, 273.40], ["TopMetal2", 2489.00, 273.40], ["TopMetal1", 271.00, 354.95], ["TopMetal1", 271.00, 397.45]]
+sources.VSS = [["TopMetal1", 2640.04, 304.20], ["TopMetal2", 418.00, 289.40], ["TopMetal2", 830.50, 289.40], ["TopMetal2", 870.00, 289.40], ["TopMetal2", 2150.00, 289.40], ["TopMetal2", 2187.50, 289.40], ["TopMetal2", 2590.00, 289.40], ["TopMetal2", 2625.50, 289.40], ["TopMetal1", 287.00, 304.20]]
 
 # Scan: the top's flops are swapped for scan flops after the floorplan and
 # stitched after global placement. The chains use existing pads.

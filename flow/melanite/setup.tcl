@@ -30,8 +30,7 @@ set window_channel 40.0
 # Placement settings
 set place_density 0.60
 
-# Scan settings: top chain segments, each entering on a link data pad and
-# leaving into one scan input of a lane
+# Scan settings: top chain segments, one behind each half chain of a lane
 set scan_segments 8
 
 # Signal routing layers
