@@ -103,13 +103,15 @@ def read_def(path):
             connections.append((words[index + 1], words[index + 2]))
             index += 4
         nets[name] = connections
-        wires.extend((name, layer, box) for layer, box in route_segments(words[index:]))
+        wires.extend((name, layer, box) for layer, box in route_segments(words[index:], extend=True))
     design["nets"] = nets
     design["wires"] = wires
     special = []
     for words in statements(section(text, "SPECIALNETS")):
-        special.extend((words[0], layer, box) for layer, box in route_segments(words))
+        special.extend((words[0], layer, box) for layer, box in route_segments(words, extend=False))
     design["special"] = special
+    design["vias"] = read_vias(section(text, "VIAS"))
+    design["supply"] = supply_shapes(section(text, "SPECIALNETS"), design["vias"])
     blockages = []
     for words in statements(section(text, "BLOCKAGES")):
         joined = " ".join(words)
@@ -120,8 +122,10 @@ def read_def(path):
     return design
 
 
-def route_segments(words):
-    """Layer and bounding box of each wire and via of a routed net."""
+def route_segments(words, extend):
+    """Layer and bounding box of each wire and via of a routed net. A
+    signal wire runs half its width past its end points, a special wire
+    ends flush with them."""
     layer = None
     last = None
     half = 0
@@ -141,7 +145,7 @@ def route_segments(words):
             x = last[0] if words[index + 1] == "*" else int(words[index + 1])
             y = last[1] if words[index + 2] == "*" else int(words[index + 2])
             start = last if last is not None else (x, y)
-            yield layer, (min(start[0], x) - half, min(start[1], y) - half, max(start[0], x) + half, max(start[1], y) + half)
+            yield layer, segment_box(start, (x, y), half, extend)
             last = (x, y)
             index += 4
             continue
@@ -156,6 +160,106 @@ def route_segments(words):
             yield layer, (last[0] + box[0], last[1] + box[1], last[0] + box[2], last[1] + box[3])
             continue
         index += 1
+
+
+def segment_box(start, end, half, extend):
+    """Box of a wire of half width half between two points"""
+    along_x = start[1] == end[1] and start[0] != end[0]
+    along_y = start[0] == end[0] and start[1] != end[1]
+    cross_x = half if extend or not along_x else 0
+    cross_y = half if extend or not along_y else 0
+    return (min(start[0], end[0]) - cross_x, min(start[1], end[1]) - cross_y,
+            max(start[0], end[0]) + cross_x, max(start[1], end[1]) + cross_y)
+
+
+def read_vias(text):
+    """Metal rectangles of each via of the DEF, relative to its origin."""
+    vias = {}
+    for words in statements(text):
+        name = words[0]
+        joined = " ".join(words)
+        rects = []
+        if "VIARULE" in words:
+            value = lambda key, count: [int(v) for v in words[words.index(key) + 1:words.index(key) + 1 + count]]
+            bottom, _, top = words[words.index("LAYERS") + 1:words.index("LAYERS") + 4]
+            cut_x, cut_y = value("CUTSIZE", 2)
+            space_x, space_y = value("CUTSPACING", 2)
+            bottom_x, bottom_y, top_x, top_y = value("ENCLOSURE", 4)
+            rows, columns = value("ROWCOL", 2) if "ROWCOL" in words else (1, 1)
+            origin_x, origin_y = value("ORIGIN", 2) if "ORIGIN" in words else (0, 0)
+            offsets = value("OFFSET", 4) if "OFFSET" in words else [0, 0, 0, 0]
+            half_x = (columns * cut_x + (columns - 1) * space_x) // 2
+            half_y = (rows * cut_y + (rows - 1) * space_y) // 2
+            for layer, (enclose_x, enclose_y), (offset_x, offset_y) in (
+                    (bottom, (bottom_x, bottom_y), offsets[0:2]), (top, (top_x, top_y), offsets[2:4])):
+                x, y = origin_x + offset_x, origin_y + offset_y
+                rects.append((layer, (x - half_x - enclose_x, y - half_y - enclose_y, x + half_x + enclose_x, y + half_y + enclose_y)))
+        for match in re.finditer(r"RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", joined):
+            x0, y0, x1, y1 = (int(v) for v in match.groups()[1:])
+            rects.append((match.group(1), (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))))
+        vias[name] = [(layer, box) for layer, box in rects if not layer.startswith(("Via", "TopVia", "Cont"))]
+    return vias
+
+
+def supply_shapes(text, vias):
+    """Shapes of each special net as (layer, box, shape, via number), where
+    the two metal rectangles of one via share the via number."""
+    shapes = {}
+    count = 0
+    for words in statements(text):
+        net = words[0]
+        found = shapes.setdefault(net, [])
+        layer = kind = last = None
+        half = 0
+        index = 1
+        while index < len(words):
+            word = words[index]
+            if word in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD") and index + 2 < len(words):
+                layer, half, kind, last = words[index + 1], 0, "", None
+                index += 2
+                if re.match(r"^\d+$", words[index]):
+                    half = int(words[index]) // 2
+                    index += 1
+                continue
+            if word == "SHAPE" and layer is not None:
+                kind = words[index + 1]
+                index += 2
+                continue
+            if word == "(" and layer is not None:
+                close = words.index(")", index)
+                x = last[0] if words[index + 1] == "*" else int(words[index + 1])
+                y = last[1] if words[index + 2] == "*" else int(words[index + 2])
+                if last is not None:
+                    found.append((layer, segment_box(last, (x, y), half, False), kind, None))
+                last = (x, y)
+                index = close + 1
+                continue
+            if word == "RECT":
+                # A patch at the last point, or a rectangle of its own layer
+                relative = words[index + 1] == "("
+                rect_layer = layer if relative else words[index + 1]
+                start = index + 1 if relative else index + 2
+                close = start + (7 if words[start + 3] == ")" else 5)
+                values = [int(v) for v in words[start:close] if re.match(r"^-?\d+$", v)]
+                if len(values) != 4 or (relative and last is None):
+                    raise ValueError("special net %s: unread RECT %s" % (net, " ".join(words[index:close + 1])))
+                if relative:
+                    values = [last[0] + values[0], last[1] + values[1], last[0] + values[2], last[1] + values[3]]
+                found.append((rect_layer, (min(values[0], values[2]), min(values[1], values[3]),
+                                           max(values[0], values[2]), max(values[1], values[3])), kind, None))
+                index = close + 1
+                continue
+            if last is not None and word in vias:
+                count += 1
+                for via_layer, box in vias[word]:
+                    found.append((via_layer, (last[0] + box[0], last[1] + box[1], last[0] + box[2], last[1] + box[3]), kind, count))
+                index += 1
+                continue
+            if last is not None and word not in ("+", "NEW") and not word.startswith(("MASK", "STYLE")) \
+                    and re.match(r"^[A-Za-z]\w*$", word) and word not in ("SHAPE", "USE", "POWER", "GROUND"):
+                raise ValueError("special net %s: via %s is not in the VIAS section" % (net, word))
+            index += 1
+    return shapes
 
 
 def size_of(design, macros, name):
@@ -221,24 +325,28 @@ def connections_by_pin(design):
     return table
 
 
-def trace_chain(design, macros, start_net, is_end):
-    """Flops from a net through SCD pins, across buffer trees, until is_end(net) names the end."""
-    pin_net = connections_by_pin(design)
-    count = 0
+def trace_chain(design, macros, start_net, is_end, pin_net=None):
+    """Flops from a net through SCD pins, across buffer trees, until
+    is_end(net) names the end. Return the flops, the end or None, and the
+    nets of the buffer tree below the last flop."""
+    pin_net = pin_net or connections_by_pin(design)
+    flops = []
     net = start_net
     visited = set()
     while True:
         # Search the buffer tree below the net for the next scan input or the end
         queue = [net]
+        tree = []
         found = None
         while queue and found is None:
             current = queue.pop(0)
-            if current in visited:
+            if current in visited or current is None:
                 continue
             visited.add(current)
+            tree.append(current)
             end = is_end(current)
             if end:
-                return count, end
+                return flops, end, tree
             for inst, pin in design["nets"].get(current, []):
                 if inst == "PIN":
                     continue
@@ -250,24 +358,137 @@ def trace_chain(design, macros, start_net, is_end):
                     outputs = [p for p, d in macros[master]["pins"].items() if d == "OUTPUT"]
                     queue.append(pin_net.get((inst, outputs[0])))
         if found is None:
-            return count, None
-        count += 1
+            return flops, None, tree
+        if found in flops:
+            return flops, None, tree
+        flops.append(found)
         net = pin_net.get((found, "Q"))
 
 
 def check_chains(check, design, macros, chains, balance):
     lengths = []
     for name, start, is_end in chains:
-        count, end = trace_chain(design, macros, start, is_end)
+        flops, end, _ = trace_chain(design, macros, start, is_end)
         if end is None:
-            check.result("chain_" + name, False, "%d flops traced from net %s, no end reached" % (count, start))
+            check.result("chain_" + name, False, "%d flops traced from net %s, no end reached" % (len(flops), start))
         else:
-            print("      chain %s: %d flops into %s" % (name, count, end))
-        lengths.append(count if end else 0)
+            print("      chain %s: %d flops into %s" % (name, len(flops), end))
+        lengths.append(len(flops) if end else 0)
     spread = (max(lengths) - min(lengths)) / max(max(lengths), 1)
     check.result("chains", len(lengths) == len(chains) and min(lengths) > 0 and spread <= balance,
                  "%d chains of %d to %d flops, spread %.1f%% (limit %.0f%%)" %
                  (len(lengths), min(lengths), max(lengths), 100 * spread, 100 * balance))
+
+
+def is_sequential(macros, master):
+    return (re.match(r"sg13g2_(s?df|dl)", master) is not None or not macros[master]["class"].startswith("CORE"))
+
+
+def data_cone(design, macros, pin_net, drivers, flop, limit=5000):
+    """Nets of the logic cone in front of a flop's data input"""
+    cone = set()
+    queue = [pin_net.get((flop, "D"))]
+    while queue and len(cone) < limit:
+        net = queue.pop()
+        if net is None or net in cone:
+            continue
+        cone.add(net)
+        driver = drivers.get(net)
+        if driver is None or is_sequential(macros, design["components"][driver]["master"]):
+            continue
+        master = design["components"][driver]["master"]
+        queue.extend(pin_net.get((driver, pin)) for pin, direction in macros[master]["pins"].items() if direction == "INPUT")
+    return cone
+
+
+def check_top_chains(check, args, settings, design, macros, lane):
+    """The chip's chains in the RTL's order: each link data pad straight
+    into the lane's scan input, the lane's half chain, a top segment from the
+    lane's scan output, and the output multiplexer into the pad flop"""
+    pin_net = connections_by_pin(design)
+    drivers = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst != "PIN" and macros[design["components"][inst]["master"]]["pins"].get(pin) == "OUTPUT":
+                drivers[net] = inst
+    pad_of_port = {}
+    for port, info in design["pins"].items():
+        for inst, pin in design["nets"].get(info["net"], []):
+            if inst != "PIN" and pin == "pad":
+                pad_of_port[port] = inst
+
+    # Half chains of the lane, from its own DEF
+    lane_chains = {}
+    if lane is None:
+        check.result("lane_chains", False, "no lane DEF for the lanes' half chains")
+    else:
+        for bit in range(args.chains):
+            out_net = lane["pins"]["scan_out[%d]" % bit]["net"]
+            flops, end, _ = trace_chain(lane, macros, lane["pins"]["scan_in[%d]" % bit]["net"],
+                                        lambda net, out_net=out_net: net == out_net)
+            if end:
+                lane_chains[bit] = flops
+            else:
+                check.result("lane_chains", False, "lane chain %d stops after %d flops" % (bit, len(flops)))
+
+    lengths = []
+    stitched = []
+    ends_ok = True
+    for c in range(int(settings["scan_segments"])):
+        link, bit = c // 2, c % 2
+        lane_name = "u_lane%d" % link
+        scan_in = pin_net.get((lane_name, "scan_in[%d]" % bit))
+        start = pin_net.get((pad_of_port["link%d_data[%d]" % (link, bit)], "p2c"))
+        front, end, _ = trace_chain(design, macros, start, lambda net: net == scan_in, pin_net)
+        if not end:
+            check.result("chain_%d" % c, False, "link%d_data[%d] does not reach %s/scan_in[%d] (%d flops traced)" %
+                         (link, bit, lane_name, bit, len(front)))
+            continue
+        segment, _, tree = trace_chain(design, macros, pin_net.get((lane_name, "scan_out[%d]" % bit)), lambda net: False, pin_net)
+
+        # The output pad flop, through the pad's driver
+        flop = drivers.get(pin_net.get((pad_of_port["out_data[%d]" % c], "c2p")))
+        while flop and re.match(r"sg13g2_buf", design["components"][flop]["master"]):
+            flop = drivers.get(pin_net.get((flop, "A")))
+        if not flop or not is_sequential(macros, design["components"][flop]["master"]):
+            check.result("chain_%d" % c, False, "out_data[%d] is not driven by a flop" % c)
+            continue
+        last = segment[-1] if segment else "%s/scan_out[%d]" % (lane_name, bit)
+        if not set(tree) & data_cone(design, macros, pin_net, drivers, flop):
+            check.result("chain_%d" % c, False, "the segment from %s/scan_out[%d] ends after %d flops at %s, "
+                         "which does not reach the output flop %s" % (lane_name, bit, len(segment), last, flop))
+            continue
+        if bit not in lane_chains:
+            continue
+        total = len(front) + len(lane_chains[bit]) + len(segment) + 1
+        lengths.append(total)
+        stitched += front + segment
+        ends = [part[-1] for part in (front, lane_chains[bit], segment) if part] + [flop]
+        first_stages = [name for name in ends if "meta" in name]
+        ends_ok = ends_ok and not first_stages
+        print("      chain %d: link%d_data[%d], %d top flops, %d in %s, %d top flops to %s, output flop %s, %d in all%s" %
+              (c, link, bit, len(front), len(lane_chains[bit]), lane_name, len(segment), last, flop, total,
+               "; synchronizer first stage at an end: " + ", ".join(first_stages) if first_stages else ""))
+
+    # Balance, ends and the flops left out
+    count = int(settings["scan_segments"])
+    spread = (max(lengths) - min(lengths)) / min(lengths) if len(lengths) == count else 0.0
+    check.result("chains", len(lengths) == count and spread <= args.balance,
+                 "%d of %d chains traced, %d to %d flops, spread %.2f%% (limit %.0f%%)" %
+                 (len(lengths), count, min(lengths, default=0), max(lengths, default=0), 100 * spread, 100 * args.balance))
+    check.result("chain_ends", len(lengths) == count and ends_ok,
+                 "%d of %d chains traced, %s" % (len(lengths), count, "no chain or chain part ends on a synchronizer first stage"
+                                                 if ends_ok else "a chain or chain part ends on a synchronizer first stage"))
+    scan_flops = set()
+    for name, entry in design["components"].items():
+        if entry["master"].startswith("sg13g2_sdf"):
+            enable = drivers.get(pin_net.get((name, "SCE")))
+            if not (enable and design["components"][enable]["master"].startswith("sg13g2_tielo")):
+                scan_flops.add(name)
+    missing = sorted(scan_flops - set(stitched))
+    check.result("chain_flops", len(lengths) == count and not missing and len(stitched) == len(set(stitched)),
+                 "%d of the top's %d scan flops on the traced chains%s" %
+                 (len(set(stitched)), len(scan_flops), " (e.g. %s left out)" % missing[0] if missing else ""))
 
 
 def parse_pad_order(path):
@@ -391,6 +612,102 @@ def check_top_metal2(check, design):
                  (len(wide), close, "" if not example else " (e.g. %s and %s)" % example))
 
 
+class ShapeIndex:
+    """Shapes of one net in square bins, for overlap queries by layer"""
+
+    BIN = 20000
+
+    def __init__(self, shapes):
+        self.shapes = shapes
+        self.bins = {}
+        self.vias = {}
+        for number, (layer, box, _, via) in enumerate(shapes):
+            for key in self.keys(layer, box):
+                self.bins.setdefault(key, []).append(number)
+            if via is not None:
+                self.vias.setdefault(via, []).append(number)
+
+    def keys(self, layer, box):
+        for column in range(box[0] // self.BIN, box[2] // self.BIN + 1):
+            for row in range(box[1] // self.BIN, box[3] // self.BIN + 1):
+                yield layer, column, row
+
+    def touching(self, number):
+        """Shapes that overlap or abut this one on its layer, and the other
+        rectangles of its via"""
+        layer, box, _, via = self.shapes[number]
+        found = set(self.vias.get(via, [])) if via is not None else set()
+        for key in self.keys(layer, box):
+            for other in self.bins.get(key, []):
+                other_box = self.shapes[other][1]
+                if other_box[0] <= box[2] and box[0] <= other_box[2] and other_box[1] <= box[3] and box[1] <= other_box[3]:
+                    found.add(other)
+        found.discard(number)
+        return found
+
+
+def trace_supply_pad(index, outline):
+    """Walk the net's shapes from those over the pad's outline, one step of
+    overlap or via at a time, until a step touches a core ring shape. Return
+    the number of own shapes on the pad, the shapes reached and, of the
+    joints with the ring in that step, the (layer, box) nearest the pad, or
+    None."""
+    start = [n for n, (_, box, _, _) in enumerate(index.shapes) if overlaps(box, outline)]
+    seen = set(start)
+    level = list(start)
+    joints = [index.shapes[n][:2] for n in start if index.shapes[n][2] == "RING"]
+    while level and not joints:
+        following = []
+        for number in level:
+            box = index.shapes[number][1]
+            for other in index.touching(number):
+                if index.shapes[other][2] == "RING":
+                    layer, ring_box = index.shapes[other][:2]
+                    joints.append((layer, (max(box[0], ring_box[0]), max(box[1], ring_box[1]),
+                                           min(box[2], ring_box[2]), min(box[3], ring_box[3]))))
+                elif other not in seen:
+                    seen.add(other)
+                    following.append(other)
+        level = following
+    centre = ((outline[0] + outline[2]) / 2, (outline[1] + outline[3]) / 2)
+    nearest = min(joints, key=lambda joint: abs((joint[1][0] + joint[1][2]) / 2 - centre[0])
+                  + abs((joint[1][1] + joint[1][3]) / 2 - centre[1]), default=None)
+    return len(start), len(seen), nearest
+
+
+def check_supply_pads(check, design, macros):
+    """Each core supply pad reaches the core ring through special wires of
+    its own net, starting on the pad's outline. The pad ring's own rails are
+    cell geometry and do not count."""
+    dbu = design["dbu"]
+    pads = sorted((name, entry["master"]) for name, entry in design["components"].items()
+                  if entry["master"] in (SUPPLY_MASTERS["VDD"], SUPPLY_MASTERS["VSS"]))
+    indexes = {}
+    failed = []
+    for name, master in pads:
+        net = "VDD" if master == SUPPLY_MASTERS["VDD"] else "VSS"
+        if net not in indexes:
+            indexes[net] = ShapeIndex(design["supply"].get(net, []))
+        outline = box_of(design, macros, name)
+        edge, _ = pad_edge(design, macros, name)
+        own, reached, joint = trace_supply_pad(indexes[net], outline)
+        if joint:
+            layer, box = joint
+            detail = "%s pad on the %s edge: joins the %s ring on %s at (%.1f, %.1f), %d shapes of its own on the pad" % (
+                net, edge, net, layer, (box[0] + box[2]) / 2 / dbu, (box[1] + box[3]) / 2 / dbu, own)
+        elif own:
+            detail = "%s pad on the %s edge: %d shapes of its own on the pad reach %d shapes and no ring shape" % (net, edge, own, reached)
+        else:
+            detail = "%s pad on the %s edge: no %s special wire on the pad's outline" % (net, edge, net)
+        check.result("supply_pad", joint is not None, "%s %s" % (name, detail))
+        if not joint:
+            failed.append(name)
+    count = {net: sum(1 for _, master in pads if master == SUPPLY_MASTERS[net]) for net in ("VDD", "VSS")}
+    check.result("supply_pads", count == {"VDD": 6, "VSS": 6} and not failed,
+                 "%d VDD and %d VSS core supply pads, %d joined to the core ring by metal of their own" %
+                 (count["VDD"], count["VSS"], len(pads) - len(failed)))
+
+
 def check_top(check, args, settings, design, macros):
     dbu = design["dbu"]
     core_x = float(settings["core_x"])
@@ -428,6 +745,7 @@ def check_top(check, args, settings, design, macros):
 
     check_keepout(check, design, macros, keepout)
     check_pads(check, design, macros, parse_pad_order(args.pad_order))
+    check_supply_pads(check, design, macros)
 
     # Lanes: the west column as drawn, the east column mirrored about the vertical axis
     middle = (design["die"][0] + design["die"][2]) / 2
@@ -440,24 +758,8 @@ def check_top(check, args, settings, design, macros):
     check.result("macro_orientation", len(lanes) == 4 and not wrong,
                  "%d lanes%s" % (len(lanes), "" if not wrong else ": " + ", ".join(wrong)))
 
-    # Chain segments from the link data pads into the lanes' scan inputs
-    pin_net = connections_by_pin(design)
-    pad_of_port = {}
-    for port, info in design["pins"].items():
-        for inst, pin in design["nets"].get(info["net"], []):
-            if inst != "PIN" and pin == "pad":
-                pad_of_port[port] = inst
-    chains = []
-    for c in range(int(settings["scan_segments"])):
-        lane, bit = c // 2, c % 2
-        start = pin_net.get((pad_of_port["link%d_data[%d]" % (lane, bit)], "p2c"))
-        target = "u_lane%d/scan_in[%d]" % (lane, bit)
-        scan_in = pin_net.get(("u_lane%d" % lane, "scan_in[%d]" % bit))
-
-        def is_end(net, scan_in=scan_in, target=target):
-            return target if net == scan_in else None
-        chains.append(("segment%d" % c, start, is_end))
-    check_chains(check, design, macros, chains, args.balance)
+    # Scan chains through the lanes
+    check_top_chains(check, args, settings, design, macros, lane if args.lane_def else None)
     check_layers(check, design)
     check_top_metal2(check, design)
 

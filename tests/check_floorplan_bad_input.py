@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Bad-input test of the floorplan check
-
-Moves one standard cell of the placed top into the keep-out and one lane
-SRAM to the wrong orientation, and expects the floorplan check to fail on
-each copy while it passes on the placed design itself.
-"""
+"""Bad-input test of the floorplan check"""
 import argparse
 import re
 import shlex
@@ -27,6 +22,62 @@ def keepout_origin():
     core_x = float(re.search(r"set\s+core_x\s+(\S+)", settings).group(1))
     core_y = float(re.search(r"set\s+core_y\s+(\S+)", settings).group(1))
     return core_x, core_y
+
+
+def run_broken(arguments, text, name):
+    """Run the check on a copy of the DEF given as text"""
+    with tempfile.TemporaryDirectory() as folder:
+        broken = Path(folder) / name
+        broken.write_text(text)
+        arguments = list(arguments)
+        arguments[arguments.index("--def") + 1] = str(broken)
+        return run_check(arguments)
+
+
+def pad_outline(text, master):
+    """Name and outline of the first placed pad of a master, from the pad's
+    LEF size"""
+    match = re.search(r"^\s*- (\S+) %s \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)" % master, text, re.M)
+    name, x, y, orient = match.group(1), int(match.group(2)), int(match.group(3)), match.group(4)
+    width, height = 80000, 180000
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return name, (x, y, x + width, y + height)
+
+
+def strip_strap(text, net, outline):
+    """The DEF without the special wires of net that overlap a box"""
+    start = text.index("\nSPECIALNETS")
+    end = text.index("\nEND SPECIALNETS")
+    kept = []
+    current = None
+    promote = False
+    removed = 0
+    for line in text[start:end].split("\n"):
+        header = re.match(r"\s*- (\S+)", line)
+        if header:
+            current = header.group(1)
+        wire = re.search(r"(\+ ROUTED|NEW) \S+ (\d+) \+ SHAPE \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+        if current == net and wire:
+            half = int(wire.group(2)) // 2
+            x0, y0, x1, y1 = (int(wire.group(k)) for k in range(3, 7))
+            box = (min(x0, x1) - (half if x0 == x1 else 0), min(y0, y1) - (half if y0 == y1 else 0),
+                   max(x0, x1) + (half if x0 == x1 else 0), max(y0, y1) + (half if y0 == y1 else 0))
+            if box[0] < outline[2] and outline[0] < box[2] and box[1] < outline[3] and outline[1] < box[3]:
+                # Keep the statement whole: the next wire takes over ROUTED,
+                # and the line before takes over the closing semicolon
+                removed += 1
+                if line.rstrip().endswith(";"):
+                    kept[-1] = kept[-1].rstrip() + " ;"
+                    promote = False
+                else:
+                    promote = promote or wire.group(1) == "+ ROUTED"
+                continue
+        if promote and line.lstrip().startswith("NEW "):
+            line = line.replace("NEW ", "+ ROUTED ", 1)
+        promote = False
+        kept.append(line)
+    return text[:start] + "\n".join(kept) + text[end:], removed
 
 
 def main():
@@ -53,32 +104,42 @@ def main():
     dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     target = "( %d %d )" % (round((core_x + 100) * dbu), round((core_y + 100) * dbu))
     moved, count = re.subn(r"(- \S+ sg13g2_sdf\S+ \+ PLACED )\( -?\d+ -?\d+ \)", r"\g<1>" + target, text, count=1)
-    with tempfile.TemporaryDirectory() as folder:
-        broken = Path(folder) / "keepout.def"
-        broken.write_text(moved)
-        arguments = list(top_arguments)
-        arguments[arguments.index("--def") + 1] = str(broken)
-        status, output = run_check(arguments)
-        caught = count == 1 and status == 1 and "FAIL  keepout" in output
-        print("bad-input test: flop moved into the keep-out %s" % ("is caught" if caught else "is NOT caught"))
-        failures += 0 if caught else 1
+    status, output = run_broken(top_arguments, moved, "keepout.def")
+    caught = count == 1 and status == 1 and "FAIL  keepout" in output
+    print("bad-input test: flop moved into the keep-out %s" % ("is caught" if caught else "is NOT caught"))
+    failures += 0 if caught else 1
+
+    # cut the top's scan chains at one scan input
+    scan_cut, count = re.subn(r"\( \S+ SCD \) ", "", text, count=1)
+    status, output = run_broken(top_arguments, scan_cut, "chain_cut.def")
+    caught = count == 1 and status == 1 and "FAIL  chain" in output
+    print("bad-input test: scan input cut off its chain %s" % ("is caught" if caught else "is NOT caught"))
+    if not caught:
+        print("\n".join(line for line in output.splitlines() if "chain" in line or "run" in line))
+    failures += 0 if caught else 1
+
+    # take the strap off the first core VDD pad
+    pad, outline = pad_outline(text, "sg13g2_IOPadVdd")
+    unjoined, removed = strip_strap(text, "VDD", outline)
+    status, output = run_broken(top_arguments, unjoined, "unjoined.def")
+    caught = removed > 0 and status == 1 and "FAIL  supply_pad             %s " % pad in output \
+        and output.count("FAIL  supply_pad ") == 1
+    print("bad-input test: %d VDD shapes taken off %s %s" % (removed, pad, "is caught" if caught else "is NOT caught"))
+    if not caught:
+        print("\n".join(line for line in output.splitlines() if "supply" in line or "run" in line))
+    failures += 0 if caught else 1
 
     # turn the lane's singles buffer so its pins face the die edge
     lane_def = Path(lane_arguments[lane_arguments.index("--def") + 1])
     text = (ROOT / lane_def).read_text()
     turned, count = re.subn(r"(RM_IHPSG13_1P_512x64_c2_bm_bist \+ (?:FIXED|PLACED) \( -?\d+ -?\d+ \) )(\w+)",
                             lambda m: m.group(1) + ("N" if m.group(2) != "N" else "FS"), text, count=1)
-    with tempfile.TemporaryDirectory() as folder:
-        broken = Path(folder) / "turned.def"
-        broken.write_text(turned)
-        arguments = list(lane_arguments)
-        arguments[arguments.index("--def") + 1] = str(broken)
-        status, output = run_check(arguments)
-        caught = count == 1 and status == 1 and "FAIL  macro_orientation" in output
-        print("bad-input test: singles buffer turned %s" % ("is caught" if caught else "is NOT caught"))
-        failures += 0 if caught else 1
+    status, output = run_broken(lane_arguments, turned, "turned.def")
+    caught = count == 1 and status == 1 and "FAIL  macro_orientation" in output
+    print("bad-input test: singles buffer turned %s" % ("is caught" if caught else "is NOT caught"))
+    failures += 0 if caught else 1
 
-    print("bad-input test: %d passed, %d failed" % (4 - failures, failures))
+    print("bad-input test: %d passed, %d failed" % (6 - failures, failures))
     return 1 if failures else 0
 
 

@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Deliberate test bug: a chip netlist with a broken scan chain
-
-Rewrites the first of the given netlists that exists, in place. With --cut
-the scan input of one flop of a top chain segment is tied low, so that the
-chain stops there. With --swap the scan inputs of two flops of one segment,
-ten apart, are exchanged, so that the chain skips the flops between them,
-which then shift in a loop of their own.
-"""
+"""Deliberate test bug: a chip netlist with a broken scan chain"""
 
 import argparse
 import os
@@ -37,12 +30,14 @@ def set_scan_input(text, instance, net):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("netlists", nargs="+", help="top netlists, the first that exists is changed")
+    parser.add_argument("netlists", nargs="+", help="top netlists, the first that exists is changed in place")
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--lane-netlist", required=True, help="netlist that defines the lane's ports")
     kind = parser.add_mutually_exclusive_group(required=True)
-    kind.add_argument("--cut", action="store_true")
-    kind.add_argument("--swap", action="store_true")
+    kind.add_argument("--cut", action="store_true", help="tie the scan input of one segment flop low")
+    kind.add_argument("--swap", action="store_true",
+                      help="exchange the scan inputs of two segment flops ten apart, so that the chain skips the flops "
+                      "between them")
     parser.add_argument("--chain", type=int, default=2)
     parser.add_argument("--position", type=int, default=300, help="flop of the segment, counted from the lane")
     args = parser.parse_args()
