@@ -214,41 +214,97 @@ Registers
 ---------
 
 Registers are 32 bits wide and addressed by word. Unlisted bits read 0 and
-ignore writes. Unlisted addresses read 0. RW registers read back what was
-written. W1C bits are cleared by writing 1.
+ignore writes, and so do writes to RO registers. Unlisted addresses read 0.
+RW registers read back what was written. W1C bits are cleared by writing 1.
+The width is the number of bits that the register holds.
 
-=======  ================  ======  ============  ===============================================
-Address  Name              Access  Reset         Bits
-=======  ================  ======  ============  ===============================================
-0x0000   ``ID``            RO      0x4D430001    chip identifier
-0x0001   ``LANE_CTRL``     RW      0             [3:0] lane enable
-0x0002   ``LINK_CTRL``     RW      0             [3:0] link enable, [7:4] link soft reset
-0x0003   ``ENERGY_WIN``    RW      0x028A015E    [9:0] ``e_low`` (350), [25:16] ``e_high`` (650)
-0x0004   ``COINC_WIN``     RW      48            [15:0] W, in timestamp counts (6 ns)
-0x0005   ``RETENTION``     RW      400           [15:0] R, in timestamp counts (50 ns)
-0x0006   ``HOLDOFF``       RW      256           [11:0] hold-off, in core cycles
-0x0007   ``SYNC_GUARD``    RW      192           [11:0] guard time after ``sync``, core cycles
-0x0008   ``WIN_IDLE``      RW      1024          [12:0] window idle clear, core cycles
-0x0010   ``IRQ_STATUS``    W1C     0             see below
-0x0011   ``IRQ_MASK``      RW      0             same bits as ``IRQ_STATUS``
-0x0012   ``STATUS``        RO      \-            [0] epoch, [1] BIST running, [5:2] lane busy,
-                                                 [6] merge empty, [7] memory access busy
-0x0020   ``MEM_CTRL``      RW      0             [1:0] lane, [4] memory (0 map, 1 calibration),
-                                                 [8] auto-increment
-0x0021   ``MEM_ADDR``      RW      0             [9:0] word address
-0x0022   ``MEM_WDATA_HI``  RW      0             [15:0] bits 47:32 of the calibration word
-0x0023   ``MEM_WDATA_LO``  RW      0             [31:0] bits 31:0; a write starts the memory write
-0x0024   ``MEM_READ``      WO      \-            a write of any value starts a memory read
-0x0025   ``MEM_RDATA_LO``  RO      0             bits 31:0 of the last word read
-0x0026   ``MEM_RDATA_HI``  RO      0             bits 47:32 of the last word read
-0x0030   ``BIST_CTRL``     WO      \-            [0] writing 1 starts BIST
-0x0031   ``BIST_STATUS``   RO      0             [0] done, [1] running, [2] last start refused,
-                                                 [3] all 12 macros passed
-0x0032   ``BIST_FAIL``     RO      0             bit 3k+m: lane k, memory m (0 map,
-                                                 1 calibration, 2 singles buffer)
-0x0033   ``BIST_CYCLES``   RO      0             cycles from start to done of the last run
-0x0040   counters          RO/C    0             see below
-=======  ================  ======  ============  ===============================================
+=======  ================  ======  =====  ============  ===============================================
+Address  Name              Access  Width  Reset         Bits
+=======  ================  ======  =====  ============  ===============================================
+0x0000   ``ID``            RO      32     0x4D430001    chip identifier
+0x0001   ``LANE_CTRL``     RW      4      0             [3:0] lane enable
+0x0002   ``LINK_CTRL``     RW      8      0             [3:0] link enable, [7:4] link soft reset
+0x0003   ``ENERGY_WIN``    RW      20     0x028A015E    [9:0] ``e_low`` (350), [25:16] ``e_high`` (650)
+0x0004   ``COINC_WIN``     RW      16     48            [15:0] W, in timestamp counts (6 ns)
+0x0005   ``RETENTION``     RW      16     400           [15:0] R, in timestamp counts (50 ns)
+0x0006   ``HOLDOFF``       RW      12     256           [11:0] hold-off, in core cycles
+0x0007   ``SYNC_GUARD``    RW      12     192           [11:0] guard time after ``sync``, core cycles
+0x0008   ``WIN_IDLE``      RW      13     1024          [12:0] window idle clear, core cycles
+0x0010   ``IRQ_STATUS``    W1C     8      0             see below
+0x0011   ``IRQ_MASK``      RW      8      0             same bits as ``IRQ_STATUS``
+0x0012   ``STATUS``        RO      8      0x40          [0] epoch, [1] BIST running, [5:2] lane busy,
+                                                        [6] merge empty, [7] memory access busy
+0x0020   ``MEM_CTRL``      RW      4      0             [1:0] lane, [4] memory (0 map, 1 calibration),
+                                                        [8] auto-increment
+0x0021   ``MEM_ADDR``      RW      10     0             [9:0] word address
+0x0022   ``MEM_WDATA_HI``  RW      16     0             [15:0] bits 47:32 of the calibration word
+0x0023   ``MEM_WDATA_LO``  RW      32     0             [31:0] bits 31:0; a write starts the memory write
+0x0024   ``MEM_READ``      WO      \-     \-            a write of any value starts a memory read;
+                                                        reads 0
+0x0025   ``MEM_RDATA_LO``  RO      32     0             bits 31:0 of the last word read
+0x0026   ``MEM_RDATA_HI``  RO      16     0             [15:0] bits 47:32 of the last word read
+0x0030   ``BIST_CTRL``     WO      1      \-            [0] writing 1 starts BIST; reads 0
+0x0031   ``BIST_STATUS``   RO      4      0             [0] done, [1] running, [2] last start refused,
+                                                        [3] all 12 macros passed
+0x0032   ``BIST_FAIL``     RO      12     0             bit 3k+m: lane k, memory m (0 map,
+                                                        1 calibration, 2 singles buffer)
+0x0033   ``BIST_CYCLES``   RO      16     0             [15:0] cycles of the last run, from the
+                                                        accepted start to done
+0x0040   counters          RO/C    32     0             see below
+=======  ================  ======  =====  ============  ===============================================
+
+``STATUS`` reads 0x40 after reset, when no lane holds an event. After a map
+read, ``MEM_RDATA_LO`` holds the 16-bit entry in bits 15:0 and
+``MEM_RDATA_HI`` reads 0. A calibration access uses bits 7:0 of
+``MEM_ADDR``.
+
+Where SPI and the hardware meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An SPI write reaches the core clock as one register write, about four core
+cycles after the 56th rising edge of ``spi_sclk``. The table gives the
+outcome wherever that write, or a read, meets the hardware acting on the same
+register. The interrupt status and the counters are given below.
+
+======================  ==========================================================================
+Register                Outcome
+======================  ==========================================================================
+``LANE_CTRL``           While BIST runs every lane is held disabled, whatever the register
+                        holds, and the register still reads back what was written. The lanes
+                        take the register's value again when the run ends.
+``LINK_CTRL``           A link's receiver is held in reset on both sides of its crossing for as
+                        long as its soft reset bit is 1. Clearing an enable abandons a frame in
+                        progress without a framing error.
+``ENERGY_WIN``          Both bounds change in one cycle, and each lane takes them one cycle
+                        later. An event in flight is judged against the old or the new window,
+                        according to the cycle in which it reaches the energy check, never a mix.
+``COINC_WIN``,          Each forwarded single is compared with the value that holds in the cycle
+``RETENTION``,          of its compare, and the merge uses the current hold-off in each cycle.
+``HOLDOFF``             Software must keep R at least W plus the span of the loaded time offsets.
+``SYNC_GUARD``          The guard time is loaded at each rising edge of ``sync``. A write
+                        during a guard time acts at the next edge.
+``WIN_IDLE``            The idle count is compared with the current value in each cycle, so a
+                        smaller value can clear the window at once.
+``MEM_ADDR``            With auto-increment set, the address steps in the cycle after each
+                        completed access. An SPI write in that same cycle wins, and the address
+                        wraps from 1023 to 0. A refused access leaves it unchanged.
+``MEM_WDATA_LO``,       A write to ``MEM_WDATA_LO`` or ``MEM_READ`` while BIST runs or while the
+``MEM_READ``            previous access is busy is refused and sets ``IRQ_STATUS`` bit 2. The
+                        memory is neither written nor read, and ``MEM_RDATA_LO``,
+                        ``MEM_RDATA_HI`` and ``MEM_ADDR`` keep their values, but
+                        ``MEM_WDATA_LO`` still takes the written word.
+``MEM_CTRL``,           The lane, memory, address and write data of an access are taken in the
+``MEM_WDATA_HI``        cycle in which it starts, so a later write cannot change the access.
+``BIST_CTRL``           A start is refused unless ``LANE_CTRL`` is 0, every lane is idle
+                        (``STATUS`` [5:2] = 0), the merge is empty, no memory access is busy
+                        and no run is in progress. A refused start sets ``BIST_STATUS`` bit 2
+                        and ``IRQ_STATUS`` bit 1 and changes nothing else, so a run in progress
+                        goes on and the results of the last run stay.
+``BIST_STATUS``,        An accepted start clears done, refused, passed, ``BIST_FAIL`` and
+``BIST_FAIL``,          the count. ``BIST_CYCLES`` counts while the run goes on, and done,
+``BIST_CYCLES``         passed and ``BIST_FAIL`` change together in the cycle in which the run
+                        ends.
+======================  ==========================================================================
 
 Interrupt status
 ~~~~~~~~~~~~~~~~
@@ -306,8 +362,69 @@ one access. A map write takes bits 15:0 of ``MEM_WDATA_LO``. A write to
 access completes within 8 core cycles, well inside one SPI transfer. With
 auto-increment set, ``MEM_ADDR`` increments after each access.
 
-An access while BIST runs, or while the previous access is still busy, is
-refused and sets ``IRQ_STATUS`` bit 2. Nothing is written or read.
+BIST sequence
+-------------
+
+The memory BIST runs March C- on all twelve SRAMs at once and is driven
+entirely over SPI. The chip must be idle when it starts, so you stop the
+traffic first, start the run, wait for its end and read the results. Every
+step below is one SPI transfer unless it says otherwise.
+
+====  =====================  ===========  =========================================================
+Step  Transfer               Data         Purpose
+====  =====================  ===========  =========================================================
+1     write ``LANE_CTRL``    0x00000000   disable every lane
+2     read ``STATUS``        \-           repeat until bits [5:2] and [7] are 0 and bit [6] is 1,
+                                          so the lanes, the merge and memory access are empty
+3     write ``IRQ_STATUS``   0x00000003   clear BIST done and BIST start refused
+4     write ``IRQ_MASK``     bit 0 set    optional: raise ``irq`` when the run is done
+5     write ``BIST_CTRL``    0x00000001   start the run
+6     read ``BIST_STATUS``   0x2 wanted   running; bit 2 set means that the start was refused
+7     read ``BIST_STATUS``   bit 0 set    repeat, or wait for ``irq``, until done
+8     read ``BIST_STATUS``   0x9 wanted   done and all 12 macros passed
+9     read ``BIST_FAIL``     0 wanted     the 12 pass/fail bits, 1 for a failing macro
+10    read ``BIST_CYCLES``   10,260       length of the run in core cycles
+11    write ``IRQ_STATUS``   0x00000001   clear BIST done, which lowers ``irq``
+12    memory writes          \-           reload every crystal map and calibration word
+13    write ``LANE_CTRL``    0x0000000F   enable the lanes again
+====  =====================  ===========  =========================================================
+
+In step 6, the first read after the start also returns 0x2 during a rerun,
+because an accepted start clears done and passed. Bit k of ``BIST_FAIL`` is
+set, for k = 3 x lane + memory, when that macro read a word other than the
+expected one at least once. The memory numbers are 0 for the crystal map,
+1 for the calibration memory and 2 for the singles buffer.
+
+The run takes 10,260 core cycles, which ``BIST_CYCLES`` reads: 10 x 1024
+March operations, one cycle of mode entry, 16 cycles of drain, one cycle of
+exit, one result cycle and the cycle that accepts the start. At 100 MHz that
+is 102.6 us. The chip testbench measures 10,266 core cycles from the last
+rising edge of ``spi_sclk`` in the start write to ``irq`` (figure
+``bench_bist_cycles`` of sign-off run ``melanite-final-1``), which adds the
+SPI crossing and the interrupt register to the run itself.
+
+While the run goes on, the chip behaves as follows.
+
+* Every lane is held disabled, so events arriving on the links are ignored.
+* A memory access over SPI is refused.
+* Every other register can be read and written. ``STATUS`` bit 1 and
+  ``BIST_STATUS`` bit 1 read 1.
+* A second start is refused and does not disturb the run.
+
+When the run ends, the singles buffer and merge FIFO pointers are reset and
+the window is cleared. The crystal map and calibration contents are
+undefined, so they must be reloaded (step 12) before any lane is enabled. A
+``LANE_CTRL`` value written during the run enables its lanes at once,
+without that reload, so write ``LANE_CTRL`` only after step 12.
+
+A start with traffic present is refused, on the conditions that
+``BIST_CTRL`` gives above. Apart from the two refusal bits, traffic then goes
+on as if the write had not been made, and the results of the previous run
+stay readable. After the traffic has drained,
+the sequence can be repeated from step 1. A restart after done runs the
+whole March again, and its results replace those of the previous run. A
+chip reset (``rst_n`` low) during a run stops it, clears every BIST register
+and leaves the memory contents undefined.
 
 Lane ports
 ----------
