@@ -87,9 +87,11 @@ views-melanite: melanite-gds views-lane
 
 # Read-back of every view once: the abstract and the Liberty by the timer,
 # each netlist with its SPEF at every corner and with each mode's
-# constraints, and each GDS by the viewer against its outline
+# constraints, and each GDS by the viewer against its outline, the chip's
+# also over its keep-out
 VIEW_READBACK := $(VIEWS)/readback
-VIEW_READBACK_SCRIPTS := flow/views/read_abstract.tcl flow/views/read_netlist.tcl flow/views/read_gds.py
+VIEW_READBACK_SCRIPTS := flow/views/read_abstract.tcl flow/views/read_netlist.tcl flow/views/read_gds.py \
+	flow/melanite/setup.tcl
 view_lane_netlist_libs = $(view_lane_libs_$(1)) $(VIEW_LANE)/lane_$(1).lib
 readback = { $(2) > $(VIEW_READBACK)/$(1).log 2>&1 && grep '^readback: pass' $(VIEW_READBACK)/$(1).log; } \
 	|| { echo "readback: FAIL: $(1), last lines of $(VIEW_READBACK)/$(1).log:"; tail -n 5 $(VIEW_READBACK)/$(1).log; failed=1; }
@@ -108,7 +110,7 @@ views-readback: views-lane views-melanite
 	  $(call readback,lane_gds,$${PYTHON_EXE:-python3} flow/views/read_gds.py --gds $(VIEW_LANE)/lane.gds --top lane \
 	    --lef $(VIEW_LANE)/lane.lef); \
 	  $(call readback,melanite_gds,$${PYTHON_EXE:-python3} flow/views/read_gds.py --gds $(VIEW_TOP)/melanite.gds --top melanite \
-	    --def $(MELANITE)/eco.def --block lane --block-lef $(VIEW_LANE)/lane.lef); \
+	    --def $(MELANITE)/eco.def --block lane --block-lef $(VIEW_LANE)/lane.lef --keepout flow/melanite/setup.tcl); \
 	  $(foreach corner,$(VIEW_CORNERS), \
 	    $(call readback,lane_spef_$(corner),$(call read_netlist,lane,$(VIEW_LANE)/lane.v, \
 	      $(view_lane_libs_$(corner)),VIEW_SPEF=$(VIEW_LANE)/lane_$(corner).spef)); \

@@ -9,6 +9,11 @@ import klayout.db as db
 # The kit's EdgeSeal layer, drawing and boundary
 SEAL_LAYERS = [(39, 0), (39, 4)]
 
+# Layers allowed over the keep-out: TopMetal2 in any purpose, and the die's
+# outline markers (prBoundary and EdgeSeal boundary), which cover the whole die
+TOP_METAL2 = 134
+OUTLINE_MARKERS = {(189, 4), (39, 4)}
+
 
 def report(text):
     print(f"readback: {text}", flush=True)
@@ -42,6 +47,19 @@ def def_die(path):
     stop(f"{path} has no DIEAREA")
 
 
+def keepout_box(path):
+    """Keep-out at the southwest core corner, from the floorplan settings."""
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(core_x|core_y|keepout_size)\s+(\S+)\s*$", line)
+        if match:
+            settings[match.group(1)] = float(match.group(2))
+    if len(settings) != 3:
+        stop(f"{path} does not set core_x, core_y and keepout_size")
+    x, y, size = settings["core_x"], settings["core_y"], settings["keepout_size"]
+    return db.DBox(x, y, x + size, y + size)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
@@ -50,6 +68,7 @@ def main():
     parser.add_argument("--def", dest="def_file", help="DEF whose die, with the seal ring, the top cell must fill")
     parser.add_argument("--block", help="name of a hardened block placed in the top cell")
     parser.add_argument("--block-lef", help="abstract of that block")
+    parser.add_argument("--keepout", help="floorplan settings that place the keep-out")
     args = parser.parse_args()
 
     layout = db.Layout()
@@ -85,6 +104,23 @@ def main():
         if box != expected:
             stop(f"bounding box {box} differs from the die {die} with the seal ring {seal}")
         report(f"pass: bounding box equals the DEF die {die} with the seal ring {seal}")
+
+    # Look for shapes in the keep-out on any layer but TopMetal2
+    if args.keepout:
+        keepout = keepout_box(args.keepout)
+        area = keepout.to_itype(layout.dbu)
+        found = {}
+        for index in layout.layer_indexes():
+            inside = db.Region(top.begin_shapes_rec_touching(index, area)) & db.Region(area)
+            if not inside.is_empty():
+                info = layout.get_info(index)
+                found[(info.layer, info.datatype)] = inside.count()
+        wrong = {key: count for key, count in found.items() if key[0] != TOP_METAL2 and key not in OUTLINE_MARKERS}
+        if wrong:
+            stop(f"keep-out {keepout} holds shapes on " +
+                 ", ".join(f"{layer}/{datatype} ({count})" for (layer, datatype), count in sorted(wrong.items())))
+        metal = sum(count for (layer, _), count in found.items() if layer == TOP_METAL2)
+        report(f"pass: keep-out {keepout} holds {metal} TopMetal2 shapes and no other layer but the die markers")
 
     # Check every placed copy of the block against its abstract
     if args.block:
