@@ -1,32 +1,166 @@
 Melanite-CP integration notes
 =============================
 
-Melanite-CP is delivered as one chip with its pad ring, seal ring and fill.
-The chip top ``melanite`` holds four copies of the hardened lane ``lane``.
-These notes list what the build hands over and what you must keep when you
-place the chip or reuse the lane.
+Melanite-CP is delivered as one chip with its pad ring, seal ring and fill,
+for an 88-lead QFN. The chip top ``melanite`` holds four copies of the
+hardened lane ``lane``. These notes give what the build hands over and what
+you must keep when you package the chip, lay out its board, test it or reuse
+the lane. The pins, the pad order, the registers and the BIST sequence are in
+*Melanite-CP interface*.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from a clean checkout. Nothing below is
-committed, because each file is rebuilt from the sources.
+``make views`` builds every view under ``build/views`` from the final stage
+outputs of both levels, and reads each one back once. It runs the stage
+targets that it depends on (``lane-abstract``, ``lane-gds`` and
+``melanite-gds``) first, so views from a clean checkout take the whole
+build. Each step records a digest of its inputs, as the stages do, and runs
+again only when one of them changes. Nothing below is committed.
 
-=====================  =====================================  =========================================
-View                   Lane                                   Chip
-=====================  =====================================  =========================================
-GDS                    ``build/lane/lane.gds``                ``build/melanite/melanite.gds``
-LEF abstract           ``build/lane/abstract/lane.lef``       \-
-Liberty, per corner    ``build/lane/abstract/lane_*.lib``     \-
-Netlist                ``build/lane/abstract/lane.v``         ``build/melanite/eco.v``
-SPEF, per corner       ``build/lane/abstract/lane_*.spef``    the sign-off run's extraction,
-                                                              ``build/signoff/melanite/parasitics/``
-SDC, per mode          ``constraints/lane/*.sdc``             ``constraints/melanite/*.sdc``
-=====================  =====================================  =========================================
+=====================  ==========================================  ==============================================
+View                   Lane (``build/views/lane``)                 Chip (``build/views/melanite``)
+=====================  ==========================================  ==============================================
+GDS                    ``lane.gds``                                ``melanite.gds``, with seal ring and fill
+LEF abstract           ``lane.lef``                                \-
+Liberty, per corner    ``lane_CORNER.lib``                         \-
+Netlist                ``lane.v``                                  ``melanite.v``
+SPEF, per corner       ``lane_CORNER.spef``                        ``melanite_CORNER.spef``
+SDC, per mode          ``lane_MODE.sdc``                           ``melanite_MODE.sdc``
+=====================  ==========================================  ==============================================
 
-The lane's Liberty is written at each corner in a session of its own, so the
-fast view carries the fast clock-to-output delay and hold at the chip is
-timed correctly.
+CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``, and
+MODE is ``func``, ``bist`` or ``shift``.
+
+* The lane's abstract, Liberty, SPEF and netlist are those of its abstract
+  step, which writes each corner's Liberty and SPEF in a session of its own.
+  The fast view therefore carries the fast clock-to-output delay, and hold at
+  the chip is timed correctly.
+* The chip's SPEF is extracted from its final database
+  (``build/melanite/eco.odb``) in the same way, one session a corner, with the
+  flow's extraction rules (the platform's ``IHP_rcx_patterns.rules``). Each
+  chip port's pin lies on its pad's bond pin with no routed wire, so the
+  extraction reports those 68 nets open and keeps them. Any other open net or
+  extraction fault stops the build. Sign-off extracts again with its own
+  rules, so timing with these files differs slightly from the sign-off
+  figures.
+* Each SDC is written by the timer on the final database from the committed
+  constraints of that mode (``constraints/lane`` and
+  ``constraints/melanite``), with the clock tree built and every clock
+  propagated. It needs none of the files that the constraints source. The
+  lane's port delays are taken against the mean clock arrival of this layout,
+  and the reason for each exception stands in the committed constraints.
+
+Every view was read back once by ``make views``, and the target fails on any
+mismatch. The results are listed in ``build/views/readback/summary.txt``.
+
+=====================  ===========================================================================
+View                   Read-back
+=====================  ===========================================================================
+LEF                    OpenROAD reads the abstract, and its SIZE must equal the die of the lane's
+                       final DEF.
+Liberty                OpenROAD reads each corner's view, whose ``lane`` cell must have exactly
+                       the LEF's signal pins with the same directions, and setup, hold and
+                       clock-to-output arcs. The report lists one arc of each kind.
+Netlist and SPEF       OpenSTA links each netlist with the Liberty of each corner and reads that
+                       corner's SPEF, and no driven net may be left without parasitics.
+SDC                    OpenSTA reads each mode's SDC on the netlist with the slow SPEF, which must
+                       define its clocks, and reports the worst setup slack as a sign of the read.
+GDS                    KLayout reads each GDS. The lane's top cell must span exactly the LEF
+                       SIZE. The chip's top cell must span the DEF die with the seal ring, every
+                       ``lane`` instance must span the lane's LEF outline, and the keep-out may
+                       hold nothing but TopMetal2 and the die's outline markers.
+=====================  ===========================================================================
+
+``make views-readback-bad-input`` writes a copy of the lane's LEF whose SIZE
+is 1 um wider and shows that the LEF and GDS read-backs refuse it. The
+target also checks that the pad table of the interface document matches the
+final DEF (``make pad-table`` rewrites it).
+
+Supplies
+--------
+
+The chip has two supplies, each with its own ground. The core supply feeds a
+core ring on TopMetal1 and TopMetal2 and, through it, the TopMetal2 straps
+that cross the whole core and the lanes' TopMetal1 supply pins, as the
+specification's Power grid section describes. The I/O supply feeds the pad
+ring's drivers only.
+
+========  =====  ========================  ==========================  ==================================
+Supply    Pads   Pad cell                  Sides                       Voltage
+========  =====  ========================  ==========================  ==================================
+VDD       6      ``sg13g2_IOPadVdd``       west 1, east 1, south 4     1.2 V, timed from 1.08 V to 1.32 V
+VSS       6      ``sg13g2_IOPadVss``       west 1, east 1, south 4     core ground
+IOVDD     4      ``sg13g2_IOPadIOVdd``     north 2, south 2            3.3 V, timed from 3.0 V to 3.6 V
+IOVSS     4      ``sg13g2_IOPadIOVss``     north 2, south 2            I/O ground
+========  =====  ========================  ==========================  ==================================
+
+The lead of each supply pad is in the interface's pad order. Bond every
+supply pad. The static IR drop is analyzed with current entering the core
+ring at each core supply pad. That analysis gives 0.32% at the top
+(sign-off run ``melanite-final-1``) and 0.026% inside a lane (run
+``lane-first-pass-5``), against the specification's 2% and 1%. It leaves out
+the package, the bond wires and the pad ring's own rails, which carry the
+south pads' current to the ring. The same run puts the chip's power at
+70.3 mW with the workload's traffic on all four links, 42.1 mW of it in the
+pads.
+
+Pins and board timing
+---------------------
+
+Every input pad is ``sg13g2_IOPadIn`` and every output pad
+``sg13g2_IOPadOut30mA``. The constraints drive each input from a
+``sg13g2_buf_4`` and load each output with 10 pF, and the board must not
+load an output with more.
+
+* ``clk`` is the 100 MHz core clock. It enters on the south side and reaches
+  the flops with a latency of 2.60 ns at the slow corner (run
+  ``melanite-final-1``).
+* Each ``linkK_clk`` is forwarded by its module at 100 MHz and may run
+  asynchronously to ``clk`` and to the other links. Frame and data must be
+  valid from 1.0 ns to 4.0 ns after its rising edge.
+* ``out_clk`` runs continuously at the ``clk`` rate. ``out_data`` and
+  ``out_frame`` change within 1.0 ns of its rising edge at the pins into
+  10 pF, so the FPGA samples them on the falling edge. Sign-off timing met
+  that window at the slow and the fast corner with 0.018 ns to spare (run
+  ``melanite-round-3``).
+* SPI runs at up to 10 MHz in mode 0, with 45% of the period outside the
+  chip each way.
+* ``irq`` is a level, settled within one core period at the pin.
+
+Reset and sync
+--------------
+
+``rst_n`` resets the whole chip. It is asserted asynchronously and released
+through a synchronizer in each clock domain. Hold it low for at least 50 ns
+while ``clk`` and every running link clock toggle at least 5 times. Keep
+``spi_cs_n`` high until 100 ns after ``rst_n`` rises, and start the first SPI
+transfer no earlier than that. After reset every lane and link is disabled
+(``LANE_CTRL`` and ``LINK_CTRL`` are 0).
+
+``sync`` is synchronized to ``clk``, so each of its levels must last longer
+than one core period to be seen. Its rising edge starts a new epoch, and the
+modules restart their timestamps at the same edge. Events that enter the
+core during the guard time after the edge (``SYNC_GUARD``, 192 core cycles
+from reset) are dropped. ``rst_n`` and ``sync`` have no timing against any
+clock, and the constraints bound each of them to one core period into its
+synchronizer.
+
+Keep-out for the temperature sensor
+-----------------------------------
+
+A 300 x 300 um keep-out at the southwest core corner is held for the
+temperature sensor that the next spin adds, so the pad ring carries over
+unchanged. With the core's lower left corner at (300.0, 302.4) um, it spans
+(300.0, 302.4) to (600.0, 602.4) um in die coordinates. It holds no cells,
+rows or fill and no routing or grid on Metal1 to TopMetal1, and the layout
+carries a placement blockage and routing blockages on Metal1 to TopMetal1
+over it. Only the core's TopMetal2 supply straps cross it, and the sensor
+must leave TopMetal2 to them. The two supply pads at the
+south end of the west side face the keep-out, and a channel about 50 um high
+above it leads from the west receiver strip to the south band. The GDS
+read-back of ``make views`` finds only TopMetal2 and the die's outline
+markers over the keep-out.
 
 Lane
 ----
@@ -47,24 +181,72 @@ clock pins face the center.
 * The lane's share of the static IR drop limit is 1%, and the chip's own
   share is 2%.
 * The lane's two scan chains are ports (``scan_in[1:0]``, ``scan_out[1:0]``).
-  The chip stitches one eighth of its own flops in front of each lane chain.
 
 Clocks
 ------
 
-``clk`` enters at the south edge. The chip's tree balances its own flops
-against the four lane clock pins, using each lane's insertion delay from its
-timing view. Each link clock stays local to its receiver beside the link
-pads, and ``spi_sclk`` clocks only the SPI shift logic. ``out_clk`` leaves
-through a delay cell beside its pad, chosen to match the clock-to-output
-delay of the output flops, and the cell and every output flop hang on one
-balanced branch of the tree.
+The chip's ``clk`` tree balances its own flops against the four lane clock
+pins, using each lane's insertion delay from its timing view. Each link clock
+stays local to its receiver beside the link pads, and ``spi_sclk`` clocks
+only the SPI shift logic. ``out_clk`` leaves through a delay cell beside its
+pad, chosen to match the clock-to-output delay of the output flops, and the
+cell and every output flop hang on one balanced branch of the tree.
 
-Test mode
----------
+Scan test on a tester
+---------------------
 
 With ``test_mode`` = 1 the link and SPI domains run on ``clk``, the reset
 synchronizers are bypassed and every clock gate is enabled. Scan chain c
-enters on ``link{c/2}_data[c%2]`` and leaves on ``out_data[c]``. The chain
-tails pass through the output pad flops, so in test mode each chain is one
-flop longer than its scan cells.
+(0 to 7) enters on ``link{c/2}_data[c%2]`` and leaves on ``out_data[c]``.
+``scan_en`` = 1 shifts and ``scan_en`` = 0 captures. Hold ``test_mode`` at 1
+for the whole test, and hold ``rst_n`` high while shifting.
+
+Shift at 25 MHz (40 ns period). The tester drives the scan inputs and
+``scan_en`` up to 4 ns after the rising edge of ``clk`` and samples
+``out_data[7:0]`` at the next rising edge. Sign-off timing of the shift mode
+leaves 3.56 ns of setup slack at the slow corner and 0.057 ns of hold slack
+at the fast corner (run ``melanite-final-1``).
+
+Each chain holds 699 or 700 lane flops, 681 or 682 of the chip's own flops
+and the output flop beside its ``out_data`` pad, which the chain tail passes
+through, so a chain is one flop longer than its scan cells.
+
+=====  ===================  ===============  ======
+Chain  Scan in              Scan out         Flops
+=====  ===================  ===============  ======
+0      ``link0_data[0]``    ``out_data[0]``  1,382
+1      ``link0_data[1]``    ``out_data[1]``  1,383
+2      ``link1_data[0]``    ``out_data[2]``  1,382
+3      ``link1_data[1]``    ``out_data[3]``  1,382
+4      ``link2_data[0]``    ``out_data[4]``  1,382
+5      ``link2_data[1]``    ``out_data[5]``  1,382
+6      ``link3_data[0]``    ``out_data[6]``  1,382
+7      ``link3_data[1]``    ``out_data[7]``  1,382
+=====  ===================  ===============  ======
+
+A pattern therefore takes 1,383 shift cycles, 55.3 us at 25 MHz, to load or
+unload the longest chain. The lengths were traced, and a random pattern was
+shifted through all eight chains, by ``make scan-shift-check`` on the chip
+netlist (``build/melanite/eco.v``) and the lane netlist of the build that
+these views come from.
+
+Memory BIST on a tester
+-----------------------
+
+BIST runs in functional mode at the full clock rate. Hold ``test_mode`` and
+``scan_en`` at 0, run ``clk`` at 100 MHz and drive SPI at up to 10 MHz. The
+links may stay idle, because every lane is disabled after reset.
+
+#. Reset the chip and wait 100 ns with ``spi_cs_n`` high.
+#. Run the BIST sequence of the interface document. After reset its first
+   two steps are already met, so the test can start at the interrupt clear.
+   Set ``IRQ_MASK`` bit 0 to have ``irq`` mark the end of the run.
+#. Wait for ``irq``, or poll ``BIST_STATUS``. The run takes 10,260 core
+   cycles (102.6 us).
+#. Pass the part when ``BIST_STATUS`` reads 0x9 and ``BIST_FAIL`` reads 0.
+   A set bit of ``BIST_FAIL`` names the failing lane and memory.
+
+The chip testbench's BIST run passed on the RTL and on the final netlist in
+sign-off run ``melanite-final-1``, which measured 10,266 core cycles from the
+start write to ``irq``. BIST leaves the crystal map and calibration memories
+undefined, so a functional test after it must load them again.

@@ -65,7 +65,9 @@ foreach lib $::env(VIEW_LIBS) {
       lappend shown "$role [get_name [$arc_set from]] -> [get_name [$arc_set to]]"
     }
   }
-  if {![dict exists $roles setup] || ![dict exists $roles hold]} { stop "$name has no setup or hold arcs" }
+  foreach role {setup hold {Reg Clk to Q}} {
+    if {![dict exists $roles $role]} { stop "$name has no $role arcs" }
+  }
   puts "readback: pass: $name/$top has the LEF's [dict size $lef_pins] pins and directions, arcs [dict keys $roles] ([join [lmap {k v} $roles {set v}] {, }])"
   foreach line $shown { puts "readback:   $name arc $line" }
 }
