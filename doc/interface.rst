@@ -253,8 +253,7 @@ Address  Name              Access  Width  Reset         Bits
 0x0040   counters          RO/C    32     0             see below
 =======  ================  ======  =====  ============  ===============================================
 
-``STATUS`` reads 0x40 after reset, when no lane holds an event. After a map
-read, ``MEM_RDATA_LO`` holds the 16-bit entry in bits 15:0 and
+After a map read, ``MEM_RDATA_LO`` holds the 16-bit entry in bits 15:0 and
 ``MEM_RDATA_HI`` reads 0. A calibration access uses bits 7:0 of
 ``MEM_ADDR``.
 
