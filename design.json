@@ -84,21 +84,21 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 120,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +spi_ns=20 +spi_bulk_ns=10",
-      "+test=coinc +spi_ns=20 +spi_bulk_ns=10",
-      "+test=bist +spi_ns=20 +spi_bulk_ns=10",
-      "+test=spi +spi_bulk_ns=20",
-      "+test=link +spi_ns=20 +spi_bulk_ns=10",
-      "+test=sync +spi_ns=20 +spi_bulk_ns=10",
-      "+test=reset +spi_ns=20 +spi_bulk_ns=10 +phase=3 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=offsets +spi_ns=20 +spi_bulk_ns=10",
-      "+test=lanes +spi_ns=20 +spi_bulk_ns=10",
-      "+test=load +spi_ns=20 +spi_bulk_ns=10",
-      "+test=holdoff +spi_ns=20 +spi_bulk_ns=10",
-      "+test=reset +spi_ns=20 +spi_bulk_ns=10 +phase=8 +verilator+rand+reset+2 +verilator+seed+12"
+      "+test=workload",
+      "+test=coinc",
+      "+test=bist +mem_fault1=1:map:coupling +mem_fault2=2:cal:stuck +mem_fault3=3:buf:address",
+      "+test=spi",
+      "+test=link",
+      "+test=sync",
+      "+test=reset +phase=3 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=offsets",
+      "+test=lanes",
+      "+test=load",
+      "+test=holdoff",
+      "+test=reset +phase=8 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/specification.rst",

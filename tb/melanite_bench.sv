@@ -61,7 +61,6 @@ class melanite_bench;
   int phase_step = 0;
   real clk_period = 10.0;
   real spi_period = 100.0;
-  real spi_bulk_period = 100.0;
 
   // Bench copies of the chip's settings and memories
   logic [15:0] map_image [4][1024];
@@ -248,12 +247,6 @@ class melanite_bench;
   realtime spi_cs_rise = 0;
   realtime spi_last_edge = 0;
   real spi_lead = 50.0;
-  bit spi_slow_next = 1'b0;
-
-  // Period of the next transfer: the first after each chip reset runs at 10 MHz
-  function real spi_next_period();
-    return spi_slow_next ? 100.0 : spi_period;
-  endfunction
 
   task spi_transfer(input int edges, input logic [63:0] bits, output logic [31:0] read_word,
                               input real trail = 50.0);
@@ -261,8 +254,7 @@ class melanite_bench;
     logic early_sample;
     logic late_sample;
     real period;
-    period = spi_next_period();
-    spi_slow_next = 1'b0;
+    period = spi_period;
     read_word = '0;
     gap = spi_cs_rise + 100.0 - $realtime;
     if (gap > 0) #(gap);
@@ -349,11 +341,8 @@ class melanite_bench;
     int depth;
     bit in_run;
     logic [47:0] word;
-    real saved_period;
     depth = (memory == 0) ? 1024 : 256;
     in_run = 1'b0;
-    saved_period = spi_period;
-    spi_period = spi_bulk_period;
     reg_write(R_MEM_CTRL, 32'(lane) | (32'(memory) << 4) | 32'h100);
     for (int a = 0; a < depth; a++) begin
       if (full || used[a]) begin
@@ -367,7 +356,6 @@ class melanite_bench;
       end
     end
     reg_write(R_MEM_CTRL, 32'h0);
-    spi_period = saved_period;
   endtask
 
   // Read some words back and compare with the bench's copy
@@ -733,7 +721,6 @@ class melanite_bench;
     reset_rise = $realtime;
     reset_clocks_until = $realtime + 60.0;
     reset_clocks = 1'b0;
-    spi_slow_next = 1'b1;
   endtask
 
   task reset_pulse(input real low_ns = 50.0);
@@ -774,6 +761,9 @@ class melanite_bench;
   longint case_expected_taken [4];
   longint case_traffic_cycles = 0;
   longint case_frames = 0;
+
+  // Read back one loaded word of lanes 1 and 2 in the first case of a run
+  bit loads_checked = 1'b0;
 
   task run_case(input string name, input bit full_load, input bit measure_rate = 1'b0);
     string dir;
@@ -839,7 +829,7 @@ class melanite_bench;
       end
       mem_load(k, 0, used_map, full_load);
       mem_load(k, 1, used_cal, full_load);
-      if (k == 1 || k == 2) begin
+      if (!loads_checked && (k == 1 || k == 2)) begin
         for (int a = 1023; a >= 0; a--) if (used_map[a] || full_load) begin
           mem_spot_check(k, 0, a, 1);
           break;
@@ -851,6 +841,7 @@ class melanite_bench;
       end
       note($sformatf("lane %0d memories loaded", k));
     end
+    loads_checked = 1'b1;
     reg_write(R_LANE_CTRL, 32'(lanes_on));
     reg_write(R_LINK_CTRL, link_ctrl);
     links_on();
@@ -1025,6 +1016,69 @@ class melanite_bench;
     end
   endtask
 
+  // ------------------------------------------------------------------
+  // BIST runs with injected memory faults
+
+  // Fault that the SRAM model injects in one BIST run, from the same
+  // +mem_faultN=LANE:MEMORY:KIND that the model reads; 0 when there is none
+  string memory_names [3] = '{"map", "cal", "buf"};
+
+  function bit bist_fault(input int run, output int lane, output int memory, output string kind);
+    string text;
+    string fields [3];
+    int field;
+    lane = -1;
+    memory = -1;
+    kind = "";
+    if (!$value$plusargs($sformatf("mem_fault%0d=%%s", run), text)) return 1'b0;
+    field = 0;
+    fields = '{"", "", ""};
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == ":") field++;
+      else if (field < 3) fields[field] = {fields[field], string'(text[i])};
+    end
+    lane = fields[0].atoi();
+    memory = (fields[1] == "map") ? 0 : (fields[1] == "cal") ? 1 : (fields[1] == "buf") ? 2 : -1;
+    kind = fields[2];
+    if (field != 2 || fields[0].len() != 1 || lane > 3 || memory < 0)
+      fail($sformatf("bench: cannot read +mem_fault%0d=%s", run, text));
+    return 1'b1;
+  endfunction
+
+  // Start BIST run number run and wait for done on irq, which IRQ_MASK bit 0
+  // must enable. The fail bits must be exactly those of the run's fault.
+  // Returns the cycles from the start write's last edge to irq.
+  task automatic bist_checked_run(input int run, output longint measured);
+    realtime t_start;
+    logic [31:0] expected;
+    logic [31:0] value;
+    logic [31:0] fail_bits;
+    int lane;
+    int memory;
+    string kind;
+    string what;
+    expected = 32'h0;
+    what = "without a fault";
+    if (bist_fault(run, lane, memory, kind) && memory >= 0 && lane >= 0) begin
+      expected = 32'h1 << (3 * lane + memory);
+      what = $sformatf("with lane %0d %s faulted (%s)", lane, memory_names[memory], kind);
+    end
+    reg_write(R_BIST_CTRL, 32'h1);
+    t_start = spi_last_edge;
+    while (pins.irq !== 1'b1 && $realtime < t_start + 200000.0) #(clk_period);
+    measured = longint'(($realtime - t_start) / clk_period);
+    if (pins.irq !== 1'b1) fail($sformatf("BIST run %0d: no done interrupt within 200 us", run));
+    reg_read(R_BIST_FAIL, fail_bits);
+    reg_read(R_BIST_STATUS, value);
+    note($sformatf("BIST run %0d %s: %0d cycles, BIST_STATUS 0x%01h, BIST_FAIL 0x%03h (lane 3 to 0, buf cal map), expected 0x%03h",
+                   run, what, measured, value, fail_bits, expected));
+    if (fail_bits !== expected) fail($sformatf("BIST run %0d %s: BIST_FAIL 0x%03h, expected 0x%03h", run, what, fail_bits, expected));
+    if (value !== ((expected == 0) ? 32'h9 : 32'h1))
+      fail($sformatf("BIST run %0d %s: BIST_STATUS 0x%08h", run, what, value));
+    if (measured > 12000) fail($sformatf("BIST run %0d takes %0d cycles, above 12,000", run, measured));
+    reg_write(R_IRQ_STATUS, 32'h1);
+  endtask
+
   // Memory BIST
   task test_bist();
     int id_a;
@@ -1036,6 +1090,9 @@ class melanite_bench;
     logic [31:0] rdata_lo;
     logic [31:0] rdata_hi;
     longint measured;
+    int lane;
+    int memory;
+    string kind;
     chip_reset();
     load_directed_all();
 
@@ -1043,7 +1100,7 @@ class melanite_bench;
     note("BIST start with singles in flight");
     enable_all();
     stream_reset_counts();
-    stream(300, 4'hF, 600, 10, 1'b1);
+    stream(1000, 4'hF, 600, 10, 1'b1);
     while (!links_idle()) #(100.0);
     reg_write(R_LANE_CTRL, 32'h0);
     reg_write(R_BIST_CTRL, 32'h1);
@@ -1064,6 +1121,10 @@ class melanite_bench;
     reg_write(R_LINK_CTRL, 32'h0);
     links_off();
     reg_write(R_IRQ_STATUS, 32'hFF);
+
+    // Runs with an injected memory fault, then the run below without one
+    reg_write(R_IRQ_MASK, 32'h1);
+    for (int run = 1; bist_fault(run, lane, memory, kind); run++) bist_checked_run(run, measured);
     begin
       logic [47:0] word;
       mem_read_word(2, 1, 8'h12, word);
@@ -1126,7 +1187,6 @@ class melanite_bench;
   task test_spi();
     logic [31:0] value;
     logic [31:0] pattern;
-    real spec_period;
     int id_a;
     int id_b;
     logic [15:0] rw_address [13] = '{R_LANE_CTRL, R_LINK_CTRL, R_ENERGY_WIN, R_COINC_WIN, R_RETENTION, R_HOLDOFF,
@@ -1144,11 +1204,9 @@ class melanite_bench;
     reg_expect(R_HOLDOFF, 32'h321, "HOLDOFF written by the first transfer");
     reg_expect(R_ID, 32'h4D430001, "ID");
 
-    // Reset values, at the bulk rate to save time
+    // Reset values
     note("reset values");
     chip_reset();
-    spec_period = spi_period;
-    spi_period = spi_bulk_period;
     foreach (rw_address[i]) reg_expect(rw_address[i], rw_reset[i], "reset value");
     reg_expect(R_IRQ_STATUS, 32'h0, "IRQ_STATUS reset value");
     reg_expect(R_STATUS, 32'h40, "STATUS after reset");
@@ -1192,7 +1250,6 @@ class melanite_bench;
 
     // Unknown command, short and long transfers
     note("commands and transfer lengths");
-    spi_period = spec_period;
     spi_transfer(56, {8'h03, R_HOLDOFF, 32'h00000ABC, 8'h00}, value);
     reg_expect(R_HOLDOFF, 32'd256, "HOLDOFF after an unknown command");
     spi_transfer(55, {8'h02, R_HOLDOFF, 32'h00000ABC, 8'h00}, value);
@@ -1228,7 +1285,6 @@ class melanite_bench;
       reg_write(R_MEM_WDATA_LO, {16'hFFFF, map_image[0][100 + i]}, 50.0);
     end
     reg_expect(R_MEM_ADDR, 32'd104, "MEM_ADDR after four writes");
-    spi_period = spi_bulk_period;
     mem_spot_check(0, 0, 100, 4);
     cal_image[3][255] = 48'hBEEF_1234_5678;
     mem_write_word(3, 1, 255, cal_image[3][255]);
@@ -1344,13 +1400,12 @@ class melanite_bench;
 
     // rst_n rising in the middle of a transfer: the rest is ignored
     note("reset release during a transfer");
-    spi_period = spec_period;
     reset_assert();
     #(200.0);
     fork
       spi_transfer(56, {8'h02, R_HOLDOFF, 32'h00000777, 8'h00}, value);
       begin
-        #(spi_lead + 20.5 * spi_next_period());
+        #(spi_lead + 20.5 * spi_period);
         reset_release();
       end
     join
@@ -1361,7 +1416,7 @@ class melanite_bench;
     fork
       spi_transfer(56, {8'h02, R_HOLDOFF, 32'h00000778, 8'h00}, value);
       begin
-        #(spi_lead + 40.2 * spi_next_period());
+        #(spi_lead + 40.2 * spi_period);
         reset_pulse();
       end
     join
@@ -1581,6 +1636,47 @@ class melanite_bench;
                        "lane 1 events across its soft reset");
     end
     reg_expect(C_LATE, 32'h0, "late singles during link soft reset");
+
+    test_mode_links();
+  endtask
+
+  // Test mode puts clk on the link receivers. Every clock gate is then
+  // enabled, so event data and counters do not survive, but the framing
+  // check and the interrupt status use no gated register. Each link in turn
+  // gets a framing error clocked by clk, with its own link clock stopped, and
+  // irq must rise with IRQ_MASK bit 3 set. The SPI shift logic takes only one
+  // transfer after each rst_n in test mode, so the status is cleared with
+  // test_mode low between the links.
+  task test_mode_links();
+    note("link receivers on clk in test mode");
+    reg_write(R_LANE_CTRL, 32'h0);
+    reg_write(R_LINK_CTRL, 32'hF);
+    reg_write(R_IRQ_MASK, 32'h8);
+    links_off();
+    pins.rx_enable = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      reg_write(R_IRQ_STATUS, 32'hFF);
+      cycles(10);
+      if (pins.irq !== 1'b0) fail($sformatf("test mode: irq high before the framing error on link %0d", k));
+      pins.test_mode = 1'b1;
+      cycles(10);
+
+      // Frame input high at bytes 0 and 4, inputs 2 ns after the rising edge of clk
+      for (int b = 0; b < 12; b++) begin
+        @(posedge pins.clk);
+        #(2.0);
+        pins.link_frame[k] = (b == 0 || b == 4);
+        pins.link_data[k] = 8'(b);
+      end
+      cycles(20);
+      if (pins.irq !== 1'b1) fail($sformatf("test mode: no framing error interrupt from link %0d on clk", k));
+      pins.test_mode = 1'b0;
+      cycles(10);
+    end
+    note("test mode: a framing error on each link raised irq");
+
+    // Leave through a chip reset, which counters and registers need after test mode
+    chip_reset();
   endtask
 
   // sync at several phases of a frame under traffic
@@ -1786,15 +1882,12 @@ class melanite_bench;
     logic [31:0] value;
     real first_reset;
     real first_gap;
-    real saved_period;
     int id_a;
     int id_b;
     // The run starts from the simulator's random state: reset at minimum length
     note("reset at minimum length from the start state");
     if (!$value$plusargs("first_reset_ns=%f", first_reset)) first_reset = 50.0;
     if (!$value$plusargs("first_gap_ns=%f", first_gap)) first_gap = 100.0;
-    saved_period = spi_period;
-    spi_period = 100.0;
     chip_reset(first_reset);
     spi_cs_rise = $realtime + first_gap - 100.0;
     pins.rx_enable = 1'b1;
@@ -1807,7 +1900,6 @@ class melanite_bench;
     if (pins.irq !== 1'b0) fail("irq after reset from the start state");
     if (pins.got_pairs.size() != 0) fail("pairs left the chip after reset");
     set_register(R_WIN_IDLE, 1024);
-    spi_period = saved_period;
 
     // rst_n in mid-traffic
     note("rst_n in mid-traffic");
@@ -1920,7 +2012,7 @@ class melanite_bench;
     fork
       spi_transfer(56, {8'h02, R_RETENTION, 32'h00000555, 8'h00}, value);
       begin
-        #(spi_lead + 30.3 * spi_next_period());
+        #(spi_lead + 30.3 * spi_period);
         reset_pulse();
       end
     join
@@ -1968,8 +2060,9 @@ class melanite_bench;
   // ------------------------------------------------------------------
   // Pair FIFO pause
 
-  localparam int PAUSE_GROUPS = 36;
+  localparam int PAUSE_GROUPS = 1014;
   localparam int PAUSE_GROUP_COUNTS = 2400;
+  localparam int PAUSE_LEAD = 110;
   localparam int WINDOW_ENTRIES = 12;
   localparam int PAIR_FIFO_ENTRIES = 8;
 
@@ -2038,6 +2131,11 @@ class melanite_bench;
   // buffers, and the merge then releases B singles back to back between
   // pauses. One more single on every lane, apart in time, keeps a head in
   // every lane until the last group has gone.
+  //
+  // The backlog grows by half a single a lane every group, and lane 0 starts
+  // its frames PAUSE_LEAD link cycles before the others, so its buffer holds
+  // about 11 singles more than theirs. Over PAUSE_GROUPS groups it passes
+  // 504 stored singles, a few below full, while the others stay below 500.
   task pair_pause();
     longint start_cycle [4];
     int unsigned t0;
@@ -2046,70 +2144,48 @@ class melanite_bench;
     logic [41:0] s;
     int kind;
     int id;
-    int slot;
+    int k;
+    int i;
     int singles;
-    logic [41:0] order_single [$];
-    int order_frame [$];
-    int order_slot [$];
     int frames [4];
     int held;
     int received_then;
     int run;
     int longest;
     longint gap;
-    note("pair FIFO pause: a pair from every B single at up to one a cycle");
+    note($sformatf("pair FIFO pause: %0d groups, a pair from every B single at up to one a cycle", PAUSE_GROUPS));
     chip_reset();
     load_directed_all();
     enable_all();
     window_clear();
-    for (int k = 0; k < 4; k++) begin
-      start_cycle[k] = link_cycle_at(k, $realtime + 200.0);
-      frames[k] = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      start_cycle[lane] = link_cycle_at(lane, $realtime + 200.0) + ((lane == 0) ? 0 : PAUSE_LEAD);
+      frames[lane] = 0;
     end
     t0 = (module_time($realtime + 200.0) - 600) & TS_MASK;
 
-    // Queue the frames and list the singles in merge order
+    // Queue the frames in time order and plan the pairs of the window
+    singles = 0;
     for (int g = 0; g <= PAUSE_GROUPS; g++) begin
-      for (int i = 0; i < 3; i++) begin
-        for (int k = 0; k < 4; k++) begin
-          if (g == PAUSE_GROUPS && i > 0) continue;
-          if (g < PAUSE_GROUPS) begin
-            slot = 12 * g + ((k >= 2) ? 6 : 0) + 2 * i + (k % 2);
-            t = t0 + PAUSE_GROUP_COUNTS * g + ((k >= 2) ? 6 : 0) + 2 * i + (k % 2);
-          end else begin
-            slot = 12 * g + k;
-            t = t0 + PAUSE_GROUP_COUNTS * g + 100 * k;
-          end
-          ev = directed_event(KEPT, 200 + ((3 * g + i) * 7 + k * 13) % 100, (t - lane_offset[k]) & TS_MASK);
-          s = expected_single(ev, k, kind);
-          if (kind != KEPT || s[41:22] != 20'(t)) fail($sformatf("pair pause: lane %0d event %0d not kept at %0d", k, 3 * g + i, t));
-          id = send_frame_at(k, start_cycle[k] + 10 * (3 * g + i), ev);
-          frames[k]++;
-          order_slot.push_back(slot);
-          order_single.push_back(s);
-          order_frame.push_back(id);
+      for (int slot = 0; slot < ((g < PAUSE_GROUPS) ? 12 : 4); slot++) begin
+        if (g < PAUSE_GROUPS) begin
+          k = ((slot >= 6) ? 2 : 0) + slot % 2;
+          i = (slot % 6) / 2;
+          t = t0 + PAUSE_GROUP_COUNTS * g + slot;
+        end else begin
+          k = slot;
+          i = 0;
+          t = t0 + PAUSE_GROUP_COUNTS * g + 100 * k;
         end
+        ev = directed_event(KEPT, 200 + ((3 * g + i) * 7 + k * 13) % 100, (t - lane_offset[k]) & TS_MASK);
+        s = expected_single(ev, k, kind);
+        if (kind != KEPT || s[41:22] != 20'(t)) fail($sformatf("pair pause: lane %0d event %0d not kept at %0d", k, 3 * g + i, t));
+        id = send_frame_at(k, start_cycle[k] + 10 * (3 * g + i), ev);
+        frames[k]++;
+        window_insert(s, id);
+        singles++;
       end
     end
-    singles = order_slot.size();
-
-    // Sort by slot, which is time order with the lower lane first
-    for (int n = 0; n < singles; n++) begin
-      for (int m = n + 1; m < singles; m++) begin
-        if (order_slot[m] < order_slot[n]) begin
-          slot = order_slot[n];
-          order_slot[n] = order_slot[m];
-          order_slot[m] = slot;
-          s = order_single[n];
-          order_single[n] = order_single[m];
-          order_single[m] = s;
-          id = order_frame[n];
-          order_frame[n] = order_frame[m];
-          order_frame[m] = id;
-        end
-      end
-    end
-    for (int n = 0; n < singles; n++) window_insert(order_single[n], order_frame[n]);
     note($sformatf("pair pause: %0d singles, %0d pairs, %0d multiples and %0d overflows planned",
                    singles, window_pairs, window_multiples, window_overflows));
     pins.first_pair_start = -1;
@@ -2232,6 +2308,37 @@ class melanite_bench;
     check_pairs("older single within the hold-off");
     reg_expect(C_FORWARDED, 32'd16, "singles forwarded with older singles arriving late");
     reg_expect(C_LATE, 32'd0, "late singles with older singles arriving within the hold-off");
+
+    divider_boundary();
+  endtask
+
+  // Sums (183, 200, 200, 217) put Y just above 16: the Y divider's remainder
+  // after its first two steps has bit 5 set, and that bit alone keeps Y off
+  // 17. Map word {17, 16} is loaded invalid, so a wrong Y drops the single.
+  task divider_boundary();
+    int id [4];
+    int unsigned ts;
+    logic [79:0] ev [4];
+    logic [41:0] s [4];
+    int kind;
+    note("Y divider at a quotient boundary");
+    for (int k = 0; k < 4; k++) mem_write_word(k, 0, 17 * 32 + 16, 48'h0);
+    clear_counters(1'b0);
+    for (int n = 0; n < 4; n++) begin
+      ts = (module_time($realtime + 200.0) - 600) & TS_MASK;
+      for (int k = 0; k < 4; k++) begin
+        ev[k] = make_event(183, 200, 200, 217, 240 + 10 * k, (ts + 400 * (k % 2) + 3 * (k / 2)) & TS_MASK);
+        if (map_address(ev[k]) != 10'(SHAPE_ADDRESS)) fail("bench: divider operands leave map word {16, 16}");
+        s[k] = expected_single(ev[k], k, kind);
+        id[k] = send_frame_at(k, link_cycle_at(k, $realtime + 200.0), ev[k]);
+      end
+      plan_pair(make_pair(s[0], s[2], 1'b0, 1'b0, epoch), id[0], id[2]);
+      plan_pair(make_pair(s[1], s[3], 1'b0, 1'b0, epoch), id[1], id[3]);
+      #(400.0);
+    end
+    drain();
+    check_pairs("Y divider at a quotient boundary");
+    reg_expect(C_PAIRS, 32'd8, "pairs of events at a Y quotient boundary");
   endtask
 
 
@@ -2239,13 +2346,6 @@ class melanite_bench;
   task run();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    // Take the SPI period from +spi_ns and +spi_bulk_ns. Most runs clock SPI
-    // at 50 to 100 MHz, outside the specified range of up to 10 MHz, only to
-    // fit the simulation time. The spi run and the first transfer after every
-    // chip reset stay at 10 MHz.
-    if ($value$plusargs("spi_ns=%f", spi_period)) ;
-    spi_bulk_period = spi_period;
-    if ($value$plusargs("spi_bulk_ns=%f", spi_bulk_period)) ;
     clk_period = pins.clk_period;
     if (!$value$plusargs("phase=%d", phase_step)) phase_step = 0;
     void'($urandom(seed));

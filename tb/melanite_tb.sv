@@ -41,6 +41,8 @@ module melanite_tb;
     .scan_en(pins.scan_en)
   );
 
+  assign pins.clk = clk;
+  assign pins.out_clk = out_clk;
   assign pins.out_frame = out_frame;
   assign pins.out_data = out_data;
   assign pins.spi_miso = spi_miso;
@@ -152,7 +154,7 @@ module melanite_tb;
   // Watchdog
   initial begin
     real limit_us;
-    limit_us = 2500.0;
+    limit_us = 10000.0;
     if ($value$plusargs("limit_us=%f", limit_us)) ;
     #(limit_us * 1000.0);
     $display("BENCH FAIL watchdog at %0.0f us", limit_us);

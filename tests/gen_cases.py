@@ -87,7 +87,7 @@ class LaneMemories:
     other calibration word is read.
     """
 
-    def __init__(self, rng, offset_low, offset_high, invalid_fraction, offsets=None, positions=32):
+    def __init__(self, rng, offset_low, offset_high, invalid_fraction, offsets=None, positions=16):
         self.map_words = []
         for y in range(32):
             for x in range(32):
@@ -526,7 +526,7 @@ def write_hex(directory, name, digits, entries, comments):
 def top_case(name, text, writes, memories, lane_frames, base, **extra):
     case = {"name": name, "text": text, "writes": writes, "lanes": [0, 1, 2, 3],
             "maps": [m.map_words for m in memories], "cals": [m.cal_words for m in memories],
-            "events": [frames_to_events(lane_frames[k], base) for k in range(4)], "load_limit": 32}
+            "events": [frames_to_events(lane_frames[k], base) for k in range(4)], "load_limit": 16}
     case.update(extra)
     return case
 
@@ -710,7 +710,7 @@ def top_workload():
 def top_coinc_saturate():
     rng = random.Random(2002)
     base = 200_000
-    memories = [LaneMemories(rng, -80, 80, 0.0) for _ in range(4)]
+    memories = [LaneMemories(rng, -80, 80, 0.0, positions=32) for _ in range(4)]
     options = {"map_reject": 0.0, "compton_fraction": 0.0}
     frames = [None] * 4
     for lane_a, lane_b in ((0, 2), (1, 3)):
@@ -729,7 +729,7 @@ def top_coinc_saturate():
             "must hold back when the pair FIFO is full, so no pair is dropped and the singles buffers "
             "queue the backlog (under 512 a lane). Used by the top testbench for FIGURE pair_cycles."
             % made)
-    return top_case("top_coinc_saturate", text, writes, memories, frames, base)
+    return top_case("top_coinc_saturate", text, writes, memories, frames, base, load_limit=32)
 
 
 def top_r3():
@@ -771,7 +771,7 @@ def top_r3():
 
 def top_offsets():
     rng = random.Random(2004)
-    memories = [LaneMemories(rng, -8192, 8191, 0.0) for _ in range(4)]
+    memories = [LaneMemories(rng, -8192, 8191, 0.0, positions=32) for _ in range(4)]
 
     # Put both ends of the offset range on used crystals
     memories[0].set_offset(memories[0].valid_cells[0], -8192)
@@ -818,7 +818,7 @@ def top_offsets():
             "oldest head of the lane queues goes first. Used by the top testbench."
             % (gap, "{:,}".format(duration), span, retention, holdoff, model.WINDOW_DEPTH))
     return top_case("top_offsets", text, writes, memories, frames, 0, in_order=False, order="heads",
-                    checks=[check])
+                    checks=[check], load_limit=32)
 
 
 def top_lane_disabled():
