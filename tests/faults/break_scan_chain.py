@@ -31,7 +31,8 @@ def set_scan_input(text, instance, net):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlists", nargs="+", help="top netlists, the first that exists is changed in place")
-    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--liberty", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
+                        "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"))
     parser.add_argument("--lane-netlist", required=True, help="netlist that defines the lane's ports")
     kind = parser.add_mutually_exclusive_group(required=True)
     kind.add_argument("--cut", action="store_true", help="tie the scan input of one segment flop low")
