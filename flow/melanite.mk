@@ -15,6 +15,8 @@ MELANITE_LANE_LIB := $(LANE)/abstract/lane_slow_1p08V_125C.lib
 
 MELANITE_LEFS := $(MELANITE_TECH_LEF) $(MELANITE_CELL_LEF) $(IO_LEF) $(MELANITE_LANE_LEF)
 MELANITE_SLOW_LIBS := $(CELL_SLOW_LIB) $(IO_SLOW_LIB) $(MELANITE_LANE_LIB)
+MELANITE_FAST_LIBS := $(CELL_FAST_LIB) $(PLATFORM)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+	$(LANE)/abstract/lane_fast_1p32V_m40C.lib
 
 # The top's RTL; the lane stays a black box, taken from its timing view
 MELANITE_RTL ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv)
@@ -136,24 +138,32 @@ $(MELANITE)/route.odb: $(MELANITE)/cts.odb FORCE
 	fi
 
 # Repairs on the routed database, with an optional change script, in the
-# functional mode and then in scan shift
+# functional mode and then in scan shift at the slow corner, then hold alone
+# in both modes at the fast corner
 MELANITE_ECO ?=
+MELANITE_FAST_HOLD_MARGIN := 0.15
 MELANITE_ECO_INPUTS := $(MELANITE)/route.odb $(MELANITE_SDC_FILES) $(MELANITE_FLOW) flow/melanite/eco.tcl \
-	$(MELANITE_SLOW_LIBS) $(MELANITE_ECO)
+	$(MELANITE_SLOW_LIBS) $(MELANITE_FAST_LIBS) $(MELANITE_ECO)
 melanite-eco: $(MELANITE)/eco.odb
 	@sed -n '/== report_wns/,/== report_check_types/p' $(MELANITE)/eco.rpt | grep -v '^==' | grep .
 $(MELANITE)/eco.odb: $(MELANITE)/route.odb FORCE
-	@if $(call unchanged,melanite-eco,$(MELANITE_ECO_INPUTS),$@ $(MELANITE)/eco.def,$(THREADS)); then \
+	@if $(call unchanged,melanite-eco,$(MELANITE_ECO_INPUTS),$@ $(MELANITE)/eco.def,$(THREADS) $(MELANITE_FAST_HOLD_MARGIN)); then \
 	  echo "melanite-eco: up to date"; \
 	else \
 	  echo "melanite-eco: change $(or $(MELANITE_ECO),none) and repairs on the routed top"; \
 	  start=$$(date +%s); \
 	  FLOW_ECO='$(MELANITE_ECO)' FLOW_ECO_FROM=route FLOW_ECO_TO=eco_func $(melanite_flow_env) \
 	    $(call layout,flow/melanite/eco.tcl,$(MELANITE)/eco_func.log) || $(call show_log,melanite-eco,$(MELANITE)/eco_func.log); \
-	  FLOW_ECO_FROM=eco_func FLOW_ECO_TO=eco $(melanite_flow_env) FLOW_SDC=constraints/melanite/shift.sdc \
-	    $(call layout,flow/melanite/eco.tcl,$(MELANITE)/eco.log) || $(call show_log,melanite-eco shift,$(MELANITE)/eco.log); \
+	  FLOW_ECO_FROM=eco_func FLOW_ECO_TO=eco_shift $(melanite_flow_env) FLOW_SDC=constraints/melanite/shift.sdc \
+	    $(call layout,flow/melanite/eco.tcl,$(MELANITE)/eco_shift.log) || $(call show_log,melanite-eco shift,$(MELANITE)/eco_shift.log); \
+	  FLOW_ECO_FROM=eco_shift FLOW_ECO_TO=eco_fast_func FLOW_HOLD_ONLY=1 FLOW_HOLD_MARGIN=$(MELANITE_FAST_HOLD_MARGIN) \
+	    $(melanite_flow_env) FLOW_LIBS='$(MELANITE_FAST_LIBS)' \
+	    $(call layout,flow/melanite/eco.tcl,$(MELANITE)/eco_fast_func.log) || $(call show_log,melanite-eco fast func,$(MELANITE)/eco_fast_func.log); \
+	  FLOW_ECO_FROM=eco_fast_func FLOW_ECO_TO=eco FLOW_HOLD_ONLY=1 FLOW_HOLD_MARGIN=$(MELANITE_FAST_HOLD_MARGIN) \
+	    $(melanite_flow_env) FLOW_LIBS='$(MELANITE_FAST_LIBS)' FLOW_SDC=constraints/melanite/shift.sdc \
+	    $(call layout,flow/melanite/eco.tcl,$(MELANITE)/eco.log) || $(call show_log,melanite-eco fast shift,$(MELANITE)/eco.log); \
 	  echo "melanite-eco: done in $$(( $$(date +%s) - start )) s"; \
-	  $(call record,melanite-eco,$(MELANITE_ECO_INPUTS),$(THREADS)); \
+	  $(call record,melanite-eco,$(MELANITE_ECO_INPUTS),$(THREADS) $(MELANITE_FAST_HOLD_MARGIN)); \
 	fi
 
 # GDS of the chip: the final DEF streamed with the kit's cell and pad layouts

@@ -35,9 +35,17 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 # The estimates read about 0.05 ns better than the sign-off's extraction on
-# the window's paths, so setup is repaired to a margin of 0.1 ns.
-repair_timing -setup -skip_pin_swap -setup_margin 0.1
-repair_timing -hold -hold_margin 0.03
+# the window's paths, so setup is repaired to a margin of 0.1 ns. A session
+# with the fast views repairs hold alone, to a wider margin that stands in
+# for the sign-off's 5% on-chip variation: set_timing_derate left this
+# timer's clock latencies unchanged, and on the scan paths between the pair
+# FIFO's gated clock branches, about 1.2 ns from the clock pad, the
+# variation takes 0.12 ns of hold.
+set hold_margin [expr {[info exists ::env(FLOW_HOLD_MARGIN)] ? $::env(FLOW_HOLD_MARGIN) : 0.03}]
+if {![info exists ::env(FLOW_HOLD_ONLY)]} {
+  repair_timing -setup -skip_pin_swap -setup_margin 0.1
+}
+repair_timing -hold -hold_margin $hold_margin
 
 # Legalize with the unchanged cells locked, so that only new and resized
 # cells move
