@@ -507,7 +507,9 @@ SPI clear and hardware increment            The counter reads 1 afterwards.
 SPI clear and hardware set of a status bit  The bit stays set.
 Credit return and push in one cycle         The lane's credit count is unchanged.
 BIST start and functional traffic           The start is refused unless every lane is disabled
-                                            and idle, and ``BIST_STATUS`` bit 2 is set.
+                                            and idle, the merge is empty, no memory access is
+                                            busy and no run is in progress. A refused start
+                                            sets ``BIST_STATUS`` bit 2 and ``IRQ_STATUS`` bit 1.
 SPI memory access during BIST               Refused, ``IRQ_STATUS`` bit 2 set, nothing done.
 ``sync`` and frames in flight               Events entering the core during the guard time are
                                             dropped at the merge. The output link completes its
