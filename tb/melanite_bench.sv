@@ -893,8 +893,11 @@ class melanite_bench;
     pins.pairs_timed = 0;
     pins.pair_starts.delete();
 
-    // Measure the forward rate over the middle of the traffic
+    // Measure the forward rate over the middle of the traffic, which is also
+    // the window for the power figure
     if (measure_rate) begin
+      $display("FIGURE workload_from_ns %0d", longint'(t0 + 0.2 * case_traffic_cycles * clk_period));
+      $display("FIGURE workload_to_ns %0d", longint'(t0 + 0.75 * case_traffic_cycles * clk_period));
       #((0.2 * case_traffic_cycles) * clk_period);
       reg_read(C_FORWARDED, forwarded_a);
       cycle_a = cycle_now();
@@ -1047,9 +1050,13 @@ class melanite_bench;
 
   // Start BIST run number run and wait for done on irq, which IRQ_MASK bit 0
   // must enable. The fail bits must be exactly those of the run's fault.
-  // Returns the cycles from the start write's last edge to irq.
+  // Returns the cycles from the start write's last edge to irq. Both that
+  // and the span from the start transfer's chip select to the last edge of
+  // the fail bit read must stay within 12,000 cycles.
   task automatic bist_checked_run(input int run, output longint measured);
     realtime t_start;
+    realtime t_select;
+    longint to_bits;
     logic [31:0] expected;
     logic [31:0] value;
     logic [31:0] fail_bits;
@@ -1063,20 +1070,36 @@ class melanite_bench;
       expected = 32'h1 << (3 * lane + memory);
       what = $sformatf("with lane %0d %s faulted (%s)", lane, memory_names[memory], kind);
     end
+    t_select = (spi_cs_rise + 100.0 > $realtime) ? spi_cs_rise + 100.0 : $realtime;
     reg_write(R_BIST_CTRL, 32'h1);
     t_start = spi_last_edge;
     while (pins.irq !== 1'b1 && $realtime < t_start + 200000.0) #(clk_period);
     measured = longint'(($realtime - t_start) / clk_period);
     if (pins.irq !== 1'b1) fail($sformatf("BIST run %0d: no done interrupt within 200 us", run));
     reg_read(R_BIST_FAIL, fail_bits);
+    to_bits = longint'((spi_last_edge - t_select) / clk_period);
     reg_read(R_BIST_STATUS, value);
-    note($sformatf("BIST run %0d %s: %0d cycles, BIST_STATUS 0x%01h, BIST_FAIL 0x%03h (lane 3 to 0, buf cal map), expected 0x%03h",
-                   run, what, measured, value, fail_bits, expected));
+    note($sformatf("BIST run %0d %s: %0d cycles to done, %0d from the start transfer to the fail bits read",
+                   run, what, measured, to_bits));
+    note($sformatf("BIST run %0d: BIST_STATUS 0x%01h, BIST_FAIL 0x%03h (bit 3k+m: lane k, memory m = map, cal, buf), expected 0x%03h",
+                   run, value, fail_bits, expected));
+    if (to_bits > 12000) fail($sformatf("BIST run %0d: fail bits read %0d cycles after the start transfer, above 12,000", run, to_bits));
     if (fail_bits !== expected) fail($sformatf("BIST run %0d %s: BIST_FAIL 0x%03h, expected 0x%03h", run, what, fail_bits, expected));
     if (value !== ((expected == 0) ? 32'h9 : 32'h1))
       fail($sformatf("BIST run %0d %s: BIST_STATUS 0x%08h", run, what, value));
     if (measured > 12000) fail($sformatf("BIST run %0d takes %0d cycles, above 12,000", run, measured));
     reg_write(R_IRQ_STATUS, 32'h1);
+  endtask
+
+  // BIST runs alone, for the final netlists: +bist_runs runs, each faulted
+  // as its +mem_faultN says
+  task test_bist_run();
+    int runs;
+    longint measured;
+    if (!$value$plusargs("bist_runs=%d", runs)) runs = 1;
+    chip_reset();
+    reg_write(R_IRQ_MASK, 32'h1);
+    for (int run = 1; run <= runs; run++) bist_checked_run(run, measured);
   endtask
 
   // Memory BIST
@@ -2367,6 +2390,7 @@ class melanite_bench;
       "workload": test_workload();
       "coinc": test_coinc();
       "bist": test_bist();
+      "bist_run": test_bist_run();
       "spi": test_spi();
       "link": test_link();
       "sync": test_sync();

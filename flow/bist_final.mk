@@ -1,0 +1,43 @@
+# BIST on the final netlists
+
+# The routed chip with the lanes' hand-off netlist, cells built from the
+# kit's Liberty. The run without a fault uses the kit's SRAM models, and the
+# faulted run the bench's own, which injects the fault in BIST_FINAL_FAULT
+# (lane, memory and kind, as the chip bench's +mem_faultN takes it).
+BIST_FINAL_WORK := $(CHECKS)/bist_final
+BIST_FINAL_TOP ?= $(MELANITE)/eco.v
+BIST_FINAL_LANE ?= $(LANE)/abstract/lane.v
+BIST_FINAL_FAULT ?= 2:cal:stuck
+BIST_FINAL_BENCH := tb/melanite_tb_pkg.sv tb/melanite_pins.sv tb/melanite_bench.sv tb/melanite_tb.sv
+BIST_FINAL_FAULT_MODEL := tb/melanite_sram_model.sv
+.PHONY: bist-final
+
+# One simulation: $(call bist_final_run,NAME,SRAM_MODELS,PLUSARGS). It passes
+# when the simulator exits 0 and the bench ends on BENCH PASS.
+bist_final_run = \
+	mkdir -p $(BIST_FINAL_WORK)/$(1); \
+	{ echo +define+FUNCTIONAL; printf '%s\n' $(abspath $(LIBERTY_CELL_MODELS) $(IO_MODEL) $(2) $(BIST_FINAL_LANE) \
+	  $(BIST_FINAL_TOP) $(BIST_FINAL_BENCH)); } > $(BIST_FINAL_WORK)/$(1)/files.f; \
+	echo "bist-final: $(1) run, +test=bist_run $(3)"; \
+	status=0; \
+	$(call simulate,$(BIST_FINAL_WORK)/$(1)/files.f,melanite_tb) +test=bist_run $(3) +period_ns=10 \
+	  > $(BIST_FINAL_WORK)/$(1)/simulation.log 2>&1 || status=$$?; \
+	grep -E '^memory fault|BIST run|^BENCH' $(BIST_FINAL_WORK)/$(1)/simulation.log | sed 's/^/  /'; \
+	if [ $$status -ne 0 ] || grep -q 'BENCH FAIL' $(BIST_FINAL_WORK)/$(1)/simulation.log \
+	  || [ "$$(grep -E '^BENCH (PASS|FAIL)' $(BIST_FINAL_WORK)/$(1)/simulation.log | tail -n 1)" != "BENCH PASS" ]; then \
+	  echo "bist-final: $(1) run failed (simulator exit $$status), see $(BIST_FINAL_WORK)/$(1)/simulation.log"; \
+	  failed=1; \
+	fi
+
+bist-final: $(LIBERTY_CELL_MODELS)
+	@rm -rf $(BIST_FINAL_WORK) && mkdir -p $(BIST_FINAL_WORK)
+	@for netlist in $(BIST_FINAL_TOP) $(BIST_FINAL_LANE); do \
+	  [ -f $$netlist ] || { echo "bist-final: missing netlist $$netlist"; exit 1; }; \
+	  echo "bist-final: $$netlist, $$(date -r $$netlist '+%Y-%m-%d %H:%M'), sha256 $$(sha256sum $$netlist | cut -c1-16)"; \
+	done
+	@echo "bist-final: checkout at commit $$(git rev-parse --short HEAD)"
+	@failed=0; \
+	$(call bist_final_run,pass,$(SRAM_MODELS),+bist_runs=1); \
+	$(call bist_final_run,fault,$(BIST_FINAL_FAULT_MODEL),+bist_runs=1 +mem_fault1=$(BIST_FINAL_FAULT)); \
+	if [ $$failed -ne 0 ]; then echo "bist-final: FAIL"; exit 1; fi; \
+	echo "bist-final: PASS"
