@@ -33,7 +33,8 @@ bist-final: $(LIBERTY_CELL_MODELS)
 	@rm -rf $(BIST_FINAL_WORK) && mkdir -p $(BIST_FINAL_WORK)
 	@for netlist in $(BIST_FINAL_TOP) $(BIST_FINAL_LANE); do \
 	  [ -f $$netlist ] || { echo "bist-final: missing netlist $$netlist"; exit 1; }; \
-	  echo "bist-final: $$netlist, $$(date -r $$netlist '+%Y-%m-%d %H:%M'), sha256 $$(sha256sum $$netlist | cut -c1-16)"; \
+	  echo "bist-final: $$netlist, written $$(date -r $$netlist '+%Y-%m-%d %H:%M') after commit" \
+	    "$$(git log -1 --before="$$(date -r $$netlist -Iseconds)" --format=%h), sha256 $$(sha256sum $$netlist | cut -c1-16)"; \
 	done
 	@echo "bist-final: checkout at commit $$(git rev-parse --short HEAD)"
 	@failed=0; \
