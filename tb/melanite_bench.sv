@@ -2155,10 +2155,12 @@ class melanite_bench;
   // pauses. One more single on every lane, apart in time, keeps a head in
   // every lane until the last group has gone.
   //
-  // The backlog grows by half a single a lane every group, and lane 0 starts
-  // its frames PAUSE_LEAD link cycles before the others, so its buffer holds
-  // about 11 singles more than theirs. Over PAUSE_GROUPS groups it passes
-  // 504 stored singles, a few below full, while the others stay below 500.
+  // The backlog grows by half a single a lane every group. Lanes 1 to 3
+  // start their frames PAUSE_LEAD link cycles after lane 0, still within the
+  // modules' 150 cycles from timestamp to frame, so lane 0's buffer holds a
+  // few singles more than theirs. Over PAUSE_GROUPS groups lane 0 peaks at
+  // 509 stored singles, three below full, and the others near 503, so the
+  // full compare is tested on counts just below 512.
   task pair_pause();
     longint start_cycle [4];
     int unsigned t0;
