@@ -58,7 +58,7 @@ module melanite_sram_core #(
   int lane = -1;
   int fault_kind [1:8];
   int bist_run = 0;
-  bit bist_armed = 1'b0;
+  int bist_low_cycles = 0;
   bit fault_reported = 1'b0;
 
   function automatic int kind_of(string name);
@@ -118,11 +118,15 @@ module melanite_sram_core #(
     end
   end
 
-  // Count the BIST runs. A run counts only once BIST_EN has been seen low
-  // at a clock edge, so a start state with BIST_EN high is not a run.
-  always @(posedge A_CLK) if (A_BIST_EN === 1'b0) bist_armed <= 1'b1;
+  // Count the BIST runs. A rise of BIST_EN counts only after 16 clock edges
+  // with it low, so the random start state before the first reset, in which
+  // the BIST drive flops may toggle, adds no run.
+  always @(posedge A_CLK) begin
+    if (A_BIST_EN !== 1'b0) bist_low_cycles <= 0;
+    else if (bist_low_cycles < 16) bist_low_cycles <= bist_low_cycles + 1;
+  end
 
-  always @(posedge A_BIST_EN) if (bist_armed) bist_run = bist_run + 1;
+  always @(posedge A_BIST_EN) if (bist_low_cycles >= 16) bist_run = bist_run + 1;
 
   function automatic int active_fault();
     if (A_BIST_EN !== 1'b1 || bist_run < 1 || bist_run > 8) return NO_FAULT;
