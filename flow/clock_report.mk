@@ -3,11 +3,11 @@
 # Insertion delay and skew of every clock at every corner and mode, for the
 # lane alone, the top with the lanes as timing views, and both levels flat.
 # The top's netlist and parasitics come from a sign-off run of the top,
-# like those of the flat timing, until the build writes the top's own.
+# like those of the flat timing, unless given: CLOCK_TOP_SPEF names each
+# corner's file with % for the corner.
 CLOCK_WORK := build/checks/clock_tree
-CLOCK_SIGNOFF_OUT ?= $(MELANITE_SIGNOFF_OUT)
-CLOCK_TOP_NETLIST ?= $(CLOCK_SIGNOFF_OUT)/layout/final.v
-CLOCK_TOP_SPEF_DIR ?= $(CLOCK_SIGNOFF_OUT)/parasitics
+CLOCK_TOP_NETLIST ?= $(MELANITE_SIGNOFF_OUT)/layout/final.v
+CLOCK_TOP_SPEF ?= $(MELANITE_SIGNOFF_OUT)/parasitics/%.spef
 CLOCK_LANE_NETLIST ?= $(LANE)/eco.v
 CLOCK_LANE_SPEF_DIR ?= $(LANE)/abstract
 CLOCK_MODES := func bist shift
@@ -40,10 +40,10 @@ clock-tree-report:
 	    constraints/lane/$(mode).sdc constraints/lane/boundary.sdc constraints/lane/ports.sdc, \
 	    $(CLOCK_LANE_SPEF_DIR)/lane_$(corner).spef); \
 	  $(call clock_session,top,$(mode),$(corner),$(clock_cells_$(corner)) $(clock_io_$(corner)) $(LANE)/abstract/lane_$(corner).lib, \
-	    $(CLOCK_TOP_NETLIST),constraints/melanite/$(mode).sdc,$(CLOCK_TOP_SPEF_DIR)/$(corner).spef); \
+	    $(CLOCK_TOP_NETLIST),constraints/melanite/$(mode).sdc,$(patsubst %,$(CLOCK_TOP_SPEF),$(corner))); \
 	  $(call clock_session,flat,$(mode),$(corner),$(clock_cells_$(corner)) $(clock_io_$(corner)) $(clock_sram_$(corner)), \
 	    $(CLOCK_LANE_NETLIST) $(CLOCK_TOP_NETLIST),constraints/melanite/$(mode).sdc, \
-	    $(CLOCK_TOP_SPEF_DIR)/$(corner).spef $(CLOCK_LANE_SPEF_DIR)/lane_$(corner).spef);)) \
+	    $(patsubst %,$(CLOCK_TOP_SPEF),$(corner)) $(CLOCK_LANE_SPEF_DIR)/lane_$(corner).spef);)) \
 	python3 scripts/clock_tree_summary.py --work $(CLOCK_WORK) --modes $(CLOCK_MODES) --corners $(CLOCK_CORNERS) \
 	  --report $(CLOCK_WORK)/report.txt || failed=1; \
 	[ $$failed -eq 0 ] && echo "clock-tree-report: pass, $(CLOCK_WORK)/report.txt" \
