@@ -100,3 +100,11 @@ sources.VSS = [
   ["TopMetal1", 17.88, 610.92], ["TopMetal1", 68.28, 610.92], ["TopMetal1", 118.68, 610.92], ["TopMetal1", 169.08, 610.92], ["TopMetal1", 219.48, 610.92], ["TopMetal1", 269.88, 610.92], ["TopMetal1", 320.28, 610.92], ["TopMetal1", 370.68, 610.92], ["TopMetal1", 421.08, 610.92], ["TopMetal1", 471.48, 610.92], ["TopMetal1", 521.88, 610.92], ["TopMetal1", 572.28, 610.92], ["TopMetal1", 622.68, 610.92], ["TopMetal1", 673.08, 610.92], ["TopMetal1", 723.48, 610.92], ["TopMetal1", 773.88, 610.92], ["TopMetal1", 824.28, 610.92], ["TopMetal1", 874.68, 610.92],
   ["TopMetal1", 17.88, 670.92], ["TopMetal1", 68.28, 670.92], ["TopMetal1", 118.68, 670.92], ["TopMetal1", 169.08, 670.92], ["TopMetal1", 219.48, 670.92], ["TopMetal1", 269.88, 670.92], ["TopMetal1", 320.28, 670.92], ["TopMetal1", 370.68, 670.92], ["TopMetal1", 421.08, 670.92], ["TopMetal1", 471.48, 670.92], ["TopMetal1", 521.88, 670.92], ["TopMetal1", 572.28, 670.92], ["TopMetal1", 622.68, 670.92], ["TopMetal1", 673.08, 670.92], ["TopMetal1", 723.48, 670.92], ["TopMetal1", 773.88, 670.92], ["TopMetal1", 824.28, 670.92], ["TopMetal1", 874.68, 670.92],
 ]
+
+# Planted fault of the project's own floorplan check
+[[fault]]
+name = "singles_buffer_turned"
+build = "python3 tests/faults/turn_lane_sram.py build/lane/place.def"
+command = "make -o build/lane/place.odb lane-check"
+says = "FAIL  macro_orientation"
+needs = ["build/lane/place.def", "build/lane/place.odb"]
