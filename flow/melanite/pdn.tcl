@@ -232,6 +232,8 @@ proc place_top_vias {swire x0 y0 x1 y1 along} {
 # shapes beside them on their layer.
 set strap_clearance [dbu 6.0]
 set strap_min_width [dbu 5.0]
+set strap_max_width [dbu 29.0]
+set strap_gap [dbu 6.0]
 set sources {}
 set die [$block getDieArea]
 foreach {net master u0 u1 v0} {
@@ -289,6 +291,20 @@ foreach {net master u0 u1 v0} {
     }
     set pieces [lmap piece $pieces { expr {[lindex $piece 1] - [lindex $piece 0] >= $strap_min_width ? $piece : [continue]} }]
     if {[llength $pieces] == 0} { error "pdn: no room for a strap from [$pad getName] to the $net ring" }
+
+    # Split pieces wider than the top metals' slot limit of 30 um, 6 um apart
+    set split {}
+    foreach piece $pieces {
+      lassign $piece a b
+      set count [expr {int(ceil(double($b - $a + $strap_gap) / ($strap_max_width + $strap_gap)))}]
+      set width [expr {($b - $a - ($count - 1) * $strap_gap) / $count}]
+      for {set i 0} {$i < $count} {incr i} {
+        set left [expr {$a + $i * ($width + $strap_gap)}]
+        set right [expr {$left + $width}]
+        lappend split [list [expr {(($left + 9) / 10) * 10}] [expr {($right / 10) * 10}]]
+      }
+    }
+    set pieces $split
 
     # Draw the pieces with their vias to the ring, and to the pad's rail
     # where the strap is on TopMetal2 and the rail on TopMetal1
