@@ -154,28 +154,40 @@ foreach half [list $west $east] {
   foreach part [cut_units [lsort -integer -decreasing -index 1 $half] 4] { lappend bands $part }
 }
 
-# Order a band's flops in a serpentine of 40 um rows, from south to north,
-# starting each band on its lane's side
+# Order a band's flops by clock net, so that a chain leaves each gated
+# branch only once: scan paths between two gated branches see their skew,
+# which hold repair then pads at every step. The groups follow each other
+# from south to north by their lowest flop, and inside a group the flops run
+# in a serpentine of 40 um rows, starting on the lane's side.
 set row_height [dbu 40.0]
 set lengths {}
 for {set c 0} {$c < $scan_segments} {incr c} {
   set link [expr {$c / 2}]
   set bit [expr {$c % 2}]
   set west_side [expr {$link < 2}]
-  set keyed {}
-  set first_row {}
+  set groups [dict create]
   foreach unit [lindex $bands $c] {
     lassign $unit x y members
-    set row [expr {$y / $row_height}]
-    if {$first_row eq {} || $row < $first_row} { set first_row $row }
-    lappend keyed [list $row $x $members]
+    set clock [[[lindex $members 0] findITerm CLK] getNet]
+    dict lappend groups [expr {$clock eq "NULL" ? "" : [$clock getName]}] $unit
   }
-  set keyed [lmap item $keyed {
-    lassign $item row x members
-    list $row [expr {(($row - $first_row) % 2 == 0) == $west_side ? $x : -$x}] $members
-  }]
-  set keyed [lsort -integer -index 1 $keyed]
-  set keyed [lsort -integer -increasing -index 0 $keyed]
+  set ordered_groups {}
+  dict for {clock units} $groups {
+    set lowest [tcl::mathfunc::min {*}[lmap unit $units { lindex $unit 1 }]]
+    lappend ordered_groups [list $lowest $units]
+  }
+  set keyed {}
+  foreach group [lsort -integer -index 0 $ordered_groups] {
+    set first_row [expr {[lindex $group 0] / $row_height}]
+    set group_keyed {}
+    foreach unit [lindex $group 1] {
+      lassign $unit x y members
+      set row [expr {$y / $row_height}]
+      lappend group_keyed [list $row [expr {(($row - $first_row) % 2 == 0) == $west_side ? $x : -$x}] $members]
+    }
+    set group_keyed [lsort -integer -index 1 $group_keyed]
+    lappend keyed {*}[lsort -integer -increasing -index 0 $group_keyed]
+  }
 
   # Take the output multiplexer's scan input off the lane's scan output
   set lane [$block findInst u_lane$link]
