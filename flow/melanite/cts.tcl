@@ -67,6 +67,28 @@ puts "cts: output branch buffer [get_full_name $branch] at $branch_x $branch_y"
 # insertion delay of their timing view.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60
+
+# Give every buffer of the output branch one drive strength, so that the
+# output flops and the forward cell see nearly the same insertion delay.
+# The tree builder sized its two sides differently, and the output window
+# then lost 0.07 ns on one side.
+set branch_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set pending [list [[[$block findInst [get_full_name $branch]] findITerm X] getNet]]
+set resized 0
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}} continue
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} {
+      $inst swapMaster $branch_buffer
+      incr resized
+    }
+    lappend pending [[$inst findITerm X] getNet]
+  }
+}
+puts "cts: $resized output branch buffers resized to sg13g2_buf_8"
 detailed_placement
 
 # Read the constraints again, so that the port budgets follow the tree
