@@ -141,7 +141,7 @@ $(MELANITE)/route.odb: $(MELANITE)/cts.odb FORCE
 # functional mode and then in scan shift at the slow corner, then hold alone
 # in both modes at the fast corner
 MELANITE_ECO ?=
-MELANITE_FAST_HOLD_MARGIN := 0.15
+MELANITE_FAST_HOLD_MARGIN := 0.12
 MELANITE_ECO_INPUTS := $(MELANITE)/route.odb $(MELANITE_SDC_FILES) $(MELANITE_FLOW) flow/melanite/eco.tcl \
 	$(MELANITE_SLOW_LIBS) $(MELANITE_FAST_LIBS) $(MELANITE_ECO)
 melanite-eco: $(MELANITE)/eco.odb

@@ -68,8 +68,8 @@ to_ns = 2150000
 # Core supply feeds: the joints where each core supply pad's own strap meets
 # the core ring, as the grid step lists them in supply_sources.txt. The pad
 # ring's rails are not counted on.
-sources.VDD = [["TopMetal1", 2656.04, 354.95], ["TopMetal1", 2656.04, 397.45], ["TopMetal2", 309.00, 273.40], ["TopMetal2", 745.00, 273.40], ["TopMetal2", 2053.00, 273.40], ["TopMetal2", 2489.00, 273.40], ["TopMetal1", 271.00, 354.95], ["TopMetal1", 271.00, 397.45]]
-sources.VSS = [["TopMetal1", 2640.04, 304.20], ["TopMetal2", 418.00, 289.40], ["TopMetal2", 830.50, 289.40], ["TopMetal2", 870.00, 289.40], ["TopMetal2", 2150.00, 289.40], ["TopMetal2", 2187.50, 289.40], ["TopMetal2", 2590.00, 289.40], ["TopMetal2", 2625.50, 289.40], ["TopMetal1", 287.00, 304.20]]
+sources.VDD = [["TopMetal1", 2672.36, 354.95], ["TopMetal1", 2672.36, 397.45], ["TopMetal2", 286.33, 273.40], ["TopMetal2", 310.00, 273.40], ["TopMetal2", 333.67, 273.40], ["TopMetal2", 726.33, 273.40], ["TopMetal2", 750.00, 273.40], ["TopMetal2", 773.66, 273.40], ["TopMetal2", 2046.33, 273.40], ["TopMetal2", 2070.00, 273.40], ["TopMetal2", 2093.66, 273.40], ["TopMetal2", 2486.33, 273.40], ["TopMetal2", 2510.00, 273.40], ["TopMetal2", 2533.66, 273.40], ["TopMetal1", 271.00, 354.95], ["TopMetal1", 271.00, 397.45]]
+sources.VSS = [["TopMetal1", 2656.36, 292.80], ["TopMetal1", 2656.36, 315.60], ["TopMetal2", 394.67, 289.40], ["TopMetal2", 420.00, 289.40], ["TopMetal2", 445.33, 289.40], ["TopMetal2", 833.50, 289.40], ["TopMetal2", 870.00, 289.40], ["TopMetal2", 2153.50, 289.40], ["TopMetal2", 2190.00, 289.40], ["TopMetal2", 2593.50, 289.40], ["TopMetal2", 2625.75, 289.40], ["TopMetal2", 2647.25, 289.40], ["TopMetal1", 287.00, 292.80], ["TopMetal1", 287.00, 315.60]]
 
 # Scan: the top's flops are swapped for scan flops after the floorplan and
 # stitched after global placement. The chains use existing pads.
@@ -195,6 +195,13 @@ scheme = "other"
 from = ["u_spi_slave.armed"]
 to = ["u_spi_slave.transfer_armed"]
 reason = "the armed flag changes only while spi_cs_n is high or rst_n is low, and the SPI clock does not run then, so it is still when a transfer samples it"
+
+[[crossing]]
+scheme = "other"
+from = ["link*_data"]
+to = ["u_lane*.scan_in"]
+modes = ["func", "bist"]
+reason = "the link data pads feed the lanes' scan inputs, which the lanes' first scan flops read only while scan_en is high, and the chip holds scan_en low outside test mode, as the case analysis of these modes does; in shift mode the pads are timed against clk"
 
 [[crossing]]
 scheme = "other"

@@ -9,7 +9,7 @@ source flow/lib/scan.tcl
 # core lies 60 um inside the pads, which leaves room for the core ring.
 set core_x 300.00
 set core_y 302.40
-set core_sites 4848
+set core_sites 4882
 set core_rows 492
 set die_margin 300.0
 set seal_margin 60.0
