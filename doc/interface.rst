@@ -111,72 +111,72 @@ Lead  Side   Pad cell                 Net                Dir     x (um)  y (um)
 20    west   ``sg13g2_IOPadIn``       ``link1_data[0]``  in      150.0   467.0
 21    west   ``sg13g2_IOPadVdd``      ``VDD``            power   150.0   378.0
 22    west   ``sg13g2_IOPadVss``      ``VSS``            ground  150.0   289.0
-23    south  ``sg13g2_IOPadVdd``      ``VDD``            power   309.0   150.0
-24    south  ``sg13g2_IOPadVss``      ``VSS``            ground  418.0   150.0
-25    south  ``sg13g2_IOPadIOVdd``    ``IOVDD``          power   527.0   150.0
-26    south  ``sg13g2_IOPadIOVss``    ``IOVSS``          ground  636.0   150.0
-27    south  ``sg13g2_IOPadVdd``      ``VDD``            power   745.0   150.0
-28    south  ``sg13g2_IOPadVss``      ``VSS``            ground  854.0   150.0
-29    south  ``sg13g2_IOPadIn``       ``rst_n``          in      963.0   150.0
-30    south  ``sg13g2_IOPadIn``       ``sync``           in      1072.0  150.0
-31    south  ``sg13g2_IOPadIn``       ``test_mode``      in      1181.0  150.0
-32    south  ``sg13g2_IOPadIn``       ``scan_en``        in      1290.0  150.0
-33    south  ``sg13g2_IOPadIn``       ``clk``            in      1399.0  150.0
-34    south  ``sg13g2_IOPadIn``       ``spi_sclk``       in      1508.0  150.0
-35    south  ``sg13g2_IOPadIn``       ``spi_cs_n``       in      1617.0  150.0
-36    south  ``sg13g2_IOPadIn``       ``spi_mosi``       in      1726.0  150.0
-37    south  ``sg13g2_IOPadOut30mA``  ``spi_miso``       out     1835.0  150.0
-38    south  ``sg13g2_IOPadOut30mA``  ``irq``            out     1944.0  150.0
-39    south  ``sg13g2_IOPadVdd``      ``VDD``            power   2053.0  150.0
-40    south  ``sg13g2_IOPadVss``      ``VSS``            ground  2162.0  150.0
-41    south  ``sg13g2_IOPadIOVdd``    ``IOVDD``          power   2271.0  150.0
-42    south  ``sg13g2_IOPadIOVss``    ``IOVSS``          ground  2380.0  150.0
-43    south  ``sg13g2_IOPadVdd``      ``VDD``            power   2489.0  150.0
-44    south  ``sg13g2_IOPadVss``      ``VSS``            ground  2598.0  150.0
-45    east   ``sg13g2_IOPadVss``      ``VSS``            ground  2778.0  289.0
-46    east   ``sg13g2_IOPadVdd``      ``VDD``            power   2778.0  378.0
-47    east   ``sg13g2_IOPadIn``       ``link3_data[0]``  in      2778.0  467.0
-48    east   ``sg13g2_IOPadIn``       ``link3_data[1]``  in      2778.0  556.0
-49    east   ``sg13g2_IOPadIn``       ``link3_data[2]``  in      2778.0  645.0
-50    east   ``sg13g2_IOPadIn``       ``link3_data[3]``  in      2778.0  734.0
-51    east   ``sg13g2_IOPadIn``       ``link3_clk``      in      2778.0  823.0
-52    east   ``sg13g2_IOPadIn``       ``link3_frame``    in      2778.0  912.0
-53    east   ``sg13g2_IOPadIn``       ``link3_data[4]``  in      2778.0  1001.0
-54    east   ``sg13g2_IOPadIn``       ``link3_data[5]``  in      2778.0  1090.0
-55    east   ``sg13g2_IOPadIn``       ``link3_data[6]``  in      2778.0  1179.0
-56    east   ``sg13g2_IOPadIn``       ``link3_data[7]``  in      2778.0  1268.0
-57    east   ``sg13g2_IOPadIn``       ``link2_data[0]``  in      2778.0  1357.0
-58    east   ``sg13g2_IOPadIn``       ``link2_data[1]``  in      2778.0  1446.0
-59    east   ``sg13g2_IOPadIn``       ``link2_data[2]``  in      2778.0  1535.0
-60    east   ``sg13g2_IOPadIn``       ``link2_data[3]``  in      2778.0  1624.0
-61    east   ``sg13g2_IOPadIn``       ``link2_clk``      in      2778.0  1713.0
-62    east   ``sg13g2_IOPadIn``       ``link2_frame``    in      2778.0  1802.0
-63    east   ``sg13g2_IOPadIn``       ``link2_data[4]``  in      2778.0  1891.0
-64    east   ``sg13g2_IOPadIn``       ``link2_data[5]``  in      2778.0  1980.0
-65    east   ``sg13g2_IOPadIn``       ``link2_data[6]``  in      2778.0  2069.0
-66    east   ``sg13g2_IOPadIn``       ``link2_data[7]``  in      2778.0  2158.0
-67    north  ``sg13g2_IOPadIOVdd``    ``IOVDD``          power   2598.0  2313.0
-68    north  ``sg13g2_IOPadIOVss``    ``IOVSS``          ground  2489.0  2313.0
-69    north  ``sg13g2_IOPadOut30mA``  ``out_data[15]``   out     2380.0  2313.0
-70    north  ``sg13g2_IOPadOut30mA``  ``out_data[14]``   out     2271.0  2313.0
-71    north  ``sg13g2_IOPadOut30mA``  ``out_data[13]``   out     2162.0  2313.0
-72    north  ``sg13g2_IOPadOut30mA``  ``out_data[12]``   out     2053.0  2313.0
-73    north  ``sg13g2_IOPadOut30mA``  ``out_data[11]``   out     1944.0  2313.0
-74    north  ``sg13g2_IOPadOut30mA``  ``out_data[10]``   out     1835.0  2313.0
-75    north  ``sg13g2_IOPadOut30mA``  ``out_data[9]``    out     1726.0  2313.0
-76    north  ``sg13g2_IOPadOut30mA``  ``out_data[8]``    out     1617.0  2313.0
-77    north  ``sg13g2_IOPadOut30mA``  ``out_frame``      out     1508.0  2313.0
-78    north  ``sg13g2_IOPadOut30mA``  ``out_clk``        out     1399.0  2313.0
-79    north  ``sg13g2_IOPadOut30mA``  ``out_data[7]``    out     1290.0  2313.0
-80    north  ``sg13g2_IOPadOut30mA``  ``out_data[6]``    out     1181.0  2313.0
-81    north  ``sg13g2_IOPadOut30mA``  ``out_data[5]``    out     1072.0  2313.0
-82    north  ``sg13g2_IOPadOut30mA``  ``out_data[4]``    out     963.0   2313.0
-83    north  ``sg13g2_IOPadOut30mA``  ``out_data[3]``    out     854.0   2313.0
-84    north  ``sg13g2_IOPadOut30mA``  ``out_data[2]``    out     745.0   2313.0
-85    north  ``sg13g2_IOPadOut30mA``  ``out_data[1]``    out     636.0   2313.0
-86    north  ``sg13g2_IOPadOut30mA``  ``out_data[0]``    out     527.0   2313.0
-87    north  ``sg13g2_IOPadIOVss``    ``IOVSS``          ground  418.0   2313.0
-88    north  ``sg13g2_IOPadIOVdd``    ``IOVDD``          power   309.0   2313.0
+23    south  ``sg13g2_IOPadVdd``      ``VDD``            power   310.0   150.0
+24    south  ``sg13g2_IOPadVss``      ``VSS``            ground  420.0   150.0
+25    south  ``sg13g2_IOPadIOVdd``    ``IOVDD``          power   530.0   150.0
+26    south  ``sg13g2_IOPadIOVss``    ``IOVSS``          ground  640.0   150.0
+27    south  ``sg13g2_IOPadVdd``      ``VDD``            power   750.0   150.0
+28    south  ``sg13g2_IOPadVss``      ``VSS``            ground  860.0   150.0
+29    south  ``sg13g2_IOPadIn``       ``rst_n``          in      970.0   150.0
+30    south  ``sg13g2_IOPadIn``       ``sync``           in      1080.0  150.0
+31    south  ``sg13g2_IOPadIn``       ``test_mode``      in      1190.0  150.0
+32    south  ``sg13g2_IOPadIn``       ``scan_en``        in      1300.0  150.0
+33    south  ``sg13g2_IOPadIn``       ``clk``            in      1410.0  150.0
+34    south  ``sg13g2_IOPadIn``       ``spi_sclk``       in      1520.0  150.0
+35    south  ``sg13g2_IOPadIn``       ``spi_cs_n``       in      1630.0  150.0
+36    south  ``sg13g2_IOPadIn``       ``spi_mosi``       in      1740.0  150.0
+37    south  ``sg13g2_IOPadOut30mA``  ``spi_miso``       out     1850.0  150.0
+38    south  ``sg13g2_IOPadOut30mA``  ``irq``            out     1960.0  150.0
+39    south  ``sg13g2_IOPadVdd``      ``VDD``            power   2070.0  150.0
+40    south  ``sg13g2_IOPadVss``      ``VSS``            ground  2180.0  150.0
+41    south  ``sg13g2_IOPadIOVdd``    ``IOVDD``          power   2290.0  150.0
+42    south  ``sg13g2_IOPadIOVss``    ``IOVSS``          ground  2400.0  150.0
+43    south  ``sg13g2_IOPadVdd``      ``VDD``            power   2510.0  150.0
+44    south  ``sg13g2_IOPadVss``      ``VSS``            ground  2620.0  150.0
+45    east   ``sg13g2_IOPadVss``      ``VSS``            ground  2794.0  289.0
+46    east   ``sg13g2_IOPadVdd``      ``VDD``            power   2794.0  378.0
+47    east   ``sg13g2_IOPadIn``       ``link3_data[0]``  in      2794.0  467.0
+48    east   ``sg13g2_IOPadIn``       ``link3_data[1]``  in      2794.0  556.0
+49    east   ``sg13g2_IOPadIn``       ``link3_data[2]``  in      2794.0  645.0
+50    east   ``sg13g2_IOPadIn``       ``link3_data[3]``  in      2794.0  734.0
+51    east   ``sg13g2_IOPadIn``       ``link3_clk``      in      2794.0  823.0
+52    east   ``sg13g2_IOPadIn``       ``link3_frame``    in      2794.0  912.0
+53    east   ``sg13g2_IOPadIn``       ``link3_data[4]``  in      2794.0  1001.0
+54    east   ``sg13g2_IOPadIn``       ``link3_data[5]``  in      2794.0  1090.0
+55    east   ``sg13g2_IOPadIn``       ``link3_data[6]``  in      2794.0  1179.0
+56    east   ``sg13g2_IOPadIn``       ``link3_data[7]``  in      2794.0  1268.0
+57    east   ``sg13g2_IOPadIn``       ``link2_data[0]``  in      2794.0  1357.0
+58    east   ``sg13g2_IOPadIn``       ``link2_data[1]``  in      2794.0  1446.0
+59    east   ``sg13g2_IOPadIn``       ``link2_data[2]``  in      2794.0  1535.0
+60    east   ``sg13g2_IOPadIn``       ``link2_data[3]``  in      2794.0  1624.0
+61    east   ``sg13g2_IOPadIn``       ``link2_clk``      in      2794.0  1713.0
+62    east   ``sg13g2_IOPadIn``       ``link2_frame``    in      2794.0  1802.0
+63    east   ``sg13g2_IOPadIn``       ``link2_data[4]``  in      2794.0  1891.0
+64    east   ``sg13g2_IOPadIn``       ``link2_data[5]``  in      2794.0  1980.0
+65    east   ``sg13g2_IOPadIn``       ``link2_data[6]``  in      2794.0  2069.0
+66    east   ``sg13g2_IOPadIn``       ``link2_data[7]``  in      2794.0  2158.0
+67    north  ``sg13g2_IOPadIOVdd``    ``IOVDD``          power   2620.0  2313.0
+68    north  ``sg13g2_IOPadIOVss``    ``IOVSS``          ground  2510.0  2313.0
+69    north  ``sg13g2_IOPadOut30mA``  ``out_data[15]``   out     2400.0  2313.0
+70    north  ``sg13g2_IOPadOut30mA``  ``out_data[14]``   out     2290.0  2313.0
+71    north  ``sg13g2_IOPadOut30mA``  ``out_data[13]``   out     2180.0  2313.0
+72    north  ``sg13g2_IOPadOut30mA``  ``out_data[12]``   out     2070.0  2313.0
+73    north  ``sg13g2_IOPadOut30mA``  ``out_data[11]``   out     1960.0  2313.0
+74    north  ``sg13g2_IOPadOut30mA``  ``out_data[10]``   out     1850.0  2313.0
+75    north  ``sg13g2_IOPadOut30mA``  ``out_data[9]``    out     1740.0  2313.0
+76    north  ``sg13g2_IOPadOut30mA``  ``out_data[8]``    out     1630.0  2313.0
+77    north  ``sg13g2_IOPadOut30mA``  ``out_frame``      out     1520.0  2313.0
+78    north  ``sg13g2_IOPadOut30mA``  ``out_clk``        out     1410.0  2313.0
+79    north  ``sg13g2_IOPadOut30mA``  ``out_data[7]``    out     1300.0  2313.0
+80    north  ``sg13g2_IOPadOut30mA``  ``out_data[6]``    out     1190.0  2313.0
+81    north  ``sg13g2_IOPadOut30mA``  ``out_data[5]``    out     1080.0  2313.0
+82    north  ``sg13g2_IOPadOut30mA``  ``out_data[4]``    out     970.0   2313.0
+83    north  ``sg13g2_IOPadOut30mA``  ``out_data[3]``    out     860.0   2313.0
+84    north  ``sg13g2_IOPadOut30mA``  ``out_data[2]``    out     750.0   2313.0
+85    north  ``sg13g2_IOPadOut30mA``  ``out_data[1]``    out     640.0   2313.0
+86    north  ``sg13g2_IOPadOut30mA``  ``out_data[0]``    out     530.0   2313.0
+87    north  ``sg13g2_IOPadIOVss``    ``IOVSS``          ground  420.0   2313.0
+88    north  ``sg13g2_IOPadIOVdd``    ``IOVDD``          power   310.0   2313.0
 ====  =====  =======================  =================  ======  ======  ======
 
 .. pad table end
