@@ -49,21 +49,24 @@ report = "build/signoff/lane/report.json"
 # SRAMs inside the lanes
 [[macro]]
 name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+model = "tb/melanite_sram_model.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = "tb/melanite_sram_model.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = "tb/melanite_sram_model.sv"
 
-# Power from the workload with SPI at its signed-off 100 ns, which loads
-# the memories over about 2 ms and needs a longer watchdog. The window is
-# the first case's sustained traffic on all four links, after the loads.
+# Power from the sustained workload with SPI at its specified 100 ns. The
+# window is the first case's traffic on all four links after the loads, as
+# the bench prints it.
 [power]
 mode = "func"
-workload = "+test=workload +spi_ns=100 +spi_bulk_ns=100 +limit_us=4000"
-from_ns = 2060000
-to_ns = 2150000
+workload = "+test=workload"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
 
 # Core supply feeds: the joints where each core supply pad's own strap meets
 # the core ring, as the grid step lists them in supply_sources.txt. The pad
@@ -258,3 +261,10 @@ command = "make clock-tree-report CLOCK_TOP_NETLIST=build/views/melanite/melanit
 says = "drivers without parasitics"
 needs = ["build/lane/eco.v", "build/lane/abstract/lane_slow_1p08V_125C.spef", "build/lane/abstract/lane_typ_1p20V_25C.spef", "build/lane/abstract/lane_fast_1p32V_m40C.spef", "build/lane/abstract/lane_slow_1p08V_125C.lib", "build/lane/abstract/lane_typ_1p20V_25C.lib", "build/lane/abstract/lane_fast_1p32V_m40C.lib", "build/views/melanite/melanite.v", "build/views/melanite/melanite_slow_1p08V_125C.spef", "build/views/melanite/melanite_typ_1p20V_25C.spef", "build/views/melanite/melanite_fast_1p32V_m40C.spef"]
 release = true
+
+[[fault]]
+name = "bist_write_pin_cut"
+build = "python3 -c \"p = 'build/lane/abstract/lane.v'; s = open(p).read(); i = s.index('.A_BIST_WEN(', s.index('RM_IHPSG13_1P_256x48_c2_bm_bist ')); k = s.index(')', i); open(p, 'w').write(s[:i] + '.A_BIST_WEN(1' + chr(39) + 'b0' + s[k:])\""
+command = "make bist-final THREADS=1"
+says = "bist-final: FAIL"
+needs = ["build/melanite/eco.v", "build/lane/abstract/lane.v"]
