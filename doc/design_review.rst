@@ -194,3 +194,69 @@ Second review
      - ``ev_stamp`` and ``ev_epoch`` are lane ports captured with
        ``ev_valid``.
      - ``melanite`` ``+test=sync``: events entering 5 cycles before and after the edge are dropped as old epoch; ``lane`` ``+test=random`` checks the stamp and epoch carried with each single
+
+Closure review
+--------------
+
+A reading of the first whole sign-off runs and the layout found the cases
+below. Each was fixed at its cause, and the requirements stayed as they
+are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The scan stitch threaded each chain from the link data pad through
+       top flops into the lane's ``scan_in``, so the final netlist differed
+       from the RTL at the eight lane pins and equivalence stayed open.
+     - medium
+     - Chains run in the RTL's order: pad, lane half chain, top segment,
+       output multiplexer, pad flop. Segments are ordered by clock net.
+     - Sign-off ``equiv`` and ``rtl`` (run ``closure-chains-1``); the scan
+       shift check and the floorplan check's chain trace
+   * - C2
+     - No run met a failing memory, so nothing showed that a BIST fail bit
+       can rise, and mutants on the BIST read and clock pins survived.
+     - medium
+     - Memory fault injection in the chip bench (stuck-at data bit, address
+       and write faults) for one macro by plusarg, at RTL and on netlists.
+     - ``melanite`` BIST fault runs, each of the three memory types in a
+       different lane; ``make bist-final``
+   * - C3
+     - The top's grid had no Metal5, against the specification's grid on
+       Metal5, TopMetal1 and TopMetal2.
+     - low
+     - Metal5 straps over every eighth rail of each net, joined by the
+       rails' own stacked vias to TopMetal1.
+     - Sign-off ``grid``, ``ir``, ``routing`` and ``drc``
+   * - C4
+     - The drop analysis fed the ring at points facing each supply pad,
+       but no pad had metal of its own into the ring: the south pads
+       reached it only through the pad ring's rails.
+     - medium
+     - Straps from each of the 12 core supply pads to the core ring, inside
+       the pad's outline; the drop analysis's sources are the joints.
+     - The floorplan check's supply trace (seen to fail on a pad left
+       unjoined); sign-off ``ir``
+   * - C5
+     - Most chip bench runs clocked SPI at 50 to 100 MHz, outside the
+       specified 10 MHz, although the SPI crossing relies on a slow SPI.
+     - medium
+     - Every run clocks SPI at 10 MHz and loads only the memory entries that
+       its case uses.
+     - Every ``melanite`` bench run
+   * - C6
+     - After the chain order changed, hold at the fast corner failed by
+       0.064 ns on scan paths between gated clock branches, which the ECO's
+       slow-corner sessions never timed.
+     - medium
+     - Two more ECO sessions repair hold with the fast views; chain segments
+       keep each gated branch together; the output branch's buffers share
+       one drive strength.
+     - Sign-off ``slack`` in every mode and corner; ``make melanite-flat-timing``
