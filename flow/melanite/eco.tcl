@@ -41,8 +41,26 @@ global_route -start_incremental
 # timer's clock latencies unchanged, and on the scan paths between the pair
 # FIFO's gated clock branches, about 1.2 ns from the clock pad, the
 # variation takes 0.12 ns of hold.
-set hold_margin [expr {[info exists ::env(FLOW_HOLD_MARGIN)] ? $::env(FLOW_HOLD_MARGIN) : 0.03}]
+set hold_margin [expr {[info exists ::env(FLOW_HOLD_ONLY)] ? $::env(FLOW_HOLD_MARGIN) : 0.03}]
 if {![info exists ::env(FLOW_HOLD_ONLY)]} {
+  # Take out the edge buffers that the routing step's repair strung along
+  # paths with under 0.4 ns of slack. They meet no limit of their own, and
+  # on the window's compare chain, one after each of its 17 stages, they
+  # cost about 0.17 ns each, which flat timing across the levels missed by.
+  set edge_buffers {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.4] {
+    foreach point [$path points] {
+      set inst [[$point pin] instance]
+      if {$inst ne "NULL" && [string match load_slew* [get_full_name $inst]]} {
+        lappend edge_buffers [get_full_name $inst]
+      }
+    }
+  }
+  set edge_buffers [lsort -unique $edge_buffers]
+  if {[llength $edge_buffers]} {
+    remove_buffers {*}$edge_buffers
+    puts "eco: removed [llength $edge_buffers] edge buffers from paths under 0.4 ns of slack"
+  }
   repair_timing -setup -skip_pin_swap -setup_margin 0.1
 }
 repair_timing -hold -hold_margin $hold_margin
