@@ -430,16 +430,16 @@ Floorplan
 
 The floorplan follows the data flow from the west and east links to the
 center and out at the north. The figures are those of run
-``melanite-first-pass-4``.
+``closure-timing-6``.
 
 ================================  ==============================================================
 Item                              Value
 ================================  ==============================================================
-die                               2,928 x 2,463 um
-core                              2,327.04 x 1,859.76 um, lower left corner at (300.00, 302.40)
+die                               2,944 x 2,463 um (7,251,072 um2)
+core                              2,343.36 x 1,859.76 um, lower left corner at (300.00, 302.40)
 pad ring                          60 um inside the die edge, so the seal ring fits outside it
-core utilization                  52% planned, 55.0% routed, counting every standard cell and the
-                                  twelve SRAMs over the core
+core utilization                  52% planned, 51.7% placed, 54.7% routed, counting every
+                                  standard cell and the twelve SRAMs over the core
 lane                              883.68 x 699.30 um, 72% full (its SRAMs set the outline)
 south band                        350 um high, the keep-out at its west end
 keep-out                          300 x 300 um at the southwest core corner
@@ -449,7 +449,8 @@ gap between lanes in a column     30 um
 
 The core was widened from the plan's 2,050 um, which would have held the
 cells at 55% before the clock tree and repair, so the center column is about
-420 um wide. Lanes 0 and 1 stand in the west column in orientation N, lane 1
+435 um wide. The last 34 sites were added when the routed layout reached
+55.1% with its repairs. Lanes 0 and 1 stand in the west column in orientation N, lane 1
 lower, and lanes 2 and 3 in the east column mirrored about the vertical axis,
 so the event pins face the link pads and the single and control pins face the
 center. The lower lanes stand on the south band, which leaves a channel
@@ -474,28 +475,37 @@ Power grid
 
 Standard-cell rails are on Metal1. Inside each lane, Metal5 straps cross the
 SRAM supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``, upright on Metal4) and
-TopMetal1 straps are the lane's supply pins. The top has TopMetal1 straps
-(4 um wide, 40 um pitch) over its rows and TopMetal2 straps (8 um wide,
-60 um pitch) across the whole core, joined to the lanes' TopMetal1 pins, and
-a core ring on TopMetal1 and TopMetal2 (10 um wide, 6 um apart) fed by the
-core supply pads. Metal5 carries the grid inside the lanes only, because
-Metal5 straps at the top blocked the stacked vias from the rails to
-TopMetal1 and left rows unfed. TopMetal2 lines wider than 5 um keep 5 um
-from each other wherever they run side by side for over 50 um. The 3% static
-IR drop is shared as 1% inside a lane and 2% at the top.
+TopMetal1 straps are the lane's supply pins. The top has Metal5 straps
+(1.8 um wide) over every eighth rail of each net, TopMetal1 straps (4 um
+wide, 40 um pitch) over its rows and TopMetal2 straps (8 um wide, 60 um
+pitch) across the whole core, joined to the lanes' TopMetal1 pins, and a
+core ring on TopMetal1 and TopMetal2 (10 um wide, 6 um apart). Each Metal5
+strap lies on a rail of its own net, where the rail's stacked vias to
+TopMetal1 join it, so the other net's stacks pass beside it.
+
+Each of the 12 core supply pads joins the ring through straps of its own,
+drawn straight inward inside the pad's outline: a VDD pad from its
+TopMetal2 tab, a VSS pad from its TopMetal1 rail, each crossing the other
+net's ring on the other top layer. The pad ring's rails are not counted on
+to carry core current. Straps are split into pieces of at most 29 um, under
+the top metals' 30 um slot rule. TopMetal2 lines wider than 5 um keep 5 um
+from each other wherever they run side by side for over 50 um. The 3%
+static IR drop is shared as 1% inside a lane and 2% at the top.
 
 Clock trees
 -----------
 
-The top's ``clk`` tree balances its own 5,407 sinks against the four lane
-clock pins, using the lane's insertion delay from its slow timing view
-(1.19 ns). The sign-off run ``melanite-final-1`` reads a latency of
-2.60 ns at the slow corner, a skew of 0.399 ns, a port register skew of
-0.217 ns and a clock-pin slew of 58 ps at the typical corner. Every clock net keeps the kit's fanout limit of 8.
+The top's ``clk`` tree balances its own sinks against the four lane clock
+pins, using the lane's insertion delay from its slow timing view. Every
+clock net keeps the kit's fanout limit of 8. The insertion delays and skews
+at every corner and mode, for each level and flat across them, are written
+by ``make clock-tree-report``; ``runs/melanite/clock_tree.txt`` holds an
+excerpt.
 
 The output flops (``sg13g2_sdfrbpq_2``) and the ``out_clk`` forward cell hang
 on one branch of their own at the middle of the north pads, and each output
-pad is driven through one ``sg13g2_buf_8``. The link clocks and ``spi_sclk``
+pad is driven through one ``sg13g2_buf_8``. Every buffer of that branch is
+``sg13g2_buf_8``, so both sides of the branch see nearly the same delay. The link clocks and ``spi_sclk``
 reach their flops through the test clock multiplexers with local trees.
 ``scan_en`` has its own buffer tree.
 
@@ -530,15 +540,18 @@ the map and calibration contents undefined, so software reloads them.
 Scan
 ----
 
-Eight chains, balanced within 5%. Chain c runs through one eighth of the top's
-flops, chosen by location, then through half c%2 of lane c/2. The two lane
-chains are lane ports. In test mode chain c enters on ``link{c/2}_data[c%2]``
-and leaves on ``out_data[c]``. ``scan_en`` acts only while ``test_mode`` is 1
-and has its own buffer tree. No chain ends on the first stage of a
-synchronizer.
+Eight chains, balanced within 5%. In test mode chain c enters on
+``link{c/2}_data[c%2]`` straight into half c%2 of lane c/2 (the lane's
+``scan_in`` port), leaves the lane on its ``scan_out``, runs through one
+eighth of the top's flops toward the north pads, and ends in the
+``out_data[c]`` pad flop, which test mode loads from the last top flop.
+``scan_en`` acts only while ``test_mode`` is 1 and has its own buffer tree.
+No chain ends on the first stage of a synchronizer.
 
-Scan flops are swapped in after the floorplan and stitched by location after
-the first global placement.
+Scan flops are swapped in after the floorplan and stitched after the first
+global placement. A segment's flops are grouped by clock net, so that a
+chain leaves each gated clock branch once, and each group runs as a
+serpentine from south to north.
 
 RTL freeze
 ----------
