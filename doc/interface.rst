@@ -397,7 +397,7 @@ expected one at least once. The memory numbers are 0 for the crystal map,
 A run takes 10,260 core cycles, which ``BIST_CYCLES`` then reads: 10 x 1024
 March operations, one cycle of mode entry, 16 cycles of drain, one cycle of
 exit, one result cycle and the cycle that accepts the start. At 100 MHz that
-is 102.6 us. In sign-off run ``melanite-final-1`` the chip testbench read
+is 102.6 us. In sign-off run ``closure-signoff-1`` the chip testbench read
 10,260 from ``BIST_CYCLES`` and measured 10,266 core cycles from the last
 rising edge of ``spi_sclk`` in the start write to ``irq`` (figure
 ``bench_bist_cycles``). The difference is the SPI crossing and the interrupt

@@ -70,6 +70,27 @@ die (um)                               2,928 x 2,463    2,928 x 2,463    2,944 x
 die area (um2), goal 7,260,000         7,211,664        7,211,664        7,251,072
 =====================================  ===============  ===============  ===============
 
-Run ``closure-timing-6`` is the layout that the closure's sign-off runs
-start from. The decks, power and drop were not part of these runs; they are
-in ``runs/closure-grid.rst``.
+Flat timing
+-----------
+
+On the layout of run 6, flat timing across the levels (``make
+melanite-flat-timing`` on that layout's sign-off extraction) read::
+
+    flat: func slow_1p08V_125C setup WNS -0.027 ns, TNS -0.050 ns, hold 0.154 ns
+    u_coinc_window.u_pick_gate.u_cell/GATE (sg13g2_slgcp_1)   11.621   11.648   -0.027 (VIOLATED)
+
+The path runs from ``u_coinc_window.lower_bound[1]`` through the window's
+20-bit compare chain into the pick clock gate. The routing step's repair had
+put an edge buffer after each of the chain's 17 ``a221oi`` stages, about
+0.17 ns each, for edges over and into the lanes rather than for any limit.
+The top alone read the path at +0.154 ns, and flat timing, with the lanes'
+netlists, 0.18 ns later. The functional ECO session now removes the edge
+buffers on paths with under 0.4 ns of slack (47 of them) before its setup
+repair. Run ``closure-timing-7`` passes sign-off slack (+0.146 ns setup,
++0.078 ns hold) and the electrical checks, and flat timing passes in every
+mode and corner with +0.041 ns of setup at the slow corner and +0.054 ns of
+hold at the fast corner (``runs/melanite/closure-flat-timing.txt``).
+
+Run ``closure-timing-7`` is the layout of the closure's sign-off runs. The
+decks, power and drop were not part of these timing runs; they are in
+``runs/closure-grid.rst`` and ``runs/release-1.0.rst``.

@@ -16,3 +16,18 @@ melanite-round-3,melanite,eco,0.018,0.000,0.057,0,,,"pair assembled one cycle af
 fill-1,lane,gds,0.990,0.000,0.052,,0,137325,"SIGNOFF PASS on the filled GDS (30 passed): Metal1 to Metal5 fill outside the SRAMs, Activ and GatPoly outside cells; figures recorded again for power_mw (3.109 against 2.681 mW, random event stream workload)"
 fill-2,melanite,gds,,,,,0,,"own fill in the lanes and the top in place of the kit's filler; DRC alone passes all 863 rules (before: AFil.g, GFil.g, M2.j and M2Fil.h to M5Fil.h with 35 markers); Activ 38.22%, GatPoly 16.06%, Metal2 42.53%"
 melanite-final-1,melanite,eco,0.018,0.000,0.057,0,0,652970,"whole chip sign-off with --record on the filled GDS: 27 passed (DRC 863 rules, LVS, slack in all modes and corners, gatesim, coverage, levels), open mutants 76.7%, equiv and rtl on the rewired lane scan inputs; record failed only on its now removed pending row; IR 0.32%, power 70.3 mW"
+closure-chains-1,melanite,eco,,,,,,,"chains in the RTL's order (pad, lane half chain, top segment, output multiplexer); equiv and rtl pass at all 824 macro inputs and 5,461 registers; decks and slack not run"
+closure-timing-1,melanite,eco,0.083,0.000,-0.064,0,,665260,"after the chain order and the supply-pad straps: hold misses at the fast corner on pair FIFO scan paths between gated branches (17 endpoints); DRC read Slt.c.TM1 and Slt.c.TM2 on the pad straps"
+closure-timing-2,melanite,eco,0.083,0.000,-0.007,0,,,"fast-corner hold sessions at a 0.06 ns margin: 410 + 44 hold buffers, 2 endpoints still miss"
+closure-timing-3,melanite,eco,0.083,0.000,-0.007,0,,,"margin 0.09 ns: 424 + 38 hold buffers, the same path misses; the flow's timer reads it at +0.108 ns without the 5% on-chip variation"
+closure-timing-4,melanite,eco,0.080,0.000,0.020,0,,684970,"margin 0.15 ns: slack passes with 1,932 + 190 hold buffers, routed utilization 55.6% over the floorplan check's 52% +- 3"
+closure-timing-5,melanite,eco,-0.053,-0.198,0.076,0,,,"slot-split straps and margin 0.12 ns: the output branch's two sides sized buf_4 and buf_8, output setup misses on out_data[8]"
+closure-timing-6,melanite,eco,0.147,0.000,0.081,0,,667410,"segments grouped by clock net, output branch all buf_8, core widened by 34 sites: slack, electrical and routing pass, utilization 54.8%; flat timing then read -0.027 ns on the window compare chain"
+closure-timing-7,melanite,eco,0.146,0.000,0.078,0,0,665800,"edge buffers removed from paths under 0.4 ns: flat timing passes in every mode and corner (+0.041 ns setup, +0.054 ns hold)"
+closure-grid-1,melanite,eco,,,,,,,"Metal5 straps removed from the same layout: IR 0.470% VDD, 0.436% VSS at 70.35 mW"
+closure-grid-2,melanite,eco,,,,,,,"with the Metal5 straps: IR 0.469% VDD, 0.425% VSS at 70.58 mW; 30 supply joints as sources"
+closure-signoff-1,lane,gds,0.990,0.000,0.052,,0,137325,"make signoff in a clean checkout at b493b8a: SIGNOFF PASS (32 checks)"
+closure-signoff-1,melanite,gds,0.146,0.000,0.078,0,0,665800,"make signoff in a clean checkout at b493b8a: 31 checks pass, SIGNOFF FAIL on the record check alone (wire length +6%, excepted endpoints, two new figures); the project's 9 checks pass"
+closure-record-1,melanite,gds,,,,,,,"--record --only bench,routing,exceptions and then size,placement,macros,parasitics,slack,power,ir,constrained,clocks on the same build"
+release-1.0,lane,gds,0.990,0.000,0.052,,0,137325,"signoff run --release: SIGNOFF PASS (32 checks)"
+release-1.0,melanite,gds,0.146,0.000,0.078,0,0,665800,"signoff run --release on the build of closure-signoff-1 with the recorded figures: SIGNOFF PASS (32 checks; DRC without the kit's extra rules at a release of over 10,000 cells)"
