@@ -55,7 +55,13 @@ assertion; every chip bench run asserts that ``out_data`` and ``out_frame``
 change only within 1.0 ns after a rising edge of ``out_clk``, as the
 constraints' comment above the paths says.
 
-Not run in this record: a second ``make signoff`` from a clean checkout
-after the figures were recorded. The release runs used the build of
-``closure-signoff-1``, and the commits after b493b8a change only documents,
-records and ``runs/signoff.csv``.
+Second clean run
+----------------
+
+``make signoff`` then ran again in a new clean clone at commit b090f8f, with
+the recorded figures, as run ``closure-signoff-2``. Both levels ended
+SIGNOFF PASS (lane 32 checks, chip 32 checks with the record check and the
+8 planted faults), and the project's 8 checks passed, in 47 minutes. Every
+figure compared between the two builds was equal (setup +0.145937 ns, hold
++0.077884 ns, power 70.577 mW, drop 0.469%, cell area 665,800 um2, wire
+length 2,510,759 um), so the flow rebuilds the layout exactly.

@@ -31,3 +31,5 @@ closure-signoff-1,melanite,gds,0.146,0.000,0.078,0,0,665800,"make signoff in a c
 closure-record-1,melanite,gds,,,,,,,"--record --only bench,routing,exceptions and then size,placement,macros,parasitics,slack,power,ir,constrained,clocks on the same build"
 release-1.0,lane,gds,0.990,0.000,0.052,,0,137325,"signoff run --release: SIGNOFF PASS (32 checks)"
 release-1.0,melanite,gds,0.146,0.000,0.078,0,0,665800,"signoff run --release on the build of closure-signoff-1 with the recorded figures: SIGNOFF PASS (32 checks; DRC without the kit's extra rules at a release of over 10,000 cells)"
+closure-signoff-2,lane,gds,0.990,0.000,0.052,,0,137325,"make signoff in a new clean checkout at b090f8f: SIGNOFF PASS (32 checks)"
+closure-signoff-2,melanite,gds,0.146,0.000,0.078,0,0,665800,"make signoff in a new clean checkout at b090f8f with the recorded figures: SIGNOFF PASS (32 checks), the project's 8 checks pass, every figure equal to closure-signoff-1"

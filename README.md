@@ -29,7 +29,10 @@ passed 31 checks and failed only its record check, because the closure had
 moved the wire length and two figures were new. The figures were recorded
 from that build (`closure-record-1`), and the release runs
 `signoff run --release` on the same build then ended SIGNOFF PASS at the
-lane and at the chip (run `release-1.0`). `signoff/pending` is empty.
+lane and at the chip (run `release-1.0`). A second `make signoff` in a new
+clean checkout at commit b090f8f ended SIGNOFF PASS at both levels with
+every project check passing and the same figures (run `closure-signoff-2`).
+`signoff/pending` is empty.
 
 The RTL is frozen at commit 8f3b237. From there on an RTL change needs a
 reason from a report, a review or a failing test.
@@ -118,8 +121,8 @@ equivalence tools, their versions and the step each one runs are listed in
 | `make melanite-flat-timing`, `make clock-tree-report` | flat timing and clock trees across the levels |
 
 `.ci/run` installs what the checks use and calls `make ci`, which ends with a
-line giving the number of passed and failed checks (14.5 minutes in a clean
-checkout here).
+line giving the number of passed and failed checks (11 to 15 minutes in a
+clean checkout here).
 
 ## Documents
 
