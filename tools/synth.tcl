@@ -18,6 +18,9 @@ set_design_rules -same_polarity
 set_reset_inputs $::env(SYNTH_RESET)
 
 # Read the design and its constraints
+foreach define [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : {}}] {
+  read_rtl -define $define
+}
 read_rtl -top $top {*}$::env(SYNTH_RTL)
 foreach sdc $::env(SYNTH_SDC) { read_sdc -read_dir $::env(SYNTH_SDC_DIR) $sdc }
 

@@ -1,7 +1,7 @@
 # Tool commands of the make flow
 
-# Synthesis: $(call synthesize,TOP,RESET,RTL,SDC,NETLIST,STAGES,LOG)
-synthesize = SYNTH_TOP='$(1)' SYNTH_RESET='$(2)' SYNTH_RTL='$(3)' SYNTH_SDC='$(4)' SYNTH_OUT='$(5)' SYNTH_STAGES='$(6)' \
+# Synthesis: $(call synthesize,TOP,RESET,RTL,SDC,NETLIST,STAGES,LOG,DEFINES)
+synthesize = SYNTH_TOP='$(1)' SYNTH_DEFINES='$(8)' SYNTH_RESET='$(2)' SYNTH_RTL='$(3)' SYNTH_SDC='$(4)' SYNTH_OUT='$(5)' SYNTH_STAGES='$(6)' \
 	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_LEFS='$(SYNTH_LEFS)' SYNTH_DONT_USE='$(DONT_USE)' \
 	SYNTH_THREADS=$(THREADS) SYNTH_SDC_DIR='$(SDC_HELPER_DIR)' \
 	gatesyn tools/synth.tcl > $(7) 2>&1
@@ -10,8 +10,8 @@ synthesize = SYNTH_TOP='$(1)' SYNTH_RESET='$(2)' SYNTH_RTL='$(3)' SYNTH_SDC='$(4
 count_cells = awk -f tools/cell_counts.awk $(1) > $(2)
 
 # Reference of the RTL for the equivalence check, without the outputs that
-# the netlist doesn't compare: $(call equivalence_reference,TOP,RTL,REFERENCE,LOG,REMOVED)
-equivalence_reference = gatesyn ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --remove-port ,$(5)) \
+# the netlist doesn't compare: $(call equivalence_reference,TOP,RTL,REFERENCE,LOG,REMOVED,DEFINES)
+equivalence_reference = gatesyn ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --remove-port ,$(5)) $(addprefix -D ,$(6)) \
 	--findings $(3).findings -o $(3) $(2) > $(4) 2>&1
 
 # Copy of a netlist without the outputs that the check doesn't compare:
