@@ -28,6 +28,7 @@
     "rtl/top/spi_slave.sv",
     "rtl/top/reg_counter.sv",
     "rtl/top/mem_access.sv",
+    "rtl/top/revision_ties.sv",
     "rtl/top/reg_block.sv",
     "rtl/top/bist_ctrl.sv",
     "rtl/top/clock_forward.sv",

@@ -98,7 +98,27 @@ module reg_block (
   localparam logic [15:0] ADDR_BIST_FAIL = 16'h0032;
   localparam logic [15:0] ADDR_BIST_CYCLES = 16'h0033;
 
-  localparam logic [31:0] CHIP_ID = 32'h4D43_0001;
+  // Release settings. MELANITE_RELEASE_1_0 selects release 1.0's revision
+  // and energy window; without it the design is release 1.1.
+`ifdef MELANITE_RELEASE_1_0
+  localparam logic [7:0] REVISION = 8'd1;
+  localparam logic [9:0] E_LOW_RESET = 10'd350;
+`else
+  localparam logic [7:0] REVISION = 8'd2;
+  localparam logic [9:0] E_LOW_RESET = 10'd435;
+`endif
+
+  // chip identifier: code "MC", a reserved byte and the revision
+  logic [7:0] revision;
+  logic [31:0] chip_id;
+
+  revision_ties #(
+    .VALUE(REVISION)
+  ) u_revision (
+    .revision(revision)
+  );
+
+  assign chip_id = {16'h4D43, 8'h00, revision};
   localparam int COUNTERS = 32;
 
   // counter k of a lane sits at 0x40 + 8 * lane + k, the rest from 0x60
@@ -149,7 +169,7 @@ module reg_block (
       lane_ctrl <= 4'd0;
       link_ctrl_enable <= 4'd0;
       link_ctrl_reset <= 4'd0;
-      e_low <= 10'd350;
+      e_low <= E_LOW_RESET;
       e_high <= 10'd650;
       window_w <= 16'd48;
       retention_r <= 16'd400;
@@ -339,7 +359,7 @@ module reg_block (
   // select a register for reading
   always_comb begin
     case (reg_read_addr)
-      ADDR_ID: read_value = CHIP_ID;
+      ADDR_ID: read_value = chip_id;
       ADDR_LANE_CTRL: read_value = {28'd0, lane_ctrl};
       ADDR_LINK_CTRL: read_value = {24'd0, link_ctrl_reset, link_ctrl_enable};
       ADDR_ENERGY_WIN: read_value = {6'd0, e_high, 6'd0, e_low};
