@@ -25,9 +25,10 @@ REG_SYNC_GUARD = 0x0007
 REG_WIN_IDLE = 0x0008
 
 RESET_VALUES = {
+    REG_ID: 0x4D430002,
     REG_LANE_CTRL: 0,
     REG_LINK_CTRL: 0,
-    REG_ENERGY_WIN: 0x028A015E,
+    REG_ENERGY_WIN: 0x028A01B3,
     REG_COINC_WIN: 48,
     REG_RETENTION: 400,
     REG_HOLDOFF: 256,
@@ -35,7 +36,22 @@ RESET_VALUES = {
     REG_WIN_IDLE: 1024,
 }
 
+# Reset values of earlier releases where they differ from the above
+RELEASE = "1.1"
+RELEASE_CHANGES = {
+    "1.0": {REG_ID: 0x4D430001, REG_ENERGY_WIN: 0x028A015E},
+    "1.1": {},
+}
+
+
+def reset_values(release=None):
+    values = dict(RESET_VALUES)
+    values.update(RELEASE_CHANGES[release or RELEASE])
+    return values
+
+
 REGISTER_NAMES = {
+    REG_ID: "ID",
     REG_LANE_CTRL: "LANE_CTRL",
     REG_LINK_CTRL: "LINK_CTRL",
     REG_ENERGY_WIN: "ENERGY_WIN",
@@ -414,10 +430,11 @@ class Window:
 
 # Whole chip
 
-def registers_from_writes(writes):
-    regs = dict(RESET_VALUES)
+def registers_from_writes(writes, release=None):
+    regs = reset_values(release)
     for address, data in writes:
-        regs[address] = data
+        if address != REG_ID:
+            regs[address] = data
     return regs
 
 
@@ -435,13 +452,14 @@ def settings(regs):
     }
 
 
-def run_chip(writes, maps, cals, events, order="heads", depth=WINDOW_DEPTH):
+def run_chip(writes, maps, cals, events, order="heads", depth=WINDOW_DEPTH, release=None):
     """writes: [(address, data)]; maps, cals, events: one list per lane.
 
     Returns singles per lane, pairs (88-bit words in forward order) and a dict of
-    counter address to value.
+    counter address to value. Registers that the writes leave alone keep the
+    reset values of the release (default RELEASE).
     """
-    s = settings(registers_from_writes(writes))
+    s = settings(registers_from_writes(writes, release))
     lane_singles = []
     counts = {}
     for lane in range(LANES):
@@ -566,7 +584,7 @@ def check_load_lists(directory, writes, maps, cals, events, result):
                             for a, w in enumerate(cals[lane])])
         print("     load_%d.hex: %d map words, %d calibration words"
               % (lane, sum(1 for m, _ in keys if m == MEMORY_MAP), sum(1 for m, _ in keys if m == MEMORY_CAL)))
-    sparse = run_chip(writes, loaded_maps, loaded_cals, events, result["order"])
+    sparse = run_chip(writes, loaded_maps, loaded_cals, events, result["order"], release=result["release"])
     for key in ("singles", "pairs", "counts"):
         if sparse[key] != result[key]:
             print("FAIL %s differ when only the listed words are loaded" % key)
@@ -574,10 +592,11 @@ def check_load_lists(directory, writes, maps, cals, events, result):
     return failures
 
 
-def check_case(directory, order):
+def check_case(directory, order, release=None):
     writes, maps, cals, events = load_case(directory)
-    result = run_chip(writes, maps, cals, events, order)
+    result = run_chip(writes, maps, cals, events, order, release=release)
     result["order"] = order
+    result["release"] = release
     failures = check_load_lists(directory, writes, maps, cals, events, result)
     for lane in range(LANES):
         name = os.path.join(directory, "singles_%d.hex" % lane)
@@ -626,6 +645,8 @@ def main(argv=None):
     check.add_argument("directories", nargs="+")
     check.add_argument("--order", choices=["heads", "sorted"], default="heads",
                        help="merge order (default: heads, equal to sorted when lanes are in time order)")
+    check.add_argument("--release", choices=sorted(RELEASE_CHANGES), default=RELEASE,
+                       help="reset values of registers that the case does not write (default: %s)" % RELEASE)
 
     pair = commands.add_parser("pair", help="decode an 88-bit pair word and give its CRC and output words")
     pair.add_argument("word", help="22 hex digits")
@@ -635,7 +656,7 @@ def main(argv=None):
 
     args = parser.parse_args(argv)
     if args.command == "check":
-        ok = all([check_case(d, args.order) for d in args.directories])
+        ok = all([check_case(d, args.order, args.release) for d in args.directories])
         return 0 if ok else 1
     if args.command == "pair":
         print(describe_pair(int(args.word, 16)))

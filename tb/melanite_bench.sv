@@ -65,8 +65,8 @@ class melanite_bench;
   // Bench copies of the chip's settings and memories
   logic [15:0] map_image [4][1024];
   logic [47:0] cal_image [4][256];
-  int set_e_low = 350;
-  int set_e_high = 650;
+  int set_e_low = E_LOW_RESET;
+  int set_e_high = E_HIGH_RESET;
   int set_window = 48;
   int set_retention = 400;
   int set_holdoff = 256;
@@ -398,8 +398,8 @@ class melanite_bench;
   endtask
 
   task settings_to_reset_values();
-    set_e_low = 350;
-    set_e_high = 650;
+    set_e_low = E_LOW_RESET;
+    set_e_high = E_HIGH_RESET;
     set_window = 48;
     set_retention = 400;
     set_holdoff = 256;
@@ -1217,7 +1217,7 @@ class melanite_bench;
                                      R_MEM_WDATA_LO};
     logic [31:0] rw_mask [13] = '{32'hF, 32'hFF, 32'h03FF03FF, 32'hFFFF, 32'hFFFF, 32'hFFF, 32'hFFF, 32'h1FFF,
                                   32'hFF, 32'h113, 32'h3FF, 32'hFFFF, 32'hFFFFFFFF};
-    logic [31:0] rw_reset [13] = '{32'h0, 32'h0, 32'h028A015E, 32'd48, 32'd400, 32'd256, 32'd192, 32'd1024,
+    logic [31:0] rw_reset [13] = '{32'h0, 32'h0, ENERGY_WIN_RESET, 32'd48, 32'd400, 32'd256, 32'd192, 32'd1024,
                                    32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
     chip_reset();
 
@@ -1225,7 +1225,7 @@ class melanite_bench;
     note("first transfer after reset");
     reg_write(R_HOLDOFF, 32'h321);
     reg_expect(R_HOLDOFF, 32'h321, "HOLDOFF written by the first transfer");
-    reg_expect(R_ID, 32'h4D430001, "ID");
+    reg_expect(R_ID, CHIP_ID, "ID");
 
     // Reset values
     note("reset values");
@@ -1242,6 +1242,7 @@ class melanite_bench;
       for (int i = 0; i < 6; i++) reg_expect(lane_counter(k, i), 32'h0, "lane counter reset value");
     for (logic [15:0] a = 16'h0060; a <= 16'h0067; a++) reg_expect(a, 32'h0, "counter reset value");
     if (pins.irq !== 1'b0) fail("irq high after reset");
+    reset_energy_window();
 
     // Every RW register, all ones and a pattern
     note("read back of RW registers");
@@ -1259,7 +1260,7 @@ class melanite_bench;
 
     // Read-only and unlisted addresses
     reg_write(R_ID, 32'h0);
-    reg_expect(R_ID, 32'h4D430001, "ID after a write");
+    reg_expect(R_ID, CHIP_ID, "ID after a write");
     reg_write(R_BIST_CYCLES, 32'hFFFF);
     reg_expect(R_BIST_CYCLES, 32'h0, "BIST_CYCLES after a write");
     reg_write(16'h0009, 32'hFFFFFFFF);
@@ -1284,7 +1285,7 @@ class melanite_bench;
     spi_transfer(70, {8'h02, R_HOLDOFF, 32'h00000ABD, 8'h55}, value);
     reg_expect(R_HOLDOFF, 32'hABD, "HOLDOFF after a write of 70 bits");
     spi_transfer(68, {8'h0B, R_ID, 8'h00, 32'h0}, value);
-    if (value !== 32'h4D430001) fail($sformatf("ID read in a transfer of 68 bits gives 0x%08h", value));
+    if (value !== CHIP_ID) fail($sformatf("ID read in a transfer of 68 bits gives 0x%08h", value));
     set_register(R_HOLDOFF, 32'd256);
 
     // Minimum chip select timing: rise 50 ns after the last edge, high 100 ns
@@ -1446,6 +1447,70 @@ class melanite_bench;
     reg_expect(R_HOLDOFF, 32'd256, "HOLDOFF after a write cut by a reset pulse");
     reg_write(R_HOLDOFF, 32'h779);
     reg_expect(R_HOLDOFF, 32'h779, "HOLDOFF after the next write");
+  endtask
+
+  // Events at both ends of the reset energy window on lane 0, each with a
+  // partner on lane 2, so that a kept single leaves in a pair and a rejected
+  // one leaves nothing. ENERGY_WIN must not have been written since reset.
+  task reset_energy_window();
+    int energy [4];
+    bit kept [4];
+    int unsigned ts;
+    logic [79:0] ev;
+    logic [79:0] partner;
+    logic [41:0] s;
+    logic [41:0] s_partner;
+    logic [41:0] s_open;
+    int kind;
+    int kind_partner;
+    int id_a;
+    int id_b;
+    energy = '{E_LOW_RESET - 1, E_LOW_RESET, E_HIGH_RESET, E_HIGH_RESET + 1};
+    kept = '{1'b0, 1'b1, 1'b1, 1'b0};
+    note($sformatf("reset energy window of release %s: energies %0d, %0d, %0d and %0d on lane 0",
+                   RELEASE, energy[0], energy[1], energy[2], energy[3]));
+    load_directed(0);
+    load_directed(2);
+    enable_all(4'b0101, 4'b0101);
+
+    // Send each event 400 ns after the last, far beyond W and R
+    for (int i = 0; i < 4; i++) begin
+      ts = (module_time($realtime + 200.0) - 600) & TS_MASK;
+
+      // Equal corner sums address map word {16, 16}, and its gain of one half gives energy = total / 2
+      ev = make_event(150, 150, 150, 150, 2 * energy[i] - 600, ts);
+      partner = directed_event(KEPT, 260, (ts + 4) & TS_MASK);
+      void'(single_of(ev, 0, map_image[0][SHAPE_ADDRESS], cal_image[0][8'h10], 0, 1023, s_open));
+      s = expected_single(ev, 0, kind);
+      s_partner = expected_single(partner, 2, kind_partner);
+      if (int'(s_open[21:12]) != energy[i] || kind != (kept[i] ? KEPT : ENERGY_REJECT) || kind_partner != KEPT)
+        fail($sformatf("bench: window event %0d has energy %0d and outcome %0d", i, s_open[21:12], kind));
+      id_a = send_frame_at(0, link_cycle_at(0, $realtime + 200.0), ev);
+      id_b = send_frame_at(2, link_cycle_at(2, $realtime + 200.0), partner);
+      if (kept[i]) plan_pair(make_pair(s, s_partner, 1'b0, 1'b0, epoch), id_a, id_b);
+      #(400.0);
+    end
+    drain();
+    check_pairs("reset energy window");
+    reg_expect(lane_counter(0, L_ACCEPTED), 32'd4, "lane 0 events at the reset energy window's ends");
+    reg_expect(lane_counter(0, L_ENERGY_REJECT), 32'd2, "lane 0 energy rejects at the reset energy window's ends");
+    reg_expect(lane_counter(0, L_TAKEN), 32'd2, "lane 0 singles taken at the reset energy window's ends");
+    reg_expect(lane_counter(2, L_TAKEN), 32'd4, "lane 2 singles taken beside the reset energy window's ends");
+    reg_expect(C_PAIRS, 32'd2, "pairs at the reset energy window's ends");
+    reg_expect(R_ENERGY_WIN, ENERGY_WIN_RESET, "ENERGY_WIN after traffic without a write");
+
+    // Leave with the links stopped and the counters at 0
+    reg_write(R_LANE_CTRL, 32'h0);
+    reg_write(R_LINK_CTRL, 32'h0);
+    links_off();
+    for (int k = 0; k <= 2; k += 2) begin
+      reg_write(lane_counter(k, L_ACCEPTED), 32'h0);
+      reg_write(lane_counter(k, L_TAKEN), 32'h0);
+    end
+    reg_write(lane_counter(0, L_ENERGY_REJECT), 32'h0);
+    reg_write(C_FORWARDED, 32'h0);
+    reg_write(C_PAIRS, 32'h0);
+    reg_write(C_SENT, 32'h0);
   endtask
 
   // Rewrite one calibration word while its crystal is in use
@@ -1919,6 +1984,8 @@ class melanite_bench;
     reg_expect(R_STATUS, 32'h40, "STATUS after reset from the start state");
     reg_expect(R_IRQ_STATUS, 32'h0, "IRQ_STATUS after reset from the start state");
     reg_expect(R_LINK_CTRL, 32'h0, "LINK_CTRL after reset from the start state");
+    reg_expect(R_ENERGY_WIN, ENERGY_WIN_RESET, "ENERGY_WIN after reset from the start state");
+    reg_expect(R_ID, CHIP_ID, "ID after reset from the start state");
     reg_expect(C_SENT, 32'h0, "pairs sent after reset from the start state");
     if (pins.irq !== 1'b0) fail("irq after reset from the start state");
     if (pins.got_pairs.size() != 0) fail("pairs left the chip after reset");
@@ -2380,7 +2447,8 @@ class melanite_bench;
       pins.link_frame[k] = 1'b0;
       pins.link_data[k] = 8'h00;
     end
-    $display("[%s] Melanite-CP chip testbench, clk %0.2f ns, phase step %0d", test_name, clk_period, phase_step);
+    $display("[%s] Melanite-CP chip testbench for release %s, clk %0.2f ns, phase step %0d", test_name, RELEASE,
+             clk_period, phase_step);
     fork
       link_tx(0);
       link_tx(1);

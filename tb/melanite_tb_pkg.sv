@@ -4,6 +4,19 @@ package melanite_tb_pkg;
 
   localparam int unsigned TS_MASK = 32'hFFFFF;
 
+  // Register values that differ between releases, from the register map
+`ifdef MELANITE_RELEASE_1_0
+  localparam string RELEASE = "1.0";
+  localparam logic [31:0] CHIP_ID = 32'h4D43_0001;
+  localparam logic [31:0] ENERGY_WIN_RESET = 32'h028A_015E;
+`else
+  localparam string RELEASE = "1.1";
+  localparam logic [31:0] CHIP_ID = 32'h4D43_0002;
+  localparam logic [31:0] ENERGY_WIN_RESET = 32'h028A_01B3;
+`endif
+  localparam int E_LOW_RESET = int'(ENERGY_WIN_RESET[9:0]);
+  localparam int E_HIGH_RESET = int'(ENERGY_WIN_RESET[25:16]);
+
   // Outcome of one event in a lane
   localparam int KEPT = 0;
   localparam int MAP_REJECT = 1;

@@ -457,6 +457,14 @@ def write_case(case, stats):
     for check in case.get("checks", []):
         check(result, notes)
 
+    # Note the cases whose expected files hold for one release's reset values alone
+    differ = [release for release in sorted(model.RELEASE_CHANGES) if release != model.RELEASE and any(
+        model.run_chip(case["writes"], case["maps"], case["cals"], case["events"], case.get("order", "heads"),
+                       release=release)[key] != result[key] for key in ("singles", "pairs", "counts"))]
+    if differ:
+        notes.append("expected files follow release %s's reset values, not those of release %s"
+                     % (model.RELEASE, " or ".join(differ)))
+
     # List the memory words that the events read
     loads = {}
     for k in case["lanes"]:

@@ -62,6 +62,36 @@ def test_map_reject_and_energy_window():
     assert model.lane_event(word, 0, map_words, cal_words, 0, 999)["outcome"] == "energy_reject"
 
 
+def test_reset_values_by_release():
+    for release, revision, e_low in (("1.1", 2, 435), ("1.0", 1, 350)):
+        values = model.reset_values(release)
+        assert values[model.REG_ID] >> 16 == 0x4D43
+        assert (values[model.REG_ID] >> 8) & 0xFF == 0
+        assert values[model.REG_ID] & 0xFF == revision
+        assert model.registers_from_writes([(model.REG_ID, 0)], release)[model.REG_ID] == values[model.REG_ID]
+        energy = model.settings(values)
+        assert (energy["e_low"], energy["e_high"]) == (e_low, 650)
+    assert model.reset_values() == model.reset_values("1.1") == model.RESET_VALUES
+    assert model.reset_values("1.1")[model.REG_ENERGY_WIN] == 0x028A01B3
+    assert model.reset_values("1.0")[model.REG_ENERGY_WIN] == 0x028A015E
+
+
+def test_reset_energy_window():
+    # A gain of one half gives energy = total / 2; ENERGY_WIN is never written
+    map_words = [model.pack_map(0, True)] * 1024
+    cal_words = [model.pack_cal(32768, 0, 0, 0, 0)] * 256
+    writes = [(model.REG_LANE_CTRL, 1), (model.REG_LINK_CTRL, 1)]
+    for release, e_low in (("1.1", 435), ("1.0", 350)):
+        energies = [e_low - 1, e_low, 650, 651]
+        events = [(10 * i, model.pack_event(150, 150, 150, 150, 2 * e - 600, 1000 + 600 * i))
+                  for i, e in enumerate(energies)]
+        result = model.run_chip(writes, [map_words] * 4, [cal_words] * 4, [events, [], [], []],
+                                release=release)
+        kept = [model.unpack_single(w)["energy"] for w in result["singles"][0]]
+        assert kept == [e_low, 650], (release, kept)
+        assert result["counts"][model.lane_counter_address(0, 2)] == 2
+
+
 def test_load_list():
     map_words = [model.pack_map(0, True)] * 1024
     map_words[(22 << 5) | 16] = model.pack_map(7, False)

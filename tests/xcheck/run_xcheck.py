@@ -43,7 +43,9 @@ def main():
     # List the RTL, with any copies in place of their files
     replacements = dict(item.split("=", 1) for item in args.replace)
     try:
-        files = json.load(open(args.design))["files"]
+        design = json.load(open(args.design))
+        files = design["files"]
+        defines = design.get("defines", [])
     except (OSError, ValueError, KeyError) as error:
         result(False, f"design files not read from {args.design}: {error}")
         finish()
@@ -59,9 +61,11 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     with open(os.path.join(args.work, "files.f"), "w") as out:
         out.write("+define+FUNCTIONAL\n")
+        for define in defines:
+            out.write(f"+define+{define}\n")
         for path in args.models + sources + [args.bench]:
             out.write(os.path.abspath(path) + "\n")
-    report(f"{len(sources)} design files, {len(args.models)} kit models")
+    report(f"{len(sources)} design files, {len(args.models)} kit models, defines: {' '.join(defines) or 'none'}")
 
     # Run each simulation and collect the bench's results
     for item in args.run:

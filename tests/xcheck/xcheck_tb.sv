@@ -10,7 +10,11 @@ module xcheck_tb;
   localparam realtime SPI_PERIOD = 100.0;
   localparam realtime RESET_LENGTH = 50.0;
   localparam int CHECK_CYCLES = 400;
+`ifdef MELANITE_RELEASE_1_0
   localparam logic [31:0] CHIP_ID = 32'h4D430001;
+`else
+  localparam logic [31:0] CHIP_ID = 32'h4D430002;
+`endif
 
   logic clk = 1'b0;
   logic [3:0] link_clk = 4'b0000;
