@@ -434,6 +434,7 @@ def check_top_chains(check, args, settings, design, macros, lane):
     lengths = []
     stitched = []
     ends_ok = True
+    first_stages_on = []
     for c in range(int(settings["scan_segments"])):
         link, bit = c // 2, c % 2
         lane_name = "u_lane%d" % link
@@ -463,6 +464,9 @@ def check_top_chains(check, args, settings, design, macros, lane):
         total = len(front) + len(lane_chains[bit]) + len(segment) + 1
         lengths.append(total)
         stitched += front + segment
+        labels = ("top flops before the lane", "%s half chain %d" % (lane_name, bit), "top segment")
+        first_stages_on += [(c, label, name) for part, label in zip((front, lane_chains[bit], segment), labels)
+                            for name in part if "meta" in name]
         ends = [part[-1] for part in (front, lane_chains[bit], segment) if part] + [flop]
         first_stages = [name for name in ends if "meta" in name]
         ends_ok = ends_ok and not first_stages
@@ -485,10 +489,32 @@ def check_top_chains(check, args, settings, design, macros, lane):
             enable = drivers.get(pin_net.get((name, "SCE")))
             if not (enable and design["components"][enable]["master"].startswith("sg13g2_tielo")):
                 scan_flops.add(name)
-    missing = sorted(scan_flops - set(stitched))
+    first_stages = {name for name in scan_flops if "meta" in name}
+    expected = scan_flops - first_stages if args.no_first_stages else scan_flops
+    missing = sorted(expected - set(stitched))
     check.result("chain_flops", len(lengths) == count and not missing and len(stitched) == len(set(stitched)),
-                 "%d of the top's %d scan flops on the traced chains%s" %
-                 (len(set(stitched)), len(scan_flops), " (e.g. %s left out)" % missing[0] if missing else ""))
+                 "%d of the top's %d scan flops%s on the traced chains%s" %
+                 (len(set(stitched) - first_stages if args.no_first_stages else set(stitched)), len(expected),
+                  " besides its %d synchronizer first stages" % len(first_stages) if args.no_first_stages else "",
+                  " (e.g. %s left out)" % missing[0] if missing else ""))
+
+    # Require every first stage off the chains, with its scan input on a tie cell
+    if args.no_first_stages:
+        check.result("first_stages", len(lengths) == count and not first_stages_on,
+                     "%d of %d chains traced, %d synchronizer first stage%s on the chains%s" %
+                     (len(lengths), count, len(first_stages_on), "" if len(first_stages_on) == 1 else "s",
+                      ": " + "; ".join("%s in chain %d, %s" % (name, c, label) for c, label, name in first_stages_on)
+                      if first_stages_on else ""))
+        off = sorted(first_stages - set(stitched))
+        untied = []
+        for name in off:
+            tie = drivers.get(pin_net.get((name, "SCD")))
+            if not (tie and design["components"][tie]["master"].startswith("sg13g2_tie")):
+                untied.append(name)
+        check.result("first_stage_ties", not untied,
+                     "%d first stages off the chains, %d of them with a tied scan input%s" %
+                     (len(off), len(off) - len(untied), "; SCD not tied: " + ", ".join(
+                         "%s on %s" % (name, pin_net.get((name, "SCD"))) for name in untied) if untied else ""))
 
 
 def parse_pad_order(path):
@@ -838,7 +864,11 @@ def main():
     parser.add_argument("--util-tolerance", type=float, default=3.0, help="in percentage points")
     parser.add_argument("--chains", type=int, default=2, help="lane chains")
     parser.add_argument("--balance", type=float, default=0.05, help="largest chain length spread")
+    parser.add_argument("--no-first-stages", action="store_true",
+                        help="fail where a synchronizer first stage lies on a chain, as in release 1.1 (top)")
     args = parser.parse_args()
+    if args.no_first_stages and args.level != "top":
+        parser.error("--no-first-stages judges the chip's chains, at the top level")
 
     print("check_floorplan: %s level, %s" % (args.level, args.def_file))
     macros = read_lefs(args.lef)

@@ -118,6 +118,16 @@ def main():
         print("\n".join(line for line in output.splitlines() if "chain" in line or "run" in line))
     failures += 0 if caught else 1
 
+    # require the first stages off the chains on the placed top, which keeps
+    # the release 1.0 stitch with them on
+    status, output = run_check(top_arguments + ["--no-first-stages"])
+    fails = [line for line in output.splitlines() if line.startswith("FAIL")]
+    caught = status == 1 and len(fails) == 1 and fails[0].startswith("FAIL  first_stages ")
+    print("bad-input test: synchronizer first stages on the placed chains %s" % ("are caught" if caught else "are NOT caught"))
+    if not caught:
+        print("\n".join(fails or output.splitlines()[-5:]))
+    failures += 0 if caught else 1
+
     # take the strap off the first core VDD pad
     pad, outline = pad_outline(text, "sg13g2_IOPadVdd")
     unjoined, removed = strip_strap(text, "VDD", outline)
@@ -139,7 +149,7 @@ def main():
     print("bad-input test: singles buffer turned %s" % ("is caught" if caught else "is NOT caught"))
     failures += 0 if caught else 1
 
-    print("bad-input test: %d passed, %d failed" % (6 - failures, failures))
+    print("bad-input test: %d passed, %d failed" % (7 - failures, failures))
     return 1 if failures else 0
 
 

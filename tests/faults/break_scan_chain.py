@@ -39,6 +39,10 @@ def main():
     kind.add_argument("--swap", action="store_true",
                       help="exchange the scan inputs of two segment flops ten apart, so that the chain skips the flops "
                       "between them")
+    kind.add_argument("--plant", action="store_true",
+                      help="put a synchronizer first stage whose scan input is tied back on the chain, after a segment "
+                      "flop, as the base layout has it")
+    parser.add_argument("--stage", help="first stage to plant, by default the first by name")
     parser.add_argument("--chain", type=int, default=2)
     parser.add_argument("--position", type=int, default=300, help="flop of the segment, counted from the lane")
     args = parser.parse_args()
@@ -65,6 +69,17 @@ def main():
     if args.cut:
         text = set_scan_input(text, first, "1'b0")
         print(f"break_scan_chain: {path}: scan input of {first}, flop {args.position} of segment {args.chain}, tied low")
+    elif args.plant:
+        stages = sorted(name for name, (cell, _) in top.module.instances.items() if "meta" in name
+                        and top.is_scan_flop(cell) and top.is_constant(top.net_of(name, "SCD")))
+        if not stages or (args.stage and args.stage not in stages):
+            print(f"break_scan_chain: {args.stage or 'no first stage'} is not a first stage off the chains")
+            return 1
+        stage = args.stage or stages[0]
+        after = flops[args.position + 1]
+        text = set_scan_input(set_scan_input(text, stage, top.net_of(after, "SCD")), after, top.net_of(stage, "Q"))
+        print(f"break_scan_chain: {path}: {stage} put on segment {args.chain} between flops {args.position} and "
+              f"{args.position + 1}, {first} and {after}")
     else:
         second = flops[args.position + 10]
         first_net, second_net = top.net_of(first, "SCD"), top.net_of(second, "SCD")

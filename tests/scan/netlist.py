@@ -162,3 +162,26 @@ def liberty_cells(path):
         if cell is not None and depth <= cell_depth:
             cell = None
     return cells
+
+
+def escaped(name, widths=()):
+    """A net or instance name as a netlist writes it, where widths names
+    the module's buses"""
+    bit = re.fullmatch(r"([A-Za-z_]\w*)\[\d+\]", name)
+    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*|\d+'[bB][01xXzZ]+", name) or (bit and bit.group(1) in widths):
+        return name
+    return "\\" + name + " "
+
+
+def set_pin(text, instance, pin, net, widths=()):
+    """Text of a netlist with one pin of an instance on another net or on a
+    constant such as 1'b0"""
+    found = re.search(r"^[ \t]*[A-Za-z_]\w*[ \t]+" + re.escape(escaped(instance)) + r"\s*\(", text, re.M)
+    if not found:
+        raise LookupError(f"no instance {instance}")
+    end = text.index(";", found.end())
+    connection = re.compile(r"\." + re.escape(pin) + r"\((?:\\\S+ |[^()\s]+)\s*\)")
+    body, count = connection.subn(lambda _: f".{pin}({escaped(net, widths)})", text[found.end():end])
+    if count != 1:
+        raise LookupError(f"{instance} has {count} {pin} connections")
+    return text[:found.end()] + body + text[end:]

@@ -74,6 +74,13 @@ class Design:
         outputs = [function for direction, function in self.cells.get(cell, {}).values() if direction == "output"]
         return bool(outputs) and all(function and "IQ" not in function for function in outputs)
 
+    def is_constant(self, net):
+        """A net that a constant or a tie cell drives"""
+        if net.startswith("1'b"):
+            return True
+        drivers = self.drivers.get(net, [])
+        return len(drivers) == 1 and self.cells.get(drivers[0][1], {}).get(drivers[0][2], ("", ""))[1] in ("0", "1")
+
     def is_scan_flop(self, cell):
         pins = self.cells.get(cell, {})
         return SCAN_IN in pins and SCAN_ENABLE in pins and "Q" in pins
@@ -248,6 +255,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--simulate", required=True, help="simulator command that reads WORK/files.f")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--no-first-stages", action="store_true",
+                        help="fail where a synchronizer first stage lies on a chain, as in release 1.1")
     args = parser.parse_args()
     passed = failed = 0
     start = time.time()
@@ -312,6 +321,7 @@ def main():
     lengths = {}
     inversions = {}
     stitched = {}
+    first_stages_on = []
     for chain in range(CHAINS):
         link, bit = chain // 2, chain % 2
         lane_name = f"u_lane{link}"
@@ -356,6 +366,9 @@ def main():
             first_stages = [flop for flop in ends if "meta" in flop]
             result(not first_stages, f"chain {chain} ends on {output_flop}, its parts on {', '.join(ends[:-1])}"
                    + (f"; synchronizer first stage at an end: {', '.join(first_stages)}" if first_stages else ""))
+            labels = ["top flops before the lane", f"{lane_name} half chain {bit}", "top segment"]
+            first_stages_on += [(chain, label, flop) for (_, part, _), label in zip(parts, labels)
+                                for flop in part if "meta" in flop]
             for design, part, following in parts:
                 for flop, after in synchronizer_order(design, part, following):
                     report(f"note: chain {chain} passes from the synchronizer first stage {flop} to {after}, "
@@ -372,11 +385,28 @@ def main():
         scan_flops = {name for name, (cell, _) in top.module.instances.items() if top.is_scan_flop(cell)
                       and top.net_of(name, SCAN_ENABLE) != "1'b0"}
         on_chains = [flop for flops in stitched.values() for flop in flops]
-        missing = sorted(scan_flops - set(on_chains))
+        first_stages = {flop for flop in scan_flops if "meta" in flop}
+        expected = scan_flops - first_stages if args.no_first_stages else scan_flops
+        missing = sorted(expected - set(on_chains))
         twice = len(on_chains) - len(set(on_chains))
-        result(not missing and not twice, f"top chain segments hold {len(set(on_chains))} of the top's {len(scan_flops)} "
-               f"scan flops" + (f", {len(missing)} on no chain (e.g. {missing[0]})" if missing else "")
+        held = set(on_chains) - first_stages if args.no_first_stages else set(on_chains)
+        result(not missing and not twice, f"top chain segments hold {len(held)} of the top's {len(expected)} "
+               f"scan flops" + (f" besides its {len(first_stages)} synchronizer first stages" if args.no_first_stages else "")
+               + (f", {len(missing)} on no chain (e.g. {missing[0]})" if missing else "")
                + (f", {twice} on two chains" if twice else ""))
+
+        # Require every first stage off the chains, with its scan input tied
+        if args.no_first_stages:
+            listed = "; ".join(f"{flop} in chain {chain}, {label}" for chain, label, flop in first_stages_on)
+            result(not first_stages_on, f"first stages: {len(first_stages_on)} synchronizer first stage"
+                   f"{'s' if len(first_stages_on) != 1 else ''} on the chains" + (f": {listed}" if listed else ""))
+            off = sorted(first_stages - set(on_chains))
+            untied = [flop for flop in off if not top.is_constant(top.net_of(flop, SCAN_IN))]
+            result(not untied, f"first stages: {len(off)} off the chains, {len(off) - len(untied)} of them with a tied scan input"
+                   + (f"; {SCAN_IN} not tied: " + ", ".join(f"{flop} on {top.net_of(flop, SCAN_IN)}" for flop in untied)
+                      if untied else ""))
+    elif args.no_first_stages:
+        result(False, f"first stages: not judged, {len(lengths)} of {CHAINS} chains traced")
     # Shift a random pattern through all chains at once. Where a trace
     # failed, the length is estimated from the flop counts, so that the
     # simulation can still show where each input's pattern comes out.
