@@ -9,6 +9,16 @@ release_case_analysis $mode_controls
 set density 0.60
 global_placement -density $density
 
+# Add spare clusters among the logic, and one more at the pins of each SRAM
+source flow/lib/spares.tcl
+set logic_points [spare_logic_points]
+set spare_places [spare_cover $logic_points [dbu $spare_radius] [dbu $spare_bin]]
+foreach master [list $map_master $calibration_master $buffer_master] {
+  lappend spare_places [spare_point_at_pins $logic_points [macro_of_master $master]]
+}
+set spare_area [insert_spare_clusters $spare_places]
+puts [format "place: spares take %.2f%% of the logic area" [expr {100.0 * $spare_area / [logic_area]}]]
+
 # Stitch the chains by location
 scan_stitch $scan_cells $scan_chains 20.0 $scan_avoid_end
 

@@ -20,6 +20,10 @@ set signal_layers Metal2-Metal5
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 
+# Spare clusters, one within spare_radius of every logic cell
+set spare_radius 150.0
+set spare_bin 30.0
+
 # Test controls, held by each mode and free in the layout steps
 set mode_controls {test_mode scan_en}
 

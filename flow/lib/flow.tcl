@@ -6,6 +6,15 @@ proc read_views {} {
     foreach lib $::env(FLOW_LIBS) { read_liberty $lib }
 }
 
+# Sizes in database units
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc microns {units} {
+  return [expr {double($units) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
 # Read the constraints of the flow's mode, in order
 proc read_constraints {} {
     foreach sdc $::env(FLOW_SDC) { read_sdc $sdc }

@@ -74,6 +74,40 @@ foreach port [output_link_ports] {
 global_placement -timing_driven -density $place_density
 save_stage global
 
+# Add spare clusters among the logic, closer together over the register
+# block and the window
+source flow/lib/spares.tcl
+set spare_places [spare_cover [spare_logic_points] [dbu $spare_radius] [dbu $spare_bin]]
+foreach prefix [list u_reg_block $window_prefix] {
+  lappend spare_places {*}[spare_cover [spare_logic_points $prefix] [dbu $spare_dense_radius] [dbu $spare_bin] $spare_places]
+}
+set spare_area [insert_spare_clusters $spare_places]
+puts [format "place: spares take %.2f%% of the logic area" [expr {100.0 * $spare_area / [logic_area]}]]
+
+# Put the unread tie cell of each revision bit beside the one that the bit
+# reads, and keep both
+for {set bit 0} {$bit < 8} {incr bit} {
+  set pair {}
+  set read {}
+  foreach kind {one zero} pin {L_HI L_LO} {
+    set inst [$block findInst "u_reg_block.u_revision.g_bit\[$bit\].u_$kind"]
+    if {$inst eq "NULL"} { error "place: revision bit $bit has no tie cell $kind" }
+    lappend pair $inst
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend read $inst }
+  }
+  if {[llength $read] != 1} { error "place: revision bit $bit reads [llength $read] tie cells" }
+  lassign [$read getLocation] x y
+  foreach inst $pair {
+    if {$inst ne $read} {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+puts "place: revision tie cells kept in pairs"
+
 # Free the output flop nets for the scan stitch
 foreach net $output_nets { unset_dont_touch [get_nets [$net getName]] }
 

@@ -30,20 +30,20 @@ set window_channel 40.0
 # Placement settings
 set place_density 0.60
 
+# Spare clusters: one within spare_radius of every logic cell, and one
+# within spare_dense_radius over the register block and the window
+set spare_radius 150.0
+set spare_dense_radius 120.0
+set spare_bin 30.0
+
 # Scan settings: top chain segments, one behind each half chain of a lane
 set scan_segments 8
 
-# Signal routing layers
+# Signal routing layers, and those of the metal change on the routed base
 set signal_layers Metal2-TopMetal1
-
-# Sizes in database units
-proc dbu {microns} {
-  return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-}
-
-proc microns {units} {
-  return [expr {double($units) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
-}
+set metal_change_layers Metal2-Metal3
+set metal_change_top_lower Metal3
+set metal_change_top_upper Metal5
 
 # Core and keep-out boxes in microns
 proc core_box {} {
