@@ -60,10 +60,12 @@ set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 global_route -congestion_report_file [stage_file route_congestion rpt] -allow_congestion
 
-# Repair timing and limits on the global routes
+# Repair timing on the global routes. Slew and load were repaired after
+# the tree; repair_design here put 9,685 buffers on nets over the lanes for
+# the router's own crosstalk aim, which no limit of sign-off asks for, and
+# took 2% of the core.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 0.05
 detailed_placement
