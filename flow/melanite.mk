@@ -32,10 +32,12 @@ melanite_flow_env = FLOW_LEFS='$(MELANITE_LEFS)' FLOW_LIBS='$(MELANITE_SLOW_LIBS
 	melanite-check melanite-early clean-melanite melanite-cts melanite-route melanite-eco melanite-gds \
 	melanite-routed-picture melanite-final-check melanite-flat-timing melanite-signoff-backend melanite-signoff
 
-# Synthesis at the slow corner
+# Synthesis at the slow corner. The layout's base is release 1.0's function,
+# which the define selects; release 1.1 reaches it by the metal change.
+MELANITE_BASE_DEFINES := MELANITE_RELEASE_1_0
 MELANITE_SYNTH_INPUTS := $(MELANITE_RTL) $(MELANITE_SDC_FILES) tools/synth.tcl tools/cell_counts.awk \
 	$(MELANITE_SLOW_LIBS) $(MELANITE_LEFS)
-MELANITE_SYNTH_SETTINGS := $(DONT_USE) $(THREADS)
+MELANITE_SYNTH_SETTINGS := $(DONT_USE) $(THREADS) $(MELANITE_BASE_DEFINES)
 melanite-synth: $(MELANITE)/synth/melanite.v
 	@cat $(MELANITE)/synth/melanite.counts.txt
 $(MELANITE)/synth/melanite.v: SYNTH_LIBS := $(MELANITE_SLOW_LIBS)
@@ -47,11 +49,31 @@ $(MELANITE)/synth/melanite.v: $(LANE)/abstract/lane.lef FORCE
 	  echo "melanite-synth: synthesizing melanite from $(words $(MELANITE_RTL)) files, lane as a black box"; \
 	  rm -rf $(MELANITE)/synth && mkdir -p $(MELANITE)/synth; \
 	  start=$$(date +%s); \
-	  $(call synthesize,melanite,rst_n,$(MELANITE_RTL),$(MELANITE_FUNC_SDC),$@,$(MELANITE)/synth/stages,$(MELANITE)/synth/synth.log) \
+	  $(call synthesize,melanite,rst_n,$(MELANITE_RTL),$(MELANITE_FUNC_SDC),$@,$(MELANITE)/synth/stages,$(MELANITE)/synth/synth.log,$(MELANITE_BASE_DEFINES)) \
 	    || $(call show_log,melanite-synth,$(MELANITE)/synth/synth.log); \
 	  $(call count_cells,$(MELANITE)/synth/melanite.cells.txt,$(MELANITE)/synth/melanite.counts.txt); \
 	  echo "melanite-synth: done in $$(( $$(date +%s) - start )) s"; \
 	  $(call record,melanite-synth,$(MELANITE_SYNTH_INPUTS),$(MELANITE_SYNTH_SETTINGS)); \
+	fi
+
+# Synthesis of release 1.1, the netlist that the metal change is proved
+# equal to
+MELANITE_SYNTH_1_1 := $(MELANITE)/synth_1_1/melanite.v
+.PHONY: melanite-synth-1-1
+melanite-synth-1-1: $(MELANITE_SYNTH_1_1)
+	@cat $(MELANITE)/synth_1_1/melanite.counts.txt
+$(MELANITE_SYNTH_1_1): SYNTH_LIBS := $(MELANITE_SLOW_LIBS)
+$(MELANITE_SYNTH_1_1): SYNTH_LEFS := $(MELANITE_LEFS)
+$(MELANITE_SYNTH_1_1): $(LANE)/abstract/lane.lef FORCE
+	@if $(call unchanged,melanite-synth-1-1,$(MELANITE_SYNTH_INPUTS),$@,$(DONT_USE) $(THREADS)); then \
+	  echo "melanite-synth-1-1: up to date"; \
+	else \
+	  echo "melanite-synth-1-1: synthesizing release 1.1 from $(words $(MELANITE_RTL)) files, lane as a black box"; \
+	  rm -rf $(MELANITE)/synth_1_1 && mkdir -p $(MELANITE)/synth_1_1; \
+	  $(call synthesize,melanite,rst_n,$(MELANITE_RTL),$(MELANITE_FUNC_SDC),$@,$(MELANITE)/synth_1_1/stages,$(MELANITE)/synth_1_1/synth.log) \
+	    || $(call show_log,melanite-synth-1-1,$(MELANITE)/synth_1_1/synth.log); \
+	  $(call count_cells,$(MELANITE)/synth_1_1/melanite.cells.txt,$(MELANITE)/synth_1_1/melanite.counts.txt); \
+	  $(call record,melanite-synth-1-1,$(MELANITE_SYNTH_INPUTS),$(DONT_USE) $(THREADS)); \
 	fi
 
 # Die, pad ring, lanes, keep-out, window region and output flops
@@ -173,33 +195,44 @@ $(MELANITE)/eco.odb: $(MELANITE)/route.odb FORCE
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 kit_klayout = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 MELANITE_GDS := $(MELANITE)/melanite.gds
+MELANITE_BASE_GDS := $(MELANITE)/base.gds
 MELANITE_CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 MELANITE_IO_GDS := $(PLATFORM)/gds/sg13g2_io.gds
-MELANITE_GDS_INPUTS := $(MELANITE)/eco.def flow/melanite/stream.py flow/melanite/fill.py flow/melanite/setup.tcl $(MELANITE_LEFS) \
-	$(LANE)/lane.gds $(MELANITE_CELL_GDS) $(MELANITE_IO_GDS) $(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.map
-melanite-gds: $(MELANITE_GDS)
-$(MELANITE_GDS): $(MELANITE)/eco.odb FORCE
-	@if $(call unchanged,melanite-gds,$(MELANITE_GDS_INPUTS) flow/lane/fill.py,$@,); then \
-	  echo "melanite-gds: up to date"; \
+MELANITE_GDS_INPUTS = flow/melanite/stream.py flow/melanite/fill.py flow/melanite/setup.tcl $(MELANITE_LEFS) \
+	$(LANE)/lane.gds $(MELANITE_CELL_GDS) $(MELANITE_IO_GDS) $(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.map flow/lane/fill.py
+
+# One layout to GDS: $(call melanite_stream,NAME,DEF,GDS,WORK)
+melanite_stream = \
+	if $(call unchanged,$(1),$(2) $(MELANITE_GDS_INPUTS),$(3),); then \
+	  echo "$(1): up to date"; \
 	else \
-	  echo "melanite-gds: streaming $(MELANITE)/eco.def with the lanes, seal ring and fill"; \
+	  echo "$(1): streaming $(2) with the lanes, seal ring and fill"; \
 	  start=$$(date +%s); \
-	  mkdir -p $(MELANITE)/gds; \
-	  die=$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ).*/\1 \2/p' $(MELANITE)/eco.def); \
+	  rm -rf $(4) && mkdir -p $(4); \
+	  die=$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ).*/\1 \2/p' $(2)); \
 	  set -- $$die; \
 	  $(kit_klayout) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$(( $$2 / 1000 )) -rd height=$$(( $$1 / 1000 )) \
-	    -rd output=$(MELANITE)/gds/sealring.gds > $(MELANITE)/gds/sealring.log 2>&1 \
-	    || $(call show_log,melanite-gds seal ring,$(MELANITE)/gds/sealring.log); \
-	  klayout -zz -r flow/melanite/stream.py -rd def_file=$(MELANITE)/eco.def -rd out_file=$(MELANITE)/gds/unfilled.gds \
-	    -rd top=melanite -rd work_dir=$(MELANITE)/gds -rd technology=$(PLATFORM)/sg13g2.lyt -rd map_file=$(PLATFORM)/sg13g2.map \
+	    -rd output=$(4)/sealring.gds > $(4)/sealring.log 2>&1 \
+	    || $(call show_log,$(1) seal ring,$(4)/sealring.log); \
+	  klayout -zz -r flow/melanite/stream.py -rd def_file=$(2) -rd out_file=$(4)/unfilled.gds \
+	    -rd top=melanite -rd work_dir=$(4) -rd technology=$(PLATFORM)/sg13g2.lyt -rd map_file=$(PLATFORM)/sg13g2.map \
 	    -rd lef_files='$(MELANITE_LEFS)' -rd block_files='$(LANE)/lane.gds' \
-	    -rd gds_files='$(MELANITE_CELL_GDS) $(MELANITE_IO_GDS)' -rd seal_file=$(MELANITE)/gds/sealring.gds \
-	    > $(MELANITE)/gds/stream.log 2>&1 || $(call show_log,melanite-gds stream,$(MELANITE)/gds/stream.log); \
-	  $${PYTHON_EXE:-python3} flow/melanite/fill.py $(MELANITE)/gds/unfilled.gds $@ --settings flow/melanite/setup.tcl \
-	    --threads $(THREADS) > $(MELANITE)/gds/fill.log 2>&1 || $(call show_log,melanite-gds fill,$(MELANITE)/gds/fill.log); \
-	  echo "melanite-gds: done in $$(( $$(date +%s) - start )) s"; \
-	  $(call record,melanite-gds,$(MELANITE_GDS_INPUTS) flow/lane/fill.py,); \
+	    -rd gds_files='$(MELANITE_CELL_GDS) $(MELANITE_IO_GDS)' -rd seal_file=$(4)/sealring.gds \
+	    > $(4)/stream.log 2>&1 || $(call show_log,$(1) stream,$(4)/stream.log); \
+	  $${PYTHON_EXE:-python3} flow/melanite/fill.py $(4)/unfilled.gds $(3) --settings flow/melanite/setup.tcl \
+	    --threads $(THREADS) > $(4)/fill.log 2>&1 || $(call show_log,$(1) fill,$(4)/fill.log); \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	  $(call record,$(1),$(2) $(MELANITE_GDS_INPUTS),); \
 	fi
+
+# The base and release 1.1
+.PHONY: melanite-base-gds
+melanite-base-gds: $(MELANITE_BASE_GDS)
+$(MELANITE_BASE_GDS): $(MELANITE)/eco.odb $(LANE_GDS) FORCE
+	@$(call melanite_stream,melanite-base-gds,$(MELANITE)/eco.def,$@,$(MELANITE)/base_gds)
+melanite-gds: $(MELANITE_GDS)
+$(MELANITE_GDS): $(MELANITE)/metal_eco.odb $(LANE_GDS) FORCE
+	@$(call melanite_stream,melanite-gds,$(MELANITE)/metal_eco.def,$@,$(MELANITE)/gds)
 
 # Picture of the placed top
 melanite-picture: $(MELANITE)/melanite_placed.png
@@ -255,27 +288,75 @@ melanite-flat-timing:
 
 # Picture of the routed top
 melanite-routed-picture: $(MELANITE)/melanite_routed.png
-$(MELANITE)/melanite_routed.png: $(MELANITE)/eco.odb FORCE
-	@if $(call unchanged,melanite-routed-picture,$(MELANITE)/eco.def flow/lib/picture.tcl,$@,); then \
+$(MELANITE)/melanite_routed.png: $(MELANITE)/metal_eco.odb FORCE
+	@if $(call unchanged,melanite-routed-picture,$(MELANITE)/metal_eco.def flow/lib/picture.tcl,$@,); then \
 	  echo "melanite-routed-picture: up to date"; \
 	else \
 	  echo "melanite-routed-picture: drawing $@"; \
-	  FLOW_LEFS='$(MELANITE_LEFS)' PICTURE_DEF=$(MELANITE)/eco.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  FLOW_LEFS='$(MELANITE_LEFS)' PICTURE_DEF=$(MELANITE)/metal_eco.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -threads $(THREADS) -no_init -no_splash -exit flow/lib/picture.tcl > $(MELANITE)/routed_picture.log 2>&1 \
 	    || $(call show_log,melanite-routed-picture,$(MELANITE)/routed_picture.log); \
-	  $(call record,melanite-routed-picture,$(MELANITE)/eco.def flow/lib/picture.tcl,); \
+	  $(call record,melanite-routed-picture,$(MELANITE)/metal_eco.def flow/lib/picture.tcl,); \
 	fi
 
 # Floorplan, keep-out and layer checks of the final layout, and the
 # TopMetal2 spacing of the GDS
-MELANITE_FINAL_CHECK_ARGS = $(subst $(MELANITE)/place.def,$(MELANITE)/eco.def,$(MELANITE_CHECK_ARGS))
+MELANITE_FINAL_CHECK_ARGS = $(subst $(MELANITE)/place.def,$(MELANITE)/metal_eco.def,$(MELANITE_CHECK_ARGS)) --no-first-stages
 melanite-final-check: $(MELANITE_GDS)
 	python3 scripts/check_floorplan.py $(MELANITE_FINAL_CHECK_ARGS)
 	python3 scripts/check_tm2_spacing.py $(MELANITE_GDS) --report $(MELANITE)/tm2_spacing.txt
 
 # Sign-off of the back end, and the whole run
-melanite-signoff-backend: $(MELANITE_GDS)
+melanite-signoff-backend: $(MELANITE_GDS) $(MELANITE_SYNTH_1_1)
 	signoff run signoff/melanite.toml --only layout,decks,timing,logic --out $(MELANITE_SIGNOFF_OUT) -j $(THREADS)
 
-melanite-signoff: $(MELANITE_GDS)
+melanite-signoff: $(MELANITE_GDS) $(MELANITE_SYNTH_1_1)
 	signoff run signoff/melanite.toml --out build/signoff/melanite -j $(THREADS)
+
+# Sign-off of the base layout, release 1.0's function with the spare cells
+.PHONY: melanite-base-signoff base-signoff
+melanite-base-signoff: $(MELANITE_BASE_GDS)
+	signoff run signoff/melanite.toml -D layout=base --out build/signoff/melanite-base -j $(THREADS)
+
+# Release 1.1 on the routed base, in metal alone: the change on spare cells
+# and existing gates, then the changed nets routed in a session that holds
+# every other wire, and spliced back into the layout
+MELANITE_METAL_ECO_INPUTS := $(MELANITE)/eco.odb $(MELANITE_SDC_FILES) $(MELANITE_FLOW) flow/melanite/metal_eco.tcl \
+	flow/melanite/metal_route.tcl flow/melanite/metal_final.tcl flow/melanite/splice_nets.py $(MELANITE_SLOW_LIBS) $(MELANITE_LEFS)
+.PHONY: melanite-metal-eco
+
+# One routing pass on the changed nets and its splice, whose nets may gain
+# wire on LAYERS: $(call metal_route,PASS,LAYOUT,OUT,LAYERS)
+metal_route = \
+	FLOW_ROUTE_PASS=$(1) FLOW_ROUTE_LAYOUT=$(2) FLOW_ROUTE_NETS=$(MELANITE)/metal_eco_nets_$(1).txt \
+	FLOW_ROUTE_OUT=$(MELANITE)/metal_route_$(1).def $(melanite_flow_env) \
+	  $(call layout,flow/melanite/metal_route.tcl,$(MELANITE)/metal_route_$(1).log) \
+	  || $(call show_log,melanite-metal-eco $(1) route,$(MELANITE)/metal_route_$(1).log); \
+	grep '^metal_route:' $(MELANITE)/metal_route_$(1).log; \
+	python3 flow/melanite/splice_nets.py --layout $(2) --routed $(MELANITE)/metal_route_$(1).def \
+	  --nets $(MELANITE)/metal_eco_nets_$(1).txt --layers $(4) --out $(3)
+melanite-metal-eco: $(MELANITE)/metal_eco.odb
+$(MELANITE)/metal_eco.odb: $(MELANITE)/eco.odb FORCE
+	@if $(call unchanged,melanite-metal-eco,$(MELANITE_METAL_ECO_INPUTS),$@ $(MELANITE)/metal_eco.def $(MELANITE)/metal_eco.v,$(THREADS)); then \
+	  echo "melanite-metal-eco: up to date"; \
+	else \
+	  echo "melanite-metal-eco: release 1.1 on spare cells and metal"; \
+	  start=$$(date +%s); \
+	  $(melanite_flow_env) $(call layout,flow/melanite/metal_eco.tcl,$(MELANITE)/metal_eco.log) \
+	    || $(call show_log,melanite-metal-eco,$(MELANITE)/metal_eco.log); \
+	  grep '^metal_eco: .*\(changed\|off the\|revision bit\|e_low\)' $(MELANITE)/metal_eco.log; \
+	  $(call metal_route,lower,$(MELANITE)/metal_eco_patched.def,$(MELANITE)/metal_eco_lower.def,Metal1$(comma)Metal2$(comma)Metal3); \
+	  $(call metal_route,upper,$(MELANITE)/metal_eco_lower.def,$(MELANITE)/metal_eco_spliced.def,Metal1$(comma)Metal2$(comma)Metal3$(comma)Metal4$(comma)Metal5); \
+	  $(melanite_flow_env) $(call layout,flow/melanite/metal_final.tcl,$(MELANITE)/metal_final.log) \
+	    || $(call show_log,melanite-metal-eco final,$(MELANITE)/metal_final.log); \
+	  echo "melanite-metal-eco: done in $$(( $$(date +%s) - start )) s"; \
+	  $(call record,melanite-metal-eco,$(MELANITE_METAL_ECO_INPUTS),$(THREADS)); \
+	fi
+
+# Masks that release 1.1 changes against the base: the metal change may
+# touch Metal1 to Metal4 and the vias between them, fill included
+MELANITE_CHANGE_LAYERS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4
+.PHONY: melanite-masks
+melanite-masks: $(MELANITE_GDS) $(MELANITE_BASE_GDS)
+	$${PYTHON_EXE:-python3} scripts/mask_diff.py $(MELANITE_BASE_GDS) $(MELANITE_GDS) --map $(PLATFORM)/sg13g2.map \
+	  --allowed $(MELANITE_CHANGE_LAYERS) --report $(MELANITE)/masks.txt

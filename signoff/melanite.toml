@@ -1,10 +1,10 @@
-include = "signoff/melanite.limits.toml"
-design = "design.json"
+# Two layouts share this configuration: the base, which is release 1.0's
+# function with spare cells (-D layout=base), and release 1.1, the metal
+# change on it (the default). Each part file names its design and files.
+include = ["signoff/melanite.limits.toml", "signoff/melanite/$layout.toml"]
 
-[files]
-synth = "build/melanite/synth/melanite.v"
-def = "build/melanite/eco.def"
-gds = "build/melanite/melanite.gds"
+[vars]
+layout = "release"
 
 # The kit's cell views with its pad library beside them, as the layout was made
 [platform]
@@ -214,17 +214,17 @@ reason = "the synchronized core reset resets the SPI shift logic asynchronously,
 # Planted faults of the project's own checks
 [[fault]]
 name = "scan_chain_cut"
-build = "python3 tests/faults/break_scan_chain.py --cut build/melanite/final.v build/melanite/eco.v --lane-netlist build/lane/abstract/lane.v"
+build = "python3 tests/faults/break_scan_chain.py --cut build/melanite/metal_eco.v --lane-netlist build/lane/abstract/lane.v"
 command = "make scan-shift-check THREADS=1"
 says = "FAIL: chain 2 trace"
-needs = ["build/melanite/eco.v", "build/lane/abstract/lane.v"]
+needs = ["build/melanite/metal_eco.v", "build/lane/abstract/lane.v"]
 
 [[fault]]
 name = "scan_inputs_swapped"
-build = "python3 tests/faults/break_scan_chain.py --swap build/melanite/final.v build/melanite/eco.v --lane-netlist build/lane/abstract/lane.v"
+build = "python3 tests/faults/break_scan_chain.py --swap build/melanite/metal_eco.v --lane-netlist build/lane/abstract/lane.v"
 command = "make scan-shift-check THREADS=1"
 says = "10 on no chain"
-needs = ["build/melanite/eco.v", "build/lane/abstract/lane.v"]
+needs = ["build/melanite/metal_eco.v", "build/lane/abstract/lane.v"]
 
 [[fault]]
 name = "irq_status_reset_lost"
@@ -267,4 +267,18 @@ name = "bist_write_pin_cut"
 build = "python3 -c \"p = 'build/lane/abstract/lane.v'; s = open(p).read(); i = s.index('.A_BIST_WEN(', s.index('RM_IHPSG13_1P_256x48_c2_bm_bist ')); k = s.index(')', i); open(p, 'w').write(s[:i] + '.A_BIST_WEN(1' + chr(39) + 'b0' + s[k:])\""
 command = "make bist-final THREADS=1"
 says = "bist-final: FAIL"
-needs = ["build/melanite/eco.v", "build/lane/abstract/lane.v"]
+needs = ["build/melanite/metal_eco.v", "build/lane/abstract/lane.v"]
+
+[[fault]]
+name = "first_stage_on_chain"
+build = "python3 tests/faults/break_scan_chain.py --plant build/melanite/metal_eco.v --lane-netlist build/lane/abstract/lane.v"
+command = "make scan-shift-check THREADS=1"
+says = "FAIL: first stages: 1 synchronizer first stage on the chains"
+needs = ["build/melanite/metal_eco.v", "build/lane/abstract/lane.v"]
+
+[[fault]]
+name = "base_layer_changed"
+build = "python3 tests/faults/add_gds_shape.py build/melanite/melanite.gds"
+command = "make -o build/melanite/melanite.gds -o build/melanite/base.gds melanite-masks"
+says = "differs and is not among the allowed layers"
+needs = ["build/melanite/melanite.gds", "build/melanite/base.gds"]

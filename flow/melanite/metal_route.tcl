@@ -1,0 +1,67 @@
+# Melanite metal change routing
+
+source flow/melanite/setup.tcl
+
+# Read the layout and the nets to mend
+foreach lef $::env(FLOW_LEFS) { read_lef $lef }
+read_def $::env(FLOW_ROUTE_LAYOUT)
+set block [ord::get_db_block]
+set changed [dict create]
+set channel [open $::env(FLOW_ROUTE_NETS)]
+foreach name [split [read $channel] "\n"] {
+  if {$name ne ""} { dict set changed $name 1 }
+}
+close $channel
+puts "metal_route: [dict size $changed] nets to mend in the $::env(FLOW_ROUTE_PASS) pass"
+
+# Hold every other wire as special wiring, which the router neither moves
+# nor routes again
+set held 0
+set held_nets {}
+set shapes 0
+set shape [odb::dbShape]
+set walker [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set special [odb::dbSWire_create $net ROUTED]
+  $walker begin $wire
+  while {[$walker next $shape]} {
+    if {[$shape isVia]} {
+      lassign [$shape getViaXY] x y
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getVia] }
+      odb::dbSBox_create $special $via $x $y NONE
+    } else {
+      odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+    incr shapes
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  lappend held_nets $net
+  incr held
+}
+puts "metal_route: $held nets held with $shapes shapes"
+
+# Mend the nets on the lower metals. The top layer of the router is the
+# highest that their wires reach, because it routes a net with wire above
+# that layer anew.
+set_routing_layers -signal $metal_change_layers
+global_route -allow_congestion
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer [set metal_change_top_$::env(FLOW_ROUTE_PASS)] \
+  -output_drc [file rootname $::env(FLOW_ROUTE_OUT)]_drc.rpt -skip_antennas
+set routed 0
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} { incr routed }
+}
+puts "metal_route: $routed of [dict size $changed] changed nets routed"
+
+# Write the changed nets' wiring alone, for the splice into the layout
+foreach net $held_nets {
+  foreach special [$net getSWires] { odb::dbSWire_destroy $special }
+  $net clearSpecial
+}
+write_def $::env(FLOW_ROUTE_OUT)
