@@ -84,6 +84,21 @@ foreach prefix [list u_reg_block $window_prefix] {
 set spare_area [insert_spare_clusters $spare_places]
 puts [format "place: spares take %.2f%% of the logic area" [expr {100.0 * $spare_area / [logic_area]}]]
 
+# Put the clusters that stand in the window's region into its group, or
+# legalizing pushes them out of the region, up to 300 um away
+set window_group [$block findGroup window_group]
+set window_box [lindex [[$window_group getRegion] getBoundaries] 0]
+set grouped 0
+foreach inst [$block getInsts] {
+  if {![string match {spare_*} [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  if {$x >= [$window_box xMin] && $x < [$window_box xMax] && $y >= [$window_box yMin] && $y < [$window_box yMax]} {
+    $window_group addInst $inst
+    incr grouped
+  }
+}
+puts "place: $grouped spare cells in the window's region"
+
 # Put the unread tie cell of each revision bit beside the one that the bit
 # reads, and keep both
 for {set bit 0} {$bit < 8} {incr bit} {
