@@ -354,8 +354,8 @@ $(MELANITE)/metal_eco.odb: $(MELANITE)/eco.odb FORCE
 	fi
 
 # Masks that release 1.1 changes against the base: the metal change may
-# touch Metal1 to Metal4 and the vias between them, fill included
-MELANITE_CHANGE_LAYERS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4
+# touch Metal1 to Metal5 and the vias between them, fill included
+MELANITE_CHANGE_LAYERS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5
 .PHONY: melanite-masks
 melanite-masks: $(MELANITE_GDS) $(MELANITE_BASE_GDS)
 	$${PYTHON_EXE:-python3} scripts/mask_diff.py $(MELANITE_BASE_GDS) $(MELANITE_GDS) --map $(PLATFORM)/sg13g2.map \

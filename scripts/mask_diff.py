@@ -65,8 +65,15 @@ def main():
     failures = []
     base_cells = {cell.name: cell for cell in base.each_cell()}
     changed_cells = {cell.name: cell for cell in changed.each_cell()}
+    def is_via(layout, cell):
+        layers = [(layout.get_info(i).layer, layout.get_info(i).datatype) for i in layout.layer_indexes()
+                  if not cell.shapes(i).is_empty()]
+        return not cell.child_cells() and any(names.get(key, "").startswith("Via") for key in layers)
+
     for name in sorted(set(base_cells) ^ set(changed_cells)):
-        failures.append(f"cell {name} is in only one layout")
+        layout, cells = (base, base_cells) if name in base_cells else (changed, changed_cells)
+        if not is_via(layout, cells[name]):
+            failures.append(f"cell {name} is in only one layout")
     for name in sorted(set(base_cells) & set(changed_cells)):
         if name == args.top:
             continue
@@ -87,7 +94,7 @@ def main():
             cell = layout.cell(entry.split()[0])
             layers = [(layout.get_info(i).layer, layout.get_info(i).datatype) for i in layout.layer_indexes()
                       if not cell.shapes(i).is_empty()]
-            if cell.child_cells() or not layers or not any(names.get(key, "").startswith("Via") for key in layers):
+            if not is_via(layout, cell):
                 failures.append(f"placement of {entry} is in only one layout")
                 continue
             for key in layers:
