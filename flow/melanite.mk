@@ -325,16 +325,6 @@ MELANITE_METAL_ECO_INPUTS := $(MELANITE)/eco.odb $(MELANITE_SDC_FILES) $(MELANIT
 	flow/melanite/metal_route.tcl flow/melanite/metal_final.tcl flow/melanite/splice_nets.py $(MELANITE_SLOW_LIBS) $(MELANITE_LEFS)
 .PHONY: melanite-metal-eco
 
-# One routing pass on the changed nets and its splice, whose nets may gain
-# wire on LAYERS: $(call metal_route,PASS,LAYOUT,OUT,LAYERS)
-metal_route = \
-	FLOW_ROUTE_PASS=$(1) FLOW_ROUTE_LAYOUT=$(2) FLOW_ROUTE_NETS=$(MELANITE)/metal_eco_nets_$(1).txt \
-	FLOW_ROUTE_OUT=$(MELANITE)/metal_route_$(1).def $(melanite_flow_env) \
-	  $(call layout,flow/melanite/metal_route.tcl,$(MELANITE)/metal_route_$(1).log) \
-	  || $(call show_log,melanite-metal-eco $(1) route,$(MELANITE)/metal_route_$(1).log); \
-	grep '^metal_route:' $(MELANITE)/metal_route_$(1).log; \
-	python3 flow/melanite/splice_nets.py --layout $(2) --routed $(MELANITE)/metal_route_$(1).def \
-	  --nets $(MELANITE)/metal_eco_nets_$(1).txt --layers $(4) --out $(3)
 melanite-metal-eco: $(MELANITE)/metal_eco.odb
 $(MELANITE)/metal_eco.odb: $(MELANITE)/eco.odb FORCE
 	@if $(call unchanged,melanite-metal-eco,$(MELANITE_METAL_ECO_INPUTS),$@ $(MELANITE)/metal_eco.def $(MELANITE)/metal_eco.v,$(THREADS)); then \
@@ -345,10 +335,14 @@ $(MELANITE)/metal_eco.odb: $(MELANITE)/eco.odb FORCE
 	  $(melanite_flow_env) $(call layout,flow/melanite/metal_eco.tcl,$(MELANITE)/metal_eco.log) \
 	    || $(call show_log,melanite-metal-eco,$(MELANITE)/metal_eco.log); \
 	  grep '^metal_eco: .*\(changed\|off the\|revision bit\|e_low\)' $(MELANITE)/metal_eco.log; \
-	  $(call metal_route,lower,$(MELANITE)/metal_eco_patched.def,$(MELANITE)/metal_eco_lower.def,Metal1$(comma)Metal2$(comma)Metal3); \
-	  $(call metal_route,upper,$(MELANITE)/metal_eco_lower.def,$(MELANITE)/metal_eco_spliced.def,Metal1$(comma)Metal2$(comma)Metal3$(comma)Metal4$(comma)Metal5); \
+	  $(melanite_flow_env) $(call layout,flow/melanite/metal_route.tcl,$(MELANITE)/metal_route.log) \
+	    || $(call show_log,melanite-metal-eco route,$(MELANITE)/metal_route.log); \
+	  grep '^metal_route:' $(MELANITE)/metal_route.log; \
+	  python3 flow/melanite/splice_nets.py --layout $(MELANITE)/metal_eco_patched.def --routed $(MELANITE)/metal_route.def \
+	    --nets $(MELANITE)/metal_eco_nets.txt --out $(MELANITE)/metal_eco_spliced.def; \
 	  $(melanite_flow_env) $(call layout,flow/melanite/metal_final.tcl,$(MELANITE)/metal_final.log) \
 	    || $(call show_log,melanite-metal-eco final,$(MELANITE)/metal_final.log); \
+	  grep '^metal_final:' $(MELANITE)/metal_final.log; \
 	  echo "melanite-metal-eco: done in $$(( $$(date +%s) - start )) s"; \
 	  $(call record,melanite-metal-eco,$(MELANITE_METAL_ECO_INPUTS),$(THREADS)); \
 	fi

@@ -235,28 +235,17 @@ foreach inst [$block getInsts] {
 }
 puts "metal_eco: $bits revision bits, [expr {$first_stages}] first stages taken off the chains"
 
-# Save the patched layout with the changed nets, listed apart by whether
-# their wires reach above the lower metals. The wires stay, so that the
-# router only mends them where pins came and went.
-set lower [open [stage_file metal_eco_nets_lower txt] w]
-set upper [open [stage_file metal_eco_nets_upper txt] w]
-set shape [odb::dbShape]
-set walker [odb::dbWireShapeItr]
+# Drop the changed nets' wires and save the patched layout with their list.
+# Routed anew in full, they keep the old wires of no removed pin, which a
+# mend of kept wires left behind as shorts.
+set channel [open [stage_file metal_eco_nets txt] w]
 foreach name [lsort [dict keys $changed]] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
-  set above 0
-  if {[$net getWire] ne "NULL"} {
-    $walker begin [$net getWire]
-    while {[$walker next $shape]} {
-      if {[$shape isVia]} continue
-      if {[[$shape getTechLayer] getRoutingLevel] > [[[ord::get_db_tech] findLayer $metal_change_top_lower] getRoutingLevel]} { set above 1 }
-    }
-  }
-  puts [expr {$above ? $upper : $lower}] $name
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  puts $channel $name
 }
-close $lower
-close $upper
+close $channel
 puts "metal_eco: [dict size $changed] nets changed"
 write_db [stage_file metal_eco_patched odb]
 write_def [stage_file metal_eco_patched def]

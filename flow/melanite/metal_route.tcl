@@ -2,17 +2,17 @@
 
 source flow/melanite/setup.tcl
 
-# Read the layout and the nets to mend
+# Read the patched layout, whose changed nets have no wire
 foreach lef $::env(FLOW_LEFS) { read_lef $lef }
-read_def $::env(FLOW_ROUTE_LAYOUT)
+read_def [stage_file metal_eco_patched def]
 set block [ord::get_db_block]
 set changed [dict create]
-set channel [open $::env(FLOW_ROUTE_NETS)]
+set channel [open [stage_file metal_eco_nets txt]]
 foreach name [split [read $channel] "\n"] {
   if {$name ne ""} { dict set changed $name 1 }
 }
 close $channel
-puts "metal_route: [dict size $changed] nets to mend in the $::env(FLOW_ROUTE_PASS) pass"
+puts "metal_route: [dict size $changed] nets to route"
 
 # Hold every other wire as special wiring, which the router neither moves
 # nor routes again
@@ -45,13 +45,11 @@ foreach net [$block getNets] {
 }
 puts "metal_route: $held nets held with $shapes shapes"
 
-# Mend the nets on the lower metals. The top layer of the router is the
-# highest that their wires reach, because it routes a net with wire above
-# that layer anew.
+# Route the changed nets on the lower metals
 set_routing_layers -signal $metal_change_layers
 global_route -allow_congestion
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer [set metal_change_top_$::env(FLOW_ROUTE_PASS)] \
-  -output_drc [file rootname $::env(FLOW_ROUTE_OUT)]_drc.rpt -skip_antennas
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer [lindex [split $metal_change_layers -] end] \
+  -output_drc [stage_file metal_route_drc rpt] -skip_antennas
 set routed 0
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
@@ -64,4 +62,4 @@ foreach net $held_nets {
   foreach special [$net getSWires] { odb::dbSWire_destroy $special }
   $net clearSpecial
 }
-write_def $::env(FLOW_ROUTE_OUT)
+write_def [stage_file metal_route def]

@@ -42,8 +42,6 @@ set scan_segments 8
 # Signal routing layers, and those of the metal change on the routed base
 set signal_layers Metal2-TopMetal1
 set metal_change_layers Metal2-Metal3
-set metal_change_top_lower Metal3
-set metal_change_top_upper Metal5
 
 # Core and keep-out boxes in microns
 proc core_box {} {

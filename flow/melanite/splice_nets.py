@@ -37,7 +37,7 @@ def layers(statement):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--layout", required=True, help="DEF with the changed nets as the change left them")
+    parser.add_argument("--layout", required=True, help="DEF whose changed nets have no wire")
     parser.add_argument("--routed", required=True, help="DEF with the changed nets routed")
     parser.add_argument("--nets", required=True, help="list of the changed nets")
     parser.add_argument("--layers", default="Metal1,Metal2,Metal3", help="metal layers on which the routed nets may gain wire")
