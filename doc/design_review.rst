@@ -260,3 +260,57 @@ are.
        keep each gated branch together; the output branch's buffers share
        one drive strength.
      - Sign-off ``slack`` in every mode and corner; ``make melanite-flat-timing``
+
+Release 1.1 review
+------------------
+
+A reading of release 1.0 before its first change after the masks found the
+cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Neither level held a spare cell, so no functional change after the
+       masks could be made without new base layers.
+     - high
+     - Spare clusters at both levels, within 150 um of the logic, with more
+       over the register block, the window and the SRAM pins; the identifier's
+       revision bits read kept tie cells of both values.
+     - Run ``release-1.1-base`` (``scripts/spare_report.py``), sign-off of
+       the base at both levels
+   * - M2
+     - The reset synchronizer's first stage in chain 3 fed a flop other than
+       its second stage, and 21 more first stages lay on the chains, where a
+       shift loads them and a capture samples them.
+     - medium
+     - Release 1.1 takes all 22 first stages off their chains by rewiring,
+       and ties their scan inputs.
+     - Run ``release-1.1-eco``: the scan shift check and the floorplan
+       check's chain trace with the first-stage rule (seen to fail on the
+       base), sign-off ``crossings``
+   * - M3
+     - A change after the masks must leave every base layer as it is, which
+       nothing in the flow proved.
+     - high
+     - The change is a scripted stage on the routed base that rewires spare
+       cells and mends only the changed nets, with every other wire held.
+     - Run ``release-1.1-eco``: sign-off ``frozen`` against the base (no
+       cell added, removed or moved, base layers, pins and outline unchanged)
+       and ``make melanite-masks`` on the two GDS files
+   * - M4
+     - With the spare cells, the routed top reached 55.1% utilization,
+       over the floorplan check's 55%, because the routing step's design
+       repair put 9,685 buffers on nets over the lanes for the router's
+       crosstalk aim, which no sign-off limit asks for.
+     - low
+     - The routing step repairs timing alone; slew and load were repaired
+       after the clock tree.
+     - The floorplan check of the final layout (53.0%); sign-off
+       ``electrical`` and ``slack``

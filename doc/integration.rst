@@ -206,28 +206,33 @@ Shift at 25 MHz (40 ns period). The tester drives the scan inputs and
 leaves 3.59 ns of setup slack at the slow corner and 0.078 ns of hold slack
 at the fast corner (run ``closure-signoff-1``).
 
-Each chain holds 699 or 700 lane flops, 681 or 682 of the chip's own flops
+Each chain holds 699 or 700 lane flops, 674 to 682 of the chip's own flops
 and the output flop beside its ``out_data`` pad, which the chain tail passes
-through, so a chain is one flop longer than its scan cells.
+through, so a chain is one flop longer than its scan cells. Release 1.1
+takes the 22 synchronizer first stages off the chains, so its chains are
+shorter than those of release 1.0's layout by the first stages that each
+one held.
 
-=====  ===================  ===============  ======
-Chain  Scan in              Scan out         Flops
-=====  ===================  ===============  ======
-0      ``link0_data[0]``    ``out_data[0]``  1,382
-1      ``link0_data[1]``    ``out_data[1]``  1,383
-2      ``link1_data[0]``    ``out_data[2]``  1,382
-3      ``link1_data[1]``    ``out_data[3]``  1,382
-4      ``link2_data[0]``    ``out_data[4]``  1,382
-5      ``link2_data[1]``    ``out_data[5]``  1,382
-6      ``link3_data[0]``    ``out_data[6]``  1,382
-7      ``link3_data[1]``    ``out_data[7]``  1,382
-=====  ===================  ===============  ======
+=====  ===================  ===============  ===========  ===========
+Chain  Scan in              Scan out         Flops (1.1)  Flops (1.0)
+=====  ===================  ===============  ===========  ===========
+0      ``link0_data[0]``    ``out_data[0]``  1,382        1,382
+1      ``link0_data[1]``    ``out_data[1]``  1,379        1,383
+2      ``link1_data[0]``    ``out_data[2]``  1,379        1,382
+3      ``link1_data[1]``    ``out_data[3]``  1,375        1,382
+4      ``link2_data[0]``    ``out_data[4]``  1,382        1,382
+5      ``link2_data[1]``    ``out_data[5]``  1,378        1,382
+6      ``link3_data[0]``    ``out_data[6]``  1,382        1,382
+7      ``link3_data[1]``    ``out_data[7]``  1,378        1,382
+=====  ===================  ===============  ===========  ===========
 
-A pattern therefore takes 1,383 shift cycles, 55.3 us at 25 MHz, to load or
-unload the longest chain. The lengths were traced, and a random pattern was
-shifted through all eight chains, by ``make scan-shift-check`` on the chip
-netlist (``build/melanite/eco.v``) and the lane netlist of the build that
-these views come from.
+A pattern therefore takes 1,382 shift cycles, 55.3 us at 25 MHz, to load or
+unload the longest chain of release 1.1. The lengths were traced, and a
+random pattern was shifted through all eight chains, by
+``make scan-shift-check`` on the chip netlist of release 1.1
+(``build/melanite/metal_eco.v``) and the lane netlist, and the release 1.0
+column by the same check on the base layout's netlist
+(``build/melanite/eco.v``). The chains are balanced within 0.51%.
 
 Memory BIST on a tester
 -----------------------

@@ -186,7 +186,9 @@ Test mode
 
 With ``test_mode`` = 1, scan chain c (0 to 7) enters on
 ``link{c/2}_data[c%2]`` and leaves on ``out_data[c]``. ``out_data[15:8]``,
-``out_frame`` and ``out_clk`` keep their functions.
+``out_frame`` and ``out_clk`` keep their functions. The chains hold 1,375
+to 1,382 flops in release 1.1, and no synchronizer first stage lies on a
+chain. *Melanite-CP integration notes* list each chain's length.
 
 SPI protocol
 ------------
@@ -221,10 +223,10 @@ The width is the number of bits that the register holds.
 =======  ================  ======  =====  ============  ===============================================
 Address  Name              Access  Width  Reset         Bits
 =======  ================  ======  =====  ============  ===============================================
-0x0000   ``ID``            RO      32     0x4D430001    chip identifier
+0x0000   ``ID``            RO      32     0x4D430002    [31:16] chip code 0x4D43, [7:0] revision (2)
 0x0001   ``LANE_CTRL``     RW      4      0             [3:0] lane enable
 0x0002   ``LINK_CTRL``     RW      8      0             [3:0] link enable, [7:4] link soft reset
-0x0003   ``ENERGY_WIN``    RW      20     0x028A015E    [9:0] ``e_low`` (350), [25:16] ``e_high`` (650)
+0x0003   ``ENERGY_WIN``    RW      20     0x028A01B3    [9:0] ``e_low`` (435), [25:16] ``e_high`` (650)
 0x0004   ``COINC_WIN``     RW      16     48            [15:0] W, in timestamp counts (6 ns)
 0x0005   ``RETENTION``     RW      16     400           [15:0] R, in timestamp counts (50 ns)
 0x0006   ``HOLDOFF``       RW      12     256           [11:0] hold-off, in core cycles
@@ -252,6 +254,13 @@ Address  Name              Access  Width  Reset         Bits
                                                         accepted start to done
 0x0040   counters          RO/C    32     0             see below
 =======  ================  ======  =====  ============  ===============================================
+
+The reset values are those of release 1.1. Release 1.0 reads ``ID`` as
+0x4D430001 (revision 1) and resets ``ENERGY_WIN`` to 0x028A015E (``e_low``
+350). With the reset window an event is kept when its energy lies from 435
+to 650 inclusive, so an event of energy 434 is counted as an energy reject.
+The revision field is set by tie cells in the layout, so a later metal
+revision can change it without new base layers.
 
 After a map read, ``MEM_RDATA_LO`` holds the 16-bit entry in bits 15:0 and
 ``MEM_RDATA_HI`` reads 0. A calibration access uses bits 7:0 of

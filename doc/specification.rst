@@ -429,8 +429,9 @@ Floorplan
 ---------
 
 The floorplan follows the data flow from the west and east links to the
-center and out at the north. The figures are those of run
-``closure-timing-6``.
+center and out at the north. The outline figures are those of run
+``closure-timing-6``, and the utilization is that of release 1.1's base
+layout (run ``release-1.1-base``).
 
 ================================  ==============================================================
 Item                              Value
@@ -438,7 +439,7 @@ Item                              Value
 die                               2,944 x 2,463 um (7,251,072 um2)
 core                              2,343.36 x 1,859.76 um, lower left corner at (300.00, 302.40)
 pad ring                          60 um inside the die edge, so the seal ring fits outside it
-core utilization                  52% planned, 51.7% placed, 54.7% routed, counting every
+core utilization                  52% planned, 52.1% placed, 53.0% routed, counting every
                                   standard cell and the twelve SRAMs over the core
 lane                              883.68 x 699.30 um, 72% full (its SRAMs set the outline)
 south band                        350 um high, the keep-out at its west end
@@ -469,6 +470,59 @@ up, the crystal map stands at the top left and the calibration memory at the
 top right, both with their pins facing down. The logic fills the band between
 the pin edges. Event pins are on the west edge and every other pin, the
 clock included, on the east edge.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry clusters of spare cells from their first layout, so that a
+functional change after the masks are made needs new metal only. A cluster
+holds the cells below. Its inputs are tied low through its own tie cells
+(seven inputs a tie cell, under the library's fan-out limit of 8), its outputs
+are open, and a free tie-high cell stands beside it. The logic cells and ties
+are kept from every repair. The flip-flop stays free of that, because the
+clock tree builder stops at a kept flip-flop, and its clock on a tie cell
+keeps it off every tree.
+
+=====================  =====  ==============================================
+Cell                   Count  Use
+=====================  =====  ==============================================
+``sg13g2_inv_1``       2      inverter
+``sg13g2_nand2_1``     1      NAND, or an inverter with one input tied high
+``sg13g2_nor2_1``      1      NOR, or an inverter on its tied-low input
+``sg13g2_mux2_1``      1      2:1 multiplexer
+``sg13g2_xor2_1``      1      XOR, or a controlled inverter
+``sg13g2_dfrbp_1``     1      register with reset
+``sg13g2_tielo``       2      ties for the cluster's inputs
+``sg13g2_tiehi``       1      free tie for a change
+=====================  =====  ==============================================
+
+A cluster takes 132.5 um2. The clusters are placed after the first global
+placement, each at the logic cell that a greedy cover picks, so that every
+logic cell of that placement lies within 150 um of one. The top adds
+clusters within 120 um over the register block and the window, and the lane
+one at the middle of each SRAM's pins.
+
+==========  ========  =====  =========  ==============  =============================
+Level       Clusters  Cells  Area       Share of cells  Logic cells beyond 150 um
+==========  ========  =====  =========  ==============  =============================
+lane        13        130    1,722 um2  1.24%           24 of 6,005, at most 163 um
+melanite    73        730    9,669 um2  1.66%           33 of 26,414, at most 290 um
+==========  ========  =====  =========  ==============  =============================
+
+The share is of the routed level's standard-cell area. The top's logic lies
+in thin strips beside the lanes and in the south band, so 150 um of reach
+takes 73 clusters there, more than the 1% that the plan allows for. Of the
+cells beyond 150 um, 29 at the top and 22 in the lane are buffers that the
+repairs placed after the clusters (in the lane, input buffers at its west
+edge), and the rest are four merge cells and two singles-buffer cells.
+Clusters that stand in the window's placement region join its group, so
+that legalizing keeps them there. The figures are those of run
+``release-1.1-base``, and ``scripts/spare_report.py`` lists every cluster's
+place.
+
+The revision field of ``ID`` reads a tie-high or a tie-low cell for each
+bit, and both cells of a bit stand side by side and are kept, so a metal
+change can set the field.
 
 Power grid
 ----------
@@ -546,17 +600,39 @@ Eight chains, balanced within 5%. In test mode chain c enters on
 eighth of the top's flops toward the north pads, and ends in the
 ``out_data[c]`` pad flop, which test mode loads from the last top flop.
 ``scan_en`` acts only while ``test_mode`` is 1 and has its own buffer tree.
-No chain ends on the first stage of a synchronizer.
+
+No synchronizer first stage lies on a chain in release 1.1. Each of the 22
+first stages is taken off its chain, the flop that followed it reads the
+flop before it, and its scan input is tied high. The chains hold 1,375 to
+1,382 flops. Release 1.0's layout, the base of release 1.1, has the first
+stages on its chains, none at a chain end.
 
 Scan flops are swapped in after the floorplan and stitched after the first
 global placement. A segment's flops are grouped by clock net, so that a
 chain leaves each gated clock branch once, and each group runs as a
 serpentine from south to north.
 
+Releases
+--------
+
+Release 1.1 differs from release 1.0 in three points, made in metal on
+release 1.0's layout with spare cells:
+
+* ``ID`` reads 0x4D430002, its revision field stepped from 1 to 2.
+* ``ENERGY_WIN`` resets to ``e_low`` 435 and ``e_high`` 650 (0x028A01B3),
+  a higher lower bound that rejects more scattered events out of reset.
+  Six bits of ``e_low`` change, three from 0 to 1 and three from 1 to 0.
+* No synchronizer first stage lies on a scan chain.
+
+The RTL holds both releases. The define ``MELANITE_RELEASE_1_0`` selects
+release 1.0's revision and energy window, which the base layout is built
+from, and without it the RTL is release 1.1.
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8f3b237, the change that assembles each pair in
-the cycle after the window compare. From there on an RTL change needs a
-reason from a report, a review or a failing test, and a change asked for as
-an ECO is a patch in ``eco/`` on a copy of the frozen design.
+The RTL is frozen at commit 4a74d13, the change of release 1.1. From there
+on an RTL change needs a reason from a report, a review or a failing test.
+A change after the masks are made is carried out in metal on the routed
+base layout, from spare cells and wiring, and the ``frozen`` check of
+sign-off proves that no cell was added, removed or moved.
