@@ -322,7 +322,8 @@ melanite-base-signoff: $(MELANITE_BASE_GDS)
 # and existing gates, then the changed nets routed in a session that holds
 # every other wire, and spliced back into the layout
 MELANITE_METAL_ECO_INPUTS := $(MELANITE)/eco.odb $(MELANITE_SDC_FILES) $(MELANITE_FLOW) flow/melanite/metal_eco.tcl \
-	flow/melanite/metal_route.tcl flow/melanite/metal_final.tcl flow/melanite/splice_nets.py $(MELANITE_SLOW_LIBS) $(MELANITE_LEFS)
+	flow/melanite/metal_route.tcl flow/melanite/metal_final.tcl flow/melanite/splice_nets.py flow/melanite/metal_retry.py \
+	$(MELANITE_SLOW_LIBS) $(MELANITE_LEFS)
 .PHONY: melanite-metal-eco
 
 melanite-metal-eco: $(MELANITE)/metal_eco.odb
@@ -332,12 +333,21 @@ $(MELANITE)/metal_eco.odb: $(MELANITE)/eco.odb FORCE
 	else \
 	  echo "melanite-metal-eco: release 1.1 on spare cells and metal"; \
 	  start=$$(date +%s); \
-	  $(melanite_flow_env) $(call layout,flow/melanite/metal_eco.tcl,$(MELANITE)/metal_eco.log) \
-	    || $(call show_log,melanite-metal-eco,$(MELANITE)/metal_eco.log); \
-	  grep '^metal_eco: .*\(changed\|off the\|revision bit\|e_low\)' $(MELANITE)/metal_eco.log; \
-	  $(melanite_flow_env) $(call layout,flow/melanite/metal_route.tcl,$(MELANITE)/metal_route.log) \
-	    || $(call show_log,melanite-metal-eco route,$(MELANITE)/metal_route.log); \
-	  grep '^metal_route:' $(MELANITE)/metal_route.log; \
+	  rm -f $(MELANITE)/metal_eco_avoid.txt $(MELANITE)/metal_eco_release.txt; \
+	  for round in 1 2 3 4; do \
+	    echo "melanite-metal-eco: round $$round"; \
+	    $(melanite_flow_env) $(call layout,flow/melanite/metal_eco.tcl,$(MELANITE)/metal_eco.log) \
+	      || $(call show_log,melanite-metal-eco,$(MELANITE)/metal_eco.log); \
+	    grep '^metal_eco: .*\(changed\|off the\|revision bit\|e_low\|avoided\)' $(MELANITE)/metal_eco.log; \
+	    $(melanite_flow_env) $(call layout,flow/melanite/metal_route.tcl,$(MELANITE)/metal_route.log) \
+	      || $(call show_log,melanite-metal-eco route,$(MELANITE)/metal_route.log); \
+	    grep '^metal_route:' $(MELANITE)/metal_route.log; \
+	    status=0; python3 flow/melanite/metal_retry.py --drc $(MELANITE)/metal_route_drc.rpt \
+	      --nets $(MELANITE)/metal_eco_nets.txt --layout $(MELANITE)/metal_eco_patched.def \
+	      --avoid $(MELANITE)/metal_eco_avoid.txt --release $(MELANITE)/metal_eco_release.txt || status=$$?; \
+	    [ $$status -eq 3 ] || break; \
+	  done; \
+	  [ $$status -eq 0 ] || { echo "melanite-metal-eco: routing violations left"; exit 1; }; \
 	  python3 flow/melanite/splice_nets.py --layout $(MELANITE)/metal_eco_patched.def --routed $(MELANITE)/metal_route.def \
 	    --nets $(MELANITE)/metal_eco_nets.txt --out $(MELANITE)/metal_eco_spliced.def; \
 	  $(melanite_flow_env) $(call layout,flow/melanite/metal_final.tcl,$(MELANITE)/metal_final.log) \

@@ -32,10 +32,23 @@ proc center_of {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Spares that an earlier round could not route to, and held nets that
+# blocked a pin, both written by that round's check
+proc names_in {file} {
+  if {![file exists $file]} { return {} }
+  set channel [open $file]
+  set names [split [string trim [read $channel]] "\n"]
+  close $channel
+  return $names
+}
+set avoided [names_in [stage_file metal_eco_avoid txt]]
+set released [names_in [stage_file metal_eco_release txt]]
+puts "metal_eco: [llength $avoided] spares avoided, [llength $released] blocking nets released"
+
 # Free inverting spares: inverters, and NOR2s whose B input stays tied low
 set spare_inverters {}
 foreach inst [$block getInsts] {
-  if {![string match {spare_*} [$inst getName]]} continue
+  if {![string match {spare_*} [$inst getName]] || [$inst getName] in $avoided} continue
   switch [[$inst getMaster] getName] {
     sg13g2_inv_1 - sg13g2_nor2_1 { lappend spare_inverters $inst }
   }
@@ -71,7 +84,7 @@ proc take_tie {x y} {
   set best_distance 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match {spare_*_tie*} $name]} continue
+    if {![string match {spare_*_tie*} $name] || $name in $::avoided} continue
     set pin [$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]]
     set net [$pin getNet]
     if {$net ne "NULL" && [llength [$net getITerms]] > 7} continue
@@ -234,6 +247,11 @@ foreach inst [$block getInsts] {
   incr first_stages
 }
 puts "metal_eco: $bits revision bits, [expr {$first_stages}] first stages taken off the chains"
+
+# Route the released nets again with the changed ones
+foreach name $released {
+  if {[$block findNet $name] ne "NULL"} { touch [$block findNet $name] }
+}
 
 # Drop the changed nets' wires and save the patched layout with their list.
 # Routed anew in full, they keep the old wires of no removed pin, which a

@@ -60,12 +60,24 @@ set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 global_route -congestion_report_file [stage_file route_congestion rpt] -allow_congestion
 
-# Repair timing on the global routes. Slew and load were repaired after
-# the tree; repair_design here put 9,685 buffers on nets over the lanes for
-# the router's own crosstalk aim, which no limit of sign-off asks for, and
-# took 2% of the core.
+# Repair limits and timing on the global routes. Of repair_design, keep the
+# resized cells and take out the buffers that it adds: over 9,000 of them sit
+# on nets over the lanes for the router's own crosstalk aim, which no limit
+# of sign-off asks for, and took 2% of the core. Without its resizing, the
+# output link's CRC paths missed flat timing by 0.3 ns.
 estimate_parasitics -global_routing
 global_route -start_incremental
+set before_repair [dict create]
+foreach inst [$block getInsts] { dict set before_repair [$inst getName] 1 }
+repair_design
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before_repair [$inst getName]] && [string match load_slew* [$inst getName]]} {
+    lappend added [$inst getName]
+  }
+}
+if {[llength $added]} { remove_buffers {*}$added }
+puts "route: kept the cells that repair_design resized and removed its [llength $added] new buffers"
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 0.05
 detailed_placement
