@@ -308,9 +308,11 @@ cases below.
      - With the spare cells, the routed top reached 55.1% utilization,
        over the floorplan check's 55%, because the routing step's design
        repair put 9,685 buffers on nets over the lanes for the router's
-       crosstalk aim, which no sign-off limit asks for.
+       crosstalk aim, which no sign-off limit asks for. Leaving the repair
+       out lost its resizing, and flat timing then missed by 0.295 ns on the
+       output link's CRC paths.
      - low
-     - The routing step repairs timing alone; slew and load were repaired
-       after the clock tree.
-     - The floorplan check of the final layout (53.0%); sign-off
-       ``electrical`` and ``slack``
+     - The routing step keeps the cells that the repair resized and takes
+       out the buffers that it added.
+     - The floorplan check of the final layout (53.4%);
+       ``make melanite-flat-timing``; sign-off ``electrical`` and ``slack``

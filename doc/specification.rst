@@ -439,7 +439,7 @@ Item                              Value
 die                               2,944 x 2,463 um (7,251,072 um2)
 core                              2,343.36 x 1,859.76 um, lower left corner at (300.00, 302.40)
 pad ring                          60 um inside the die edge, so the seal ring fits outside it
-core utilization                  52% planned, 52.1% placed, 53.0% routed, counting every
+core utilization                  52% planned, 52.0% placed, 53.4% routed, counting every
                                   standard cell and the twelve SRAMs over the core
 lane                              883.68 x 699.30 um, 72% full (its SRAMs set the outline)
 south band                        350 um high, the keep-out at its west end
@@ -506,15 +506,16 @@ one at the middle of each SRAM's pins.
 Level       Clusters  Cells  Area       Share of cells  Logic cells beyond 150 um
 ==========  ========  =====  =========  ==============  =============================
 lane        13        130    1,722 um2  1.24%           24 of 6,005, at most 163 um
-melanite    73        730    9,669 um2  1.66%           33 of 26,414, at most 290 um
+melanite    73        730    9,669 um2  1.61%           34 of 27,027, at most 289 um
 ==========  ========  =====  =========  ==============  =============================
 
 The share is of the routed level's standard-cell area. The top's logic lies
 in thin strips beside the lanes and in the south band, so 150 um of reach
 takes 73 clusters there, more than the 1% that the plan allows for. Of the
-cells beyond 150 um, 29 at the top and 22 in the lane are buffers that the
-repairs placed after the clusters (in the lane, input buffers at its west
-edge), and the rest are four merge cells and two singles-buffer cells.
+cells beyond 150 um, 28 at the top and 22 in the lane are buffers that the
+repairs and the clock tree placed after the clusters (in the lane, input
+buffers at its west edge), and the rest are six merge cells and two
+singles-buffer cells.
 Clusters that stand in the window's placement region join its group, so
 that legalizing keeps them there. The figures are those of run
 ``release-1.1-base``, and ``scripts/spare_report.py`` lists every cluster's

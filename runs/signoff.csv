@@ -16,17 +16,17 @@ melanite,bench_bist_cycles,10266
 melanite,bench_pair_cycles,6
 melanite,bench_workload_from_ns,1.18534e+06
 melanite,bench_workload_to_ns,1.24037e+06
-melanite,cell_area_um2,584048
+melanite,cell_area_um2,599389
 melanite,core_area_um2,4.35809e+06
 melanite,die_area_um2,7.25107e+06
 melanite,excepted_endpoints,6756
 melanite,exceptions,18
-melanite,hold_slack_ns,0.091279
+melanite,hold_slack_ns,0.076182
 melanite,max_delays_ns,65
 melanite,multicycles,-1
 melanite,period_ns,10
-melanite,power_mw,69.9224
-melanite,setup_slack_ns,0.085416
+melanite,power_mw,70.073
+melanite,setup_slack_ns,0.095631
 melanite,synth_cells,18941
-melanite,timed_endpoints,46944
-melanite,wire_length_um,2.47038e+06
+melanite,timed_endpoints,46878
+melanite,wire_length_um,2.49367e+06
