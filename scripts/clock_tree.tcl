@@ -1,5 +1,26 @@
 # Clock tree figures of one level, mode and corner
 
+# Drivers without parasitics whose net has a load. Open outputs of spare and
+# tie cells, and the unread tie of a revision bit, have nothing to annotate.
+proc loaded_unannotated {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $text]} { return -1 }
+  set names {}
+  foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} { lappend names $name; continue }
+    set net [$pin net]
+    if {$net eq "" || $net eq "NULL"} continue
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} continue
+    lappend names $name
+  }
+  return $names
+}
+
 # One mode at one corner a session, as in flat timing, because a session
 # with several corners mixes their latencies on generated clocks
 set level $::env(CLOCK_LEVEL)
@@ -49,6 +70,13 @@ if {$level eq "flat"} {
   read_spef $spef
 }
 report_parasitic_annotation
+set unannotated [loaded_unannotated]
+if {$unannotated == -1} {
+  puts "clock_tree: no annotation summary"
+} else {
+  puts "clock_tree: [llength $unannotated] unannotated drivers with loads"
+  foreach name [lrange $unannotated 0 9] { puts "clock_tree:   $name" }
+}
 
 # Print one group of clock sinks: its count, the earliest early arrival, the
 # latest late arrival and the spread between them, with the pins that set

@@ -16,7 +16,7 @@ def read_log(path, level):
     if not os.path.exists(path):
         return rows, branch, inputs, ["no log"]
     text = open(path).read()
-    unannotated = re.findall(r"Found (\d+) unannotated drivers", text)
+    unannotated = re.findall(r"^clock_tree: (\d+) unannotated drivers with loads", text, re.M)
     for line in text.splitlines():
         if line.startswith("clock_tree: row "):
             words = line.split()

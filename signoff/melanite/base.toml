@@ -5,3 +5,11 @@ design = "designs/melanite_base.json"
 synth = "build/melanite/synth/melanite.v"
 def = "build/melanite/eco.def"
 gds = "build/melanite/base.gds"
+
+# Planted fault of the TopMetal2 check on the base's GDS
+[[fault]]
+name = "tm2_line_too_close"
+build = "python3 tests/faults/tm2_close_line.py build/melanite/base.gds"
+command = "python3 scripts/check_tm2_spacing.py build/melanite/base.gds"
+says = "FAIL  tm2_spacing"
+needs = ["build/melanite/base.gds"]
