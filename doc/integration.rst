@@ -98,11 +98,11 @@ IOVSS     4      ``sg13g2_IOPadIOVss``     north 2, south 2            I/O groun
 The lead of each supply pad is in the interface's pad order. Bond every
 supply pad. Each core supply pad joins the core ring through straps of its
 own, and the static IR drop is analyzed with current entering the ring at
-those 30 joints. That analysis gives 0.469% on VDD and 0.425% on VSS at the
-top (run ``closure-signoff-1``) and 0.027% inside a lane, against the
-specification's 2% and 1%. It leaves out the package, the bond wires and the
-pad ring. The same run puts the chip's power at 70.6 mW with the workload's
-traffic on all four links.
+those 30 joints. That analysis gives 0.491% on VDD and 0.419% on VSS at the
+top and 0.020% inside a lane in release 1.1 (run ``release-1.1-signoff``),
+against the specification's 2% and 1%. It leaves out the package, the bond
+wires and the pad ring. The same run puts the chip's power at 70.1 mW with
+the workload's traffic on all four links.
 
 Pins and board timing
 ---------------------
@@ -113,16 +113,16 @@ Every input pad is ``sg13g2_IOPadIn`` and every output pad
 load an output with more.
 
 * ``clk`` is the 100 MHz core clock. It enters on the south side and reaches
-  the flops with a latency of 2.74 ns at the slow corner (run
-  ``closure-signoff-1``).
+  the flops with a latency of 2.75 ns at the slow corner (run
+  ``release-1.1-signoff``).
 * Each ``linkK_clk`` is forwarded by its module at 100 MHz and may run
   asynchronously to ``clk`` and to the other links. Frame and data must be
   valid from 1.0 ns to 4.0 ns after its rising edge.
 * ``out_clk`` runs continuously at the ``clk`` rate. ``out_data`` and
   ``out_frame`` change within 1.0 ns of its rising edge at the pins into
   10 pF, so the FPGA samples them on the falling edge. Sign-off timing met
-  that window at the slow and the fast corner with 0.146 ns to spare (run
-  ``closure-signoff-1``).
+  that window at the slow and the fast corner with 0.096 ns to spare (run
+  ``release-1.1-signoff``).
 * SPI runs at up to 10 MHz in mode 0, with 45% of the period outside the
   chip each way.
 * ``irq`` is a level, settled within one core period at the pin.
@@ -203,8 +203,8 @@ for the whole test, and hold ``rst_n`` high while shifting.
 Shift at 25 MHz (40 ns period). The tester drives the scan inputs and
 ``scan_en`` up to 4 ns after the rising edge of ``clk`` and samples
 ``out_data[7:0]`` at the next rising edge. Sign-off timing of the shift mode
-leaves 3.59 ns of setup slack at the slow corner and 0.078 ns of hold slack
-at the fast corner (run ``closure-signoff-1``).
+leaves 5.86 ns of setup slack at the slow corner and 0.076 ns of hold slack
+at the fast corner in release 1.1 (run ``release-1.1-signoff``).
 
 Each chain holds 699 or 700 lane flops, 674 to 682 of the chip's own flops
 and the output flop beside its ``out_data`` pad, which the chain tail passes
@@ -251,6 +251,6 @@ links may stay idle, because every lane is disabled after reset.
    A set bit of ``BIST_FAIL`` names the failing lane and memory.
 
 The chip testbench's BIST run passed on the RTL and on the final netlist in
-sign-off run ``closure-signoff-1``, which measured 10,266 core cycles from the
+sign-off run ``release-1.1-signoff``, which measured 10,266 core cycles from the
 start write to ``irq``. BIST leaves the crystal map and calibration memories
 undefined, so a functional test after it must load them again.
