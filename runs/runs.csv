@@ -33,3 +33,11 @@ release-1.0,lane,gds,0.990,0.000,0.052,,0,137325,"signoff run --release: SIGNOFF
 release-1.0,melanite,gds,0.146,0.000,0.078,0,0,665800,"signoff run --release on the build of closure-signoff-1 with the recorded figures: SIGNOFF PASS (32 checks; DRC without the kit's extra rules at a release of over 10,000 cells)"
 closure-signoff-2,lane,gds,0.990,0.000,0.052,,0,137325,"make signoff in a new clean checkout at b090f8f: SIGNOFF PASS (32 checks)"
 closure-signoff-2,melanite,gds,0.146,0.000,0.078,0,0,665800,"make signoff in a new clean checkout at b090f8f with the recorded figures: SIGNOFF PASS (32 checks), the project's 8 checks pass, every figure equal to closure-signoff-1"
+release-1.1-base,melanite,gds,0.096,0.000,0.076,,0,599390,"base of release 1.1 (release 1.0's function with 73 spare clusters), working build at 99b56aa: 31 checks pass, the record check failed on figures of the layout before; routing step keeps repair_design's resizing and drops its 9,174 buffers; flat timing +0.081/+0.047 ns"
+release-1.1-eco,melanite,gds,0.096,0.000,0.076,,0,599390,"metal change on the base, working build at 99b56aa: SIGNOFF PASS (32 checks) with --record; frozen: placement and base layers unchanged, cells_moved 0, nets_rerouted 90; masks Metal1-Metal5 and Via1-Via4 differ"
+release-1.1-signoff,lane,gds,1.189,0.000,0.058,,0,138996,"make signoff in a clean checkout at 5e55945: SIGNOFF PASS (32 checks), 13 spare clusters"
+release-1.1-signoff,melanite,gds,0.096,0.000,0.076,,0,599390,"make signoff in a clean checkout at 5e55945 (31 min): SIGNOFF PASS (33 checks, frozen against the base), all 12 project checks pass"
+release-1.1-base-signoff,lane,gds,1.189,0.000,0.058,,0,138996,"make base-signoff at 5e55945: SIGNOFF PASS (32 checks)"
+release-1.1-base-signoff,melanite,gds,0.096,0.000,0.076,,0,599390,"make base-signoff at 5e55945: SIGNOFF PASS (32 checks), scan shift on the base netlist passes"
+release-1.1,lane,gds,1.189,0.000,0.058,,0,138996,"signoff run --release on the build of release-1.1-signoff: SIGNOFF PASS (32 checks)"
+release-1.1,melanite,gds,0.096,0.000,0.076,,0,599390,"signoff run --release on the build of release-1.1-signoff: SIGNOFF PASS (33 checks, frozen, 10 planted faults caught; DRC without the kit's extra rules at a release of over 10,000 cells)"
