@@ -145,7 +145,7 @@ commit ended SIGNOFF PASS at both levels (32 checks each, run
 ``release-1.1-base-signoff``).
 
 A first clean run at commit 5374ba8 failed three checks, which commit 5e55945
-after mended without a change to any flow input: planted faults that named
+mended without a change to any flow input: planted faults that named
 files which the run does not read found them missing from the fault's copy
 of a build over 3 GB, and the views' read-back and the clock tree report
 counted the open outputs of spare and tie cells as drivers without
