@@ -316,6 +316,8 @@ signoff:
 -include flow/bist_final.mk
 -include flow/clock_report.mk
 -include flow/power.mk
+-include flow/bench_clocks.mk
+-include flow/speed_grade.mk
 
 # The floorplan check, seen to fail on broken copies of both placed levels
 LANE_CHECK_ARGS = --level lane --def $(LANE)/place.def --settings flow/lane/setup.tcl --lef $(LANE_LEFS)
