@@ -31,20 +31,27 @@ wider margin. The core draws 21.5 mW at the workload, 24% less than release
 Release 1.2 is **signed off** at both levels. `make signoff` in a clean
 checkout at commit c34f565 (run `release-1.2-signoff`) built both levels to
 GDS and ended SIGNOFF PASS at the lane (32 checks) and at the chip (32
-checks, `lock` among them), in 41.5 minutes, and all 10 of the project's checks passed: the
+checks, `lock` among them), in 41.5 minutes, and all 12 of its checks
+passed (`runs/melanite/release-1.2-checks.txt`): the two sign-off runs, the
 views' read-back and pad table, the final floorplan, keep-out, supply and
 TopMetal2 checks, flat timing, the clock tree report, the power breakdown
 and its bad-input test, the scan shift with no first stage on a chain, BIST
 on the final netlists, the four-state reset check and the floorplan check's
 bad-input test. `signoff run --release` on that build then ended SIGNOFF
-PASS at both levels with nothing open (run `release-1.2`). `tb/pending` is
-empty.
+PASS at both levels with nothing open to the sign-off command (run
+`release-1.2`).
 
-Three targets of the release are missed and stay open: the skew among the
-top's registers (0.733 ns against 0.35), among all registers flat (0.951 ns
-against 0.50) and the latest clock arrival flat (3.059 ns against 2.6), all
-at the slow corner. The lane's score of all mutants fell from 27 to 26 of
-30. `runs/release-1.2.rst` gives what limits each.
+The release misses targets of its own that the sign-off limits do not hold.
+They stay open, each as a row of `tb/pending` with its figure and cause,
+and `runs/release-1.2.rst` gives what limits each:
+
+| Open item (`tb/pending`) | Figure | Target |
+|---|---|---|
+| `clock-tree-top-skew` | 0.733 ns among the top's registers, slow, func and bist | 0.35 ns |
+| `clock-tree-flat-skew` | 0.951 ns among all registers flat, slow | 0.50 ns |
+| `clock-tree-flat-latency` | 3.059 ns latest clock arrival flat, slow | 2.6 ns |
+| `melanite-internal-setup` | +0.529 ns internal setup, slow, func | release 1.1's +0.558 ns |
+| `lane-mutants-all` | 26 of 30 lane mutants caught | release 1.1's 27 of 30 |
 
 The RTL is frozen at commit bea959d, the clock gates of release 1.2. From
 there on an RTL change needs a reason from a report, a review or a failing
