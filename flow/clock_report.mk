@@ -5,7 +5,7 @@
 # The top's netlist and parasitics come from a sign-off run of the top,
 # like those of the flat timing, unless given: CLOCK_TOP_SPEF names each
 # corner's file with % for the corner.
-CLOCK_WORK := build/checks/clock_tree
+CLOCK_WORK ?= build/checks/clock_tree
 CLOCK_TOP_NETLIST ?= $(MELANITE_SIGNOFF_OUT)/layout/final.v
 CLOCK_TOP_SPEF ?= $(MELANITE_SIGNOFF_OUT)/parasitics/%.spef
 CLOCK_LANE_NETLIST ?= $(LANE)/eco.v

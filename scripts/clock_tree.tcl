@@ -80,8 +80,8 @@ if {$unannotated == -1} {
 
 # Print one group of clock sinks: its count, the earliest early arrival, the
 # latest late arrival and the spread between them, with the pins that set
-# them
-proc report_group {clock group pins} {
+# them. The kind is row with the constraints' derates, nominal without them.
+proc report_group {kind clock group pins} {
   set count 0
   set early_pin ""
   set late_pin ""
@@ -98,12 +98,13 @@ proc report_group {clock group pins} {
     incr count
   }
   if {$count == 0} return
-  puts [format "clock_tree: row %s %s %d %.3f %.3f %.3f" $clock $group $count $earliest $latest [expr {$latest - $earliest}]]
+  puts [format "clock_tree: %s %s %s %d %.3f %.3f %.3f" $kind $clock $group $count $earliest $latest [expr {$latest - $earliest}]]
   puts "clock_tree:   earliest at $early_pin, latest at $late_pin"
 }
 
 # Sinks of each clock: registers of each level, SRAM clock pins, and the
 # lanes' clock pins where the lanes are instances
+set groups {}
 foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
   set top_flops {}
   set lane_flops {}
@@ -132,14 +133,17 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     }
   }
   set group [expr {$level eq "lane" ? "lane_registers" : "top_registers"}]
-  report_group $clock $group $top_flops
+  lappend groups [list $clock $group $top_flops]
   if {$level eq "flat"} {
-    report_group $clock lane_registers $lane_flops
-    report_group $clock all_registers [concat $top_flops $lane_flops]
+    lappend groups [list $clock lane_registers $lane_flops]
+    lappend groups [list $clock all_registers [concat $top_flops $lane_flops]]
   }
-  if {$level ne "top"} { report_group $clock sram_clock_pins $macros }
-  if {$level ne "lane"} { report_group $clock lane_clock_pins $lane_pins }
+  if {$level ne "top"} { lappend groups [list $clock sram_clock_pins $macros] }
+  if {$level ne "lane"} { lappend groups [list $clock lane_clock_pins $lane_pins] }
 }
+
+# Report every group with the constraints' derates
+foreach entry $groups { report_group row {*}$entry }
 
 # Output branch: each output link flop's clock pin against the input of
 # the out_clk pad, where out_clk leaves the chip
@@ -170,4 +174,10 @@ if {$level ne "lane" && [llength [get_clocks -quiet out_clk]]} {
   }
   puts [format "clock_tree: row clk output_branch %d %.3f %.3f %.3f" $count $lowest $highest [expr {$highest - $lowest}]]
 }
+
+# Report every group again at nominal delay. The derates stay removed for the
+# rest of the session, so this must come after every derated figure.
+unset_timing_derate
+puts "clock_tree: derates removed"
+foreach entry $groups { report_group nominal {*}$entry }
 puts "clock_tree: done"
