@@ -227,6 +227,26 @@ measure while the arrivals spread wider, and the extracted wires add about
 0.25 ns to the top's branches against the lanes' short ones. The best figures
 are those above.
 
+Run ``release-1.2-clock-nominal`` repeated the clock tree report on the build
+of run ``release-1.2-signoff`` with the report's nominal columns, which give
+the same arrivals with the derates removed
+(``runs/melanite/release-1.2-clock-nominal.txt``). Its derated figures equal
+those above to the last digit, and the targets stay judged on them.
+
+=================================================  =====  =======  =======  ========
+Target at the slow corner, in ns                   Limit  Derated  Nominal  Derates'
+                                                                            share
+=================================================  =====  =======  =======  ========
+Skew among the top's registers, func and bist      0.35   0.733    0.465    0.268
+Skew among all registers flat, func and bist       0.50   0.951    0.694    0.257
+Latest clock arrival at any register flat          2.6    3.059    2.913    0.146
+=================================================  =====  =======  =======  ========
+
+The derates add 5% of the earliest and of the latest arrival to a skew, and
+5% of the latest arrival to the latest arrival. Every target is missed at
+nominal delay as well, by 0.115, 0.194 and 0.313 ns, so the tree's own
+spread and insertion delay have to fall too.
+
 The lane's score of all mutants fell from 27 to 26 of 30, because the
 gate of the lane's SPI read data (``u_memory_port.u_gate_read``) draws a
 mutant that holds its enable at 1. The register then reloads every cycle,
