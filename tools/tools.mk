@@ -44,3 +44,13 @@ simulate_random = $(call simulate,$(1),$(2)) --seed $(4) --two-state=random:$(4)
 # Power session: $(call power_session,SCRIPT,LOG). It runs in OpenSTA,
 # whose power matches the sign-off's, where the layout tool's does not.
 power_session = sta -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
+
+# Testbench built in the simulator's Verilator mode, with the options of the
+# sign-off's bench check: $(call verilate_bench,FOLDER,TOP,FILES,LOG). The
+# program is FOLDER/bench.
+verilate_bench = poppy verilate --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+	--cc --main --exe --build -j $(THREADS) --Mdir $(1) -o bench --top-module $(2) $(3) > $(4) 2>&1
+
+# One run of a built testbench, output on stdout: $(call run_bench,PROGRAM,PLUSARGS)
+run_bench = $(1) +verilator+seed+1 $(2)
