@@ -60,7 +60,12 @@ class melanite_bench;
   int seed = 1;
   int phase_step = 0;
   real clk_period = 10.0;
+  real link_period = 10.0;
   real spi_period = 100.0;
+
+  // Link period over 10 ns. Link times that the bench first took at 10 ns
+  // links are multiplied by it, which leaves them exact at 10 ns.
+  real link_scale = 1.0;
 
   // Bench copies of the chip's settings and memories
   logic [15:0] map_image [4][1024];
@@ -86,6 +91,11 @@ class melanite_bench;
     $display("[%s] %0.1f us: %s", test_name, $realtime / 1000.0, message);
   endfunction
 
+  // A check that the clock set changes, and why
+  function void clock_note(string message);
+    $display("[%s] note: %s", test_name, message);
+  endfunction
+
   // ------------------------------------------------------------------
   // Link transmitters
 
@@ -103,7 +113,8 @@ class melanite_bench;
   int link_rises [4] = '{0, 0, 0, 0};
   bit reset_clocks = 1'b0;
   realtime reset_clocks_until = 0;
-  real link_half [4] = '{5.001, 4.999, 5.000, 4.998};
+  real link_half_at_10 [4] = '{5.001, 4.999, 5.000, 4.998};
+  real link_half [4];
   int next_frame_id = 1;
   realtime frame_start_time [int];
   realtime frame_end_time [int];
@@ -128,7 +139,7 @@ class melanite_bench;
     link_busy[k] = 1'b0;
     half = link_half[k];
     start = 1.3 + 2.3 * k + 0.61 * phase_step;
-    while (start >= 10.0) start = start - 10.0;
+    while (start >= link_period) start = start - link_period;
     #(start);
     forever begin
       if (!link_clock_on[k] && !reset_clocks && $realtime >= reset_clocks_until) begin
@@ -555,7 +566,7 @@ class melanite_bench;
     int back;
     for (int k = 0; k < 4; k++) start_cycle[k] = link_cycle_at(k, $realtime + start_delay);
     for (int n = 0; n < slots; n++) begin
-      slot_time = $realtime + start_delay + n * spacing * clk_period;
+      slot_time = $realtime + start_delay + n * spacing * link_period;
       base = (module_time(slot_time) - lag) & TS_MASK;
       if (dense) begin
         ts[0] = base;
@@ -760,6 +771,7 @@ class melanite_bench;
   logic [41:0] case_singles [0:MAX_EVENTS];
   longint case_expected_taken [4];
   longint case_traffic_cycles = 0;
+  realtime case_start = 0;
   longint case_frames = 0;
 
   // Read back one loaded word of lanes 1 and 2 in the first case of a run
@@ -888,33 +900,39 @@ class melanite_bench;
       end
     end
     case_traffic_cycles = last_start + 10;
+    case_start = t0;
     note($sformatf("%0d frames over %0d link cycles", case_frames, case_traffic_cycles));
     pins.first_pair_start = -1;
     pins.pairs_timed = 0;
     pins.pair_starts.delete();
 
     // Measure the forward rate over the middle of the traffic, which is also
-    // the window for the power figure
+    // the window for the power figure. The case offers its singles per link
+    // cycle, and the chip forwards them per core cycle.
     if (measure_rate) begin
-      $display("FIGURE workload_from_ns %0d", longint'(t0 + 0.2 * case_traffic_cycles * clk_period));
-      $display("FIGURE workload_to_ns %0d", longint'(t0 + 0.75 * case_traffic_cycles * clk_period));
-      #((0.2 * case_traffic_cycles) * clk_period);
+      $display("FIGURE workload_from_ns %0d", longint'(t0 + 0.2 * case_traffic_cycles * link_period));
+      $display("FIGURE workload_to_ns %0d", longint'(t0 + 0.75 * case_traffic_cycles * link_period));
+      #((0.2 * case_traffic_cycles) * link_period);
       reg_read(C_FORWARDED, forwarded_a);
       cycle_a = cycle_now();
-      #((0.55 * case_traffic_cycles) * clk_period);
+      #((0.55 * case_traffic_cycles) * link_period);
       reg_read(C_FORWARDED, forwarded_b);
       cycle_b = cycle_now();
       begin
         real rate;
         real offered;
+        real offered_core;
         rate = real'(forwarded_b - forwarded_a) / real'(cycle_b - cycle_a);
         note($sformatf("forwarded singles per cycle %0.3f over %0d cycles (%0.1f M singles/s)",
                        rate, cycle_b - cycle_a, rate * 1000.0 / clk_period));
         offered = 0.0;
         for (int k = 0; k < 4; k++) offered += real'(case_expected_taken[k]);
         offered = offered / real'(case_traffic_cycles);
-        note($sformatf("singles offered by the case %0.3f a cycle", offered));
-        if (rate < 0.97 * offered) fail($sformatf("forward rate %0.3f singles a cycle, below the offered %0.3f", rate, offered));
+        offered_core = offered * (clk_period / link_period);
+        if (link_period == clk_period) note($sformatf("singles offered by the case %0.3f a cycle", offered));
+        else note($sformatf("singles offered by the case %0.3f a link cycle, %0.3f a core cycle", offered, offered_core));
+        if (rate < 0.97 * offered_core)
+          fail($sformatf("forward rate %0.3f singles a cycle, below the offered %0.3f", rate, offered_core));
       end
     end
 
@@ -941,6 +959,7 @@ class melanite_bench;
     longint cycle_b;
     longint singles;
     real rate;
+    real full_rate;
     chip_reset();
     run_case("top_workload", 1'b0, 1'b1);
     singles = 0;
@@ -961,22 +980,28 @@ class melanite_bench;
         reg_expect(lane_counter(k, i), 32'h0, $sformatf("lane %0d counter %0d after a clear", k, i));
     for (logic [15:0] a = 16'h0060; a <= 16'h0067; a++) reg_expect(a, 32'h0, "counter after a clear");
 
-    // Every event kept: 0.4 singles a cycle must leave the merge
+    // Every event kept: 0.4 singles a link cycle must leave the merge, which
+    // is 0.4 a core cycle at equal clocks
     note("full rate with every event kept");
+    full_rate = 0.4 * (clk_period / link_period);
+    if (link_period != clk_period)
+      note($sformatf("links at %0.2f ns offer %0.3f singles a core cycle at full rate, checking the forward rate against that",
+                     link_period, full_rate));
     load_directed_all();
     clear_counters();
     stream_reset_counts();
     stream(700, 4'hF);
-    #(150 * 10 * clk_period);
+    #(150 * 10 * link_period);
     reg_read(C_FORWARDED, forwarded_a);
     cycle_a = cycle_now();
-    #(400 * 10 * clk_period);
+    #(400 * 10 * link_period);
     reg_read(C_FORWARDED, forwarded_b);
     cycle_b = cycle_now();
     rate = real'(forwarded_b - forwarded_a) / real'(cycle_b - cycle_a);
     note($sformatf("forwarded singles per cycle %0.4f over %0d cycles (%0.1f M singles/s, %0.1f M pairs/s)",
                    rate, cycle_b - cycle_a, rate * 1000.0 / clk_period, rate * 250.0 / clk_period));
-    if (rate < 0.399) fail($sformatf("forward rate %0.4f singles a cycle at full link rate, below 0.4", rate));
+    if (rate < 0.399 * (clk_period / link_period))
+      fail($sformatf("forward rate %0.4f singles a cycle at full link rate, below %0.3f", rate, full_rate));
     drain();
     check_pairs("full rate");
     check_stream_counters("full rate", 4'hF);
@@ -988,14 +1013,18 @@ class melanite_bench;
   task test_coinc();
     real mean;
     real whole;
+    real offered;
     int first;
     int longer;
     longint gap;
     chip_reset();
     run_case("top_coinc_saturate", 1'b0);
+    offered = real'(case_traffic_cycles) * (link_period / clk_period) / real'(case_pairs[0]);
     if (pins.pair_starts.size() < 20) begin
       fail("too few pairs to time the output link");
       $display("FIGURE pair_cycles 999");
+    end else if (offered > 6.0) begin
+      coinc_unsaturated(offered);
     end else begin
       first = -1;
       longer = 0;
@@ -1016,6 +1045,35 @@ class melanite_bench;
                      pins.pair_starts.size(), whole, mean, first, longer));
       $display("FIGURE pair_cycles %0.2f", mean);
       if (mean > 6.0) fail($sformatf("mean %0.2f cycles per pair, above 6", mean));
+    end
+  endtask
+
+  // Slow links offer fewer pairs than the output link carries. The pairs
+  // that leave while the traffic lasts must then keep pace with the offered
+  // rate, as the workload's forward rate does, and no two may be closer
+  // than six cycles.
+  task coinc_unsaturated(input real offered);
+    longint traffic_end;
+    longint gap;
+    int last;
+    real mean;
+    clock_note($sformatf("links at %0.2f ns bound arrivals to %0.2f singles a cycle, so the output link cannot saturate; checking that the pairs leave at the offered %0.2f cycles a pair instead of FIGURE pair_cycles",
+                         link_period, 0.4 * (clk_period / link_period), offered));
+    traffic_end = longint'((case_start + case_traffic_cycles * link_period - 0.37) / clk_period);
+    last = 0;
+    for (int i = 1; i < pins.pair_starts.size(); i++) begin
+      gap = pins.pair_starts[i] - pins.pair_starts[i - 1];
+      if (gap < 6) fail($sformatf("pairs %0d cycles apart on the output link", gap));
+      if (pins.pair_starts[i] <= traffic_end) last = i;
+    end
+    if (last < 20) begin
+      fail($sformatf("only %0d pairs left while the traffic lasted", last + 1));
+    end else begin
+      mean = real'(pins.pair_starts[last] - pins.pair_starts[0]) / real'(last);
+      note($sformatf("%0d pairs, %0d of them while the traffic lasted: %0.3f cycles a pair against %0.3f offered",
+                     pins.pair_starts.size(), last + 1, mean, offered));
+      if (mean > offered / 0.97)
+        fail($sformatf("mean %0.3f cycles per pair while the traffic lasted, slower than the offered %0.3f", mean, offered));
     end
   endtask
 
@@ -1119,11 +1177,20 @@ class melanite_bench;
     chip_reset();
     load_directed_all();
 
-    // Refuse a start while a coincidence backlog waits in the buffers
+    // Refuse a start while a coincidence backlog waits in the buffers. Dense
+    // slots offer 0.2 pairs a link cycle, and the singles of a backlog that
+    // the links can't build are held back by a long hold-off instead.
     note("BIST start with singles in flight");
     enable_all();
     stream_reset_counts();
-    stream(1000, 4'hF, 600, 10, 1'b1);
+    if (0.2 * (clk_period / link_period) > 1.0 / 6.0) begin
+      stream(1000, 4'hF, 600, 10, 1'b1);
+    end else begin
+      clock_note($sformatf("links at %0.2f ns bound arrivals to %0.3f pairs a cycle, under the output link's one in six, so no backlog builds at the link rate; holding 600 singles back with a hold-off of 4,095 cycles and link 3 silent instead",
+                           link_period, 0.2 * (clk_period / link_period)));
+      set_register(R_HOLDOFF, 4095);
+      stream(200, 4'b0111, 600, 10, 1'b1);
+    end
     while (!links_idle()) #(100.0);
     reg_write(R_LANE_CTRL, 32'h0);
     reg_write(R_BIST_CTRL, 32'h1);
@@ -1136,6 +1203,7 @@ class melanite_bench;
 
     // Let the backlog go and wait for an idle chip
     reg_write(R_LANE_CTRL, 32'hF);
+    if (set_holdoff != 256) set_register(R_HOLDOFF, 256);
     drain();
     check_pairs("refused BIST start");
     reg_expect(C_PAIR_DROPS, 32'h0, "pair FIFO drops with a backlog");
@@ -1386,7 +1454,7 @@ class melanite_bench;
       t_edge = $realtime + 100.0 + spi_lead + 55 * spi_period;
       ev = directed_event(KEPT, 250, module_time($realtime));
       for (int f = 0; f < 12; f++)
-        ids.push_back(send_frame_at(0, link_cycle_at(0, t_edge - 600.0 + j * 7.7 + f * 100.0), ev));
+        ids.push_back(send_frame_at(0, link_cycle_at(0, t_edge - 600.0 * link_scale + j * 7.7 * link_scale + f * 100.0 * link_scale), ev));
       reg_write(lane_counter(0, L_ACCEPTED), 32'h0);
       while (!links_idle()) #(100.0);
       cycles(40);
@@ -1406,7 +1474,7 @@ class melanite_bench;
       realtime t_edge;
       ev = directed_event(KEPT, 250, module_time($realtime));
       t_edge = $realtime + 100.0 + spi_lead + 55 * spi_period;
-      for (int f = 0; f < 40; f++) void'(send_frame_at(0, link_cycle_at(0, t_edge - 200.0 + f * 20.0), ev));
+      for (int f = 0; f < 40; f++) void'(send_frame_at(0, link_cycle_at(0, t_edge - 200.0 * link_scale + f * 20.0 * link_scale), ev));
       reg_write(R_IRQ_STATUS, 32'h8);
       while (!links_idle()) #(100.0);
       cycles(20);
@@ -1548,7 +1616,7 @@ class melanite_bench;
         int unsigned ts;
         logic [79:0] ev;
         logic [79:0] partner;
-        t = $realtime + 50.0 + n * 200.0;
+        t = $realtime + 50.0 + n * 200.0 * link_scale;
         ts = (module_time(t) - 600) & TS_MASK;
         ev = directed_event(KEPT, 200 + (n % 90), ts);
         partner = directed_event(KEPT, 260, ts);
@@ -1557,7 +1625,9 @@ class melanite_bench;
         void'(send_frame_at(2, s2 + 20 * n, partner));
       end
     end
-    #(9000.0);
+    // Keep the write's end as far before the traffic's end as at 10 ns links,
+    // since the SPI transfers take the same time at every clock
+    #(9000.0 - 125 * 200.0 * (1.0 - link_scale));
     reg_write(R_MEM_WDATA_HI, {16'h0, new_word[47:32]});
     #(3000.0);
     reg_write(R_MEM_WDATA_LO, new_word[31:0]);
@@ -1790,7 +1860,7 @@ class melanite_bench;
       stream_reset_counts();
       t0 = $realtime;
       stream(32, 4'hF);
-      t_sync = t0 + 30.0 + 30 * 10 * clk_period + phase_ns[i];
+      t_sync = t0 + 30.0 + 30 * 10 * link_period + phase_ns[i] * link_scale;
       #(t_sync - $realtime);
       fork
         begin
@@ -1801,8 +1871,8 @@ class melanite_bench;
       join_none
       epoch = ~epoch;
       epoch_start = t_sync;
-      note($sformatf("sync %0d at %0.1f ns into a frame period", i, phase_ns[i]));
-      stream(150, 4'hF, 600, 10, 1'b0, t0 + 30.0 + 32 * 10 * clk_period + 30.0 - $realtime);
+      note($sformatf("sync %0d at %0.1f ns into a frame period", i, phase_ns[i] * link_scale));
+      stream(150, 4'hF, 600, 10, 1'b0, t0 + 30.0 + 32 * 10 * link_period + 30.0 - $realtime);
       classify_sync(first_plan, t_sync, dropped_min, dropped_max);
       if (i == 1) begin
         reg_read(R_STATUS, value);
@@ -1878,16 +1948,17 @@ class melanite_bench;
     pins.sync = 1'b0;
     t_first = epoch_start + 2300.0;
     for (int i = 0; i < 2; i++) begin
-      ts[i] = (module_time(t_first + i * 100.0) - 600) & TS_MASK;
+      ts[i] = (module_time(t_first + i * 100.0 * link_scale) - 600) & TS_MASK;
       ev[i] = directed_event(KEPT, 240 + 20 * i, ts[i]);
       old_single[i] = expected_single(ev[i], 0, kind);
     end
     id[0] = send_frame_at(0, link_cycle_at(0, t_first), ev[0]);
     id[1] = send_frame_at(0, link_cycle_at(0, t_first) + 10, ev[1]);
 
-    // Raise sync 60 ns after the last byte of the first frame is sampled
+    // Raise sync half a frame period and one core cycle after the last byte
+    // of the first frame is sampled (60 ns at 10 ns clocks)
     while (!frame_start_time.exists(id[0])) #(1.0);
-    t_sync = frame_start_time[id[0]] + 9.5 * 2.0 * link_half[0] + 60.0;
+    t_sync = frame_start_time[id[0]] + 9.5 * 2.0 * link_half[0] + 5.0 * link_period + clk_period;
     #(t_sync - $realtime);
     pins.sync = 1'b1;
     epoch = ~epoch;
@@ -1926,15 +1997,15 @@ class melanite_bench;
     realtime start_b;
     realtime start_min;
     realtime end_max;
-    guard_start = t_sync + 20.0;
+    guard_start = t_sync + 2 * clk_period;
     guard_end = t_sync + (set_guard + 6) * clk_period;
     for (int i = first_plan; i < plans.size(); i++) begin
     start_a = schedule_start(plans[i].frame_a);
       start_b = schedule_start(plans[i].frame_b);
       start_min = (start_a < start_b) ? start_a : start_b;
-      end_max = ((start_a > start_b) ? start_a : start_b) + 100.0;
-      if (end_max < t_sync - 3000.0 || start_min > guard_end) begin
-      end else if (start_min > guard_start && end_max + 80.0 < t_sync + set_guard * clk_period) begin
+      end_max = ((start_a > start_b) ? start_a : start_b) + 10 * link_period;
+      if (end_max < t_sync - 300 * clk_period || start_min > guard_end) begin
+      end else if (start_min > guard_start && end_max + 8 * clk_period < t_sync + set_guard * clk_period) begin
         plans[i].forbidden = 1'b1;
       end else begin
         plans[i].optional = 1'b1;
@@ -1943,10 +2014,10 @@ class melanite_bench;
     foreach (stream_ids[i]) begin
       realtime start;
       start = schedule_start(stream_ids[i]);
-      if (start > guard_start && start + 180.0 < t_sync + set_guard * clk_period) begin
+      if (start > guard_start && start + (10 * link_period + 8 * clk_period) < t_sync + set_guard * clk_period) begin
         dropped_min++;
         dropped_max++;
-      end else if (start + 100.0 > t_sync - 1000.0 && start < guard_end) begin
+      end else if (start + 10 * link_period > t_sync - 100 * clk_period && start < guard_end) begin
         dropped_max++;
       end
     end
@@ -1997,7 +2068,7 @@ class melanite_bench;
     enable_all();
     stream_reset_counts();
     stream(300, 4'hF);
-    #(15000.0);
+    #(15000.0 * link_scale);
     reset_pulse();
     begin
       realtime t_reset;
@@ -2050,7 +2121,7 @@ class melanite_bench;
       ev = directed_event(KEPT, 250, module_time($realtime));
       id = send_frame(1, 3, ev);
       while (!frame_start_time.exists(id)) #(5.0);
-      t_end = frame_start_time[id] + 80.0 + j * 9.3;
+      t_end = frame_start_time[id] + 80.0 * link_scale + j * 9.3 * link_scale;
       if (t_end > $realtime) #(t_end - $realtime);
       reset_pulse();
       settings_to_reset_values();
@@ -2080,8 +2151,8 @@ class melanite_bench;
       // frames at full rate across the release
       t_edge = $realtime + 100.0 + spi_lead + 55 * spi_period;
       for (int f = 0; f < 8; f++) begin
-        coincidence(2, 0, t_edge - $realtime - 100.0 + j * 3.3 + f * 100.0, ia, ib);
-        if (t_edge - 100.0 + j * 3.3 + f * 100.0 < t_edge + 150.0) plans[plans.size() - 1].optional = 1'b1;
+        coincidence(2, 0, t_edge - $realtime - 100.0 + j * 3.3 + f * 100.0 * link_scale, ia, ib);
+        if (t_edge - 100.0 + j * 3.3 + f * 100.0 * link_scale < t_edge + 150.0) plans[plans.size() - 1].optional = 1'b1;
       end
       reg_write(R_LINK_CTRL, 32'h0F);
       drain();
@@ -2245,7 +2316,17 @@ class melanite_bench;
     int run;
     int longest;
     longint gap;
+    bit backlog;
+    int unsigned group_counts;
     note($sformatf("pair FIFO pause: %0d groups, a pair from every B single at up to one a cycle", PAUSE_GROUPS));
+
+    // Space the groups' timestamps as their frames, 30 link cycles apart. The
+    // groups offer 0.2 pairs a link cycle.
+    group_counts = int'(PAUSE_GROUP_COUNTS * link_scale);
+    backlog = 0.2 * (clk_period / link_period) > 1.0 / 6.0;
+    if (!backlog)
+      clock_note($sformatf("links at %0.2f ns bound the groups to %0.3f pairs a cycle, under the output link's one in six, so no backlog builds and the pair FIFO never pauses the merge; checking that every pair leaves as it forms instead (the hold-off burst case pauses it at this clock set)",
+                           link_period, 0.2 * (clk_period / link_period)));
     chip_reset();
     load_directed_all();
     enable_all();
@@ -2263,11 +2344,11 @@ class melanite_bench;
         if (g < PAUSE_GROUPS) begin
           k = ((slot >= 6) ? 2 : 0) + slot % 2;
           i = (slot % 6) / 2;
-          t = t0 + PAUSE_GROUP_COUNTS * g + slot;
+          t = t0 + group_counts * g + slot;
         end else begin
           k = slot;
           i = 0;
-          t = t0 + PAUSE_GROUP_COUNTS * g + 100 * k;
+          t = t0 + group_counts * g + 100 * k;
         end
         ev = directed_event(KEPT, 200 + ((3 * g + i) * 7 + k * 13) % 100, (t - lane_offset[k]) & TS_MASK);
         s = expected_single(ev, k, kind);
@@ -2292,8 +2373,10 @@ class melanite_bench;
     received_then = pins.got_pairs.size();
     held = window_pairs - received_then;
     note($sformatf("pair pause: %0d of %0d pairs still to leave 100 cycles after the last frame", held, window_pairs));
-    if (held <= PAIR_FIFO_ENTRIES + 6)
+    if (backlog && held <= PAIR_FIFO_ENTRIES + 6)
       fail($sformatf("pair pause: only %0d pairs left after the traffic, the merge never held singles back", held));
+    if (!backlog && held > PAIR_FIFO_ENTRIES + 6)
+      fail($sformatf("pair pause: %0d pairs left after the traffic with no backlog offered", held));
 
     drain();
 
@@ -2308,7 +2391,7 @@ class melanite_bench;
       if (run > longest) longest = run;
     end
     note($sformatf("pair pause: %0d pairs on the link, longest run %0d pairs at 6 cycles", pins.pair_starts.size(), longest + 1));
-    if (longest + 1 < window_pairs - 12)
+    if (backlog && longest + 1 < window_pairs - 12)
       fail($sformatf("pair pause: longest run at the link rate %0d pairs of %0d", longest + 1, window_pairs));
     check_pairs("pair pause");
     reg_expect(C_PAIR_DROPS, 32'h0, "pair pause: pair FIFO drops");
@@ -2439,6 +2522,9 @@ class melanite_bench;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     clk_period = pins.clk_period;
+    if (!$value$plusargs("link_period_ns=%f", link_period)) link_period = clk_period;
+    link_scale = link_period / 10.0;
+    for (int k = 0; k < 4; k++) link_half[k] = link_half_at_10[k] * link_scale;
     if (!$value$plusargs("phase=%d", phase_step)) phase_step = 0;
     void'($urandom(seed));
     for (int k = 0; k < 4; k++) begin
@@ -2447,8 +2533,8 @@ class melanite_bench;
       pins.link_frame[k] = 1'b0;
       pins.link_data[k] = 8'h00;
     end
-    $display("[%s] Melanite-CP chip testbench for release %s, clk %0.2f ns, phase step %0d", test_name, RELEASE,
-             clk_period, phase_step);
+    $display("[%s] Melanite-CP chip testbench for release %s, clk %0.2f ns, links %0.2f ns, phase step %0d", test_name,
+             RELEASE, clk_period, link_period, phase_step);
     fork
       link_tx(0);
       link_tx(1);
