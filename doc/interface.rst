@@ -463,7 +463,7 @@ Port                   Dir    Width  Function
 ``mem_addr``           in     10     word address (calibration: bits 7:0)
 ``mem_wdata``          in     48     write data (map: bits 15:0)
 ``mem_ack``            out    1      the access has completed, one cycle
-``mem_rdata``          out    48     read data, valid with ``mem_ack``
+``mem_rdata``          out    48     word of the last read, from its ``mem_ack`` on
 ``bist_active``        in     1      BIST mode: functional ``A_MEN`` held low
 ``bist_en``            in     1      drives ``A_BIST_EN`` of the three macros
 ``bist_addr``          in     10     March address
@@ -492,6 +492,15 @@ is high waits until the functional memory enable is released and then
 completes, so ``mem_ack`` never comes while ``bist_active`` is high. The lane
 stays disabled and idle, with its four credits returned, for a whole BIST
 run.
+
+``mem_rdata`` takes the word of a read in the cycle of its ``mem_ack`` and
+holds it in every cycle until the ``mem_ack`` of the next read. Writes, the
+pipeline's own reads of both memories and BIST leave it unchanged, so you can
+take the word in the cycle of ``mem_ack``, as the top does, or in any later
+cycle before the next read completes. After a map read, bits 15:0 hold the
+entry and bits 47:16 are 0. The port reads 0 from reset until the first read
+completes. In test mode (``test_mode`` high) the register is clocked in every
+cycle and the hold does not apply.
 
 ``st_busy`` rises two cycles after an accepted event or a ``mem_req`` and
 stays high while an event is unresolved or an access is outstanding. It
