@@ -177,6 +177,10 @@ module lane_tb;
   int mem_latency_max = 0;
   int mem_accesses = 0;
 
+  // Word that mem_rdata must hold until the next read's acknowledge
+  logic [47:0] rdata_held = '0;
+  int rdata_hold_cycles = 0;
+
   // Memory contents, newest version first
   logic [47:0] version_value [WORDS][VERSIONS];
   int unsigned version_ack [WORDS][VERSIONS];
@@ -357,13 +361,34 @@ module lane_tb;
         fail($sformatf("calibration read of word %0d: %h, expected %h", mem_pending_word - 1024,
                        mem_rdata, mem_expect));
       end
-    end else if (mem_rdata[15:0] !== mem_expect[15:0]) begin
-      fail($sformatf("map read of word %0d: %h, expected %h", mem_pending_word, mem_rdata[15:0],
-                     mem_expect[15:0]));
+      rdata_held = mem_expect;
+    end else begin
+      if (mem_rdata[15:0] !== mem_expect[15:0]) begin
+        fail($sformatf("map read of word %0d: %h, expected %h", mem_pending_word, mem_rdata[15:0],
+                       mem_expect[15:0]));
+      end
+      if (mem_rdata[47:16] !== 32'd0) begin
+        fail($sformatf("map read of word %0d: mem_rdata[47:16] %h, expected 0", mem_pending_word,
+                       mem_rdata[47:16]));
+      end
+      rdata_held = {32'd0, mem_expect[15:0]};
     end
     mem_pending = 0;
     mem_ack_cycle = cycle;
     mem_accesses++;
+  endfunction
+
+  // Check that mem_rdata keeps the last word read, in every cycle but a read's acknowledge
+  function automatic void check_read_hold();
+    if (mem_ack === 1'b1 && mem_pending && !mem_pending_write) return;
+    rdata_hold_cycles++;
+    if (mem_rdata !== rdata_held) begin
+      fail($sformatf("mem_rdata changed to %h between reads, the last word read is %h", mem_rdata,
+                     rdata_held));
+
+      // Follow the port so that each later change is reported once
+      rdata_held = mem_rdata;
+    end
   endfunction
 
   // Check st_busy against what the lane holds, before this cycle's pulses are counted
@@ -456,9 +481,12 @@ module lane_tb;
       end
       if (st_busy !== 1'b0) fail("st_busy not low in reset");
       if (bist_fail !== 3'b000) fail("bist_fail not clear in reset");
+      if (mem_rdata !== 48'd0) fail("mem_rdata not 0 in reset");
+      rdata_held = '0;
       sg_credit = reset_credit ? 1'b1 : 1'($urandom);
     end else if (monitor_on) begin
       check_busy();
+      check_read_hold();
 
       // The flag falls the cycle after a reject or an acknowledge, two after a push
       if (sg_valid === 1'b1 && cycle + 1 > busy_hold_until) busy_hold_until = cycle + 1;
@@ -1381,6 +1409,43 @@ module lane_tb;
     mem_strict = 0;
     drain("link rate");
     $display("[%s] longest access at the link rate %0d cycles", test_name, mem_latency_max);
+    read_hold();
+  endtask
+
+  // Each access starts with a full-rate burst, so the capture flops change while mem_rdata holds
+  task automatic read_hold();
+    int start_cycles;
+    int reads;
+    $display("[%s] read data held through full-rate bursts", test_name);
+    start_cycles = rdata_hold_cycles;
+    reads = 0;
+    for (int n = 0; n < 30; n++) begin
+      int length;
+      bit write;
+      bit sel;
+      logic [9:0] addr;
+      logic [47:0] value;
+
+      // Read the map and calibration memories in turn, with a write every third access
+      random_access(write, sel, addr, value);
+      write = (n % 3 == 2);
+      if (!write) begin
+        sel = 1'(reads % 2);
+        reads++;
+      end
+      mem_issue(write, sel, addr, value);
+
+      length = $urandom_range(8, 40);
+      for (int i = 0; i < length; i++) begin
+        present(($urandom_range(0, 99) < 80) ? passing_event() : random_event());
+        step();
+      end
+      mem_wait();
+      step($urandom_range(0, 4));
+    end
+    drain("read data hold");
+    $display("[%s] cycle %0d: mem_rdata held in %0d cycles around %0d reads", test_name, cycle,
+             rdata_hold_cycles - start_cycles, reads);
   endtask
 
   // BIST port
@@ -1864,7 +1929,7 @@ module lane_tb;
     int seed;
     for (int i = 0; i < RING; i++) event_ring[i] = NEVER;
     for (int w = 0; w < WORDS; w++) version_count[w] = 0;
-    rst_n = 1'b0;
+    rst_n = 1'b1;
     ev_valid = 1'b0;
     ev_data = '0;
     ev_stamp = '0;
@@ -1895,6 +1960,10 @@ module lane_tb;
     void'($urandom(seed));
     $display("[%s] seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
 
+    // Lower rst_n a quarter period after time 0. The clock gate of mem_rdata is
+    // closed in reset, so only a falling edge clears it from a random start state.
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
     step(2);
     monitor_on = 1;
     step(4);
