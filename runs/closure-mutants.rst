@@ -94,3 +94,61 @@ Weaknesses
   runs them once, fault-free, on the final netlists.
 * Lane 0's buffer peaks three entries below full in the load run. The
   traffic is deterministic, so the margin holds from run to run.
+
+Lane read data hold
+-------------------
+
+Release 1.2 put a clock gate on the lane's SPI read data register
+(``u_memory_port.u_gate_read``), and the lane's draw placed mutant 9 on its
+enable, stuck at 1. The register then reloads in every cycle from the
+capture flops of the map or calibration memory, which the pipeline loads at
+each of its own reads. The word is still right in the cycle of ``mem_ack``,
+where the testbench compared it and where the top takes it, so the mutant
+survived and the lane's score of all mutants fell from 27 to 26 of 30.
+
+*Melanite-CP interface*, section Lane ports, now states that ``mem_rdata``
+holds the word of a read from its ``mem_ack`` until the ``mem_ack`` of the
+next read, reads 0 from reset, and has bits 47:16 at 0 after a map read.
+The lane testbench keeps the model's word at each read's acknowledge and
+compares ``mem_rdata`` with it in every later cycle of every run until the
+next read's acknowledge, and with 0 in reset. The ``memaccess`` run ends
+with 30 accesses (20 reads, map and calibration in turn, and 10 writes),
+each issued at the start of a burst of 8 to 40 events at one a cycle, so
+both memories are read by the pipeline while the word must hold (860
+checked cycles in that step). The testbench now lowers ``rst_n`` a quarter
+period after time 0, because the register's gate is closed in reset and
+only a falling edge clears it from a random start state.
+
+Run ``lane-read-hold`` was ``signoff run signoff/lane.toml --only
+lock,design,bench,coverage,mutants -j 3`` on the testbench of commit
+27ccd2a, with the same draw as release 1.2::
+
+    all      90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+    control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+=============================  =========================  ==================
+Figure                         ``release-1.2-signoff``    ``lane-read-hold``
+=============================  =========================  ==================
+mutants caught, all            26 of 30                   27 of 30
+mutants caught, control        20 of 20                   20 of 20
+lines, branches covered        295 of 295, 58 of 58       295 of 295, 58 of 58
+event to single                13 cycles                  13 cycles
+=============================  =========================  ==================
+
+Mutant 9 now fails the latency run on its first reload after reset::
+
+    ERROR latency cycle 7: mem_rdata changed to ffffffffffff between reads, the last word read is 000000000000
+
+With the gate's enable tied to 1 in a scratch copy of the RTL, all ten runs
+fail on the new check, and the testbench of release 1.2 passes all ten on
+the same copy. Survivors 5, 17 and 20 stay as in release 1.2 and were not
+examined in this run.
+
+All ten runs also pass at the 125 MHz speed grade's core period
+(``+period_ns=8``) with the same printed lines as at 10 ns, among them 13
+cycles from event to single, 141 cycles for the longest access under bursts
+and 5 at the link rate. The testbench counts its bounds in cycles, so
+nothing in it needed a change for the shorter clock. The gatesim check was
+not part of this run. The ten runs were instead simulated on release 1.2's
+final lane netlist from three random starts and from all ones, at 10 and
+8 ns, and all passed.
