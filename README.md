@@ -51,7 +51,6 @@ and `runs/release-1.2.rst` gives what limits each:
 | `clock-tree-flat-skew` | 0.951 ns among all registers flat, slow | 0.50 ns |
 | `clock-tree-flat-latency` | 3.059 ns latest clock arrival flat, slow | 2.6 ns |
 | `melanite-internal-setup` | +0.529 ns internal setup, slow, func | release 1.1's +0.558 ns |
-| `lane-mutants-all` | 26 of 30 lane mutants caught | release 1.1's 27 of 30 |
 
 The RTL is frozen at commit bea959d, the clock gates of release 1.2. From
 there on an RTL change needs a reason from a report, a review or a failing
@@ -86,7 +85,7 @@ hold uncertainty.
 | Size | about 32,000 cells | 36,364 cells at both levels (17,488 top logic, 4 x 4,719 lane) | same |
 | DRC and LVS, no waiver | clean | both levels clean; chip DRC over 863 rules, density included, on the GDS with seal ring and fill | same |
 | Power at the sustained workload | reported | 63.16 mW (typical corner, lanes at 2.23 mW each), core 21.48 mW | same |
-| Mutants | 85% all, 70% control | chip 29 of 30 and 18 of 20; lane 26 of 30 and 20 of 20 | same |
+| Mutants | 85% all, 70% control | chip 29 of 30 and 18 of 20; lane 27 of 30 and 20 of 20 | chip `release-1.2-record`, lane `lane-read-hold` |
 | Top clock skew, slow, func and bist | 0.35 ns | 0.733 ns (open) | `make clock-tree-report` |
 | All registers' skew flat, slow | 0.50 ns | 0.951 ns (open) | same |
 | Latest clock arrival flat, slow | 2.6 ns | 3.059 ns (open) | same |
@@ -105,9 +104,6 @@ typical-only SRAM model.
   spreads an arrival by 0.23 ns. The pair FIFO's and the window's gated
   groups, spread over about 500 um, add three to four levels after their
   gates. Five further attempts are in `runs/release-1.2.rst`.
-* The lane's score of all mutants is 26 of 30 against release 1.1's 27. The
-  new read data gate draws a mutant that holds its enable at 1, which the
-  ports cannot show and the locked testbench cannot catch.
 * The top's internal setup slack is 0.029 ns below release 1.1's, on the
   merge's read pointer to `fwd_single` path, after cells were downsized for
   the slack that setup left.
