@@ -969,8 +969,12 @@ class melanite_bench;
       singles += longint'(value);
     end
     reg_read(C_SENT, value);
-    note($sformatf("throughput: %0d singles and %0d pairs in %0d cycles of traffic, %0.3f singles a cycle",
-                   singles, value, case_traffic_cycles, real'(singles) / real'(case_traffic_cycles)));
+    if (link_period == clk_period)
+      note($sformatf("throughput: %0d singles and %0d pairs in %0d cycles of traffic, %0.3f singles a cycle",
+                     singles, value, case_traffic_cycles, real'(singles) / real'(case_traffic_cycles)));
+    else
+      note($sformatf("throughput: %0d singles and %0d pairs in %0d link cycles of traffic, %0.3f singles a link cycle",
+                     singles, value, case_traffic_cycles, real'(singles) / real'(case_traffic_cycles)));
 
     // Clear every counter while most hold a count from the case
     note("counter clears after traffic");
