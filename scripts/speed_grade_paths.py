@@ -237,6 +237,25 @@ def read_reads(path, period):
     return reads
 
 
+def read_inputs(path):
+    """Worst setup and hold into each SRAM and hold of its read data: {macro: {(direction, side): (slack, end)}}."""
+    if not path.exists():
+        fail(f"no SRAM input slacks {path}")
+    found = collections.defaultdict(dict)
+    with path.open() as handle:
+        reader = csv.reader(handle, delimiter="\t")
+        if next(reader, None) != ["macro", "direction", "side", "slack", "endpoint", "startpoint"]:
+            fail(f"unexpected header in {path}")
+        for fields in reader:
+            try:
+                found[fields[0]][(fields[1], fields[2])] = (float(fields[3]), fields[4])
+            except (IndexError, ValueError):
+                fail(f"unparsed line in {path}: {fields}")
+    if not found or any(len(entry) != 3 for entry in found.values()):
+        fail(f"{path} lacks a figure of some SRAM")
+    return found
+
+
 def read_period_report(path):
     if not path.exists():
         fail(f"no period report {path}")
@@ -288,6 +307,7 @@ def write_summary(args):
         reads = folder / "sram_reads.json"
         if level != "top" and mode == "func":
             data[(level, mode, corner)]["reads"] = read_reads(reads, period)
+            data[(level, mode, corner)]["inputs"] = read_inputs(folder / "sram_inputs.tsv")
 
     # Slack table
     say(f"Speed grade timing at {args.period} ns (core and link clocks), constraints from {work}/constraints")
@@ -348,7 +368,10 @@ def write_summary(args):
                     by_units = collections.defaultdict(list)
                     for row, units in entries[cause]:
                         by_units[units].append(row["slack"])
-                    say(f"  {cause}")
+                    worst = min((row for row, _ in entries[cause]), key=lambda row: row["slack"])
+                    say(f"  {cause}: worst path starts at {worst['start_arrival']:.3f}, data path "
+                        f"{worst['arrival'] - worst['start_arrival']:.3f}, capture clock {worst['capture_latency']:.3f}, "
+                        f"skew and setup uncertainty {worst['skew']:+.3f}")
                     for units, slacks in sorted(by_units.items(), key=lambda item: min(item[1])):
                         say(f"    {len(slacks):5d}  {min(slacks):+.3f}  {units}")
                 say("")
@@ -378,11 +401,17 @@ def write_summary(args):
             reads = data[(level, "func", corner)].get("reads")
             if not reads:
                 continue
+            inputs = data[(level, "func", corner)]["inputs"]
             say(f"Worst read path of each SRAM, {level}, func, {corner} (ns): clock pin arrival, clock to output, "
-                f"capture register's clock arrival, slack")
+                f"capture register's clock arrival, read setup slack; setup and hold slack into the macro, "
+                f"hold slack of the read data")
             for read in reads:
+                slacks = inputs.get(read["macro"])
+                if slacks is None:
+                    fail(f"no input slacks of {read['macro']}")
                 say(f"  {read['macro']:34} {read['cell']:32} {read['clock_pin']:6.3f} {read['clock_to_output']:6.3f} "
-                    f"{read['capture']:6.3f} {read['slack']:+.3f}  {read['endpoint']}")
+                    f"{read['capture']:6.3f} {read['slack']:+.3f}  {slacks[('input', 'max')][0]:+.3f} "
+                    f"{slacks[('input', 'min')][0]:+.3f} {slacks[('read', 'min')][0]:+.3f}  {read['endpoint']}")
             say("")
 
     # Sign-off comparison

@@ -107,6 +107,23 @@ if {[llength $macros]} {
   foreach macro $macros {
     report_checks -path_delay max -from [get_cells $macro] -format json -digits 4 >> $out/sram_reads.json
   }
+
+  # Write the worst setup and hold into each SRAM and the worst hold of its
+  # read data. An earlier macro clock spends the first and the last.
+  set inputs [open $out/sram_inputs.tsv w]
+  puts $inputs [join {macro direction side slack endpoint startpoint} \t]
+  foreach macro $macros {
+    set pins [get_pins -of_objects [get_cells $macro] -filter "direction == input"]
+    foreach {direction side} {input max input min read min} {
+      set where [expr {$direction eq "input" ? [list -to $pins] : [list -from [get_cells $macro]]}]
+      set found [sta::find_timing_paths -path_delay $side {*}$where -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $found]} { error "speed-grade: no $direction path of $macro" }
+      set end [lindex [lsort -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : 1}}}} $found] 0]
+      puts $inputs [join [list $macro $direction $side [ns [$end slack]] [get_full_name [$end pin]] \
+        [get_full_name [[[$end path] start_path] pin]]] \t]
+    }
+  }
+  close $inputs
 }
 
 # Write the worst path of each cause that the grouping lists
