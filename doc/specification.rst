@@ -642,6 +642,414 @@ variation in place of a wider margin.
 The RTL still holds release 1.0's revision and energy window behind the
 define ``MELANITE_RELEASE_1_0``. No build of release 1.2 sets it.
 
+Speed grade 125 MHz (planned)
+-----------------------------
+
+This section plans the next release, a 125 MHz speed grade. None of it is
+built yet, and release 1.2 remains the current design. The speed grade runs
+``clk`` and the four link clocks at 8 ns in ``func`` and ``bist``, while SPI
+stays at up to 10 MHz and scan shift at 25 MHz. It keeps release 1.2's
+function, registers, reset values, ``ID``, pins, pad ring and outline, and its
+cycle figures: one pair per 6 cycles, BIST within 12,000 cycles and an event
+turned into a single within 17 cycles. At 125 MHz the output link then carries
+20.8 M pairs/s, and four full links bring 50 M singles/s.
+
+Figures of release 1.2 come from run ``release-1.2-signoff``, the clean-checkout
+build of commit c34f565, unless a table names another run. Setup is timed at
+the slow corner with 5% OCV and 300 ps of uncertainty, and hold at the fast
+corner.
+
+Starting point at 8 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``speed-grade-8ns`` timed release 1.2's final layouts at 8 ns with no
+layout change: the lane alone, the top with the lanes' timing views, and both
+levels flat, in every mode and corner. Only setup at the slow corner fails.
+The lane misses by up to 0.640 ns at 144 endpoints, the top by up to 1.471 ns
+at 145, and the flat chip at 585 (the lane's four times over, the top's, and 8
+across the levels). Hold meets everywhere with its figures of 10 ns. The
+lanes' timing views also carry a minimum clock period of 9.050 ns at slow,
+which the top's sign-off checks, so views written from the lane at 8 ns must
+bring it under 8 ns. The table gives each cause of the run, at slow in func
+(bist gives the same), with the change that answers it.
+
+=========================  =========  ======  ======================================  ==========================================
+Cause (level)              Endpoints  Worst   What fails in release 1.2               Change at 8 ns
+                                      (ns)
+=========================  =========  ======  ======================================  ==========================================
+merge (top)                100        -1.471  read pointers, head compare, pick and   forwarded single selected a cycle after
+                                              the 42-bit select in one cycle          the pick (one more cycle)
+pair FIFO (top)            8          -1.385  FIFO read select and CRC-8 into the     CRC of the FIFO head registered a cycle
+                                              CRC byte of ``words_rest``              ahead (one more cycle on an idle link)
+cross-level (flat)         8          -0.700  scan data on ``linkN_data[1:0]``        the lanes' scan inputs gated with
+                                              timed in func into the lanes' scan      ``test_mode`` at the top
+                                              flops by the link to ``clk`` bound
+lane arithmetic (lane)     93         -0.640  dividers (90) and gain multiply (3,     synthesis for 8 ns, fallbacks below
+                                              -0.351 ns), ripple-carry chains
+SPI and registers (top)    1          -0.596  ``irq`` through its pad into 10 pF      ``irq`` budget kept at 10 ns in time
+                                              within one period
+link inputs (top)          34         -0.449  4.0 ns left after the link input        link clocks 0.8 ns later in func
+                                              delay, of which hold cells take 4.04
+window (top)               2          -0.418  multiple flag formed after the pick     multiple from two or more matches beside
+                                                                                      the pick, ``st_multiple`` from its
+                                                                                      register
+SRAM reads (lane)          15         -0.384  map read, with a repair buffer before   capture flops at the pins, clock 0.26 ns
+                                              the capture flop                        earlier (see SRAM clocks)
+lane boundary (lane)       36         -0.267  reset recovery and two clock gate       port budgets of 4.8 ns (see Lane boundary
+                                              enables in the 2.0 ns left by 6.0 ns    budgets)
+=========================  =========  ======  ======================================  ==========================================
+
+SRAM address and control, clock gate enables, the output link and its CRC,
+and the lane's own SPI and register paths have no failing endpoint.
+
+Pipeline
+~~~~~~~~
+
+The lane keeps its 13 cycles from the presentation on ``ev_*`` to the push on
+``sg_valid``, against the bound of 17. Its table is that of Pipeline and
+latency, and the changes at 8 ns lie inside the cycles.
+
+=========  ============================================  ==============================================
+Cycle      Work                                          At 8 ns
+=========  ============================================  ==============================================
+0          lane input register                           3.2 ns from the pins to the register
+1          front sum, total energy, numerators           unchanged
+2 to 4     three dividers, two quotient bits a cycle     subtractions synthesized for 8 ns
+5          crystal map address presented                 2.8 ns of input setup left after the advance
+6          map read, captured at the map pins            capture flops at the pins, clock 0.26 ns early
+7          crystal index presented to the calibration    unchanged
+8          calibration read, captured at its pins        unchanged
+9 to 10    energy times gain, offset, thresholds         partial products synthesized for 8 ns
+11         energy window check, single assembled         unchanged
+12         buffer write, or bypass                       unchanged
+13         push on ``sg_valid``                          unchanged
+=========  ============================================  ==============================================
+
+Both arithmetic causes are chains that synthesis for 10 ns built from ripple
+carries. The worst divider path (from ``total_s1`` to ``remainder_ratio_s2``)
+passes 44 cells in 7.41 ns for two 15-bit restoring steps (run
+``release-1.2-signoff``), and look-ahead subtractors would take about half
+that (an estimate). The first step of the release is therefore a synthesis of
+the lane at 8 ns.
+If it leaves the dividers or the multiply under 0.3 ns, the fallbacks stay
+within the bound. Each divider cycle then forms its two quotient bits from
+the remainder against one, two and three times the divisor in parallel, in
+the same cycles, and the multiply takes a third stage, which makes the lane
+14 cycles. No figure that derives from the lane bound changes, because the
+bound stays 17.
+
+The top gains two stages, neither in a loop.
+
+* Merge. The pick stays one a cycle. The heads are compared, and the oldest
+  is popped and its credit returned in the same cycle. The picked lane and its
+  entry are registered, and the forwarded single, its late flag and the last
+  time are selected from that entry in the next cycle. The entry is still
+  intact then, because its lane can refill it two cycles after the pop at the
+  earliest. Singles reach the window a cycle later, so the pause for the pair
+  FIFO counts one more single in flight, and a window clear drops the singles
+  of four cycles after it instead of three. The hold-off is unchanged, since
+  the pick decides on the same cycle's heads. The pick's own loop from the read
+  pointers back to them (12 endpoints, -1.074 ns) keeps the compare of the
+  heads, whose 20-bit ripple chain took 4.1 ns of the worst path in run
+  ``release-1.2-signoff``, and closes with the synthesis at 8 ns. Should it
+  not, each input FIFO keeps its head's timestamp, arrival stamp and epoch tag
+  in registers (37 bits a lane, about 9,400 um2 in all), with the next entry's
+  on a multiplexer ahead of the pick. That takes the FIFOs' read select, 1.4 ns
+  of the same path, out of the loop.
+* Output link. The CRC-8 of the pair FIFO's head is computed in the cycle
+  before the pair is taken and registered, and a pair is taken only after it
+  has been the head for a cycle. A pair reaches an idle link a cycle later,
+  and one pair per six cycles stays, because the next pair is the head while
+  the previous one leaves.
+
+The window's compare stays one cycle, as the requirements ask. In run
+``release-1.2-signoff`` its ``lower_bound`` path had 2.143 ns at 10 ns, the
+paired flags 2.272 ns and the pick's clock gate enable 2.007 ns, so at 8 ns
+they meet by 0.007 to 0.272 ns, and the synthesis at 8 ns must add about
+0.3 ns there. The multiple flag, which failed, no longer waits for the pick.
+
+The remaining changes are in the trees, the constraints and the top's test
+logic. The link clocks get a delay ahead of their test multiplexers (see
+Clock tree targets). The hold cells on the link pins serve scan shift, where
+the tester's inputs (0.0 ns minimum after ``clk``) meet the receivers' flops
+on ``clk``. In run ``release-1.2-signoff`` their hold had 0.300 ns in shift
+at the fast corner against 1.768 ns in functional mode, so they stay. The
+lanes' scan inputs pass an AND with ``test_mode`` at the top, so that
+functional timing sees them constant, and ``irq`` keeps its 10 ns in the
+constraints, because it is a level that software reads.
+
+SRAM clocks
+~~~~~~~~~~~
+
+An SRAM's read data must reach its capture flop in the cycle in which the
+macro is clocked. At 8 ns the crystal map's clock-to-output of about 7.2 ns,
+7.5 ns with the late derate, leaves almost nothing after the uncertainty and
+the capture flop's setup, unless the macro's clock arrives well ahead of its
+capture flops. The table takes the clock-to-output from the kit's slow Liberty
+tables (1.08 V, 125 C) at the placed clock slew and ``A_DOUT`` load, and the
+rest of each path from the lane of release 1.2. The lead is the capture flop's
+early clock arrival with the reconvergence credit, less the macro clock pin's
+late arrival. The slack at 8 ns is the period less the uncertainty, the
+setup, the derated clock-to-output and the path from ``A_DOUT`` to the flop,
+plus the lead. The advance is the growth of the lead that brings the slack to
+0.35 ns.
+
+====================  =====  =====  =====  ======  =====  =====  =====  =====  ======  =======
+Read path             Clock  DOUT   tCO    tCO x   DOUT   Setup  SRAM   Lead   Slack   Advance
+                      slew   load   table  1.05    to D          clock         at 8    for
+                      (ns)   (pF)   (ns)   (ns)    (ns)   (ns)   (ns)   (ns)   ns      0.35 ns
+====================  =====  =====  =====  ======  =====  =====  =====  =====  ======  =======
+map, as placed        0.059  0.030  7.210  7.570   0.403  0.437  1.008  0.261  -0.448  0.798
+map, flops at pins    0.059  0.010  7.166  7.525   0.005  0.344  1.008  0.261  0.087   0.263
+calibration           0.042  0.031  5.352  5.620   0.004  0.341  0.487  0.750  2.487   none
+singles buffer        0.059  0.030  6.504  6.830   0.004  0.326  0.525  0.755  1.298   none
+====================  =====  =====  =====  ======  =====  =====  =====  =====  ======  =======
+
+The map's worst bit in release 1.2 (``A_DOUT[6]``) passes a ``sg13g2_buf_1``
+that the design-rule repair inserted and reaches its flop with a 0.40 ns slew,
+which costs 0.40 ns of buffer and wire and 0.09 ns of setup. A clock advance
+cannot recover that, because it would put the map's clock pin at 0.21 ns,
+ahead of the lane's first clock buffers. The speed grade therefore places the
+16 map capture flops at the macro's pins, with no buffer on ``A_DOUT`` and at
+most 0.010 pF on each net (the second row, with the capture flop's setup read
+from its own table at the macro's output slew), and advances the map's clock
+by 0.26 ns against its capture flops, to a lead of 0.52 ns or more. With the
+capture flops at 1.27 ns as now, the map's clock pin arrives at 0.75 ns or
+earlier, near the calibration and buffer clocks. Those two need no advance.
+Their leads may fall to -1.39 ns and -0.19 ns before their reads drop below
+0.35 ns.
+
+The advance is paid by the macro's inputs, whose setup is measured to the
+macro's clock, and by the read's hold at the fast corner, while the inputs'
+hold gains. The kit's tables give the address and data inputs a setup of
+-0.41 to -0.75 ns and the enables +0.57 ns at the slow corner (at 0.2 ns of
+data slew), and a hold of 0.14 to 0.26 ns for the address and data and
+0.03 ns for the enables at the fast corner. The
+advance at the fast corner is taken as 0.41 of that at the slow corner, the
+ratio of the map clock pin's arrivals at the two corners. The BIST pins are
+included, because ``A_BIST_CLK`` is on the same clock net.
+
+====================  ========  =====  =======  =========  =========
+Macro                 Address   Data   Enable   Read hold  Input
+                      setup     setup  setup    at fast    hold at
+                      at 8 ns   at 8   at 8 ns  (ns)       fast (ns)
+                      (ns)      ns     (ns)
+====================  ========  =====  =======  =========  =========
+map, 0.26 ns advance  5.026     6.135  2.835    2.261      0.145
+calibration           5.258     6.169  3.319    1.484      0.049
+singles buffer        2.626     4.995  2.151    1.888      0.049
+====================  ========  =====  =======  =========  =========
+
+The enables are each macro's tightest input, and they keep 2.1 ns or more, so
+each lead may grow by a further 1.8 ns (buffer) to 3.0 ns (calibration) before
+an input drops below 0.35 ns. You can print both tables with
+``scripts/sram_clock_budget.py --signoff FOLDER``, which reads the Liberty
+tables itself and times the final lane layout of a sign-off folder at both
+corners for the slews, loads, arrivals and slacks.
+The figures above are those of the lane of run ``release-1.2-signoff`` with
+its sign-off parasitics, and the script checks its table reading against the
+layout timer (7.570 ns against 7.568 ns for the map's clock-to-output). Run
+``speed-grade-8ns`` read the lane with its hand-off views' parasitics and gives
+the map's read -0.384 ns, 0.064 ns better than the sign-off's parasitics do.
+
+Lane boundary budgets
+~~~~~~~~~~~~~~~~~~~~~
+
+Every lane port stays registered, and the top keeps a flop within about 1 ns
+of each pin. The lane's port constraints give the top a share of the period for
+its path to or from a pin, counted from the mean clock arrival of the lane's
+registers, and leave the lane the rest. The speed grade keeps the top's share
+of 60%.
+
+================================  =======  ======
+Budget                            10 ns    8 ns
+================================  =======  ======
+input delay, maximum (top)        6.0 ns   4.8 ns
+the lane's own input paths        4.0 ns   3.2 ns
+input delay, minimum              0.2 ns   0.2 ns
+output delay, maximum (top)       6.0 ns   4.8 ns
+the lane's own output paths       4.0 ns   3.2 ns
+output delay, minimum             0.0 ns   0.0 ns
+================================  =======  ======
+
+In release 1.2 the lane's longest port paths are the clock gate enables from
+``bist_addr`` and ``cfg_e_low`` (slack 1.706 and 1.858 ns at 10 ns) and the
+reset recovery from ``rst_n`` (1.784 ns), which use 2.1 to 2.3 ns of their 4.0 ns.
+Within 3.2 ns they keep 0.91 to 1.06 ns, and the worst output (``sg_valid``,
+2.625 ns) keeps 1.83 ns. With the 6.0 ns budgets left in place they would miss
+by up to 0.29 ns. On the top's side, the paths into the lanes' pins, timed
+against the lanes' timing views, have 2.449 ns of slack or more at 10 ns
+(``scan_in``), so 0.45 ns or more at 8 ns.
+
+Clock tree targets
+~~~~~~~~~~~~~~~~~~
+
+The trees keep release 1.2's structure. The top balances its registers to the
+lanes' clock pins, and each lane hangs its SRAM clocks on an early branch. At
+the slow corner the lanes' clock pins arrive at 1.011 to 1.227 ns, each lane's
+registers 1.098 to 1.382 ns and its SRAM clock pins 0.416 to 0.965 ns after
+its pin, and the top's registers at 2.326 to 3.059 ns (run
+``release-1.2-record``, derated). Two targets change. The map's clock pin moves onto the early branch (see SRAM
+clocks), and the link clocks reach their receivers' capture flops about 0.8 ns
+later at the slow corner, so that link data valid 4.0 ns after its clock meets
+the next edge at 8 ns. The delay stands ahead of each link clock's test
+multiplexer, so scan shift does not see it. Those flops miss by 0.449 ns at
+8 ns (run ``speed-grade-8ns``), and their functional hold has 1.768 ns at the
+fast corner (run ``release-1.2-signoff``), of which the later clock takes
+about 0.33 ns.
+
+Release 1.2's clock tree targets were set at 10 ns and were missed at the slow
+corner. The derated figures are those of run ``release-1.2-record`` and the
+nominal ones, with the derates removed, those of run
+``release-1.2-clock-nominal``.
+
+=================================  =========  ==========  ========  =========  ===========
+Target                             Limit at   Release     Release   Limit at   Release 1.2
+                                   10 ns      1.2,        1.2,      8 ns,      derated, in
+                                              derated     nominal   same       8 ns
+                                                                    share
+=================================  =========  ==========  ========  =========  ===========
+skew among the top's registers     0.35 ns    0.733 ns    0.465 ns  0.28 ns    9.2%
+skew among all registers, flat     0.50 ns    0.951 ns    0.694 ns  0.40 ns    11.9%
+latest clock arrival, flat         2.6 ns     3.059 ns    2.913 ns  2.6 ns     \-
+=================================  =========  ==========  ========  =========  ===========
+
+A path between two branches loses their whole skew at any period, so the same
+tree takes a quarter more of an 8 ns cycle. The derates account for 0.268 ns
+of the top's skew and 0.257 ns of the flat skew, and they grow with the
+insertion delay, not with the period. The latest arrival bounds that spread
+and stays at 2.6 ns. The speed grade does not count on meeting these targets.
+The 8 ns measurement times release 1.2's trees as they are, so its slacks
+already carry today's skew, and the changes in this section are sized against
+them. The targets stay listed as missed until a tree meets them.
+
+Counts derived from time
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Several figures of this specification are core cycle counts derived from a
+time at 100 MHz. At 8 ns one core cycle is 64 timestamp counts of 125 ps, and
+half the timestamp range (65.536 us) is 8,192 cycles. ``COINC_WIN`` and
+``RETENTION`` are set in timestamp counts, so W and R keep their times.
+
+==========================================  =============  =============  ============================================
+Figure                                      100 MHz        125 MHz        At 125 MHz
+==========================================  =============  =============  ============================================
+module bound, timestamp to frame, 1.5 us    150 cycles     188 cycles     a condition on the modules, unchanged
+hold-off needed (table below)               173 cycles     212 cycles     ``HOLDOFF`` reset value of 256 covers it
+guard after ``sync`` needed (bound,         164 cycles     202 cycles     ``SYNC_GUARD`` reset value of 192 is short,
+frame and crossing)                                                       so write 240
+``WIN_IDLE`` lower limit, hold-off, R and   293 cycles     295 cycles     reset value of 1,024 covers it
+32 cycles
+``WIN_IDLE`` upper limit, 60 us             6,000 cycles   7,500 cycles   limit rises with the clock
+last single forgotten after 4,095 cycles    40.95 us       32.76 us       still below half the range, unchanged
+R at reset, 400 counts (50 ns)              5 cycles       6.25 cycles    about 2.5 singles live, depth 12 holds
+time offsets, 320 counts (40 ns)            4 cycles       5 cycles       enters the hold-off
+frame, ten link cycles                      100 ns         80 ns          unchanged in link cycles
+event crossing into ``clk``                 4 cycles       4 cycles       32 ns
+BIST run, 10,260 cycles                     102.6 us       82.1 us        unchanged in cycles
+bench, start transfer to fail bits read     11,456 cycles  11,754 cycles  within 12,000, see below
+``rst_n`` low, 50 ns                        5 cycles       6.25 cycles    still 5 edges of each clock, unchanged
+link soft reset, 4 core and 4 link cycles   40 ns          32 ns          any SPI write sequence meets it
+SPI write reaching ``clk``, 4 cycles        40 ns          32 ns          turnaround byte (800 ns) unchanged
+crossing bounds into and out of ``clk``     10 ns          8 ns           one core period in the constraints
+``spi_cs_n`` into its synchronizer          55 ns          53 ns          45% of the SPI period and one core period
+``irq`` settled at the pin                  10 ns          10 ns          kept in time, so its output delay is -2.0 ns
+==========================================  =============  =============  ============================================
+
+The hold-off's terms change as follows. Only the module bound and the time
+offsets are set in time.
+
+==========================================================  =======  =======
+Term (core cycles)                                          100 MHz  125 MHz
+==========================================================  =======  =======
+module bound, timestamp to frame start                      150      188
+frame, ten link cycles                                      10       10
+crossing to the core clock                                  4        4
+lane bound                                                  17       17
+time offsets, 40 ns of span at most (320 counts)            4        5
+less the earliest arrival of the head (frame and crossing)  -12      -12
+total                                                       173      212
+==========================================================  =======  =======
+
+The reset value of 256 still covers 212 cycles, but leaves 44 cycles for short
+queues in the singles buffers against 83 at 100 MHz. If the modules run near
+their bound, write 296 to ``HOLDOFF`` to keep that room. ``WIN_IDLE`` then
+needs more than 335 cycles, which its reset value gives.
+
+An event whose timestamp comes from before a ``sync`` edge enters the core at
+most 202 cycles after it (188 + 10 + 4), so the reset value of ``SYNC_GUARD``
+(192) no longer covers it. At 125 MHz, write 240 to ``SYNC_GUARD`` after
+every reset, the 1.92 us that the reset value gives at 100 MHz. Any value
+of 202 or more is correct, and a longer guard drops more events whose
+timestamps are new. The upper limit of ``WIN_IDLE`` keeps the 5.5 us that
+6,000 cycles leave below half the timestamp range at 100 MHz.
+
+The testbench's span from the BIST start transfer to the last edge of the fail
+bit read holds 10,266 cycles of run and 11.9 us of SPI transfers at 10 MHz.
+At 125 MHz those transfers take 1,488 cycles instead of 1,190, so the span
+grows to about 11,754 cycles, 246 under the limit.
+
+Area budget
+~~~~~~~~~~~
+
+The floorplan check bounds the cells that the speed grade may add. It holds
+the core to 52% +- 3 and each lane to 72% +- 3, both counting the SRAMs, so
+the ceilings are 55% and 75%. The chip's figure counts the top's routed cells
+and each lane's placed cells with its three SRAMs over the core of 4,882 sites
+by 492 rows, and the lane's figure counts the placed lane over its rows.
+
+==========================================  ===================  ==============
+Figure                                      Chip                 Each lane
+==========================================  ===================  ==============
+area counted over                           4,358,087 um2        594,072 um2
+standard cells, release 1.2                 572,868 um2 (top)    133,297 um2
+                                            and 4 x 133,297 um2
+SRAMs                                       4 x 300,626 um2      300,626 um2
+utilization, release 1.2                    53.0%                73.0%
+ceiling                                     55%                  75%
+room for standard cells                     88,388 um2           11,631 um2
+share of the standard cells counted         8.0%                 8.7%
+==========================================  ===================  ==============
+
+The utilizations are those that the floorplan check printed in run
+``release-1.2-signoff``. The areas were summed again with the check's own
+functions from that run's routed top and placed lane, to give the room in
+square microns. The two ceilings share the chip's room. Four lanes that each
+take their 11,631 um2 leave 41,864 um2 for the top, 7.3% of its cells. A
+pipeline stage across the lane's event context (about 70 bits) costs about
+4,400 um2 of ``sg13g2_sdfrbpq_1`` (63.5 um2 each), well over a third of a
+lane's room, which is why the plan adds no stage to the lane unless the
+multiply's fallback needs one. The top's two stages and the scan input gates
+take about 20 flops and 8 gates (about 1,400 um2), and the merge's fallback
+about 9,400 um2, within the top's 41,864 um2.
+
+Power budget
+~~~~~~~~~~~~
+
+Release 1.2 draws 63.16 mW at the workload at the typical corner, 21.48 mW in
+the core and 41.68 mW in the pads with their I/O supply (run
+``release-1.2-record``). Leakage is 0.02 mW in all. At 125 MHz the workload's
+events still come once in ten link cycles, so every clock and the event rate
+rise by 1.25, and so does all power but the leakage.
+
+==========================================  ===========  ===============
+Group (mW, typical corner, workload)        Release 1.2  125 MHz, scaled
+==========================================  ===========  ===============
+top's clock network                         4.13         5.17
+four lanes                                  8.93         11.17
+core, all but the pads                      21.48        26.85
+pads with their I/O supply                  41.68        52.10
+chip                                        63.16        78.95
+==========================================  ===========  ===============
+
+The cells that the speed grade adds (faster arithmetic, the merge and output
+link stages, the buffers of the map's clock advance) are estimated at about
+1 mW more in the core, so the plan expects about 28 mW in the core and 80 mW
+for the chip. The pads are set by the 10 pF board loads (``out_clk`` alone
+takes 19.8 mW at 125 MHz against 15.8 mW). The static IR drop rises in about
+the same ratio, to about 0.44% at the top and 0.024% in a lane, within the 2%
+and 1% shares.
+
 RTL freeze
 ----------
 
