@@ -1,10 +1,9 @@
 # Speed grade timing
 
-# Both levels' final layouts at a new core and link period, from a copy of
-# the constraints with that period: the lane alone, the top with the lanes'
-# timing views, and both levels flat, in every mode at three corners. The
-# inputs default to this checkout's build and can name any other build.
+# The final layouts at another core and link period, from a copy of the
+# constraints. The inputs default to this checkout's build.
 SPEED_PERIOD ?= 8.0
+SPEED_MARGIN ?= 1.0
 SPEED_OUT ?= build/speed_grade
 SPEED_TOP_NETLIST ?= build/signoff/melanite/layout/final.v
 SPEED_TOP_SPEF ?= build/signoff/melanite/parasitics/%.spef
@@ -34,7 +33,7 @@ speed_flat_libs = $(call speed_cells,$(1)) $(speed_io_$(1)) $(call speed_srams,$
 speed_session = SPEED_LEVEL=$(1) SPEED_MODE=$(2) SPEED_CORNER=$(3) SPEED_LIBS='$(strip $(4))' \
 	SPEED_NETLISTS='$(strip $(5))' SPEED_SDC='$(strip $(6))' SPEED_SDC_ROOT=$(abspath $(SPEED_WORK)) \
 	SPEED_SPEF='$(strip $(7))' SPEED_LANE_SPEF='$(strip $(8))' SPEED_OUT=$(SPEED_WORK)/$(1)/$(2)/$(3) \
-	SPEED_PATHS='$(strip $(9))' \
+	SPEED_PATHS='$(strip $(9))' SPEED_MARGIN=$(SPEED_MARGIN) \
 	sta -no_splash -threads $(THREADS) -exit scripts/speed_grade_timing.tcl \
 	> $(SPEED_WORK)/$(1).$(2).$(3)$(if $(9),.paths).log 2>&1 \
 	|| { echo "speed-grade-timing: $(1) $(2) $(3) stopped:"; grep -v '^Warning' $(SPEED_WORK)/$(1).$(2).$(3)$(if $(9),.paths).log | tail -3; failed=1; }
@@ -68,7 +67,7 @@ speed-grade-timing:
 	  echo "speed-grade-timing: worst paths of each cause, $(mode) at $(corner)"; \
 	  $(call speed_levels,$(mode),$(corner),paths);)) \
 	python3 scripts/speed_grade_paths.py summary --work $(SPEED_WORK) --modes $(SPEED_MODES) \
-	  --corners $(SPEED_CORNERS) --period $(SPEED_PERIOD) \
+	  --corners $(SPEED_CORNERS) --period $(SPEED_PERIOD) --margin $(SPEED_MARGIN) \
 	  --signoff lane=$(SPEED_LANE_REPORT) top=$(SPEED_TOP_REPORT) \
 	  --report $(SPEED_WORK)/report.txt || failed=1; \
 	[ $$failed -eq 0 ] && echo "speed-grade-timing: done, $(SPEED_WORK)/report.txt" \

@@ -152,11 +152,11 @@ def read_session(folder):
     return {"summary": summary, "rows": rows, "unannotated": int(counts[0][0])}
 
 
-def worst_by_endpoint(rows, side):
-    """One row per endpoint, its worst."""
+def worst_by_endpoint(rows, side, failing=True):
+    """One row per endpoint, its worst; only failing ones, or only those that meet."""
     worst = {}
     for row in rows:
-        if row["side"] != side:
+        if row["side"] != side or (row["slack"] < 0) != failing:
             continue
         key = row["endpoint"]
         if key not in worst or row["slack"] < worst[key]["slack"]:
@@ -290,10 +290,14 @@ def write_summary(args):
     for level, mode, corner, folder in sessions(work, args.modes, args.corners):
         session = read_session(folder)
         causes = collections.defaultdict(list)
+        near = {}
         for side in SIDES:
             for row in worst_by_endpoint(session["rows"], side):
                 cause, units = classify(level, row)
                 causes[(side, cause)].append((row, units))
+            for row in worst_by_endpoint(session["rows"], side, failing=False):
+                cause, _ = classify(level, row)
+                near[(side, cause)] = min(near.get((side, cause), row["slack"]), row["slack"])
         worst_paths = folder / "worst_paths.tsv"
         listed = worst_paths.read_text().splitlines() if worst_paths.exists() else []
         paths_report = folder / "causes.rpt"
@@ -302,7 +306,7 @@ def write_summary(args):
         reported = paths_report.read_text() if paths_report.exists() else ""
         if reported.count("slack (") != len(listed):
             fail(f"{paths_report} holds {reported.count('slack (')} paths of {len(listed)} listed")
-        data[(level, mode, corner)] = {"session": session, "causes": causes, "paths": reported,
+        data[(level, mode, corner)] = {"session": session, "causes": causes, "near": near, "paths": reported,
                                        "period": read_period_report(folder / "period.rpt")}
         reads = folder / "sram_reads.json"
         if level != "top" and mode == "func":
@@ -352,6 +356,25 @@ def write_summary(args):
             for cause, cells in rows:
                 say("  ".join([f"{cause:26}"] + [f"{cell:>24}" for cell in cells]))
             say("")
+
+    # Causes that meet by less than the margin
+    say(f"Least setup slack of the causes without a failing endpoint, under the margin of {args.margin} ns "
+        f"(func; '-' where every endpoint meets by more)")
+    say("  ".join([f"{'cause':26}"] + [f"{level + ' ' + corner.split('_')[0]:>12}" for level in LEVELS
+                                        for corner in args.corners]))
+    for cause in CAUSES:
+        cells = []
+        for level in LEVELS:
+            for corner in args.corners:
+                item = data[(level, "func", corner)]
+                if item["causes"].get(("max", cause)):
+                    cells.append("fails")
+                elif ("max", cause) in item["near"]:
+                    cells.append(f"{item['near'][('max', cause)]:+.3f}")
+                else:
+                    cells.append("-")
+        say("  ".join([f"{cause:26}"] + [f"{cell:>12}" for cell in cells]))
+    say("")
 
     # Units within each cause, at the slow corner in func
     for side, word in SIDES.items():
@@ -458,6 +481,7 @@ def main():
         command.add_argument("--modes", nargs="+", required=True)
         command.add_argument("--corners", nargs="+", required=True)
     summary.add_argument("--period", required=True)
+    summary.add_argument("--margin", default="1.0", help="slack under which the timer listed endpoints that meet")
     summary.add_argument("--signoff", nargs="*", help="LEVEL=report.json of a sign-off run of the same layout")
     summary.add_argument("--report", required=True)
     args = parser.parse_args()

@@ -78,12 +78,14 @@ foreach side {max min} {
 }
 close $summary
 
-# Write every failing endpoint with its worst path's start and clocks
+# Write every endpoint that fails or meets by less than the margin, with its
+# worst path's start and clocks
+set margin [expr {[info exists ::env(SPEED_MARGIN)] ? $::env(SPEED_MARGIN) : 1.0}]
 proc ns {seconds} { format %.4f [expr {$seconds * 1e9}] }
 set endpoints [open $out/endpoints.tsv w]
 puts $endpoints [join {side role slack endpoint startpoint launch_clock capture_clock start_arrival capture_latency skew arrival required} \t]
 foreach side {max min} {
-  foreach end [sta::find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1 -slack_max 0] {
+  foreach end [sta::find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1 -slack_max $margin] {
     set start [[$end path] start_path]
     set launch [get_property $end startpoint_clock]
     set capture [$end target_clk]
