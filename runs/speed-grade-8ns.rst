@@ -206,21 +206,50 @@ lane arithmetic            93, -0.640, -42.36     \-                     372, -0
 merge                      \-                     100, -1.471, -85.90    100, -1.471, -85.90
 window                     \-                     2, -0.418, -0.60       2, -0.418, -0.60
 pair FIFO                  \-                     8, -1.385, -9.96       8, -1.385, -9.96
-output link and CRC        \-                     0                      0
+output link and CRC        \-                     0 (worst +0.138)       0 (worst +0.138)
 link inputs                \-                     34, -0.449, -9.40      34, -0.449, -9.40
-SPI and registers          0                      1, -0.596, -0.60       1, -0.596, -0.60
-clock gate enables         0 (2 from ports,       0                      0
+SPI and registers          0 (worst over 1 ns)    1, -0.596, -0.60       1, -0.596, -0.60
+clock gate enables         0 (2 from ports,       0 (worst +0.007)       0 (worst +0.007)
                            counted as boundary)
-lane boundary              36, -0.267, -4.21      0                      \-
+lane boundary              36, -0.267, -4.21      0 (worst +0.449)       \-
 cross-level                \-                     \-                     8, -0.700, -4.21
 other                      0                      0                      0
 Total                      144, -0.640, -49.95    145, -1.471, -106.45   585, -1.471, -293.61
 =========================  =====================  =====================  =====================
 
+A cause without a failing endpoint gives its least slack in brackets where
+it is under 1.0 ns. The output link's is that of the output pins, which is
+timed against ``out_clk`` on the launching edge and does not change with the
+period. The clock gate enable at +0.007 ns is the window's pick gate
+(``u_coinc_window.u_pick_gate``), from the same ``lower_bound`` registers as
+the window's failing paths.
+
 The flat counts are the lane's SRAM reads and arithmetic four times over,
 the top's, and the cross-level paths. The lane's boundary paths meet flat,
 and every lane's worst slacks flat equal those of the lane alone to the
 third decimal.
+
+The worst path of each cause breaks down as below (slow, func, in ns). The
+start is the arrival at the startpoint's output: the launch clock and the
+register's clock-to-output, an SRAM's clock-to-output, or a port's input
+delay. The data path runs from there to the endpoint. The skew is the
+launch clock's arrival at its register less the capture clock's, less the
+common path's credit, and is left out where a port launches. The 0.3 ns
+setup uncertainty and the setup time come on top.
+
+=========================  =====  ======  =========  ========  ======  ======
+Cause                      Level  Start   Data path  Capture   Skew    Slack
+=========================  =====  ======  =========  ========  ======  ======
+merge                      top    3.275   8.284      2.544     +0.091  -1.471
+pair FIFO                  top    3.401   8.265      2.612     +0.024  -1.385
+cross-level                flat   4.000   4.329      2.196     \-      -0.700
+lane arithmetic            lane   1.792   7.444      1.175     +0.087  -0.640
+SPI and registers (irq)    top    3.344   4.953      \-        \-      -0.596
+link inputs                top    4.000   5.182      1.373     \-      -0.449
+window                     top    3.375   7.234      2.652     +0.086  -0.418
+SRAM reads (map)           lane   8.521   0.368      1.180     -0.270  -0.384
+lane boundary              lane   7.293   1.138      0.725     \-      -0.267
+=========================  =====  ======  =========  ========  ======  ======
 
 Causes in detail
 ----------------
@@ -342,6 +371,24 @@ Excerpts
 ``runs/melanite/speed-grade-8ns-summary.txt`` hold the summary table, the
 causes and the worst path of each cause at each level, excerpted from
 ``build/speed8/period_8.0/report.txt``.
+
+Checks of the scripts
+---------------------
+
+The figures above come from the committed scripts, run at 8 ns and at
+10 ns, each into an empty folder.
+
+Each script was seen to fail on a bad input. The constraints copy stopped
+with exit 1 on a copy of ``constraints/`` whose ``sync`` bound read ``10``
+instead of ``10.0`` and which had an added bound of 10.0 ns (the expected
+line found 0 times, and both 10s left named by file and line), and on one
+whose ``lane/func.sdc`` held its clock line twice (found 2 times). The
+grouping stopped on a slack that read ``VIOLATED`` in ``endpoints.tsv``, on a
+missing ``summary.txt``, on a summary line it could not parse, on a missing
+path report for the listed causes, and on an unannotated driver that is no
+spare or tie cell. ``make speed-grade-timing`` with the lanes' views pointed
+at a missing folder stopped every session that needs them and ended with
+exit 2.
 
 Not run or not checked
 ----------------------
