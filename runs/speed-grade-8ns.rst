@@ -78,7 +78,8 @@ because the hand-off views' parasitics are the layout tool's extraction and
 sign-off extracts its own. A trial with the sign-off's lane parasitics gave
 its figures exactly (+1.3669 and +0.1377 ns at slow). The flat figures at
 10 ns are 0.009 and 0.007 ns above those of ``make melanite-flat-timing``
-(+0.129 and +0.041 ns), which reads the PDK's cell Liberty.
+(+0.129 and +0.041 ns, run ``release-1.2-record``), which reads the PDK's
+cell Liberty.
 
 Constraints at 8 ns
 -------------------
@@ -295,12 +296,12 @@ the late derate, and 0.37 ns of logic and wire follow it::
    -0.3844   slack (VIOLATED)
 
 **Link inputs** (34 endpoints, -0.449 ns). Each link pin is valid 4.0 ns
-after its clock, so 4.0 ns of the 8 ns period are left for the pad, the
-wire and the receiving register ``u_rxN.data_in`` or ``frame_in``, whose
-link clock arrives about 1.37 ns after the pin. The pad takes 0.89 ns, and
-hold delay cells take most of the rest: they were put in for the minimum
-input delay of 1.0 ns against that clock insertion, and at slow seven of
-them take 4.04 ns. 34 of the 36 link pins fail::
+after its clock, and the receiving register ``u_rxN.data_in`` or
+``frame_in`` is clocked about 1.37 ns after the link clock's pin, which
+leaves the input path 4.73 ns after uncertainty and setup. The pad takes
+0.89 ns, and hold delay cells take most of the rest: they were put in for
+the minimum input delay of 1.0 ns against that clock insertion, and at slow
+seven of them take 4.04 ns. 34 of the 36 link pins fail::
 
     4.2537 v link0_frame (in)
     5.1455 v u_pad_ring.u_pad_link0_frame/p2c (sg13g2_IOPadIn)
@@ -314,8 +315,9 @@ them take 4.04 ns. 34 of the 36 link pins fail::
 onto ``linkN_data[0]`` and ``[1]``, which reach the lanes' scan flops
 (``SCD`` of ``u_singles.sg_data[8]`` and ``u_position.numerator_x_s1[0]``).
 In func the bound of 8 ns from the link clocks to ``clk`` times them from the
-link input delay of 4.0 ns, and pad, buffers and three hold delay cells take
-4.07 ns of the 4.0 ns left. No functional path across a lane pin fails.
+link input delay of 4.0 ns, which leaves 3.63 ns after uncertainty and
+setup, and the pad, buffers and three hold delay cells take 4.33 ns. No
+functional path across a lane pin fails.
 
 **Lane boundary, lane alone** (36 endpoints, -0.267 ns). 33 are the
 recovery checks from ``rst_n`` into the lane's reset flops, two are clock
@@ -332,7 +334,7 @@ same paths meet, so they ask for new budgets, not for logic.
 The register's clock arrives at 2.79 ns and the pad takes 4.95 ns into the
 board's 10 pF. **Window** (2 endpoints, -0.418 ns): from
 ``u_coinc_window.lower_bound`` to the multiple-hit flag ``st_multiple`` and
-``multiple_q``; the window compare itself meets.
+``multiple_q``. No other window endpoint fails.
 
 SRAM clocks at slow
 -------------------
@@ -393,9 +395,9 @@ exit 2.
 Not run or not checked
 ----------------------
 
-* Sign-off itself was not run at 8 ns. The ``min_period`` check of the
-  lanes' views and the port budget and skew checks were not timed beyond
-  what is given above, and neither were slew, capacitance and pulse width.
+* Sign-off itself was not run at 8 ns, so its port budget, register skew,
+  slew, capacitance and pulse width checks at 8 ns are not known. Of its
+  period checks, only the lanes' minimum period above was read.
 * The lane's views were not written again at 8 ns, so the top reads the
   views of 10 ns. Their arcs do not depend on the period, but their minimum
   period does.
