@@ -67,6 +67,12 @@ def is_port(name):
     return "/" not in name
 
 
+def lane_side(name, unit):
+    """A lane view's pin as 'lane PORT', or the unit of any other point."""
+    match = LANE_PIN.match(name)
+    return f"lane {match.group(2).split('[')[0]}" if match else unit
+
+
 def classify(level, row):
     """The cause of one failing endpoint, and its start and end units."""
     start_level, start = split_level(level, row["startpoint"])
@@ -77,9 +83,7 @@ def classify(level, row):
     if level == "flat" and start_level != end_level:
         return "cross-level", f"{start_level} {units} {end_level}"
     if level == "top" and (LANE_PIN.match(start) or LANE_PIN.match(end)):
-        side = LANE_PIN.match(start) or LANE_PIN.match(end)
-        return "lane boundary", f"{start_unit if not LANE_PIN.match(start) else 'lane ' + side.group(2).split('[')[0]}" \
-            f" -> {end_unit if not LANE_PIN.match(end) else 'lane ' + LANE_PIN.match(end).group(2).split('[')[0]}"
+        return "lane boundary", f"{lane_side(start, start_unit)} -> {lane_side(end, end_unit)}"
     if level == "lane" and (is_port(start) or is_port(end)):
         return "lane boundary", units
     if MACRO_PIN.search(start):
