@@ -44,6 +44,69 @@ In test mode (``test_mode`` = 1) clock multiplexers put ``clk`` on the link and
 SPI domains, reset synchronizers are bypassed and every clock gate is enabled
 through its test input, so every scan flop is on ``clk``.
 
+Testbench clocks
+~~~~~~~~~~~~~~~~
+
+The chip testbench clocks ``clk`` at the period of ``+period_ns`` and the
+four link clocks at the period of ``+link_period_ns``. Sign-off adds
+``+period_ns`` from the first clock of ``design.json`` to every run, and
+``+link_period_ns`` defaults to the core period, so the links run at the
+core's rate unless you set them apart.
+
+=====================  ========  ==========================================================
+Plusarg                Default   Meaning
+=====================  ========  ==========================================================
+``+period_ns=P``       10        period of ``clk`` in ns
+``+link_period_ns=L``  P         nominal period of the link clocks in ns; the half periods
+                                 of links 0 to 3 are 0.5001, 0.4999, 0.5000 and 0.4998 L,
+                                 so the links drift against the core and each other
+=====================  ========  ==========================================================
+
+SPI runs at 100 ns, and the ``rst_n`` and ``sync`` pulses keep their
+lengths in ns, at every clock set. The testbench counts each quantity in
+the clock that it belongs to. Frames, the slots of its directed traffic and
+the start column of a case file are link cycles, and a case's offered
+singles are counted per link cycle. Forwarded singles, hold-offs, guard
+times, BIST cycles and the spacing of pairs are core cycles. Timestamps are
+absolute time in units of 125 ps, and the modules' bound from timestamp to
+frame start is 1.5 us. A case file advances its timestamps by 80 counts a
+link cycle, which is absolute time at 10 ns links only. At other link
+periods the case plays as a copy of itself scaled in time. The chip
+compares timestamps only with each other, so the outcome in cycles is the
+same.
+
+``make bench-clocks`` builds the testbench once on the RTL and runs every
+run of ``design.json`` at each clock set of ``BENCH_CLOCKS_SETS`` (core/link
+in ns, ``10/10 8/8 8/10`` by default), four at a time.
+``make bench-clocks-final`` does the same on the chip netlist in
+``BENCH_CLOCKS_TOP_NETLIST`` (``build/melanite/eco.v`` by default), with the
+cells built from the kit's Liberty and the lanes as RTL. Each ends with the
+count of passed and failed runs.
+
+=========  ======================================  ==============================================================
+Set        Part                                    What the runs show
+=========  ======================================  ==============================================================
+10/10      release 1.2, 100 MHz                    every check and figure of sign-off
+8/8        125 MHz grade with 125 MHz modules      the same checks and figures in cycles; the BIST fail bits are
+                                                   read about 11,750 cycles after the start transfer, against
+                                                   12,000, because SPI stays at 10 MHz
+8/10       125 MHz part with 50 MS/s modules       links bound arrivals to 0.32 singles a core cycle, forwarded
+                                                   with no drop; the output link cannot saturate
+=========  ======================================  ==============================================================
+
+At 8/10 the links offer at most 0.16 pairs a core cycle, under the output
+link's one pair in six cycles, so no backlog builds from the link rate.
+Three runs print a line that begins with ``note:`` and check what that set
+can show instead:
+
+* ``coinc`` checks that the pairs leave at no less than 0.97 of the offered
+  rate (6.25 cycles a pair) while the traffic lasts, and prints no
+  ``FIGURE pair_cycles``.
+* ``bist`` builds the backlog of its refused start from 600 singles held by
+  a hold-off of 4,095 cycles with link 3 silent.
+* ``load`` checks in the pair FIFO pause that every pair leaves as it forms.
+  The hold-off burst case of the same run still fills the pair FIFO.
+
 Time base
 ---------
 
