@@ -47,3 +47,8 @@ release-1.2-signoff,lane,gds,1.367,0.000,0.038,,0,140821,"make signoff in a clea
 release-1.2-signoff,melanite,gds,0.138,0.000,0.065,,0,579955,"make signoff in a clean checkout at c34f565 (41.5 min): SIGNOFF PASS (32 checks), 12 of 12 checks passed; power breakdown and clock tree report equal to release-1.2-record"
 release-1.2,lane,gds,1.367,0.000,0.038,,0,140821,"signoff run --release on the build of release-1.2-signoff: SIGNOFF PASS (32 checks)"
 release-1.2,melanite,gds,0.138,0.000,0.065,,0,579955,"signoff run --release on the build of release-1.2-signoff: SIGNOFF PASS (32 checks, 9 planted faults caught; DRC without the kit's extra rules at a release of over 10,000 cells)"
+release-1.2-clock-nominal,melanite,gds,,,,,,,"make clock-tree-report on the build of release-1.2-signoff with the skew without derates beside the derated figure: top registers' skew 0.733 derated and 0.465 nominal, all registers flat 0.951 and 0.694, latest arrival flat 3.059 and 2.913 ns at slow; derated figures equal to release-1.2-record"
+lane-read-hold,lane,rtl,,,,,,,"signoff run --only lock,design,bench,coverage,mutants on the lane testbench with mem_rdata checked in every cycle: mutants 27 of 30 and 20 of 20 (release 1.2: 26 and 20), lines 295 of 295, branches 58 of 58, all ten runs also passing at 8 ns"
+speed-grade-8ns,lane,gds,-0.640,-49.945,0.048,,,140821,"release 1.2's final lane timed at 8 ns (make speed-grade-timing), no layout change: setup fails only at slow, 144 endpoints (dividers 90, map reads 15, boundary 36, gain multiply 3); hold met"
+speed-grade-8ns,melanite,gds,-1.471,-106.454,0.065,,,579955,"release 1.2's final chip timed at 8 ns with the lanes' 10 ns timing views: setup fails only at slow, 145 endpoints (merge 100 at -1.471, link inputs 34, pair FIFO to CRC 8 at -1.385); flat -1.471 ns, TNS -293.607 ns, 585 endpoints; hold met; the lanes' views carry a 9.050 ns minimum period"
+bench-clocks,melanite,rtl,,,,,,,"make bench-clocks: the 12 runs of design.json at 10/10, 8/8 and 8/10 ns (core/link), 36 of 36 passed; the same 36 on release 1.2's final chip netlist passed; chip mutants 29 of 30 and 18 of 20, coverage unchanged"
