@@ -86,9 +86,9 @@ hold uncertainty.
 | DRC and LVS, no waiver | clean | both levels clean; chip DRC over 863 rules, density included, on the GDS with seal ring and fill | same |
 | Power at the sustained workload | reported | 63.16 mW (typical corner, lanes at 2.23 mW each), core 21.48 mW | same |
 | Mutants | 85% all, 70% control | chip 29 of 30 and 18 of 20; lane 27 of 30 and 20 of 20 | chip `release-1.2-record`, lane `lane-read-hold` |
-| Top clock skew, slow, func and bist | 0.35 ns | 0.733 ns (open) | `make clock-tree-report` |
-| All registers' skew flat, slow | 0.50 ns | 0.951 ns (open) | same |
-| Latest clock arrival flat, slow | 2.6 ns | 3.059 ns (open) | same |
+| Top clock skew, slow, func and bist | 0.35 ns | 0.733 ns (open), 0.465 ns without derates | `make clock-tree-report`, nominal `release-1.2-clock-nominal` |
+| All registers' skew flat, slow | 0.50 ns | 0.951 ns (open), 0.694 ns without derates | same |
+| Latest clock arrival flat, slow | 2.6 ns | 3.059 ns (open), 2.913 ns without derates | same |
 | Top clock network power | 25% below release 1.1 | 4.132 mW against 5.830 mW, -29.1% | `make power-breakdown` |
 | Core power | 10% below release 1.1 | 21.48 mW against 28.40 mW, -24.4% | same |
 | Hold buffers | fewer than release 1.1 at each level | top 525 against 850, lane 28 against 99 | same |
@@ -98,10 +98,13 @@ typical-only SRAM model.
 
 ## Known weaknesses
 
-* The three clock tree targets above are missed. The lanes' pins arrive at
-  1.0 to 1.2 ns and their registers 1.1 to 1.4 ns later, so no top register
-  is balanced to them before about 2.3 ns, where the 5% variation alone
-  spreads an arrival by 0.23 ns. The pair FIFO's and the window's gated
+* The three clock tree targets above are missed. They are judged on the
+  derated figures. The lanes' pins arrive at 1.0 to 1.2 ns and their
+  registers 1.1 to 1.4 ns later, so no top register is balanced to them
+  before about 2.3 ns, and the 5% derates alone add 0.268 ns of the top's
+  skew and 0.257 ns of the flat skew (run `release-1.2-clock-nominal`).
+  Without derates the three figures still miss, by 0.115, 0.194 and
+  0.313 ns. The pair FIFO's and the window's gated
   groups, spread over about 500 um, add three to four levels after their
   gates. Five further attempts are in `runs/release-1.2.rst`.
 * The top's internal setup slack is 0.029 ns below release 1.1's, on the
@@ -129,6 +132,22 @@ typical-only SRAM model.
   mutants survive for reasons given in `runs/closure-mutants.rst`.
 * The RTL still holds release 1.0's revision and energy window behind a
   define, which no build of release 1.2 sets.
+* Synthesis, the layout, flat timing and the clock tree report read the
+  PDK's cell Liberty, while sign-off reads the flow platform's copy, an
+  older revision. On the same lane layout and parasitics the PDK's gave the
+  lane 0.41 ns less setup slack than the sign-off's (run `speed-grade-8ns`),
+  so the layout closes against the more pessimistic views.
+* The lane's `mem_rdata` hold is checked in every cycle, but not with
+  `test_mode` high, and its reset value only after a falling edge of
+  `rst_n`, since the lane testbench never raises `test_mode` and the
+  simulation's reset acts on edges (run `lane-read-hold`).
+* The chip testbench's clock sets leave gaps. At 8/10 ns (core/link) the
+  links cannot saturate the output link, so the pair rate and the pair FIFO
+  pause are checked against the offered rate with a 0.97 pace factor. A case
+  file's timestamps are absolute time only at 10 ns links, and plays as a
+  copy scaled in time at other link periods. `make bench-clocks-final` runs
+  each netlist from one start state, where sign-off's gate simulation uses
+  four (`runs/bench-clocks.rst`).
 * At a release of over 10,000 cells the sign-off command leaves out the
   kit's extra DRC rules; the non-release run `release-1.2-signoff` ran them
   (863 rules with density) and passed.
@@ -145,6 +164,28 @@ clusters after the tree and repairs. It gained 24% of core power, 29% of the
 top's clock network power, 325 hold buffers at the top and 71 in each lane,
 and 0.04 ns at the output pins. `runs/release-1.2.rst` records the causes,
 the changes, the attempts left out and the before and after tables.
+
+## Speed grade 125 MHz (planned)
+
+The next release is planned as a 125 MHz speed grade: `clk` and the link
+clocks at 8 ns, SPI at 10 MHz and scan shift at 25 MHz, with release 1.2's
+function, registers, pins, outline and cycle figures. Nothing of it is
+built. The specification's section *Speed grade 125 MHz (planned)* gives the
+plan, and its section *Testbench clocks* how the chip testbench runs at any
+core and link period.
+
+Run `speed-grade-8ns` timed release 1.2's final layouts at 8 ns with the
+committed constraints and only the period changed (`runs/speed-grade-8ns.rst`).
+Only setup at the slow corner fails, and hold meets everywhere.
+
+| Level | Setup WNS | TNS | Failing endpoints | Worst cause |
+|---|---|---|---|---|
+| lane | -0.640 ns | -49.95 ns | 144 | dividers (90 endpoints) |
+| top, lanes as timing views | -1.471 ns | -106.45 ns | 145 | merge pick (100 endpoints) |
+| flat | -1.471 ns | -293.61 ns | 585 | merge pick |
+
+All 12 runs of the chip testbench pass at RTL at 10/10, 8/8 and 8/10 ns
+(core/link) and on release 1.2's final chip netlist (run `bench-clocks`).
 
 ## Earlier releases
 
@@ -165,18 +206,20 @@ equivalence tools, their versions and the step each one runs are listed in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: model and cases, the function checks of both levels (bench, coverage and mutants), both flows through placement with the floorplan checks and their bad-input test, the early sign-off of both levels and the four-state reset check |
+| `make ci` | the test command of CI: model and cases, the function checks of both levels (bench, coverage and mutants), both flows through placement with the floorplan checks and their bad-input test, the early sign-off of both levels, the four-state reset check and the chip testbench at its three clock sets |
 | `make lane-signoff` | the lane to GDS and its whole sign-off run |
 | `make melanite-signoff` | the chip to GDS and its whole sign-off run |
 | `make signoff` | every level from a clean checkout to GDS, with the sign-off runs and the project's own checks |
 | `make power-breakdown` | the power of both levels by group, from their sign-off runs, with clock, clock gate and hold cell counts |
 | `make views` | the hand-off views of both levels, each read back once |
 | `make bist-final`, `make scan-shift-check` | BIST and scan shift on the final netlists |
-| `make melanite-flat-timing`, `make clock-tree-report` | flat timing and clock trees across the levels |
+| `make melanite-flat-timing`, `make clock-tree-report` | flat timing and clock trees across the levels, the trees with and without derates |
+| `make bench-clocks`, `make bench-clocks-final` | every chip testbench run at 10/10, 8/8 and 8/10 ns (core/link), on the RTL and on the final chip netlist |
+| `make speed-grade-timing` | both levels' final layouts timed at `SPEED_PERIOD` (8 ns for the speed grade), every mode and corner, failing paths grouped by cause |
 
 `.ci/run` installs what the checks use and calls `make ci`, which ends with a
 line giving the number of passed and failed checks (11 to 15 minutes in a
-clean checkout here).
+clean checkout here, 12.3 minutes with the clock sets).
 
 ## Documents
 
