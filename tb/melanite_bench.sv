@@ -52,6 +52,9 @@ class melanite_bench;
   localparam int MAX_EVENTS = 16384;
   localparam int MAX_PAIRS = 16384;
 
+  // Modules' bound from timestamp to frame start
+  localparam real MODULE_BOUND_NS = 1500.0;
+
   // ------------------------------------------------------------------
   // Bench state
 
@@ -121,6 +124,8 @@ class melanite_bench;
   bit frame_done [int];
   int frame_link [int];
   realtime last_frame_end = 0;
+  realtime link_fall [4] = '{0, 0, 0, 0};
+  realtime link_period_seen [4] = '{10.0, 10.0, 10.0, 10.0};
 
   // Link k: its clock, and each byte launched on the falling edge, half a
   // period before the chip samples it. Launching with the edge saves one
@@ -158,6 +163,8 @@ class melanite_bench;
       #(half);
       pins.link_clk[k] = 1'b0;
       link_cycle[k] = link_cycle[k] + 1;
+      link_period_seen[k] = $realtime - link_fall[k];
+      link_fall[k] = $realtime;
       if (schedule_q[k].size() > 0 && longint'(schedule_q[k][0].start) <= link_cycle[k]) begin
         if (longint'(schedule_q[k][0].start) < link_cycle[k])
           fail($sformatf("link %0d frame %0d scheduled in the past", k, schedule_q[k][0].id));
@@ -236,6 +243,16 @@ class melanite_bench;
     ahead = when - $realtime;
     if (ahead < 0) ahead = 0;
     return link_cycle[k] + longint'(ahead / (2.0 * link_half[k])) + 1;
+  endfunction
+
+  // Link cycles of link k whose frames start by a time and from a time,
+  // exact while the clock runs
+  function longint link_cycle_by(int k, realtime when);
+    return link_cycle[k] + longint'($floor((when - link_fall[k]) / link_period_seen[k]));
+  endfunction
+
+  function longint link_cycle_from(int k, realtime when);
+    return link_cycle[k] + longint'($ceil((when - link_fall[k]) / link_period_seen[k]));
   endfunction
 
   function bit links_idle();
@@ -406,6 +423,29 @@ class melanite_bench;
       R_WIN_IDLE: set_win_idle = int'(data[12:0]);
       default: ;
     endcase
+  endtask
+
+  // An event stamped just before a sync edge enters the core up to the
+  // modules' bound, its frame and 4 cycles of crossing after the edge. The
+  // reset value of SYNC_GUARD covers that at 10 ns, and 240 is written where
+  // it does not. +sync_guard_reset keeps the reset value, which shows the
+  // bound case failing at 8 ns.
+  int guard_need = 0;
+
+  task write_sync_guard();
+    string need_text;
+    guard_need = int'($ceil((MODULE_BOUND_NS + 10.0 * link_period) / clk_period)) + 4;
+    need_text = $sformatf("the guard after sync needs %0d cycles (1.5 us and ten link cycles of %0.2f ns in cycles of %0.2f ns, and 4 cycles of crossing)",
+                          guard_need, link_period, clk_period);
+    if (guard_need <= set_guard) begin
+      clock_note($sformatf("%s, which the reset value of SYNC_GUARD (%0d) covers", need_text, set_guard));
+    end else if ($test$plusargs("sync_guard_reset")) begin
+      clock_note($sformatf("%s, SYNC_GUARD left at its reset value %0d by +sync_guard_reset", need_text, set_guard));
+    end else begin
+      if (guard_need > 240) fail($sformatf("bench: the guard needs %0d cycles, more than the specification's 240", guard_need));
+      set_register(R_SYNC_GUARD, 240);
+      clock_note($sformatf("%s, SYNC_GUARD written %0d", need_text, set_guard));
+    end
   endtask
 
   task settings_to_reset_values();
@@ -1848,6 +1888,7 @@ class melanite_bench;
     int dropped_min;
     int dropped_max;
     chip_reset();
+    write_sync_guard();
     load_directed_all();
     enable_all();
     clear_counters();
@@ -1924,6 +1965,7 @@ class melanite_bench;
     check_pairs("after sync meeting a write");
 
     test_sync_edge_events();
+    test_sync_bound();
   endtask
 
   // Two back-to-back frames on link 0, timed against the sync pulse so that
@@ -1989,6 +2031,135 @@ class melanite_bench;
     reg_expect(C_FORWARDED, 32'd2, "singles forwarded around a sync edge");
     reg_expect(C_PAIRS, 32'd0, "pairs formed around a sync edge");
     reg_expect(C_LATE, 32'd0, "late singles around a sync edge");
+  endtask
+
+  // Four events, one a link, stamped one count before a sync edge and sent
+  // in the last link cycle that the modules' bound of 1.5 us allows, so that
+  // they enter the core as late after the edge as an old-epoch event can.
+  // Each must be dropped. Each has a new-epoch partner on the opposing head
+  // within the window, entering after the guard time, so a single that
+  // escaped the drop would pair. A new-epoch event whose last byte is
+  // sampled as the guard ends must be kept and pair.
+  task test_sync_bound();
+    realtime t_sync;
+    realtime t_stamp;
+    realtime guard_end;
+    realtime kept_start;
+    realtime start;
+    real after_stamp [2];
+    real sampled [2];
+    real kept_sampled;
+    real value;
+    int unsigned stamp;
+    int unsigned kept_stamp;
+    int unsigned partner_stamp;
+    longint old_cycle [4];
+    longint kept_cycle;
+    logic [79:0] ev;
+    logic [41:0] old_single [4];
+    logic [41:0] kept_single;
+    logic [41:0] partner_single;
+    int old_id [4];
+    int kept_id;
+    int partner_id;
+    int partner_lane;
+    int kind;
+    note("events stamped before a sync edge with their frames at the modules' bound");
+    clear_counters();
+
+    // Start an epoch 2.4 us ahead
+    pins.sync = 1'b1;
+    epoch = ~epoch;
+    epoch_start = $realtime;
+    #(40.0);
+    pins.sync = 1'b0;
+
+    // Raise sync 0.2 ns before a rising edge of clk, so that the guard starts
+    // as early after the edge as the synchronizer allows
+    #(epoch_start + 2400.0 - $realtime);
+    @(posedge pins.clk);
+    #(clk_period - 0.2);
+    t_sync = $realtime;
+    stamp = int'($ceil((t_sync - epoch_start) * 8.0)) - 1;
+    t_stamp = epoch_start + real'(stamp) / 8.0;
+    pins.sync = 1'b1;
+    epoch = ~epoch;
+    epoch_start = t_sync;
+    #(40.0);
+    pins.sync = 1'b0;
+
+    // Queue the frames from the link clocks' own edges
+    #(t_stamp + MODULE_BOUND_NS - 300.0 - $realtime);
+    for (int k = 0; k < 4; k++) begin
+      ev = directed_event(KEPT, 230 + 10 * k, stamp);
+      old_single[k] = expected_single(ev, k, kind);
+      if (kind != KEPT) fail($sformatf("bench: old-epoch event on lane %0d is not kept", k));
+      old_cycle[k] = link_cycle_by(k, t_stamp + MODULE_BOUND_NS);
+      old_id[k] = send_frame_at(k, old_cycle[k], ev);
+    end
+
+    // Kept event on link 0, its last byte sampled as the guard ends (three
+    // cycles of synchronizer and edge detection and then SYNC_GUARD cycles
+    // after the edge). Where the guard falls short of the bound, it follows
+    // link 0's old-epoch frame.
+    guard_end = t_sync + (set_guard + 3) * clk_period;
+    kept_cycle = link_cycle_from(0, guard_end - 9.5 * link_period_seen[0]);
+    if (kept_cycle < old_cycle[0] + 10) kept_cycle = old_cycle[0] + 10;
+    kept_start = link_fall[0] + real'(kept_cycle - link_cycle[0]) * link_period_seen[0];
+    kept_stamp = (module_time(kept_start) - 600) & TS_MASK;
+    ev = directed_event(KEPT, 250, kept_stamp);
+    kept_single = expected_single(ev, 0, kind);
+    kept_id = send_frame_at(0, kept_cycle, ev);
+    ev = directed_event(KEPT, 260, (kept_stamp + 4) & TS_MASK);
+    partner_single = expected_single(ev, 2, kind);
+    partner_id = send_frame_at(2, link_cycle_from(2, kept_start + 20 * link_period), ev);
+    plan_pair(make_pair(kept_single, partner_single, 1'b0, 1'b0, epoch), kept_id, partner_id);
+
+    // Partners of the old-epoch events, 40 counts later on head B and 40
+    // earlier on head A, so that the partners of the two heads never pair
+    for (int k = 0; k < 4; k++) begin
+      partner_lane = k ^ 2;
+      partner_stamp = ((k < 2) ? stamp + 40 : stamp - 40) & TS_MASK;
+      start = t_sync + real'(partner_stamp + 600) / 8.0;
+      if (start < t_sync + (set_guard + 30) * clk_period) fail("bench: partner of an old-epoch event inside the guard time");
+      void'(send_frame_at(partner_lane, link_cycle_from(partner_lane, start), directed_event(KEPT, 270 + 5 * k, partner_stamp)));
+    end
+    drain();
+
+    // Frames in the bound's last link cycle, and the kept one after the guard
+    after_stamp = '{1.0e9, -1.0e9};
+    sampled = '{1.0e9, -1.0e9};
+    for (int k = 0; k < 4; k++) begin
+      value = frame_start_time[old_id[k]] - t_stamp;
+      if (value > MODULE_BOUND_NS || value <= MODULE_BOUND_NS - link_period_seen[k])
+        fail($sformatf("bench: old-epoch frame on link %0d starts %0.3f ns after its timestamp, outside the bound's last link cycle",
+                       k, value));
+      if (value < after_stamp[0]) after_stamp[0] = value;
+      if (value > after_stamp[1]) after_stamp[1] = value;
+      value = (frame_end_time[old_id[k]] - t_sync) / clk_period;
+      if (value < sampled[0]) sampled[0] = value;
+      if (value > sampled[1]) sampled[1] = value;
+    end
+    kept_sampled = (frame_end_time[kept_id] - t_sync) / clk_period;
+    if (frame_end_time[kept_id] < guard_end) fail("bench: kept event sampled inside the guard time");
+    note($sformatf("old-epoch frames start %0.1f to %0.1f ns after their timestamps, last bytes sampled %0.1f to %0.1f cycles after the edge, the kept event's at %0.1f, guard of %0d cycles",
+                   after_stamp[0], after_stamp[1], sampled[0], sampled[1], kept_sampled, set_guard));
+
+    // Old-epoch singles dropped, the kept event paired
+    foreach (pins.got_pairs[i])
+      for (int k = 0; k < 4; k++)
+        if (pins.got_pairs[i][87:46] === old_single[k] || pins.got_pairs[i][45:4] === old_single[k])
+          fail($sformatf("single of lane %0d stamped before a sync edge, sent at the modules' bound, left in a pair: %s",
+                         k, pair_text(pins.got_pairs[i])));
+    check_pairs("events at the modules' bound across a sync edge");
+    reg_expect(C_EPOCH_DROP, 32'd4, "epoch drops of events at the modules' bound across a sync edge");
+    for (int k = 0; k < 4; k++)
+      reg_expect(lane_counter(k, L_ACCEPTED), (k % 2 == 0) ? 32'd3 : 32'd2, $sformatf("lane %0d events at the modules' bound", k));
+    reg_expect(C_FORWARDED, 32'd6, "singles forwarded after a sync edge at the modules' bound");
+    reg_expect(C_PAIRS, 32'd1, "pairs formed after a sync edge at the modules' bound");
+    reg_expect(C_SENT, 32'd1, "pairs sent after a sync edge at the modules' bound");
+    reg_expect(C_MULTIPLES, 32'd0, "multiples after a sync edge at the modules' bound");
+    reg_expect(C_LATE, 32'd0, "late singles after a sync edge at the modules' bound");
   endtask
 
   // Mark pairs and singles around a sync edge. Pairs formed well before it
