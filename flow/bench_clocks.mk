@@ -17,6 +17,10 @@ BENCH_CLOCKS_RTL := $(call bench_design," ".join(design["files"]))
 BENCH_CLOCKS_BENCH := $(call bench_design," ".join(design["bench"]["files"]))
 BENCH_CLOCKS_COUNT := $(call bench_design,len(design["bench"]["plusargs"]))
 BENCH_CLOCKS_LANE_RTL := $(filter rtl/common/% rtl/lane/%,$(BENCH_CLOCKS_RTL))
+
+# Lanes of the netlist runs: their RTL, as at the sign-off's gate simulation,
+# or their hand-off netlist (build/lane/abstract/lane.v)
+BENCH_CLOCKS_FINAL_LANES ?= $(BENCH_CLOCKS_LANE_RTL)
 BENCH_CLOCKS_MODELS = $(1)/cells.v $(IO_MODEL) tb/melanite_sram_model.sv
 
 # Verdict files of one work folder: $(call bench_clocks_runs,WORK)
@@ -75,9 +79,9 @@ bench-clocks:
 	@$(call bench_clocks,bench-clocks,$(BENCH_CLOCKS_WORK),$(call BENCH_CLOCKS_MODELS,$(BENCH_CLOCKS_WORK)) \
 	  $(BENCH_CLOCKS_RTL) $(BENCH_CLOCKS_BENCH))
 
-# Every run on the final chip netlist, its lanes as RTL
+# Every run on the final chip netlist, its lanes as BENCH_CLOCKS_FINAL_LANES
 bench-clocks-final:
 	@[ -f $(BENCH_CLOCKS_TOP_NETLIST) ] || { echo "bench-clocks-final: missing netlist $(BENCH_CLOCKS_TOP_NETLIST)"; exit 1; }
 	@echo "bench-clocks-final: $(BENCH_CLOCKS_TOP_NETLIST), written $$(date -r $(BENCH_CLOCKS_TOP_NETLIST) '+%Y-%m-%d %H:%M'), sha256 $$(sha256sum $(BENCH_CLOCKS_TOP_NETLIST) | cut -c1-16)"
 	@$(call bench_clocks,bench-clocks-final,$(BENCH_CLOCKS_FINAL_WORK),$(call BENCH_CLOCKS_MODELS,$(BENCH_CLOCKS_FINAL_WORK)) \
-	  $(abspath $(BENCH_CLOCKS_TOP_NETLIST)) $(BENCH_CLOCKS_LANE_RTL) $(BENCH_CLOCKS_BENCH))
+	  $(abspath $(BENCH_CLOCKS_TOP_NETLIST)) $(BENCH_CLOCKS_FINAL_LANES) $(BENCH_CLOCKS_BENCH))
