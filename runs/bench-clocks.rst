@@ -136,3 +136,43 @@ Not run
   burst case of ``load`` fills it at that set.
 * The lane's event-to-single latency (13 cycles) is printed by the lane
   testbench, which this run did not change or run.
+
+Sync guard at the modules' bound
+--------------------------------
+
+Run ``bench-sync-bound`` (commit d575ece) adds a case at the end of ``sync``.
+Four events, one on each link, carry a timestamp one count before a ``sync``
+edge, and each frame starts in the last cycle of its link clock within 1.5 us
+of the timestamp, so the events enter the core as late after the edge as the
+modules' bound allows. The edge is raised 0.2 ns before a rising edge of
+``clk``, which starts the guard as early as the synchronizer allows. Each
+event has a new-epoch partner on the opposing head within the window that
+enters after the guard time. The case checks that no single of the four
+leaves in a pair, that the epoch drop counter reads 4 with 6 singles
+forwarded and 1 pair formed, and that a new-epoch event whose last byte is
+sampled as the guard ends is kept and pairs. After its reset the run writes
+``SYNC_GUARD`` where the reset value falls short of the guard needed (the
+bound, ten link cycles and 4 cycles of crossing), and prints both on a
+``note:`` line:
+
+======  ============  ==============  ==================================  ======================
+Set     Guard needed  ``SYNC_GUARD``  Last bytes of the four sampled      Kept event's last byte
+======  ============  ==============  ==================================  ======================
+10/10   164           192 (reset)     158.5 to 159.5 cycles after sync    195.5
+8/8     202           240             196.3 to 196.8                      243.6
+8/10    204           240             198.2 to 199.3                      243.1
+======  ============  ==============  ==================================  ======================
+
+With 240 written, the four sync edges under traffic at 8 ns give 414 epoch
+drops (345 to 568 allowed) at 8/8 and 335 (275 to 456) at 8/10, in place of
+the figures in the table of results above. At 10/10 every earlier line of
+the run is unchanged. ``make bench-clocks`` passed 36 of 36, and so did
+``make bench-clocks-final`` on release 1.2's chip netlist. With
+``+sync_guard_reset``, which keeps the reset value, ``sync`` at 8/8 and at
+8/10 fails with 14 errors. All four singles leave in pairs, the epoch drop
+counter reads 0 against 4, and 10 singles are forwarded against 6. A scratch
+copy of the testbench that wrote 198 passed at 8/8 and failed at 8/10, and
+one that wrote 202 passed at both. The function checks (``--only
+lock,design,bench,coverage,mutants``) passed with 29 of 30 mutants caught,
+18 of 20 in control logic, 100% line and 99.70% branch coverage, the same
+three survivors as release 1.2, and the sync run taking 3.0 s against 2.3 s.
