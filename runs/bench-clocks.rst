@@ -176,3 +176,29 @@ one that wrote 202 passed at both. The function checks (``--only
 lock,design,bench,coverage,mutants``) passed with 29 of 30 mutants caught,
 18 of 20 in control logic, 100% line and 99.70% branch coverage, the same
 three survivors as release 1.2, and the sync run taking 3.0 s against 2.3 s.
+
+Both final netlists
+-------------------
+
+Run ``bench-clocks-final-netlists`` (commit 636143a) ran the 36 runs twice
+on release 1.2's final chip netlist of run ``release-1.2-signoff``, with the
+cells built from the kit's Liberty: once with the lanes as RTL, and once
+with the lanes' hand-off netlist (``build/lane/abstract/lane.v``), so that
+both levels run as the netlists that were signed off::
+
+    make bench-clocks-final THREADS=4 \
+      BENCH_CLOCKS_TOP_NETLIST=/var/cache/clean-r12/build/melanite/eco.v \
+      BENCH_CLOCKS_FINAL_LANES=/var/cache/clean-r12/build/lane/abstract/lane.v
+
+==========================  ==========  ===========
+Lanes                       Runs        Wall time
+==========================  ==========  ===========
+RTL                         36 passed   1.7 minutes
+hand-off netlist            36 passed   2.3 minutes
+==========================  ==========  ===========
+
+The figures equal those on the RTL at every set (pair cycles 6.00 at 10/10
+and 8/8, BIST 10,266 cycles to done, the sync guard notes of 164, 202 and
+204 cycles). Each run starts from one state (``+verilator+seed+1``), where
+the sign-off's gate simulation also starts from three random states and all
+ones. ``make signoff`` runs both.
