@@ -1,23 +1,23 @@
 run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 trial-1,lane,place,0.360,0.000,-0.679,,,101883,"trial synthesis 4,752 logic cells; placed at the slow corner with ideal clock; hold shown before the tree, into the buffer A_DIN pins"
 trial-1,melanite,place,-4.117,-69.880,0.476,,,1661391,"trial synthesis 17,662 logic cells at WINDOW_DEPTH 12 (18,520 at 16); internal paths +1.606 ns; out_* ports fail only with ideal clocks before the tree"
-lane-first-pass-1,lane,route,0.990,0.000,0.030,1,0,135790,sign-off FAIL on record alone (runs/signoff.csv had no row); hold 0.030 ns at fast into the map's A_ADDR[6]
+lane-first-pass-1,lane,route,0.990,0.000,0.030,1,0,135790,"sign-off FAIL on record alone (runs/signoff.csv had no row); hold 0.030 ns at fast into the map's A_ADDR[6]"
 lane-first-pass-2,lane,eco,0.990,0.000,0.077,,0,136514,"SIGNOFF PASS; hold repair at fast with a 0.05 ns margin: 101 buffers, 5 resizes; figures recorded, then compared (31 passed)"
-lane-first-pass-3,lane,eco,0.990,0.000,0.052,,0,137325,sign-off FAIL on frozen:clock_tree; 205 input diodes legalized with all cells free moved 6 clock buffers
+lane-first-pass-3,lane,eco,0.990,0.000,0.052,,0,137325,"sign-off FAIL on frozen:clock_tree; 205 input diodes legalized with all cells free moved 6 clock buffers"
 lane-first-pass-4,lane,eco,0.990,0.000,0.052,,0,137325,"SIGNOFF PASS; input diodes and hold buffers legalized with the other cells locked, figures recorded"
 lane-first-pass-5,lane,eco,0.990,0.000,0.052,,0,137325,"SIGNOFF PASS, 31 passed, with the record compared against run 4; no pending row"
-melanite-first-pass-1,melanite,route,,,,37,5419,,window region at a density of 0.55; all router markers inside it; not extracted
+melanite-first-pass-1,melanite,route,,,,37,5419,,"window region at a density of 0.55; all router markers inside it; not extracted"
 melanite-first-pass-2,melanite,route,,,,630,,,"window region at 0.35 across the centre column; global route stopped, up to 437% at lane 2's pin edge"
 melanite-first-pass-3,melanite,eco,-0.025,-0.036,0.039,0,0,658273,"sign-off layout,timing,logic: 2 window to pair FIFO ends miss setup at slow; shift hold met after a shift-mode ECO"
 melanite-first-pass-4,melanite,eco,-0.033,-0.052,0.038,0,7,658570,"sign-off with decks: LVS 21 of 21, DRC only density rules (7); flat timing WNS -0.231 ns at slow"
 melanite-second-round-1,melanite,eco,0.026,0.000,0.023,,0,658486,"output pad flops out of the scan swap, IOVDD and IOVSS pins on their pads, power workload at SPI 100 ns; sign-off layout,timing,logic,project: setup and grid met, power 58.25 mW with the lanes by Liberty, IR 0.20%; scan shift 25 passed; flat timing WNS -0.182 ns at slow"
-melanite-second-round-2,melanite,eco,-0.182,-11.078,,,,,trial on a copy: setup repair on the layout's own extraction with a 0.3 ns margin changed no cell; removing 332 buffers on those paths left -4.88 ns; not taken into the flow
+melanite-second-round-2,melanite,eco,-0.182,-11.078,,,,,"trial on a copy: setup repair on the layout's own extraction with a 0.3 ns margin changed no cell; removing 332 buffers on those paths left -4.88 ns; not taken into the flow"
 melanite-round-3,melanite,eco,0.018,0.000,0.057,0,,,"pair assembled one cycle after the window compare (RTL); sign-off slack in func, bist and shift at three corners passes, worst setup on the output window (out_data[14]); flat timing passes every mode and corner (worst setup 0.006 ns); decks not run"
 fill-1,lane,gds,0.990,0.000,0.052,,0,137325,"SIGNOFF PASS on the filled GDS (30 passed): Metal1 to Metal5 fill outside the SRAMs, Activ and GatPoly outside cells; figures recorded again for power_mw (3.109 against 2.681 mW, random event stream workload)"
 fill-2,melanite,gds,,,,,0,,"own fill in the lanes and the top in place of the kit's filler; DRC alone passes all 863 rules (before: AFil.g, GFil.g, M2.j and M2Fil.h to M5Fil.h with 35 markers); Activ 38.22%, GatPoly 16.06%, Metal2 42.53%"
 melanite-final-1,melanite,eco,0.018,0.000,0.057,0,0,652970,"whole chip sign-off with --record on the filled GDS: 27 passed (DRC 863 rules, LVS, slack in all modes and corners, gatesim, coverage, levels), open mutants 76.7%, equiv and rtl on the rewired lane scan inputs; record failed only on its now removed pending row; IR 0.32%, power 70.3 mW"
 closure-chains-1,melanite,eco,,,,,,,"chains in the RTL's order (pad, lane half chain, top segment, output multiplexer); equiv and rtl pass at all 824 macro inputs and 5,461 registers; decks and slack not run"
-closure-timing-1,melanite,eco,0.083,0.000,-0.064,0,,665260,after the chain order and the supply-pad straps: hold misses at the fast corner on pair FIFO scan paths between gated branches (17 endpoints); DRC read Slt.c.TM1 and Slt.c.TM2 on the pad straps
+closure-timing-1,melanite,eco,0.083,0.000,-0.064,0,,665260,"after the chain order and the supply-pad straps: hold misses at the fast corner on pair FIFO scan paths between gated branches (17 endpoints); DRC read Slt.c.TM1 and Slt.c.TM2 on the pad straps"
 closure-timing-2,melanite,eco,0.083,0.000,-0.007,0,,,"fast-corner hold sessions at a 0.06 ns margin: 410 + 44 hold buffers, 2 endpoints still miss"
 closure-timing-3,melanite,eco,0.083,0.000,-0.007,0,,,"margin 0.09 ns: 424 + 38 hold buffers, the same path misses; the flow's timer reads it at +0.108 ns without the 5% on-chip variation"
 closure-timing-4,melanite,eco,0.080,0.000,0.020,0,,684970,"margin 0.15 ns: slack passes with 1,932 + 190 hold buffers, routed utilization 55.6% over the floorplan check's 52% +- 3"
@@ -26,26 +26,26 @@ closure-timing-6,melanite,eco,0.147,0.000,0.081,0,,667410,"segments grouped by c
 closure-timing-7,melanite,eco,0.146,0.000,0.078,0,0,665800,"edge buffers removed from paths under 0.4 ns: flat timing passes in every mode and corner (+0.041 ns setup, +0.054 ns hold)"
 closure-grid-1,melanite,eco,,,,,,,"Metal5 straps removed from the same layout: IR 0.470% VDD, 0.436% VSS at 70.35 mW"
 closure-grid-2,melanite,eco,,,,,,,"with the Metal5 straps: IR 0.469% VDD, 0.425% VSS at 70.58 mW; 30 supply joints as sources"
-closure-signoff-1,lane,gds,0.990,0.000,0.052,,0,137325,make signoff in a clean checkout at b493b8a: SIGNOFF PASS (32 checks)
+closure-signoff-1,lane,gds,0.990,0.000,0.052,,0,137325,"make signoff in a clean checkout at b493b8a: SIGNOFF PASS (32 checks)"
 closure-signoff-1,melanite,gds,0.146,0.000,0.078,0,0,665800,"make signoff in a clean checkout at b493b8a: 31 checks pass, SIGNOFF FAIL on the record check alone (wire length +6%, excepted endpoints, two new figures); the project's 9 checks pass"
 closure-record-1,melanite,gds,,,,,,,"--record --only bench,routing,exceptions and then size,placement,macros,parasitics,slack,power,ir,constrained,clocks on the same build"
-release-1.0,lane,gds,0.990,0.000,0.052,,0,137325,signoff run --release: SIGNOFF PASS (32 checks)
+release-1.0,lane,gds,0.990,0.000,0.052,,0,137325,"signoff run --release: SIGNOFF PASS (32 checks)"
 release-1.0,melanite,gds,0.146,0.000,0.078,0,0,665800,"signoff run --release on the build of closure-signoff-1 with the recorded figures: SIGNOFF PASS (32 checks; DRC without the kit's extra rules at a release of over 10,000 cells)"
-closure-signoff-2,lane,gds,0.990,0.000,0.052,,0,137325,make signoff in a new clean checkout at b090f8f: SIGNOFF PASS (32 checks)
+closure-signoff-2,lane,gds,0.990,0.000,0.052,,0,137325,"make signoff in a new clean checkout at b090f8f: SIGNOFF PASS (32 checks)"
 closure-signoff-2,melanite,gds,0.146,0.000,0.078,0,0,665800,"make signoff in a new clean checkout at b090f8f with the recorded figures: SIGNOFF PASS (32 checks), the project's 8 checks pass, every figure equal to closure-signoff-1"
 release-1.1-base,melanite,gds,0.096,0.000,0.076,,0,599390,"base of release 1.1 (release 1.0's function with 73 spare clusters), working build at 99b56aa: 31 checks pass, the record check failed on figures of the layout before; routing step keeps repair_design's resizing and drops its 9,174 buffers; flat timing +0.081/+0.047 ns"
 release-1.1-eco,melanite,gds,0.096,0.000,0.076,,0,599390,"metal change on the base, working build at 99b56aa: SIGNOFF PASS (32 checks) with --record; frozen: placement and base layers unchanged, cells_moved 0, nets_rerouted 90; masks Metal1-Metal5 and Via1-Via4 differ"
 release-1.1-signoff,lane,gds,1.189,0.000,0.058,,0,138996,"make signoff in a clean checkout at 5e55945: SIGNOFF PASS (32 checks), 13 spare clusters"
 release-1.1-signoff,melanite,gds,0.096,0.000,0.076,,0,599390,"make signoff in a clean checkout at 5e55945 (31 min): SIGNOFF PASS (33 checks, frozen against the base), all 12 project checks pass"
-release-1.1-base-signoff,lane,gds,1.189,0.000,0.058,,0,138996,make base-signoff at 5e55945: SIGNOFF PASS (32 checks)
+release-1.1-base-signoff,lane,gds,1.189,0.000,0.058,,0,138996,"make base-signoff at 5e55945: SIGNOFF PASS (32 checks)"
 release-1.1-base-signoff,melanite,gds,0.096,0.000,0.076,,0,599390,"make base-signoff at 5e55945: SIGNOFF PASS (32 checks), scan shift on the base netlist passes"
-release-1.1,lane,gds,1.189,0.000,0.058,,0,138996,signoff run --release on the build of release-1.1-signoff: SIGNOFF PASS (32 checks)
+release-1.1,lane,gds,1.189,0.000,0.058,,0,138996,"signoff run --release on the build of release-1.1-signoff: SIGNOFF PASS (32 checks)"
 release-1.1,melanite,gds,0.096,0.000,0.076,,0,599390,"signoff run --release on the build of release-1.1-signoff: SIGNOFF PASS (33 checks, frozen, 10 planted faults caught; DRC without the kit's extra rules at a release of over 10,000 cells)"
 release-1.2-record,lane,gds,1.367,0.000,0.038,,0,140821,"working build of the design at c34f565, signoff run --record: SIGNOFF PASS (31 checks); 24 clock gates, 28 hold buffers; power 2.234 mW (3.058 in release 1.1); mutants 26 of 30 and 20 of 20"
 release-1.2-record,melanite,gds,0.138,0.000,0.065,,0,579955,"working build of the design at c34f565, signoff run --record: SIGNOFF PASS (31 checks), project checks 10 passed; power 63.16 mW, core 21.48 mW, top clock network 4.13 mW; 1,218 clock buffers, 525 hold buffers; internal setup +0.529 ns; top clock skew 0.733 ns, flat 0.951 ns"
 release-1.2-signoff,lane,gds,1.367,0.000,0.038,,0,140821,"make signoff in a clean checkout at c34f565: SIGNOFF PASS (32 checks, record among them); figures as release-1.2-record"
 release-1.2-signoff,melanite,gds,0.138,0.000,0.065,,0,579955,"make signoff in a clean checkout at c34f565 (41.5 min): SIGNOFF PASS (32 checks), 12 of 12 checks passed; power breakdown and clock tree report equal to release-1.2-record"
-release-1.2,lane,gds,1.367,0.000,0.038,,0,140821,signoff run --release on the build of release-1.2-signoff: SIGNOFF PASS (32 checks)
+release-1.2,lane,gds,1.367,0.000,0.038,,0,140821,"signoff run --release on the build of release-1.2-signoff: SIGNOFF PASS (32 checks)"
 release-1.2,melanite,gds,0.138,0.000,0.065,,0,579955,"signoff run --release on the build of release-1.2-signoff: SIGNOFF PASS (32 checks, 9 planted faults caught; DRC without the kit's extra rules at a release of over 10,000 cells)"
 release-1.2-clock-nominal,melanite,gds,,,,,,,"make clock-tree-report on the build of release-1.2-signoff with the skew without derates beside the derated figure: top registers' skew 0.733 derated and 0.465 nominal, all registers flat 0.951 and 0.694, latest arrival flat 3.059 and 2.913 ns at slow; derated figures equal to release-1.2-record"
 lane-read-hold,lane,rtl,,,,,,,"signoff run --only lock,design,bench,coverage,mutants on the lane testbench with mem_rdata checked in every cycle: mutants 27 of 30 and 20 of 20 (release 1.2: 26 and 20), lines 295 of 295, branches 58 of 58, all ten runs also passing at 8 ns"
@@ -53,4 +53,4 @@ speed-grade-8ns,lane,gds,-0.640,-49.945,0.048,,,140821,"release 1.2's final lane
 speed-grade-8ns,melanite,gds,-1.471,-106.454,0.065,,,579955,"release 1.2's final chip timed at 8 ns with the lanes' 10 ns timing views: setup fails only at slow, 145 endpoints (merge 100 at -1.471, link inputs 34, pair FIFO to CRC 8 at -1.385); flat -1.471 ns, TNS -293.607 ns, 585 endpoints; hold met; the lanes' views carry a 9.050 ns minimum period"
 bench-clocks,melanite,rtl,,,,,,,"make bench-clocks: the 12 runs of design.json at 10/10, 8/8 and 8/10 ns (core/link), 36 of 36 passed; the same 36 on release 1.2's final chip netlist passed; chip mutants 29 of 30 and 18 of 20, coverage unchanged"
 bench-sync-bound,melanite,rtl,,,,,,,"chip testbench at 636143a: the sync run drops events at the modules' bound across a sync edge at 10/10, 8/8 and 8/10 ns with SYNC_GUARD 192, 240 and 240 (needs 164, 202, 204 cycles); fails with 192 kept at 8 ns; make bench-clocks 36 of 36; mutants 29 of 30 and 18 of 20"
-bench-clocks-final-netlists,melanite,gds,,,,,,,make bench-clocks-final at 636143a on release 1.2's final chip netlist: 36 of 36 passed with the lanes as RTL and 36 of 36 with the lanes' hand-off netlist
+bench-clocks-final-netlists,melanite,gds,,,,,,,"make bench-clocks-final at 636143a on release 1.2's final chip netlist: 36 of 36 passed with the lanes as RTL and 36 of 36 with the lanes' hand-off netlist"
