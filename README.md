@@ -148,6 +148,14 @@ typical-only SRAM model.
   copy scaled in time at other link periods. `make bench-clocks-final` runs
   each netlist from one start state, where sign-off's gate simulation uses
   four (`runs/bench-clocks.rst`).
+* The sync run's case at the modules' bound catches a `SYNC_GUARD` about
+  four or more cycles short at 8/8 ns (198 passes where this RTL needs about
+  199), and its kept event enters 2 to 3 cycles after the guard, which
+  assumes a synchronizer and edge detection of 3 cycles that the
+  specification does not state (run `bench-sync-bound`).
+* The chip testbench's 12 runs take about 71 s in sign-off, against the
+  sign-off command's guidance of 40 s for all runs together (68 s in
+  release 1.2).
 * At a release of over 10,000 cells the sign-off command leaves out the
   kit's extra DRC rules; the non-release run `release-1.2-signoff` ran them
   (863 rules with density) and passed.
@@ -185,7 +193,10 @@ Only setup at the slow corner fails, and hold meets everywhere.
 | flat | -1.471 ns | -293.61 ns | 585 | merge pick |
 
 All 12 runs of the chip testbench pass at RTL at 10/10, 8/8 and 8/10 ns
-(core/link) and on release 1.2's final chip netlist (run `bench-clocks`).
+(core/link), among them a `sync` case at the modules' bound that writes the
+guard that each core period needs (runs `bench-clocks` and
+`bench-sync-bound`), and on release 1.2's final chip netlist with the lanes
+as RTL and as their hand-off netlist (run `bench-clocks-final-netlists`).
 
 ## Earlier releases
 
