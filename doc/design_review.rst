@@ -373,3 +373,150 @@ were read before release 1.2's layout. They showed the cases below.
      - low
      - The routing step repairs the cells of failing paths alone.
      - Closed: the routed layout's cell count; sign-off ``slack``
+
+Speed grade review
+------------------
+
+The plan of the 125 MHz speed grade, in the specification's section Speed
+grade 125 MHz (planned), was reviewed by a reviewer who had no part in it
+and was given only the requirements and the specification. The cases below
+were checked against the RTL of release 1.2 and its runs, and the plan now
+holds each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - At 8 ns an event stamped one count before a ``sync`` edge, whose frame
+       starts at the modules' 1.5 us bound, enters the core about 202 cycles
+       after the edge (204 with 10 ns links). The guard at its reset value of
+       192 has ended, so the event gets the new epoch tag and is kept with a
+       timestamp of the old time base. Release 1.2's software does not write
+       ``SYNC_GUARD``.
+     - high
+     - Writing ``SYNC_GUARD`` with 240 (any value of 204 or more) after every
+       reset and before the first ``sync`` edge is a required step of the
+       speed grade's programming sequence, in the plan and, when the grade is
+       built, in the interface's register description. Counting the guard in
+       time in hardware would change the register's function and the frozen
+       RTL, so it is not planned.
+     - ``melanite`` ``+test=sync`` at 10/10, 8/8 and 8/10 ns with its case at
+       the modules' bound, which writes the guard for the core period and
+       fails at 8 ns with the reset value left (run ``bench-sync-bound``)
+   * - G2
+     - The area budget has no line for the lane's own changes. Against the
+       lane's room of 11,631 um2 the multiply's third stage takes about
+       6,400 um2 and the divider's parallel compares about 8,600 um2, so both
+       fallbacks (about 15,000 um2) do not fit, and the synthesis at 8 ns is
+       not counted at all.
+     - medium
+     - A lane table in the area budget. The first lane synthesis at 8 ns
+       passes only at 75% or less. The multiply's stage is taken first, the
+       divider compares cycle by cycle while the lane stays at 75%, and a
+       need for both in full sends the plan back to review before the layout.
+     - The floorplan check of the first lane synthesis and layout at 8 ns,
+       planned for the speed grade
+   * - G3
+     - The lane's views carry a minimum period of 9.050 ns at slow, which the
+       top's sign-off checks, while the lane's worst slack of -0.640 ns at
+       8 ns explains only 8.640 ns.
+     - medium
+     - The views are written with the PDK's cell Liberty (0.1.4) and sign-off
+       times the lane with the platform's (0.1.3). With the PDK's the worst
+       slack at 8 ns is -1.049 ns at 159 endpoints, so 9.050 ns is the period
+       less that slack. The lane closes against the PDK's Liberty with its
+       margin there, and its first run at 8 ns must show a view minimum period
+       under 8 ns at slow. The top, whose layout reads the PDK's too, is sized
+       on the same figures (-1.859 ns, and the window's pick gate enable at
+       -0.219 ns).
+     - Run ``speed-grade-8ns-pdk``; the first lane run at 8 ns and the top's
+       sign-off ``min_period`` check, planned for the speed grade
+   * - G4
+     - The specification read as if the idle clear of the window also dropped
+       the singles of the next three cycles (four with the new merge stage),
+       so that a current single forwarded just after the idle count expired
+       would be lost. In the RTL the idle expiry only masks the entries, and
+       the arriving single is inserted and restarts the count.
+     - low
+     - Section Coincidence window and the plan's merge stage say that only
+       the clear at ``sync`` and the flush drop singles. The section derives
+       that the ``WIN_IDLE`` lower limit keeps every partner: the matching
+       single follows the last entry within R/80 + 155 cycles (R/64 + 193 at
+       8 ns), and the limit asks for the hold-off plus R/80 plus 34.
+     - ``melanite`` ``+test=holdoff``: a single after a quiet period past
+       ``WIN_IDLE`` is inserted and counted and pairs with nothing. A run with
+       singles reaching the window in each cycle around an idle expiry, at the
+       lower limit and with a partner at the longest gap that the bound
+       allows, is planned for the speed grade's locked bench
+   * - G5
+     - Taking the 16 mA pad (4.240 and 4.048 ns, 3.748 ns rise transition
+       into 10 pF) and 0.3 ns of uncertainty on both sides, only 0.09 ns of
+       the 1.0 ns output window was left, and ``out_clk`` would not settle in
+       its 4.0 ns half period. Every output uses the 30 mA pad, with 4.110 and
+       3.907 ns and transitions of 2.44 and 2.54 ns at slow, and hold has
+       0.05 ns. The specification's 0.29 ns is the setup side's and does not
+       show the hold side's rise and fall difference.
+     - low
+     - The plan's section Output link window gives both sides with separate
+       rise and fall at both corners (0.289 ns setup, 0.346 ns hold left at
+       slow) and an RC estimate of ``out_clk``'s settling, about 0.03 ns at
+       125 MHz.
+     - Sign-off timing of the output pins at both corners, +0.138 and
+       +0.198 ns at slow, unchanged at 8 ns (runs ``release-1.2-signoff`` and
+       ``speed-grade-8ns``); a transistor-level simulation of the pad into
+       10 pF at slow and 125 MHz with settled and toggling data, planned for
+       the speed grade and not run
+   * - G6
+     - The flat chip's 585 failing endpoints were given as the lane's four
+       times over, the top's and 8, which adds up to 729 with the lane's 144.
+     - low
+     - 585 is 4 x 108 lane SRAM read and arithmetic endpoints, the top's 145
+       and 8 across the levels. The lane's 36 boundary endpoints meet flat.
+     - Run ``speed-grade-8ns``, flat causes
+   * - G7
+     - The counts table gave a BIST run of 10,260 cycles, and the text 10,266
+       cycles of run, on which 11,456 and 11,754 are built.
+     - low
+     - Both figures stand for different spans: ``BIST_CYCLES`` counts 10,260
+       from the accepted start to done, and the testbench measures 10,266
+       from the start write's last ``spi_sclk`` edge to ``irq``. The plan
+       names each span.
+     - ``melanite`` ``+test=bist`` at 10/10 and 8/8 ns (run ``bench-clocks``):
+       ``BIST_CYCLES`` 10,260, 10,266 cycles to done, fail bits read at
+       11,456 and 11,754
+   * - G8
+     - The hold-off sum ended at the lane's push on ``sg_valid``. The merge
+       FIFO is written at the end of that cycle, and the single joins the pick
+       one cycle later, so the needed hold-off is 174 cycles at 100 MHz and
+       213 at 125 MHz, not 173 and 212.
+     - low
+     - A term of 1 cycle for the FIFO write in both hold-off tables. The reset
+       value of 256 still covers the sum, with 82 and 43 cycles of room, and
+       295 keeps the room at 125 MHz. The ``WIN_IDLE`` lower limit counts the
+       register's hold-off and does not change.
+     - ``melanite`` ``+test=load`` (case ``top_load95``, modules up to their
+       bound) and ``+test=holdoff``, no late single. No run sits on the
+       one-cycle edge, which the reset value covers by 82 cycles.
+   * - G9
+     - The plan stated hold at the fast corner only and gave the SRAM inputs'
+       hold at fast only, while the requirements ask for hold at slow too.
+     - low
+     - Hold at slow and fast, and slow-corner read and input hold in the SRAM
+       table, with 0.109 ns or more of input hold at slow.
+     - Run ``speed-grade-8ns``, hold in every level, mode and corner (lane
+       +0.109 ns and top +0.198 ns at slow)
+
+No fault was shown in the SRAM clock table, the SRAM inputs' setup after the
+advance, the link input budget with the later link clocks, the lane port
+budgets at 4.8 and 3.2 ns, the SPI and ``spi_cs_n`` bounds, the area
+arithmetic, the power scaling, the other counts derived from time, the BIST
+span within 12,000 cycles, the reset lengths at 8 ns, the merge's new stage,
+the output framing with the CRC ahead, ``sync`` with the new stages, resets in
+mid-traffic with the new registers and the functional ``A_MEN`` rule around
+``A_BIST_EN``.

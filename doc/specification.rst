@@ -325,11 +325,15 @@ frame, ten link cycles                                      10
 crossing to the core clock                                  4
 lane bound                                                  17
 time offsets, 40 ns of span at most (320 counts)            4
+lane push to merge FIFO head (the FIFO write)               1
 less the earliest arrival of the head (frame and crossing)  -12
 ==========================================================  ===========
 
-That is 173 cycles. The hold-off register has 12 bits, and its reset value of
-256 cycles leaves room for short queues in the singles buffers.
+That is 174 cycles. A single pushed on ``sg_valid`` is written into its
+merge FIFO at the end of that cycle and takes part in the pick one cycle
+later, which the lane bound does not count. The hold-off register has 12
+bits, and its reset value of 256 cycles covers the 174 and leaves room for
+short queues in the singles buffers.
 
 Coincidence window
 ------------------
@@ -357,11 +361,32 @@ R must be at least W plus the span of the loaded time offsets, because the
 offsets reorder singles within one lane by up to that span. The window is
 cleared at the rising edge of ``sync`` and when no single has been forwarded
 for ``WIN_IDLE`` core cycles, so that no entry survives a wrap of the
-timestamps. The idle count runs from the last insertion. A clear also drops
-the single in the compare stage and the singles that reach the window in the
-three cycles after it, which can only be old-epoch singles from the merge's
-pipeline. ``WIN_IDLE`` must exceed the hold-off plus R/80 plus 32 cycles and
-must stay below 6,000 cycles.
+timestamps. The idle count runs from the last insertion. Once it reaches
+``WIN_IDLE`` the entries take part in no compare and are removed at the next
+update, while a single that arrives is inserted as usual, pairs with
+nothing and restarts the count. The clear at ``sync`` and the flush at the
+end of BIST also drop the single in the compare stage and every single that
+the merge presents in the cycle of the clear and the three cycles after it,
+which can only be old-epoch singles from the merge's pipeline. The idle
+clear drops no single.
+
+``WIN_IDLE`` must exceed the hold-off plus R/80 plus 32 cycles and must stay
+below 6,000 cycles. The lower limit keeps every partner in the window while
+the modules keep their bound and the hold-off covers the sum above, because
+no single is then late. A single S that matches an entry is forwarded after
+the last inserted entry E, and its timestamp is at most R/80 cycles later
+than E's. E entered the core at least 12 cycles after its timestamp and
+reached its merge FIFO head 15 cycles later, and S entered the core at most
+163 cycles after its own and reaches its head 19 cycles later. If E was
+forwarded on its hold-off, S follows within R/80 + 151 cycles. If E was
+forwarded because every enabled lane showed a head, S either was a head
+already and follows within the hold-off less 15 cycles, or arrives behind E
+in E's lane, where it completes the heads, within R/80 + 155 cycles. An idle
+clear needs WIN_IDLE + 1 cycles without an insertion, which the lower limit
+makes at least the hold-off plus R/80 plus 34, so the margin is the hold-off
+less 121 cycles (53 at the needed 174, 135 at the reset value). A pause for
+the pair FIFO ends within about 55 cycles of the last insertion, because no
+pair forms meanwhile and the output link sends the eight that it holds.
 
 Pairs enter an 8-entry pair FIFO. A full FIFO drops the pair and counts it.
 
@@ -719,8 +744,8 @@ turned into a single within 17 cycles. At 125 MHz the output link then carries
 
 Figures of release 1.2 come from run ``release-1.2-signoff``, the clean-checkout
 build of commit c34f565, unless a table names another run. Setup is timed at
-the slow corner with 5% OCV and 300 ps of uncertainty, and hold at the fast
-corner.
+the slow corner with 5% OCV and 300 ps of uncertainty, and hold at the slow
+and fast corners with 50 ps.
 
 Starting point at 8 ns
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -729,11 +754,11 @@ Run ``speed-grade-8ns`` timed release 1.2's final layouts at 8 ns with no
 layout change: the lane alone, the top with the lanes' timing views, and both
 levels flat, in every mode and corner. Only setup at the slow corner fails.
 The lane misses by up to 0.640 ns at 144 endpoints, the top by up to 1.471 ns
-at 145, and the flat chip at 585 (the lane's four times over, the top's, and 8
-across the levels). Hold meets everywhere with its figures of 10 ns. The
-lanes' timing views also carry a minimum clock period of 9.050 ns at slow,
-which the top's sign-off checks, so views written from the lane at 8 ns must
-bring it under 8 ns. The table gives each cause of the run, at slow in func
+at 145, and the flat chip at 585. The flat count holds the lane's 108 SRAM
+read and arithmetic endpoints four times over, the top's 145 and 8 across the
+levels. The lane's 36 boundary endpoints fail only against the lane's own
+port budgets and meet flat. Hold meets everywhere, at slow and fast, with its
+figures of 10 ns. The table gives each cause of the run, at slow in func
 (bist gives the same), with the change that answers it.
 
 =========================  =========  ======  ======================================  ==========================================
@@ -764,6 +789,66 @@ lane boundary (lane)       36         -0.267  reset recovery and two clock gate 
 
 SRAM address and control, clock gate enables, the output link and its CRC,
 and the lane's own SPI and register paths have no failing endpoint.
+
+Cell library of the lane's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis, the layout and the lane's timing views read the PDK's cell
+Liberty (revision 0.1.4), while sign-off reads the flow platform's copy
+(revision 0.1.3), and run ``speed-grade-8ns`` timed with the platform's, as
+sign-off does. The lane's views carry a minimum clock period of 9.050 ns at
+slow (5.853 ns typical, 3.996 ns fast), which the top's sign-off checks at
+each lane's clock pin. At 8 ns it fails by 1.050 ns. The lane's abstract
+step writes that period from the lane's worst setup path, timed with the
+library that the step reads, which is the PDK's. Run
+``speed-grade-8ns-pdk`` timed the same layouts and parasitics at 8 ns with
+the PDK's Liberty: ``make speed-grade-timing`` with the inputs of run
+``speed-grade-8ns`` and
+``'speed_cells=$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib'`` on the
+command line.
+
+==================================  =======================  ==================
+At 8 ns, slow, func                 Platform's copy (0.1.3)  PDK's (0.1.4)
+==================================  =======================  ==================
+lane, worst setup slack             -0.640 ns                -1.049 ns
+lane, failing endpoints             144                      159
+lane, dividers                      -0.640 ns                -1.049 ns
+lane, gain multiply                 -0.351 ns                -0.730 ns
+lane, map read                      -0.384 ns                -0.402 ns
+lane, boundary                      -0.267 ns                -0.334 ns
+lane, period plus worst slack       8.640 ns                 9.049 ns
+top, worst setup slack              -1.471 ns                -1.859 ns
+top, failing endpoints              145                      148
+top, pair FIFO                      -1.385 ns                -1.859 ns
+top, merge                          -1.471 ns                -1.752 ns
+top, window multiple flag           -0.418 ns                -0.645 ns
+top, window pick gate enable        +0.007 ns                -0.219 ns
+top, link inputs                    -0.449 ns                -0.471 ns
+flat, failing endpoints             585                      616
+hold, lane and top at fast          +0.048, +0.081 ns        +0.041, +0.062 ns
+==================================  =======================  ==================
+
+The view's 9.050 ns is thus the period less the worst slack with the PDK's
+Liberty, and the 0.41 ns between the two columns is the difference of the
+revisions on the dividers' paths, not a further cause. The speed grade keeps
+the PDK's Liberty for synthesis, the layout and the views, and the lane must
+close against it. Its margin of about 0.3 ns at 8 ns holds with the PDK's
+Liberty, so its slow view carries a minimum period of 7.7 ns or less, and
+sign-off, which times the lane itself with the platform's copy, sees about
+0.4 ns more slack. The views are not written from the platform's copy
+instead, because the PDK's revision is the newer and the more
+pessimistic one on these paths, and because the layout and its views would
+then be timed with different cells. The arithmetic therefore has to recover
+about 1.35 ns on the worst divider path instead of 0.94 ns, and the multiply
+about 1.03 ns. The first lane run at 8 ns must show a minimum period under
+8 ns in its slow view before the top is timed with it.
+
+The top's synthesis and layout read the PDK's Liberty as well, so the top's
+changes are sized on its column too. The pair FIFO then leads the merge, and
+the window's pick gate enable, which meets by 0.007 ns with the platform's
+copy, misses by 0.219 ns from the same ``lower_bound`` registers. The window's
+compare stays one cycle, so its synthesis at 8 ns must gain about 0.5 ns on
+these paths instead of 0.3 ns.
 
 Pipeline
 ~~~~~~~~
@@ -809,10 +894,11 @@ The top gains two stages, neither in a loop.
   time are selected from that entry in the next cycle. The entry is still
   intact then, because its lane can refill it two cycles after the pop at the
   earliest. Singles reach the window a cycle later, so the pause for the pair
-  FIFO counts one more single in flight, and a window clear drops the singles
-  of four cycles after it instead of three. The hold-off is unchanged, since
-  the pick decides on the same cycle's heads. The pick's own loop from the read
-  pointers back to them (12 endpoints, -1.074 ns) keeps the compare of the
+  FIFO counts one more single in flight. A clear at ``sync`` or a flush then
+  drops what the merge presents in the cycle of the clear and the four cycles
+  after it instead of three, and the idle clear still drops no single. The
+  hold-off is unchanged, since the pick decides on the same cycle's heads.
+  The pick's own loop from the read pointers back to them (12 endpoints, -1.074 ns) keeps the compare of the
   heads, whose 20-bit ripple chain took 4.1 ns of the worst path in run
   ``release-1.2-signoff``, and closes with the synthesis at 8 ns. Should it
   not, each input FIFO keeps its head's timestamp, arrival stamp and epoch tag
@@ -828,8 +914,9 @@ The top gains two stages, neither in a loop.
 The window's compare stays one cycle, as the requirements ask. In run
 ``release-1.2-signoff`` its ``lower_bound`` path had 2.143 ns at 10 ns, the
 paired flags 2.272 ns and the pick's clock gate enable 2.007 ns, so at 8 ns
-they meet by 0.007 to 0.272 ns, and the synthesis at 8 ns must add about
-0.3 ns there. The multiple flag, which failed, no longer waits for the pick.
+they meet by 0.007 to 0.272 ns with the platform's Liberty. With the PDK's
+the pick gate enable misses by 0.219 ns (see Cell library of the lane's
+views), so the synthesis at 8 ns must add about 0.5 ns there. The multiple flag, which failed, no longer waits for the pick.
 
 The remaining changes are in the trees, the constraints and the top's test
 logic. The link clocks get a delay ahead of their test multiplexers (see
@@ -883,7 +970,7 @@ Their leads may fall to -1.39 ns and -0.19 ns before their reads drop below
 0.35 ns.
 
 The advance is paid by the macro's inputs, whose setup is measured to the
-macro's clock, and by the read's hold at the fast corner, while the inputs'
+macro's clock, and by the read's hold at both corners, while the inputs'
 hold gains. The kit's tables give the address and data inputs a setup of
 -0.41 to -0.75 ns and the enables +0.57 ns at the slow corner (at 0.2 ns of
 data slew), and a hold of 0.14 to 0.26 ns for the address and data and
@@ -892,16 +979,21 @@ advance at the fast corner is taken as 0.41 of that at the slow corner, the
 ratio of the map clock pin's arrivals at the two corners. The BIST pins are
 included, because ``A_BIST_CLK`` is on the same clock net.
 
-====================  ========  =====  =======  =========  =========
-Macro                 Address   Data   Enable   Read hold  Input
-                      setup     setup  setup    at fast    hold at
-                      at 8 ns   at 8   at 8 ns  (ns)       fast (ns)
+====================  ========  =====  =======  =========  =========  =========  =========
+Macro                 Address   Data   Enable   Read hold  Input      Read hold  Input
+                      setup     setup  setup    at fast    hold at    at slow    hold at
+                      at 8 ns   at 8   at 8 ns  (ns)       fast (ns)  (ns)       slow (ns)
                       (ns)      ns     (ns)
-====================  ========  =====  =======  =========  =========
-map, 0.26 ns advance  5.026     6.135  2.835    2.261      0.145
-calibration           5.258     6.169  3.319    1.484      0.049
-singles buffer        2.626     4.995  2.151    1.888      0.049
-====================  ========  =====  =======  =========  =========
+====================  ========  =====  =======  =========  =========  =========  =========
+map, 0.26 ns advance  5.026     6.135  2.835    2.261      0.145      6.28       0.43
+calibration           5.258     6.169  3.319    1.484      0.049      4.265      0.109
+singles buffer        2.626     4.995  2.151    1.888      0.049      5.337      0.122
+====================  ========  =====  =======  =========  =========  =========  =========
+
+The slow-corner hold columns are those of run ``speed-grade-8ns`` (the lane
+with its hand-off views' parasitics), with the map's moved by its 0.26 ns
+advance. The macros' inputs keep 0.049 ns or more of hold slack at fast and
+0.109 ns or more at slow, so hold into the SRAMs is met at both corners.
 
 The enables are each macro's tightest input, and they keep 2.1 ns or more, so
 each lead may grow by a further 1.8 ns (buffer) to 3.0 ns (calibration) before
@@ -943,6 +1035,52 @@ Within 3.2 ns they keep 0.91 to 1.06 ns, and the worst output (``sg_valid``,
 by up to 0.29 ns. On the top's side, the paths into the lanes' pins, timed
 against the lanes' timing views, have 2.449 ns of slack or more at 10 ns
 (``scan_in``), so 0.45 ns or more at 8 ns.
+
+Output link window
+~~~~~~~~~~~~~~~~~~
+
+The 1.0 ns window between ``out_clk`` and the data and frame pins is timed
+against the launching edge, so static timing gives the same figures at 8 ns
+as at 10 ns: setup +0.138 ns and hold +0.198 ns at slow, +0.438 ns and
++0.356 ns at fast (run ``release-1.2-signoff``, and run ``speed-grade-8ns``
+at 8 ns). Every output, ``out_clk`` included, leaves through
+``sg13g2_IOPadOut30mA``, and sign-off times rising and falling data
+separately against the rising edge of ``out_clk``. The table takes the pad
+from the kit's tables into 10 pF at an input slew of 0.1 ns. The setup side
+is data 5% late against ``out_clk`` 5% early with 0.3 ns of uncertainty, and
+the hold side is data 5% early against ``out_clk`` 5% late with 0.05 ns.
+
+=================================================  =============  =============
+Figure (ns)                                        Slow           Fast
+=================================================  =============  =============
+pad delay, rise                                    4.110          1.830
+pad delay, fall                                    3.907          1.456
+pad transition 10 to 90%, rise and fall            2.439, 2.544   1.181, 1.220
+left of 1.0 ns, setup side, rising data            0.289          0.517
+left of 1.0 ns, setup side, falling data           0.503          0.910
+left of 1.0 ns, hold side, falling data            0.346          0.412
+left of 1.0 ns, hold side, rising data             0.539          0.767
+release 1.2 slack, setup and hold                  0.138, 0.198   0.438, 0.356
+=================================================  =============  =============
+
+The 0.29 ns that section Output link leaves for the branch skew and the cells
+is that of a rising data bit on the setup side. On the hold side the pad's
+faster fall costs 0.20 ns at slow and 0.37 ns at fast, which leaves 0.35 ns
+and 0.41 ns there, and release 1.2's branch and cells take about 0.15 ns of
+each side at slow.
+
+These figures assume that every edge starts from a settled pin. At 125 MHz
+``out_clk`` changes every 4.0 ns, while a data bit changes at most once in
+8 ns. As an RC estimate from the transitions at slow (time constants of 1.11
+and 1.16 ns), ``out_clk`` comes within about 3% of each rail before its next
+edge, and its 50% crossing is then about 0.03 ns earlier than the table's,
+against 0.01 ns at 100 MHz. That would take about 0.03 ns of the setup
+side's 0.138 ns. Static timing cannot show this. A transistor-level
+simulation of the output pad from the kit's netlist and models into 10 pF
+at the slow corner and 125 MHz, with ``out_clk`` toggling and data both
+settled for several words and toggling every cycle, is planned for the speed
+grade and has not been run. The window budget must then hold the shift that
+it measures.
 
 Clock tree targets
 ~~~~~~~~~~~~~~~~~~
@@ -998,9 +1136,10 @@ half the timestamp range (65.536 us) is 8,192 cycles. ``COINC_WIN`` and
 Figure                                      100 MHz        125 MHz        At 125 MHz
 ==========================================  =============  =============  ============================================
 module bound, timestamp to frame, 1.5 us    150 cycles     188 cycles     a condition on the modules, unchanged
-hold-off needed (table below)               173 cycles     212 cycles     ``HOLDOFF`` reset value of 256 covers it
+hold-off needed (table below)               174 cycles     213 cycles     ``HOLDOFF`` reset value of 256 covers it
 guard after ``sync`` needed (bound,         164 cycles     202 cycles     ``SYNC_GUARD`` reset value of 192 is short,
-frame and crossing)                                                       so write 240
+frame and crossing)                                        (204 with      so software must write 240
+                                                           10 ns links)
 ``WIN_IDLE`` lower limit, hold-off, R and   293 cycles     295 cycles     reset value of 1,024 covers it
 32 cycles
 ``WIN_IDLE`` upper limit, 60 us             6,000 cycles   7,500 cycles   limit rises with the clock
@@ -1009,7 +1148,7 @@ R at reset, 400 counts (50 ns)              5 cycles       6.25 cycles    about 
 time offsets, 320 counts (40 ns)            4 cycles       5 cycles       enters the hold-off
 frame, ten link cycles                      100 ns         80 ns          unchanged in link cycles
 event crossing into ``clk``                 4 cycles       4 cycles       32 ns
-BIST run, 10,260 cycles                     102.6 us       82.1 us        unchanged in cycles
+BIST run, 10,260 cycles (``BIST_CYCLES``)   102.6 us       82.1 us        unchanged in cycles
 bench, start transfer to fail bits read     11,456 cycles  11,754 cycles  within 12,000, see below
 ``rst_n`` low, 50 ns                        5 cycles       6.25 cycles    still 5 edges of each clock, unchanged
 link soft reset, 4 core and 4 link cycles   40 ns          32 ns          any SPI write sequence meets it
@@ -1030,25 +1169,53 @@ frame, ten link cycles                                      10       10
 crossing to the core clock                                  4        4
 lane bound                                                  17       17
 time offsets, 40 ns of span at most (320 counts)            4        5
+lane push to merge FIFO head (the FIFO write)               1        1
 less the earliest arrival of the head (frame and crossing)  -12      -12
-total                                                       173      212
+total                                                       174      213
 ==========================================================  =======  =======
 
-The reset value of 256 still covers 212 cycles, but leaves 44 cycles for short
-queues in the singles buffers against 83 at 100 MHz. If the modules run near
-their bound, write 296 to ``HOLDOFF`` to keep that room. ``WIN_IDLE`` then
-needs more than 335 cycles, which its reset value gives.
+The reset value of 256 still covers 213 cycles, but leaves 43 cycles for short
+queues in the singles buffers against 82 at 100 MHz. If the modules run near
+their bound, write 295 or more to ``HOLDOFF`` to keep that room. ``WIN_IDLE``
+then needs more than 334 cycles, which its reset value gives. With the lane
+at 14 or 15 cycles after a fallback, the lane bound stays 17, so the figures
+hold.
+
+The lower limit of ``WIN_IDLE`` keeps its margin at 8 ns, by the argument of
+section Coincidence window. A single reaches its merge FIFO head at most
+220 cycles after its timestamp (201 into the core and 19 to the head), and
+the last entry was forwarded at least 27 cycles after its own, so the single
+that matches it follows within R/64 + 193 cycles. An idle clear needs the
+hold-off plus R/64 plus 34 cycles without an insertion, so the margin is the
+hold-off less 159 cycles, 54 at the needed 213 and 97 at the reset value.
 
 An event whose timestamp comes from before a ``sync`` edge enters the core at
-most 202 cycles after it (188 + 10 + 4), so the reset value of ``SYNC_GUARD``
-(192) no longer covers it. At 125 MHz, write 240 to ``SYNC_GUARD`` after
-every reset, the 1.92 us that the reset value gives at 100 MHz. Any value
-of 202 or more is correct, and a longer guard drops more events whose
-timestamps are new. The upper limit of ``WIN_IDLE`` keeps the 5.5 us that
+most 202 cycles after it (188 + 10 + 4), or 204 with modules that keep 10 ns
+links (187.5 cycles and ten link cycles of 12.5 core cycles, rounded up, and
+4). The reset value of ``SYNC_GUARD`` (192) no longer covers it. Such an
+event then gets the new epoch tag and is not dropped, and because its
+timestamp counts from the old time base, its place in the time order and any
+pair that it forms are wrong. Writing ``SYNC_GUARD`` is therefore a required
+step of the speed grade's programming sequence: after every reset and before
+the first ``sync`` edge, software must write 240, the 1.92 us that the reset
+value gives at 100 MHz. Any value of 204 or more is correct, and a longer
+guard drops more events whose timestamps are new. Release 1.2's software does
+not write the register, so it needs this step before it runs the speed
+grade, and *Melanite-CP interface* will give the step in its register
+description when the grade is built. Counting the guard in time in hardware,
+so that the reset value meant 1.92 us at either clock, would change the
+register's function from core cycles to time and the frozen RTL, and is not
+planned. The chip testbench's ``sync`` run writes the guard that the
+specification requires for its core period and sends events at the modules'
+bound across a ``sync`` edge at every clock set, and with the reset value
+left in place it fails at 8 ns (run ``bench-sync-bound``). The upper limit of ``WIN_IDLE`` keeps the 5.5 us that
 6,000 cycles leave below half the timestamp range at 100 MHz.
 
 The testbench's span from the BIST start transfer to the last edge of the fail
-bit read holds 10,266 cycles of run and 11.9 us of SPI transfers at 10 MHz.
+bit read holds 11.9 us of SPI transfers at 10 MHz and the 10,266 cycles that
+the testbench measures from the start write's last ``spi_sclk`` edge to
+``irq``. Of these, ``BIST_CYCLES`` counts the 10,260 from the accepted start
+to done, and the SPI crossing and the interrupt register take the other 6.
 At 125 MHz those transfers take 1,488 cycles instead of 1,190, so the span
 grows to about 11,754 cycles, 246 under the limit.
 
@@ -1085,6 +1252,34 @@ lane's room, which is why the plan adds no stage to the lane unless the
 multiply's fallback needs one. The top's two stages and the scan input gates
 take about 20 flops and 8 gates (about 1,400 um2), and the merge's fallback
 about 9,400 um2, within the top's 41,864 um2.
+
+The lane's own changes must fit its 11,631 um2. The estimates below count
+``sg13g2_sdfrbpq_1`` at 63.5 um2 a flop and a 15-bit adder or subtractor of
+``sg13g2_xor2_1``, ``sg13g2_xnor2_1`` and ``sg13g2_a21oi_1`` at 571 um2.
+
+==============================================  ===========  ==============================================
+Lane change                                     Area         Basis
+==============================================  ===========  ==============================================
+arithmetic synthesized for 8 ns                 measured     the 18 restoring steps and the multiply with
+                                                             faster carries; the first synthesis at 8 ns
+                                                             gives the figure
+multiply's third stage (fallback)               6,400 um2    about 101 flops: the event context of about
+                                                             70 bits and at least 31 product bits
+divider compares in parallel (fallback)         8,600 um2    in each of the three divider cycles one more
+                                                             subtractor a divider and the three times F
+                                                             and T, 15 units of 15 bits, the remainder
+                                                             select on top; about 2,900 um2 a cycle
+both fallbacks in full                          15,000 um2   over the lane's room
+==============================================  ===========  ==============================================
+
+The first lane synthesis at 8 ns passes only with the lane at 75% or less,
+its added cells, repair buffers and spare cells included. The fallbacks are
+then taken in this order. The multiply's stage comes first, if the multiply
+misses, because it is the smaller and costs only a cycle within the bound.
+The divider compares are added cycle by cycle, only in the divider cycles
+that still miss, as long as the lane stays at 75%. Both fallbacks in full do
+not fit, and since the outline and the ceiling stay, the plan is then
+reviewed again before the layout.
 
 Power budget
 ~~~~~~~~~~~~
