@@ -107,6 +107,14 @@ can show instead:
 * ``load`` checks in the pair FIFO pause that every pair leaves as it forms.
   The hold-off burst case of the same run still fills the pair FIFO.
 
+At every set, ``sync`` works out the guard after a ``sync`` edge that the
+clocks need (the modules' bound and ten link cycles in core cycles, and 4
+cycles of crossing), writes ``SYNC_GUARD`` with 240 where the reset value of
+192 falls short, and prints both on a ``note:`` line. It then sends events
+stamped one count before an edge whose frames start at the modules' bound,
+and checks that each is dropped as old epoch. ``+sync_guard_reset`` keeps the
+reset value, so that the case can be seen to fail at 8 ns.
+
 Time base
 ---------
 
