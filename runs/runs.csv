@@ -54,3 +54,5 @@ speed-grade-8ns,melanite,gds,-1.471,-106.454,0.065,,,579955,"release 1.2's final
 bench-clocks,melanite,rtl,,,,,,,"make bench-clocks: the 12 runs of design.json at 10/10, 8/8 and 8/10 ns (core/link), 36 of 36 passed; the same 36 on release 1.2's final chip netlist passed; chip mutants 29 of 30 and 18 of 20, coverage unchanged"
 bench-sync-bound,melanite,rtl,,,,,,,"chip testbench at 636143a: the sync run drops events at the modules' bound across a sync edge at 10/10, 8/8 and 8/10 ns with SYNC_GUARD 192, 240 and 240 (needs 164, 202, 204 cycles); fails with 192 kept at 8 ns; make bench-clocks 36 of 36; mutants 29 of 30 and 18 of 20"
 bench-clocks-final-netlists,melanite,gds,,,,,,,"make bench-clocks-final at 636143a on release 1.2's final chip netlist: 36 of 36 passed with the lanes as RTL and 36 of 36 with the lanes' hand-off netlist"
+speed-grade-8ns-pdk,melanite,gds,-1.859,-140.626,0.062,,,579955,"make speed-grade-timing at 8 ns with the PDK's cell Liberty in place of the platform's copy: lane -1.049 ns at 159 endpoints, top -1.859 ns at 148, flat 616; the lanes' 9.050 ns minimum period is 8 ns less the lane's worst slack with these cells; hold met"
+speed-grade-10ns-pdk,melanite,gds,0.130,0.000,0.041,,,579955,"make speed-grade-timing at 10 ns with the PDK's cell Liberty: release 1.2 meets setup and hold at every level, mode and corner (lane +0.951 ns, top and flat +0.130 ns, hold +0.041 ns)"

@@ -366,6 +366,36 @@ clock arrives 0.22 ns before its capture registers and the other two SRAMs
 0.70 ns before theirs, within release 1.2's 0.42 to 0.97 ns for SRAM clock
 pins and 1.10 to 1.38 ns for lane registers.
 
+With the PDK's cell Liberty
+---------------------------
+
+Synthesis, the layout and the lanes' timing views read the PDK's cell
+Liberty, while the sessions above read the flow platform's copy, as
+sign-off does. The same target was therefore run with the PDK's cells
+(``speed_cells`` set to ``$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib``
+on the command line) at both periods: run ``speed-grade-8ns-pdk`` at 8 ns
+and run ``speed-grade-10ns-pdk`` at 10 ns, on the same inputs.
+
+=====  ==============  ===================  ===================
+Level  Figure          10 ns, PDK's cells   8 ns, PDK's cells
+=====  ==============  ===================  ===================
+lane   setup, slow     +0.951               -1.049 (159 ends)
+lane   hold, fast      +0.041               +0.041
+top    setup, slow     +0.130               -1.859 (148 ends)
+top    hold, fast      +0.062               +0.062
+flat   setup, slow     +0.130               -1.859 (616 ends)
+flat   hold, fast      +0.041               +0.041
+=====  ==============  ===================  ===================
+
+At 10 ns release 1.2 meets setup and hold at every level, mode and corner
+with either library. At 8 ns the PDK's cells move the lane's worst path from
+-0.640 to -1.049 ns (lane arithmetic, 100 endpoints, and the map reads at
+-0.402 ns), the pair FIFO to the CRC byte from -1.385 to -1.859 ns, the
+merge from -1.471 to -1.752 ns and the window from -0.418 to -0.645 ns, and
+the window's pick gate enable fails by 0.219 ns. The lanes' minimum period
+of 9.050 ns at slow equals 8 ns less the lane's worst slack with the PDK's
+cells, so the views carry that library's timing.
+
 Excerpts
 --------
 
