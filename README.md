@@ -136,7 +136,8 @@ typical-only SRAM model.
   PDK's cell Liberty, while sign-off reads the flow platform's copy, an
   older revision. On the same lane layout and parasitics the PDK's gave the
   lane 0.41 ns less setup slack than the sign-off's (run `speed-grade-8ns`),
-  so the layout closes against the more pessimistic views.
+  so the layout closes against the more pessimistic views. Release 1.2 meets
+  at 10 ns with either (run `speed-grade-10ns-pdk`).
 * The lane's `mem_rdata` hold is checked in every cycle, but not with
   `test_mode` high, and its reset value only after a falling edge of
   `rst_n`, since the lane testbench never raises `test_mode` and the
@@ -191,6 +192,27 @@ Only setup at the slow corner fails, and hold meets everywhere.
 | lane | -0.640 ns | -49.95 ns | 144 | dividers (90 endpoints) |
 | top, lanes as timing views | -1.471 ns | -106.45 ns | 145 | merge pick (100 endpoints) |
 | flat | -1.471 ns | -293.61 ns | 585 | merge pick |
+
+With the PDK's cell Liberty, which synthesis, the layout and the lanes'
+timing views read, the same layouts miss by 1.049 ns (lane) and 1.859 ns
+(top) at 8 ns (run `speed-grade-8ns-pdk`) and meet at 10 ns (run
+`speed-grade-10ns-pdk`), so the plan closes the speed grade against that
+library.
+
+The plan was reviewed by a reviewer who had no part in it, given only the
+requirements and the specification, and its nine findings (G1 to G9) are
+rows of `doc/design_review.rst`. Two results need a decision before the
+speed grade is built:
+
+* At 8 ns the reset value of `SYNC_GUARD` (192 cycles) no longer covers an
+  event at the modules' bound across a `sync` edge, which needs 202 cycles
+  (204 with 10 ns links). The plan makes a write of 240 after every reset a
+  required programming step, because counting the guard in time would
+  change the function. Software written for release 1.2 does not make that
+  write, so the speed grade departs from release 1.2's programming.
+* The output pads' settling into 10 pF at 125 MHz is estimated from the
+  Liberty tables only (about 0.03 ns of early edges). A transistor-level
+  simulation of the pad did not converge in two attempts and stays planned.
 
 All 12 runs of the chip testbench pass at RTL at 10/10, 8/8 and 8/10 ns
 (core/link), among them a `sync` case at the modules' bound that writes the
