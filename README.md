@@ -252,7 +252,8 @@ equivalence tools, their versions and the step each one runs are listed in
 
 `.ci/run` installs what the checks use and calls `make ci`, which ends with a
 line giving the number of passed and failed checks (11 to 15 minutes in a
-clean checkout here, 12.3 minutes with the clock sets).
+clean checkout here, 12.1 minutes with the clock sets in a clean clone
+at commit 7466fad).
 
 ## Documents
 
