@@ -202,3 +202,19 @@ and 8/8, BIST 10,266 cycles to done, the sync guard notes of 164, 202 and
 204 cycles). Each run starts from one state (``+verilator+seed+1``), where
 the sign-off's gate simulation also starts from three random states and all
 ones. ``make signoff`` runs both.
+
+Sign-off with these testbenches
+-------------------------------
+
+Run ``release-1.2-bench-signoff`` was ``make signoff`` in a clean checkout
+at commit 7466fad, which holds release 1.2's design with the chip testbench
+of the clock sets and the sync case at the bound and the lane testbench of
+run ``lane-read-hold``. It rebuilt both levels to GDS in 44.3 minutes and
+ended SIGNOFF PASS at the lane (32 checks) and at the chip (32 checks), with
+the figures of release 1.2 (setup +0.138 ns, hold +0.065 ns, 63.16 mW, the
+record check passing at both levels), and all 14 of its checks passed, the
+36 runs on both final netlists among them
+(``runs/melanite/release-1.2-bench-signoff.txt``). Sign-off's gate
+simulation ran every run at 10 ns on the synthesized and final netlists from
+three random starts and from all ones. The mutants gave 27 of 30 and 20 of
+20 at the lane and 29 of 30 and 18 of 20 at the chip.

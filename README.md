@@ -39,7 +39,12 @@ and its bad-input test, the scan shift with no first stage on a chain, BIST
 on the final netlists, the four-state reset check and the floorplan check's
 bad-input test. `signoff run --release` on that build then ended SIGNOFF
 PASS at both levels with nothing open to the sign-off command (run
-`release-1.2`).
+`release-1.2`). With the testbenches of the speed grade work, `make signoff`
+in a clean checkout at commit 7466fad (run `release-1.2-bench-signoff`,
+44.3 minutes) rebuilt the same layouts, ended SIGNOFF PASS at both levels
+with the same figures, and passed all 14 of its checks, the chip testbench
+at its three clock sets on both final netlists among them
+(`runs/melanite/release-1.2-bench-signoff.txt`).
 
 The release misses targets of its own that the sign-off limits do not hold.
 They stay open, each as a row of `tb/pending` with its figure and cause,
