@@ -218,3 +218,8 @@ record check passing at both levels), and all 14 of its checks passed, the
 simulation ran every run at 10 ns on the synthesized and final netlists from
 three random starts and from all ones. The mutants gave 27 of 30 and 20 of
 20 at the lane and 29 of 30 and 18 of 20 at the chip.
+
+``signoff run --release`` on that build (run ``release-1.2-bench-release``),
+with the project's rows of ``tb/pending`` in place, then ended SIGNOFF PASS
+at the lane (32 checks) and at the chip (32 checks, all 9 planted faults
+caught), with nothing open to the sign-off command.

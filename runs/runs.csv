@@ -58,3 +58,5 @@ speed-grade-8ns-pdk,melanite,gds,-1.859,-140.626,0.062,,,579955,"make speed-grad
 speed-grade-10ns-pdk,melanite,gds,0.130,0.000,0.041,,,579955,"make speed-grade-timing at 10 ns with the PDK's cell Liberty: release 1.2 meets setup and hold at every level, mode and corner (lane +0.951 ns, top and flat +0.130 ns, hold +0.041 ns)"
 release-1.2-bench-signoff,lane,gds,1.367,0.000,0.038,,0,140821,"make signoff in a clean checkout at 7466fad, release 1.2 with the new testbenches: SIGNOFF PASS (32 checks), figures as release-1.2-record; mutants 27 of 30 and 20 of 20"
 release-1.2-bench-signoff,melanite,gds,0.138,0.000,0.065,,0,579955,"make signoff in a clean checkout at 7466fad (44.3 min): SIGNOFF PASS (32 checks), 14 of 14 checks passed with the testbench's clock sets on both final netlists; power 63.16 mW; mutants 29 of 30 and 18 of 20"
+release-1.2-bench-release,lane,gds,1.367,0.000,0.038,,0,140821,"signoff run --release on the build of release-1.2-bench-signoff with tb/pending's project rows: SIGNOFF PASS (32 checks)"
+release-1.2-bench-release,melanite,gds,0.138,0.000,0.065,,0,579955,"signoff run --release on the build of release-1.2-bench-signoff: SIGNOFF PASS (32 checks, 9 planted faults caught), nothing open to the sign-off command"

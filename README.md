@@ -44,7 +44,9 @@ in a clean checkout at commit 7466fad (run `release-1.2-bench-signoff`,
 44.3 minutes) rebuilt the same layouts, ended SIGNOFF PASS at both levels
 with the same figures, and passed all 14 of its checks, the chip testbench
 at its three clock sets on both final netlists among them
-(`runs/melanite/release-1.2-bench-signoff.txt`).
+(`runs/melanite/release-1.2-bench-signoff.txt`). `signoff run --release` on
+that build ended SIGNOFF PASS at both levels (run
+`release-1.2-bench-release`).
 
 The release misses targets of its own that the sign-off limits do not hold.
 They stay open, each as a row of `tb/pending` with its figure and cause,
