@@ -39,28 +39,28 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 10,
-      "target_ns": 10
+      "period_ns": 8,
+      "target_ns": 8
     },
     {
       "port": "link0_clk",
-      "period_ns": 10,
-      "target_ns": 10
+      "period_ns": 8,
+      "target_ns": 8
     },
     {
       "port": "link1_clk",
-      "period_ns": 10,
-      "target_ns": 10
+      "period_ns": 8,
+      "target_ns": 8
     },
     {
       "port": "link2_clk",
-      "period_ns": 10,
-      "target_ns": 10
+      "period_ns": 8,
+      "target_ns": 8
     },
     {
       "port": "link3_clk",
-      "period_ns": 10,
-      "target_ns": 10
+      "period_ns": 8,
+      "target_ns": 8
     },
     {
       "port": "spi_sclk",

@@ -22,8 +22,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 10,
-      "target_ns": 10
+      "period_ns": 8,
+      "target_ns": 8
     }
   ],
   "reset": {

@@ -21,10 +21,11 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "TopMetal1"
 
+# The 125 MHz grade from release 1.3 (100 MHz up to release 1.2)
 [[timing.clock]]
 name = "clk"
 modes = ["func", "bist"]
-period_ns = 10.0
+period_ns = 8.0
 uncertainty_ns = [0.05, 0.3]
 
 [[timing.clock]]

@@ -37,12 +37,12 @@ typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2
 fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib"
 
 # Port budgets of the partition. The top reaches every port from a flop up
-# to about 1 mm away and keeps 6.0 ns of the period for it, and the lane's
-# own path to or from its boundary flop has the rest.
+# to about 1 mm away and keeps 60% of the period (4.8 ns) for it, and the
+# lane's own path to or from its boundary flop has the rest.
 [[timing.port]]
 name = "*"
-input_ns = [0.2, 6.0]
-output_ns = [0.0, 6.0]
+input_ns = [0.2, 4.8]
+output_ns = [0.0, 4.8]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

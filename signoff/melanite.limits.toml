@@ -24,11 +24,11 @@ top_layer = "TopMetal1"
 [decks]
 density = true
 
-# Clocks
+# Clocks: the 125 MHz grade from release 1.3 (100 MHz up to release 1.2)
 [[timing.clock]]
 name = "clk"
 modes = ["func", "bist"]
-period_ns = 10.0
+period_ns = 8.0
 uncertainty_ns = [0.05, 0.3]
 
 [[timing.clock]]
@@ -40,7 +40,7 @@ uncertainty_ns = [0.05, 0.3]
 [[timing.clock]]
 name = "link*_clk"
 modes = ["func", "bist"]
-period_ns = 10.0
+period_ns = 8.0
 uncertainty_ns = [0.05, 0.3]
 
 [[timing.clock]]

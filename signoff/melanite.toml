@@ -129,11 +129,11 @@ name = "irq"
 modes = ["shift"]
 output_ns = [0.0, 0.0]
 
-# Interrupt level, settled within one core period at the pin
+# Interrupt level, settled at the pin within 10 ns of its clock edge
 [[timing.port]]
 name = "irq"
 modes = ["func", "bist"]
-output_ns = [0.0, 0.0]
+output_ns = [-2.0, -2.0]
 
 # Output pads into the board's 10 pF, beyond the pads' Liberty limits
 [[timing.macro_pin]]

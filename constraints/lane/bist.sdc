@@ -3,7 +3,7 @@
 # Core clock. The March runs at the functional rate with no exceptions, and
 # its controls enter through the lane's own registers, so this mode times the
 # same paths as functional operation.
-create_clock -name clk -period 10.0 [get_ports clk]
+create_clock -name clk -period 8.0 [get_ports clk]
 set_clock_uncertainty -setup 0.3 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 

@@ -1,7 +1,7 @@
 # Lane functional mode
 
 # Core clock
-create_clock -name clk -period 10.0 [get_ports clk]
+create_clock -name clk -period 8.0 [get_ports clk]
 set_clock_uncertainty -setup 0.3 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 

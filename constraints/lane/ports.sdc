@@ -3,12 +3,13 @@
 source /opt/signoff/sdc.tcl
 
 # Every port is registered at the lane's edge, and the top reaches it from a
-# flop up to about 1 mm away, so the top keeps 6.0 ns of the period for that
-# path and the lane has the rest for its own path to or from the pin.
+# flop up to about 1 mm away, so the top keeps 60% of the 8 ns period (4.8 ns)
+# for that path and the lane has the other 3.2 ns for its own path to or from
+# the pin.
 set outside [at_mean_arrival clk]
-set input_max 6.0
+set input_max 4.8
 set input_min 0.2
-set output_max 6.0
+set output_max 4.8
 set output_min 0.0
 
 # Reset

@@ -1,11 +1,11 @@
 # Clocks of functional and BIST operation
 
 # Core clock
-create_clock -name clk -period 10.0 [get_ports clk]
+create_clock -name clk -period 8.0 [get_ports clk]
 
 # Link clocks, each forwarded by its module and asynchronous to the others
 foreach link {0 1 2 3} {
-  create_clock -name link${link}_clk -period 10.0 [get_ports link${link}_clk]
+  create_clock -name link${link}_clk -period 8.0 [get_ports link${link}_clk]
 }
 
 # SPI clock
