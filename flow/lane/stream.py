@@ -2,14 +2,19 @@
 
 import os
 import re
-import sys
 
 import pya
 
-def_file = os.path.abspath(def_file)  # noqa: F821 (set by -rd)
+
+# Stop with an error. The layout viewer ends a script that calls sys.exit
+# with exit status 0, so a raised error is the only way to fail the step.
+def fail(text):
+    raise RuntimeError(text)
+
+def_file = os.path.realpath(def_file)  # noqa: F821 (set by -rd)
 out_file = os.path.abspath(out_file)  # noqa: F821
 work_dir = os.path.abspath(work_dir)  # noqa: F821
-lefs = [os.path.abspath(path) for path in lef_files.split()]  # noqa: F821
+lefs = [os.path.realpath(path) for path in lef_files.split()]  # noqa: F821
 gds_libraries = gds_files.split()  # noqa: F821
 design = top  # noqa: F821
 print(f"stream: {def_file} into {out_file}")
@@ -25,16 +30,16 @@ def_dir = os.path.dirname(def_file)
 relative_lefs = [os.path.relpath(path, def_dir) for path in lefs]
 for path in relative_lefs:
     if not os.path.exists(os.path.join(def_dir, path)):
-        sys.exit(f"stream: no LEF {path} from {def_dir}")
+        fail(f"stream: no LEF {path} from {def_dir}")
 with open(technology) as source:  # noqa: F821
     text = source.read()
 lef_entries = "".join(f"<lef-files>{path}</lef-files>" for path in relative_lefs)
 text, count = re.subn(r"<lef-files>[^<]*</lef-files>", lef_entries, text, count=1)
 if count != 1:
-    sys.exit("stream: the technology has no lef-files entry")
+    fail("stream: the technology has no lef-files entry")
 text, count = re.subn(r"<map-file>[^<]*</map-file>", f"<map-file>{map_copy}</map-file>", text, count=1)
 if count != 1:
-    sys.exit("stream: the technology has no map-file entry")
+    fail("stream: the technology has no map-file entry")
 tech_copy = os.path.join(work_dir, "lane.lyt")
 with open(tech_copy, "w") as copy:
     copy.write(text)
@@ -47,14 +52,14 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top_cell = layout.cell(design)
 if top_cell is None:
-    sys.exit(f"stream: no cell {design} in {def_file}")
+    fail(f"stream: no cell {design} in {def_file}")
 print(f"stream: read {def_file}, {layout.cells()} cells")
 
 # Count the signal vias that the DEF placed, to catch a DEF read without them
 via_cells = [cell for cell in layout.each_cell() if cell.name.startswith("VIA_")]
 print(f"stream: {len(via_cells)} via cells")
 if not via_cells:
-    sys.exit("stream: the DEF gave no vias")
+    fail("stream: the DEF gave no vias")
 
 # Empty every abstract, keeping the vias, so that the kit's layouts replace them
 abstracts = set()
@@ -121,6 +126,6 @@ for name in unlabelled[:20]:
 errors += len(unlabelled)
 
 if errors:
-    sys.exit(f"stream: {errors} errors, no GDS written")
+    fail(f"stream: {errors} errors, no GDS written")
 output.write(out_file)
 print(f"stream: wrote {out_file}, {output.cells()} cells")

@@ -2,14 +2,19 @@
 
 import os
 import re
-import sys
 
 import pya
 
-def_file = os.path.abspath(def_file)  # noqa: F821 (set by -rd)
+
+# Stop with an error. The layout viewer ends a script that calls sys.exit
+# with exit status 0, so a raised error is the only way to fail the step.
+def fail(text):
+    raise RuntimeError(text)
+
+def_file = os.path.realpath(def_file)  # noqa: F821 (set by -rd)
 out_file = os.path.abspath(out_file)  # noqa: F821
 work_dir = os.path.abspath(work_dir)  # noqa: F821
-lefs = [os.path.abspath(path) for path in lef_files.split()]  # noqa: F821
+lefs = [os.path.realpath(path) for path in lef_files.split()]  # noqa: F821
 block_gds = block_files.split()  # noqa: F821
 kit_gds = gds_files.split()  # noqa: F821
 design = top  # noqa: F821
@@ -29,10 +34,10 @@ with open(technology) as source:  # noqa: F821
 lef_entries = "".join(f"<lef-files>{path}</lef-files>" for path in relative_lefs)
 text, count = re.subn(r"<lef-files>[^<]*</lef-files>", lef_entries, text, count=1)
 if count != 1:
-    sys.exit("stream: the technology has no lef-files entry")
+    fail("stream: the technology has no lef-files entry")
 text, count = re.subn(r"<map-file>[^<]*</map-file>", f"<map-file>{map_copy}</map-file>", text, count=1)
 if count != 1:
-    sys.exit("stream: the technology has no map-file entry")
+    fail("stream: the technology has no map-file entry")
 tech_copy = os.path.join(work_dir, f"{design}.lyt")
 with open(tech_copy, "w") as copy:
     copy.write(text)
@@ -44,11 +49,11 @@ layout = pya.Layout()
 layout.read(def_file, tech.load_layout_options)
 top_cell = layout.cell(design)
 if top_cell is None:
-    sys.exit(f"stream: no cell {design} in {def_file}")
+    fail(f"stream: no cell {design} in {def_file}")
 via_cells = [cell for cell in layout.each_cell() if cell.name.startswith("VIA_")]
 print(f"stream: read {layout.cells()} cells, {len(via_cells)} via cells")
 if not via_cells:
-    sys.exit("stream: the DEF gave no vias")
+    fail("stream: the DEF gave no vias")
 
 # Empty every abstract, keeping the vias
 abstracts = set()
@@ -123,6 +128,6 @@ for index in list(output.layer_indexes()):
         output.delete_layer(index)
 
 if errors:
-    sys.exit(f"stream: {errors} errors, no GDS written")
+    fail(f"stream: {errors} errors, no GDS written")
 output.write(out_file)
 print(f"stream: wrote {out_file}, {output.cells()} cells")
