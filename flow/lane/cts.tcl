@@ -7,7 +7,8 @@ release_case_analysis $mode_controls
 
 # Build the tree. The kit's fan-out limit of 8 binds the tree too, so leaves
 # take at most 8 sinks.
-clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size 8
 
 # Read the constraints again, so that the port budgets follow the tree
@@ -15,6 +16,50 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_constraints
 release_case_analysis $mode_controls
+
+# Advance the crystal map's clock pins against their capture flops. The map's
+# clock-to-output is 7.525 ns at slow with the late derate, which at 8 ns
+# leaves a read slack of 0.087 ns at the 0.261 ns lead of release 1.2's tree,
+# so the pins move up the tree until they arrive at least 0.263 ns earlier
+# (0.35 ns of read slack). A_BIST_CLK is on the same net and moves with A_CLK.
+estimate_parasitics -placement
+set map [macro_of_master $map_master]
+set map_clock_pins [list [$map findITerm A_CLK] [$map findITerm A_BIST_CLK]]
+set map_clock_at [get_property [get_pins [$map getName]/A_CLK] arrival_max_rise]
+set map_clock_target [expr {$map_clock_at - $map_clock_advance}]
+set net [[lindex $map_clock_pins 0] getNet]
+set passed {}
+while {1} {
+  set driver [[$net getFirstOutput] getInst]
+  if {[[$driver getMaster] getName] ni $clock_buffers} {
+    error "cts: [$driver getName] on the map's clock is no tree buffer"
+  }
+  lappend passed $driver
+  set net [[$driver findITerm A] getNet]
+  set upstream [$net getFirstOutput]
+  if {$upstream eq "NULL"} {
+    error "cts: the map's clock reaches the root before it is $map_clock_advance ns earlier"
+  }
+  set upstream_at [get_property [get_pins [[$upstream getInst] getName]/X] arrival_max_rise]
+  if {$upstream_at <= $map_clock_target + 0.02} { break }
+}
+foreach pin $map_clock_pins {
+  $pin disconnect
+  $pin connect $net
+}
+
+# Remove the tree buffers that fed only the map
+foreach buffer $passed {
+  set out [[$buffer findITerm X] getNet]
+  if {[llength [$out getITerms]] == 1} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out
+  }
+}
+estimate_parasitics -placement
+set map_clock_now [get_property [get_pins [$map getName]/A_CLK] arrival_max_rise]
+puts [format "cts: map clock pins at %.3f ns, %.3f ns earlier, on %s" $map_clock_now \
+    [expr {$map_clock_at - $map_clock_now}] [$net getName]]
 
 # Repair setup against the built tree. Hold is repaired on the routes.
 estimate_parasitics -placement

@@ -69,7 +69,7 @@ place_macro -macro_name [$calibration getName] \
 foreach inst [list $map $calibration $buffer] { $inst setPlacementStatus FIRM }
 
 # Cut the rows around the macros. The kit has no tap or endcap cells.
-set halo 6.0
+set halo $macro_halo
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Block the deep channel between the map and the calibration memory, which

@@ -5,6 +5,11 @@ load_stage floorplan
 set_routing_layers -signal $signal_layers
 release_case_analysis $mode_controls
 
+# Fix the crystal map's capture flops at its data pins
+source flow/lane/capture.tcl
+set map [macro_of_master $map_master]
+place_capture_flops $map {A_DOUT*} $macro_halo
+
 # Spread the cells
 set density 0.60
 global_placement -density $density
@@ -31,6 +36,7 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement
+check_capture_nets $map {A_DOUT*} $capture_reach
 
 # Report every mode's paths at the functional clock, then the functional mode alone
 estimate_parasitics -placement

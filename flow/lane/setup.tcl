@@ -15,6 +15,15 @@ set buffer_master RM_IHPSG13_1P_512x64_c2_bm_bist
 # the whole top core, lanes included.
 set target_utilization 72.0
 
+# Halo of the rows around the macros
+set macro_halo 6.0
+
+# The map's capture flops lie within this distance of their A_DOUT pins
+set capture_reach 25.0
+
+# Advance of the crystal map's clock pins against its capture flops, in ns
+set map_clock_advance 0.263
+
 # Signal layers, with TopMetal1 left to the grid
 set signal_layers Metal2-Metal5
 set pin_layer_horizontal Metal3
