@@ -100,9 +100,30 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
+# Delay each link clock ahead of its test multiplexer. Link data is valid up
+# to 4.0 ns after its clock at the pins, and the hold cells that scan shift
+# needs on the link pins take about as much again, so at 8 ns the receivers'
+# capture flops need their clock about 0.8 ns later at slow. Ahead of the
+# multiplexer the delay is left out of scan shift, where clk drives the flops.
+estimate_parasitics -placement
+foreach link {0 1 2 3} {
+  set mux_input [get_pins u_rx${link}.u_link_clock_mux.u_cell/A0]
+  set start [get_property $mux_input arrival_max_rise]
+  set count 0
+  while {[get_property $mux_input arrival_max_rise] - $start < $link_clock_delay} {
+    set delay_cell [insert_buffer -buffer_cell $link_delay_cell -load_pins $mux_input \
+      -buffer_name link${link}_clock_delay$count -net_name link${link}_clock_delay${count}_clk]
+    set_dont_touch $delay_cell
+    incr count
+    estimate_parasitics -placement
+    if {$count > 8} { error "cts: link $link clock delay not reached with 8 cells" }
+  }
+  puts [format "cts: link %d clock %.3f ns later at its test multiplexer, %d cells" $link \
+    [expr {[get_property $mux_input arrival_max_rise] - $start}] $count]
+}
+
 # Repair setup against the built tree. Hold is repaired on the routed
 # layout, at the fast corner and with the on-chip variation applied.
-estimate_parasitics -placement
 repair_design
 repair_timing -setup
 

@@ -39,6 +39,10 @@ set spare_bin 30.0
 # Scan settings: top chain segments, one behind each half chain of a lane
 set scan_segments 8
 
+# Delay of each link clock ahead of its test multiplexer, at slow, in ns
+set link_clock_delay 0.8
+set link_delay_cell sg13g2_dlygate4sd2_1
+
 # Routing layers. The clock nets keep to Metal4 and above, whose lower
 # resistance took 0.09 ns off the top's latest clock arrival.
 set signal_layers Metal2-TopMetal1
