@@ -10,6 +10,9 @@ BIST_FINAL_LANE ?= $(LANE)/abstract/lane.v
 BIST_FINAL_FAULT ?= 2:cal:stuck
 BIST_FINAL_BENCH := tb/melanite_tb_pkg.sv tb/melanite_pins.sv tb/melanite_bench.sv tb/melanite_tb.sv
 BIST_FINAL_FAULT_MODEL := tb/melanite_sram_model.sv
+
+# Core period of the design description's first clock
+BIST_FINAL_PERIOD ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 .PHONY: bist-final
 
 # One simulation: $(call bist_final_run,NAME,SRAM_MODELS,PLUSARGS). It passes
@@ -18,9 +21,9 @@ bist_final_run = \
 	mkdir -p $(BIST_FINAL_WORK)/$(1); \
 	{ echo +define+FUNCTIONAL; printf '%s\n' $(abspath $(LIBERTY_CELL_MODELS) $(IO_MODEL) $(2) $(BIST_FINAL_LANE) \
 	  $(BIST_FINAL_TOP) $(BIST_FINAL_BENCH)); } > $(BIST_FINAL_WORK)/$(1)/files.f; \
-	echo "bist-final: $(1) run, +test=bist_run $(3)"; \
+	echo "bist-final: $(1) run, +test=bist_run $(3) +period_ns=$(BIST_FINAL_PERIOD)"; \
 	status=0; \
-	$(call simulate,$(BIST_FINAL_WORK)/$(1)/files.f,melanite_tb) +test=bist_run $(3) +period_ns=10 \
+	$(call simulate,$(BIST_FINAL_WORK)/$(1)/files.f,melanite_tb) +test=bist_run $(3) +period_ns=$(BIST_FINAL_PERIOD) \
 	  > $(BIST_FINAL_WORK)/$(1)/simulation.log 2>&1 || status=$$?; \
 	grep -E '^memory fault|BIST run|^BENCH' $(BIST_FINAL_WORK)/$(1)/simulation.log | sed 's/^/  /'; \
 	if [ $$status -ne 0 ] || grep -q 'BENCH FAIL' $(BIST_FINAL_WORK)/$(1)/simulation.log \
@@ -30,6 +33,7 @@ bist_final_run = \
 	fi
 
 bist-final: $(LIBERTY_CELL_MODELS)
+	@[ -n "$(BIST_FINAL_PERIOD)" ] || { echo "bist-final: no core period in design.json"; exit 1; }
 	@rm -rf $(BIST_FINAL_WORK) && mkdir -p $(BIST_FINAL_WORK)
 	@for netlist in $(BIST_FINAL_TOP) $(BIST_FINAL_LANE); do \
 	  [ -f $$netlist ] || { echo "bist-final: missing netlist $$netlist"; exit 1; }; \
