@@ -14,10 +14,10 @@ for the 10 pF board load, so the delays of ``out_clk`` and ``out_data`` match.
 ================================  =====  =========  ==============================================
 Pin                               Dir    Clock      Function
 ================================  =====  =========  ==============================================
-``clk``                           in     \-         core clock, 100 MHz
+``clk``                           in     \-         core clock, 100 to 125 MHz
 ``rst_n``                         in     async      chip reset, active low
 ``sync``                          in     async      rising edge starts a new epoch
-``linkK_clk`` (K = 0 to 3)        in     \-         forwarded link clock, 100 MHz
+``linkK_clk`` (K = 0 to 3)        in     \-         forwarded link clock, 100 to 125 MHz
 ``linkK_frame``                   in     linkK_clk  high on the first byte of a frame
 ``linkK_data[7:0]``               in     linkK_clk  frame bytes, most significant byte first
 ``out_clk``                       out    \-         forwarded output clock
@@ -32,11 +32,19 @@ Pin                               Dir    Clock      Function
 ``scan_en``                       in     clk        scan shift enable, acts only in test mode
 ================================  =====  =========  ==============================================
 
+In functional operation and BIST, ``clk`` and each link clock run at any
+period from 8 ns (125 MHz) to 10 ns (100 MHz). The link clocks are
+asynchronous to ``clk`` and to each other, and need not run at the core's
+rate. SPI runs at up to 10 MHz and scan shift at 25 MHz, whatever the core
+clock. Three registers count core cycles against bounds that are set in
+time, so their settings depend on the core clock (see Settings that depend
+on the core clock).
+
 Timing at the pins
 ~~~~~~~~~~~~~~~~~~
 
 * Link inputs are valid from 1.0 ns to 4.0 ns after their clock's rising
-  edge, and are sampled on the next rising edge.
+  edge, at every link period, and are sampled on the next rising edge.
 * ``out_data`` and ``out_frame`` change within 1.0 ns of the rising edge of
   ``out_clk``, into 10 pF.
 * ``spi_mosi`` and ``spi_cs_n`` may change up to 45% of the SPI period after
@@ -45,6 +53,9 @@ Timing at the pins
 * The first rising edge of ``spi_sclk`` comes at least 50 ns after
   ``spi_cs_n`` falls, and ``spi_cs_n`` rises at least 50 ns after the last
   edge and stays high at least 100 ns.
+* ``irq`` settles at its pin within 10 ns of the rising edge of ``clk``
+  that changes it. At 125 MHz this is more than one core period, so treat
+  ``irq`` as an asynchronous level.
 * In scan shift the tester drives inputs up to 4 ns after the rising edge of
   ``clk`` (40 ns period) and samples outputs at the next rising edge.
 
@@ -266,6 +277,56 @@ After a map read, ``MEM_RDATA_LO`` holds the 16-bit entry in bits 15:0 and
 ``MEM_RDATA_HI`` reads 0. A calibration access uses bits 7:0 of
 ``MEM_ADDR``.
 
+Settings that depend on the core clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``HOLDOFF``, ``SYNC_GUARD`` and ``WIN_IDLE`` keep their functions in core
+cycles and their reset values at every clock. The bounds that they must
+cover are set in time, by the modules (1.5 us at most from an event's
+timestamp to the start of its frame) and by the timestamp range, and the
+counts that they need grow with the core clock. ``COINC_WIN`` and
+``RETENTION`` count timestamp units of 125 ps and keep their meaning at
+every clock. The table gives the needs at both ends of the clock range, with
+``RETENTION`` at its reset value.
+
+==============  =====  =======================  ===========================  ==================================
+Register        Reset  Needed at 100 MHz        Needed at 125 MHz            What you write
+==============  =====  =======================  ===========================  ==================================
+``HOLDOFF``     256    174 or more              213 or more                  the reset value, or 295 or more at
+                                                                             125 MHz where the modules run
+                                                                             near their bound
+``SYNC_GUARD``  192    164 or more              202 or more, 204 or more     240 after every reset, with
+                                                with links at 10 ns          ``clk`` above 100 MHz
+``WIN_IDLE``    1024   more than 293 and        more than 295 (more than     the reset value
+                       below 6,000              334 with ``HOLDOFF`` at
+                                                295) and below 7,500
+==============  =====  =======================  ===========================  ==================================
+
+With ``clk`` above 100 MHz, software must write ``SYNC_GUARD`` with 240
+after every reset and before the first rising edge of ``sync``, because the
+guard time is loaded at each edge. At 125 MHz any value of 204 or more is
+correct. An event stamped just before a ``sync`` edge enters the core up to
+202 cycles after the edge at 125 MHz, or 204 with modules that keep their
+links at 10 ns. The reset value no longer covers it, and such an event
+would take the new epoch with a timestamp of the old time base. A longer
+guard also drops more of the events whose timestamps are new. The write of
+240 is correct at 100 MHz too, where the guard then lasts 2.4 us instead of
+1.92 us. ``ID`` reads the same at every clock, and the step depends only on
+the clock that your board supplies.
+
+The reset value of ``HOLDOFF`` covers the 213 cycles that 125 MHz needs,
+and leaves 43 cycles for short queues in the singles buffers, against 82 at
+100 MHz. Where the modules run near their bound, write 295 or more to keep
+that room.
+
+``WIN_IDLE`` must exceed ``HOLDOFF`` plus R in core cycles, rounded up, plus
+32 cycles, so that every partner of a single is still in the window when it
+arrives. R in core cycles is R/80 at 100 MHz and R/64 at 125 MHz. The
+register must also stay below 60 us in core cycles (6,000 at 100 MHz and
+7,500 at 125 MHz), so that no entry survives a wrap of the timestamps. With
+R at its reset value, the reset value of 1,024 meets both limits at every
+clock, also with ``HOLDOFF`` at 295.
+
 Where SPI and the hardware meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -405,11 +466,11 @@ expected one at least once. The memory numbers are 0 for the crystal map,
 
 A run takes 10,260 core cycles, which ``BIST_CYCLES`` then reads: 10 x 1024
 March operations, one cycle of mode entry, 16 cycles of drain, one cycle of
-exit, one result cycle and the cycle that accepts the start. At 100 MHz that
-is 102.6 us. In sign-off run ``closure-signoff-1`` the chip testbench read
-10,260 from ``BIST_CYCLES`` and measured 10,266 core cycles from the last
-rising edge of ``spi_sclk`` in the start write to ``irq`` (figure
-``bench_bist_cycles``). The difference is the SPI crossing and the interrupt
+exit, one result cycle and the cycle that accepts the start. That is 82.1 us
+at 125 MHz and 102.6 us at 100 MHz. In sign-off run ``closure-signoff-1``
+the chip testbench read 10,260 from ``BIST_CYCLES`` and measured 10,266 core
+cycles from the last rising edge of ``spi_sclk`` in the start write to
+``irq`` (figure ``bench_bist_cycles``). The difference is the SPI crossing and the interrupt
 register.
 
 While the run goes on, the chip behaves as follows.
