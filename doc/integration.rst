@@ -113,13 +113,15 @@ Every input pad is ``sg13g2_IOPadIn`` and every output pad
 ``sg13g2_buf_4`` and load each output with 10 pF, and the board must not
 load an output with more.
 
-* ``clk`` is the 100 MHz core clock. It enters on the south side and reaches
-  the top's flops with a latency of 2.33 to 3.06 ns and the lanes' clock
-  pins with 1.01 to 1.23 ns at the slow corner, and the lanes' flops 1.1 to
-  1.4 ns after their pin (run ``release-1.2-record``).
-* Each ``linkK_clk`` is forwarded by its module at 100 MHz and may run
-  asynchronously to ``clk`` and to the other links. Frame and data must be
-  valid from 1.0 ns to 4.0 ns after its rising edge.
+* ``clk`` is the core clock, at any period from 8 ns (125 MHz) to 10 ns
+  (100 MHz). It enters on the south side and reaches the top's flops with a
+  latency of 2.33 to 3.06 ns and the lanes' clock pins with 1.01 to 1.23 ns
+  at the slow corner, and the lanes' flops 1.1 to 1.4 ns after their pin
+  (run ``release-1.2-record``).
+* Each ``linkK_clk`` is forwarded by its module at any period from 8 ns to
+  10 ns and may run asynchronously to ``clk`` and to the other links. Frame
+  and data must be valid from 1.0 ns to 4.0 ns after its rising edge, at
+  every period.
 * ``out_clk`` runs continuously at the ``clk`` rate. ``out_data`` and
   ``out_frame`` change within 1.0 ns of its rising edge at the pins into
   10 pF, so the FPGA samples them on the falling edge. Sign-off timing met
@@ -127,7 +129,9 @@ load an output with more.
   ``release-1.2-record``).
 * SPI runs at up to 10 MHz in mode 0, with 45% of the period outside the
   chip each way.
-* ``irq`` is a level, settled within one core period at the pin.
+* ``irq`` is a level, settled at the pin within 10 ns of the ``clk`` edge
+  that changes it. At 125 MHz that is more than one core period, so the
+  device that reads it must treat it as an asynchronous input.
 
 Reset and sync
 --------------
@@ -137,15 +141,30 @@ through a synchronizer in each clock domain. Hold it low for at least 50 ns
 while ``clk`` and every running link clock toggle at least 5 times. Keep
 ``spi_cs_n`` high until 100 ns after ``rst_n`` rises, and start the first SPI
 transfer no earlier than that. After reset every lane and link is disabled
-(``LANE_CTRL`` and ``LINK_CTRL`` are 0).
+(``LANE_CTRL`` and ``LINK_CTRL`` are 0), and every register holds its reset
+value. Then program the chip in this order:
+
+#. With ``clk`` above 100 MHz, write ``SYNC_GUARD`` with 240 (at 125 MHz any
+   value of 204 or more). At 100 MHz the reset value of 192 is enough.
+#. Load the crystal maps and calibration words, and write the settings that
+   your system changes from their reset values. At 125 MHz, with modules
+   that run near their bound, that includes ``HOLDOFF`` at 295 or more.
+#. Enable the links (``LINK_CTRL``) and the lanes (``LANE_CTRL``).
+
+The ``SYNC_GUARD`` write must come before the first rising edge of ``sync``,
+because the guard time is loaded at each edge. An event stamped just before
+an edge enters the core up to 202 cycles after it at 125 MHz (204 with links
+at 10 ns), and with the reset value of 192 such an event would take the new
+epoch with a timestamp of the old time base. *Melanite-CP interface* gives
+the needs of ``HOLDOFF``, ``SYNC_GUARD`` and ``WIN_IDLE`` at both ends of
+the clock range.
 
 ``sync`` is synchronized to ``clk``, so each of its levels must last longer
 than one core period to be seen. Its rising edge starts a new epoch, and the
 modules restart their timestamps at the same edge. Events that enter the
-core during the guard time after the edge (``SYNC_GUARD``, 192 core cycles
-from reset) are dropped. ``rst_n`` and ``sync`` have no timing against any
-clock, and the constraints bound each of them to one core period into its
-synchronizer.
+core during the guard time after the edge (``SYNC_GUARD`` core cycles) are
+dropped. ``rst_n`` and ``sync`` have no timing against any clock, and the
+constraints bound each of them to one core period into its synchronizer.
 
 Keep-out for the temperature sensor
 -----------------------------------
@@ -177,14 +196,19 @@ clock pins face the center.
 * Signals inside the lane use Metal2 to Metal5. TopMetal1 is left to the
   supply straps, so the chip may route over the lane only on TopMetal2.
 * Every lane port is registered at the lane boundary. The lane's
-  constraints give the chip 6.0 ns of the period for each port, from a flop
-  up to about 1 mm away.
+  constraints give the chip 4.8 ns of the 8 ns period for each port, from a
+  flop up to about 1 mm away.
 * The lane's share of the static IR drop limit is 1%, and the chip's own
   share is 2%.
 * The lane's two scan chains are ports (``scan_in[1:0]``, ``scan_out[1:0]``).
 
 Clocks
 ------
+
+In functional operation and BIST, ``clk`` and the four link clocks run at
+any period from 8 ns (125 MHz) to 10 ns (100 MHz), and the constraints time
+both modes at 8 ns. ``spi_sclk`` runs at up to 10 MHz. In scan shift
+``clk`` runs at 25 MHz and clocks every domain.
 
 The chip's ``clk`` tree balances its own flops against the four lane clock
 pins, using each lane's insertion delay from its timing view. Each link clock
@@ -202,11 +226,13 @@ synchronizers are bypassed and every clock gate is enabled. Scan chain c
 ``scan_en`` = 1 shifts and ``scan_en`` = 0 captures. Hold ``test_mode`` at 1
 for the whole test, and hold ``rst_n`` high while shifting.
 
-Shift at 25 MHz (40 ns period). The tester drives the scan inputs and
-``scan_en`` up to 4 ns after the rising edge of ``clk`` and samples
-``out_data[7:0]`` at the next rising edge. Sign-off timing of the shift mode
-leaves 5.27 ns of setup slack at the slow corner and 0.065 ns of hold slack
-at the fast corner in release 1.2 (run ``release-1.2-record``).
+Shift and capture run at 25 MHz (40 ns period), the period at which the
+shift mode is timed. The 125 MHz rate applies to functional operation and
+BIST only. The tester drives the scan inputs and ``scan_en`` up to 4 ns
+after the rising edge of ``clk`` and samples ``out_data[7:0]`` at the next
+rising edge. Sign-off timing of the shift mode leaves 5.27 ns of setup slack
+at the slow corner and 0.065 ns of hold slack at the fast corner in
+release 1.2 (run ``release-1.2-record``).
 
 Each chain holds 700 lane flops, 678 or 679 of the chip's own flops and the
 output flop beside its ``out_data`` pad, which the chain tail passes
@@ -237,15 +263,16 @@ Memory BIST on a tester
 -----------------------
 
 BIST runs in functional mode at the full clock rate. Hold ``test_mode`` and
-``scan_en`` at 0, run ``clk`` at 100 MHz and drive SPI at up to 10 MHz. The
-links may stay idle, because every lane is disabled after reset.
+``scan_en`` at 0, run ``clk`` at up to 125 MHz (any period from 8 ns to
+10 ns) and drive SPI at up to 10 MHz. The links may stay idle, because every
+lane is disabled after reset.
 
 #. Reset the chip and wait 100 ns with ``spi_cs_n`` high.
 #. Run the BIST sequence of the interface document. After reset its first
    two steps are already met, so the test can start at the interrupt clear.
    Set ``IRQ_MASK`` bit 0 to have ``irq`` mark the end of the run.
 #. Wait for ``irq``, or poll ``BIST_STATUS``. The run takes 10,260 core
-   cycles (102.6 us).
+   cycles (82.1 us at 125 MHz, 102.6 us at 100 MHz).
 #. Pass the part when ``BIST_STATUS`` reads 0x9 and ``BIST_FAIL`` reads 0.
    A set bit of ``BIST_FAIL`` names the failing lane and memory.
 
