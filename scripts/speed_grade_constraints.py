@@ -28,10 +28,14 @@ PERIOD_LINES = [
     ("lane/bist.sdc", "create_clock -name clk -period {old} [get_ports clk]"),
 ]
 
-# Numbers of 10 that are no period and stay (the board's 10 pF)
-KEPT_TENS = [("melanite/board.sdc", "set_load 10.0 [all_outputs]")]
+# Lines that hold the old period's number but no period, which stay (the
+# board's 10 pF)
+KEPT_LINES = [("melanite/board.sdc", "set_load 10.0 [all_outputs]")]
 
-TEN = re.compile(r"(?<![\d.])10(\.0*)?(?![\d.])")
+
+def number_pattern(value):
+    whole = str(float(value)).rstrip("0").rstrip(".")
+    return re.compile(r"(?<![\d.])" + re.escape(whole) + r"(\.0*)?(?![\d.])")
 
 
 def main():
@@ -39,7 +43,7 @@ def main():
     parser.add_argument("--source", default="constraints", help="committed constraints folder")
     parser.add_argument("--out", required=True, help="folder that receives constraints/ of the copy")
     parser.add_argument("--period", required=True, help="new core and link period in ns, such as 8.0")
-    parser.add_argument("--old-period", default="10.0", help="committed core and link period in ns")
+    parser.add_argument("--old-period", default="8.0", help="committed core and link period in ns")
     parser.add_argument("--list", help="file that receives the substitutions made")
     args = parser.parse_args()
 
@@ -67,15 +71,16 @@ def main():
         texts[name] = text.replace(old, new)
         made.append(f"{name}:{line}: {old}  ->  {new}")
 
-    # Refuse any other 10 ns left in a line of code
-    kept = {(name, line) for name, line in KEPT_TENS}
+    # Refuse any other number of the old period left in a line of code
+    old_number = number_pattern(args.old_period)
+    kept = {(name, line) for name, line in KEPT_LINES}
     for name, text in texts.items():
         for number, line in enumerate(text.splitlines(), 1):
             code = line.split("#", 1)[0].strip()
-            if TEN.search(code) and (name, code) not in kept and args.period != args.old_period:
+            if old_number.search(code) and (name, code) not in kept and args.period != args.old_period:
                 if any(code == pattern.format(old=args.period) for file, pattern in PERIOD_LINES if file == name):
                     continue
-                print(f"speed-grade-constraints: FAIL {name}:{number}: 10 left in '{code}'")
+                print(f"speed-grade-constraints: FAIL {name}:{number}: {args.old_period} left in '{code}'")
                 failed = True
     if failed:
         sys.exit(1)
