@@ -522,9 +522,9 @@ module idle_expiry_tb;
     reg_write(R_LINK_CTRL, 32'hF);
     note("memories loaded, lanes and links enabled");
 
-    // Partners at the modules' bound and at the specification's bound. By
-    // the specification a partner follows the last insertion within
-    // R/80 + 155 cycles at 10 ns and R/64 + 193 cycles at 8 ns.
+    // Partners at the modules' bound and at the longest gap that the bound
+    // allows for any latency: R/80 + 155 cycles at 10 ns and R/64 + 193
+    // cycles at 8 ns after the last insertion.
     if (period == 10.0) derived = longint'($floor(real'(retention) / counts_per_cycle + 155.0));
     else if (period == 8.0) derived = longint'($floor(real'(retention) / counts_per_cycle + 193.0));
     else begin
