@@ -277,3 +277,9 @@ build = "python3 tests/faults/break_scan_chain.py --plant build/melanite/eco.v -
 command = "make scan-shift-check THREADS=1"
 says = "FAIL: first stages: 1 synchronizer first stage on the chains"
 needs = ["build/melanite/eco.v", "build/lane/abstract/lane.v"]
+
+[[fault]]
+name = "idle_expiry_drops_singles"
+patch = "tests/faults/idle_expiry_drops_singles.patch"
+command = "make idle-expiry THREADS=1"
+says = "(WIN_IDLE + 1): pairs received 1, expected 3"
