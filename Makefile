@@ -319,6 +319,7 @@ signoff:
 -include flow/bench_clocks.mk
 -include flow/speed_grade.mk
 -include flow/idle_expiry.mk
+-include flow/pad_settling.mk
 
 # The floorplan check, seen to fail on broken copies of both placed levels
 LANE_CHECK_ARGS = --level lane --def $(LANE)/place.def --settings flow/lane/setup.tcl --lef $(LANE_LEFS)
