@@ -6,6 +6,7 @@ module coinc_window #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        fwd_pending,
   input  logic        fwd_valid,
   input  logic [41:0] fwd_single,
   input  logic        fwd_late,
@@ -30,10 +31,10 @@ module coinc_window #(
 
   // Singles forwarded by the merge up to this many cycles after a clear are
   // of the old epoch and are discarded.
-  localparam logic [1:0] DISCARD_CYCLES = 2'd3;
+  localparam logic [2:0] DISCARD_CYCLES = 3'd4;
 
   logic        window_clear;
-  logic [1:0]  discard_count;
+  logic [2:0]  discard_count;
   logic        discard;
   logic        arrival_clock;
 
@@ -77,16 +78,16 @@ module coinc_window #(
   logic        head_b_q;
 
   assign window_clear = clear | flush;
-  assign discard = window_clear | (discard_count != 2'd0);
+  assign discard = window_clear | (discard_count != 3'd0);
 
   // count the discard cycles after a clear
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      discard_count <= 2'd0;
+      discard_count <= 3'd0;
     end else if (window_clear) begin
       discard_count <= DISCARD_CYCLES;
-    end else if (discard_count != 2'd0) begin
-      discard_count <= discard_count - 2'd1;
+    end else if (discard_count != 3'd0) begin
+      discard_count <= discard_count - 3'd1;
     end
   end
 
@@ -252,10 +253,10 @@ module coinc_window #(
 
   // Hold the merge while the pair FIFO lacks room for a pair from every
   // single in flight: the pair being assembled, the single in the compare
-  // stage, the one in the merge output register and the one that the merge
-  // may forward in this cycle.
+  // stage, the one in the merge output register, the one in the merge's
+  // select stage and the one that the merge may pick in this cycle.
   assign pair_free = 4'd8 - pair_count;
-  assign in_flight = 3'(pair_pending) + 3'(single_valid) + 3'(fwd_valid) + 3'(forward_ready);
+  assign in_flight = 3'(pair_pending) + 3'(single_valid) + 3'(fwd_valid) + 3'(fwd_pending) + 3'(forward_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -127,6 +127,7 @@ module melanite (
 
   // merge, window and output link
   logic        forward_ready;
+  logic        fwd_pending;
   logic        fwd_valid;
   logic [41:0] fwd_single;
   logic        fwd_late;
@@ -586,6 +587,7 @@ module melanite (
     .cycle_count(cycle_count),
     .flush(flush),
     .forward_ready(forward_ready),
+    .fwd_pending(fwd_pending),
     .fwd_valid(fwd_valid),
     .fwd_single(fwd_single),
     .fwd_late(fwd_late),
@@ -601,6 +603,7 @@ module melanite (
     .clk(core_clk),
     .rst_n(core_rst_n),
     .test_mode(test_mode_core),
+    .fwd_pending(fwd_pending),
     .fwd_valid(fwd_valid),
     .fwd_single(fwd_single),
     .fwd_late(fwd_late),

@@ -16,6 +16,7 @@ module merge (
   input  logic [15:0] cycle_count,
   input  logic        flush,
   input  logic        forward_ready,
+  output logic        fwd_pending,
   output logic        fwd_valid,
   output logic [41:0] fwd_single,
   output logic        fwd_late,
@@ -33,6 +34,8 @@ module merge (
   logic [58:0] push_data [4];
   logic [3:0]  head_valid;
   logic [58:0] head [4];
+  logic [1:0]  head_index [4];
+  logic [41:0] select_single [4];
   logic [19:0] head_time [4];
   logic [15:0] head_age [4];
 
@@ -42,13 +45,17 @@ module merge (
   logic [3:0]  oldest;
   logic [3:0]  stale_pick;
   logic [3:0]  aged;
-  logic [3:0]  late;
   logic        complete;
   logic        forward;
   logic [3:0]  pop;
 
-  logic [41:0] oldest_single;
-  logic        oldest_late;
+  logic [1:0]  oldest_index;
+  logic        pick_valid;
+  logic [3:0]  pick_lane;
+  logic [1:0]  pick_index;
+  logic        pick_epoch;
+  logic [41:0] picked_single;
+  logic        picked_late;
 
   logic [19:0] last_time;
   logic        last_valid;
@@ -76,7 +83,10 @@ module merge (
       .push_data(push_data[k]),
       .pop(pop[k]),
       .head_valid(head_valid[k]),
-      .head_data(head[k])
+      .head_data(head[k]),
+      .head_index(head_index[k]),
+      .select_index(pick_index),
+      .select_single(select_single[k])
     );
 
     assign head_time[k] = head[k][41:22];
@@ -86,9 +96,6 @@ module merge (
     // drop heads of the old epoch
     assign stale[k] = head_valid[k] & (head[k][58] != epoch);
     assign candidate[k] = head_valid[k] & ~stale[k];
-
-    // compare with the last single forwarded
-    assign late[k] = last_valid & (last_epoch == epoch) & difference_sign(head_time[k], last_time, 1'b0);
   end
 
   // Compare every pair of heads once. The sign of a - b - 1 makes the lower
@@ -140,15 +147,41 @@ module merge (
     end
   end
 
-  // select the oldest head
+  // register the picked lane and its entry
   always_comb begin
-    oldest_single = 42'd0;
-    oldest_late = 1'b0;
+    oldest_index = 2'd0;
     for (int k = 0; k < 4; k++) begin
-      oldest_single = oldest_single | ({42{oldest[k]}} & head[k][41:0]);
-      oldest_late = oldest_late | (oldest[k] & late[k]);
+      oldest_index = oldest_index | ({2{oldest[k]}} & head_index[k]);
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+    end else if (flush) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= forward;
+    end
+  end
+
+  // Load the pick in every cycle, so that the forward decision stays off
+  // these registers. Only pick_valid says whether a single was taken.
+  always_ff @(posedge clk) begin
+    pick_lane <= oldest;
+    pick_index <= oldest_index;
+    pick_epoch <= epoch;
+  end
+
+  // select the picked single and compare it with the last one forwarded
+  always_comb begin
+    picked_single = 42'd0;
+    for (int k = 0; k < 4; k++) begin
+      picked_single = picked_single | ({42{pick_lane[k]}} & select_single[k]);
+    end
+  end
+
+  assign picked_late = last_valid & (last_epoch == pick_epoch) & difference_sign(picked_single[41:22], last_time, 1'b0);
 
   // register the forwarded single
   always_ff @(posedge clk or negedge rst_n) begin
@@ -160,17 +193,17 @@ module merge (
       fwd_valid <= 1'b0;
       fwd_late <= 1'b0;
     end else begin
-      fwd_valid <= forward;
-      if (forward) begin
-        fwd_late <= oldest_late;
-        fwd_epoch <= epoch;
+      fwd_valid <= pick_valid;
+      if (pick_valid) begin
+        fwd_late <= picked_late;
+        fwd_epoch <= pick_epoch;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (forward) begin
-      fwd_single <= oldest_single;
+    if (pick_valid) begin
+      fwd_single <= picked_single;
     end
   end
 
@@ -183,9 +216,9 @@ module merge (
     end else if (flush) begin
       last_valid <= 1'b0;
       last_age <= 12'd0;
-    end else if (forward) begin
+    end else if (pick_valid) begin
       last_valid <= 1'b1;
-      last_epoch <= epoch;
+      last_epoch <= pick_epoch;
       last_age <= 12'd0;
     end else if (last_age == LAST_EXPIRY) begin
       last_valid <= 1'b0;
@@ -195,8 +228,8 @@ module merge (
   end
 
   always_ff @(posedge clk) begin
-    if (forward) begin
-      last_time <= oldest_single[41:22];
+    if (pick_valid) begin
+      last_time <= picked_single[41:22];
     end
   end
 
@@ -211,10 +244,11 @@ module merge (
       sg_credit <= pop;
       st_taken <= pop;
       st_epoch_drop <= |stale_pick;
-      st_late <= forward & oldest_late;
+      st_late <= pick_valid & picked_late;
     end
   end
 
-  assign empty = ~(|head_valid) & ~fwd_valid;
+  assign fwd_pending = pick_valid;
+  assign empty = ~(|head_valid) & ~pick_valid & ~fwd_valid;
 
 endmodule
