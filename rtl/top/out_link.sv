@@ -15,6 +15,8 @@ module out_link (
 );
 
   logic [7:0]  crc;
+  logic [7:0]  head_crc;
+  logic        head_ready;
   logic [79:0] words_rest;
   logic [2:0]  words_left;
   logic [15:0] word_next;
@@ -24,9 +26,24 @@ module out_link (
     .crc(crc)
   );
 
+  // Register the CRC of the FIFO head. The head holds still until it is
+  // taken or the FIFO is cleared, so a head that was there in the cycle
+  // before, and was neither taken nor cleared then, has its CRC ready.
+  always_ff @(posedge clk) begin
+    head_crc <= crc;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_ready <= 1'b0;
+    end else begin
+      head_ready <= pair_valid & ~pair_pop & ~clear;
+    end
+  end
+
   // Take the next pair as the last word of the previous one leaves, but not
   // at a clear, when the FIFO head is a pair of the old epoch.
-  assign pair_pop = pair_valid & (words_left == 3'd0) & ~clear;
+  assign pair_pop = pair_valid & head_ready & (words_left == 3'd0) & ~clear;
 
   // select the next word
   always_comb begin
@@ -65,7 +82,7 @@ module out_link (
   // shift out words 1 to 5, the last one ending with the CRC
   always_ff @(posedge clk) begin
     if (pair_pop) begin
-      words_rest <= {pair_data[71:0], crc};
+      words_rest <= {pair_data[71:0], head_crc};
     end else begin
       words_rest <= {words_rest[63:0], 16'd0};
     end
