@@ -155,7 +155,17 @@ module coinc_window #(
   end
 
   assign any_match = |match;
-  assign multiple = |(match & ~pick);
+
+  // Flag two or more matches from the matches themselves, beside the pick,
+  // so that the flag does not wait for the priority chain.
+  always_comb begin
+    multiple = 1'b0;
+    for (int e = 0; e < WINDOW_DEPTH; e++) begin
+      for (int f = e + 1; f < WINDOW_DEPTH; f++) begin
+        multiple = multiple | (match[e] & match[f]);
+      end
+    end
+  end
 
   // Keep the pick for one cycle and assemble the pair from the entries after
   // the insertion, so that the compare ends at a few registers. The single is
