@@ -149,6 +149,7 @@ module melanite (
 
   // test
   logic        scan_enable;
+  logic [1:0]  lane_scan_in [4];
   logic [7:0]  lane_scan_out;
 
   // connect the pads
@@ -443,7 +444,7 @@ module melanite (
     .st_busy(lane_busy[0]),
     .test_mode(test_mode_core),
     .scan_en(scan_enable),
-    .scan_in(link_data_core[0][1:0]),
+    .scan_in(lane_scan_in[0]),
     .scan_out(lane_scan_out[1:0])
   );
 
@@ -484,7 +485,7 @@ module melanite (
     .st_busy(lane_busy[1]),
     .test_mode(test_mode_core),
     .scan_en(scan_enable),
-    .scan_in(link_data_core[1][1:0]),
+    .scan_in(lane_scan_in[1]),
     .scan_out(lane_scan_out[3:2])
   );
 
@@ -525,7 +526,7 @@ module melanite (
     .st_busy(lane_busy[2]),
     .test_mode(test_mode_core),
     .scan_en(scan_enable),
-    .scan_in(link_data_core[2][1:0]),
+    .scan_in(lane_scan_in[2]),
     .scan_out(lane_scan_out[5:4])
   );
 
@@ -566,7 +567,7 @@ module melanite (
     .st_busy(lane_busy[3]),
     .test_mode(test_mode_core),
     .scan_en(scan_enable),
-    .scan_in(link_data_core[3][1:0]),
+    .scan_in(lane_scan_in[3]),
     .scan_out(lane_scan_out[7:6])
   );
 
@@ -647,6 +648,13 @@ module melanite (
 
   // let scan enable act in test mode only
   assign scan_enable = scan_en_core & test_mode_core;
+
+  // Gate the lanes' scan inputs with test mode. The link data pads that
+  // carry them are timed against the link clocks, so the gate keeps those
+  // pads off the lanes' scan flops in functional timing.
+  for (genvar k = 0; k < 4; k++) begin : g_scan_in
+    assign lane_scan_in[k] = link_data_core[k][1:0] & {2{test_mode_core}};
+  end
 
   // drive the output pads straight from their flops
   assign out_data_core = out_data_q;
