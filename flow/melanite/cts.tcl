@@ -84,7 +84,7 @@ while {[llength $pending]} {
   set pending [lrange $pending 1 end]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}} continue
+    if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}} continue
     if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} {
       $inst swapMaster $branch_buffer
       incr resized
