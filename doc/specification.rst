@@ -297,10 +297,20 @@ merge returns a credit on ``sg_credit`` for each single that it takes.
 In each cycle the merge looks at the heads of the FIFOs of the enabled lanes.
 The oldest head is the one with the smallest corrected timestamp, compared as
 the signed 20-bit difference. Between equal timestamps the lower lane index is
-older. The oldest head is forwarded when every enabled lane has a head, or when
+older. The oldest head is picked when every enabled lane has a head, or when
 its age has reached the hold-off. The age is the current core cycle count less
-the single's arrival stamp, modulo 2^16. At most one single is forwarded in a
+the single's arrival stamp, modulo 2^16. At most one single is picked in a
 cycle.
+
+A pick takes two cycles. In the first, the merge compares the heads, pops the
+oldest from its FIFO and returns its credit, and it registers the lane and
+the FIFO entry that it picked. In the second, it reads the single from that
+entry, sets its late flag against the last single forwarded, and registers
+it as the forwarded single, which the window takes in the cycle after. The
+entry still holds the single in the second cycle, because the lane can spend
+the returned credit and refill the entry two cycles after the pop at the
+earliest. The merge can pick again in the second cycle, so it still forwards
+one single a cycle.
 
 A head whose epoch tag differs from the current epoch is taken and dropped in
 the cycle in which it reaches the head, and counted as an epoch drop. A single
@@ -312,12 +322,13 @@ lowest lane first, and each is counted.
 Heads of a disabled lane still take part in the oldest-first pick, so its
 FIFO drains, but the merge never waits for a disabled lane.
 
-The merge forwards a single only while the pair FIFO has room for a pair
-from it and from every single already forwarded and not yet through the
-window. Pausing earlier than that is allowed, because the output link never
-runs short as long as the FIFO holds seven pairs. The singles
-buffers then hold the backlog, so a burst after a long hold-off never
-overflows the pair FIFO.
+The merge picks a single only while the pair FIFO has room for a pair from
+it and from every single already picked and not yet through the window: the
+ones in the merge's select and output registers, the one in the window's
+compare stage and the pair being assembled. Pausing earlier than that is
+allowed, because the output link never runs short as long as the FIFO holds
+seven pairs. The singles buffers then hold the backlog, so a burst after a
+long hold-off never overflows the pair FIFO.
 
 Hold-off
 ~~~~~~~~
@@ -339,7 +350,8 @@ less the earliest arrival of the head (frame and crossing)  -12
 
 That is 174 cycles. A single pushed on ``sg_valid`` is written into its
 merge FIFO at the end of that cycle and takes part in the pick one cycle
-later, which the lane bound does not count. The hold-off register has 12
+later, which the lane bound does not count. The merge's select stage comes
+after the pick and adds nothing to the sum. The hold-off register has 12
 bits, and its reset value of 256 cycles covers the 174 and leaves room for
 short queues in the singles buffers.
 
@@ -355,6 +367,8 @@ the opposing head (module bit 1 differs) and E is not yet paired. The newest
 matching entry is paired with S. That entry and S are both marked paired, so a
 single takes part in at most one pair. A single with two or more matching
 entries is counted once as a multiple, and the pair carries the multiple flag.
+The flag is formed from the matches themselves, in parallel with the pick of
+the newest one.
 
 In the same cycle every valid entry with d > R is retired. S is then inserted
 as the newest entry, and every entry moves one place towards the end. The
@@ -374,9 +388,9 @@ timestamps. The idle count runs from the last insertion. Once it reaches
 update, while a single that arrives is inserted as usual, pairs with
 nothing and restarts the count. The clear at ``sync`` and the flush at the
 end of BIST also drop the single in the compare stage and every single that
-the merge presents in the cycle of the clear and the three cycles after it,
-which can only be old-epoch singles from the merge's pipeline. The idle
-clear drops no single.
+the merge presents in the cycle of the clear and the four cycles after it,
+which can only be old-epoch singles from the merge's select and output
+stages. The idle clear drops no single.
 
 ``WIN_IDLE`` must exceed the hold-off plus R/80 plus 32 cycles and must stay
 below 6,000 cycles. The lower limit keeps every partner in the window while
@@ -420,12 +434,17 @@ Output link
 -----------
 
 A pair leaves as six 16-bit words, bits 95:80 first, with ``out_frame`` high
-on the first word. A new pair can start in the cycle after the sixth word of
-the previous one, so the link carries one pair every six cycles (16.7 M
-pairs/s). ``out_clk`` runs continuously. Data and frame change within 1.0 ns
-of the rising edge of ``out_clk`` at the pins, so the FPGA samples on the
-falling edge. The top testbench reports ``FIGURE pair_cycles N``, the mean
-cycles per pair under a saturating load.
+on the first word. The link takes a pair only after it has been the head of
+the pair FIFO for a full cycle, in which its CRC is computed and registered.
+On an idle link the first word of a pair is therefore launched at the second
+rising edge of ``clk`` after the edge that writes the pair into an empty
+FIFO. A new pair can start in the cycle after the sixth word of the previous
+one, because it waits as the head while the previous one is sent, so the
+link carries one pair every six cycles (16.7 M pairs/s). ``out_clk`` runs
+continuously. Data and frame change within 1.0 ns of the rising edge of
+``out_clk`` at the pins, so the FPGA samples on the falling edge. The top
+testbench reports ``FIGURE pair_cycles N``, the mean cycles per pair under a
+saturating load.
 
 Each ``out_data`` and ``out_frame`` bit is launched from a flop beside its own
 pad. ``out_clk`` leaves through a cell beside its pad whose delay matches the
@@ -700,11 +719,14 @@ Scan
 ----
 
 Eight chains, balanced within 5%. In test mode chain c enters on
-``link{c/2}_data[c%2]`` straight into half c%2 of lane c/2 (the lane's
-``scan_in`` port), leaves the lane on its ``scan_out``, runs through one
-eighth of the top's flops toward the north pads, and ends in the
-``out_data[c]`` pad flop, which test mode loads from the last top flop.
-``scan_en`` acts only while ``test_mode`` is 1 and has its own buffer tree.
+``link{c/2}_data[c%2]``, passes an AND with ``test_mode`` into half c%2 of
+lane c/2 (the lane's ``scan_in`` port), leaves the lane on its ``scan_out``,
+runs through one eighth of the top's flops toward the north pads, and ends in
+the ``out_data[c]`` pad flop, which test mode loads from the last top flop.
+Outside test mode the AND holds the lanes' scan inputs at 0, so functional
+and BIST timing see them constant instead of timing the link data pads into
+the lanes' first scan flops. ``scan_en`` acts only while ``test_mode`` is 1
+and has its own buffer tree.
 
 No synchronizer first stage lies on a chain. The 22 first stages of the
 top stay off the chains when they are stitched, and each one's scan input
