@@ -201,13 +201,6 @@ reason = "the armed flag changes only while spi_cs_n is high or rst_n is low, an
 
 [[crossing]]
 scheme = "other"
-from = ["link*_data"]
-to = ["u_lane*.scan_in"]
-modes = ["func", "bist"]
-reason = "the link data pads feed the lanes' scan inputs, which the lanes' first scan flops read only while scan_en is high, and the chip holds scan_en low outside test mode, as the case analysis of these modes does; in shift mode the pads are timed against clk"
-
-[[crossing]]
-scheme = "other"
 from = ["u_reset_ctrl.u_reset_sync.released"]
 reason = "the synchronized core reset resets the SPI shift logic asynchronously, without a synchronizer, because spi_sclk runs only during transfers that start 100 ns after rst_n rises"
 
