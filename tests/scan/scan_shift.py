@@ -25,6 +25,7 @@ class Design:
     def __init__(self, module, cells, blocks):
         self.module = module
         self.cells = cells
+        self.held = {}
         self.drivers = {}
         self.loads = {}
         for name, (cell, pins) in module.instances.items():
@@ -70,6 +71,55 @@ class Design:
             return inputs[0], outputs[0][0], 1
         return None
 
+    def hold(self, net, value):
+        """Hold a net at a value in shift, as test_mode is, and every net
+        that it reaches through buffers and inverters"""
+        frontier = [(net, value)]
+        while frontier:
+            current, level = frontier.pop()
+            if current in self.held:
+                continue
+            self.held[current] = level
+            for instance, cell, pin in self.loads.get(current, []):
+                buffer = self.is_buffer(cell)
+                if buffer:
+                    frontier.append((self.net_of(instance, buffer[1]), level ^ bool(buffer[2])))
+
+    def held_value(self, net):
+        if net in ("1'b0", "1'b1"):
+            return net == "1'b1"
+        if net in self.held:
+            return self.held[net]
+        drivers = self.drivers.get(net, [])
+        if len(drivers) == 1:
+            function = self.cells.get(drivers[0][1], {}).get(drivers[0][2], ("", ""))[1]
+            if function in ("0", "1"):
+                return function == "1"
+        return None
+
+    def gate_as_buffer(self, instance, cell, pin):
+        """Output pin and inversion of a gate that passes pin while its other
+        inputs are held, as the scan input gates with test_mode do, or None"""
+        pins = self.cells.get(cell)
+        if not pins or "IQ" in "".join(function for _, function in pins.values()):
+            return None
+        outputs = [(name, function) for name, (direction, function) in pins.items() if direction == "output"]
+        if len(outputs) != 1 or not outputs[0][1]:
+            return None
+        values = {}
+        for name, (direction, _) in pins.items():
+            if direction != "input" or name == pin:
+                continue
+            value = self.held_value(self.net_of(instance, name))
+            if value is None:
+                return None
+            values[name] = value
+        low = evaluate(outputs[0][1], {**values, pin: False})
+        high = evaluate(outputs[0][1], {**values, pin: True})
+        if low == high:
+            return None
+        return outputs[0][0], int(low)
+
     def is_combinational(self, cell):
         outputs = [function for direction, function in self.cells.get(cell, {}).values() if direction == "output"]
         return bool(outputs) and all(function and "IQ" not in function for function in outputs)
@@ -105,8 +155,11 @@ class Design:
                 found.append(("port", current, None, inverted))
             for instance, cell, pin in self.loads.get(current, []):
                 buffer = self.is_buffer(cell)
+                gate = None if buffer or self.is_scan_flop(cell) else self.gate_as_buffer(instance, cell, pin)
                 if buffer:
                     frontier.append((self.net_of(instance, buffer[1]), inverted ^ buffer[2]))
+                elif gate:
+                    frontier.append((self.net_of(instance, gate[0]), inverted ^ gate[1]))
                 elif self.is_scan_flop(cell) and pin == SCAN_IN:
                     if self.net_of(instance, SCAN_ENABLE) != "1'b0":
                         found.append(("flop", instance, pin, inverted))
@@ -130,6 +183,72 @@ class Design:
 
 def bits_of(module, name):
     return netlist.bits(name, module.widths)
+
+
+def evaluate(function, values):
+    """Value of a Liberty function with every pin in values: ! and ' bind
+    first, then ^, then * and &, then + and |"""
+    text = function.replace(" ", "")
+    position = 0
+
+    def peek():
+        return text[position] if position < len(text) else ""
+
+    def take():
+        nonlocal position
+        position += 1
+        return text[position - 1]
+
+    def atom():
+        if peek() == "!":
+            take()
+            return not atom()
+        if peek() == "(":
+            take()
+            value = either()
+            if take() != ")":
+                raise ValueError(f"unbalanced function {function}")
+        else:
+            start = position
+            while peek() and (peek().isalnum() or peek() == "_"):
+                take()
+            name = text[start:position]
+            if name in ("0", "1"):
+                value = name == "1"
+            elif name in values:
+                value = values[name]
+            else:
+                raise ValueError(f"pin {name!r} of function {function} has no value")
+        while peek() == "'":
+            take()
+            value = not value
+        return value
+
+    def exclusive():
+        value = atom()
+        while peek() == "^":
+            take()
+            value = value != atom()
+        return value
+
+    def both():
+        value = exclusive()
+        while peek() in ("*", "&"):
+            take()
+            value = exclusive() and value
+        return value
+
+    def either():
+        value = both()
+        while peek() in ("+", "|"):
+            take()
+            value = both() or value
+        return value
+
+    value = either()
+    if position != len(text):
+        raise ValueError(f"function {function} not read past position {position}")
+    return value
 
 
 def trace(design, net, stop):
@@ -297,6 +416,15 @@ def main():
         result(False, f"netlist not read: {error!r}")
         finish()
     report(f"read {len(top.module.instances)} top and {len(lane.module.instances)} lane instances")
+
+    # Hold test_mode high, as in shift, so that the gates that it opens pass
+    # the chains
+    try:
+        top.hold(pad_net(top, "test_mode", "p2c")[1], True)
+    except LookupError as error:
+        result(False, f"test_mode not found: {error}")
+        finish()
+    report(f"test_mode held high on {len(top.held)} nets")
 
     # Trace the two lane chains between the lane's scan ports
     lane_chains = {}
