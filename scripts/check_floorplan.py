@@ -325,11 +325,62 @@ def connections_by_pin(design):
     return table
 
 
-def trace_chain(design, macros, start_net, is_end, pin_net=None):
-    """Flops from a net through SCD pins, across buffer trees, until
-    is_end(net) names the end. Return the flops, the end or None, and the
-    nets of the buffer tree below the last flop."""
+# Two-input gates that pass one input while the other is held, as test_mode
+# holds the gates of the lanes' scan inputs in shift: for each master, the
+# held value of the other input that lets each input pass
+PASSING_GATES = {
+    "and2": {"A": ("B", 1), "B": ("A", 1)},
+    "nand2": {"A": ("B", 1), "B": ("A", 1)},
+    "or2": {"A": ("B", 0), "B": ("A", 0)},
+    "nor2": {"A": ("B", 0), "B": ("A", 0)},
+    "nor2b": {"A": ("B_N", 1), "B_N": ("A", 0)},
+    "nand2b": {"A_N": ("B", 1), "B": ("A_N", 0)},
+}
+
+
+def held_nets(design, macros, port, value):
+    """Nets that a port's pad holds at a value, through buffers and inverters"""
+    held = {}
+    start = None
+    for inst, pin in design["nets"].get(design["pins"].get(port, {}).get("net"), []):
+        if inst != "PIN" and pin == "pad":
+            start = connections_by_pin(design).get((inst, "p2c"))
+    queue = [(start, value)] if start else []
+    pin_net = connections_by_pin(design)
+    while queue:
+        net, level = queue.pop()
+        if net is None or net in held:
+            continue
+        held[net] = level
+        for inst, pin in design["nets"].get(net, []):
+            if inst == "PIN":
+                continue
+            master = design["components"][inst]["master"]
+            match = re.match(r"sg13g2_(buf|inv|dlygate)", master)
+            if match and macros[master]["pins"].get(pin) == "INPUT":
+                outputs = [p for p, d in macros[master]["pins"].items() if d == "OUTPUT"]
+                queue.append((pin_net.get((inst, outputs[0])), level ^ (match.group(1) == "inv")))
+    return held
+
+
+def passing_output(design, macros, inst, pin, held, pin_net):
+    """Output net of a gate that passes pin while test_mode holds its other
+    input, or None"""
+    match = re.match(r"sg13g2_([a-z0-9]+?)_\d+$", design["components"][inst]["master"])
+    rule = PASSING_GATES.get(match.group(1) if match else "", {}).get(pin)
+    if not rule or held.get(pin_net.get((inst, rule[0]))) != rule[1]:
+        return None
+    master = design["components"][inst]["master"]
+    outputs = [p for p, d in macros[master]["pins"].items() if d == "OUTPUT"]
+    return pin_net.get((inst, outputs[0]))
+
+
+def trace_chain(design, macros, start_net, is_end, pin_net=None, held=None):
+    """Flops from a net through SCD pins, across buffer trees and gates
+    that held nets open, until is_end(net) names the end. Return the flops,
+    the end or None, and the nets of the buffer tree below the last flop."""
     pin_net = pin_net or connections_by_pin(design)
+    held = held or {}
     flops = []
     net = start_net
     visited = set()
@@ -357,6 +408,10 @@ def trace_chain(design, macros, start_net, is_end, pin_net=None):
                 if re.match(r"sg13g2_(buf|inv|dlygate)", master) and macros[master]["pins"].get(pin) == "INPUT":
                     outputs = [p for p, d in macros[master]["pins"].items() if d == "OUTPUT"]
                     queue.append(pin_net.get((inst, outputs[0])))
+                elif held:
+                    passed = passing_output(design, macros, inst, pin, held, pin_net)
+                    if passed:
+                        queue.append(passed)
         if found is None:
             return flops, None, tree
         if found in flops:
@@ -431,6 +486,8 @@ def check_top_chains(check, args, settings, design, macros, lane):
             else:
                 check.result("lane_chains", False, "lane chain %d stops after %d flops" % (bit, len(flops)))
 
+    # Nets that test_mode holds high in shift
+    test_held = held_nets(design, macros, "test_mode", 1)
     lengths = []
     stitched = []
     ends_ok = True
@@ -440,7 +497,7 @@ def check_top_chains(check, args, settings, design, macros, lane):
         lane_name = "u_lane%d" % link
         scan_in = pin_net.get((lane_name, "scan_in[%d]" % bit))
         start = pin_net.get((pad_of_port["link%d_data[%d]" % (link, bit)], "p2c"))
-        front, end, _ = trace_chain(design, macros, start, lambda net: net == scan_in, pin_net)
+        front, end, _ = trace_chain(design, macros, start, lambda net: net == scan_in, pin_net, test_held)
         if not end:
             check.result("chain_%d" % c, False, "link%d_data[%d] does not reach %s/scan_in[%d] (%d flops traced)" %
                          (link, bit, lane_name, bit, len(front)))
