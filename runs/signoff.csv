@@ -1,32 +1,32 @@
 name,figure,value
 lane,bench_event_latency_cycles,13
-lane,cell_area_um2,140821
+lane,cell_area_um2,141454
 lane,core_area_um2,597371
 lane,die_area_um2,617957
 lane,excepted_endpoints,0
 lane,exceptions,6
-lane,hold_slack_ns,0.037545
-lane,period_ns,10
-lane,power_mw,2.23353
-lane,setup_slack_ns,1.36693
-lane,synth_cells,4823
+lane,hold_slack_ns,0.05053
+lane,period_ns,8
+lane,power_mw,2.80783
+lane,setup_slack_ns,0.439945
+lane,synth_cells,4950
 lane,timed_endpoints,10581
-lane,wire_length_um,379743
+lane,wire_length_um,379180
 melanite,bench_bist_cycles,10266
 melanite,bench_pair_cycles,6
-melanite,bench_workload_from_ns,1.18534e+06
-melanite,bench_workload_to_ns,1.24037e+06
-melanite,cell_area_um2,579955
+melanite,bench_workload_from_ns,1.18133e+06
+melanite,bench_workload_to_ns,1.22536e+06
+melanite,cell_area_um2,581706
 melanite,core_area_um2,4.35809e+06
 melanite,die_area_um2,7.25107e+06
-melanite,excepted_endpoints,6792
+melanite,excepted_endpoints,6778
 melanite,exceptions,18
-melanite,hold_slack_ns,0.065235
-melanite,max_delays_ns,65
+melanite,hold_slack_ns,0.080167
+melanite,max_delays_ns,61
 melanite,multicycles,-1
-melanite,period_ns,10
-melanite,power_mw,63.1571
-melanite,setup_slack_ns,0.137638
-melanite,synth_cells,18468
-melanite,timed_endpoints,46914
-melanite,wire_length_um,2.44229e+06
+melanite,period_ns,8
+melanite,power_mw,79.2403
+melanite,setup_slack_ns,0.136381
+melanite,synth_cells,18673
+melanite,timed_endpoints,47033
+melanite,wire_length_um,2.44358e+06
