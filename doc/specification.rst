@@ -760,85 +760,122 @@ variation in place of a wider margin.
 The RTL still holds release 1.0's revision and energy window behind the
 define ``MELANITE_RELEASE_1_0``. No build of release 1.2 sets it.
 
-Speed grade 125 MHz (planned)
------------------------------
+Speed grade 125 MHz
+-------------------
 
-This section plans the next release, a 125 MHz speed grade. None of it is
-built yet, and release 1.2 remains the current design. The speed grade runs
-``clk`` and the four link clocks at 8 ns in ``func`` and ``bist``, while SPI
-stays at up to 10 MHz and scan shift at 25 MHz. It keeps release 1.2's
-function, registers, reset values, ``ID``, pins, pad ring and outline, and its
-cycle figures: one pair per 6 cycles, BIST within 12,000 cycles and an event
-turned into a single within 17 cycles. At 125 MHz the output link then carries
-20.8 M pairs/s, and four full links bring 50 M singles/s.
+Release 1.3 is the 125 MHz speed grade. It runs ``clk`` and the four link
+clocks at 8 ns in ``func`` and ``bist``, while SPI stays at up to 10 MHz and
+scan shift at 25 MHz, and it works at any period from 8 to 10 ns. It keeps
+release 1.2's function, registers, reset values, ``ID``, pins, pad ring and
+outline, and its cycle figures: one pair per 6 cycles, BIST within 12,000
+cycles and an event turned into a single within 17 cycles. At 125 MHz the
+output link carries 20.8 M pairs/s, and four full links bring 50 M
+singles/s. The one new step for software is the write of ``SYNC_GUARD``
+after reset (see Counts derived from time).
 
-Figures of release 1.2 come from run ``release-1.2-signoff``, the clean-checkout
-build of commit c34f565, unless a table names another run. Setup is timed at
-the slow corner with 5% OCV and 300 ps of uncertainty, and hold at the slow
-and fast corners with 50 ps.
+Figures of release 1.3 come from run ``release-1.3-record``, the working
+build of the final layouts, and the timing of those layouts by cause from
+run ``release-1.3-timing``. Figures of release 1.2 come from run
+``release-1.2-signoff``, the clean-checkout build of commit c34f565, unless
+a table names another run. Slacks are sign-off's, timed with the flow
+platform's cell Liberty. Setup is timed at the slow corner (1.08 V, 125 C)
+with 5% OCV and 300 ps of uncertainty, and hold at the slow and fast corners
+with 50 ps.
 
 Starting point at 8 ns
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Run ``speed-grade-8ns`` timed release 1.2's final layouts at 8 ns with no
 layout change: the lane alone, the top with the lanes' timing views, and both
-levels flat, in every mode and corner. Only setup at the slow corner fails.
-The lane misses by up to 0.640 ns at 144 endpoints, the top by up to 1.471 ns
+levels flat, in every mode and corner. Only setup at the slow corner failed.
+The lane missed by up to 0.640 ns at 144 endpoints, the top by up to 1.471 ns
 at 145, and the flat chip at 585. The flat count holds the lane's 108 SRAM
 read and arithmetic endpoints four times over, the top's 145 and 8 across the
-levels. The lane's 36 boundary endpoints fail only against the lane's own
-port budgets and meet flat. Hold meets everywhere, at slow and fast, with its
-figures of 10 ns. The table gives each cause of the run, at slow in func
-(bist gives the same), with the change that answers it.
+levels. The lane's 36 boundary endpoints failed only against the lane's own
+port budgets and met flat. Hold met everywhere, at slow and fast, with its
+figures of 10 ns. The table gives each cause of that run, at slow in func
+(bist gave the same), with what release 1.3 does about it.
 
 =========================  =========  ======  ======================================  ==========================================
-Cause (level)              Endpoints  Worst   What fails in release 1.2               Change at 8 ns
+Cause (level)              Endpoints  Worst   What fails in release 1.2               What release 1.3 does
                                       (ns)
 =========================  =========  ======  ======================================  ==========================================
-merge (top)                100        -1.471  read pointers, head compare, pick and   forwarded single selected a cycle after
+merge (top)                100        -1.471  read pointers, head compare, pick and   selects the forwarded single a cycle after
                                               the 42-bit select in one cycle          the pick (one more cycle)
-pair FIFO (top)            8          -1.385  FIFO read select and CRC-8 into the     CRC of the FIFO head registered a cycle
+pair FIFO (top)            8          -1.385  FIFO read select and CRC-8 into the     registers the CRC of the FIFO head a cycle
                                               CRC byte of ``words_rest``              ahead (one more cycle on an idle link)
-cross-level (flat)         8          -0.700  scan data on ``linkN_data[1:0]``        the lanes' scan inputs gated with
+cross-level (flat)         8          -0.700  scan data on ``linkN_data[1:0]``        gates the lanes' scan inputs with
                                               timed in func into the lanes' scan      ``test_mode`` at the top
                                               flops by the link to ``clk`` bound
-lane arithmetic (lane)     93         -0.640  dividers (90) and gain multiply (3,     synthesis for 8 ns, fallbacks below
-                                              -0.351 ns), ripple-carry chains
-SPI and registers (top)    1          -0.596  ``irq`` through its pad into 10 pF      ``irq`` budget kept at 10 ns in time
+lane arithmetic (lane)     93         -0.640  dividers (90) and gain multiply (3,     synthesizes the lane for 8 ns, with no
+                                              -0.351 ns), ripple-carry chains         fallback
+SPI and registers (top)    1          -0.596  ``irq`` through its pad into 10 pF      keeps the ``irq`` budget at 10 ns in time
                                               within one period
-link inputs (top)          34         -0.449  4.0 ns left after the link input        link clocks 0.8 ns later in func
+link inputs (top)          34         -0.449  4.0 ns left after the link input        delays the link clocks by 0.85 ns in func
                                               delay, of which hold cells take 4.04
-window (top)               2          -0.418  multiple flag formed after the pick     multiple from two or more matches beside
-                                                                                      the pick, ``st_multiple`` from its
-                                                                                      register
-SRAM reads (lane)          15         -0.384  map read, with a repair buffer before   capture flops at the pins, clock 0.26 ns
-                                              the capture flop                        earlier (see SRAM clocks)
-lane boundary (lane)       36         -0.267  reset recovery and two clock gate       port budgets of 4.8 ns (see Lane boundary
-                                              enables in the 2.0 ns left by 6.0 ns    budgets)
+window (top)               2          -0.418  multiple flag formed after the pick     forms the multiple flag from two or more
+                                                                                      matches beside the pick, ``st_multiple``
+                                                                                      from its register
+SRAM reads (lane)          15         -0.384  map read, with a repair buffer before   fixes the capture flops at the pins and
+                                              the capture flop                        clocks the map 0.239 ns earlier (see SRAM
+                                                                                      clocks)
+lane boundary (lane)       36         -0.267  reset recovery and two clock gate       sets the port budgets at 4.8 ns (see Lane
+                                              enables in the 2.0 ns left by 6.0 ns    boundary budgets)
 =========================  =========  ======  ======================================  ==========================================
 
 SRAM address and control, clock gate enables, the output link and its CRC,
-and the lane's own SPI and register paths have no failing endpoint.
+and the lane's own SPI and register paths had no failing endpoint.
+
+Release 1.3's final layouts have no failing endpoint at any level, mode or
+corner: lane, top and flat, in func, bist and shift, at slow, typical and
+fast (run ``release-1.3-timing``). The next table gives the worst setup
+slack of each cause at slow in func before and after. The lane's figures
+are those of run ``release-1.3-record`` and the top's those of run
+``release-1.3-timing``.
+
+=========================  ========================  ===========================
+Cause (level)              Release 1.2 at 8 ns (ns)  Release 1.3 (ns)
+=========================  ========================  ===========================
+merge (top)                -1.471                    +0.576
+pair FIFO (top)            -1.385                    +0.752
+cross-level (flat)         -0.700                    no failing endpoint
+lane dividers (lane)       -0.640                    +0.803 (``remainder_ratio_s2``)
+lane gain multiply (lane)  -0.351                    +0.916 (``product_low_s9``)
+SPI and registers (top)    -0.596                    +0.959
+link inputs (top)          -0.449                    +0.280
+window (top)               -0.418                    +0.608
+SRAM reads (lane)          -0.384                    +0.440 (map read)
+lane boundary (lane)       -0.267                    +0.943
+output link and CRC (top)  no failing endpoint       +0.136 (output pins)
+clock gate enables (top)   no failing endpoint       +0.358
+=========================  ========================  ===========================
+
+At sign-off the lane has +0.440 ns of setup, set by the map read, and
++0.051 ns of hold at fast, with +1.706 ns of setup at typical and +2.133 ns
+at fast. The top has +0.136 ns of setup at the output pins and +0.080 ns of
+hold at fast (+0.146 ns at slow). Flat across the levels
+(``make melanite-flat-timing``) the chip has +0.136 ns of setup at slow and
++0.055 ns of hold at fast (+0.117 ns at slow), and all three modes pass at
+both corners. All of these are from run ``release-1.3-record``.
 
 Cell library of the lane's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Synthesis, the layout and the lane's timing views read the PDK's cell
 Liberty (revision 0.1.4), while sign-off reads the flow platform's copy
-(revision 0.1.3), and run ``speed-grade-8ns`` timed with the platform's, as
-sign-off does. The lane's views carry a minimum clock period of 9.050 ns at
-slow (5.853 ns typical, 3.996 ns fast), which the top's sign-off checks at
-each lane's clock pin. At 8 ns it fails by 1.050 ns. The lane's abstract
-step writes that period from the lane's worst setup path, timed with the
-library that the step reads, which is the PDK's. Run
-``speed-grade-8ns-pdk`` timed the same layouts and parasitics at 8 ns with
-the PDK's Liberty: ``make speed-grade-timing`` with the inputs of run
+(revision 0.1.3). The lane's abstract step writes the views' minimum clock
+period from the lane's worst setup path, timed with the library that the
+step reads, which is the PDK's, and the top's sign-off checks that period at
+each lane's clock pin. Release 1.2's views carry 9.050 ns at slow
+(5.853 ns typical, 3.996 ns fast), which fails at 8 ns by 1.050 ns. Run
+``speed-grade-8ns-pdk`` timed release 1.2's layouts and parasitics at 8 ns
+with the PDK's Liberty: ``make speed-grade-timing`` with the inputs of run
 ``speed-grade-8ns`` and
 ``'speed_cells=$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib'`` on the
 command line.
 
 ==================================  =======================  ==================
-At 8 ns, slow, func                 Platform's copy (0.1.3)  PDK's (0.1.4)
+Release 1.2 at 8 ns, slow, func     Platform's copy (0.1.3)  PDK's (0.1.4)
 ==================================  =======================  ==================
 lane, worst setup slack             -0.640 ns                -1.049 ns
 lane, failing endpoints             144                      159
@@ -858,105 +895,101 @@ flat, failing endpoints             585                      616
 hold, lane and top at fast          +0.048, +0.081 ns        +0.041, +0.062 ns
 ==================================  =======================  ==================
 
-The view's 9.050 ns is thus the period less the worst slack with the PDK's
-Liberty, and the 0.41 ns between the two columns is the difference of the
-revisions on the dividers' paths, not a further cause. The speed grade keeps
-the PDK's Liberty for synthesis, the layout and the views, and the lane must
-close against it. Its margin of about 0.3 ns at 8 ns holds with the PDK's
-Liberty, so its slow view carries a minimum period of 7.7 ns or less, and
-sign-off, which times the lane itself with the platform's copy, sees about
-0.4 ns more slack. The views are not written from the platform's copy
-instead, because the PDK's revision is the newer and the more
-pessimistic one on these paths, and because the layout and its views would
-then be timed with different cells. The arithmetic therefore has to recover
-about 1.35 ns on the worst divider path instead of 0.94 ns, and the multiply
-about 1.03 ns. The first lane run at 8 ns must show a minimum period under
-8 ns in its slow view before the top is timed with it.
+Release 1.2's 9.050 ns is thus the period less the worst slack with the
+PDK's Liberty, and the 0.41 ns between the two columns is the difference of
+the revisions on the dividers' paths, not a further cause. Release 1.3 keeps
+the PDK's Liberty for synthesis, the layout and the views, and the lane
+closes against it. The views are not written from the platform's copy
+instead, because the PDK's revision is the newer and the more pessimistic
+one on these paths, and because the layout and its views would then be timed
+with different cells.
+
+Release 1.3's lane has +0.429 ns of setup in the layout's own timing with
+the PDK's Liberty, and its slow view carries a minimum period of 7.571 ns,
+which the top's sign-off checks at each lane's clock pin against 8 ns (run
+``release-1.3-record``). Sign-off, with the platform's copy, gives the same
+lane +0.440 ns, so the two libraries now lie 0.011 ns apart on the lane's
+worst slack.
 
 The top's synthesis and layout read the PDK's Liberty as well, so the top's
-changes are sized on its column too. The pair FIFO then leads the merge, and
-the window's pick gate enable, which meets by 0.007 ns with the platform's
-copy, misses by 0.219 ns from the same ``lower_bound`` registers. The window's
-compare stays one cycle, so its synthesis at 8 ns must gain about 0.5 ns on
-these paths instead of 0.3 ns.
+changes were sized on its column too. There the pair FIFO led the merge, and
+the window's pick gate enable, which met by 0.007 ns with the platform's
+copy, missed by 0.219 ns. In release 1.3 the window has +0.608 ns and the
+top's clock gate enables +0.358 ns at sign-off (run ``release-1.3-timing``).
 
 Pipeline
 ~~~~~~~~
 
-The lane keeps its 13 cycles from the presentation on ``ev_*`` to the push on
-``sg_valid``, against the bound of 17. Its table is that of Pipeline and
-latency, and the changes at 8 ns lie inside the cycles.
+The lane keeps its 13 cycles from the presentation on ``ev_*`` to the push
+on ``sg_valid``, against the bound of 17, and the lane testbench reports an
+event latency of 13 cycles (run ``release-1.3-record``). Its table is that of
+Pipeline and latency, and the changes at 8 ns lie inside the cycles.
 
 =========  ============================================  ==============================================
-Cycle      Work                                          At 8 ns
+Cycle      Work                                          Release 1.3
 =========  ============================================  ==============================================
 0          lane input register                           3.2 ns from the pins to the register
 1          front sum, total energy, numerators           unchanged
-2 to 4     three dividers, two quotient bits a cycle     subtractions synthesized for 8 ns
-5          crystal map address presented                 2.8 ns of input setup left after the advance
-6          map read, captured at the map pins            capture flops at the pins, clock 0.26 ns early
+2 to 4     three dividers, two quotient bits a cycle     synthesized for 8 ns, +0.803 ns
+5          crystal map address presented                 3.021 ns of enable setup left after the advance
+6          map read, captured at the map pins            capture flops at the pins, clock 0.239 ns
+                                                         early, +0.440 ns
 7          crystal index presented to the calibration    unchanged
 8          calibration read, captured at its pins        unchanged
-9 to 10    energy times gain, offset, thresholds         partial products synthesized for 8 ns
+9 to 10    energy times gain, offset, thresholds         synthesized for 8 ns, +0.916 ns
 11         energy window check, single assembled         unchanged
 12         buffer write, or bypass                       unchanged
 13         push on ``sg_valid``                          unchanged
 =========  ============================================  ==============================================
 
-Both arithmetic causes are chains that synthesis for 10 ns built from ripple
-carries. The worst divider path (from ``total_s1`` to ``remainder_ratio_s2``)
-passes 44 cells in 7.41 ns for two 15-bit restoring steps (run
-``release-1.2-signoff``), and look-ahead subtractors would take about half
-that (an estimate). The first step of the release is therefore a synthesis of
-the lane at 8 ns.
-If it leaves the dividers or the multiply under 0.3 ns, the fallbacks stay
-within the bound. Each divider cycle then forms its two quotient bits from
-the remainder against one, two and three times the divisor in parallel, in
-the same cycles, and the multiply takes a third stage, which makes the lane
-14 cycles. No figure that derives from the lane bound changes, because the
-bound stays 17.
+Both arithmetic causes were chains that synthesis for 10 ns built from
+ripple carries. The worst divider path (from ``total_s1`` to
+``remainder_ratio_s2``) passed 44 cells in 7.41 ns for two 15-bit restoring
+steps (run ``release-1.2-signoff``). Release 1.3 synthesizes the lane at
+8 ns, which gives 4,950 cells and 103,101 um2 of standard cells against
+4,823 cells and 102,094 um2 for release 1.2's synthesis at 10 ns (run
+``release-1.3-record``). The dividers then meet with +0.803 ns and the
+multiply with +0.916 ns. Neither of the plan's fallbacks was needed, so the
+dividers keep their two restoring steps a cycle in series, the multiply
+keeps its two stages, and the lane RTL is unchanged.
 
-The top gains two stages, neither in a loop.
+The top gains two stages, neither in a loop. Both are described in the
+sections of their units.
 
-* Merge. The pick stays one a cycle. The heads are compared, and the oldest
-  is popped and its credit returned in the same cycle. The picked lane and its
-  entry are registered, and the forwarded single, its late flag and the last
-  time are selected from that entry in the next cycle. The entry is still
-  intact then, because its lane can refill it two cycles after the pop at the
-  earliest. Singles reach the window a cycle later, so the pause for the pair
-  FIFO counts one more single in flight. A clear at ``sync`` or a flush then
-  drops what the merge presents in the cycle of the clear and the four cycles
-  after it instead of three, and the idle clear still drops no single. The
-  hold-off is unchanged, since the pick decides on the same cycle's heads.
-  The pick's own loop from the read pointers back to them (12 endpoints, -1.074 ns) keeps the compare of the
-  heads, whose 20-bit ripple chain took 4.1 ns of the worst path in run
-  ``release-1.2-signoff``, and closes with the synthesis at 8 ns. Should it
-  not, each input FIFO keeps its head's timestamp, arrival stamp and epoch tag
-  in registers (37 bits a lane, about 9,400 um2 in all), with the next entry's
-  on a multiplexer ahead of the pick. That takes the FIFOs' read select, 1.4 ns
-  of the same path, out of the loop.
+* Merge. The pick stays one a cycle, and the forwarded single, its late flag
+  and the last time are selected from the registered lane and entry in the
+  next cycle (see Merge). Singles reach the window a cycle later, so the pause
+  for the pair FIFO counts one more single in flight, and a clear at ``sync``
+  or a flush drops what the merge presents in the cycle of the clear and the
+  four cycles after it. The hold-off is unchanged, since the pick decides on
+  the same cycle's heads. The pick's own loop from the read pointers back to
+  them closes with the synthesis at 8 ns, so the input FIFOs keep no copy of
+  their heads in registers. The merge has +0.576 ns (run
+  ``release-1.3-timing``).
 * Output link. The CRC-8 of the pair FIFO's head is computed in the cycle
   before the pair is taken and registered, and a pair is taken only after it
-  has been the head for a cycle. A pair reaches an idle link a cycle later,
-  and one pair per six cycles stays, because the next pair is the head while
-  the previous one leaves.
+  has been the head for a cycle (see Output link). A pair reaches an idle link
+  a cycle later, and one pair per six cycles stays, because the next pair is
+  the head while the previous one leaves. The CRC is written as the parity of
+  the data bits that feed each CRC bit, which synthesis builds as shallow
+  trees instead of a long chain of exclusive-or cells. The pair FIFO has
+  +0.752 ns (run ``release-1.3-timing``).
 
-The window's compare stays one cycle, as the requirements ask. In run
-``release-1.2-signoff`` its ``lower_bound`` path had 2.143 ns at 10 ns, the
-paired flags 2.272 ns and the pick's clock gate enable 2.007 ns, so at 8 ns
-they meet by 0.007 to 0.272 ns with the platform's Liberty. With the PDK's
-the pick gate enable misses by 0.219 ns (see Cell library of the lane's
-views), so the synthesis at 8 ns must add about 0.5 ns there. The multiple flag, which failed, no longer waits for the pick.
+The window's compare stays one cycle, as the requirements ask. Its multiple
+flag is formed from two or more matches in parallel with the pick of the
+newest one (see Coincidence window), and ``st_multiple`` is taken from its
+register. The top's RTL changes add 18 registers, and the chip's synthesis
+grows by 28 cells and 530 um2 (run ``release-1.3-record``).
 
 The remaining changes are in the trees, the constraints and the top's test
-logic. The link clocks get a delay ahead of their test multiplexers (see
+logic. The link clocks pass a delay ahead of their test multiplexers (see
 Clock tree targets). The hold cells on the link pins serve scan shift, where
 the tester's inputs (0.0 ns minimum after ``clk``) meet the receivers' flops
 on ``clk``. In run ``release-1.2-signoff`` their hold had 0.300 ns in shift
 at the fast corner against 1.768 ns in functional mode, so they stay. The
-lanes' scan inputs pass an AND with ``test_mode`` at the top, so that
-functional timing sees them constant, and ``irq`` keeps its 10 ns in the
-constraints, because it is a level that software reads.
+lanes' scan inputs pass an AND with ``test_mode`` at the top (see Scan), so
+that functional timing sees them constant, and ``irq`` keeps its 10 ns in
+the constraints, because it is a level that software reads.
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -965,17 +998,18 @@ An SRAM's read data must reach its capture flop in the cycle in which the
 macro is clocked. At 8 ns the crystal map's clock-to-output of about 7.2 ns,
 7.5 ns with the late derate, leaves almost nothing after the uncertainty and
 the capture flop's setup, unless the macro's clock arrives well ahead of its
-capture flops. The table takes the clock-to-output from the kit's slow Liberty
-tables (1.08 V, 125 C) at the placed clock slew and ``A_DOUT`` load, and the
-rest of each path from the lane of release 1.2. The lead is the capture flop's
-early clock arrival with the reconvergence credit, less the macro clock pin's
-late arrival. The slack at 8 ns is the period less the uncertainty, the
-setup, the derated clock-to-output and the path from ``A_DOUT`` to the flop,
-plus the lead. The advance is the growth of the lead that brings the slack to
-0.35 ns.
+capture flops. The lead is the capture flop's early clock arrival with the
+reconvergence credit, less the macro clock pin's late arrival. The slack at
+8 ns is the period less the uncertainty, the setup, the derated
+clock-to-output and the path from ``A_DOUT`` to the flop, plus the lead. The
+advance is the growth of the lead that brings the slack to 0.35 ns.
+
+The plan's table takes the clock-to-output from the kit's slow Liberty tables
+(1.08 V, 125 C) at the placed clock slew and ``A_DOUT`` load, and the rest of
+each path from the lane of release 1.2 with its sign-off parasitics.
 
 ====================  =====  =====  =====  ======  =====  =====  =====  =====  ======  =======
-Read path             Clock  DOUT   tCO    tCO x   DOUT   Setup  SRAM   Lead   Slack   Advance
+Read path, plan       Clock  DOUT   tCO    tCO x   DOUT   Setup  SRAM   Lead   Slack   Advance
                       slew   load   table  1.05    to D          clock         at 8    for
                       (ns)   (pF)   (ns)   (ns)    (ns)   (ns)   (ns)   (ns)   ns      0.35 ns
 ====================  =====  =====  =====  ======  =====  =====  =====  =====  ======  =======
@@ -988,63 +1022,90 @@ singles buffer        0.059  0.030  6.504  6.830   0.004  0.326  0.525  0.755  1
 The map's worst bit in release 1.2 (``A_DOUT[6]``) passes a ``sg13g2_buf_1``
 that the design-rule repair inserted and reaches its flop with a 0.40 ns slew,
 which costs 0.40 ns of buffer and wire and 0.09 ns of setup. A clock advance
-cannot recover that, because it would put the map's clock pin at 0.21 ns,
-ahead of the lane's first clock buffers. The speed grade therefore places the
-16 map capture flops at the macro's pins, with no buffer on ``A_DOUT`` and at
-most 0.010 pF on each net (the second row, with the capture flop's setup read
-from its own table at the macro's output slew), and advances the map's clock
-by 0.26 ns against its capture flops, to a lead of 0.52 ns or more. With the
-capture flops at 1.27 ns as now, the map's clock pin arrives at 0.75 ns or
-earlier, near the calibration and buffer clocks. Those two need no advance.
-Their leads may fall to -1.39 ns and -0.19 ns before their reads drop below
-0.35 ns.
+alone cannot recover that, because it would put the map's clock pin at
+0.21 ns, ahead of the lane's first clock buffers.
+
+Release 1.3 therefore fixes the map's 16 capture flops in the two rows just
+below the macro's ``A_DOUT`` pins, alternating between the rows, and keeps
+repair off those nets. Each net has one load, the flop, at most 20.9 um from
+its pin, with no buffer and 0.007 pF (the plan allowed 0.010 pF). The lane's
+clock tree step then moves ``A_CLK`` and ``A_BIST_CLK``, which share a net,
+two levels up the tree to ``clknet_leaf_2_clk``, and removes the tree buffers
+that fed only the map. At placement that brings the map's clock pins
+0.239 ns earlier, from 1.026 ns to 0.787 ns.
+
+The plan asked for 0.263 ns. The tree's levels are discrete, and the next
+level up would give about 0.57 ns, more than twice the plan's advance, all
+of it paid by the macro's input setup and by the read's hold. The two levels
+suffice, because the capture flops' clock arrives at 1.342 ns against the
+plan's 1.27 ns, and the lead comes to 0.587 ns against the plan's 0.52 ns or
+more. The calibration and buffer macros need no advance.
+
+The table of release 1.3 is printed by
+``scripts/sram_clock_budget.py --signoff build/signoff/lane --period 8.0 --period-now 8.0``
+on the sign-off folder of run ``release-1.3-record``, with sign-off
+parasitics.
+
+====================  ============  =============  =====  ======  ==========
+Read path,            SRAM clock    Capture clock  Lead   Slack   Plan's
+release 1.3           (ns)          (ns)           (ns)   at 8    slack
+                                                          ns      (ns)
+====================  ============  =============  =====  ======  ==========
+map                   0.756         1.342          0.587  +0.440  0.35
+calibration           0.502         1.288          0.786  +2.540  2.487
+singles buffer        0.529         1.333          0.804  +1.351  1.298
+====================  ============  =============  =====  ======  ==========
+
+On the map's path the clock slew is 0.083 ns, the ``A_DOUT`` load 0.007 pF,
+the clock-to-output 7.167 ns from the table (7.525 ns with the derate), the
+path from ``A_DOUT`` to the flop 0.000 ns and the setup 0.321 ns. The map's
+clock pin arrives 0.006 ns later than the plan's 0.75 ns, which the later
+capture clock more than repays. The script checks its table reading against
+the layout timer, which gives the map's derated clock-to-output as
+7.5251 ns against the table's 7.5250 ns.
 
 The advance is paid by the macro's inputs, whose setup is measured to the
 macro's clock, and by the read's hold at both corners, while the inputs'
 hold gains. The kit's tables give the address and data inputs a setup of
 -0.41 to -0.75 ns and the enables +0.57 ns at the slow corner (at 0.2 ns of
 data slew), and a hold of 0.14 to 0.26 ns for the address and data and
-0.03 ns for the enables at the fast corner. The
-advance at the fast corner is taken as 0.41 of that at the slow corner, the
-ratio of the map clock pin's arrivals at the two corners. The BIST pins are
-included, because ``A_BIST_CLK`` is on the same clock net.
+0.03 ns for the enables at the fast corner. The BIST pins are included,
+because ``A_BIST_CLK`` is on the same clock net. The plan's figures are
+those of release 1.2's lane with the map's clock moved by 0.26 ns, and
+release 1.3's are those of its final lane after the advance.
 
-====================  ========  =====  =======  =========  =========  =========  =========
-Macro                 Address   Data   Enable   Read hold  Input      Read hold  Input
-                      setup     setup  setup    at fast    hold at    at slow    hold at
-                      at 8 ns   at 8   at 8 ns  (ns)       fast (ns)  (ns)       slow (ns)
-                      (ns)      ns     (ns)
-====================  ========  =====  =======  =========  =========  =========  =========
-map, 0.26 ns advance  5.026     6.135  2.835    2.261      0.145      6.28       0.43
-calibration           5.258     6.169  3.319    1.484      0.049      4.265      0.109
-singles buffer        2.626     4.995  2.151    1.888      0.049      5.337      0.122
-====================  ========  =====  =======  =========  =========  =========  =========
+====================  ========  =====  =======  =========  ==========
+Macro                 Address   Data   Enable   Read hold  Input hold
+                      setup     setup  setup    at fast    at fast
+                      (ns)      (ns)   (ns)     (ns)       (ns)
+====================  ========  =====  =======  =========  ==========
+map, plan             5.026     6.135  2.835    2.261      0.145
+map, release 1.3      4.964     6.249  3.021    2.235      0.115
+calibration, plan     5.258     6.169  3.319    1.484      0.049
+calibration, 1.3      4.727     5.904  3.683    1.470      0.051
+singles buffer, plan  2.626     4.995  2.151    1.888      0.049
+singles buffer, 1.3   2.999     5.198  2.947    1.878      0.056
+====================  ========  =====  =======  =========  ==========
 
-The slow-corner hold columns are those of run ``speed-grade-8ns`` (the lane
-with its hand-off views' parasitics), with the map's moved by its 0.26 ns
-advance. The macros' inputs keep 0.049 ns or more of hold slack at fast and
-0.109 ns or more at slow, so hold into the SRAMs is met at both corners.
+The plan also gave the slow-corner hold from run ``speed-grade-8ns``, with
+0.109 ns or more of input hold at slow. Release 1.3's record does not break
+out the macros' hold at slow, and every hold check of the lane meets at slow
+and fast in run ``release-1.3-timing``.
 
-The enables are each macro's tightest input, and they keep 2.1 ns or more, so
-each lead may grow by a further 1.8 ns (buffer) to 3.0 ns (calibration) before
-an input drops below 0.35 ns. You can print both tables with
-``scripts/sram_clock_budget.py --signoff FOLDER``, which reads the Liberty
-tables itself and times the final lane layout of a sign-off folder at both
-corners for the slews, loads, arrivals and slacks.
-The figures above are those of the lane of run ``release-1.2-signoff`` with
-its sign-off parasitics, and the script checks its table reading against the
-layout timer (7.570 ns against 7.568 ns for the map's clock-to-output). Run
-``speed-grade-8ns`` read the lane with its hand-off views' parasitics and gives
-the map's read -0.384 ns, 0.064 ns better than the sign-off's parasitics do.
+The enables are each macro's tightest input, and they keep 2.9 ns or more,
+so each lead may still grow by a further 2.6 ns (singles buffer) to 3.3 ns
+(calibration) before an input drops below 0.35 ns. The script reads the Liberty tables itself and times the final lane
+layout of a sign-off folder at both corners for the slews, loads, arrivals
+and slacks.
 
 Lane boundary budgets
 ~~~~~~~~~~~~~~~~~~~~~
 
 Every lane port stays registered, and the top keeps a flop within about 1 ns
-of each pin. The lane's port constraints give the top a share of the period for
-its path to or from a pin, counted from the mean clock arrival of the lane's
-registers, and leave the lane the rest. The speed grade keeps the top's share
-of 60%.
+of each pin. The lane's port constraints give the top a share of the period
+for its path to or from a pin, counted from the mean clock arrival of the
+lane's registers, and leave the lane the rest. Release 1.3 keeps the top's
+share of 60%.
 
 ================================  =======  ======
 Budget                            10 ns    8 ns
@@ -1057,23 +1118,24 @@ the lane's own output paths       4.0 ns   3.2 ns
 output delay, minimum             0.0 ns   0.0 ns
 ================================  =======  ======
 
-In release 1.2 the lane's longest port paths are the clock gate enables from
-``bist_addr`` and ``cfg_e_low`` (slack 1.706 and 1.858 ns at 10 ns) and the
-reset recovery from ``rst_n`` (1.784 ns), which use 2.1 to 2.3 ns of their 4.0 ns.
-Within 3.2 ns they keep 0.91 to 1.06 ns, and the worst output (``sg_valid``,
-2.625 ns) keeps 1.83 ns. With the 6.0 ns budgets left in place they would miss
-by up to 0.29 ns. On the top's side, the paths into the lanes' pins, timed
-against the lanes' timing views, have 2.449 ns of slack or more at 10 ns
-(``scan_in``), so 0.45 ns or more at 8 ns.
+Release 1.3's lane meets its 3.2 ns budgets with +0.943 ns on its worst
+boundary path, a clock gate enable from the BIST inputs (run
+``release-1.3-record``). In release 1.2 the lane's longest port paths were
+the clock gate enables from ``bist_addr`` and ``cfg_e_low`` (slack 1.706 and
+1.858 ns at 10 ns) and the reset recovery from ``rst_n`` (1.784 ns), which
+used 2.1 to 2.3 ns of their 4.0 ns. Within 3.2 ns they were expected to keep
+0.91 to 1.06 ns, and the built lane falls within that range. With the 6.0 ns
+budgets left in place they would have missed by up to 0.29 ns. On the top's
+side, the paths into the lanes' pins, timed against the lanes' timing views,
+had 2.449 ns of slack or more at 10 ns (``scan_in``), and the top has no
+failing endpoint at 8 ns.
 
 Output link window
 ~~~~~~~~~~~~~~~~~~
 
 The 1.0 ns window between ``out_clk`` and the data and frame pins is timed
-against the launching edge, so static timing gives the same figures at 8 ns
-as at 10 ns: setup +0.138 ns and hold +0.198 ns at slow, +0.438 ns and
-+0.356 ns at fast (run ``release-1.2-signoff``, and run ``speed-grade-8ns``
-at 8 ns). Every output, ``out_clk`` included, leaves through
+against the launching edge, so static timing gives it no dependence on the
+period. Every output, ``out_clk`` included, leaves through
 ``sg13g2_IOPadOut30mA``, and sign-off times rising and falling data
 separately against the rising edge of ``out_clk``. The table takes the pad
 from the kit's tables into 10 pF at an input slew of 0.1 ns. The setup side
@@ -1091,68 +1153,109 @@ left of 1.0 ns, setup side, falling data           0.503          0.910
 left of 1.0 ns, hold side, falling data            0.346          0.412
 left of 1.0 ns, hold side, rising data             0.539          0.767
 release 1.2 slack, setup and hold                  0.138, 0.198   0.438, 0.356
+release 1.3 slack, setup and hold                  0.136, 0.146   0.442, 0.328
 =================================================  =============  =============
 
-The 0.29 ns that section Output link leaves for the branch skew and the cells
-is that of a rising data bit on the setup side. On the hold side the pad's
-faster fall costs 0.20 ns at slow and 0.37 ns at fast, which leaves 0.35 ns
-and 0.41 ns there, and release 1.2's branch and cells take about 0.15 ns of
-each side at slow.
+The release 1.2 slacks are those of run ``release-1.2-signoff``, which run
+``speed-grade-8ns`` gave unchanged at 8 ns, and the release 1.3 slacks are
+those of run ``release-1.3-record``. The 0.29 ns that section Output link
+leaves for the branch skew and the cells is that of a rising data bit on the
+setup side. On the hold side the pad's faster fall costs 0.20 ns at slow and
+0.37 ns at fast, which leaves 0.35 ns and 0.41 ns there.
 
-These figures assume that every edge starts from a settled pin. At 125 MHz
-``out_clk`` changes every 4.0 ns, while a data bit changes at most once in
-8 ns. As an RC estimate from the transitions at slow (time constants of 1.11
-and 1.16 ns), ``out_clk`` comes within about 3% of each rail before its next
-edge, and its 50% crossing is then about 0.03 ns earlier than the table's,
-against 0.01 ns at 100 MHz. That would take about 0.03 ns of the setup
-side's 0.138 ns. Static timing cannot show this. A transistor-level
-simulation of the output pad from the kit's netlist and models into 10 pF
-at the slow corner and 125 MHz, with ``out_clk`` toggling and data both
-settled for several words and toggling every cycle, is planned for the speed
-grade and has not been run. The window budget must then hold the shift that
-it measures.
+In release 1.3 every buffer of the output branch is ``sg13g2_buf_8``. The
+tree builder's ``sg13g2_buf_2`` leaves on that branch are resized to
+``sg13g2_buf_8`` like the rest of it (13 buffers), which took the output
+setup slack from +0.028 ns to +0.136 ns (run ``release-1.3-record``).
+
+The pad's tables assume that every edge starts from a settled pin. At
+125 MHz ``out_clk`` changes every 4.0 ns, while a data bit changes at most
+once in 8 ns, so the clock does not quite reach its rail before the next
+edge. Run ``pad-settling-125`` simulated the pad's output stage at transistor
+level from the kit's netlist and models into 10 pF at the slow corner, with
+``out_clk`` toggling every half period and data every word after settled
+edges. ``out_clk`` then crosses 50% 0.100 ns earlier on its rise and
+0.137 ns earlier on its fall than from a settled pin, against 0.023 and
+0.048 ns at 100 MHz (run ``pad-settling-100``). Data moves by 1 ps or less.
+These figures replace the earlier RC estimate of 0.03 ns, which took the pad
+as one time constant, while the simulation shows the gates of the pad's
+PMOS clamp still short of their rail when the next edge starts.
+
+Sign-off times data against the rising edge of ``out_clk``, so the earlier
+rise takes 0.100 ns of the setup side. The setup slack of +0.136 ns holds it
+with 0.036 ns left. The hold side gains, because the clock's edge comes
+earlier against data that does not move. The earlier fall moves the edge on
+which the FPGA samples, not the window. You can repeat the simulation with
+``make pad-settling``.
+
+The simulation covers the pad's last pre-driver and clamp transistors only,
+so the 0.036 ns holds for the output stage. It leaves out:
+
+* the core inverter and the level shifter's latch ahead of the stage, whose
+  settling within 4.0 ns is not shown,
+* the pad diodes and the clamps' gate antenna diodes, with which the
+  simulation did not finish within its time limit,
+* the layout of the clamps, each lumped into one device with no parasitics
+  or gate resistance,
+* the package, bond wire and board trace, and the simultaneous switching of
+  the 18 outputs, because the load is a lumped 10 pF and the supplies are
+  ideal,
+* every corner but slow, and other temperatures,
+* the real pre-driver input edge, which the deck takes as an ideal 0.5 ns
+  ramp.
 
 Clock tree targets
 ~~~~~~~~~~~~~~~~~~
 
-The trees keep release 1.2's structure. The top balances its registers to the
-lanes' clock pins, and each lane hangs its SRAM clocks on an early branch. At
-the slow corner the lanes' clock pins arrive at 1.011 to 1.227 ns, each lane's
-registers 1.098 to 1.382 ns and its SRAM clock pins 0.416 to 0.965 ns after
-its pin, and the top's registers at 2.326 to 3.059 ns (run
-``release-1.2-record``, derated). Two targets change. The map's clock pin moves onto the early branch (see SRAM
-clocks), and the link clocks reach their receivers' capture flops about 0.8 ns
-later at the slow corner, so that link data valid 4.0 ns after its clock meets
-the next edge at 8 ns. The delay stands ahead of each link clock's test
-multiplexer, so scan shift does not see it. Those flops miss by 0.449 ns at
-8 ns (run ``speed-grade-8ns``), and their functional hold has 1.768 ns at the
-fast corner (run ``release-1.2-signoff``), of which the later clock takes
-about 0.33 ns.
+The trees keep release 1.2's structure. The top balances its registers to
+the lanes' clock pins, and each lane hangs its SRAM clocks on an early
+branch. At the slow corner the lanes' clock pins arrive at 0.958 to
+1.146 ns, each lane's registers 1.151 to 1.399 ns after its pin, the top's
+registers at 2.272 to 2.973 ns and the link clocks' registers at 2.070 to
+2.587 ns (run ``release-1.3-record``, derated). In release 1.2 the lanes'
+pins arrived at 1.011 to 1.227 ns, the lanes' registers 1.098 to 1.382 ns
+after them and the top's registers at 2.326 to 3.059 ns (run
+``release-1.2-record``).
 
-Release 1.2's clock tree targets were set at 10 ns and were missed at the slow
-corner. The derated figures are those of run ``release-1.2-record`` and the
-nominal ones, with the derates removed, those of run
-``release-1.2-clock-nominal``.
+Two targets change. The map's clock pins move up the lane's tree (see SRAM
+clocks). The link clocks reach their receivers' capture flops later, so that
+link data valid 4.0 ns after its clock meets the next edge at 8 ns. The
+top's clock tree step puts three ``sg13g2_dlygate4sd2_1`` ahead of each link
+clock's test multiplexer, which makes the clock 0.849 to 0.853 ns later
+there at slow (placement estimate, run ``release-1.3-record``). In test mode
+``clk`` drives the receivers after the multiplexer, so scan shift does not
+see the delay. The receivers' capture flops missed by 0.449 ns at 8 ns in
+run ``speed-grade-8ns`` and meet by +0.280 ns in run ``release-1.3-timing``.
+Their functional hold had 1.768 ns at the fast corner in run
+``release-1.2-signoff``, of which the later clock was expected to take about
+0.33 ns, and the top's hold at fast is +0.080 ns or more in release 1.3.
 
-=================================  =========  ==========  ========  =========  ===========
-Target                             Limit at   Release     Release   Limit at   Release 1.2
-                                   10 ns      1.2,        1.2,      8 ns,      derated, in
-                                              derated     nominal   same       8 ns
-                                                                    share
-=================================  =========  ==========  ========  =========  ===========
-skew among the top's registers     0.35 ns    0.733 ns    0.465 ns  0.28 ns    9.2%
-skew among all registers, flat     0.50 ns    0.951 ns    0.694 ns  0.40 ns    11.9%
-latest clock arrival, flat         2.6 ns     3.059 ns    2.913 ns  2.6 ns     \-
-=================================  =========  ==========  ========  =========  ===========
+Release 1.2's clock tree targets were set at 10 ns and were missed at the
+slow corner, and release 1.3's trees miss them too. The derated figures of
+release 1.2 are those of run ``release-1.2-record`` and the nominal ones,
+with the derates removed, those of run ``release-1.2-clock-nominal``.
+Release 1.3's derated and nominal figures both come from ``make clock-tree-report`` in run
+``release-1.3-record``.
 
-A path between two branches loses their whole skew at any period, so the same
-tree takes a quarter more of an 8 ns cycle. The derates account for 0.268 ns
-of the top's skew and 0.257 ns of the flat skew, and they grow with the
-insertion delay, not with the period. The latest arrival bounds that spread
-and stays at 2.6 ns. The speed grade does not count on meeting these targets.
-The 8 ns measurement times release 1.2's trees as they are, so its slacks
-already carry today's skew, and the changes in this section are sized against
-them. The targets stay listed as missed until a tree meets them.
+=================================  =========  =========  ==============  ==============  ===========
+Target                             Limit at   Limit at   Release 1.2,    Release 1.3,    Release 1.3
+                                   10 ns      8 ns,      derated and     derated and     derated, in
+                                              same       nominal (ns)    nominal (ns)    8 ns
+                                              share
+=================================  =========  =========  ==============  ==============  ===========
+skew among the top's registers     0.35 ns    0.28 ns    0.733, 0.465    0.701, 0.440    8.8%
+skew among all registers, flat     0.50 ns    0.40 ns    0.951, 0.694    0.871, 0.619    10.9%
+latest clock arrival, flat         2.6 ns     2.6 ns     3.059, 2.913    2.973, 2.831    \-
+=================================  =========  =========  ==============  ==============  ===========
+
+A path between two branches loses their whole skew at any period, so the
+same tree takes a quarter more of an 8 ns cycle. In release 1.3 the derates
+account for 0.261 ns of the top's skew and 0.252 ns of the flat skew, and
+they grow with the insertion delay, not with the period. The latest arrival
+bounds that spread and stays at 2.6 ns. The speed grade does not count on
+meeting these targets, because its slacks are timed with its own trees and
+already carry their skew. The targets stay listed as missed until a tree
+meets them.
 
 Counts derived from time
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1207,9 +1310,8 @@ total                                                       174      213
 The reset value of 256 still covers 213 cycles, but leaves 43 cycles for short
 queues in the singles buffers against 82 at 100 MHz. If the modules run near
 their bound, write 295 or more to ``HOLDOFF`` to keep that room. ``WIN_IDLE``
-then needs more than 334 cycles, which its reset value gives. With the lane
-at 14 or 15 cycles after a fallback, the lane bound stays 17, so the figures
-hold.
+then needs more than 334 cycles, which its reset value gives. The lane keeps
+its 13 cycles and the lane bound stays 17, so the figures hold.
 
 The lower limit of ``WIN_IDLE`` keeps its margin at 8 ns, by the argument of
 section Coincidence window. A single reaches its merge FIFO head at most
@@ -1226,16 +1328,16 @@ links (187.5 cycles and ten link cycles of 12.5 core cycles, rounded up, and
 event then gets the new epoch tag and is not dropped, and because its
 timestamp counts from the old time base, its place in the time order and any
 pair that it forms are wrong. Writing ``SYNC_GUARD`` is therefore a required
-step of the speed grade's programming sequence: after every reset and before
+step of release 1.3's programming sequence at 125 MHz: after every reset and before
 the first ``sync`` edge, software must write 240, the 1.92 us that the reset
 value gives at 100 MHz. Any value of 204 or more is correct, and a longer
 guard drops more events whose timestamps are new. Release 1.2's software does
-not write the register, so it needs this step before it runs the speed
-grade, and *Melanite-CP interface* will give the step in its register
-description when the grade is built. Counting the guard in time in hardware,
-so that the reset value meant 1.92 us at either clock, would change the
-register's function from core cycles to time and the frozen RTL, and is not
-planned. The chip testbench's ``sync`` run writes the guard that the
+not write the register, so it needs this step before it runs release 1.3 at
+125 MHz. *Melanite-CP interface* gives the step in its register description,
+section Settings that depend on the core clock. Counting the guard in time
+in hardware, so that the reset value meant 1.92 us at either clock, would
+change the register's function from core cycles to time and the frozen RTL,
+and is not done. The chip testbench's ``sync`` run writes the guard that the
 specification requires for its core period and sends events at the modules'
 bound across a ``sync`` edge at every clock set, and with the reset value
 left in place it fails at 8 ns (run ``bench-sync-bound``). The upper limit of ``WIN_IDLE`` keeps the 5.5 us that
@@ -1247,7 +1349,10 @@ the testbench measures from the start write's last ``spi_sclk`` edge to
 ``irq``. Of these, ``BIST_CYCLES`` counts the 10,260 from the accepted start
 to done, and the SPI crossing and the interrupt register take the other 6.
 At 125 MHz those transfers take 1,488 cycles instead of 1,190, so the span
-grows to about 11,754 cycles, 246 under the limit.
+grows to 11,754 cycles, 246 under the limit. The sign-off bench at 8 ns
+measures 10,266 cycles to done and 11,754 cycles to the fail bits read, on
+the RTL and on the final netlists (``make bist-final``, run
+``release-1.3-record``).
 
 Area budget
 ~~~~~~~~~~~
@@ -1257,59 +1362,62 @@ the core to 52% +- 3 and each lane to 72% +- 3, both counting the SRAMs, so
 the ceilings are 55% and 75%. The chip's figure counts the top's routed cells
 and each lane's placed cells with its three SRAMs over the core of 4,882 sites
 by 492 rows, and the lane's figure counts the placed lane over its rows.
+Release 1.3 places each lane at 73.2% and the chip at 53.1%, within both
+ceilings (run ``release-1.3-record``).
 
 ==========================================  ===================  ==============
 Figure                                      Chip                 Each lane
 ==========================================  ===================  ==============
 area counted over                           4,358,087 um2        594,072 um2
+SRAMs                                       4 x 300,626 um2      300,626 um2
 standard cells, release 1.2                 572,868 um2 (top)    133,297 um2
                                             and 4 x 133,297 um2
-SRAMs                                       4 x 300,626 um2      300,626 um2
+standard cells, release 1.3                 574,559 um2 (top)    133,997 um2
+                                            and 4 x 133,997 um2
 utilization, release 1.2                    53.0%                73.0%
+utilization, release 1.3                    53.1%                73.2%
 ceiling                                     55%                  75%
-room for standard cells                     88,388 um2           11,631 um2
-share of the standard cells counted         8.0%                 8.7%
+room for standard cells, release 1.2        88,388 um2           11,631 um2
 ==========================================  ===================  ==============
 
-The utilizations are those that the floorplan check printed in run
-``release-1.2-signoff``. The areas were summed again with the check's own
+The utilizations are those that the floorplan check printed, in run
+``release-1.2-signoff`` for release 1.2 and in run ``release-1.3-record``
+for release 1.3. Release 1.2's areas were summed again with the check's own
 functions from that run's routed top and placed lane, to give the room in
-square microns. The two ceilings share the chip's room. Four lanes that each
-take their 11,631 um2 leave 41,864 um2 for the top, 7.3% of its cells. A
-pipeline stage across the lane's event context (about 70 bits) costs about
-4,400 um2 of ``sg13g2_sdfrbpq_1`` (63.5 um2 each), well over a third of a
-lane's room, which is why the plan adds no stage to the lane unless the
-multiply's fallback needs one. The top's two stages and the scan input gates
-take about 20 flops and 8 gates (about 1,400 um2), and the merge's fallback
-about 9,400 um2, within the top's 41,864 um2.
+square microns. Release 1.3's check counts 574,559 um2 at the top and
+434,623 um2 for each lane with its SRAMs, which leaves the lane's standard
+cells in the table. The lane grows by 700 um2 of its 11,631 um2 of room and
+the top by 1,691 um2. At sign-off the routed lane is 74.0% full with
+141,454 um2 of cells, against 140,821 um2 in release 1.2.
 
-The lane's own changes must fit its 11,631 um2. The estimates below count
-``sg13g2_sdfrbpq_1`` at 63.5 um2 a flop and a 15-bit adder or subtractor of
-``sg13g2_xor2_1``, ``sg13g2_xnor2_1`` and ``sg13g2_a21oi_1`` at 571 um2.
+The plan kept the lane's changes within its room. A pipeline stage across the
+lane's event context (about 70 bits) costs about 4,400 um2 of
+``sg13g2_sdfrbpq_1`` (63.5 um2 each), well over a third of a lane's room, so
+no stage was added to the lane unless the multiply's fallback needed one. The
+estimates below count ``sg13g2_sdfrbpq_1`` at 63.5 um2 a flop and a 15-bit
+adder or subtractor of ``sg13g2_xor2_1``, ``sg13g2_xnor2_1`` and
+``sg13g2_a21oi_1`` at 571 um2.
 
 ==============================================  ===========  ==============================================
-Lane change                                     Area         Basis
+Lane change                                     Area         Release 1.3
 ==============================================  ===========  ==============================================
-arithmetic synthesized for 8 ns                 measured     the 18 restoring steps and the multiply with
-                                                             faster carries; the first synthesis at 8 ns
-                                                             gives the figure
-multiply's third stage (fallback)               6,400 um2    about 101 flops: the event context of about
-                                                             70 bits and at least 31 product bits
-divider compares in parallel (fallback)         8,600 um2    in each of the three divider cycles one more
-                                                             subtractor a divider and the three times F
-                                                             and T, 15 units of 15 bits, the remainder
-                                                             select on top; about 2,900 um2 a cycle
-both fallbacks in full                          15,000 um2   over the lane's room
+lane synthesized for 8 ns                       1,007 um2    103,101 um2 of synthesized cells against
+                                                             102,094 um2 at 10 ns
+multiply's third stage (fallback)               6,400 um2    not taken; about 101 flops for the event
+                                                (estimate)   context and at least 31 product bits
+divider compares in parallel (fallback)         8,600 um2    not taken; one more subtractor a divider and
+                                                (estimate)   the three times F and T in each divider cycle
 ==============================================  ===========  ==============================================
 
-The first lane synthesis at 8 ns passes only with the lane at 75% or less,
-its added cells, repair buffers and spare cells included. The fallbacks are
-then taken in this order. The multiply's stage comes first, if the multiply
-misses, because it is the smaller and costs only a cycle within the bound.
-The divider compares are added cycle by cycle, only in the divider cycles
-that still miss, as long as the lane stays at 75%. Both fallbacks in full do
-not fit, and since the outline and the ceiling stay, the plan is then
-reviewed again before the layout.
+The plan took the fallbacks only while the lane stayed at 75%, the
+multiply's stage first and the divider compares cycle by cycle, because both
+in full (about 15,000 um2) do not fit the lane's room. The synthesis at 8 ns
+made neither necessary, and the lane keeps 1.8 points to its ceiling.
+
+At the top, the merge's select stage, the registered CRC, the window's
+multiple flag and the scan input gates add 18 registers, and the chip's
+synthesis grows by 28 cells and 530 um2. The merge's fallback (about
+9,400 um2 of head registers) was not needed.
 
 Power budget
 ~~~~~~~~~~~~
@@ -1318,31 +1426,45 @@ Release 1.2 draws 63.16 mW at the workload at the typical corner, 21.48 mW in
 the core and 41.68 mW in the pads with their I/O supply (run
 ``release-1.2-record``). Leakage is 0.02 mW in all. At 125 MHz the workload's
 events still come once in ten link cycles, so every clock and the event rate
-rise by 1.25, and so does all power but the leakage.
+rise by 1.25, and so does all power but the leakage. The plan scaled release
+1.2 by that ratio and expected about 1 mW more in the core for the added
+cells (faster arithmetic, the merge and output link stages, the buffers of
+the map's clock advance), so about 28 mW in the core and 80 mW for the chip.
 
-==========================================  ===========  ===============
-Group (mW, typical corner, workload)        Release 1.2  125 MHz, scaled
-==========================================  ===========  ===============
-top's clock network                         4.13         5.17
-four lanes                                  8.93         11.17
-core, all but the pads                      21.48        26.85
-pads with their I/O supply                  41.68        52.10
-chip                                        63.16        78.95
-==========================================  ===========  ===============
+Release 1.3 draws 79.40 mW at the workload at 8 ns and the typical corner,
+27.31 mW in the core and 52.09 mW in the pads (power breakdown of run
+``release-1.3-record``). The core stays under the plan's 28 mW and the
+release's target of 29.5 mW.
 
-The cells that the speed grade adds (faster arithmetic, the merge and output
-link stages, the buffers of the map's clock advance) are estimated at about
-1 mW more in the core, so the plan expects about 28 mW in the core and 80 mW
-for the chip. The pads are set by the 10 pF board loads (``out_clk`` alone
-takes 19.8 mW at 125 MHz against 15.8 mW). The static IR drop rises in about
-the same ratio, to about 0.44% at the top and 0.024% in a lane, within the 2%
-and 1% shares.
+==========================================  ===========  ===============  ===========
+Group (mW, typical corner, workload)        Release 1.2  125 MHz, scaled  Release 1.3
+==========================================  ===========  ===============  ===========
+top's clock network                         4.13         5.17             5.525
+four lanes                                  8.93         11.17            11.23
+core, all but the pads                      21.48        26.85            27.31
+pads with their I/O supply                  41.68        52.10            52.09
+chip                                        63.16        78.95            79.40
+==========================================  ===========  ===============  ===========
+
+A lane draws 2.808 mW, against 2.234 mW in release 1.2 at 10 ns. The top's
+clock network draws 0.36 mW more than the scaled figure, 5.051 mW in its
+buffers, 0.441 mW in its clock gates and 0.034 mW in its multiplexers. The pads are
+set by the 10 pF board loads (``out_clk`` alone takes about 19.8 mW at
+125 MHz against 15.8 mW at 100 MHz). The static IR drop in a lane is 0.024%,
+within its 1% share. The figures of run ``release-1.3-record`` do not give
+the top's IR drop, which the plan expected at about 0.44%, within the 2%
+share.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit bea959d, the clock gates of release 1.2. Their
-reason is the power breakdown of release 1.1, which showed 628 of the top's
-registers and 176 of each lane's clocked at the full rate while they held
-their value. From there on an RTL change needs a reason from a report, a
+The RTL is frozen at commit 7ca09d3, which gates the lanes' scan inputs with
+test mode and completes the speed grade's RTL: the merge's select stage, the
+output link's registered CRC, the CRC written as parities, the window's
+multiple flag beside the pick and the scan input gates. Their reason is run
+``speed-grade-8ns``, which timed release 1.2's layouts at 8 ns and showed
+the merge, the pair FIFO, the window's multiple flag and the scan paths
+across the levels failing. The freeze before it stood at commit bea959d, the
+clock gates of release 1.2, whose reason was the power breakdown of release
+1.1. From commit 7ca09d3 on, an RTL change needs a reason from a report, a
 review or a failing test.
