@@ -32,13 +32,18 @@ lane k. Both levels are signed off in the modes ``func``, ``bist`` and
 ================================  ==================  =========  =========================================
 Clock (SDC name)                  Source              Period     Modes
 ================================  ==================  =========  =========================================
-``clk``                           port ``clk``        10 ns      func, bist
+``clk``                           port ``clk``        8 ns       func, bist
 ``clk``                           port ``clk``        40 ns      shift (scan shift at 25 MHz)
-``link0_clk`` to ``link3_clk``    ports of the same   10 ns      func, bist; asynchronous to ``clk`` and
+``link0_clk`` to ``link3_clk``    ports of the same   8 ns       func, bist; asynchronous to ``clk`` and
                                   names                          to each other
 ``spi_sclk``                      port ``spi_sclk``   100 ns     func, bist; asynchronous
 ``out_clk``                       port ``out_clk``    forwarded  func, bist; generated from ``clk``
 ================================  ==================  =========  =========================================
+
+The constraints and sign-off time release 1.3 at 8 ns (125 MHz). The chip
+runs ``clk`` and each link clock at any period from 8 ns to 10 ns, and the
+link clocks need not run at the core's rate. Release 1.2 was signed off at
+10 ns.
 
 In test mode (``test_mode`` = 1) clock multiplexers put ``clk`` on the link and
 SPI domains, reset synchronizers are bypassed and every clock gate is enabled
@@ -49,7 +54,7 @@ Testbench clocks
 
 The chip testbench clocks ``clk`` at the period of ``+period_ns`` and the
 four link clocks at the period of ``+link_period_ns``. Sign-off adds
-``+period_ns`` from the first clock of ``design.json`` to every run, and
+``+period_ns`` from the first clock of ``design.json`` (8 ns) to every run, and
 ``+link_period_ns`` defaults to the core period, so the links run at the
 core's rate unless you set them apart.
 
@@ -86,11 +91,12 @@ count of passed and failed runs.
 =========  ======================================  ==============================================================
 Set        Part                                    What the runs show
 =========  ======================================  ==============================================================
-10/10      release 1.2, 100 MHz                    every check and figure of sign-off
-8/8        125 MHz grade with 125 MHz modules      the same checks and figures in cycles; the BIST fail bits are
+10/10      the chip at 100 MHz, as release 1.2     the checks and figures of sign-off in cycles, as release
+                                                   1.2 gave them
+8/8        release 1.3 with 125 MHz modules        every check and figure of sign-off; the BIST fail bits are
                                                    read about 11,750 cycles after the start transfer, against
                                                    12,000, because SPI stays at 10 MHz
-8/10       125 MHz part with 50 MS/s modules       links bound arrivals to 0.32 singles a core cycle, forwarded
+8/10       release 1.3 with 50 MS/s modules        links bound arrivals to 0.32 singles a core cycle, forwarded
                                                    with no drop; the output link cannot saturate
 =========  ======================================  ==============================================================
 
@@ -121,14 +127,17 @@ Time base
 The modules time-stamp each event in units of 125 ps. A timestamp is 20 bits
 and wraps every 2^20 counts (131.072 us). Timestamps are compared as the signed
 difference modulo 2^20, so every pair of live timestamps must lie within half
-the range (65.536 us, 6,553 core cycles). One core cycle is 80 counts.
+the range (65.536 us), which is 6,553 core cycles at 100 MHz and 8,192 at
+125 MHz. One core cycle is 80 counts at 100 MHz and 64 counts at 125 MHz.
 
 The modules restart their timestamps at the rising edge of ``sync``, which
 also starts a new epoch on the chip.
 
-Each module must start the frame of an event no later than 1.5 us (150 core
-cycles) after the event's timestamp. Every figure below that bounds disorder
-follows from this condition on the modules.
+Each module must start the frame of an event no later than 1.5 us after the
+event's timestamp (150 core cycles at 100 MHz, 188 at 125 MHz). Every figure
+below that bounds disorder follows from this condition on the modules. The
+sections below count those figures in cycles at 100 MHz, and section Counts
+derived from time gives them at 125 MHz.
 
 Event format
 ------------
@@ -353,7 +362,8 @@ merge FIFO at the end of that cycle and takes part in the pick one cycle
 later, which the lane bound does not count. The merge's select stage comes
 after the pick and adds nothing to the sum. The hold-off register has 12
 bits, and its reset value of 256 cycles covers the 174 and leaves room for
-short queues in the singles buffers.
+short queues in the singles buffers. At 125 MHz the sum is 213 cycles, which
+the reset value also covers (see Counts derived from time).
 
 Coincidence window
 ------------------
@@ -409,6 +419,9 @@ makes at least the hold-off plus R/80 plus 34, so the margin is the hold-off
 less 121 cycles (53 at the needed 174, 135 at the reset value). A pause for
 the pair FIFO ends within about 55 cycles of the last insertion, because no
 pair forms meanwhile and the output link sends the eight that it holds.
+These counts are those of 100 MHz, where R is R/80 core cycles. At 125 MHz
+R is R/64 core cycles, and section Counts derived from time gives the same
+argument with its figures.
 
 Pairs enter an 8-entry pair FIFO. A full FIFO drops the pair and counts it.
 
@@ -440,7 +453,8 @@ On an idle link the first word of a pair is therefore launched at the second
 rising edge of ``clk`` after the edge that writes the pair into an empty
 FIFO. A new pair can start in the cycle after the sixth word of the previous
 one, because it waits as the head while the previous one is sent, so the
-link carries one pair every six cycles (16.7 M pairs/s). ``out_clk`` runs
+link carries one pair every six cycles (20.8 M pairs/s at 125 MHz, 16.7 M
+pairs/s at 100 MHz). ``out_clk`` runs
 continuously. Data and frame change within 1.0 ns of the rising edge of
 ``out_clk`` at the pins, so the FPGA samples on the falling edge. The top
 testbench reports ``FIGURE pair_cycles N``, the mean cycles per pair under a
@@ -484,8 +498,12 @@ An event that enters the core during the guard time gets the old epoch tag,
 and every other event gets the current epoch. The merge then drops every
 single with the old tag. The guard time covers the events whose timestamps
 come from before the edge: such an event enters the core at most 164 cycles
-after it (150 + 10 + 4), and the reset value of ``SYNC_GUARD`` is 192. Events
-whose timestamps are new but that enter during the guard time are dropped too.
+after it at 100 MHz (150 + 10 + 4), and the reset value of ``SYNC_GUARD`` is
+192. At 125 MHz it enters up to 202 cycles after the edge, or 204 with
+modules that keep 10 ns links, which the reset value does not cover, so
+software must write 240 after every reset (see Counts derived from time).
+Events whose timestamps are new but that enter during the guard time are
+dropped too.
 
 Resets
 ------
@@ -639,6 +657,11 @@ figures are those of run ``release-1.2-record``, and
 ``scripts/spare_report.py`` lists every cluster's place and every logic
 cell beyond the reach by name and distance.
 
+In release 1.3 the lane carries 13 clusters, with 18 logic cells beyond
+150 um and at most 157 um (input buffers at its edge and hold buffers), and
+the top 87 clusters, with 19 logic cells beyond 150 um and at most 170 um
+(hold buffers and a link receiver flop), in run ``release-1.3-record``.
+
 The revision field of ``ID`` reads a tie-high or a tie-low cell for each
 bit, and both cells of a bit stand side by side and are kept, so a metal
 change can set the field.
@@ -685,7 +708,13 @@ on one branch of their own at the middle of the north pads, and each output
 pad is driven through one ``sg13g2_buf_8``. Every buffer of that branch is
 ``sg13g2_buf_8``, so both sides of the branch see nearly the same delay. The link clocks and ``spi_sclk``
 reach their flops through the test clock multiplexers with local trees.
+Each link clock passes three delay cells ahead of its multiplexer, so that
+its receivers capture later in functional mode (see Clock tree targets).
 ``scan_en`` has its own buffer tree.
+
+Each lane's tree hangs the clock pins of its SRAMs on an early branch, and
+the crystal map's clock pins stand two levels further up, so that the map
+is clocked ahead of its capture flops (see SRAM clocks).
 
 Memory BIST
 -----------
@@ -757,8 +786,14 @@ held their value are behind clock gates, the top's clock tree is rebuilt
 with fewer buffers, and hold is repaired with the constraints' on-chip
 variation in place of a wider margin.
 
+Release 1.3 is the 125 MHz speed grade. It keeps release 1.2's function,
+registers, reset values, ``ID``, pins, pad ring and outline, and is a new
+layout on all layers in which a pair takes one more cycle through the merge
+and one more to an idle output link (see Speed grade 125 MHz). Software must
+write ``SYNC_GUARD`` after every reset when ``clk`` runs above 100 MHz.
+
 The RTL still holds release 1.0's revision and energy window behind the
-define ``MELANITE_RELEASE_1_0``. No build of release 1.2 sets it.
+define ``MELANITE_RELEASE_1_0``. No build of release 1.2 or 1.3 sets it.
 
 Speed grade 125 MHz
 -------------------
@@ -773,8 +808,10 @@ output link carries 20.8 M pairs/s, and four full links bring 50 M
 singles/s. The one new step for software is the write of ``SYNC_GUARD``
 after reset (see Counts derived from time).
 
-Figures of release 1.3 come from run ``release-1.3-record``, the working
-build of the final layouts, and the timing of those layouts by cause from
+Release 1.3 was built to a plan drawn up from release 1.2's layouts timed
+at 8 ns, and the subsections below give the plan's figures beside the built
+ones where the two differ. Figures of release 1.3 come from run
+``release-1.3-record``, the working build of the final layouts, and the timing of those layouts by cause from
 run ``release-1.3-timing``. Figures of release 1.2 come from run
 ``release-1.2-signoff``, the clean-checkout build of commit c34f565, unless
 a table names another run. Slacks are sign-off's, timed with the flow
