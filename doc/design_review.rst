@@ -377,11 +377,12 @@ were read before release 1.2's layout. They showed the cases below.
 Speed grade review
 ------------------
 
-The plan of the 125 MHz speed grade, in the specification's section Speed
-grade 125 MHz (planned), was reviewed by a reviewer who had no part in it
-and was given only the requirements and the specification. The cases below
-were checked against the RTL of release 1.2 and its runs, and the plan now
-holds each fix.
+The plan of the 125 MHz speed grade, now the specification's section Speed
+grade 125 MHz, was reviewed by a reviewer who had no part in it and was
+given only the requirements and the specification. The cases below were
+checked against the RTL of release 1.2 and its runs. Release 1.3 was built
+with each fix, and the last column gives the runs of release 1.3 that cover
+it.
 
 .. list-table::
    :header-rows: 1
@@ -402,13 +403,15 @@ holds each fix.
      - high
      - Writing ``SYNC_GUARD`` with 240 (any value of 204 or more) after every
        reset and before the first ``sync`` edge is a required step of the
-       speed grade's programming sequence, in the plan and, when the grade is
-       built, in the interface's register description. Counting the guard in
-       time in hardware would change the register's function and the frozen
-       RTL, so it is not planned.
+       speed grade's programming sequence, in the specification and in the
+       interface's register description (section Settings that depend on the
+       core clock). Counting the guard in time in hardware would change the
+       register's function and the frozen RTL, so it is not done.
      - ``melanite`` ``+test=sync`` at 10/10, 8/8 and 8/10 ns with its case at
        the modules' bound, which writes the guard for the core period and
-       fails at 8 ns with the reset value left (run ``bench-sync-bound``)
+       fails at 8 ns with the reset value left (run ``bench-sync-bound``). In
+       run ``release-1.3-record`` it is among the 36 of 36 runs that pass at
+       the three clock sets on the RTL and on both final netlists
    * - G2
      - The area budget has no line for the lane's own changes. Against the
        lane's room of 11,631 um2 the multiply's third stage takes about
@@ -420,8 +423,9 @@ holds each fix.
        passes only at 75% or less. The multiply's stage is taken first, the
        divider compares cycle by cycle while the lane stays at 75%, and a
        need for both in full sends the plan back to review before the layout.
-     - The floorplan check of the first lane synthesis and layout at 8 ns,
-       planned for the speed grade
+     - The floorplan check of release 1.3 (run ``release-1.3-record``): the
+       lane placed at 73.2% against the ceiling of 75% and the chip at 53.1%,
+       with no fallback taken
    * - G3
      - The lane's views carry a minimum period of 9.050 ns at slow, which the
        top's sign-off checks, while the lane's worst slack of -0.640 ns at
@@ -435,8 +439,10 @@ holds each fix.
        under 8 ns at slow. The top, whose layout reads the PDK's too, is sized
        on the same figures (-1.859 ns, and the window's pick gate enable at
        -0.219 ns).
-     - Run ``speed-grade-8ns-pdk``; the first lane run at 8 ns and the top's
-       sign-off ``min_period`` check, planned for the speed grade
+     - Run ``speed-grade-8ns-pdk``. In run ``release-1.3-record`` the lane's
+       slow view carries a minimum period of 7.571 ns (+0.429 ns with the
+       PDK's Liberty, +0.440 ns at sign-off), which the top's sign-off
+       ``min_period`` check takes at each lane's clock pin against 8 ns
    * - G4
      - The specification read as if the idle clear of the window also dropped
        the singles of the next three cycles (four with the new merge stage),
@@ -444,16 +450,20 @@ holds each fix.
        would be lost. In the RTL the idle expiry only masks the entries, and
        the arriving single is inserted and restarts the count.
      - low
-     - Section Coincidence window and the plan's merge stage say that only
+     - Sections Coincidence window and Merge, with its select stage, say that only
        the clear at ``sync`` and the flush drop singles. The section derives
        that the ``WIN_IDLE`` lower limit keeps every partner: the matching
        single follows the last entry within R/80 + 155 cycles (R/64 + 193 at
        8 ns), and the limit asks for the hold-off plus R/80 plus 34.
      - ``melanite`` ``+test=holdoff``: a single after a quiet period past
-       ``WIN_IDLE`` is inserted and counted and pairs with nothing. A run with
-       singles reaching the window in each cycle around an idle expiry, at the
-       lower limit and with a partner at the longest gap that the bound
-       allows, is planned for the speed grade's locked bench
+       ``WIN_IDLE`` is inserted and counted and pairs with nothing.
+       ``make idle-expiry`` (run ``idle-expiry-rtl``), a testbench of its own
+       on the chip RTL at 8 and 10 ns: ``WIN_IDLE`` at its lowest allowed
+       value (296 and 294), singles reaching the window in each cycle from
+       six before to eight after the expiry, 15 of 15 points passed, no
+       single dropped, and partners at the modules' bound and at the
+       specification's longest gap paired. It runs on the RTL only and is not
+       part of sign-off's bench, coverage or mutants
    * - G5
      - Taking the 16 mA pad (4.240 and 4.048 ns, 3.748 ns rise transition
        into 10 pF) and 0.3 ns of uncertainty on both sides, only 0.09 ns of
@@ -463,15 +473,19 @@ holds each fix.
        0.05 ns. The specification's 0.29 ns is the setup side's and does not
        show the hold side's rise and fall difference.
      - low
-     - The plan's section Output link window gives both sides with separate
-       rise and fall at both corners (0.289 ns setup, 0.346 ns hold left at
-       slow) and an RC estimate of ``out_clk``'s settling, about 0.03 ns at
-       125 MHz.
-     - Sign-off timing of the output pins at both corners, +0.138 and
-       +0.198 ns at slow, unchanged at 8 ns (runs ``release-1.2-signoff`` and
-       ``speed-grade-8ns``); a transistor-level simulation of the pad into
-       10 pF at slow and 125 MHz with settled and toggling data, planned for
-       the speed grade and not run
+     - The specification's section Output link window gives both sides with
+       separate rise and fall at both corners (0.289 ns setup, 0.346 ns hold
+       left at slow) and the settling of ``out_clk`` at 125 MHz, first as an
+       RC estimate of about 0.03 ns and now from a transistor-level
+       simulation.
+     - Sign-off timing of the output pins at both corners, +0.136 and
+       +0.146 ns at slow and +0.442 and +0.328 ns at fast (run
+       ``release-1.3-record``). Run ``pad-settling-125``, the pad's output
+       stage into 10 pF at slow and 125 MHz with settled and toggling data:
+       ``out_clk`` rises 0.100 ns and falls 0.137 ns earlier, data moves by
+       1 ps or less, and the setup slack holds the 0.100 ns with 0.036 ns
+       left. The stages ahead of the output stage, the pad diodes and the
+       other corners are not simulated
    * - G6
      - The flat chip's 585 failing endpoints were given as the lane's four
        times over, the top's and 8, which adds up to 729 with the lane's 144.
@@ -485,11 +499,13 @@ holds each fix.
      - low
      - Both figures stand for different spans: ``BIST_CYCLES`` counts 10,260
        from the accepted start to done, and the testbench measures 10,266
-       from the start write's last ``spi_sclk`` edge to ``irq``. The plan
-       names each span.
+       from the start write's last ``spi_sclk`` edge to ``irq``. The
+       specification names each span.
      - ``melanite`` ``+test=bist`` at 10/10 and 8/8 ns (run ``bench-clocks``):
        ``BIST_CYCLES`` 10,260, 10,266 cycles to done, fail bits read at
-       11,456 and 11,754
+       11,456 and 11,754. The sign-off bench of release 1.3 at 8 ns and
+       ``make bist-final`` give 10,266 and 11,754 on the RTL and the final
+       netlists (run ``release-1.3-record``)
    * - G8
      - The hold-off sum ended at the lane's push on ``sg_valid``. The merge
        FIFO is written at the end of that cycle, and the single joins the pick
@@ -510,7 +526,12 @@ holds each fix.
      - Hold at slow and fast, and slow-corner read and input hold in the SRAM
        table, with 0.109 ns or more of input hold at slow.
      - Run ``speed-grade-8ns``, hold in every level, mode and corner (lane
-       +0.109 ns and top +0.198 ns at slow)
+       +0.109 ns and top +0.198 ns at slow). Run ``release-1.3-timing`` on
+       release 1.3's final layouts: no failing endpoint in hold or setup at
+       slow, typical and fast, in every level and mode; at sign-off the lane
+       has +0.051 ns of hold at fast, the top +0.080 ns at fast and
+       +0.146 ns at slow, and the flat chip +0.055 and +0.117 ns (run
+       ``release-1.3-record``)
 
 No fault was shown in the SRAM clock table, the SRAM inputs' setup after the
 advance, the link input budget with the later link clocks, the lane port
