@@ -811,8 +811,8 @@ after reset (see Counts derived from time).
 Release 1.3 was built to a plan drawn up from release 1.2's layouts timed
 at 8 ns, and the subsections below give the plan's figures beside the built
 ones where the two differ. Figures of release 1.3 come from run
-``release-1.3-record``, the working build of the final layouts, and the timing of those layouts by cause from
-run ``release-1.3-timing``. Figures of release 1.2 come from run
+``release-1.3-record``, the working build of the final layouts, and the
+timing of those layouts by cause from run ``release-1.3-timing``. Figures of release 1.2 come from run
 ``release-1.2-signoff``, the clean-checkout build of commit c34f565, unless
 a table names another run. Slacks are sign-off's, timed with the flow
 platform's cell Liberty. Setup is timed at the slow corner (1.08 V, 125 C)
