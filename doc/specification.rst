@@ -1468,29 +1468,28 @@ rise by 1.25, and so does all power but the leakage. The plan scaled release
 cells (faster arithmetic, the merge and output link stages, the buffers of
 the map's clock advance), so about 28 mW in the core and 80 mW for the chip.
 
-Release 1.3 draws 79.40 mW at the workload at 8 ns and the typical corner,
-27.31 mW in the core and 52.09 mW in the pads (power breakdown of run
+Release 1.3 draws 79.24 mW at the workload at 8 ns and the typical corner,
+27.15 mW in the core and 52.09 mW in the pads (power breakdown of run
 ``release-1.3-record``). The core stays under the plan's 28 mW and the
 release's target of 29.5 mW.
 
 ==========================================  ===========  ===============  ===========
 Group (mW, typical corner, workload)        Release 1.2  125 MHz, scaled  Release 1.3
 ==========================================  ===========  ===============  ===========
-top's clock network                         4.13         5.17             5.525
+top's clock network                         4.13         5.17             5.39
 four lanes                                  8.93         11.17            11.23
-core, all but the pads                      21.48        26.85            27.31
+core, all but the pads                      21.48        26.85            27.15
 pads with their I/O supply                  41.68        52.10            52.09
-chip                                        63.16        78.95            79.40
+chip                                        63.16        78.95            79.24
 ==========================================  ===========  ===============  ===========
 
 A lane draws 2.808 mW, against 2.234 mW in release 1.2 at 10 ns. The top's
-clock network draws 0.36 mW more than the scaled figure, 5.051 mW in its
-buffers, 0.441 mW in its clock gates and 0.034 mW in its multiplexers. The pads are
+clock network draws 0.22 mW more than the scaled figure, 4.921 mW in its
+buffers, 0.437 mW in its clock gates and 0.036 mW in its multiplexers. The pads are
 set by the 10 pF board loads (``out_clk`` alone takes about 19.8 mW at
-125 MHz against 15.8 mW at 100 MHz). The static IR drop in a lane is 0.024%,
-within its 1% share. The figures of run ``release-1.3-record`` do not give
-the top's IR drop, which the plan expected at about 0.44%, within the 2%
-share.
+125 MHz against 15.8 mW at 100 MHz). The static IR drop is 0.450% at the
+top, where the plan expected about 0.44%, and 0.024% in a lane, within the
+2% and 1% shares.
 
 RTL freeze
 ----------
