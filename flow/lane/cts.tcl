@@ -20,8 +20,10 @@ release_case_analysis $mode_controls
 # Advance the crystal map's clock pins against their capture flops. The map's
 # clock-to-output is 7.525 ns at slow with the late derate, which at 8 ns
 # leaves a read slack of 0.087 ns at the 0.261 ns lead of release 1.2's tree,
-# so the pins move up the tree until they arrive at least 0.263 ns earlier
-# (0.35 ns of read slack). A_BIST_CLK is on the same net and moves with A_CLK.
+# so the pins aim at 0.263 ns earlier (0.35 ns of read slack). They move up
+# the tree to the first net whose driver switches within 0.02 ns of that aim,
+# because the next level is about 0.3 ns further. A_BIST_CLK is on the same
+# net and moves with A_CLK.
 estimate_parasitics -placement
 set map [macro_of_master $map_master]
 set map_clock_pins [list [$map findITerm A_CLK] [$map findITerm A_BIST_CLK]]
