@@ -98,12 +98,12 @@ IOVSS     4      ``sg13g2_IOPadIOVss``     north 2, south 2            I/O groun
 The lead of each supply pad is in the interface's pad order. Bond every
 supply pad. Each core supply pad joins the core ring through straps of its
 own, and the static IR drop is analyzed with current entering the ring at
-those 30 joints. That analysis gives 0.352% on VDD and 0.329% on VSS at the
-top and 0.019% inside a lane in release 1.2 (run ``release-1.2-record``),
-against the specification's 2% and 1%. It leaves out the package, the bond
-wires and the pad ring. The same run puts the chip's power at 63.2 mW with
-the workload's traffic on all four links, 41.7 mW of it in the pad cells and
-their I/O supply and 21.5 mW in the core.
+those 30 joints. That analysis gives 0.450% at the top and 0.024% inside a
+lane in release 1.3 at 125 MHz (run ``release-1.3-record``), against the
+specification's 2% and 1%. It leaves out the package, the bond wires and the
+pad ring. The same run puts the chip's power at 79.2 mW with the workload's
+traffic on all four links at 125 MHz, 52.1 mW of it in the pad cells and
+their I/O supply and 27.2 mW in the core.
 
 Pins and board timing
 ---------------------
@@ -115,18 +115,25 @@ load an output with more.
 
 * ``clk`` is the core clock, at any period from 8 ns (125 MHz) to 10 ns
   (100 MHz). It enters on the south side and reaches the top's flops with a
-  latency of 2.33 to 3.06 ns and the lanes' clock pins with 1.01 to 1.23 ns
-  at the slow corner, and the lanes' flops 1.1 to 1.4 ns after their pin
-  (run ``release-1.2-record``).
+  latency of 2.27 to 2.97 ns and the lanes' clock pins with 0.96 to 1.15 ns
+  at the slow corner, and the lanes' flops 1.15 to 1.40 ns after their pin
+  (run ``release-1.3-record``).
 * Each ``linkK_clk`` is forwarded by its module at any period from 8 ns to
   10 ns and may run asynchronously to ``clk`` and to the other links. Frame
   and data must be valid from 1.0 ns to 4.0 ns after its rising edge, at
-  every period.
+  every period. Each link clock passes three delay cells, about 0.85 ns at
+  the slow corner, before its receiver's flops, so that data valid at 4.0 ns
+  meets the next edge at 8 ns; its receiver's flops see it 2.07 to 2.59 ns
+  after the pin at slow.
 * ``out_clk`` runs continuously at the ``clk`` rate. ``out_data`` and
   ``out_frame`` change within 1.0 ns of its rising edge at the pins into
   10 pF, so the FPGA samples them on the falling edge. Sign-off timing met
-  that window at the slow and the fast corner with 0.138 ns to spare (run
-  ``release-1.2-record``).
+  that window at 8 ns with 0.136 ns to spare at the slow corner and
+  0.328 ns at the fast corner (run ``release-1.3-record``). At 125 MHz
+  ``out_clk`` does not fully settle between its edges, and a simulation of
+  the pad's output stage puts its rising edge 0.100 ns earlier than a
+  settled one, which leaves 0.036 ns of the window's setup side (run
+  ``pad-settling-125``).
 * SPI runs at up to 10 MHz in mode 0, with 45% of the period outside the
   chip each way.
 * ``irq`` is a level, settled at the pin within 10 ns of the ``clk`` edge
@@ -230,34 +237,36 @@ Shift and capture run at 25 MHz (40 ns period), the period at which the
 shift mode is timed. The 125 MHz rate applies to functional operation and
 BIST only. The tester drives the scan inputs and ``scan_en`` up to 4 ns
 after the rising edge of ``clk`` and samples ``out_data[7:0]`` at the next
-rising edge. Sign-off timing of the shift mode leaves 5.27 ns of setup slack
-at the slow corner and 0.065 ns of hold slack at the fast corner in
-release 1.2 (run ``release-1.2-record``).
+rising edge. Sign-off timing of the shift mode leaves 1.744 ns of setup
+slack at the slow corner and 0.080 ns of hold slack at the fast corner in
+release 1.3 (run ``release-1.3-record``).
 
-Each chain holds 700 lane flops, 678 or 679 of the chip's own flops and the
+Each chain holds 700 lane flops, 681 or 682 of the chip's own flops and the
 output flop beside its ``out_data`` pad, which the chain tail passes
 through, so a chain is one flop longer than its scan cells. The 22
 synchronizer first stages lie on no chain.
 
 =====  ===================  ===============  ===========  ===========
-Chain  Scan in              Scan out         Flops (1.2)  Flops (1.1)
+Chain  Scan in              Scan out         Flops (1.3)  Flops (1.2)
 =====  ===================  ===============  ===========  ===========
-0      ``link0_data[0]``    ``out_data[0]``  1,380        1,382
-1      ``link0_data[1]``    ``out_data[1]``  1,380        1,379
-2      ``link1_data[0]``    ``out_data[2]``  1,380        1,379
-3      ``link1_data[1]``    ``out_data[3]``  1,380        1,375
-4      ``link2_data[0]``    ``out_data[4]``  1,380        1,382
-5      ``link2_data[1]``    ``out_data[5]``  1,380        1,378
-6      ``link3_data[0]``    ``out_data[6]``  1,380        1,382
-7      ``link3_data[1]``    ``out_data[7]``  1,379        1,378
+0      ``link0_data[0]``    ``out_data[0]``  1,383        1,380
+1      ``link0_data[1]``    ``out_data[1]``  1,382        1,380
+2      ``link1_data[0]``    ``out_data[2]``  1,382        1,380
+3      ``link1_data[1]``    ``out_data[3]``  1,382        1,380
+4      ``link2_data[0]``    ``out_data[4]``  1,382        1,380
+5      ``link2_data[1]``    ``out_data[5]``  1,382        1,380
+6      ``link3_data[0]``    ``out_data[6]``  1,382        1,380
+7      ``link3_data[1]``    ``out_data[7]``  1,382        1,379
 =====  ===================  ===============  ===========  ===========
 
-A pattern therefore takes 1,380 shift cycles, 55.2 us at 25 MHz, to load or
-unload the longest chain of release 1.2. The lengths were traced, and a
+A pattern therefore takes 1,383 shift cycles, 55.3 us at 25 MHz, to load or
+unload the longest chain of release 1.3. The lengths were traced, and a
 random pattern was shifted through all eight chains, by
-``make scan-shift-check`` on the chip netlist of release 1.2
+``make scan-shift-check`` on the chip netlist of release 1.3
 (``build/melanite/eco.v``) and the lane netlist in run
-``release-1.2-record``. The chains are balanced within 0.07%.
+``release-1.3-record``. The chains are balanced within 0.07%. Each lane's
+scan inputs pass an AND gate with ``test_mode`` at the top, so hold
+``test_mode`` at 1 before the first shift.
 
 Memory BIST on a tester
 -----------------------
@@ -276,7 +285,7 @@ lane is disabled after reset.
 #. Pass the part when ``BIST_STATUS`` reads 0x9 and ``BIST_FAIL`` reads 0.
    A set bit of ``BIST_FAIL`` names the failing lane and memory.
 
-The chip testbench's BIST run passed on the RTL and on the final netlist in
-sign-off run ``release-1.2-record``, which measured 10,266 core cycles from the
-start write to ``irq``. BIST leaves the crystal map and calibration memories
+The chip testbench's BIST run passed on the RTL and on the final netlist at
+8 ns in run ``release-1.3-record``, which measured 10,266 core cycles from
+the start write to ``irq``. BIST leaves the crystal map and calibration memories
 undefined, so a functional test after it must load them again.

@@ -197,8 +197,8 @@ Test mode
 
 With ``test_mode`` = 1, scan chain c (0 to 7) enters on
 ``link{c/2}_data[c%2]`` and leaves on ``out_data[c]``. ``out_data[15:8]``,
-``out_frame`` and ``out_clk`` keep their functions. The chains hold 1,375
-to 1,382 flops in release 1.1, and no synchronizer first stage lies on a
+``out_frame`` and ``out_clk`` keep their functions. The chains hold 1,382
+to 1,383 flops in release 1.3, and no synchronizer first stage lies on a
 chain. *Melanite-CP integration notes* list each chain's length.
 
 SPI protocol
@@ -467,7 +467,7 @@ expected one at least once. The memory numbers are 0 for the crystal map,
 A run takes 10,260 core cycles, which ``BIST_CYCLES`` then reads: 10 x 1024
 March operations, one cycle of mode entry, 16 cycles of drain, one cycle of
 exit, one result cycle and the cycle that accepts the start. That is 82.1 us
-at 125 MHz and 102.6 us at 100 MHz. In sign-off run ``closure-signoff-1``
+at 125 MHz and 102.6 us at 100 MHz. In the sign-off of run ``release-1.3-record``, at 8 ns,
 the chip testbench read 10,260 from ``BIST_CYCLES`` and measured 10,266 core
 cycles from the last rising edge of ``spi_sclk`` in the start write to
 ``irq`` (figure ``bench_bist_cycles``). The difference is the SPI crossing and the interrupt
