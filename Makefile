@@ -320,6 +320,7 @@ signoff:
 -include flow/speed_grade.mk
 -include flow/idle_expiry.mk
 -include flow/pad_settling.mk
+-include flow/mutant_tests.mk
 
 # The floorplan check, seen to fail on broken copies of both placed levels
 LANE_CHECK_ARGS = --level lane --def $(LANE)/place.def --settings flow/lane/setup.tcl --lef $(LANE_LEFS)
