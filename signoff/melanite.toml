@@ -276,3 +276,15 @@ name = "idle_expiry_drops_singles"
 patch = "tests/faults/idle_expiry_drops_singles.patch"
 command = "make idle-expiry THREADS=1"
 says = "(WIN_IDLE + 1): pairs received 1, expected 3"
+
+[[fault]]
+name = "merge_empty_ignores_select"
+patch = "tests/faults/merge_empty_ignores_select.patch"
+command = "make mutant-tests MUTANT_TESTS=bist_start THREADS=1"
+says = "cycles after the first delay and refused at"
+
+[[fault]]
+name = "link2_reset_release_kept"
+patch = "tests/faults/link2_reset_release_kept.patch"
+command = "make mutant-tests MUTANT_TESTS=link_reset THREADS=1"
+says = "link 2 soft reset, 2 frames during it: lane 2 accepted"
