@@ -60,3 +60,16 @@ release-1.2-bench-signoff,lane,gds,1.367,0.000,0.038,,0,140821,"make signoff in 
 release-1.2-bench-signoff,melanite,gds,0.138,0.000,0.065,,0,579955,"make signoff in a clean checkout at 7466fad (44.3 min): SIGNOFF PASS (32 checks), 14 of 14 checks passed with the testbench's clock sets on both final netlists; power 63.16 mW; mutants 29 of 30 and 18 of 20"
 release-1.2-bench-release,lane,gds,1.367,0.000,0.038,,0,140821,"signoff run --release on the build of release-1.2-bench-signoff with tb/pending's project rows: SIGNOFF PASS (32 checks)"
 release-1.2-bench-release,melanite,gds,0.138,0.000,0.065,,0,579955,"signoff run --release on the build of release-1.2-bench-signoff: SIGNOFF PASS (32 checks, 9 planted faults caught), nothing open to the sign-off command"
+release-1.3-lane-first,lane,place,-0.526,-7.306,,,,103101,"synthesis at 8 ns with release 1.2's layout scripts: only the crystal map's read misses (ideal clocks); dividers +0.18 ns and multiply +0.24 ns, so no fallback"
+release-1.3-lane-first,lane,gds,0.440,0.000,0.051,,0,141454,"map capture flops fixed at the A_DOUT pins (read -0.119 ns at placement) and the map's clock pins 0.239 ns earlier: sign-off passes every check but record; slow view minimum period 7.571 ns"
+release-1.3-top-first,melanite,gds,0.050,0.000,0.073,,0,584500,"release 1.2's top RTL at 8 ns with 0.85 ns of link clock delay: sign-off fails parasitics on one spare tie net; flat -0.870 ns on the link pads into the lanes' scan inputs, -0.041 ns at the pick gate enable"
+release-1.3-top-rtl,melanite,gds,0.028,0.000,0.065,,,,"the top's RTL of the plan (merge select stage, CRC ahead, multiple flag beside the pick, scan input gates): flat passes; output pins +0.028 ns from the output branch's buf_2 leaves"
+release-1.3-record,lane,gds,0.440,0.000,0.051,,0,141454,"working build of release 1.3: sign-off passes every check but record; power 2.808 mW; mutants 27 of 30 and 20 of 20"
+release-1.3-record,melanite,gds,0.136,0.000,0.080,,0,581706,"working build of release 1.3 with the output branch resized: sign-off fails only record, levels and the crossing entry that the scan gates removed; power 79.24 mW (core 27.15 mW); mutants 28 of 30 and 17 of 20"
+release-1.3-timing,melanite,gds,0.136,0.000,0.055,,,581706,"make speed-grade-timing at 8 ns on the final layouts: no failing endpoint at any level (lane, top, flat), mode or corner; lane +0.439 ns"
+idle-expiry-rtl,melanite,rtl,,,,,,,"make idle-expiry: the window's idle expiry swept over 15 cycles at 8 and 10 ns, 15 of 15 points pass; a broken copy fails at WIN_IDLE + 1 to + 4"
+pad-settling-125,melanite,spice,,,,,,,"output stage of the 30 mA pad into 10 pF at slow and 125 MHz: out_clk crosses 0.100 ns (rise) and 0.137 ns (fall) earlier than from a settled pin; data within 1 ps"
+release-1.3-signoff,lane,gds,0.440,0.000,0.051,,0,141454,"make signoff in a clean checkout at fce9a0d (49.4 min): SIGNOFF PASS (32 checks), figures as release-1.3-record"
+release-1.3-signoff,melanite,gds,0.136,0.000,0.080,,0,581706,"make signoff in a clean checkout at fce9a0d: SIGNOFF PASS (32 checks), 15 of 15 checks passed; power 79.24 mW (core 27.15 mW); mutants 28 of 30 and 17 of 20"
+release-1.3,lane,gds,0.440,0.000,0.051,,0,141454,"signoff run --release on the build of release-1.3-signoff: SIGNOFF PASS (32 checks)"
+release-1.3,melanite,gds,0.136,0.000,0.080,,0,581706,"signoff run --release on the build of release-1.3-signoff: SIGNOFF PASS (32 checks, 10 planted faults caught), nothing open to the sign-off command"
