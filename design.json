@@ -35,7 +35,10 @@
     "rtl/top/pad_ring.sv",
     "rtl/top/melanite.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl/lane",
+    "rtl/top"
+  ],
   "clocks": [
     {
       "port": "clk",

@@ -18,7 +18,9 @@
     "rtl/lane/lane_singles.sv",
     "rtl/lane/lane.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl/lane"
+  ],
   "clocks": [
     {
       "port": "clk",
@@ -37,7 +39,9 @@
       "tb/lane_model_pkg.sv",
       "tb/lane_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -53,7 +57,9 @@
       "+test=thresholds",
       "+test=memaccess",
       "+test=bist",
-      "+test=reset"
+      "+test=reset",
+      "+test=entries",
+      "+test=map_access"
     ]
   },
   "spec": "doc/specification.rst",

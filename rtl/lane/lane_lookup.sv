@@ -1,13 +1,17 @@
 // Lane crystal map and calibration lookup
 
-module lane_lookup (
+module lane_lookup #(
+  parameter int GRID_BITS = 5,
+  localparam int ENTRIES = 1 << (2 * GRID_BITS - 10),
+  localparam int MAP_WIDTH = 16 * ENTRIES
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        memory_block,
   input  logic        valid_s4,
-  input  logic [4:0]  x_s4,
-  input  logic [4:0]  y_s4,
+  input  logic [GRID_BITS-1:0] x_s4,
+  input  logic [GRID_BITS-1:0] y_s4,
   input  logic [5:0]  ratio_s4,
   input  logic [14:0] total_s4,
   input  logic [19:0] time_s4,
@@ -16,7 +20,7 @@ module lane_lookup (
   input  logic        access_request,
   input  logic        access_select,
   input  logic        access_write,
-  input  logic [9:0]  access_addr,
+  input  logic [2*GRID_BITS-1:0] access_addr,
   input  logic [47:0] access_wdata,
   output logic        access_grant,
   input  logic        bist_changed,
@@ -27,7 +31,7 @@ module lane_lookup (
   input  logic        bist_data,
   input  logic        bist_expect,
   input  logic        bist_clear,
-  output logic [15:0] map_word,
+  output logic [MAP_WIDTH-1:0] map_word,
   output logic [47:0] cal_word,
   output logic        valid_s8,
   output logic [5:0]  ratio_s8,
@@ -66,14 +70,17 @@ module lane_lookup (
   logic        map_men;
   logic        map_wen;
   logic [9:0]  map_addr;
-  logic [15:0] map_dout;
+  logic [MAP_WIDTH-1:0] map_din;
+  logic [MAP_WIDTH-1:0] map_mask;
+  logic [MAP_WIDTH-1:0] map_dout;
+  logic [15:0] map_entry;
   logic        map_read_returning;
   logic        map_bist_en;
   logic        map_bist_men;
   logic        map_bist_wen;
   logic        map_bist_ren;
   logic [9:0]  map_bist_addr;
-  logic [15:0] map_bist_din;
+  logic [MAP_WIDTH-1:0] map_bist_din;
   logic        map_bist_returning;
 
   logic        map_hit;
@@ -119,15 +126,27 @@ module lane_lookup (
   assign map_grant = access_request & ~access_select & ~valid_s4 & ~memory_block;
   assign map_men = (valid_s4 | map_grant) & ~memory_block;
   assign map_wen = map_grant & access_write;
-  assign map_addr = valid_s4 ? {y_s4, x_s4} : access_addr;
+  assign map_addr = valid_s4 ? {y_s4, x_s4[GRID_BITS-1:$clog2(ENTRIES)]} : access_addr[2*GRID_BITS-1:$clog2(ENTRIES)];
 
-  sram_map u_map (
+  // Write one entry through the bit mask, driven on every field with only its own field enabled
+  assign map_din = {ENTRIES{access_wdata[15:0]}};
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      map_mask[16*entry +: 16] = {16{int'(access_addr) % ENTRIES == entry}};
+    end
+  end
+
+  sram_map #(
+    .WIDTH(MAP_WIDTH)
+  ) u_map (
     .clk(clk),
     .men(map_men),
     .wen(map_wen),
     .ren(~map_wen),
     .addr(map_addr),
-    .din(access_wdata[15:0]),
+    .din(map_din),
+    .mask(map_mask),
     .dout(map_dout),
     .bist_en(map_bist_en),
     .bist_men(map_bist_men),
@@ -139,7 +158,7 @@ module lane_lookup (
 
   sram_bist_port #(
     .ADDR_WIDTH(10),
-    .DATA_WIDTH(16),
+    .DATA_WIDTH(MAP_WIDTH),
     .DEPTH(1024)
   ) u_map_bist (
     .clk(clk),
@@ -187,7 +206,7 @@ module lane_lookup (
     epoch_s5 <= epoch_s4;
   end
 
-  // Cycle 6: map read data straight into the capture flops
+  // Cycle 6: every map read bit straight into its capture flop
   clock_gate u_gate_map_capture (
     .clk(clk),
     .enable(map_read_returning | map_bist_returning),
@@ -214,14 +233,34 @@ module lane_lookup (
     epoch_s6 <= epoch_s5;
   end
 
+  // Carry the entry select with its event through cycles 5 and 6, since an
+  // event can follow in every cycle. The entry is picked after the capture
+  // flops, so the map read reaches them with no logic in front.
+  if (ENTRIES > 1) begin : g_entry
+    logic [$clog2(ENTRIES)-1:0] entry_s5;
+    logic [$clog2(ENTRIES)-1:0] entry_s6;
+
+    always_ff @(posedge clk_s5) begin
+      entry_s5 <= x_s4[$clog2(ENTRIES)-1:0];
+    end
+
+    always_ff @(posedge clk_s6) begin
+      entry_s6 <= entry_s5;
+    end
+
+    assign map_entry = map_word[16*entry_s6 +: 16];
+  end else begin : g_entry
+    assign map_entry = map_word;
+  end
+
   // Cycle 7: valid flag check and calibration access
-  assign map_hit = valid_s6 & map_word[15];
-  assign map_reject = valid_s6 & ~map_word[15];
+  assign map_hit = valid_s6 & map_entry[15];
+  assign map_reject = valid_s6 & ~map_entry[15];
 
   assign cal_grant = access_request & access_select & ~map_hit & ~memory_block;
   assign cal_men = (map_hit | cal_grant) & ~memory_block;
   assign cal_wen = cal_grant & access_write;
-  assign cal_addr = map_hit ? map_word[7:0] : access_addr[7:0];
+  assign cal_addr = map_hit ? map_entry[7:0] : access_addr[7:0];
 
   assign access_grant = map_grant | cal_grant;
 
@@ -289,7 +328,7 @@ module lane_lookup (
     time_s7 <= time_s6;
     stamp_s7 <= stamp_s6;
     epoch_s7 <= epoch_s6;
-    index_s7 <= map_word[7:0];
+    index_s7 <= map_entry[7:0];
   end
 
   // Cycle 8: calibration read data straight into the capture flops

@@ -1,23 +1,27 @@
 // Lane memory access port
 
-module lane_memory_port (
+module lane_memory_port #(
+  parameter int GRID_BITS = 5,
+  localparam int ENTRIES = 1 << (2 * GRID_BITS - 10),
+  localparam int MAP_WIDTH = 16 * ENTRIES
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        mem_req,
   input  logic        mem_write,
   input  logic        mem_sel,
-  input  logic [9:0]  mem_addr,
+  input  logic [2*GRID_BITS-1:0] mem_addr,
   input  logic [47:0] mem_wdata,
   output logic        mem_ack,
   output logic [47:0] mem_rdata,
   output logic        access_request,
   output logic        access_select,
   output logic        access_write,
-  output logic [9:0]  access_addr,
+  output logic [2*GRID_BITS-1:0] access_addr,
   output logic [47:0] access_wdata,
   input  logic        access_grant,
-  input  logic [15:0] map_word,
+  input  logic [MAP_WIDTH-1:0] map_word,
   input  logic [47:0] cal_word,
   output logic        busy
 );
@@ -28,6 +32,7 @@ module lane_memory_port (
   logic grant_captured;
   logic clk_request;
   logic clk_read;
+  logic [15:0] map_entry;
 
   // Input registers, loaded with each request
   clock_gate u_gate_request (
@@ -63,6 +68,9 @@ module lane_memory_port (
 
   assign access_request = request_entry | request_waiting;
 
+  // Pick the entry of the access's own address, held until the acknowledge
+  assign map_entry = map_word[16*(int'(access_addr) % ENTRIES) +: 16];
+
   // Read data from the capture flops two cycles after the grant
   clock_gate u_gate_read (
     .clk(clk),
@@ -75,7 +83,7 @@ module lane_memory_port (
     if (!rst_n) begin
       mem_rdata <= '0;
     end else begin
-      mem_rdata <= access_select ? cal_word : {32'd0, map_word};
+      mem_rdata <= access_select ? cal_word : {32'd0, map_entry};
     end
   end
 

@@ -1,6 +1,8 @@
 // Lane position and depth
 
-module lane_position (
+module lane_position #(
+  parameter int GRID_BITS = 5
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -9,8 +11,8 @@ module lane_position (
   input  logic [15:0] event_stamp,
   input  logic        event_epoch,
   output logic        valid_s4,
-  output logic [4:0]  x_s4,
-  output logic [4:0]  y_s4,
+  output logic [GRID_BITS-1:0] x_s4,
+  output logic [GRID_BITS-1:0] y_s4,
   output logic [5:0]  ratio_s4,
   output logic [14:0] total_s4,
   output logic [19:0] time_s4,
@@ -130,7 +132,7 @@ module lane_position (
     epoch_s1 <= event_epoch;
   end
 
-  // Cycle 2: quotient bits 4:3 of X and Y, 5:4 of the ratio
+  // Cycle 2: two leading quotient bits of each divider
   logic [13:0] step_x2_remainder;
   logic [13:0] step_x3_remainder;
   logic [13:0] step_y2_remainder;
@@ -207,7 +209,7 @@ module lane_position (
     epoch_s2 <= epoch_s1;
   end
 
-  // Cycle 3: quotient bits 2:1 of X and Y, 3:2 of the ratio
+  // Cycle 3: next two quotient bits
   logic [13:0] step_x1_remainder;
   logic [13:0] step_x0_remainder;
   logic [13:0] step_y1_remainder;
@@ -285,13 +287,36 @@ module lane_position (
   end
 
   // Cycle 4: last quotient bits and saturation
-  logic [14:0] last_q_remainder;
-  logic        last_x_bit;
-  logic        last_y_bit;
-  logic [1:0]  last_q_bits;
+  logic [14:0]          last_q_remainder;
+  logic [GRID_BITS-5:0] last_x_bits;
+  logic [GRID_BITS-5:0] last_y_bits;
+  logic [1:0]           last_q_bits;
 
-  assign last_x_bit = {remainder_x_s3, 1'b0} >= {1'b0, front_s3};
-  assign last_y_bit = {remainder_y_s3, 1'b0} >= {1'b0, front_s3};
+  // A six-bit position takes one more step here, as the ratio does
+  if (GRID_BITS == 6) begin : g_last
+    logic [13:0] last_x_remainder;
+    logic [13:0] last_y_remainder;
+
+    restoring_step #(.WIDTH(14)) u_x_last (
+      .remainder(remainder_x_s3),
+      .divisor(front_s3),
+      .remainder_next(last_x_remainder),
+      .quotient_bit(last_x_bits[1])
+    );
+
+    restoring_step #(.WIDTH(14)) u_y_last (
+      .remainder(remainder_y_s3),
+      .divisor(front_s3),
+      .remainder_next(last_y_remainder),
+      .quotient_bit(last_y_bits[1])
+    );
+
+    assign last_x_bits[0] = {last_x_remainder, 1'b0} >= {1'b0, front_s3};
+    assign last_y_bits[0] = {last_y_remainder, 1'b0} >= {1'b0, front_s3};
+  end else begin : g_last
+    assign last_x_bits[0] = {remainder_x_s3, 1'b0} >= {1'b0, front_s3};
+    assign last_y_bits[0] = {remainder_y_s3, 1'b0} >= {1'b0, front_s3};
+  end
 
   restoring_step #(.WIDTH(15)) u_q1 (
     .remainder(remainder_ratio_s3),
@@ -310,8 +335,8 @@ module lane_position (
   );
 
   always_ff @(posedge clk_s4) begin
-    x_s4 <= saturate_x_s3 ? 5'd31 : {quotient_x_s3, last_x_bit};
-    y_s4 <= saturate_y_s3 ? 5'd31 : {quotient_y_s3, last_y_bit};
+    x_s4 <= saturate_x_s3 ? {GRID_BITS{1'b1}} : {quotient_x_s3, last_x_bits};
+    y_s4 <= saturate_y_s3 ? {GRID_BITS{1'b1}} : {quotient_y_s3, last_y_bits};
     ratio_s4 <= saturate_ratio_s3 ? 6'd63 : {quotient_ratio_s3, last_q_bits};
     total_s4 <= total_s3;
     time_s4 <= time_s3;

@@ -1,39 +1,65 @@
 // Crystal map memory
 
-module sram_map (
-  input  logic        clk,
-  input  logic        men,
-  input  logic        wen,
-  input  logic        ren,
-  input  logic [9:0]  addr,
-  input  logic [15:0] din,
-  output logic [15:0] dout,
-  input  logic        bist_en,
-  input  logic        bist_men,
-  input  logic        bist_wen,
-  input  logic        bist_ren,
-  input  logic [9:0]  bist_addr,
-  input  logic [15:0] bist_din
+module sram_map #(
+  parameter int WIDTH = 16
+) (
+  input  logic             clk,
+  input  logic             men,
+  input  logic             wen,
+  input  logic             ren,
+  input  logic [9:0]       addr,
+  input  logic [WIDTH-1:0] din,
+  input  logic [WIDTH-1:0] mask,
+  output logic [WIDTH-1:0] dout,
+  input  logic             bist_en,
+  input  logic             bist_men,
+  input  logic             bist_wen,
+  input  logic             bist_ren,
+  input  logic [9:0]       bist_addr,
+  input  logic [WIDTH-1:0] bist_din
 );
 
-  RM_IHPSG13_1P_1024x16_c2_bm_bist u_macro (
-    .A_CLK(clk),
-    .A_MEN(men),
-    .A_WEN(wen),
-    .A_REN(ren),
-    .A_ADDR(addr),
-    .A_DIN(din),
-    .A_DLY(1'b1),
-    .A_DOUT(dout),
-    .A_BM({16{1'b1}}),
-    .A_BIST_CLK(clk),
-    .A_BIST_EN(bist_en),
-    .A_BIST_MEN(bist_men),
-    .A_BIST_WEN(bist_wen),
-    .A_BIST_REN(bist_ren),
-    .A_BIST_ADDR(bist_addr),
-    .A_BIST_DIN(bist_din),
-    .A_BIST_BM({16{1'b1}})
-  );
+  // Both branches carry one block name, so the macro has the same path in either part
+  if (WIDTH == 64) begin : g_macro
+    RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
+      .A_CLK(clk),
+      .A_MEN(men),
+      .A_WEN(wen),
+      .A_REN(ren),
+      .A_ADDR(addr),
+      .A_DIN(din),
+      .A_DLY(1'b1),
+      .A_DOUT(dout),
+      .A_BM(mask),
+      .A_BIST_CLK(clk),
+      .A_BIST_EN(bist_en),
+      .A_BIST_MEN(bist_men),
+      .A_BIST_WEN(bist_wen),
+      .A_BIST_REN(bist_ren),
+      .A_BIST_ADDR(bist_addr),
+      .A_BIST_DIN(bist_din),
+      .A_BIST_BM({64{1'b1}})
+    );
+  end else begin : g_macro
+    RM_IHPSG13_1P_1024x16_c2_bm_bist u_macro (
+      .A_CLK(clk),
+      .A_MEN(men),
+      .A_WEN(wen),
+      .A_REN(ren),
+      .A_ADDR(addr),
+      .A_DIN(din),
+      .A_DLY(1'b1),
+      .A_DOUT(dout),
+      .A_BM(mask),
+      .A_BIST_CLK(clk),
+      .A_BIST_EN(bist_en),
+      .A_BIST_MEN(bist_men),
+      .A_BIST_WEN(bist_wen),
+      .A_BIST_REN(bist_ren),
+      .A_BIST_ADDR(bist_addr),
+      .A_BIST_DIN(bist_din),
+      .A_BIST_BM({16{1'b1}})
+    );
+  end
 
 endmodule

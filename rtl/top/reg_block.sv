@@ -1,6 +1,9 @@
 // Register block
 
-module reg_block (
+module reg_block #(
+  parameter int GRID_BITS = 5,
+  parameter logic [7:0] REVISION = 8'd4
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -62,7 +65,7 @@ module reg_block (
   output logic [3:0]  mem_req,
   output logic        mem_write,
   output logic        mem_sel,
-  output logic [9:0]  mem_addr,
+  output logic [2*GRID_BITS-1:0] mem_addr,
   output logic [47:0] mem_wdata,
   input  logic [3:0]  mem_ack,
   input  logic [47:0] mem_rdata0,
@@ -98,17 +101,10 @@ module reg_block (
   localparam logic [15:0] ADDR_BIST_FAIL = 16'h0032;
   localparam logic [15:0] ADDR_BIST_CYCLES = 16'h0033;
 
-  // Release settings. MELANITE_RELEASE_1_0 selects release 1.0's revision
-  // and energy window; without it the design is release 1.1.
-`ifdef MELANITE_RELEASE_1_0
-  localparam logic [7:0] REVISION = 8'd1;
-  localparam logic [9:0] E_LOW_RESET = 10'd350;
-`else
-  localparam logic [7:0] REVISION = 8'd2;
-  localparam logic [9:0] E_LOW_RESET = 10'd435;
-`endif
+  // chip identifier: code "MC", or "MH" for the 64 x 64 grid, a reserved
+  // byte and the revision
+  localparam logic [15:0] CHIP_CODE = (GRID_BITS == 6) ? 16'h4D48 : 16'h4D43;
 
-  // chip identifier: code "MC", a reserved byte and the revision
   logic [7:0] revision;
   logic [31:0] chip_id;
 
@@ -118,7 +114,7 @@ module reg_block (
     .revision(revision)
   );
 
-  assign chip_id = {16'h4D43, 8'h00, revision};
+  assign chip_id = {CHIP_CODE, 8'h00, revision};
   localparam int COUNTERS = 32;
 
   // Rejects, drops and errors are rare in normal traffic. They are each
@@ -135,6 +131,8 @@ module reg_block (
     end
   endfunction
 
+  localparam int MEM_ADDR_BITS = 2 * GRID_BITS;
+
   logic [3:0]  link_ctrl_enable;
   logic [3:0]  link_ctrl_reset;
   logic [7:0]  irq_status;
@@ -144,7 +142,7 @@ module reg_block (
   logic [1:0]  mem_ctrl_lane;
   logic        mem_ctrl_select;
   logic        mem_ctrl_increment;
-  logic [9:0]  mem_addr_reg;
+  logic [MEM_ADDR_BITS-1:0] mem_addr_reg;
   logic [15:0] mem_wdata_hi;
   logic [31:0] mem_wdata_lo;
   logic [47:0] mem_read_data;
@@ -189,12 +187,12 @@ module reg_block (
       lane_ctrl <= 4'd0;
       link_ctrl_enable <= 4'd0;
       link_ctrl_reset <= 4'd0;
-      e_low <= E_LOW_RESET;
+      e_low <= 10'd435;
       e_high <= 10'd650;
       window_w <= 16'd48;
       retention_r <= 16'd400;
       holdoff <= 12'd256;
-      sync_guard <= 12'd192;
+      sync_guard <= 12'd240;
       win_idle <= 13'd1024;
       irq_mask <= 8'd0;
     end else begin
@@ -285,11 +283,11 @@ module reg_block (
   // step the memory address, an SPI write to it first
   always_ff @(posedge memory_clock or negedge rst_n) begin
     if (!rst_n) begin
-      mem_addr_reg <= 10'd0;
+      mem_addr_reg <= '0;
     end else if (write_to(ADDR_MEM_ADDR)) begin
-      mem_addr_reg <= reg_wdata[9:0];
+      mem_addr_reg <= reg_wdata[MEM_ADDR_BITS-1:0];
     end else if (mem_done && mem_ctrl_increment) begin
-      mem_addr_reg <= mem_addr_reg + 10'd1;
+      mem_addr_reg <= mem_addr_reg + 1'b1;
     end
   end
 
@@ -439,7 +437,7 @@ module reg_block (
       ADDR_IRQ_MASK: read_value = {24'd0, irq_mask};
       ADDR_STATUS: read_value = {24'd0, mem_busy, merge_empty, lane_busy, bist_running, epoch};
       ADDR_MEM_CTRL: read_value = {23'd0, mem_ctrl_increment, 3'd0, mem_ctrl_select, 2'd0, mem_ctrl_lane};
-      ADDR_MEM_ADDR: read_value = {22'd0, mem_addr_reg};
+      ADDR_MEM_ADDR: read_value = 32'(mem_addr_reg);
       ADDR_MEM_WDATA_HI: read_value = {16'd0, mem_wdata_hi};
       ADDR_MEM_WDATA_LO: read_value = mem_wdata_lo;
       ADDR_MEM_RDATA_LO: read_value = mem_read_data[31:0];
