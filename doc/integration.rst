@@ -1,43 +1,48 @@
 Melanite-CP integration notes
 =============================
 
-Melanite-CP is delivered as one chip with its pad ring, seal ring and fill,
-for an 88-lead QFN. The chip top ``melanite`` holds four copies of the
-hardened lane ``lane``. These notes give what the build hands over and what
-you must keep when you package the chip, lay out its board, test it or reuse
-the lane. The pins, the pad order, the registers and the BIST sequence are in
-*Melanite-CP interface*.
+Melanite-CP and Melanite-CP HR are each delivered as one chip with its pad
+ring, seal ring and fill, for an 88-lead QFN. The chip top ``melanite``
+holds four copies of the hardened lane ``lane``, and ``melanite_hr`` four
+copies of ``lane_hr``. Both parts come from one RTL and one set of
+constraints and layout scripts, and ``make`` builds Melanite-CP by default
+and HR with ``PART=hr``. These notes give what the build hands over and what
+you must keep when you package a chip, lay out its board, test it or reuse
+its lane. The pins, the pad order, the registers and the BIST sequence are
+in *Melanite-CP interface*.
 
 Hand-off views
 --------------
 
-``make views`` builds every view under ``build/views`` from the final stage
-outputs of both levels, and reads each one back once. It runs the stage
-targets that it depends on (``lane-abstract``, ``lane-gds`` and
-``melanite-gds``) first, so views from a clean checkout take the whole
-build. Each step records a digest of its inputs, as the stages do, and runs
-again only when one of them changes. Nothing below is committed.
+``make views`` builds every view of a part under ``build/views`` from the
+final stage outputs of both its levels, and reads each one back once. It
+runs the stage targets that it depends on (the lane's abstract and GDS and
+the chip's GDS) first, so views from a clean checkout take the whole build.
+Each step records a digest of its inputs, as the stages do, and runs again
+only when one of them changes. Nothing below is committed.
 
 =====================  ==========================================  ==============================================
-View                   Lane (``build/views/lane``)                 Chip (``build/views/melanite``)
+View                   Lane (``build/views/LANE``)                 Chip (``build/views/CHIP``)
 =====================  ==========================================  ==============================================
-GDS                    ``lane.gds``                                ``melanite.gds``, with seal ring and fill
-LEF abstract           ``lane.lef``                                \-
-Liberty, per corner    ``lane_CORNER.lib``                         \-
-Netlist                ``lane.v``                                  ``melanite.v``
-SPEF, per corner       ``lane_CORNER.spef``                        ``melanite_CORNER.spef``
-SDC, per mode          ``lane_MODE.sdc``                           ``melanite_MODE.sdc``
+GDS                    ``LANE.gds``                                ``CHIP.gds``, with seal ring and fill
+LEF abstract           ``LANE.lef``                                \-
+Liberty, per corner    ``LANE_CORNER.lib``                         \-
+Netlist                ``LANE.v``                                  ``CHIP.v``
+SPEF, per corner       ``LANE_CORNER.spef``                        ``CHIP_CORNER.spef``
+SDC, per mode          ``LANE_MODE.sdc``                           ``CHIP_MODE.sdc``
 =====================  ==========================================  ==============================================
 
-CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``, and
-MODE is ``func``, ``bist`` or ``shift``.
+LANE is ``lane`` or ``lane_hr`` and CHIP is ``melanite`` or
+``melanite_hr``, which are also the GDS top cells. CORNER is
+``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``, and MODE is
+``func``, ``bist`` or ``shift``.
 
 * The lane's abstract, Liberty, SPEF and netlist are those of its abstract
   step, which writes each corner's Liberty and SPEF in a session of its own.
   The fast view therefore carries the fast clock-to-output delay, and hold at
   the chip is timed correctly.
 * The chip's SPEF is extracted from its final database
-  (``build/melanite/eco.odb``) in the same way, one session a corner, with the
+  (``build/CHIP/eco.odb``) in the same way, one session a corner, with the
   flow's extraction rules (the platform's ``IHP_rcx_patterns.rules``). Each
   chip port's pin lies on its pad's bond pin with no routed wire, so the
   extraction reports those 68 nets open and keeps them. Any other open net or
@@ -46,8 +51,9 @@ MODE is ``func``, ``bist`` or ``shift``.
   figures.
 * Each SDC is written by the timer on the final database from the committed
   constraints of that mode (``constraints/lane`` and
-  ``constraints/melanite``), with the clock tree built and every clock
-  propagated. It needs none of the files that the constraints source. The
+  ``constraints/melanite``, which serve both parts), with the clock tree
+  built and every clock propagated. It needs none of the files that the
+  constraints source. The
   lane's port delays are taken against the mean clock arrival of this layout,
   and the reason for each exception stands in the committed constraints.
 
@@ -68,19 +74,19 @@ SDC                    OpenSTA reads each mode's SDC on the netlist with the slo
                        define its clocks, and reports the worst setup slack as a sign of the read.
 GDS                    KLayout reads each GDS. The lane's top cell must span exactly the LEF
                        SIZE. The chip's top cell must span the DEF die with the seal ring, every
-                       ``lane`` instance must span the lane's LEF outline, and the keep-out may
+                       lane instance must span the lane's LEF outline, and the keep-out may
                        hold nothing but TopMetal2 and the die's outline markers.
 =====================  ===========================================================================
 
 ``make views-readback-bad-input`` writes a copy of the lane's LEF whose SIZE
 is 1 um wider and shows that the LEF and GDS read-backs refuse it. The
-target also checks that the pad table of the interface document matches the
-final DEF (``make pad-table`` rewrites it).
+target also checks that the pad table of the interface document matches
+Melanite-CP's final DEF (``make pad-table`` rewrites it).
 
 Supplies
 --------
 
-The chip has two supplies, each with its own ground. The core supply feeds a
+Each chip has two supplies, each with its own ground. The core supply feeds a
 core ring on TopMetal1 and TopMetal2 and, through it, the TopMetal2 straps
 that cross the whole core and the lanes' TopMetal1 supply pins, as the
 specification's Power grid section describes. The I/O supply feeds the pad
@@ -95,15 +101,18 @@ IOVDD     4      ``sg13g2_IOPadIOVdd``     north 2, south 2            3.3 V, ti
 IOVSS     4      ``sg13g2_IOPadIOVss``     north 2, south 2            I/O ground
 ========  =====  ========================  ==========================  ==================================
 
-The lead of each supply pad is in the interface's pad order. Bond every
-supply pad. Each core supply pad joins the core ring through straps of its
-own, and the static IR drop is analyzed with current entering the ring at
-those 30 joints. That analysis gives 0.453% at the top and 0.024% inside a
-lane in release 1.4 at 125 MHz (run ``release-1.4-record``), against the
-specification's 2% and 1%. It leaves out the package, the bond wires and the
-pad ring. The same run puts the chip's power at 79.5 mW with the workload's
-traffic on all four links at 125 MHz, 52.1 mW of it in the pad cells and
-their I/O supply and 27.4 mW in the core.
+Both parts have the same supply pads on the same leads, which the
+interface's pad order gives. Bond every supply pad. Each core supply pad
+joins the core ring through straps of its own, and the static IR drop is
+analyzed with current entering the ring at those joints, against the
+specification's 2% at the top and 1% inside a lane. The analysis leaves out
+the package, the bond wires and the pad ring. On Melanite-CP's release 1.4
+layout it gave 0.453% at the top and 0.024% inside a lane at 125 MHz, and
+the same run put the chip's power at 79.5 mW with the workload's traffic on
+all four links, 52.1 mW of it in the pad cells and their I/O supply and
+27.4 mW in the core (run ``release-1.4-record``). HR's core power target is
+32.8 mW at the same workload, 3.3 mW above Melanite-CP's 29.5 mW for its
+wider map reads (*Melanite-CP specification*, section Power of HR).
 
 Pins and board timing
 ---------------------
@@ -111,7 +120,9 @@ Pins and board timing
 Every input pad is ``sg13g2_IOPadIn`` and every output pad
 ``sg13g2_IOPadOut30mA``. The constraints drive each input from a
 ``sg13g2_buf_4`` and load each output with 10 pF, and the board must not
-load an output with more.
+load an output with more. Both parts have the same pin timing. The
+latencies and slacks below are those of Melanite-CP's release 1.3 and 1.4
+layouts.
 
 * ``clk`` is the core clock, at any period from 8 ns (125 MHz) to 10 ns
   (100 MHz). It enters on the south side and reaches the top's flops with a
@@ -152,29 +163,33 @@ transfer no earlier than that. After reset every lane and link is disabled
 (``LANE_CTRL`` and ``LINK_CTRL`` are 0), and every register holds its reset
 value. Then program the chip in this order:
 
-#. Read ``ID``. Revision 3 (0x4D430003) is a release 1.4 part, whose
-   ``SYNC_GUARD`` resets to 240, and revision 2 (0x4D430002) a release 1.3
-   part, whose ``SYNC_GUARD`` resets to 192.
+#. Read ``ID``. Chip code 0x4D48 is HR, whose maps hold 4,096 entries and
+   whose ``MEM_ADDR`` has 12 bits, and 0x4D43 is Melanite-CP, with maps of
+   1,024 entries and a 10-bit ``MEM_ADDR``. Melanite-CP revision 4 is
+   release 2.0 and revision 3 release 1.4. Both, like HR, reset
+   ``SYNC_GUARD`` to 240. Revision 2 is release 1.1 to 1.3, whose
+   ``SYNC_GUARD`` resets to 192.
 #. On a release 1.3 part with ``clk`` above 100 MHz, write ``SYNC_GUARD``
    with 240 (at 125 MHz any value of 204 or more). At 100 MHz the reset
-   value of 192 is enough, and on a release 1.4 part the reset value covers
-   every clock from 8 to 10 ns. The write of 240 is harmless on either
-   release, so software that always writes it needs no identification.
+   value of 192 is enough, and the reset value of 240 covers every clock
+   from 8 to 10 ns. The write of 240 is harmless on every part, so software
+   that always writes it needs no identification for this step.
 #. Load the crystal maps and calibration words, and write the settings that
    your system changes from their reset values. At 125 MHz, with modules
    that run near their bound, that includes ``HOLDOFF`` at 295 or more.
+   With auto-increment set, a lane's map loads from address 0 in 1,024
+   writes on Melanite-CP and 4,096 on HR.
 #. Enable the links (``LINK_CTRL``) and the lanes (``LANE_CTRL``).
 
 The ``SYNC_GUARD`` write must come before the first rising edge of ``sync``,
 because the guard time is loaded at each edge. An event stamped just before
 an edge enters the core up to 202 cycles after it at 125 MHz (204 with links
 at 10 ns), and with release 1.3's reset value of 192 such an event would
-take the new epoch with a timestamp of the old time base. With release
-1.4's reset value of 240 the guard lasts 2.4 us at 100 MHz instead of
-1.92 us, so a few more events whose timestamps are new are dropped after
-each edge. *Melanite-CP interface* gives
-the needs of ``HOLDOFF``, ``SYNC_GUARD`` and ``WIN_IDLE`` at both ends of
-the clock range.
+take the new epoch with a timestamp of the old time base. With the reset
+value of 240 the guard lasts 2.4 us at 100 MHz instead of 1.92 us, so a few
+more events whose timestamps are new are dropped after each edge.
+*Melanite-CP interface* gives the needs of ``HOLDOFF``, ``SYNC_GUARD`` and
+``WIN_IDLE`` at both ends of the clock range.
 
 ``sync`` is synchronized to ``clk``, so each of its levels must last longer
 than one core period to be seen. Its rising edge starts a new epoch, and the
@@ -188,8 +203,10 @@ Keep-out for the temperature sensor
 
 A 300 x 300 um keep-out at the southwest core corner is held for the
 temperature sensor that the next spin adds, so the pad ring carries over
-unchanged. With the core's lower left corner at (300.0, 302.4) um, it spans
-(300.0, 302.4) to (600.0, 602.4) um in die coordinates. It holds no cells,
+unchanged. In Melanite-CP, with the core's lower left corner at
+(300.0, 302.4) um, it spans (300.0, 302.4) to (600.0, 602.4) um in die
+coordinates. In HR it stands at the same corner of its core, about 300 um
+inside the die's west and south edges. It holds no cells,
 rows or fill and no routing or grid on Metal1 to TopMetal1, and the layout
 carries a placement blockage and routing blockages on Metal1 to TopMetal1
 over it. Only the core's TopMetal2 supply straps cross it, and the sensor
@@ -202,10 +219,14 @@ markers over the keep-out.
 Lane
 ----
 
-The lane is placed four times. Lanes 0 and 1 stand in the west column in
-orientation N, and lanes 2 and 3 are mirrored about the vertical axis (FN),
-so the event pins always face their link pads and the single, control and
-clock pins face the center.
+The lane is placed four times, ``lane`` in ``melanite`` and ``lane_hr`` in
+``melanite_hr``. Both have the same ports and pin edges, and ``lane_hr``'s
+``mem_addr`` has 12 bits against 10. Lanes 0 and 1 stand in the west column
+in orientation N, and lanes 2 and 3 are mirrored about the vertical axis
+(FN), so the event pins always face their link pads and the single, control
+and clock pins face the center. ``lane`` is 883.68 x 699.30 um. ``lane_hr``
+is planned at about 925 x 985 um, around the 784 um pin edges of its map and
+singles buffer, and its outline is set from its trial placement.
 
 * The lane's supply pins are its TopMetal1 straps (``VDD``, ``VSS``). Join
   them from TopMetal2. Inside the lane, Metal5 straps cross the SRAM supply
@@ -247,14 +268,18 @@ Shift and capture run at 25 MHz (40 ns period), the period at which the
 shift mode is timed. The 125 MHz rate applies to functional operation and
 BIST only. The tester drives the scan inputs and ``scan_en`` up to 4 ns
 after the rising edge of ``clk`` and samples ``out_data[7:0]`` at the next
-rising edge. Sign-off timing of the shift mode leaves 1.717 ns of setup
-slack at the slow corner and 0.062 ns of hold slack at the fast corner in
-release 1.4 (run ``release-1.4-record``).
+rising edge. Sign-off timing of the shift mode left 1.717 ns of setup
+slack at the slow corner and 0.062 ns of hold slack at the fast corner on
+Melanite-CP's release 1.4 layout (run ``release-1.4-record``).
 
-Each chain holds 700 lane flops, 681 or 682 of the chip's own flops and the
-output flop beside its ``out_data`` pad, which the chain tail passes
-through, so a chain is one flop longer than its scan cells. The 22
-synchronizer first stages lie on no chain.
+Each chain passes half of one lane's flops, one eighth of the chip top's
+own flops and the output flop beside its ``out_data`` pad, which the chain
+tail passes through, so a chain is one flop longer than its scan cells. The
+22 synchronizer first stages lie on no chain. In Melanite-CP's release 1.3
+each chain held 700 lane flops and 681 or 682 of the top's, as the table
+gives. HR's lanes hold more flops, among them 48 more capture flops at each
+map, so its chains are longer. ``make scan-shift-check`` traces every chain
+of a part's final netlists and shifts a random pattern through them.
 
 =====  ===================  ===============  ===========  ===========
 Chain  Scan in              Scan out         Flops (1.3)  Flops (1.2)
@@ -276,12 +301,8 @@ random pattern was shifted through all eight chains, by
 (``build/melanite/eco.v``) and the lane netlist in run
 ``release-1.3-record``. The chains are balanced within 0.07%. Each lane's
 scan inputs pass an AND gate with ``test_mode`` at the top, so hold
-``test_mode`` at 1 before the first shift.
-
-Release 1.4 keeps release 1.3's chains, with the same flops in the same
-order. ``make release-1.4-scan-shift-check`` traces every chain of the
-change's final netlist and compares its length and order with release
-1.3's.
+``test_mode`` at 1 before the first shift. Release 1.4 kept release 1.3's
+chains flop for flop.
 
 Stored complements
 ~~~~~~~~~~~~~~~~~~
@@ -289,50 +310,14 @@ Stored complements
 The scan flops have a reset but no set, so a register bit that reads 1
 after reset is held in a flop that is cleared at reset and stores the bit's
 complement. Its readers see it through an inverter, while the chain passes
-the flop's own value. In release 1.4, ``SYNC_GUARD`` bits 4 and 5 store
-their complement too, since the metal change moved each bit's inverter from
-the flop's D input behind its Q output. A pattern that loads or reads these
-bits therefore holds the inverse of the register value. The table lists
-every such bit of release 1.4, counted from 1 at the chain's scan input.
-In release 1.3 the same bits hold a complement, ``SYNC_GUARD`` bits 4 and 5
-apart.
-
-.. stored complements start
-   Written by scripts/stored_complements.py from the chain order of the final netlists.
-
-=====  ======  ================  ===============================  ================
-Chain  Length  Bit from scan in  Register bit                     Why
-=====  ======  ================  ===============================  ================
-0      1,383   203               ``u_lane0.u_singles.credit[2]``  resets to 1
-2      1,382   203               ``u_lane1.u_singles.credit[2]``  resets to 1
-2      1,382   703               ``u_reg_block.holdoff[8]``       resets to 1
-2      1,382   715               ``u_reg_block.sync_guard[5]``    changed in metal
-2      1,382   716               ``u_reg_block.sync_guard[4]``    changed in metal
-2      1,382   724               ``u_reg_block.win_idle[10]``     resets to 1
-3      1,382   937               ``u_reset_ctrl.u_sync_bit.q``    resets to 1
-3      1,382   938               ``u_reset_ctrl.sync_last``       resets to 1
-4      1,382   203               ``u_lane2.u_singles.credit[2]``  resets to 1
-6      1,382   203               ``u_lane3.u_singles.credit[2]``  resets to 1
-6      1,382   980               ``u_reg_block.sync_guard[6]``    resets to 1
-6      1,382   982               ``u_reg_block.sync_guard[7]``    resets to 1
-6      1,382   986               ``u_reg_block.e_low[5]``         resets to 1
-6      1,382   987               ``u_reg_block.e_low[7]``         resets to 1
-6      1,382   989               ``u_reg_block.e_high[9]``        resets to 1
-6      1,382   994               ``u_reg_block.e_high[3]``        resets to 1
-6      1,382   995               ``u_reg_block.e_high[7]``        resets to 1
-6      1,382   997               ``u_reg_block.e_low[8]``         resets to 1
-6      1,382   998               ``u_reg_block.e_low[4]``         resets to 1
-6      1,382   999               ``u_reg_block.e_high[1]``        resets to 1
-6      1,382   1002              ``u_reg_block.e_low[0]``         resets to 1
-6      1,382   1005              ``u_reg_block.e_low[1]``         resets to 1
-6      1,382   1025              ``u_reg_block.window_w[4]``      resets to 1
-6      1,382   1026              ``u_reg_block.retention_r[7]``   resets to 1
-6      1,382   1027              ``u_reg_block.retention_r[4]``   resets to 1
-6      1,382   1040              ``u_reg_block.window_w[5]``      resets to 1
-6      1,382   1045              ``u_reg_block.retention_r[8]``   resets to 1
-=====  ======  ================  ===============================  ================
-
-.. stored complements end
+the flop's own value. A pattern that loads or reads such a bit therefore
+holds the inverse of the register value. In both parts these are the bits
+that are 1 in the reset values of ``ENERGY_WIN``, ``COINC_WIN``,
+``RETENTION``, ``HOLDOFF``, ``SYNC_GUARD`` and ``WIN_IDLE``, bit 2 of each
+lane's credit count (reset to 4), and the ``sync`` synchronizer's last
+stage and edge register, which reset to 1. With ``SYNC_GUARD`` at 240 its
+bits 7:4 are among them. Their places on the chains follow from each part's
+final netlist.
 
 Memory BIST on a tester
 -----------------------
@@ -351,7 +336,10 @@ lane is disabled after reset.
 #. Pass the part when ``BIST_STATUS`` reads 0x9 and ``BIST_FAIL`` reads 0.
    A set bit of ``BIST_FAIL`` names the failing lane and memory.
 
-The chip testbench's BIST run passed on the RTL and on the final netlist at
-8 ns in run ``release-1.4-record``, which measured 10,266 core cycles from
-the start write to ``irq``. BIST leaves the crystal map and calibration memories
-undefined, so a functional test after it must load them again.
+The sequence, its length and the meaning of ``BIST_FAIL`` are the same in
+both parts. In HR the map's bit covers all 64 bits of its macro's word. On
+Melanite-CP's release 1.4 the chip testbench's BIST run passed on the RTL
+and on the final netlist at 8 ns and measured 10,266 core cycles from the
+start write to ``irq`` (run ``release-1.4-record``). BIST leaves the crystal
+map and calibration memories undefined, so a functional test after it must
+load them again.

@@ -2,8 +2,12 @@ Melanite-CP interface
 =====================
 
 This document gives what is seen at the chip's pins, at the ports of the
-hardened lane, and in the SPI registers. The function behind them is in
-*Melanite-CP specification*.
+hardened lane, and in the SPI registers of both parts, Melanite-CP and
+Melanite-CP HR. The two parts have the same pins, pad order, SPI protocol,
+registers and BIST sequence. They differ in ``ID``, in the size of the
+crystal map and in the width of the memory address (``MEM_ADDR`` and the
+lane's ``mem_addr``). The function behind them is in *Melanite-CP
+specification*.
 
 Chip pins
 ---------
@@ -89,10 +93,12 @@ up and its north edge at the top, lead 1 is the northmost pad of the west
 side, and the numbers run counter-clockwise: down the west side, east along
 the south side, up the east side and west along the north side. Pad centres
 are in microns from the lower left corner of the die. A supply pad has no
-port, and its net is the supply that it feeds. The table is written from the
-chip's final DEF by ``scripts/pad_table.py`` (``make pad-table``), which also
-checks the counts above and the side of each signal group. ``make views``
-fails while this table differs from the layout.
+port, and its net is the supply that it feeds. The table is written from
+Melanite-CP's final DEF by ``scripts/pad_table.py`` (``make pad-table``),
+which also checks the counts above and the side of each signal group.
+``make views`` fails while this table differs from the layout. HR has the
+same leads, pad cells and order on its larger die, about 3,050 um square, so
+only the pad centres differ.
 
 .. pad table start
    Written by scripts/pad_table.py from the chip's final DEF.
@@ -234,7 +240,7 @@ The width is the number of bits that the register holds.
 =======  ================  ======  =====  ============  ===============================================
 Address  Name              Access  Width  Reset         Bits
 =======  ================  ======  =====  ============  ===============================================
-0x0000   ``ID``            RO      32     0x4D430003    [31:16] chip code 0x4D43, [7:0] revision (3)
+0x0000   ``ID``            RO      32     see below     [31:16] chip code, [7:0] revision
 0x0001   ``LANE_CTRL``     RW      4      0             [3:0] lane enable
 0x0002   ``LINK_CTRL``     RW      8      0             [3:0] link enable, [7:4] link soft reset
 0x0003   ``ENERGY_WIN``    RW      20     0x028A01B3    [9:0] ``e_low`` (435), [25:16] ``e_high`` (650)
@@ -249,7 +255,7 @@ Address  Name              Access  Width  Reset         Bits
                                                         [6] merge empty, [7] memory access busy
 0x0020   ``MEM_CTRL``      RW      4      0             [1:0] lane, [4] memory (0 map, 1 calibration),
                                                         [8] auto-increment
-0x0021   ``MEM_ADDR``      RW      10     0             [9:0] word address
+0x0021   ``MEM_ADDR``      RW      10/12  0             [9:0] address, [11:0] in HR
 0x0022   ``MEM_WDATA_HI``  RW      16     0             [15:0] bits 47:32 of the calibration word
 0x0023   ``MEM_WDATA_LO``  RW      32     0             [31:0] bits 31:0; a write starts the memory write
 0x0024   ``MEM_READ``      WO      \-     \-            a write of any value starts a memory read;
@@ -266,20 +272,24 @@ Address  Name              Access  Width  Reset         Bits
 0x0040   counters          RO/C    32     0             see below
 =======  ================  ======  =====  ============  ===============================================
 
-The reset values are those of release 1.4. The releases differ in ``ID``
-and in two reset values:
+The reset values are those of release 2.0, the same in both parts but for
+``ID``. Chip code 0x4D43 is Melanite-CP and 0x4D48 is HR. The releases
+differ in ``ID`` and in two reset values:
 
-=======  ============  ==================  ================
-Release  ``ID``        ``ENERGY_WIN``      ``SYNC_GUARD``
-=======  ============  ==================  ================
-1.0      0x4D430001    0x028A015E (350)    192
-1.1      0x4D430002    0x028A01B3 (435)    192
-1.2      0x4D430002    0x028A01B3 (435)    192
-1.3      0x4D430002    0x028A01B3 (435)    192
-1.4      0x4D430003    0x028A01B3 (435)    240
-=======  ============  ==================  ================
+=======  ==============  ============  ==================  ================
+Release  Part            ``ID``        ``ENERGY_WIN``      ``SYNC_GUARD``
+=======  ==============  ============  ==================  ================
+1.0      Melanite-CP     0x4D430001    0x028A015E (350)    192
+1.1      Melanite-CP     0x4D430002    0x028A01B3 (435)    192
+1.2      Melanite-CP     0x4D430002    0x028A01B3 (435)    192
+1.3      Melanite-CP     0x4D430002    0x028A01B3 (435)    192
+1.4      Melanite-CP     0x4D430003    0x028A01B3 (435)    240
+2.0      Melanite-CP     0x4D430004    0x028A01B3 (435)    240
+2.0      Melanite-CP HR  0x4D480001    0x028A01B3 (435)    240
+=======  ==============  ============  ==================  ================
 
-Releases 1.1 to 1.3 read the same ``ID``. Release 1.3 is the first that
+Release 2.0 of Melanite-CP behaves as release 1.4 in every register but
+``ID``. Releases 1.1 to 1.3 read the same ``ID``. Release 1.3 is the first that
 runs at 125 MHz, so software that must tell a release 1.3 part from a
 release 1.2 part reads the clock that its board supplies. With the reset
 window an event is kept when its energy lies from 435 to 650 inclusive, so
@@ -287,9 +297,14 @@ an event of energy 434 is counted as an energy reject. The revision field
 is set by tie cells in the layout, so a later metal revision can change it
 without new base layers.
 
-After a map read, ``MEM_RDATA_LO`` holds the 16-bit entry in bits 15:0 and
-``MEM_RDATA_HI`` reads 0. A calibration access uses bits 7:0 of
-``MEM_ADDR``.
+``MEM_ADDR`` has ``2 * GRID_BITS`` bits, 10 in Melanite-CP and 12 in HR,
+and reads back what was written. For the map it is the entry address {Y, X}
+(Y in bits 9:5 in Melanite-CP and in bits 11:6 in HR), and it reaches every
+entry. A calibration access uses bits 7:0. Software must write 0 in the bits
+above a memory's depth (bits 9:8 or 11:8 for the calibration memory). Such
+bits are ignored, so an access with a nonzero value there goes to the
+address modulo the memory's depth. After a map read, ``MEM_RDATA_LO`` holds
+the 16-bit entry in bits 15:0 and ``MEM_RDATA_HI`` reads 0.
 
 Settings that depend on the core clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -301,7 +316,7 @@ timestamp to the start of its frame) and by the timestamp range, and the
 counts that they need grow with the core clock. ``COINC_WIN`` and
 ``RETENTION`` count timestamp units of 125 ps and keep their meaning at
 every clock. The table gives the needs at both ends of the clock range, with
-``RETENTION`` at its reset value, and release 1.4's reset values.
+``RETENTION`` at its reset value, and the reset values of both parts.
 
 ==============  =====  =======================  ===========================  ==================================
 Register        Reset  Needed at 100 MHz        Needed at 125 MHz            What you write
@@ -319,16 +334,17 @@ Register        Reset  Needed at 100 MHz        Needed at 125 MHz            Wha
 
 An event stamped just before a ``sync`` edge enters the core up to 202
 cycles after the edge at 125 MHz, or 204 with modules that keep their links
-at 10 ns. Release 1.4's reset value of 240 covers it at every clock from 8
-to 10 ns. On a release 1.3 part, whose reset value is 192, software must
-write ``SYNC_GUARD`` with 240 after every reset and before the first rising
-edge of ``sync`` whenever ``clk`` runs above 100 MHz, because the guard time
-is loaded at each edge and such an event would otherwise take the new epoch
-with a timestamp of the old time base. At 125 MHz any value of 204 or more
-is correct. The write of 240 is harmless on a release 1.4 part and correct
-at 100 MHz on either release. A longer guard drops more of the events whose
-timestamps are new: at 100 MHz, 240 cycles last 2.4 us instead of 1.92 us.
-Read ``ID`` to tell the releases apart (revision 3 is release 1.4).
+at 10 ns. The reset value of 240, which HR and Melanite-CP from release 1.4
+on have, covers it at every clock from 8 to 10 ns. On a release 1.3 part, whose
+reset value is 192, software must write ``SYNC_GUARD`` with 240 after every
+reset and before the first rising edge of ``sync`` whenever ``clk`` runs
+above 100 MHz, because the guard time is loaded at each edge and such an
+event would otherwise take the new epoch with a timestamp of the old time
+base. At 125 MHz any value of 204 or more is correct. The write of 240 is
+harmless on every later part and correct at 100 MHz on every release. A
+longer guard drops more of the events whose timestamps are new: at 100 MHz,
+240 cycles last 2.4 us instead of 1.92 us. Read ``ID`` to tell the releases
+apart (revision 2 of Melanite-CP is release 1.1 to 1.3).
 
 The reset value of ``HOLDOFF`` covers the 213 cycles that 125 MHz needs,
 and leaves 43 cycles for short queues in the singles buffers, against 82 at
@@ -378,7 +394,8 @@ Register                Outcome
                         smaller value can clear the window at once.
 ``MEM_ADDR``            With auto-increment set, the address steps in the cycle after each
                         completed access. An SPI write in that same cycle wins, and the address
-                        wraps from 1023 to 0. A refused access leaves it unchanged.
+                        wraps from 1023 to 0 (from 4095 to 0 in HR). A refused access leaves it
+                        unchanged.
 ``MEM_WDATA_LO``,       A write to ``MEM_WDATA_LO`` or ``MEM_READ`` while BIST runs or while the
 ``MEM_READ``            previous access is busy is refused and sets ``IRQ_STATUS`` bit 2. The
                         memory is neither written nor read, and ``MEM_RDATA_LO``,
@@ -448,10 +465,14 @@ Memory access
 
 Write ``MEM_CTRL`` and ``MEM_ADDR``, then, for a calibration word,
 ``MEM_WDATA_HI``, and last ``MEM_WDATA_LO``, which writes the whole word in
-one access. A map write takes bits 15:0 of ``MEM_WDATA_LO``. A write to
-``MEM_READ`` reads the word into ``MEM_RDATA_LO`` and ``MEM_RDATA_HI``. An
-access completes within 8 core cycles, well inside one SPI transfer. With
-auto-increment set, ``MEM_ADDR`` increments after each access.
+one access. A map write takes bits 15:0 of ``MEM_WDATA_LO`` and writes one
+entry. In HR, where four entries share a word of the map macro, the write
+changes only the addressed entry and leaves the other three as they were. A
+write to ``MEM_READ`` reads the word into ``MEM_RDATA_LO`` and
+``MEM_RDATA_HI``, or for the map the addressed entry. An access completes
+within 8 core cycles, well inside one SPI transfer. With auto-increment set,
+``MEM_ADDR`` increments after each access, so a whole map loads with one
+``MEM_ADDR`` write and 1,024 map writes (4,096 in HR).
 
 BIST sequence
 -------------
@@ -484,7 +505,9 @@ In step 6, the first read after the start also returns 0x2 during a rerun,
 because an accepted start clears done and passed. Bit k of ``BIST_FAIL`` is
 set, for k = 3 x lane + memory, when that macro read a word other than the
 expected one at least once. The memory numbers are 0 for the crystal map,
-1 for the calibration memory and 2 for the singles buffer.
+1 for the calibration memory and 2 for the singles buffer. HR's map word has
+64 bits, and a wrong value in any of them sets the map's bit. The run has
+the same length in both parts.
 
 A run takes 10,260 core cycles, which ``BIST_CYCLES`` then reads: 10 x 1024
 March operations, one cycle of mode entry, 16 cycles of drain, one cycle of
@@ -543,7 +566,7 @@ Port                   Dir    Width  Function
 ``mem_req``            in     1      start of a memory access, one cycle
 ``mem_write``          in     1      the access is a write
 ``mem_sel``            in     1      0 crystal map, 1 calibration
-``mem_addr``           in     10     word address (calibration: bits 7:0)
+``mem_addr``           in     10/12  address, 12 bits in ``lane_hr`` (calibration: bits 7:0)
 ``mem_wdata``          in     48     write data (map: bits 15:0)
 ``mem_ack``            out    1      the access has completed, one cycle
 ``mem_rdata``          out    48     word of the last read, from its ``mem_ack`` on
@@ -581,7 +604,8 @@ holds it in every cycle until the ``mem_ack`` of the next read. Writes, the
 pipeline's own reads of both memories and BIST leave it unchanged, so you can
 take the word in the cycle of ``mem_ack``, as the top does, or in any later
 cycle before the next read completes. After a map read, bits 15:0 hold the
-entry and bits 47:16 are 0. The port reads 0 from reset until the first read
+addressed entry and bits 47:16 are 0. In ``lane_hr`` the entry is selected
+from the map word by bits 1:0 of the read's own ``mem_addr``. The port reads 0 from reset until the first read
 completes. In test mode (``test_mode`` high) the register is clocked in every
 cycle and the hold does not apply.
 
@@ -603,6 +627,11 @@ SPI access and pipeline read, one memory    The pipeline reads. The SPI access w
                                             memory, and then completes.
 SPI calibration write and an event that     The event reads the whole old word or the whole new
 reads the same word                         word, according to the cycle of the memory write.
+HR: SPI map write and an event that reads   The write changes only its own entry. The event reads
+the same map word                           its entry's old or new value, according to the cycle
+                                            of the memory write.
+HR: SPI map read and an event's map read    Each returns the entry that its own address selects.
+in consecutive cycles
 Buffer write and buffer read, one cycle     The write is done. The read waits for the next cycle.
 SPI clear and hardware increment            The counter reads 1 afterwards.
 SPI clear and hardware set of a status bit  The bit stays set.

@@ -9,24 +9,57 @@ in time order, a coincidence window pairs singles from opposing heads, and the
 pairs leave on a 16-bit output link to the acquisition FPGA. SPI loads the
 memories and settings, runs the memory BIST and reads status.
 
+Melanite-CP HR is a derivative for detector modules whose flood histograms
+need a finer grid to separate their crystals, as with smaller crystals or a
+thinner light guide. It decodes position on a 64 x 64 flood grid instead of
+32 x 32, so its crystal map holds 4,096 entries instead of 1,024. Everything
+else is Melanite-CP's: the event, single and pair formats, the calibration
+memory, the merge, the window, the output link, SPI, BIST, scan, the 88 pads
+with their order and edges, the modes, the clocks and every timing bound.
+This document describes Melanite-CP and gives HR's differences where they
+arise.
+
 The ports and registers, with every outcome that a user can observe, are
 given in *Melanite-CP interface*. This document gives the function, the
 formats, the clocking and the test structures.
 
-Levels and clocks
------------------
+Parts and levels
+----------------
 
-=========  ============  ==============================================================
-Level      Module        Contents
-=========  ============  ==============================================================
-lane       ``lane``      event pipeline of one module with its three SRAMs, instances
-                         ``u_lane0`` to ``u_lane3``, hardened once and placed four times
-melanite   ``melanite``  pad ring, link receivers, merge, coincidence window, output
-                         link, SPI, registers, BIST controller, resets, test logic
-=========  ============  ==============================================================
+Both parts are built from one RTL. The top-level parameter ``GRID_BITS``
+gives the bits of each flood coordinate, and every width that follows from
+the grid is derived from it. A second chip-top parameter, ``REVISION``, sets
+the revision field of ``ID``. Synthesis sets it to 3 only for the
+equivalence proof of Melanite-CP against release 1.4.
+
+==============  =============  =============  ===============  ==========  ===========
+Part            ``GRID_BITS``  Lane           Chip top         ``ID``      Map entries
+==============  =============  =============  ===============  ==========  ===========
+Melanite-CP     5              ``lane``       ``melanite``     0x4D430004  1,024
+Melanite-CP HR  6              ``lane_hr``    ``melanite_hr``  0x4D480001  4,096
+==============  =============  =============  ===============  ==========  ===========
+
+The module names are also the top cells of each part's GDS, so the blocks
+of both parts can stand in one library. Each pair of top modules shares one
+body: ``rtl/lane/lane.sv`` and ``rtl/lane/lane_hr.sv`` (and
+``rtl/top/melanite.sv`` and ``rtl/top/melanite_hr.sv``) hold only the module
+header with its parameter defaults and include the shared body. The chip
+body instantiates its lanes through a macro that names the lane module, so
+every instance has the same name in both parts.
+
+=====================  =========================================================
+Level                  Contents
+=====================  =========================================================
+``lane``, ``lane_hr``  event pipeline of one module with its three SRAMs,
+                       instances ``u_lane0`` to ``u_lane3`` of the chip top,
+                       hardened once and placed four times
+``melanite``,          pad ring, link receivers, merge, coincidence window,
+``melanite_hr``        output link, SPI, registers, BIST controller, resets,
+                       test logic
+=====================  =========================================================
 
 Modules 0 and 1 form head A, and modules 2 and 3 form head B. Link k feeds
-lane k. Both levels are signed off in the modes ``func``, ``bist`` and
+lane k. Every level is signed off in the modes ``func``, ``bist`` and
 ``shift``.
 
 ================================  ==================  =========  =========================================
@@ -40,10 +73,10 @@ Clock (SDC name)                  Source              Period     Modes
 ``out_clk``                       port ``out_clk``    forwarded  func, bist; generated from ``clk``
 ================================  ==================  =========  =========================================
 
-The constraints and sign-off time release 1.3 at 8 ns (125 MHz). The chip
-runs ``clk`` and each link clock at any period from 8 ns to 10 ns, and the
-link clocks need not run at the core's rate. Release 1.2 was signed off at
-10 ns.
+The constraints and sign-off time both parts at 8 ns (125 MHz), the speed
+grade that Melanite-CP took in release 1.3. The chip runs ``clk`` and each
+link clock at any period from 8 ns to 10 ns, and the link clocks need not
+run at the core's rate. Release 1.2 and earlier were signed off at 10 ns.
 
 In test mode (``test_mode`` = 1) clock multiplexers put ``clk`` on the link and
 SPI domains, reset synchronizers are bypassed and every clock gate is enabled
@@ -54,7 +87,8 @@ Testbench clocks
 
 The chip testbench clocks ``clk`` at the period of ``+period_ns`` and the
 four link clocks at the period of ``+link_period_ns``. Sign-off adds
-``+period_ns`` from the first clock of ``design.json`` (8 ns) to every run, and
+``+period_ns`` from the first clock of the part's design description (8 ns)
+to every run, and
 ``+link_period_ns`` defaults to the core period, so the links run at the
 core's rate unless you set them apart.
 
@@ -81,7 +115,7 @@ compares timestamps only with each other, so the outcome in cycles is the
 same.
 
 ``make bench-clocks`` builds the testbench once on the RTL and runs every
-run of ``design.json`` at each clock set of ``BENCH_CLOCKS_SETS`` (core/link
+run of the design description at each clock set of ``BENCH_CLOCKS_SETS`` (core/link
 in ns, ``10/10 8/8 8/10`` by default), four at a time.
 ``make bench-clocks-final`` does the same on the chip netlist in
 ``BENCH_CLOCKS_TOP_NETLIST`` (``build/melanite/eco.v`` by default), with the
@@ -93,10 +127,10 @@ Set        Part                                    What the runs show
 =========  ======================================  ==============================================================
 10/10      the chip at 100 MHz, as release 1.2     the checks and figures of sign-off in cycles, as release
                                                    1.2 gave them
-8/8        release 1.3 with 125 MHz modules        every check and figure of sign-off; the BIST fail bits are
+8/8        the chip with 125 MHz modules           every check and figure of sign-off; the BIST fail bits are
                                                    read about 11,750 cycles after the start transfer, against
                                                    12,000, because SPI stays at 10 MHz
-8/10       release 1.3 with 50 MS/s modules        links bound arrivals to 0.32 singles a core cycle, forwarded
+8/10       the chip with 50 MS/s modules           links bound arrivals to 0.32 singles a core cycle, forwarded
                                                    with no drop; the output link cannot saturate
 =========  ======================================  ==============================================================
 
@@ -115,11 +149,12 @@ can show instead:
 
 At every set, ``sync`` works out the guard after a ``sync`` edge that the
 clocks need (the modules' bound and ten link cycles in core cycles, and 4
-cycles of crossing), writes ``SYNC_GUARD`` with 240 where the reset value of
-192 falls short, and prints both on a ``note:`` line. It then sends events
+cycles of crossing), writes ``SYNC_GUARD`` with 240 where its reset value
+falls short, and prints both on a ``note:`` line. It then sends events
 stamped one count before an edge whose frames start at the modules' bound,
 and checks that each is dropped as old epoch. ``+sync_guard_reset`` keeps the
-reset value, so that the case can be seen to fail at 8 ns.
+reset value whatever the clocks need, which fails the case on a part whose
+reset value is short (release 1.3 at 8 ns).
 
 Time base
 ---------
@@ -163,22 +198,40 @@ Position and depth
 ~~~~~~~~~~~~~~~~~~
 
 The lane forms the front sum F = A + B + C + D (14 bits) and the total energy
-T = F + E (15 bits). Three restoring dividers then give
+T = F + E (15 bits). Three restoring dividers then give the position X and Y
+on the flood grid and the depth ratio Q.
 
-* X = min(31, floor(32 (B + C) / F)),
-* Y = min(31, floor(32 (C + D) / F)),
-* the depth ratio Q = min(63, floor(64 F / T)).
+==========  ===============================  ===============================
+Quotient    Melanite-CP (5 bits)             HR (6 bits)
+==========  ===============================  ===============================
+X           min(31, floor(32 (B + C) / F))   min(63, floor(64 (B + C) / F))
+Y           min(31, floor(32 (C + D) / F))   min(63, floor(64 (C + D) / F))
+Q           min(63, floor(64 F / T))         min(63, floor(64 F / T))
+==========  ===============================  ===============================
 
-A zero divisor gives the largest quotient (X = Y = 31, Q = 63). Each divider
-produces two quotient bits a cycle.
+A zero divisor gives the largest quotient (X = Y = 31 in Melanite-CP,
+X = Y = 63 in HR, and Q = 63). Each divider produces two quotient bits a
+cycle, so all three finish in cycles 2 to 4 in both parts, HR's six-bit X
+and Y like Q.
 
 Crystal map
 ~~~~~~~~~~~
 
-The crystal map is 1024 x 16, addressed by {Y, X} (Y in bits 9:5). An entry
-holds the crystal index in bits 7:0 and a valid flag in bit 15. Bits 14:8 are
-stored and ignored. An event whose entry has the valid flag clear lies between
-crystals. It is dropped and counted as a map reject.
+The crystal map holds one 16-bit entry for each point of the flood grid,
+addressed by {Y, X}. It is 1024 x 16 in Melanite-CP (Y in bits 9:5) and
+4096 x 16 in HR (Y in bits 11:6). An entry holds the crystal index in bits
+7:0 and a valid flag in bit 15. Bits 14:8 are stored and ignored. An event
+whose entry has the valid flag clear lies between crystals. It is dropped and
+counted as a map reject.
+
+Melanite-CP holds the map in one ``RM_IHPSG13_1P_1024x16_c2_bm_bist``, one
+entry a word. The kit's 4096 x 16 macro (``RM_IHPSG13_1P_4096x16_c3_bm_bist``)
+reads in 8.9 ns at the slow corner, which is beyond the 8 ns period, and BIST
+must run at speed with no multicycle exception. HR therefore holds its map in
+one ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` (784.48 x 336.46 um), with four
+entries a word. The word address is {Y, X[5:2]}, and X[1:0] selects one of
+the word's four 16-bit fields. Each lane keeps three SRAMs, so HR has twelve,
+like Melanite-CP.
 
 Calibration word
 ~~~~~~~~~~~~~~~~
@@ -257,9 +310,30 @@ Cycle      Work
 13         single pushed on ``sg_valid`` if the lane holds a credit
 =========  ==============================================================
 
+In HR, cycles 5 to 7 handle the wider map word:
+
+=========  ==============================================================
+Cycle      Work in ``lane_hr``
+=========  ==============================================================
+5          word address {Y, X[5:2]} presented to the map SRAM, X[1:0]
+           carried with the event
+6          map read, all 64 bits captured in flops at the map pins, X[1:0]
+           carried with the event
+7          entry X[1:0] selected from the captured word, crystal index
+           presented to the calibration SRAM
+=========  ==============================================================
+
+X[1:0] travels with its event through the cycle 5 and cycle 6 registers,
+because the lane can take an event in every cycle. A single select register
+beside the map address would give an event the select of the event behind
+it. The entry select is a 4:1 multiplexer of 16 bits behind the capture
+flops, in the same cycle as the calibration address, so both parts keep the
+same cycle count.
+
 The bound is 17 cycles from presentation on ``ev_*`` to the push on
-``sg_valid`` with an empty buffer and a credit available. The lane testbench
-reports the worst case as ``FIGURE event_latency_cycles N``.
+``sg_valid`` with an empty buffer and a credit available. Both parts take 13.
+The lane testbench reports the worst case as
+``FIGURE event_latency_cycles N``.
 
 Singles buffer
 ~~~~~~~~~~~~~~
@@ -293,9 +367,26 @@ port. The pipeline always wins. The pipeline reads the map in cycle 5 of each
 accepted event and the calibration memory in cycle 7 of each event whose map
 entry is valid. An access waits for the next cycle in which its memory is not
 read by the pipeline, which at the link rate (one event in ten cycles) is at
-most one cycle. ``mem_ack`` then comes four cycles after ``mem_req``. A calibration word is assembled in a staging register at the
-top and written in one access, so an event reads either the old or the new
-word, never a mix. A read captures the whole word at once.
+most one cycle. ``mem_ack`` then comes four cycles after ``mem_req``. A
+calibration word is assembled in a staging register at the top and written
+in one access, so an event reads either the old or the new word, never a
+mix. A read captures the whole word at once.
+
+The access address has ``2 * GRID_BITS`` bits, 10 in Melanite-CP and 12 in
+HR. The map uses all of them. The calibration memory uses bits 7:0. Bits
+above a memory's depth are ignored, so the access goes to the address modulo
+the memory's depth (256 words for the calibration memory).
+
+In HR a map access works on one entry of a 64-bit word:
+
+* A write drives the 16-bit entry on all four fields of ``A_DIN`` and
+  enables only the entry's own 16 bits of ``A_BM``, so the other three
+  entries of the word keep their contents with no read first. Access
+  address bits 11:2 give the word and bits 1:0 the entry.
+* A read captures the whole word at the map pins and returns the entry that
+  its own access address selects. The select is carried with the access, so
+  a read granted in the cycle after an event's map read, or an event after
+  the read, never takes the other's select.
 
 Merge
 -----
@@ -498,19 +589,19 @@ Epochs and sync
 
 ``sync`` is synchronized to ``clk``. Its rising edge toggles the epoch bit,
 clears the window and the pair FIFO, and starts the guard time of
-``SYNC_GUARD`` core cycles. The output link completes a frame in progress and then takes only pairs
-formed after the edge. While it has no pair to send, ``out_frame`` and
-``out_data`` are 0.
+``SYNC_GUARD`` core cycles. The output link completes a frame in progress
+and then takes only pairs formed after the edge. While it has no pair to
+send, ``out_frame`` and ``out_data`` are 0.
+
 An event that enters the core during the guard time gets the old epoch tag,
 and every other event gets the current epoch. The merge then drops every
 single with the old tag. The guard time covers the events whose timestamps
-come from before the edge: such an event enters the core at most 164 cycles
-after it at 100 MHz (150 + 10 + 4), and the reset value of ``SYNC_GUARD`` is
-192. At 125 MHz it enters up to 202 cycles after the edge, or 204 with
-modules that keep 10 ns links, which the reset value does not cover, so
-software must write 240 after every reset (see Counts derived from time).
-Events whose timestamps are new but that enter during the guard time are
-dropped too.
+come from before the edge. Such an event enters the core at most 164 cycles
+after it at 100 MHz (150 + 10 + 4), and at most 202 cycles after it at
+125 MHz, or 204 with modules that keep 10 ns links (see Counts derived from
+time). The reset value of ``SYNC_GUARD``, 240, covers every clock from 8 to
+10 ns in both parts. Events whose timestamps are new but that enter during
+the guard time are dropped too.
 
 Resets
 ------
@@ -568,6 +659,19 @@ four full-rate links (0.4 singles a cycle) and the reset value of R
 (400 counts, 5 cycles), about two singles are live, so the depth is not a
 limit at the rated load.
 
+HR adds to each lane 48 capture flops (64 at the map pins against 16), the
+entry select and the wider BIST compare of the map, and leaves the top as it
+is but for the wider memory address. Its budgets, at ``WINDOW_DEPTH`` 12,
+are:
+
+==========================================  =============
+Unit                                        Cells, budget
+==========================================  =============
+``lane_hr`` (each of four)                  about 5,200
+``melanite_hr`` top, after synthesis        about 18,700
+chip (top and four lanes)                   about 39,500
+==========================================  =============
+
 Floorplan
 ---------
 
@@ -613,6 +717,49 @@ up, the crystal map stands at the top left and the calibration memory at the
 top right, both with their pins facing down. The logic fills the band between
 the pin edges. Event pins are on the west edge and every other pin, the
 clock included, on the east edge.
+
+Floorplan of HR
+~~~~~~~~~~~~~~~
+
+HR keeps Melanite-CP's arrangement: lanes 0 and 1 in the west column and
+lanes 2 and 3, mirrored, in the east column, the merge, window and output
+link in the center column under the north pads, the south band below, and
+the keep-out at the southwest core corner with only TopMetal2 crossing it.
+The pad ring keeps every pad's edge and order, each side still holding 22,
+and spreads them over the longer edges at a pitch of about 116 um. The
+figures below are the estimates from which the trial placement starts.
+
+================================  =====================  ===================================================
+Item                              Estimate               Derivation
+================================  =====================  ===================================================
+SRAMs of ``lane_hr``              485,000 um2            map 264,000, calibration 71,000, singles buffer
+                                                         150,000
+standard cells of ``lane_hr``     about 145,000 um2      Melanite-CP's lane with the cells that HR adds
+rows of ``lane_hr``               about 875,000 um2      SRAMs and cells at the lane's 72%
+outline of ``lane_hr``            about 910,000 um2,     the rows times Melanite-CP's ratio of outline to
+                                  about 925 x 985 um     rows (617,958 to 594,072 um2, 1.04)
+core of ``melanite_hr``           about 5.95 mm2,        top cells of about 575,000 um2 and four lanes of
+                                  about 2,450 um square  630,000 um2 (SRAMs and cells) at 52%
+die of ``melanite_hr``            about 3,050 um square  the core and about 300 um on each side for the
+                                  (9.3 mm2)              pads, the core ring and the seal ring
+keep-out                          300 x 300 um           at the southwest core corner, as in Melanite-CP
+================================  =====================  ===================================================
+
+The west column then holds the south band (350 um), two lanes of about
+985 um and the 30 um gap between them, 2,350 um in all, inside the core of
+about 2,450 um.
+
+The map and the singles buffer of HR are both 784 um wide, so ``lane_hr`` is
+built around two long pin edges. The map stands at the top with its pins
+facing down and the singles buffer along the bottom with its pins facing up.
+The calibration memory stands beside the front end with its pins facing the
+map's capture flops, so that the entry select and the calibration address
+run over a short distance. The 64 capture flops are spread along the map's
+pin edge, so the distance from that edge to the calibration memory's pins
+sets the slack of cycle 7 (about 2.5 ns at 8 ns by estimate). The
+lane's pins are on the same edges as in ``lane``. The lane floorplan may
+change with the trial placement, but it must follow the pipeline's order and
+keep each read captured at the pins.
 
 Spare cells
 ~~~~~~~~~~~
@@ -669,9 +816,9 @@ In release 1.3 the lane carries 13 clusters, with 18 logic cells beyond
 the top 87 clusters, with 19 logic cells beyond 150 um and at most 170 um
 (hold buffers and a link receiver flop), in run ``release-1.3-record``.
 
-The revision field of ``ID`` reads a tie-high or a tie-low cell for each
-bit, and both cells of a bit stand side by side and are kept, so a metal
-change can set the field.
+The revision field of ``ID``, which the ``REVISION`` parameter sets, reads
+a tie-high or a tie-low cell for each bit, and both cells of a bit stand side
+by side and are kept, so a metal change can set the field.
 
 Power grid
 ----------
@@ -694,6 +841,10 @@ to carry core current. Straps are split into pieces of at most 29 um, under
 the top metals' 30 um slot rule. TopMetal2 lines wider than 5 um keep 5 um
 from each other wherever they run side by side for over 50 um. The 3%
 static IR drop is shared as 1% inside a lane and 2% at the top.
+
+HR's grid is Melanite-CP's, stretched over its larger lane and core, with
+the same layers, widths and pitches, the same joints from each supply pad and
+the same shares of the IR drop.
 
 Clock trees
 -----------
@@ -751,6 +902,13 @@ cycle after it falls. An SPI memory access during BIST is refused with an
 error bit. The buffer and FIFO pointers are reset when BIST ends. BIST leaves
 the map and calibration contents undefined, so software reloads them.
 
+In HR the map's BIST data and bit mask are 64 bits wide. The lane drives the
+one-bit background on all 64 data bits and all ones on the mask, from flops
+near the map's pins, and compares all 64 read bits with the expected value,
+so a fail anywhere in the word sets the map's fail flag. HR's map still has
+1024 words, so the run has the same length in both parts: 10,260 cycles from
+the accepted start to done, under the limit of 12,000.
+
 Scan
 ----
 
@@ -777,66 +935,72 @@ serpentine from south to north.
 Releases
 --------
 
-Release 1.1 differs from release 1.0 in three points, made in metal on
-release 1.0's layout with spare cells:
+Melanite-CP's releases 1.0 to 1.4 build from their own commits. Release 2.0
+changed the RTL that release 1.3's chip database was built from, so the
+main branch no longer rebuilds it or release 1.4's metal change on it.
 
-* ``ID`` reads 0x4D430002, its revision field stepped from 1 to 2.
-* ``ENERGY_WIN`` resets to ``e_low`` 435 and ``e_high`` 650 (0x028A01B3),
-  a higher lower bound that rejects more scattered events out of reset.
-  Six bits of ``e_low`` change, three from 0 to 1 and three from 1 to 0.
-* No synchronizer first stage lies on a scan chain.
+=======  ===========  ==========  ===========  =================================================
+Release  Part         ``ID``      Builds from  What it was
+=======  ===========  ==========  ===========  =================================================
+1.0      Melanite-CP  0x4D430001  b493b8a      the first layout, at 100 MHz
+1.1      Melanite-CP  0x4D430002  5e55945      a metal change on release 1.0's layout with
+                                               spare cells (see below)
+1.2      Melanite-CP  0x4D430002  c34f565      a new layout on all layers with release 1.1's
+                                               function, for power
+1.3      Melanite-CP  0x4D430002  fce9a0d      the 125 MHz speed grade, a new layout on all
+                                               layers
+1.4      Melanite-CP  0x4D430003  704cffd      a metal change on release 1.3's layout that
+                                               resets ``SYNC_GUARD`` to 240
+2.0      Melanite-CP  0x4D430004  main         release 1.4's function rebuilt from the RTL that
+                                               it shares with HR, new masks on every layer
+2.0      HR           0x4D480001  main         the first release of Melanite-CP HR
+=======  ===========  ==========  ===========  =================================================
 
-Release 1.2 keeps release 1.1's function, registers, reset values and ``ID``,
-and is a new layout on all layers with the same pins, outline and pad ring.
-It recovers power: registers that were clocked at the full rate while they
-held their value are behind clock gates, the top's clock tree is rebuilt
-with fewer buffers, and hold is repaired with the constraints' on-chip
-variation in place of a wider margin.
+Release 1.1 stepped the revision from 1 to 2, reset ``ENERGY_WIN`` to
+``e_low`` 435 and ``e_high`` 650 (0x028A01B3), a higher lower bound that
+rejects more scattered events out of reset, and took the synchronizer first
+stages off the scan chains. Release 1.2 put registers that held their value
+behind clock gates, rebuilt the top's clock tree with fewer buffers and
+repaired hold with the constraints' on-chip variation in place of a wider
+margin. Release 1.3 runs ``clk`` and the link clocks at 8 ns, and a pair
+takes one more cycle through the merge and one more to an idle output link
+(see Speed grade 125 MHz). Its software must write ``SYNC_GUARD`` after
+every reset when ``clk`` runs above 100 MHz. Release 1.4 made that write
+unnecessary, so that software written for release 1.2 runs on it at
+125 MHz.
 
-Release 1.3 is the 125 MHz speed grade. It keeps release 1.2's function,
-registers, reset values, ``ID``, pins, pad ring and outline, and is a new
-layout on all layers in which a pair takes one more cycle through the merge
-and one more to an idle output link (see Speed grade 125 MHz). Software must
-write ``SYNC_GUARD`` after every reset when ``clk`` runs above 100 MHz.
-
-Release 1.4 makes the speed grade safe for software written for release
-1.2, which does not write ``SYNC_GUARD``. It changes two reset values and
-nothing else, in metal alone on release 1.3's layout (see Release 1.4):
-
-* ``SYNC_GUARD`` resets to 240, which covers the guard time after ``sync``
-  at every clock from 8 to 10 ns. The write of 240 stays correct and
-  harmless.
-* ``ID`` reads 0x4D430003, its revision field stepped from 2 to 3, so that
-  software can tell a release 1.4 part from a release 1.3 part.
-
-The RTL still holds release 1.0's revision and energy window behind the
-define ``MELANITE_RELEASE_1_0``. No build of release 1.2, 1.3 or 1.4 sets
-it. The RTL of the repository is release 1.3's, and release 1.4's RTL is
-that RTL with the patch ``eco/release-1.4-rtl.patch`` applied to a copy.
+Release 2.0 of Melanite-CP behaves as release 1.4 at every pin and in every
+register but ``ID``, whose revision field reads 4 because every mask is new.
+Its equivalence proof against release 1.4's RTL synthesizes it with
+``REVISION`` set to 3. The release 1.0 function that the RTL held behind a
+define is removed.
 
 Speed grade 125 MHz
 -------------------
 
-Release 1.3 is the 125 MHz speed grade. It runs ``clk`` and the four link
-clocks at 8 ns in ``func`` and ``bist``, while SPI stays at up to 10 MHz and
-scan shift at 25 MHz, and it works at any period from 8 to 10 ns. It keeps
-release 1.2's function, registers, reset values, ``ID``, pins, pad ring and
-outline, and its cycle figures: one pair per 6 cycles, BIST within 12,000
-cycles and an event turned into a single within 17 cycles. At 125 MHz the
-output link carries 20.8 M pairs/s, and four full links bring 50 M
-singles/s. The one new step for software is the write of ``SYNC_GUARD``
-after reset (see Counts derived from time).
+Release 1.3 made Melanite-CP the 125 MHz speed grade, and release 2.0 builds
+both parts at that grade. It runs ``clk`` and the four link clocks at 8 ns
+in ``func`` and ``bist``, while SPI stays at up to 10 MHz and scan shift at
+25 MHz, and it works at any period from 8 to 10 ns. Release 1.3 kept release
+1.2's function, registers, reset values, ``ID``, pins, pad ring and outline,
+and its cycle figures: one pair per 6 cycles, BIST within 12,000 cycles and
+an event turned into a single within 17 cycles. At 125 MHz the output link carries 20.8 M pairs/s,
+and four full links bring 50 M singles/s. The guard after ``sync`` needs
+more core cycles at 125 MHz, which release 1.4's reset value of
+``SYNC_GUARD`` covers (see Counts derived from time).
 
 Release 1.3 was built to a plan drawn up from release 1.2's layouts timed
 at 8 ns, and the subsections below give the plan's figures beside the built
-ones where the two differ. Figures of release 1.3 come from run
-``release-1.3-record``, the working build of the final layouts, and the
-timing of those layouts by cause from run ``release-1.3-timing``. Figures of release 1.2 come from run
+ones where the two differ. They are the derivation of the sizes and margins
+that release 2.0 keeps, and HR's differences are given where they arise.
+Figures of release 1.3 come from run ``release-1.3-record``, the working
+build of the final layouts, and the timing of those layouts by cause from
+run ``release-1.3-timing``. Figures of release 1.2 come from run
 ``release-1.2-signoff``, the clean-checkout build of commit c34f565, unless
 a table names another run. Slacks are sign-off's, timed with the flow
-platform's cell Liberty. Setup is timed at the slow corner (1.08 V, 125 C)
-with 5% OCV and 300 ps of uncertainty, and hold at the slow and fast corners
-with 50 ps.
+platform's cell Liberty unless the text names the PDK's. Setup is timed at
+the slow corner (1.08 V, 125 C) with 5% OCV and 300 ps of uncertainty, and
+hold at the slow and fast corners with 50 ps.
 
 Starting point at 8 ns
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1160,6 +1324,20 @@ so each lead may still grow by a further 2.6 ns (singles buffer) to 3.3 ns
 layout of a sign-off folder at both corners for the slews, loads, arrivals
 and slacks.
 
+HR's 1024 x 64 map reads in 7.27 ns at the slow corner against 7.12 ns for
+the 1024 x 16 at the same slew and load. With Melanite-CP's clock advance
+its read would keep about 0.16 ns less slack than Melanite-CP's lane has
+under the PDK's cell Liberty (+0.43 ns, run ``release-1.4-liberty``), so
+about +0.27 ns. That is below the 0.35 ns that the advance aims at, so
+``lane_hr`` sizes its own advance from the 1024 x 64's Liberty tables at its
+placed clock slew and ``A_DOUT`` load, by the method above and with the same
+script. Its 64 capture flops stand in the rows below the map's ``A_DOUT``
+pins with no buffer ahead of them, as Melanite-CP's 16 do.
+
+If cycle 7, the entry select and the calibration address, does not close at
+8 ns, the select gets cycle 7 alone and the calibration address moves to
+cycle 8. The latency then becomes 14 cycles, within the bound of 17.
+
 Lane boundary budgets
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -1336,8 +1514,8 @@ Figure                                      100 MHz        125 MHz        At 125
 ==========================================  =============  =============  ============================================
 module bound, timestamp to frame, 1.5 us    150 cycles     188 cycles     a condition on the modules, unchanged
 hold-off needed (table below)               174 cycles     213 cycles     ``HOLDOFF`` reset value of 256 covers it
-guard after ``sync`` needed (bound,         164 cycles     202 cycles     ``SYNC_GUARD`` reset value of 192 is short,
-frame and crossing)                                        (204 with      so software must write 240
+guard after ``sync`` needed (bound,         164 cycles     202 cycles     ``SYNC_GUARD`` reset value of 240 covers it
+frame and crossing)                                        (204 with      (release 1.3's 192 is short)
                                                            10 ns links)
 ``WIN_IDLE`` smallest value, more than      294 cycles     296 cycles     reset value of 1,024 covers it
 hold-off, R rounded up and 32 cycles
@@ -1393,23 +1571,20 @@ margin is thus 54 cycles at the needed 213 and 55 at the reset value.
 An event whose timestamp comes from before a ``sync`` edge enters the core at
 most 202 cycles after it (188 + 10 + 4), or 204 with modules that keep 10 ns
 links (187.5 cycles and ten link cycles of 12.5 core cycles, rounded up, and
-4). The reset value of ``SYNC_GUARD`` (192) no longer covers it. Such an
-event then gets the new epoch tag and is not dropped, and because its
-timestamp counts from the old time base, its place in the time order and any
-pair that it forms are wrong. Writing ``SYNC_GUARD`` is therefore a required
-step of release 1.3's programming sequence at 125 MHz: after every reset and before
-the first ``sync`` edge, software must write 240, the 1.92 us that the reset
-value gives at 100 MHz. Any value of 204 or more is correct, and a longer
-guard drops more events whose timestamps are new. Release 1.2's software does
-not write the register, so it needs this step before it runs release 1.3 at
-125 MHz. *Melanite-CP interface* gives the step in its register description,
-section Settings that depend on the core clock. Counting the guard in time
-in hardware, so that the reset value meant 1.92 us at either clock, would
-change the register's function from core cycles to time and the frozen RTL,
-and is not done. The chip testbench's ``sync`` run writes the guard that the
-specification requires for its core period and sends events at the modules'
-bound across a ``sync`` edge at every clock set, and with the reset value
-left in place it fails at 8 ns (run ``bench-sync-bound``). The upper limit of ``WIN_IDLE`` keeps the 5.5 us that
+4). A guard shorter than that gives such an event the new epoch tag, and
+because its timestamp counts from the old time base, its place in the time
+order and any pair that it forms are wrong. The reset value of 240 covers it
+at every clock from 8 to 10 ns and leaves 36 cycles to spare at 125 MHz. At
+100 MHz it lasts 2.4 us, so a few more events whose timestamps are new are
+dropped after each edge than with release 1.3's 1.92 us. Release 1.3's
+reset value of 192 covers only 100 MHz, so on release 1.3 parts software
+must write 240 after every reset and before the first ``sync`` edge
+(*Melanite-CP interface*, section Settings that depend on the core clock).
+The register keeps counting core cycles, because counting the guard in time
+would change its function. The chip testbench's ``sync`` run sends events
+at the modules' bound across a ``sync`` edge at every clock set, and with
+release 1.3's reset value left in place it fails at 8 ns (run
+``bench-sync-bound``). The upper limit of ``WIN_IDLE`` keeps the 5.5 us that
 6,000 cycles leave below half the timestamp range at 100 MHz.
 
 The testbench's span from the BIST start transfer to the last edge of the fail
@@ -1523,85 +1698,34 @@ set by the 10 pF board loads (``out_clk`` alone takes about 19.8 mW at
 top, where the plan expected about 0.44%, and 0.024% in a lane, within the
 2% and 1% shares.
 
-Release 1.4
------------
+Power of HR
+~~~~~~~~~~~
 
-Release 1.4 resets ``SYNC_GUARD`` to 240 and reads ``ID`` as 0x4D430003. It
-is made in metal alone on release 1.3's final chip database, so that wafers
-held before metal can take it, and its lane is release 1.3's. The RTL
-change is the patch ``eco/release-1.4-rtl.patch`` and the testbench change
-``eco/release-1.4-tb.patch``, which ``make release-1.4-sources`` applies to
-a copy of ``rtl/`` and ``tb/``. The synthesis of the patched RTL is the
-reference to which the change's final netlist is proved equal.
-
-Stored complements
-~~~~~~~~~~~~~~~~~~
-
-The scan flops have a reset but no set. Synthesis maps a register bit that
-resets to 1 onto a flop that is cleared at reset and stores the bit's
-complement, and a bit with a write enable as an AOI gate that an inverter
-turns into the flop's D input. ``SYNC_GUARD`` bits 4 and 5 step from 0 to 1
-at reset, so each now stores its complement: D moves onto the AOI gate's
-output, and the bit's own inverter moves behind Q, where it drives the bit's
-three readers (the write enable's hold input, the register read multiplexer
-and the reset controller's guard load). The scan chain keeps the flop's own
-output, so the chains keep their order and length and pass through no new
-cell, and the two scan bits hold the complement of the register value
-(*Melanite-CP integration notes*, section Stored complements). The method
-uses no spare cell, where release 1.1's change of the energy window took a
-spare inverter ahead of D and one behind Q for each bit.
-
-The revision field's bit 0 steps from 0 to 1. Its one reader, a gate of
-the read multiplexer, moves from the bit's tie-low cell to its tie-high
-cell.
-
-=====================  ======================  =======================  =======
-Change                 Cell that serves it     Distance                 Readers
-=====================  ======================  =======================  =======
-``SYNC_GUARD`` bit 4   inverter ``_21716_``    6.7 um from its flop     3
-``SYNC_GUARD`` bit 5   inverter ``_21718_``    5.2 um from its flop     3
-``ID`` revision bit 0  ``g_bit[0].u_one``      7.6 um from its reader   1
-=====================  ======================  =======================  =======
-
-Distances are between cell centers, as ``make release-1.4-layout`` prints
-them. No spare cell is used, so all 87 clusters of the top and 13 of each
-lane stay free for a later change (``make release-1.4-spares``).
-
-Routing and masks
-~~~~~~~~~~~~~~~~~
-
-Eight nets change their pins. The change drops their wires, routes them
-anew on Metal1 to Metal3 in a session that holds every other wire as
-special wiring, and splices their wiring into release 1.3's DEF. The
-router's check of the spliced layout counts no violation, and no other
-net's wire moves. Their old wires lay on Metal1 to Metal3 as well, so Via3
-and the layers above are those of release 1.3, which sign-off's frozen
-check confirms. In the GDS, Metal1, Via1, Metal2, Via2 and Metal3 differ
-from release 1.3's, with the metal fill of Metal2 and Metal3 beside the new
-wires, and every other layer, the front-end layers among them, is equal
-(``make release-1.4-masks``, run ``release-1.4-record``).
-
-Timing
-~~~~~~
-
-Sign-off reads the PDK's cell Liberty from release 1.4 on. Under it the
-change leaves every slack of release 1.3's layout as it was: setup +0.126 ns
-at the output pins, +0.169 ns internal and +0.253 ns at the link inputs at
-slow in func and bist, +1.717 ns in shift, and hold +0.062 ns at fast and
-+0.134 ns at slow (runs ``release-1.4-record`` and ``release-1.4-liberty``).
-The bit 4 and 5 paths lose an inverter ahead of D and gain one behind Q,
-on paths with ample slack.
+A read of HR's 1024 x 64 map costs about 92 pJ (91.8 pJ) against 26.5 pJ for
+the 1024 x 16, from the kit's typical Liberty. At the 8 ns workload each lane
+reads its map once for each event, 12.5 million times a second, so the four
+maps add 4 x 12.5 M/s x 65.3 pJ, about 3.3 mW. HR's core power target is
+therefore Melanite-CP's 29.5 mW plus 3.3 mW, 32.8 mW at the same workload.
+Release 1.4's core drew 27.4 mW (run ``release-1.4-record``), which puts HR
+near 30.7 mW before the cells that it adds.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 7ca09d3, which gates the lanes' scan inputs with
-test mode and completes the speed grade's RTL: the merge's select stage, the
-output link's registered CRC, the CRC written as parities, the window's
-multiple flag beside the pick and the scan input gates. Their reason is run
-``speed-grade-8ns``, which timed release 1.2's layouts at 8 ns and showed
-the merge, the pair FIFO, the window's multiple flag and the scan paths
-across the levels failing. The freeze before it stood at commit bea959d, the
-clock gates of release 1.2, whose reason was the power breakdown of release
-1.1. From commit 7ca09d3 on, an RTL change needs a reason from a report, a
-review or a failing test.
+Release 1.3's RTL was frozen at commit 7ca09d3, which gates the lanes' scan
+inputs with test mode and completes the speed grade's RTL: the merge's
+select stage, the output link's registered CRC, the CRC written as
+parities, the window's multiple flag beside the pick and the scan input
+gates. Their reason is run ``speed-grade-8ns``, which timed release 1.2's
+layouts at 8 ns and showed the merge, the pair FIFO, the window's multiple
+flag and the scan paths across the levels failing. The freeze before it
+stood at commit bea959d, the clock gates of release 1.2, whose reason was
+the power breakdown of release 1.1. From commit 7ca09d3 on, an RTL change
+needs a reason from a report, a review or a failing test.
+
+Release 2.0 changes the RTL for HR, for the reasons that HR's plan and its
+review give (*Melanite-CP design review*). It adds the ``GRID_BITS`` and
+``REVISION`` parameters, HR's dividers, map word, entry select and map BIST,
+and the wider memory address. It also folds release 1.4's reset value of
+``SYNC_GUARD`` into the RTL and removes the release 1.0 define. Melanite-CP's
+function stays release 1.4's but for ``ID``.
