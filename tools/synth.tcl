@@ -21,6 +21,15 @@ set_reset_inputs $::env(SYNTH_RESET)
 foreach define [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : {}}] {
   read_rtl -define $define
 }
+foreach folder [expr {[info exists ::env(SYNTH_INCLUDES)] ? $::env(SYNTH_INCLUDES) : {}}] {
+  read_rtl -include $folder
+}
+foreach parameter [expr {[info exists ::env(SYNTH_PARAMETERS)] ? $::env(SYNTH_PARAMETERS) : {}}] {
+  read_rtl -parameter $parameter
+}
+foreach box [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACKBOXES) : {}}] {
+  read_rtl -blackbox $box
+}
 read_rtl -top $top {*}$::env(SYNTH_RTL)
 foreach sdc $::env(SYNTH_SDC) { read_sdc -read_dir $::env(SYNTH_SDC_DIR) $sdc }
 

@@ -1,7 +1,8 @@
 # Tool commands of the make flow
 
-# Synthesis: $(call synthesize,TOP,RESET,RTL,SDC,NETLIST,STAGES,LOG,DEFINES)
-synthesize = SYNTH_TOP='$(1)' SYNTH_DEFINES='$(8)' SYNTH_RESET='$(2)' SYNTH_RTL='$(3)' SYNTH_SDC='$(4)' SYNTH_OUT='$(5)' SYNTH_STAGES='$(6)' \
+# Synthesis, with top parameters such as REVISION=3 and modules left as black
+# boxes: $(call synthesize,TOP,RESET,RTL,SDC,NETLIST,STAGES,LOG,DEFINES,INCLUDE_FOLDERS,PARAMETERS,BLACKBOXES)
+synthesize = SYNTH_TOP='$(1)' SYNTH_DEFINES='$(8)' SYNTH_INCLUDES='$(9)' SYNTH_PARAMETERS='$(10)' SYNTH_BLACKBOXES='$(11)' SYNTH_RESET='$(2)' SYNTH_RTL='$(3)' SYNTH_SDC='$(4)' SYNTH_OUT='$(5)' SYNTH_STAGES='$(6)' \
 	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_LEFS='$(SYNTH_LEFS)' SYNTH_DONT_USE='$(DONT_USE)' \
 	SYNTH_THREADS=$(THREADS) SYNTH_SDC_DIR='$(SDC_HELPER_DIR)' \
 	gatesyn tools/synth.tcl > $(7) 2>&1
@@ -9,9 +10,15 @@ synthesize = SYNTH_TOP='$(1)' SYNTH_DEFINES='$(8)' SYNTH_RESET='$(2)' SYNTH_RTL=
 # Cell counts of a synthesized netlist: $(call count_cells,REPORT,SUMMARY)
 count_cells = awk -f tools/cell_counts.awk $(1) > $(2)
 
+# Cells, registers and timing estimate of a synthesis log, on stdout:
+# $(call synthesis_summary,LOG)
+synthesis_summary = grep -h '^Note: \[FLOW-040\]' $(1) | sed 's/^Note: /  /'
+
 # Reference of the RTL for the equivalence check, without the outputs that
-# the netlist doesn't compare: $(call equivalence_reference,TOP,RTL,REFERENCE,LOG,REMOVED,DEFINES)
-equivalence_reference = gatesyn ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --remove-port ,$(5)) $(addprefix -D ,$(6)) \
+# the netlist doesn't compare. REFERENCE.boxes gets the ports of the black boxes.
+# $(call equivalence_reference,TOP,RTL,REFERENCE,LOG,REMOVED,DEFINES,INCLUDE_FOLDERS,BLACKBOXES)
+equivalence_reference = gatesyn ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --remove-port ,$(5)) $(addprefix -D ,$(6)) $(addprefix -I ,$(7)) \
+	$(addprefix --blackbox ,$(8)) \
 	--findings $(3).findings -o $(3) $(2) > $(4) 2>&1
 
 # Copy of a netlist without the outputs that the check doesn't compare:
@@ -24,8 +31,20 @@ equivalence_job = sed -e 's|@TOP@|$(1)|g' -e 's|@REFERENCE@|$(2)|g' -e 's|@NETLI
 	-e 's|@STAGES@|$(4)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(SYNTH_LIBS))|g' \
 	-e 's|@CONSTANTS@|$(or $(6),{})|g' -e 's|@THREADS@|$(THREADS)|g' tools/equiv_job.yaml.in > $(5)
 
+# Equivalence job of two netlists, the golden first, with the black boxes'
+# ports from a reference's .boxes file and control_rule off where there are
+# several clocks: $(call equivalence_netlists_job,TOP,GOLDEN,CANDIDATE,BOXES,CLOCKS,JOB)
+equivalence_netlists_job = sed -e 's|@TOP@|$(1)|g' -e "s|@GOLDEN@|$(call quoted_list,$(2) $(4))|g" \
+	-e "s|@CANDIDATE@|$(call quoted_list,$(3) $(4))|g" -e "s|@CLOCKS@|$(call quoted_list,$(5))|g" \
+	-e 's|@CONTROL_RULE@|$(if $(word 2,$(5)),off,on)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(SYNTH_LIBS))|g' \
+	-e 's|@THREADS@|$(THREADS)|g' tools/equiv_netlists_job.yaml.in > $(6)
+quoted_list = [$(subst $(space),$(comma) ,$(foreach word,$(1),'$(word)'))]
+
 # Equivalence check, run in its own real folder: $(call equivalence,FOLDER,JOB,LOG)
 equivalence = ( cd $(1) && eqcheck --config $(2) > $(3) 2>&1 )
+
+# Verdict line of an equivalence log, on stdout: $(call equivalence_verdict,LOG)
+equivalence_verdict = grep -h 'Verdict' $(1) | sed 's/^.*Verdict/  Verdict/'
 
 # Layout step: $(call layout,SCRIPT,LOG)
 layout = laypnr -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
