@@ -10,12 +10,14 @@ SUPPLY_MASTERS = {"VDD": "sg13g2_IOPadVdd", "VSS": "sg13g2_IOPadVss",
                   "IOVDD": "sg13g2_IOPadIOVdd", "IOVSS": "sg13g2_IOPadIOVss"}
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Plain settings of the flow's setup files, a later file over an earlier one"""
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -68,6 +70,7 @@ def section(text, name):
 def read_def(path):
     text = open(path).read()
     design = {}
+    design["name"] = re.search(r"^DESIGN (\S+)", text, re.M).group(1)
     design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) for v in re.search(r"DIEAREA\s*\(\s*(-?\d+) (-?\d+)\s*\)\s*\(\s*(-?\d+) (-?\d+)", text).groups()]
     design["die"] = die
@@ -807,9 +810,11 @@ def check_top(check, args, settings, design, macros):
     # Utilization: the top's cells, and each lane's cells and SRAMs, over the core
     top_cells = [n for n, e in design["components"].items() if is_core_cell(macros, e["master"])]
     top_area = area_um2(design, macros, top_cells)
-    lanes = sorted(n for n, e in design["components"].items() if e["master"] == "lane")
-    if args.lane_def:
-        lane = read_def(args.lane_def)
+    # The lanes are the instances of the lane DEF's design, lane or lane_hr
+    lane = read_def(args.lane_def) if args.lane_def else None
+    lane_master = lane["name"] if lane else "lane"
+    lanes = sorted(n for n, e in design["components"].items() if e["master"] == lane_master)
+    if lane:
         lane_cells = [n for n, e in lane["components"].items() if is_core_cell(macros, e["master"])]
         lane_area = area_um2(lane, macros, lane_cells) + area_um2(lane, macros, sram_names(lane))
         source = args.lane_def
@@ -863,22 +868,29 @@ def check_lane(check, args, settings, design, macros):
                  "%.1f%% (target %.0f%% +- %.0f) with %d cells and %d SRAMs" %
                  (utilization, target, args.util_tolerance, len(cells), len(srams)))
 
-    # SRAM pins, on the bottom edge of the drawn macro, face the logic: more room
-    # on the pin side than on the far side
+    # SRAM pins, on the bottom edge of the drawn macro, face the logic: at
+    # least 20 um of rows between the pin edge and the next SRAM or the core
+    # edge, room for the capture flops beyond the halo
     wrong = []
+    rooms = []
+    boxes = {name: box_of(design, macros, name) for name in srams}
     for name in srams:
-        x0, y0, x1, y1 = box_of(design, macros, name)
+        x0, y0, x1, y1 = boxes[name]
         orient = design["components"][name]["orient"]
-        room = {"below": y0 - core[1], "above": core[3] - y1}
         pin_side = {"N": "below", "FN": "below", "S": "above", "FS": "above"}.get(orient)
         if pin_side is None:
             wrong.append("%s %s" % (name, orient))
             continue
-        far_side = "above" if pin_side == "below" else "below"
-        if room[pin_side] <= room[far_side] or room[pin_side] < 20 * dbu:
-            wrong.append("%s pins %s with %.0f um there" % (name, pin_side, room[pin_side] / dbu))
+        across = [box for other, box in boxes.items() if other != name and box[0] < x1 and x0 < box[2]]
+        if pin_side == "below":
+            room = y0 - max([core[1]] + [box[3] for box in across if box[3] <= y0])
+        else:
+            room = min([core[3]] + [box[1] for box in across if box[1] >= y1]) - y1
+        rooms.append("%s %s %.0f um" % (name.split(".")[-2], pin_side, room / dbu))
+        if room < 20 * dbu:
+            wrong.append("%s pins %s with %.0f um there" % (name, pin_side, room / dbu))
     check.result("macro_orientation", len(srams) == 3 and not wrong,
-                 "%d SRAMs%s" % (len(srams), "" if not wrong else ": " + "; ".join(wrong)))
+                 "%d SRAMs, pins %s%s" % (len(srams), ", ".join(rooms), "" if not wrong else ": " + "; ".join(wrong)))
 
     # Pin sides: events from the west, singles to the east
     text = open(args.def_file).read()
@@ -914,7 +926,8 @@ def main():
     parser.add_argument("--level", choices=("top", "lane"), required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--settings", help="the level's flow setup with its floorplan settings")
+    parser.add_argument("--settings", nargs="+", required=True,
+                        help="the level's flow setup and its part's settings, with the floorplan settings")
     parser.add_argument("--pad-order", help="the interface document with the pad order (top)")
     parser.add_argument("--lane-def", help="placed lane, whose cells and SRAMs count into the top's utilization")
     parser.add_argument("--lane-area", type=float, help="cell and SRAM area of one lane, when no lane DEF is given")

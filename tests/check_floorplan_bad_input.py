@@ -17,10 +17,20 @@ def run_check(arguments):
     return result.returncode, result.stdout + result.stderr
 
 
-def keepout_origin():
-    settings = (ROOT / "flow/melanite/setup.tcl").read_text()
-    core_x = float(re.search(r"set\s+core_x\s+(\S+)", settings).group(1))
-    core_y = float(re.search(r"set\s+core_y\s+(\S+)", settings).group(1))
+def settings_files(arguments):
+    """The files that follow --settings in the check's arguments"""
+    files = []
+    for word in arguments[arguments.index("--settings") + 1:]:
+        if word.startswith("--"):
+            break
+        files.append(word)
+    return files
+
+
+def keepout_origin(arguments):
+    settings = "\n".join((ROOT / path).read_text() for path in settings_files(arguments))
+    core_x = float(re.findall(r"set\s+core_x\s+(\S+)", settings)[-1])
+    core_y = float(re.findall(r"set\s+core_y\s+(\S+)", settings)[-1])
     return core_x, core_y
 
 
@@ -134,7 +144,7 @@ def main():
     # move one flop of the top into the keep-out
     top_def = Path(top_arguments[top_arguments.index("--def") + 1])
     text = (ROOT / top_def).read_text()
-    core_x, core_y = keepout_origin()
+    core_x, core_y = keepout_origin(top_arguments)
     dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     target = "( %d %d )" % (round((core_x + 100) * dbu), round((core_y + 100) * dbu))
     moved, count = re.subn(r"(- \S+ sg13g2_sdf\S+ \+ PLACED )\( -?\d+ -?\d+ \)", r"\g<1>" + target, text, count=1)

@@ -18,32 +18,11 @@ set map [macro_of_master $map_master]
 set calibration [macro_of_master $calibration_master]
 set buffer [macro_of_master $buffer_master]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-foreach name {map calibration buffer} {
-    set master [[set $name] getMaster]
-    set ${name}_width [expr {[$master getWidth] / double($dbu)}]
-    set ${name}_height [expr {[$master getHeight] / double($dbu)}]
-}
 
-# Size the outline from the macros. The map and the calibration memory stand
-# side by side at the top with a 30 um channel between them, and the singles
-# buffer lies along the bottom, all 10 um inside the die, so the width is
-# 10 + 236.8 + 30 + 596.48 + 10 = 883.3 um. A band of 150 um between the
-# buffer's pin edge and the map's pin edge holds the front end, so the height
-# is 10 + 191.34 + 150 + 336.46 + 10 = 698.3 um. The rows then offer about
-# 271,000 um2 to about 121,000 um2 of cells after the scan swap (45%), which
-# leaves room for repair, the clock tree and hold buffers.
-set edge 10.0
-set channel 30.0
-set band 150.0
-set site_width 0.48
-set row_height 3.78
-set width [expr {$edge + $map_width + $channel + $calibration_width + $edge}]
-set width [expr {ceil($width / $site_width) * $site_width}]
-set height [expr {$edge + $buffer_height + $band + $map_height + $edge}]
-set height [expr {ceil($height / $row_height) * $row_height}]
+# Make the die and rows of the part's outline, with room at the edges for the pins
+set width $die_width
+set height $die_height
 puts "floorplan: die [format %.2f $width] x [format %.2f $height] um"
-
-# Make the die and rows, with room at the edges for the pins
 set core_space 5.0
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $width $height] \
@@ -57,39 +36,31 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1
 make_tracks TopMetal2
 
-# Place the singles buffer along the bottom, mirrored so that its pins face up
-place_macro -macro_name [$buffer getName] -location [list $edge $edge] -orientation MX
-
-# Place the map at the top left and the calibration memory at the top right,
-# with their pins facing down into the logic
-set top_y [expr {$height - $edge}]
-place_macro -macro_name [$map getName] -location [list $edge [expr {$top_y - $map_height}]] -orientation R0
-place_macro -macro_name [$calibration getName] \
-    -location [list [expr {$width - $edge - $calibration_width}] [expr {$top_y - $calibration_height}]] -orientation R0
-foreach inst [list $map $calibration $buffer] { $inst setPlacementStatus FIRM }
+# Place the macros where the part's settings put them
+foreach name {buffer map calibration} {
+    lassign [set ${name}_place] x y orientation
+    place_macro -macro_name [[set $name] getName] -location [list $x $y] -orientation $orientation
+    [set $name] setPlacementStatus FIRM
+}
 
 # Cut the rows around the macros. The kit has no tap or endcap cells.
 set halo $macro_halo
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# Block the deep channel between the map and the calibration memory, which
-# would strand cells far from every pin edge.
-set channel_left [expr {$edge + $map_width}]
-set channel_right [expr {$width - $edge - $calibration_width}]
-set channel_bottom [expr {$top_y - $calibration_height - $halo}]
-odb::dbBlockage_create [ord::get_db_block] \
-    [expr {round($channel_left * $dbu)}] [expr {round($channel_bottom * $dbu)}] \
-    [expr {round($channel_right * $dbu)}] [expr {round($height * $dbu)}]
+# Block the part's deep channels
+foreach box $placement_blockages {
+    lassign $box x0 y0 x1 y1
+    odb::dbBlockage_create [ord::get_db_block] \
+        [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}
 
-# Place the event pins on the west edge, in the band between the buffer and the map
-set band_bottom [expr {$edge + $buffer_height + $halo}]
-set band_top [expr {$top_y - $map_height - $halo}]
-set_io_pin_constraint -pin_names [port_names {ev_*}] -region left:$band_bottom-$band_top
+# Place the event pins on the west edge
+lassign $west_pin_span west_low west_high
+set_io_pin_constraint -pin_names [port_names {ev_*}] -region left:$west_low-$west_high
 
 # Place the other pins on the east edge, in the order of the data flow: the
 # single output beside the buffer's read side, then status, settings, clock,
 # test and BIST, and the memory access nearest the two memories that it reaches.
-set east_top [expr {$top_y - $calibration_height - $halo}]
 set east_groups {
     {sg_*}
     {st_* cfg_*}
@@ -99,7 +70,7 @@ set east_groups {
     {mem_*}
 }
 set east_shares {0.30 0.15 0.05 0.05 0.15 0.30}
-set east_low [expr {$edge + $halo}]
+lassign $east_pin_span east_low east_top
 set east_span [expr {$east_top - $east_low}]
 foreach patterns $east_groups share $east_shares {
     set east_high [expr {$east_low + $share * $east_span}]

@@ -12,7 +12,7 @@ place_capture_flops $map {A_DOUT*} $macro_halo
 
 # Spread the cells
 set density 0.60
-global_placement -density $density
+global_placement -density $density {*}$placement_options
 
 # Add spare clusters among the logic, and one more at the pins of each SRAM
 source flow/lib/spares.tcl

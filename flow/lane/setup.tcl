@@ -3,26 +3,16 @@
 source flow/lib/flow.tcl
 source flow/lib/scan.tcl
 
-set design lane
-
-# Macros
-set map_master RM_IHPSG13_1P_1024x16_c2_bm_bist
-set calibration_master RM_IHPSG13_1P_256x48_c2_bm_bist
-set buffer_master RM_IHPSG13_1P_512x64_c2_bm_bist
-
-# The three SRAMs set the outline and take 300,626 um2 of the 610,000 um2
-# core, so with the cells the lane is about 72% full. The chip's 52% counts
-# the whole top core, lanes included.
-set target_utilization 72.0
+# Part of the make flow: the lane's top, whose file holds its macros,
+# outline, macro places, pin spans and the map's clock advance
+set design [expr {[info exists ::env(FLOW_TOP)] ? $::env(FLOW_TOP) : "lane"}]
+source flow/lane/$design.tcl
 
 # Halo of the rows around the macros
 set macro_halo 6.0
 
 # The map's capture flops lie within this distance of their A_DOUT pins
 set capture_reach 25.0
-
-# Advance of the crystal map's clock pins against its capture flops, in ns
-set map_clock_advance 0.263
 
 # Signal layers, with TopMetal1 left to the grid
 set signal_layers Metal2-Metal5
