@@ -24,29 +24,54 @@ REG_HOLDOFF = 0x0006
 REG_SYNC_GUARD = 0x0007
 REG_WIN_IDLE = 0x0008
 
+# Parts built from the one RTL, by the bits of each flood grid coordinate
+PARTS = {"cp": 5, "hr": 6}
+CHIP_ID = {5: 0x4D430004, 6: 0x4D480001}
+
+
+def grid_bits_of(part):
+    """GRID_BITS of a part given by name ("cp", "hr") or by its grid bits (5, 6)."""
+    text = str(part).lower()
+    if text in PARTS:
+        return PARTS[text]
+    if text.isdigit() and int(text) in PARTS.values():
+        return int(text)
+    raise ValueError("unknown part %r (cp, hr, 5 or 6)" % (part,))
+
+
+def map_entries(grid_bits=5):
+    return 1 << (2 * grid_bits)
+
+
 RESET_VALUES = {
-    REG_ID: 0x4D430002,
+    REG_ID: CHIP_ID[5],
     REG_LANE_CTRL: 0,
     REG_LINK_CTRL: 0,
     REG_ENERGY_WIN: 0x028A01B3,
     REG_COINC_WIN: 48,
     REG_RETENTION: 400,
     REG_HOLDOFF: 256,
-    REG_SYNC_GUARD: 192,
+    REG_SYNC_GUARD: 240,
     REG_WIN_IDLE: 1024,
 }
 
-# Reset values of earlier releases where they differ from the above
-RELEASE = "1.1"
+# Reset values of Melanite-CP's earlier releases where they differ from the above
 RELEASE_CHANGES = {
-    "1.0": {REG_ID: 0x4D430001, REG_ENERGY_WIN: 0x028A015E},
-    "1.1": {},
+    "1.0": {REG_ID: 0x4D430001, REG_ENERGY_WIN: 0x028A015E, REG_SYNC_GUARD: 192},
+    "1.1": {REG_ID: 0x4D430002, REG_SYNC_GUARD: 192},
+    "1.2": {REG_ID: 0x4D430002, REG_SYNC_GUARD: 192},
+    "1.3": {REG_ID: 0x4D430002, REG_SYNC_GUARD: 192},
+    "1.4": {REG_ID: 0x4D430003},
 }
 
 
-def reset_values(release=None):
+def reset_values(release=None, grid_bits=5):
     values = dict(RESET_VALUES)
-    values.update(RELEASE_CHANGES[release or RELEASE])
+    values[REG_ID] = CHIP_ID[grid_bits]
+    if release is not None:
+        if grid_bits != 5:
+            raise ValueError("release %s is a release of Melanite-CP alone" % release)
+        values.update(RELEASE_CHANGES[release])
     return values
 
 
@@ -157,11 +182,15 @@ def unpack_cal(word):
 
 MEMORY_MAP = 0
 MEMORY_CAL = 1
-MEMORY_WORDS = {MEMORY_MAP: 1024, MEMORY_CAL: 256}
+CAL_WORDS = 256
 
 
-def pack_load(memory, address, data):
-    assert memory in MEMORY_WORDS and 0 <= address < MEMORY_WORDS[memory]
+def memory_words(memory, grid_bits=5):
+    return map_entries(grid_bits) if memory == MEMORY_MAP else CAL_WORDS
+
+
+def pack_load(memory, address, data, grid_bits=5):
+    assert memory in (MEMORY_MAP, MEMORY_CAL) and 0 <= address < memory_words(memory, grid_bits)
     assert 0 <= data < (1 << 48)
     return (memory << 60) | (address << 48) | data
 
@@ -196,15 +225,16 @@ def divide(numerator, divisor, largest):
     return min(largest, numerator // divisor)
 
 
-def lane_event(word, module, map_words, cal_words, e_low, e_high):
+def lane_event(word, module, map_words, cal_words, e_low, e_high, grid_bits=5):
     """Return every intermediate value of one event and its outcome."""
     ev = unpack_event(word)
+    side = 1 << grid_bits
     front = ev["a"] + ev["b"] + ev["c"] + ev["d"]
     total = front + ev["e"]
-    x = divide(32 * (ev["b"] + ev["c"]), front, 31)
-    y = divide(32 * (ev["c"] + ev["d"]), front, 31)
+    x = divide(side * (ev["b"] + ev["c"]), front, side - 1)
+    y = divide(side * (ev["c"] + ev["d"]), front, side - 1)
     q = divide(64 * front, total, 63)
-    address = (y << 5) | x
+    address = (y << grid_bits) | x
     entry = unpack_map(map_words[address])
     cal = unpack_cal(cal_words[entry["crystal"]])
     energy = min(1023, (total * cal["gain"]) >> 16)
@@ -225,13 +255,13 @@ def lane_event(word, module, map_words, cal_words, e_low, e_high):
     return result
 
 
-def run_lane(events, module, map_words, cal_words, e_low, e_high, accepting=True):
+def run_lane(events, module, map_words, cal_words, e_low, e_high, accepting=True, grid_bits=5):
     """events: list of (start_cycle, word) in link order. Returns singles and counters."""
     singles = []
     counts = [0] * len(LANE_COUNTER_NAMES)
     if accepting:
         for index, (start, word) in enumerate(events):
-            r = lane_event(word, module, map_words, cal_words, e_low, e_high)
+            r = lane_event(word, module, map_words, cal_words, e_low, e_high, grid_bits)
             counts[0] += 1
             if r["outcome"] == "map_reject":
                 counts[1] += 1
@@ -245,23 +275,25 @@ def run_lane(events, module, map_words, cal_words, e_low, e_high, accepting=True
     return singles, counts
 
 
-def memory_reads(events, map_words, cal_words):
+def memory_reads(events, map_words, cal_words, grid_bits=5):
     """(memory, address) of every word the lane reads for these events.
 
-    A map reject still reads the calibration word its map entry names.
+    A map reject still reads the calibration word its map entry names. A map
+    address is that of the entry, {Y, X}.
     """
     reads = set()
     for _, word in events:
-        r = lane_event(word, 0, map_words, cal_words, 0, 1023)
+        r = lane_event(word, 0, map_words, cal_words, 0, 1023, grid_bits)
         reads.add((MEMORY_MAP, r["map_address"]))
         reads.add((MEMORY_CAL, r["crystal"]))
     return reads
 
 
-def load_list(events, map_words, cal_words):
+def load_list(events, map_words, cal_words, grid_bits=5):
     """Sparse load words for these events, sorted by memory, then address."""
     contents = {MEMORY_MAP: map_words, MEMORY_CAL: cal_words}
-    return [pack_load(m, a, contents[m][a]) for m, a in sorted(memory_reads(events, map_words, cal_words))]
+    return [pack_load(m, a, contents[m][a], grid_bits)
+            for m, a in sorted(memory_reads(events, map_words, cal_words, grid_bits))]
 
 
 # Time order
@@ -430,8 +462,8 @@ class Window:
 
 # Whole chip
 
-def registers_from_writes(writes, release=None):
-    regs = reset_values(release)
+def registers_from_writes(writes, release=None, grid_bits=5):
+    regs = reset_values(release, grid_bits)
     for address, data in writes:
         if address != REG_ID:
             regs[address] = data
@@ -452,20 +484,20 @@ def settings(regs):
     }
 
 
-def run_chip(writes, maps, cals, events, order="heads", depth=WINDOW_DEPTH, release=None):
+def run_chip(writes, maps, cals, events, order="heads", depth=WINDOW_DEPTH, release=None, grid_bits=5):
     """writes: [(address, data)]; maps, cals, events: one list per lane.
 
     Returns singles per lane, pairs (88-bit words in forward order) and a dict of
     counter address to value. Registers that the writes leave alone keep the
-    reset values of the release (default RELEASE).
+    part's present reset values, or those of an earlier release of Melanite-CP.
     """
-    s = settings(registers_from_writes(writes, release))
+    s = settings(registers_from_writes(writes, release, grid_bits))
     lane_singles = []
     counts = {}
     for lane in range(LANES):
         accepting = bool((s["lane_enable"] >> lane) & 1) and bool((s["link_enable"] >> lane) & 1)
         singles, lane_counts = run_lane(events[lane], lane, maps[lane], cals[lane],
-                                        s["e_low"], s["e_high"], accepting)
+                                        s["e_low"], s["e_high"], accepting, grid_bits)
         lane_singles.append(singles)
         for index, value in enumerate(lane_counts):
             counts[lane_counter_address(lane, index)] = value
@@ -521,7 +553,20 @@ def write_hex(path, digits, entries, comments=None, title=None):
         handle.write("\n".join(lines) + "\n")
 
 
-def load_case(directory):
+def case_grid_bits(directory):
+    """GRID_BITS of a case, from the size of its first map file."""
+    for lane in range(LANES):
+        name = os.path.join(directory, "map_%d.hex" % lane)
+        if os.path.exists(name):
+            entries = len(read_hex(name))
+            for grid_bits in PARTS.values():
+                if entries == map_entries(grid_bits):
+                    return grid_bits
+            raise ValueError("%s: %d map entries fit no part" % (name, entries))
+    raise ValueError("%s: no map file" % directory)
+
+
+def load_case(directory, grid_bits=5):
     def path(name):
         return os.path.join(directory, name)
 
@@ -532,14 +577,18 @@ def load_case(directory):
             maps.append(read_hex(path("map_%d.hex" % lane)))
             cals.append(read_hex(path("cal_%d.hex" % lane)))
             events.append([(w >> 80, w & ((1 << 80) - 1)) for w in read_hex(path("events_%d.hex" % lane))])
+            if len(maps[-1]) != map_entries(grid_bits) or len(cals[-1]) != CAL_WORDS:
+                raise ValueError("%s: lane %d has %d map and %d calibration words, the part %d and %d"
+                                 % (directory, lane, len(maps[-1]), len(cals[-1]), map_entries(grid_bits),
+                                    CAL_WORDS))
         else:
-            maps.append([0] * 1024)
-            cals.append([0] * 256)
+            maps.append([0] * map_entries(grid_bits))
+            cals.append([0] * CAL_WORDS)
             events.append([])
     return writes, maps, cals, events
 
 
-def check_load_lists(directory, writes, maps, cals, events, result):
+def check_load_lists(directory, writes, maps, cals, events, result, grid_bits=5):
     """Check load_k.hex against the events, then rerun with only the listed words.
 
     Every word left out of the load lists is corrupted for the rerun, so a read
@@ -570,7 +619,7 @@ def check_load_lists(directory, writes, maps, cals, events, result):
                 print("FAIL load_%d.hex: memory %d word 0x%03X differs from the full contents"
                       % (lane, memory, address))
                 failures += 1
-        reads = memory_reads(events[lane], maps[lane], cals[lane])
+        reads = memory_reads(events[lane], maps[lane], cals[lane], grid_bits)
         missing = sorted(reads - set(keys))
         extra = sorted(set(keys) - reads)
         for memory, address in missing:
@@ -584,7 +633,8 @@ def check_load_lists(directory, writes, maps, cals, events, result):
                             for a, w in enumerate(cals[lane])])
         print("     load_%d.hex: %d map words, %d calibration words"
               % (lane, sum(1 for m, _ in keys if m == MEMORY_MAP), sum(1 for m, _ in keys if m == MEMORY_CAL)))
-    sparse = run_chip(writes, loaded_maps, loaded_cals, events, result["order"], release=result["release"])
+    sparse = run_chip(writes, loaded_maps, loaded_cals, events, result["order"], release=result["release"],
+                      grid_bits=grid_bits)
     for key in ("singles", "pairs", "counts"):
         if sparse[key] != result[key]:
             print("FAIL %s differ when only the listed words are loaded" % key)
@@ -592,12 +642,22 @@ def check_load_lists(directory, writes, maps, cals, events, result):
     return failures
 
 
-def check_case(directory, order, release=None):
-    writes, maps, cals, events = load_case(directory)
-    result = run_chip(writes, maps, cals, events, order, release=release)
+def check_case(directory, order, release=None, grid_bits=None):
+    """Recompute a case; grid_bits None takes the part from the size of its maps."""
+    try:
+        found = case_grid_bits(directory)
+        if grid_bits is not None and grid_bits != found:
+            raise ValueError("%s: maps of %d entries, but GRID_BITS %d asks for %d"
+                             % (directory, map_entries(found), grid_bits, map_entries(grid_bits)))
+        writes, maps, cals, events = load_case(directory, found)
+    except (OSError, ValueError) as error:
+        print("FAIL %s" % error)
+        return False
+    grid_bits = found
+    result = run_chip(writes, maps, cals, events, order, release=release, grid_bits=grid_bits)
     result["order"] = order
     result["release"] = release
-    failures = check_load_lists(directory, writes, maps, cals, events, result)
+    failures = check_load_lists(directory, writes, maps, cals, events, result, grid_bits)
     for lane in range(LANES):
         name = os.path.join(directory, "singles_%d.hex" % lane)
         if os.path.exists(name):
@@ -617,9 +677,9 @@ def check_case(directory, order, release=None):
                 print("FAIL counter %s: file %d, model %s" % (counter_name(address), value,
                                                              result["counts"].get(address)))
                 failures += 1
-    print("%s %s: %d pairs, %d singles" % ("FAIL" if failures else "PASS", directory,
-                                           len(result["pairs"]),
-                                           sum(len(x) for x in result["singles"])))
+    print("%s %s: GRID_BITS %d, %d pairs, %d singles" % ("FAIL" if failures else "PASS", directory, grid_bits,
+                                                         len(result["pairs"]),
+                                                         sum(len(x) for x in result["singles"])))
     return failures == 0
 
 
@@ -637,16 +697,19 @@ def describe_pair(word88):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(
-        description="Reference model of Melanite-CP: events to singles, the merge order, "
-                    "the coincidence window and the pair format.")
+        description="Reference model of Melanite-CP and Melanite-CP HR: events to singles, the merge "
+                    "order, the coincidence window and the pair format.")
     commands = parser.add_subparsers(dest="command")
 
     check = commands.add_parser("check", help="recompute a case directory and compare its expected files")
     check.add_argument("directories", nargs="+")
     check.add_argument("--order", choices=["heads", "sorted"], default="heads",
                        help="merge order (default: heads, equal to sorted when lanes are in time order)")
-    check.add_argument("--release", choices=sorted(RELEASE_CHANGES), default=RELEASE,
-                       help="reset values of registers that the case does not write (default: %s)" % RELEASE)
+    check.add_argument("--release", choices=sorted(RELEASE_CHANGES), default=None,
+                       help="reset values of an earlier Melanite-CP release for registers that the case "
+                            "does not write (default: the present ones)")
+    check.add_argument("--part", type=grid_bits_of, default=None,
+                       help="cp, hr or the grid bits (5, 6); default: taken from the size of the maps")
 
     pair = commands.add_parser("pair", help="decode an 88-bit pair word and give its CRC and output words")
     pair.add_argument("word", help="22 hex digits")
@@ -656,7 +719,7 @@ def main(argv=None):
 
     args = parser.parse_args(argv)
     if args.command == "check":
-        ok = all([check_case(d, args.order, args.release) for d in args.directories])
+        ok = all([check_case(d, args.order, args.release, args.part) for d in args.directories])
         return 0 if ok else 1
     if args.command == "pair":
         print(describe_pair(int(args.word, 16)))

@@ -2,20 +2,23 @@
 
 package lane_model_pkg;
 
+  // Coordinates and map addresses are wide enough for the largest grid
+  localparam int MAX_GRID_BITS = 6;
+
   typedef struct packed {
-    logic [4:0]  x;
-    logic [4:0]  y;
-    logic [5:0]  q;
-    logic [14:0] total;
+    logic [MAX_GRID_BITS-1:0]   x;
+    logic [MAX_GRID_BITS-1:0]   y;
+    logic [5:0]                 q;
+    logic [14:0]                total;
   } position_t;
 
   typedef struct packed {
-    logic        map_valid;
-    logic        in_window;
-    logic [9:0]  map_addr;
-    logic [7:0]  crystal;
-    logic [9:0]  energy;
-    logic [41:0] single;
+    logic                       map_valid;
+    logic                       in_window;
+    logic [2*MAX_GRID_BITS-1:0] map_addr;
+    logic [7:0]                 crystal;
+    logic [9:0]                 energy;
+    logic [41:0]                single;
   } outcome_t;
 
   // Build an event from its fields
@@ -32,9 +35,10 @@ package lane_model_pkg;
     return ev;
   endfunction
 
-  // Position, depth ratio and total energy
-  function automatic position_t position(input logic [79:0] ev);
+  // Position on a grid of 2^grid_bits a side, depth ratio and total energy
+  function automatic position_t position(input logic [79:0] ev, input int grid_bits);
     position_t p;
+    int unsigned side;
     int unsigned a;
     int unsigned b;
     int unsigned c;
@@ -51,15 +55,16 @@ package lane_model_pkg;
     front = a + b + c + d;
     total = front + e;
     p.total = total[14:0];
+    side = 1 << grid_bits;
 
     if (front == 0) begin
-      p.x = 5'd31;
-      p.y = 5'd31;
+      p.x = MAX_GRID_BITS'(side - 1);
+      p.y = MAX_GRID_BITS'(side - 1);
     end else begin
-      quotient = (32 * (b + c)) / front;
-      p.x = (quotient > 31) ? 5'd31 : quotient[4:0];
-      quotient = (32 * (c + d)) / front;
-      p.y = (quotient > 31) ? 5'd31 : quotient[4:0];
+      quotient = (side * (b + c)) / front;
+      p.x = MAX_GRID_BITS'((quotient > side - 1) ? side - 1 : quotient);
+      quotient = (side * (c + d)) / front;
+      p.y = MAX_GRID_BITS'((quotient > side - 1) ? side - 1 : quotient);
     end
 
     if (total == 0) begin
@@ -71,10 +76,13 @@ package lane_model_pkg;
     return p;
   endfunction
 
-  function automatic logic [9:0] map_address(input logic [79:0] ev);
-    position_t p;
-    p = position(ev);
-    return {p.y, p.x};
+  // Map entry address {Y, X}
+  function automatic int unsigned entry_address(input position_t p, input int grid_bits);
+    return (int'(p.y) << grid_bits) | int'(p.x);
+  endfunction
+
+  function automatic int unsigned map_address(input logic [79:0] ev, input int grid_bits);
+    return entry_address(position(ev, grid_bits), grid_bits);
   endfunction
 
   // Energy after gain, saturated at 1023
@@ -96,13 +104,14 @@ package lane_model_pkg;
   // Single from an event, its map entry and its calibration word
   function automatic outcome_t outcome(input logic [79:0] ev, input logic [15:0] map_word,
                                        input logic [47:0] cal, input logic [1:0] module_number,
-                                       input logic [9:0] e_low, input logic [9:0] e_high);
+                                       input logic [9:0] e_low, input logic [9:0] e_high,
+                                       input int grid_bits);
     outcome_t o;
     position_t p;
     logic [19:0] offset;
     logic [19:0] stamp;
-    p = position(ev);
-    o.map_addr = {p.y, p.x};
+    p = position(ev, grid_bits);
+    o.map_addr = (2*MAX_GRID_BITS)'(entry_address(p, grid_bits));
     o.map_valid = map_word[15];
     o.crystal = map_word[7:0];
     o.energy = energy(p.total, cal[47:32]);

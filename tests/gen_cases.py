@@ -16,7 +16,8 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import melanite_model as model  # noqa: E402
 
-CASES_DIR = os.path.join(HERE, "cases")
+CASES_DIRS = {5: os.path.join(HERE, "cases"), 6: os.path.join(HERE, "cases_hr")}
+PART_TITLES = {5: None, 6: "Melanite-CP HR, GRID_BITS 6, maps of 4,096 entries"}
 CPC = model.COUNTS_PER_CYCLE
 MODULE_BOUND = 150
 MODULE_EARLIEST = 20
@@ -39,10 +40,11 @@ def enables(lanes, links):
 
 # Sums for a wanted position, depth ratio and energy
 
-def split_front(rng, x, y, front):
-    s1 = ((2 * x + 1) * front) // 64
-    s2 = ((2 * y + 1) * front) // 64
-    if model.divide(32 * s1, front, 31) != x or model.divide(32 * s2, front, 31) != y:
+def split_front(rng, x, y, front, grid_bits=5):
+    side = 1 << grid_bits
+    s1 = ((2 * x + 1) * front) // (2 * side)
+    s2 = ((2 * y + 1) * front) // (2 * side)
+    if model.divide(side * s1, front, side - 1) != x or model.divide(side * s2, front, side - 1) != y:
         return None
     low = max(0, s1 + s2 - front, s1 - 4095, s2 - 4095)
     high = min(4095, s1, s2, 4095 - front + s1 + s2)
@@ -52,20 +54,20 @@ def split_front(rng, x, y, front):
     return (front - s1 - s2 + c, s1 - c, c, s2 - c)
 
 
-def sums_for(rng, x, y, front, back):
+def sums_for(rng, x, y, front, back, grid_bits=5):
     if front > 16380 or back > 4095 or front <= 0 or back < 0:
         return None
-    corners = split_front(rng, x, y, front)
+    corners = split_front(rng, x, y, front, grid_bits)
     if corners is None:
         return None
     return corners + (back,)
 
 
-def sums_for_energy(rng, x, y, gain, energy):
+def sums_for_energy(rng, x, y, gain, energy, grid_bits=5):
     for _ in range(100):
         total = (energy * 65536 + rng.randrange(65536)) // max(gain, 1)
         front = max(int(round(total * rng.uniform(0.40, 0.92))), total - 4095)
-        sums = sums_for(rng, x, y, front, total - front)
+        sums = sums_for(rng, x, y, front, total - front, grid_bits)
         if sums is not None:
             return sums
     raise RuntimeError("no sums for energy %d at (%d, %d)" % (energy, x, y))
@@ -84,14 +86,18 @@ class LaneMemories:
     events of one lane use `positions` map words, in runs of four consecutive
     addresses that give two consecutive crystals each, so the load can use the
     auto-increment. The invalid entries name crystals of the valid ones, so no
-    other calibration word is read.
+    other calibration word is read. A crystal covers 2 x 2 grid positions in
+    Melanite-CP and 4 x 4 in HR.
     """
 
-    def __init__(self, rng, offset_low, offset_high, invalid_fraction, offsets=None, positions=16):
+    def __init__(self, rng, offset_low, offset_high, invalid_fraction, offsets=None, positions=16, grid_bits=5):
+        self.grid_bits = grid_bits
+        self.side = 1 << grid_bits
+        self.shift = grid_bits - 4
         self.map_words = []
-        for y in range(32):
-            for x in range(32):
-                crystal = (y >> 1) * 16 + (x >> 1)
+        for y in range(self.side):
+            for x in range(self.side):
+                crystal = (y >> self.shift) * 16 + (x >> self.shift)
                 valid = rng.random() >= invalid_fraction
                 spare = rng.randrange(128) if rng.random() < 0.1 else 0
                 if not valid:
@@ -107,23 +113,30 @@ class LaneMemories:
             thresholds = (rng.randint(24, 30), rng.randint(34, 40), rng.randint(44, 50))
             self.cal_words.append(model.pack_cal(gain, offset, *thresholds))
 
-        # Choose the positions the events use, a few of them invalid
-        starts = rng.sample([(x, y) for y in range(32) for x in range(0, 32, 4)], positions // 4)
+        # Choose the positions the events use, a few of them invalid. An HR run
+        # starts in the middle of a map word, so it holds two entries of each
+        # of two crystals and reaches two words.
+        first = 0 if self.shift == 1 else 2
+        starts = rng.sample([(x, y) for y in range(self.side) for x in range(first, self.side - first, 4)],
+                            positions // 4)
         cells = [(x + i, y) for x, y in starts for i in range(4)]
         rng.shuffle(cells)
         invalid = max(2, round(invalid_fraction * positions)) if invalid_fraction > 0 else 0
         self.invalid_cells = cells[:invalid]
         self.valid_cells = cells[invalid:]
         for x, y in self.valid_cells:
-            self.map_words[y * 32 + x] = model.pack_map((y >> 1) * 16 + (x >> 1), True,
-                                                        self.map_words[y * 32 + x] >> 8)
+            self.map_words[self.index((x, y))] = model.pack_map((y >> self.shift) * 16 + (x >> self.shift), True,
+                                                                self.map_words[self.index((x, y))] >> 8)
         crystals = sorted({self.crystal(cell) for cell in self.valid_cells})
         for x, y in self.invalid_cells:
-            self.map_words[y * 32 + x] = model.pack_map(rng.choice(crystals), False,
-                                                        self.map_words[y * 32 + x] >> 8)
+            self.map_words[self.index((x, y))] = model.pack_map(rng.choice(crystals), False,
+                                                                self.map_words[self.index((x, y))] >> 8)
+
+    def index(self, cell):
+        return cell[1] * self.side + cell[0]
 
     def crystal(self, cell):
-        return model.unpack_map(self.map_words[cell[1] * 32 + cell[0]])["crystal"]
+        return model.unpack_map(self.map_words[self.index(cell)])["crystal"]
 
     def offset(self, cell):
         return model.unpack_cal(self.cal_words[self.crystal(cell)])["offset"]
@@ -158,7 +171,7 @@ def new_hit(rng, memories, map_reject=0.03, compton_fraction=0.25, cell=None):
             cell = rng.choice(memories.valid_cells)
     valid = cell in memories.valid_cells
     energy = photopeak_energy(rng, compton_fraction)
-    sums = sums_for_energy(rng, cell[0], cell[1], memories.gain(cell), energy)
+    sums = sums_for_energy(rng, cell[0], cell[1], memories.gain(cell), energy, memories.grid_bits)
     return {"cell": cell, "sums": sums, "offset": memories.offset(cell), "valid": valid}
 
 
@@ -256,7 +269,7 @@ def singles_of(hits, memories, e_low, e_high):
         for hit in lane_hits:
             word = event_word(hit["sums"], 0)
             outcome = model.lane_event(word, lane, memories[lane].map_words, memories[lane].cal_words,
-                                       e_low, e_high)["outcome"]
+                                       e_low, e_high, memories[lane].grid_bits)["outcome"]
             if outcome == "single":
                 singles.append(hit)
     return sorted(singles, key=corrected)
@@ -427,11 +440,13 @@ def counts_for(result, lanes):
 
 
 def write_case(case, stats):
-    directory = os.path.join(CASES_DIR, case["name"])
+    grid_bits = case["grid_bits"]
+    directory = os.path.join(CASES_DIRS[grid_bits], case["name"])
     if os.path.isdir(directory):
         shutil.rmtree(directory)
     os.makedirs(directory)
-    result = model.run_chip(case["writes"], case["maps"], case["cals"], case["events"], case.get("order", "heads"))
+    result = model.run_chip(case["writes"], case["maps"], case["cals"], case["events"], case.get("order", "heads"),
+                            grid_bits=grid_bits)
 
     # Check the premises of the case
     notes = []
@@ -440,7 +455,8 @@ def write_case(case, stats):
         assert all(b - a >= 10 for a, b in zip(starts, starts[1:])), "frames overlap"
     if case.get("in_order", True):
         assert model.lanes_in_order(result["lane_singles"]), case["name"] + ": lane out of order"
-        sorted_run = model.run_chip(case["writes"], case["maps"], case["cals"], case["events"], "sorted")
+        sorted_run = model.run_chip(case["writes"], case["maps"], case["cals"], case["events"], "sorted",
+                                    grid_bits=grid_bits)
         assert sorted_run["pairs"] == result["pairs"], case["name"] + ": sorted and heads orders differ"
     if case.get("estimate", True):
         estimate = estimate_merge(case, result)
@@ -457,18 +473,19 @@ def write_case(case, stats):
     for check in case.get("checks", []):
         check(result, notes)
 
-    # Note the cases whose expected files hold for one release's reset values alone
-    differ = [release for release in sorted(model.RELEASE_CHANGES) if release != model.RELEASE and any(
+    # Note the cases whose expected files hold for the present reset values alone
+    releases = sorted(model.RELEASE_CHANGES) if grid_bits == 5 else []
+    differ = [release for release in releases if any(
         model.run_chip(case["writes"], case["maps"], case["cals"], case["events"], case.get("order", "heads"),
                        release=release)[key] != result[key] for key in ("singles", "pairs", "counts"))]
     if differ:
-        notes.append("expected files follow release %s's reset values, not those of release %s"
-                     % (model.RELEASE, " or ".join(differ)))
+        notes.append("expected files follow the present reset values, not those of release %s"
+                     % " or ".join(differ))
 
     # List the memory words that the events read
     loads = {}
     for k in case["lanes"]:
-        loads[k] = model.load_list(case["events"][k], case["maps"][k], case["cals"][k])
+        loads[k] = model.load_list(case["events"][k], case["maps"][k], case["cals"][k], grid_bits)
         used = [sum(1 for w in loads[k] if w >> 60 == m) for m in (model.MEMORY_MAP, model.MEMORY_CAL)]
         limit = case.get("load_limit")
         assert limit is None or max(used) <= limit, "%s: lane %d reads %d map and %d calibration words" % (
@@ -476,22 +493,26 @@ def write_case(case, stats):
         case.setdefault("used", {})[k] = used
 
     # Write the files
+    title = PART_TITLES[grid_bits]
     write_hex(directory, "config.hex", 12, [(a << 32) | d for a, d in case["writes"]],
-              [model.REGISTER_NAMES.get(a, "0x%04X" % a) for a, _ in case["writes"]])
+              [model.REGISTER_NAMES.get(a, "0x%04X" % a) for a, _ in case["writes"]], title)
     for k in case["lanes"]:
-        model.write_hex(os.path.join(directory, "map_%d.hex" % k), 4, case["maps"][k])
-        model.write_hex(os.path.join(directory, "cal_%d.hex" % k), 12, case["cals"][k])
-        model.write_hex(os.path.join(directory, "events_%d.hex" % k), 28,
-                        [(start << 80) | word for start, word in case["events"][k]])
-        model.write_hex(os.path.join(directory, "singles_%d.hex" % k), 11, result["singles"][k])
-        model.write_hex(os.path.join(directory, "load_%d.hex" % k), 16, loads[k])
+        write_hex(directory, "map_%d.hex" % k, 4, case["maps"][k], None, title)
+        write_hex(directory, "cal_%d.hex" % k, 12, case["cals"][k], None, title)
+        write_hex(directory, "events_%d.hex" % k, 28,
+                  [(start << 80) | word for start, word in case["events"][k]], None, title)
+        write_hex(directory, "singles_%d.hex" % k, 11, result["singles"][k], None, title)
+        write_hex(directory, "load_%d.hex" % k, 16, loads[k], None, title)
     if case.get("pairs", True):
-        model.write_hex(os.path.join(directory, "pairs.hex"), 22, result["pairs"])
+        write_hex(directory, "pairs.hex", 22, result["pairs"], None, title)
     counts = counts_for(result, case["lanes"])
     write_hex(directory, "counts.hex", 12, [(a << 32) | v for a, v in counts],
-              [model.counter_name(a) for a, _ in counts])
+              [model.counter_name(a) for a, _ in counts], title)
     with open(os.path.join(directory, "case.txt"), "w") as handle:
-        handle.write("Generated by tests/gen_cases.py, do not edit by hand.\n\n")
+        if title:
+            handle.write("Generated by tests/gen_cases.py for %s, do not edit by hand.\n\n" % title)
+        else:
+            handle.write("Generated by tests/gen_cases.py, do not edit by hand.\n\n")
         handle.write(case["text"].strip() + "\n\n")
         handle.write(load_text(case) + "\n")
 
@@ -518,23 +539,25 @@ def load_text(case):
     def each(index):
         values = [str(case["used"][k][index]) for k in case["lanes"]]
         return values[0] if len(values) == 1 else ", ".join(values[:-1]) + " and " + values[-1]
+    unit = "map words" if case["grid_bits"] == 5 else "map entries"
     if len(case["lanes"]) == 1:
-        return ("The events read %s map words and %s calibration words, all listed in load_0.hex by memory "
+        return ("The events read %s %s and %s calibration words, all listed in load_0.hex by memory "
                 "and address, so a bench may load only those. map_0.hex and cal_0.hex hold the full contents."
-                % (each(0), each(1)))
-    return ("The events of lanes 0 to 3 read %s map words and %s calibration words, all listed in "
+                % (each(0), unit, each(1)))
+    return ("The events of lanes 0 to 3 read %s %s and %s calibration words, all listed in "
             "load_k.hex by memory and address, so the top testbench loads only those. map_k.hex and "
-            "cal_k.hex hold the full contents." % (each(0), each(1)))
+            "cal_k.hex hold the full contents." % (each(0), unit, each(1)))
 
 
-def write_hex(directory, name, digits, entries, comments):
-    model.write_hex(os.path.join(directory, name), digits, entries, comments)
+def write_hex(directory, name, digits, entries, comments, title=None):
+    model.write_hex(os.path.join(directory, name), digits, entries, comments, title)
 
 
 def top_case(name, text, writes, memories, lane_frames, base, **extra):
     case = {"name": name, "text": text, "writes": writes, "lanes": [0, 1, 2, 3],
             "maps": [m.map_words for m in memories], "cals": [m.cal_words for m in memories],
-            "events": [frames_to_events(lane_frames[k], base) for k in range(4)], "load_limit": 16}
+            "events": [frames_to_events(lane_frames[k], base) for k in range(4)], "load_limit": 16,
+            "grid_bits": memories[0].grid_bits}
     case.update(extra)
     return case
 
@@ -548,10 +571,11 @@ def check_module_bound(frames_by_lane):
 
 # Lane cases
 
-def lane_random():
+def lane_random(grid_bits):
     rng = random.Random(1001)
+    side = 1 << grid_bits
     map_words = []
-    for _ in range(1024):
+    for _ in range(model.map_entries(grid_bits)):
         valid = rng.random() >= 0.2
         map_words.append(model.pack_map(rng.randrange(256), valid, rng.randrange(128)))
     cal_words = []
@@ -575,22 +599,22 @@ def lane_random():
         elif kind < 0.60:
             sums = tuple(rng.randrange(4096) for _ in range(5))
         else:
-            x, y = rng.randrange(32), rng.randrange(32)
+            x, y = rng.randrange(side), rng.randrange(side)
             total = rng.randint(500, 20000)
             sums = None
             while sums is None:
                 front = max(rng.randint(1, total), total - 4095)
-                sums = sums_for(rng, x, y, min(front, 16380), total - min(front, 16380))
+                sums = sums_for(rng, x, y, min(front, 16380), total - min(front, 16380), grid_bits)
                 total = rng.randint(500, 20000) if sums is None else total
         words.append(model.pack_event(*sums, timestamp))
 
     # Force the zero-front-sum address valid, so those events reach the energy window
-    map_words[1023] |= 0x8000
+    map_words[-1] |= 0x8000
 
     # Set the energy window so that about 30% of the mapped events fall outside
     energies = []
     for w in words:
-        r = model.lane_event(w, 0, map_words, cal_words, 0, 1023)
+        r = model.lane_event(w, 0, map_words, cal_words, 0, 1023, grid_bits)
         if r["map_valid"]:
             energies.append(r["energy"])
     values = sorted(set(e for e in energies if 0 < e < 1023))
@@ -618,18 +642,20 @@ def lane_random():
             "a gap of 1 to 12 core cycles, so a lane bench may present the events at start/10. The "
             "singles carry module 0; for lane k replace bits 1:0 by k. Used by the lane testbench."
             % (e_low, e_high))
-    return {"name": "lane_random", "text": text, "writes": writes, "lanes": [0],
+    return {"name": "lane_random", "text": text, "writes": writes, "lanes": [0], "grid_bits": grid_bits,
             "maps": [map_words, None, None, None], "cals": [cal_words, None, None, None],
             "events": [events, [], [], []], "estimate": False, "in_order": False, "pairs": False}
 
 
-def lane_thresholds():
+def lane_thresholds(grid_bits):
     rng = random.Random(1002)
+    side = 1 << grid_bits
+    shift = grid_bits - 4
     map_words = []
     cells = {}
-    for y in range(32):
-        for x in range(32):
-            crystal = (y >> 1) * 16 + (x >> 1)
+    for y in range(side):
+        for x in range(side):
+            crystal = (y >> shift) * 16 + (x >> shift)
             map_words.append(model.pack_map(crystal, True))
             cells.setdefault(crystal, []).append((x, y))
     triples = [(10, 30, 50), (1, 2, 3), (0, 32, 63), (63, 63, 63), (20, 20, 40),
@@ -655,13 +681,13 @@ def lane_thresholds():
                     if model.divide(64 * front, total, 63) != q:
                         continue
                     x, y = rng.choice(cells[crystal])
-                    sums = sums_for(rng, x, y, front, total - front)
+                    sums = sums_for(rng, x, y, front, total - front, grid_bits)
                     if sums is not None:
                         break
                 else:
                     raise RuntimeError("no event for ratio %d" % q)
                 word = model.pack_event(*sums, rng.randrange(model.TS_MOD))
-                r = model.lane_event(word, 0, map_words, cal_words, 0, 1023)
+                r = model.lane_event(word, 0, map_words, cal_words, 0, 1023, grid_bits)
                 assert r["q"] == q and r["crystal"] == crystal
                 words.append(word)
 
@@ -675,17 +701,18 @@ def lane_thresholds():
             "every event puts the depth ratio Q exactly at, one below or one above a threshold, two "
             "events each, plus a zero total (Q = 63) and a zero front sum (Q = 0). The energy window "
             "is open (0 to 1023), so every event gives a single. Used by the lane testbench.")
-    return {"name": "lane_thresholds", "text": text, "writes": writes, "lanes": [0],
+    return {"name": "lane_thresholds", "text": text, "writes": writes, "lanes": [0], "grid_bits": grid_bits,
             "maps": [map_words, None, None, None], "cals": [cal_words, None, None, None],
             "events": [events, [], [], []], "estimate": False, "in_order": False, "pairs": False}
 
 
 # Top cases
 
-def full_rate_top(seed, count, sending, fraction, offset_range=(-160, 160), invalid=0.05,
+def full_rate_top(grid_bits, seed, count, sending, fraction, offset_range=(-160, 160), invalid=0.05,
                   compton=0.25, pairing=None, enabled=(0, 1, 2, 3)):
     rng = random.Random(seed)
-    memories = [LaneMemories(rng, offset_range[0], offset_range[1], invalid) for _ in range(4)]
+    memories = [LaneMemories(rng, offset_range[0], offset_range[1], invalid, grid_bits=grid_bits)
+                for _ in range(4)]
     lane_frames = []
     for k in range(4):
         n = count if k in sending else 0
@@ -701,9 +728,9 @@ def full_rate_top(seed, count, sending, fraction, offset_range=(-160, 160), inva
     return rng, memories, lane_frames, made
 
 
-def top_workload():
+def top_workload(grid_bits):
     base = model.TS_MOD - 400_000
-    rng, memories, frames, made = full_rate_top(2001, 1000, [0, 1, 2, 3], 0.30)
+    rng, memories, frames, made = full_rate_top(grid_bits, 2001, 1000, [0, 1, 2, 3], 0.30)
     writes = [energy_window(350, 650)] + enables(0xF, 0xF)
     delays = [f["start"] * CPC - f["raw"] for lane in frames for f in lane]
     text = ("Four links at full rate, a frame every 10 link cycles each, 1,000 events per link. Each "
@@ -715,10 +742,10 @@ def top_workload():
     return top_case("top_workload", text, writes, memories, frames, base)
 
 
-def top_coinc_saturate():
+def top_coinc_saturate(grid_bits):
     rng = random.Random(2002)
     base = 200_000
-    memories = [LaneMemories(rng, -80, 80, 0.0, positions=32) for _ in range(4)]
+    memories = [LaneMemories(rng, -80, 80, 0.0, positions=32, grid_bits=grid_bits) for _ in range(4)]
     options = {"map_reject": 0.0, "compton_fraction": 0.0}
     frames = [None] * 4
     for lane_a, lane_b in ((0, 2), (1, 3)):
@@ -740,16 +767,17 @@ def top_coinc_saturate():
     return top_case("top_coinc_saturate", text, writes, memories, frames, base, load_limit=32)
 
 
-def top_r3():
+def top_r3(grid_bits):
     rng = random.Random(2003)
     offsets = {0: {17: 300, 34: -300}, 2: {51: 0}}
-    memories = [LaneMemories(rng, 0, 0, 0.0, offsets.get(k, {})) for k in range(4)]
-    cells = {17: (2, 2), 34: (4, 4), 51: (6, 6)}
+    memories = [LaneMemories(rng, 0, 0, 0.0, offsets.get(k, {}), grid_bits=grid_bits) for k in range(4)]
+    shift = grid_bits - 4
+    cells = {c: ((c % 16) << shift, (c // 16) << shift) for c in (17, 34, 51)}
 
     def frame(lane, crystal, raw, start):
         cell = cells[crystal]
         assert memories[lane].crystal(cell) == crystal
-        sums = sums_for_energy(rng, cell[0], cell[1], memories[lane].gain(cell), 511)
+        sums = sums_for_energy(rng, cell[0], cell[1], memories[lane].gain(cell), 511, grid_bits)
         return {"cell": cell, "sums": sums, "offset": offsets[lane][crystal], "valid": True,
                 "raw": raw, "start": start, "lane": lane}
 
@@ -777,9 +805,9 @@ def top_r3():
                     checks=[check])
 
 
-def top_offsets():
+def top_offsets(grid_bits):
     rng = random.Random(2004)
-    memories = [LaneMemories(rng, -8192, 8191, 0.0, positions=32) for _ in range(4)]
+    memories = [LaneMemories(rng, -8192, 8191, 0.0, positions=32, grid_bits=grid_bits) for _ in range(4)]
 
     # Put both ends of the offset range on used crystals
     memories[0].set_offset(memories[0].valid_cells[0], -8192)
@@ -806,7 +834,8 @@ def top_offsets():
 
     def check(result, notes):
         sorted_run = model.run_chip(writes, [m.map_words for m in memories], [m.cal_words for m in memories],
-                                    [frames_to_events(frames[k], 0) for k in range(4)], "sorted")
+                                    [frames_to_events(frames[k], 0) for k in range(4)], "sorted",
+                                    grid_bits=grid_bits)
         mask = ~(1 << 2)
         assert sorted(p & mask for p in sorted_run["pairs"]) == sorted(p & mask for p in result["pairs"]), \
             "pairs on time-sorted singles differ"
@@ -829,9 +858,9 @@ def top_offsets():
                     checks=[check], load_limit=32)
 
 
-def top_lane_disabled():
+def top_lane_disabled(grid_bits):
     base = 300_000
-    rng, memories, frames, made = full_rate_top(2005, 800, [0, 1, 2, 3], 0.30, enabled=(0, 2, 3))
+    rng, memories, frames, made = full_rate_top(grid_bits, 2005, 800, [0, 1, 2, 3], 0.30, enabled=(0, 2, 3))
     writes = [energy_window(350, 650)] + enables(0xD, 0xF)
     text = ("Lane 1 disabled while its link stays enabled and carries full-rate frames, which the lane "
             "must ignore. Lanes 0, 2 and 3 run at full rate (800 frames each) with about 30% of events "
@@ -841,9 +870,9 @@ def top_lane_disabled():
     return case
 
 
-def top_silent_link():
+def top_silent_link(grid_bits):
     base = 500_000
-    rng, memories, frames, made = full_rate_top(2006, 800, [0, 1, 2], 0.30)
+    rng, memories, frames, made = full_rate_top(grid_bits, 2006, 800, [0, 1, 2], 0.30)
     writes = [energy_window(350, 650)] + enables(0xF, 0xF)
     text = ("Link 3 and lane 3 enabled but link 3 silent (no frames). Links 0, 1 and 2 at full rate "
             "(800 frames each), about 30% of events in coincidence between head A and lane 2. Every "
@@ -852,10 +881,10 @@ def top_silent_link():
     return top_case("top_silent_link", text, writes, memories, frames, base)
 
 
-def top_load95():
+def top_load95(grid_bits):
     rng = random.Random(2007)
     base = 700_000
-    memories = [LaneMemories(rng, -160, 160, 0.03) for _ in range(4)]
+    memories = [LaneMemories(rng, -160, 160, 0.03, grid_bits=grid_bits) for _ in range(4)]
     duration = 8_000
     hits = [detections(rng, memories[k], 10.5, duration, k) for k in range(4)]
     made = make_coincidences(rng, hits, [0, 1], [2, 3], 0.3, keep_start=False)
@@ -882,10 +911,10 @@ def top_load95():
     return top_case("top_load95", text, writes, memories, frames, base, checks=[check])
 
 
-def top_holdoff_burst():
+def top_holdoff_burst(grid_bits):
     rng = random.Random(2008)
     base = 900_000
-    memories = [LaneMemories(rng, -80, 80, 0.0) for _ in range(4)]
+    memories = [LaneMemories(rng, -80, 80, 0.0, grid_bits=grid_bits) for _ in range(4)]
     frames = [[], [], [], []]
     options = {"map_reject": 0.0, "compton_fraction": 0.0}
     frames[0] = full_rate_lane(rng, memories[0], 600, phase=rng.randrange(5), hit_options=options)
@@ -927,17 +956,25 @@ CASES = [lane_random, lane_thresholds, top_workload, top_coinc_saturate, top_r3,
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the Melanite-CP test cases into tests/cases.")
+    parser = argparse.ArgumentParser(
+        description="Write the test cases of Melanite-CP into tests/cases and those of Melanite-CP HR "
+                    "into tests/cases_hr.")
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--part", type=model.grid_bits_of, action="append",
+                        help="cp, hr or the grid bits (5, 6); repeatable (default: both parts)")
     args = parser.parse_args()
     began = time.time()
-    stats = []
-    for make in CASES:
-        if args.names and make.__name__ not in args.names:
-            continue
-        write_case(make(), stats)
-    size = sum(os.path.getsize(os.path.join(d, f)) for d, _, files in os.walk(CASES_DIR) for f in files)
-    print("wrote %d cases, %.1f MB, in %.1f s" % (len(stats), size / 1e6, time.time() - began))
+    for grid_bits in args.part or sorted(CASES_DIRS):
+        stats = []
+        print("%s cases" % (PART_TITLES[grid_bits] or "Melanite-CP"))
+        for make in CASES:
+            if args.names and make.__name__ not in args.names:
+                continue
+            write_case(make(grid_bits), stats)
+        directory = CASES_DIRS[grid_bits]
+        size = sum(os.path.getsize(os.path.join(d, f)) for d, _, files in os.walk(directory) for f in files)
+        print("wrote %d cases into %s, %.1f MB, in %.1f s"
+              % (len(stats), os.path.relpath(directory, ROOT), size / 1e6, time.time() - began))
 
 
 if __name__ == "__main__":

@@ -2,10 +2,13 @@
 # Melanite-CP reference model checks
 
 import os
+import shutil
 import sys
+import tempfile
 import traceback
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(HERE)
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.join(os.path.dirname(HERE), "model"))
 
@@ -63,17 +66,40 @@ def test_map_reject_and_energy_window():
 
 
 def test_reset_values_by_release():
-    for release, revision, e_low in (("1.1", 2, 435), ("1.0", 1, 350)):
+    for release, revision, e_low, guard in (("1.4", 3, 435, 240), ("1.3", 2, 435, 192), ("1.1", 2, 435, 192),
+                                            ("1.0", 1, 350, 192), (None, 4, 435, 240)):
         values = model.reset_values(release)
         assert values[model.REG_ID] >> 16 == 0x4D43
         assert (values[model.REG_ID] >> 8) & 0xFF == 0
         assert values[model.REG_ID] & 0xFF == revision
+        assert values[model.REG_SYNC_GUARD] == guard
         assert model.registers_from_writes([(model.REG_ID, 0)], release)[model.REG_ID] == values[model.REG_ID]
         energy = model.settings(values)
         assert (energy["e_low"], energy["e_high"]) == (e_low, 650)
-    assert model.reset_values() == model.reset_values("1.1") == model.RESET_VALUES
+    assert model.reset_values() == model.RESET_VALUES
     assert model.reset_values("1.1")[model.REG_ENERGY_WIN] == 0x028A01B3
     assert model.reset_values("1.0")[model.REG_ENERGY_WIN] == 0x028A015E
+
+
+def test_reset_values_by_part():
+    hr = model.reset_values(grid_bits=model.grid_bits_of("hr"))
+    assert hr[model.REG_ID] == 0x4D480001
+    assert {a: v for a, v in hr.items() if a != model.REG_ID} == \
+        {a: v for a, v in model.reset_values().items() if a != model.REG_ID}
+    assert model.reset_values(grid_bits=model.grid_bits_of("cp"))[model.REG_ID] == 0x4D430004
+    assert [model.grid_bits_of(p) for p in ("cp", "HR", "5", 6)] == [5, 6, 5, 6]
+    for bad in ("hd", 7, "1.4"):
+        try:
+            model.grid_bits_of(bad)
+        except ValueError:
+            continue
+        raise AssertionError("part %r accepted" % (bad,))
+    try:
+        model.reset_values("1.4", grid_bits=6)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a Melanite-CP release accepted for HR")
 
 
 def test_reset_energy_window():
@@ -90,6 +116,63 @@ def test_reset_energy_window():
         kept = [model.unpack_single(w)["energy"] for w in result["singles"][0]]
         assert kept == [e_low, 650], (release, kept)
         assert result["counts"][model.lane_counter_address(0, 2)] == 2
+
+
+def test_hr_position_and_map_address():
+    map_words = [model.pack_map(0, False)] * 4096
+    cal_words = [model.pack_cal(32768, 0, 0, 0, 0)] * 256
+
+    # B + C = 300 and C + D = 700 of F = 1000 give X = floor(19.2), Y = floor(44.8)
+    word = model.pack_event(100, 200, 100, 600, 1000, 3)
+    map_words[(44 << 6) | 19] = model.pack_map(9, True)
+    r = model.lane_event(word, 1, map_words, cal_words, 0, 1023, grid_bits=6)
+    assert (r["x"], r["y"], r["map_address"], r["crystal"]) == (19, 44, (44 << 6) | 19, 9)
+    assert r["outcome"] == "single"
+    cp = model.lane_event(word, 1, map_words[:1024], cal_words, 0, 1023)
+    assert (cp["x"], cp["y"], cp["map_address"]) == (9, 22, (22 << 5) | 9)
+
+    # Zero divisor and quotients at 63 and 64
+    zero = model.lane_event(model.pack_event(0, 0, 0, 0, 0, 0), 0, map_words, cal_words, 0, 1023, grid_bits=6)
+    assert (zero["x"], zero["y"], zero["q"], zero["map_address"]) == (63, 63, 63, 4095)
+    edge = model.lane_event(model.pack_event(0, 10, 20, 0, 0, 0), 0, map_words, cal_words, 0, 1023, grid_bits=6)
+    assert (edge["x"], edge["y"]) == (63, 42)
+    near = model.lane_event(model.pack_event(1, 63, 0, 0, 0, 0), 0, map_words, cal_words, 0, 1023, grid_bits=6)
+    assert (near["x"], near["y"]) == (63, 0)
+    below = model.lane_event(model.pack_event(2, 126, 0, 0, 0, 0), 0, map_words, cal_words, 0, 1023, grid_bits=6)
+    assert (below["x"], below["map_address"]) == (63, 63)
+    step = model.lane_event(model.pack_event(65, 63, 0, 0, 0, 0), 0, map_words, cal_words, 0, 1023, grid_bits=6)
+    assert step["x"] == 31
+
+
+def test_hr_load_list():
+    map_words = [model.pack_map(0, True)] * 4096
+    cal_words = [model.pack_cal(1000 + c, 0, 0, 0, 0) for c in range(256)]
+    events = [(0, model.pack_event(0, 0, 0, 0, 0, 0))]
+    assert model.memory_reads(events, map_words, cal_words, 6) == {(0, 4095), (1, 0)}
+    assert model.unpack_load(model.pack_load(0, 4095, 0x8001, 6)) == {"memory": 0, "address": 4095, "data": 0x8001}
+    try:
+        model.pack_load(0, 1024, 0, 5)
+    except AssertionError:
+        pass
+    else:
+        raise AssertionError("map address 1024 accepted for Melanite-CP")
+
+
+def test_case_check_fails_on_a_changed_single():
+    for part in ("cases", "cases_hr"):
+        source = os.path.join(ROOT, "tests", part, "lane_thresholds")
+        with tempfile.TemporaryDirectory() as scratch:
+            copy = os.path.join(scratch, "case")
+            shutil.copytree(source, copy)
+            assert model.check_case(copy, "heads")
+            name = os.path.join(copy, "singles_0.hex")
+            lines = open(name).read().splitlines()
+            index = next(i for i, line in enumerate(lines) if not line.startswith("//")) + 1
+            lines[index] = "%011X" % (int(lines[index], 16) ^ (1 << 12))
+            with open(name, "w") as handle:
+                handle.write("\n".join(lines) + "\n")
+            assert not model.check_case(copy, "heads")
+            assert not model.check_case(source, "heads", grid_bits=11 - model.case_grid_bits(source))
 
 
 def test_load_list():
