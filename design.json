@@ -84,7 +84,9 @@
       "tb/melanite_bench.sv",
       "tb/melanite_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

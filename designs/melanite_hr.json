@@ -84,7 +84,9 @@
       "tb/melanite_bench.sv",
       "tb/melanite_hr_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases_hr"
     ],
@@ -93,7 +95,7 @@
     "plusargs": [
       "+test=workload",
       "+test=coinc",
-      "+test=bist +mem_fault1=1:map:coupling +mem_fault2=2:cal:stuck +mem_fault3=3:buf:address",
+      "+test=bist +mem_fault1=1:map:stuck:63 +mem_fault2=2:map:stuck:0 +mem_fault3=3:cal:stuck +mem_fault4=0:buf:address",
       "+test=spi",
       "+test=link",
       "+test=sync",

@@ -1,12 +1,13 @@
 # Chip testbench at several clock sets
 
-# Every run of a design description (design.json unless BENCH_CLOCKS_DESIGN
-# names another) at each core/link period pair, on the RTL, and with
+# Every run of a design description (the part's, design.json or
+# designs/melanite_hr.json, unless BENCH_CLOCKS_DESIGN names another) at each
+# core/link period pair, on the RTL, and with
 # bench-clocks-final on a chip netlist whose lanes run as RTL, as at the
 # sign-off's gate simulation. A run passes when the simulator exits 0 and the
 # last BENCH line of its log is BENCH PASS, with no BENCH FAIL and no error.
 BENCH_CLOCKS_SETS ?= 10/10 8/8 8/10
-BENCH_CLOCKS_DESIGN ?= design.json
+BENCH_CLOCKS_DESIGN ?= $(MELANITE_DESIGN)
 BENCH_CLOCKS_WORK ?= $(CHECKS)/bench_clocks
 BENCH_CLOCKS_FINAL_WORK ?= $(CHECKS)/bench_clocks_final
 BENCH_CLOCKS_TOP_NETLIST ?= $(MELANITE)/eco.v
@@ -19,6 +20,8 @@ bench_design_count = $(call bench_design,$(1),len(design["bench"]["plusargs"]))
 BENCH_CLOCKS_RTL := $(call bench_design,$(BENCH_CLOCKS_DESIGN)," ".join(design["files"]))
 BENCH_CLOCKS_BENCH := $(call bench_design,$(BENCH_CLOCKS_DESIGN)," ".join(design["bench"]["files"]))
 BENCH_CLOCKS_COUNT := $(call bench_design_count,$(BENCH_CLOCKS_DESIGN))
+BENCH_CLOCKS_TOP := $(call bench_design,$(BENCH_CLOCKS_DESIGN),design["bench"]["top"])
+BENCH_CLOCKS_INC := $(call bench_design,$(BENCH_CLOCKS_DESIGN)," ".join("-I" + folder for folder in design.get("inc", []) + design["bench"].get("inc", [])))
 
 # Lane sources of a file list, also where they lie in a patched copy
 bench_lane_rtl = $(strip $(foreach file,$(1),$(if $(findstring rtl/common/,$(file))$(findstring rtl/lane/,$(file)),$(file))))
@@ -68,7 +71,7 @@ bench_clocks = \
 	  || { echo "$(1): cell models failed"; cat $(2)/cells.log; }; \
 	echo "$(1): building the testbench from $(words $(3)) files at commit $$(git rev-parse --short HEAD)"; \
 	start=$$(date +%s); \
-	if $(call verilate_bench,$(2)/obj,melanite_tb,$(3),$(2)/build.log) && [ -x $(2)/obj/bench ]; then \
+	if $(call verilate_bench,$(2)/obj,$(BENCH_CLOCKS_TOP),$(BENCH_CLOCKS_INC) $(3),$(2)/build.log) && [ -x $(2)/obj/bench ]; then \
 	  echo "$(1): built in $$(( $$(date +%s) - start )) s, running $(if $(4),$(call bench_design_count,$(4)),$(BENCH_CLOCKS_COUNT)) runs at each of $(BENCH_CLOCKS_SETS) (core/link ns)"; \
 	  $(MAKE) --no-print-directory -O -k -j $(THREADS) $(call bench_clocks_runs,$(2),$(4)) || true; \
 	else \

@@ -10,7 +10,8 @@ IDLE_EXPIRY_SECONDS ?= 120
 IDLE_EXPIRY_POINTS := 15
 IDLE_EXPIRY_TB ?= tb
 IDLE_EXPIRY_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-IDLE_EXPIRY_FILES = $(IDLE_EXPIRY_WORK)/cells.v $(IO_MODEL) $(IDLE_EXPIRY_TB)/melanite_sram_model.sv $(IDLE_EXPIRY_RTL) \
+IDLE_EXPIRY_INC := $(shell python3 -c 'import json; print(" ".join("-I" + folder for folder in json.load(open("design.json")).get("inc", [])))')
+IDLE_EXPIRY_FILES = $(IDLE_EXPIRY_WORK)/cells.v $(IO_MODEL) $(IDLE_EXPIRY_TB)/melanite_sram_model.sv $(IDLE_EXPIRY_INC) $(IDLE_EXPIRY_RTL) \
 	$(IDLE_EXPIRY_TB)/melanite_tb_pkg.sv tests/idle_expiry/idle_expiry_tb.sv
 .PHONY: idle-expiry
 

@@ -4,7 +4,9 @@
 
 import melanite_tb_pkg::*;
 
-class melanite_bench;
+class melanite_bench #(
+  parameter int GRID_BITS = 5
+);
 
   virtual melanite_pins pins;
 
@@ -40,6 +42,7 @@ class melanite_bench;
   localparam logic [15:0] C_OVERFLOWS = 16'h0065;
   localparam logic [15:0] C_PAIR_DROPS = 16'h0066;
   localparam logic [15:0] C_SENT = 16'h0067;
+  localparam logic [15:0] STREAM_COUNTERS [4] = '{C_PAIRS, C_SENT, C_LATE, C_OVERFLOWS};
 
   // Lane counter offsets
   localparam int L_ACCEPTED = 0;
@@ -48,6 +51,12 @@ class melanite_bench;
   localparam int L_BUFFER_DROP = 3;
   localparam int L_TAKEN = 4;
   localparam int L_FRAMING = 5;
+
+  // Part: the flood grid sets the map's size and MEM_ADDR's width
+  localparam int MAP_WORDS = 1 << (2 * GRID_BITS);
+  localparam logic [31:0] MEM_ADDR_MASK = 32'(MAP_WORDS - 1);
+  localparam logic [31:0] PART_ID = (GRID_BITS == 6) ? CHIP_ID_HR : CHIP_ID;
+  localparam string CASES = (GRID_BITS == 6) ? "tests/cases_hr/" : "tests/cases/";
 
   localparam int MAX_EVENTS = 16384;
   localparam int MAX_PAIRS = 16384;
@@ -71,14 +80,14 @@ class melanite_bench;
   real link_scale = 1.0;
 
   // Bench copies of the chip's settings and memories
-  logic [15:0] map_image [4][1024];
+  logic [15:0] map_image [4][MAP_WORDS];
   logic [47:0] cal_image [4][256];
   int set_e_low = E_LOW_RESET;
   int set_e_high = E_HIGH_RESET;
   int set_window = 48;
   int set_retention = 400;
   int set_holdoff = 256;
-  int set_guard = 192;
+  int set_guard = SYNC_GUARD_RESET;
   int set_win_idle = 1024;
   bit epoch = 1'b0;
 
@@ -127,6 +136,12 @@ class melanite_bench;
   realtime link_fall [4] = '{0, 0, 0, 0};
   realtime link_period_seen [4] = '{10.0, 10.0, 10.0, 10.0};
 
+  // A held link clock stops at once, even inside a frame, and a dropped
+  // frame is not resumed when the clock starts again
+  bit link_hold [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  bit link_drop [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  int link_byte [4] = '{10, 10, 10, 10};
+
   // Link k: its clock, and each byte launched on the falling edge, half a
   // period before the chip samples it. Launching with the edge saves one
   // simulator wake-up a cycle. The clock stops while link_clock_on is low,
@@ -147,7 +162,7 @@ class melanite_bench;
     while (start >= link_period) start = start - link_period;
     #(start);
     forever begin
-      if (!link_clock_on[k] && !reset_clocks && $realtime >= reset_clocks_until) begin
+      if (link_hold[k] || (!link_clock_on[k] && !reset_clocks && $realtime >= reset_clocks_until)) begin
         stopped = 1'b1;
         link_running[k] = 1'b0;
         #(5.0);
@@ -155,6 +170,12 @@ class melanite_bench;
       end
       if (stopped) begin
         stopped = 1'b0;
+        if (link_drop[k]) begin
+          byte_index = 10;
+          link_byte[k] = 10;
+          link_busy[k] = 1'b0;
+          link_drop[k] = 1'b0;
+        end
         #(start);
       end
       pins.link_clk[k] = 1'b1;
@@ -170,6 +191,7 @@ class melanite_bench;
           fail($sformatf("link %0d frame %0d scheduled in the past", k, schedule_q[k][0].id));
         current = schedule_q[k].pop_front();
         byte_index = 0;
+        link_byte[k] = 0;
         frame_start_time[int'(current.id)] = $realtime;
         link_busy[k] = 1'b1;
       end
@@ -177,6 +199,7 @@ class melanite_bench;
         pins.link_frame[k] = (byte_index == 0);
         pins.link_data[k] = current.event_word[79 - 8 * byte_index -: 8];
         byte_index++;
+        link_byte[k] = byte_index;
         if (byte_index == 10) begin
           frame_end_time[int'(current.id)] = $realtime + half;
           frame_done[int'(current.id)] = 1'b1;
@@ -369,7 +392,7 @@ class melanite_bench;
     int depth;
     bit in_run;
     logic [47:0] word;
-    depth = (memory == 0) ? 1024 : 256;
+    depth = (memory == 0) ? MAP_WORDS : 256;
     in_run = 1'b0;
     reg_write(R_MEM_CTRL, 32'(lane) | (32'(memory) << 4) | 32'h100);
     for (int a = 0; a < depth; a++) begin
@@ -383,7 +406,6 @@ class melanite_bench;
         in_run = 1'b0;
       end
     end
-    reg_write(R_MEM_CTRL, 32'h0);
   endtask
 
   // Read some words back and compare with the bench's copy
@@ -402,8 +424,7 @@ class melanite_bench;
       if ({high[15:0], low} !== expected)
         fail($sformatf("lane %0d memory %0d word %0d reads %012h, expected %012h", lane, memory, a, {high[15:0], low}, expected));
     end
-    reg_expect(R_MEM_ADDR, 32'((first + count) & 32'h3FF), "MEM_ADDR after auto-increment reads");
-    reg_write(R_MEM_CTRL, 32'h0);
+    reg_expect(R_MEM_ADDR, 32'(first + count) & MEM_ADDR_MASK, "MEM_ADDR after auto-increment reads");
   endtask
 
   // ------------------------------------------------------------------
@@ -427,9 +448,9 @@ class melanite_bench;
 
   // An event stamped just before a sync edge enters the core up to the
   // modules' bound, its frame and 4 cycles of crossing after the edge. The
-  // reset value of SYNC_GUARD covers that at 10 ns, and 240 is written where
-  // it does not. +sync_guard_reset keeps the reset value, which shows the
-  // bound case failing at 8 ns.
+  // reset value of SYNC_GUARD (240) covers that at 10 and 8 ns, and 240 is
+  // written where a reset value falls short. +sync_guard_reset keeps the
+  // reset value whatever the need.
   int guard_need = 0;
 
   task write_sync_guard();
@@ -454,7 +475,7 @@ class melanite_bench;
     set_window = 48;
     set_retention = 400;
     set_holdoff = 256;
-    set_guard = 192;
+    set_guard = SYNC_GUARD_RESET;
     set_win_idle = 1024;
     epoch = 1'b0;
   endtask
@@ -540,11 +561,13 @@ class melanite_bench;
   // ------------------------------------------------------------------
   // Directed traffic
   //
-  // Every lane uses map address {16, 16} for its kept singles and address 0
-  // for map rejects. Timestamps follow the module time base, restarted at
-  // each sync edge.
+  // Every lane uses the map address at the middle of the grid ({16, 16},
+  // or {32, 32} on the 64 x 64 grid) for its kept singles and address 0 for
+  // map rejects. Timestamps follow the module time base, restarted at each
+  // sync edge.
 
-  localparam int SHAPE_ADDRESS = 528;
+  localparam int HALF_GRID = 1 << (GRID_BITS - 1);
+  localparam int SHAPE_ADDRESS = (HALF_GRID << GRID_BITS) | HALF_GRID;
   realtime epoch_start = 0;
   int lane_offset [4] = '{3, -2, 1, 0};
 
@@ -580,7 +603,7 @@ class melanite_bench;
   function logic [41:0] expected_single(logic [79:0] ev, int k, output int kind);
     logic [41:0] s;
     logic [15:0] entry;
-    entry = map_image[k][map_address(ev)];
+    entry = map_image[k][map_address(ev, GRID_BITS)];
     kind = single_of(ev, k, entry, cal_image[k][entry[7:0]], set_e_low, set_e_high, s);
     return s;
   endfunction
@@ -719,6 +742,16 @@ class melanite_bench;
         for (int i = 0; i < 6; i++) reg_write(lane_counter(k, i), 32'h0);
   endtask
 
+  // Clear the counters that check_stream_counters and the buffer drop checks read
+  task clear_stream_counters();
+    for (int k = 0; k < 4; k++) begin
+      reg_write(lane_counter(k, L_ACCEPTED), 32'h0);
+      reg_write(lane_counter(k, L_TAKEN), 32'h0);
+      reg_write(lane_counter(k, L_BUFFER_DROP), 32'h0);
+    end
+    foreach (STREAM_COUNTERS[i]) reg_write(STREAM_COUNTERS[i], 32'h0);
+  endtask
+
   task check_stream_counters(input string phase, input bit [3:0] links);
     for (int k = 0; k < 4; k++) begin
       if (links[k]) begin
@@ -806,7 +839,7 @@ class melanite_bench;
   logic [87:0] case_pairs [0:MAX_PAIRS];
   logic [47:0] case_config [0:255];
   logic [47:0] case_counts [0:255];
-  logic [15:0] case_map [0:1024];
+  logic [15:0] case_map [0:MAP_WORDS];
   logic [47:0] case_cal [0:256];
   logic [41:0] case_singles [0:MAX_EVENTS];
   longint case_expected_taken [4];
@@ -814,7 +847,7 @@ class melanite_bench;
   realtime case_start = 0;
   longint case_frames = 0;
 
-  // Read back one loaded word of lanes 1 and 2 in the first case of a run
+  // Read back one loaded word of lane 2 in the first case of a run
   bit loads_checked = 1'b0;
 
   task run_case(input string name, input bit full_load, input bit measure_rate = 1'b0);
@@ -834,15 +867,15 @@ class melanite_bench;
     longint cycle_a;
     longint cycle_b;
     realtime t0;
-    dir = {"tests/cases/", name, "/"};
+    dir = {CASES, name, "/"};
     note($sformatf("case %s", name));
 
     // Read maps and calibration
     for (int k = 0; k < 4; k++) begin
       case_map[0] = 'x;
       $readmemh({dir, $sformatf("map_%0d.hex", k)}, case_map);
-      if (case_map[0] !== 16'd1024) fail($sformatf("%s map_%0d.hex holds %0d words", name, k, case_map[0]));
-      for (int a = 0; a < 1024; a++) map_image[k][a] = case_map[a + 1];
+      if (case_map[0] !== 16'(MAP_WORDS)) fail($sformatf("%s map_%0d.hex holds %0d words", name, k, case_map[0]));
+      for (int a = 0; a < MAP_WORDS; a++) map_image[k][a] = case_map[a + 1];
       case_cal[0] = 'x;
       $readmemh({dir, $sformatf("cal_%0d.hex", k)}, case_cal);
       if (case_cal[0] !== 48'd256) fail($sformatf("%s cal_%0d.hex holds %0d words", name, k, case_cal[0]));
@@ -867,22 +900,22 @@ class melanite_bench;
 
     // Load memories, all words or only those the events use
     for (int k = 0; k < 4; k++) begin
-      used_map = new[1024];
+      used_map = new[MAP_WORDS];
       used_cal = new[256];
       if (!full_load) begin
         case_events[0] = '0;
         $readmemh({dir, $sformatf("events_%0d.hex", k)}, case_events);
         for (int i = 1; i <= int'(case_events[0]); i++) begin
-          logic [9:0] a;
-          a = map_address(case_events[i][79:0]);
+          logic [11:0] a;
+          a = map_address(case_events[i][79:0], GRID_BITS);
           used_map[a] = 1'b1;
           if (map_image[k][a][15]) used_cal[map_image[k][a][7:0]] = 1'b1;
         end
       end
       mem_load(k, 0, used_map, full_load);
       mem_load(k, 1, used_cal, full_load);
-      if (!loads_checked && (k == 1 || k == 2)) begin
-        for (int a = 1023; a >= 0; a--) if (used_map[a] || full_load) begin
+      if (!loads_checked && k == 2) begin
+        for (int a = MAP_WORDS - 1; a >= 0; a--) if (used_map[a] || full_load) begin
           mem_spot_check(k, 0, a, 1);
           break;
         end
@@ -1032,7 +1065,6 @@ class melanite_bench;
       note($sformatf("links at %0.2f ns offer %0.3f singles a core cycle at full rate, checking the forward rate against that",
                      link_period, full_rate));
     load_directed_all();
-    clear_counters();
     stream_reset_counts();
     stream(700, 4'hF);
     #(150 * 10 * link_period);
@@ -1060,6 +1092,7 @@ class melanite_bench;
     real offered;
     int first;
     int longer;
+    int run;
     longint gap;
     chip_reset();
     run_case("top_coinc_saturate", 1'b0);
@@ -1070,12 +1103,17 @@ class melanite_bench;
     end else if (offered > 6.0) begin
       coinc_unsaturated(offered);
     end else begin
+      // Saturation starts with the first run of 16 pairs back to back, since
+      // the pair FIFO fills by only 0.033 pairs a cycle and can run empty for
+      // a cycle while it holds one or two
       first = -1;
       longer = 0;
+      run = 0;
       for (int i = 1; i < pins.pair_starts.size(); i++) begin
         gap = pins.pair_starts[i] - pins.pair_starts[i - 1];
         if (gap < 6) fail($sformatf("pairs %0d cycles apart on the output link", gap));
-        if (gap == 6 && first < 0) first = i - 1;
+        run = (gap == 6) ? run + 1 : 0;
+        if (run == 16 && first < 0) first = i - 16;
         if (gap > 6 && first >= 0) begin
           longer++;
           if (longer <= 8) note($sformatf("gap of %0d cycles before pair %0d under saturation", gap, i));
@@ -1125,27 +1163,27 @@ class melanite_bench;
   // BIST runs with injected memory faults
 
   // Fault that the SRAM model injects in one BIST run, from the same
-  // +mem_faultN=LANE:MEMORY:KIND that the model reads; 0 when there is none
+  // +mem_faultN=LANE:MEMORY:KIND[:BIT] that the model reads; 0 when there is none
   string memory_names [3] = '{"map", "cal", "buf"};
 
   function bit bist_fault(input int run, output int lane, output int memory, output string kind);
     string text;
-    string fields [3];
+    string fields [4];
     int field;
     lane = -1;
     memory = -1;
     kind = "";
     if (!$value$plusargs($sformatf("mem_fault%0d=%%s", run), text)) return 1'b0;
     field = 0;
-    fields = '{"", "", ""};
+    fields = '{"", "", "", ""};
     for (int i = 0; i < text.len(); i++) begin
       if (text[i] == ":") field++;
-      else if (field < 3) fields[field] = {fields[field], string'(text[i])};
+      else if (field < 4) fields[field] = {fields[field], string'(text[i])};
     end
     lane = fields[0].atoi();
     memory = (fields[1] == "map") ? 0 : (fields[1] == "cal") ? 1 : (fields[1] == "buf") ? 2 : -1;
-    kind = fields[2];
-    if (field != 2 || fields[0].len() != 1 || lane > 3 || memory < 0)
+    kind = (field == 3) ? {fields[2], " on bit ", fields[3]} : fields[2];
+    if (field < 2 || field > 3 || fields[0].len() != 1 || lane > 3 || memory < 0)
       fail($sformatf("bench: cannot read +mem_fault%0d=%s", run, text));
     return 1'b1;
   endfunction
@@ -1260,6 +1298,19 @@ class melanite_bench;
     // Runs with an injected memory fault, then the run below without one
     reg_write(R_IRQ_MASK, 32'h1);
     for (int run = 1; bist_fault(run, lane, memory, kind); run++) bist_checked_run(run, measured);
+
+    // rst_n in the middle of a run resets the controller with the rest of
+    // the chip, so the status reads its reset value and a start is taken
+    note("rst_n in the middle of a BIST run");
+    reg_write(R_BIST_CTRL, 32'h1);
+    cycles(2000);
+    reg_expect(R_BIST_STATUS, 32'h2, "BIST_STATUS while a run goes on");
+    reset_pulse();
+    settings_to_reset_values();
+    spi_cs_rise = $realtime;
+    reg_expect(R_BIST_STATUS, 32'h0, "BIST_STATUS after rst_n in the middle of a run");
+    reg_expect(R_STATUS, 32'h40, "STATUS after rst_n in the middle of a BIST run");
+    reg_write(R_IRQ_MASK, 32'h1);
     begin
       logic [47:0] word;
       mem_read_word(2, 1, 8'h12, word);
@@ -1308,7 +1359,7 @@ class melanite_bench;
     note("traffic after BIST and reload");
     load_directed_all();
     mem_spot_check(3, 1, 8'h13, 1);
-    clear_counters();
+    clear_stream_counters();
     enable_all();
     stream_reset_counts();
     stream(120, 4'hF);
@@ -1328,8 +1379,8 @@ class melanite_bench;
                                      R_SYNC_GUARD, R_WIN_IDLE, R_IRQ_MASK, R_MEM_CTRL, R_MEM_ADDR, R_MEM_WDATA_HI,
                                      R_MEM_WDATA_LO};
     logic [31:0] rw_mask [13] = '{32'hF, 32'hFF, 32'h03FF03FF, 32'hFFFF, 32'hFFFF, 32'hFFF, 32'hFFF, 32'h1FFF,
-                                  32'hFF, 32'h113, 32'h3FF, 32'hFFFF, 32'hFFFFFFFF};
-    logic [31:0] rw_reset [13] = '{32'h0, 32'h0, ENERGY_WIN_RESET, 32'd48, 32'd400, 32'd256, 32'd192, 32'd1024,
+                                  32'hFF, 32'h113, MEM_ADDR_MASK, 32'hFFFF, 32'hFFFFFFFF};
+    logic [31:0] rw_reset [13] = '{32'h0, 32'h0, ENERGY_WIN_RESET, 32'd48, 32'd400, 32'd256, SYNC_GUARD_RESET, 32'd1024,
                                    32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
     chip_reset();
 
@@ -1337,7 +1388,7 @@ class melanite_bench;
     note("first transfer after reset");
     reg_write(R_HOLDOFF, 32'h321);
     reg_expect(R_HOLDOFF, 32'h321, "HOLDOFF written by the first transfer");
-    reg_expect(R_ID, CHIP_ID, "ID");
+    reg_expect(R_ID, PART_ID, "ID");
 
     // Reset values
     note("reset values");
@@ -1372,7 +1423,7 @@ class melanite_bench;
 
     // Read-only and unlisted addresses
     reg_write(R_ID, 32'h0);
-    reg_expect(R_ID, CHIP_ID, "ID after a write");
+    reg_expect(R_ID, PART_ID, "ID after a write");
     reg_write(R_BIST_CYCLES, 32'hFFFF);
     reg_expect(R_BIST_CYCLES, 32'h0, "BIST_CYCLES after a write");
     reg_write(16'h0009, 32'hFFFFFFFF);
@@ -1397,7 +1448,7 @@ class melanite_bench;
     spi_transfer(70, {8'h02, R_HOLDOFF, 32'h00000ABD, 8'h55}, value);
     reg_expect(R_HOLDOFF, 32'hABD, "HOLDOFF after a write of 70 bits");
     spi_transfer(68, {8'h0B, R_ID, 8'h00, 32'h0}, value);
-    if (value !== CHIP_ID) fail($sformatf("ID read in a transfer of 68 bits gives 0x%08h", value));
+    if (value !== PART_ID) fail($sformatf("ID read in a transfer of 68 bits gives 0x%08h", value));
     set_register(R_HOLDOFF, 32'd256);
 
     // Minimum chip select timing: rise 50 ns after the last edge, high 100 ns
@@ -1410,7 +1461,7 @@ class melanite_bench;
     reg_expect(R_SYNC_GUARD, 32'h0456, "SYNC_GUARD after a minimum-time write");
     set_register(R_COINC_WIN, 48);
     set_register(R_RETENTION, 400);
-    set_register(R_SYNC_GUARD, 192);
+    set_register(R_SYNC_GUARD, SYNC_GUARD_RESET);
 
     // Memory access with auto-increment at minimum spacing: exactly one access each
     note("memory access");
@@ -1434,9 +1485,9 @@ class melanite_bench;
     reg_expect(R_MEM_RDATA_LO, 32'h03040506, "MEM_RDATA_LO of calibration word 0");
     reg_expect(R_MEM_ADDR, 32'd1, "MEM_ADDR after a read");
     reg_write(R_MEM_CTRL, 32'h0);
-    map_image[1][1023] = 16'h8765;
-    mem_write_word(1, 0, 1023, {32'h0, map_image[1][1023]});
-    mem_spot_check(1, 0, 1023, 1);
+    map_image[1][MAP_WORDS - 1] = 16'h8765;
+    mem_write_word(1, 0, MAP_WORDS - 1, {32'h0, map_image[1][MAP_WORDS - 1]});
+    mem_spot_check(1, 0, MAP_WORDS - 1, 1);
 
     // Status, mask and irq
     note("interrupt status and mask");
@@ -1838,30 +1889,24 @@ class melanite_bench;
                        "lane 1 events across its soft reset");
     end
     reg_expect(C_LATE, 32'h0, "late singles during link soft reset");
-
-    test_mode_links();
   endtask
 
-  // Test mode puts clk on the link receivers. Every clock gate is then
-  // enabled, so event data and counters do not survive, but the framing
-  // check and the interrupt status use no gated register. Each link in turn
-  // gets a framing error clocked by clk, with its own link clock stopped, and
-  // irq must rise with IRQ_MASK bit 3 set. The SPI shift logic takes only one
-  // transfer after each rst_n in test mode, so the status is cleared with
-  // test_mode low between the links.
+  // Test mode puts clk on the link receivers and the SPI shift logic.
+  // test_mode is static, so it changes only while rst_n is low, and no
+  // register can be set in test mode because the SPI shift logic then runs
+  // on clk. Each link in turn gets frames with a framing error clocked by
+  // clk, with its own link clock stopped, and every output must stay known
+  // and idle: no pair, irq low with every interrupt masked, and spi_miso low
+  // with chip select high. The chip then leaves test mode through a reset
+  // and must read its reset values.
   task test_mode_links();
+    int bad;
     note("link receivers on clk in test mode");
-    reg_write(R_LANE_CTRL, 32'h0);
-    reg_write(R_LINK_CTRL, 32'hF);
-    reg_write(R_IRQ_MASK, 32'h8);
     links_off();
     pins.rx_enable = 1'b0;
+    test_mode_reset(1'b1);
+    bad = 0;
     for (int k = 0; k < 4; k++) begin
-      reg_write(R_IRQ_STATUS, 32'hFF);
-      cycles(10);
-      if (pins.irq !== 1'b0) fail($sformatf("test mode: irq high before the framing error on link %0d", k));
-      pins.test_mode = 1'b1;
-      cycles(10);
 
       // Frame input high at bytes 0 and 4, inputs 2 ns after the rising edge of clk
       for (int b = 0; b < 12; b++) begin
@@ -1870,15 +1915,35 @@ class melanite_bench;
         pins.link_frame[k] = (b == 0 || b == 4);
         pins.link_data[k] = 8'(b);
       end
-      cycles(20);
-      if (pins.irq !== 1'b1) fail($sformatf("test mode: no framing error interrupt from link %0d on clk", k));
-      pins.test_mode = 1'b0;
-      cycles(10);
+      pins.link_frame[k] = 1'b0;
+      for (int c = 0; c < 30; c++) begin
+        @(negedge pins.clk);
+        if (pins.irq !== 1'b0 || pins.out_frame !== 1'b0 || pins.spi_miso !== 1'b0 || $isunknown(pins.out_data)) bad++;
+      end
     end
-    note("test mode: a framing error on each link raised irq");
+    if (bad > 0) fail($sformatf("test mode: outputs off their idle levels in %0d sampled cycles", bad));
+    test_mode_reset(1'b0);
+    reg_expect(R_IRQ_STATUS, 32'h0, "IRQ_STATUS after leaving test mode");
+    reg_expect(R_LINK_CTRL, 32'h0, "LINK_CTRL after leaving test mode");
+    reg_expect(R_ID, PART_ID, "ID after leaving test mode");
+    note("test mode: framing errors on every link clocked by clk, outputs idle, reset values after leaving it");
 
     // Leave through a chip reset, which counters and registers need after test mode
     chip_reset();
+  endtask
+
+  // Enter or leave test mode inside a reset, with only clk running
+  task test_mode_reset(input bit mode);
+    @(posedge pins.clk);
+    #(0.4 * clk_period);
+    pins.rst_n = 1'b0;
+    cycles(4);
+    pins.test_mode = mode;
+    cycles(4);
+    pins.rst_n = 1'b1;
+    cycles(20);
+    settings_to_reset_values();
+    spi_cs_rise = $realtime;
   endtask
 
   // sync at several phases of a frame under traffic
@@ -1982,17 +2047,23 @@ class melanite_bench;
     logic [41:0] old_single [2];
     int id [2];
     int kind;
+    real ahead;
     note("events entering the core 5 cycles before and after a sync edge");
     set_register(R_HOLDOFF, 256);
     clear_counters();
 
-    // Start an epoch 2.4 us ahead, so that its guard time has ended before the edge
+    // Start an epoch 2.4 us ahead, or further where the guard lasts longer
+    // (240 cycles at 10 ns), so that its guard time has ended before the
+    // edge and the partners, whose timestamps count from the next edge,
+    // enter after the next guard time
+    ahead = (set_guard + 40) * clk_period;
+    if (ahead < 2300.0) ahead = 2300.0;
     pins.sync = 1'b1;
     epoch = ~epoch;
     epoch_start = $realtime;
     #(40.0);
     pins.sync = 1'b0;
-    t_first = epoch_start + 2300.0;
+    t_first = epoch_start + ahead;
     for (int i = 0; i < 2; i++) begin
       ts[i] = (module_time(t_first + i * 100.0 * link_scale) - 600) & TS_MASK;
       ev[i] = directed_event(KEPT, 240 + 20 * i, ts[i]);
@@ -2050,6 +2121,7 @@ class melanite_bench;
     real sampled [2];
     real kept_sampled;
     real value;
+    real ahead;
     int unsigned stamp;
     int unsigned kept_stamp;
     int unsigned partner_stamp;
@@ -2067,7 +2139,11 @@ class melanite_bench;
     note("events stamped before a sync edge with their frames at the modules' bound");
     clear_counters();
 
-    // Start an epoch 2.4 us ahead
+    // Start an epoch 2.4 us ahead, or further where the guard lasts longer,
+    // so that the partners, whose timestamps count from the next edge, enter
+    // after its guard time and clear of the kept event's partner
+    ahead = (set_guard + 60) * clk_period;
+    if (ahead < 2400.0) ahead = 2400.0;
     pins.sync = 1'b1;
     epoch = ~epoch;
     epoch_start = $realtime;
@@ -2076,7 +2152,7 @@ class melanite_bench;
 
     // Raise sync 0.2 ns before a rising edge of clk, so that the guard starts
     // as early after the edge as the synchronizer allows
-    #(epoch_start + 2400.0 - $realtime);
+    #(epoch_start + ahead - $realtime);
     @(posedge pins.clk);
     #(clk_period - 0.2);
     t_sync = $realtime;
@@ -2231,7 +2307,7 @@ class melanite_bench;
     reg_expect(R_IRQ_STATUS, 32'h0, "IRQ_STATUS after reset from the start state");
     reg_expect(R_LINK_CTRL, 32'h0, "LINK_CTRL after reset from the start state");
     reg_expect(R_ENERGY_WIN, ENERGY_WIN_RESET, "ENERGY_WIN after reset from the start state");
-    reg_expect(R_ID, CHIP_ID, "ID after reset from the start state");
+    reg_expect(R_ID, PART_ID, "ID after reset from the start state");
     reg_expect(C_SENT, 32'h0, "pairs sent after reset from the start state");
     if (pins.irq !== 1'b0) fail("irq after reset from the start state");
     if (pins.got_pairs.size() != 0) fail("pairs left the chip after reset");
@@ -2356,7 +2432,6 @@ class melanite_bench;
     reg_expect(R_LINK_CTRL, 32'h0, "LINK_CTRL after rst_n during a soft reset");
     reg_expect(R_RETENTION, 32'd400, "RETENTION after a write cut by rst_n");
     enable_all();
-    clear_counters();
     stream_reset_counts();
     stream(60, 4'hF);
     drain();
@@ -2662,23 +2737,29 @@ class melanite_bench;
     divider_boundary();
   endtask
 
-  // Sums (183, 200, 200, 217) put Y just above 16: the Y divider's remainder
-  // after its first two steps has bit 5 set, and that bit alone keeps Y off
-  // 17. Map word {17, 16} is loaded invalid, so a wrong Y drops the single.
+  // Sums (183, 200, 200, 217) put Y just above 16 on the 32 x 32 grid: the
+  // Y divider's remainder after its first two steps has bit 5 set, and that
+  // bit alone keeps Y off 17. On the 64 x 64 grid (188, 200, 200, 212) put Y
+  // 0.04 below 33. The map word one row above is loaded invalid, so a wrong
+  // Y drops the single.
   task divider_boundary();
     int id [4];
     int unsigned ts;
     logic [79:0] ev [4];
     logic [41:0] s [4];
     int kind;
+    int a;
+    int d;
+    a = (GRID_BITS == 6) ? 188 : 183;
+    d = 400 - a;
     note("Y divider at a quotient boundary");
-    for (int k = 0; k < 4; k++) mem_write_word(k, 0, 17 * 32 + 16, 48'h0);
+    for (int k = 0; k < 4; k++) mem_write_word(k, 0, SHAPE_ADDRESS + (1 << GRID_BITS), 48'h0);
     clear_counters(1'b0);
     for (int n = 0; n < 4; n++) begin
       ts = (module_time($realtime + 200.0) - 600) & TS_MASK;
       for (int k = 0; k < 4; k++) begin
-        ev[k] = make_event(183, 200, 200, 217, 240 + 10 * k, (ts + 400 * (k % 2) + 3 * (k / 2)) & TS_MASK);
-        if (map_address(ev[k]) != 10'(SHAPE_ADDRESS)) fail("bench: divider operands leave map word {16, 16}");
+        ev[k] = make_event(a, 200, 200, d, 240 + 10 * k, (ts + 400 * (k % 2) + 3 * (k / 2)) & TS_MASK);
+        if (map_address(ev[k], GRID_BITS) != 12'(SHAPE_ADDRESS)) fail("bench: divider operands leave the middle map word");
         s[k] = expected_single(ev[k], k, kind);
         id[k] = send_frame_at(k, link_cycle_at(k, $realtime + 200.0), ev[k]);
       end
@@ -2689,6 +2770,406 @@ class melanite_bench;
     drain();
     check_pairs("Y divider at a quotient boundary");
     reg_expect(C_PAIRS, 32'd8, "pairs of events at a Y quotient boundary");
+  endtask
+
+
+  // ------------------------------------------------------------------
+  // BIST start over the merge's last single
+
+  // A start is refused unless every lane is disabled and idle and the merge
+  // is empty. The merge's last single spends one cycle in its select stage,
+  // between the pop and the forwarded-single register, and only when the
+  // single before it left at least two cycles earlier. Lane 3 is enabled and
+  // silent and the hold-off is at its largest, so the merge holds every
+  // single of lanes 0 to 2 while their buffers fill. Clearing LANE_CTRL
+  // releases the backlog at one single a cycle, and the start lands a given
+  // number of core cycles after the earliest moment that SPI allows. Lane 2
+  // holds SWEEP_TAIL more singles, 40 ns younger than their neighbours, which
+  // drain alone at the buffer's rate of one in two cycles, so its last single
+  // passes the select stage with no other single around it.
+  localparam int SWEEP_TAIL = 16;
+  localparam int SWEEP_STEP = 16;
+  localparam int BIST_RUN_CYCLES = 10260;
+
+  int sweep_frames = 0;
+  int sweep_points = 0;
+  bit sweep_refusal_seen = 1'b0;
+  longint sweep_forwarded = 0;
+  logic [31:0] sweep_results = 32'h0;
+  bit sweep_outcome [int];
+
+  // Time of rising edge number of the next SPI transfer, started as early as SPI allows
+  function realtime next_edge_time(int number);
+    realtime start;
+    start = (spi_cs_rise + 100.0 > $realtime) ? spi_cs_rise + 100.0 : $realtime;
+    return start + spi_lead + real'(number - 1) * spi_period;
+  endfunction
+
+  // Load lanes 0 to 2 with one map entry and one calibration word, the same
+  // in each lane, so that MEM_ADDR is written once for each memory. BIST
+  // leaves MEM_WDATA_HI alone, so the first load writes it for all.
+  localparam logic [47:0] SWEEP_CAL = {16'h8000, 14'd0, 6'd20, 6'd40, 6'd50};
+
+  task sweep_load(input bit high_part = 1'b0);
+    if (high_part) reg_write(R_MEM_WDATA_HI, {16'h0, SWEEP_CAL[47:32]});
+    for (int memory = 0; memory < 2; memory++) begin
+      for (int k = 0; k < 3; k++) begin
+        reg_write(R_MEM_CTRL, 32'(k) | (32'(memory) << 4));
+        if (k == 0) reg_write(R_MEM_ADDR, (memory == 0) ? 32'(SHAPE_ADDRESS) : 32'h10);
+        if (memory == 0) begin
+          map_image[k][SHAPE_ADDRESS] = 16'h8010;
+          reg_write(R_MEM_WDATA_LO, 32'h8010);
+        end else begin
+          cal_image[k][8'h10] = SWEEP_CAL;
+          reg_write(R_MEM_WDATA_LO, SWEEP_CAL[31:0]);
+        end
+      end
+    end
+  endtask
+
+  // Wait until the lanes, the merge and memory access read idle in STATUS
+  task sweep_wait_idle(input string name);
+    logic [31:0] status;
+    for (int i = 0; i < 40; i++) begin
+      reg_read(R_STATUS, status);
+      if (status[5:2] == 4'd0 && status[6] && !status[7] && !status[1]) return;
+    end
+    fail($sformatf("%s: STATUS 0x%02h, the chip never went idle", name, status[7:0]));
+  endtask
+
+  task sweep_point(input int delay, output bit accepted);
+    logic [31:0] value;
+    longint start_cycle [3];
+    realtime t0;
+    int unsigned stamp;
+    string name;
+    name = $sformatf("BIST start +%0d cycles", delay);
+    sweep_points++;
+    reg_write(R_LANE_CTRL, 32'hF);
+    t0 = $realtime + 50.0;
+    for (int k = 0; k < 3; k++) start_cycle[k] = link_cycle_at(k, t0);
+    for (int i = 0; i < sweep_frames + SWEEP_TAIL; i++) begin
+      stamp = (module_time(t0 + i * 10 * link_period) - 600) & TS_MASK;
+      if (i < sweep_frames) begin
+        void'(send_frame_at(0, start_cycle[0] + 10 * i, directed_event(KEPT, 250, stamp)));
+        void'(send_frame_at(1, start_cycle[1] + 10 * i, directed_event(KEPT, 250, stamp)));
+      end
+      void'(send_frame_at(2, start_cycle[2] + 10 * i, directed_event(KEPT, 250, (stamp + 320) & TS_MASK)));
+    end
+    while (!links_idle()) #(20.0);
+    #(400.0);
+
+    // Start the release at one phase of clk in every point, so that the
+    // delay alone moves the start against the backlog's last single
+    @(posedge pins.clk);
+    #(0.3 * clk_period);
+    reg_write(R_LANE_CTRL, 32'h0);
+    if (spi_cs_rise + 100.0 > $realtime) #(spi_cs_rise + 100.0 - $realtime);
+    #(delay * clk_period);
+    reg_write(R_BIST_CTRL, 32'h1);
+    reg_read(R_BIST_STATUS, value);
+    if (value[2]) begin
+      accepted = 1'b0;
+      if (value[1] || {value[3], value[0]} != {sweep_results[3], sweep_results[0]})
+        fail($sformatf("%s: BIST_STATUS 0x%h after a refused start, expected the last run's done 0x%h", name, value,
+                       sweep_results[3:0] & 4'h9));
+
+      // The status bit stays set, so only the first refusal is judged by it
+      if (!sweep_refusal_seen) begin
+        reg_read(R_IRQ_STATUS, value);
+        if (!value[1]) fail($sformatf("%s: refused start without IRQ_STATUS bit 1 (0x%02h)", name, value[7:0]));
+        sweep_refusal_seen = 1'b1;
+      end
+    end else if (value[1]) begin
+      accepted = 1'b1;
+      for (int i = 0; i < 30 && !value[0]; i++) reg_read(R_BIST_STATUS, value);
+      if (value[3:0] != 4'h9) fail($sformatf("%s: BIST_STATUS 0x%h after the run, expected 0x9", name, value));
+      sweep_results = value;
+      reg_expect(R_BIST_FAIL, 32'h0, $sformatf("%s: BIST_FAIL after a run on fault-free memories", name));
+      reg_expect(R_BIST_CYCLES, BIST_RUN_CYCLES, $sformatf("%s: BIST_CYCLES", name));
+    end else begin
+      accepted = 1'b0;
+      fail($sformatf("%s: BIST_STATUS 0x%h, neither refused nor running", name, value));
+    end
+    sweep_wait_idle(name);
+    sweep_forwarded += 3 * sweep_frames + SWEEP_TAIL;
+    if (accepted) note($sformatf("%s: accepted, run passed", name));
+    else note($sformatf("%s: refused", name));
+    sweep_outcome[delay] = accepted;
+    if (accepted) sweep_load();
+  endtask
+
+  // A fresh run starts with a chip reset, and one after the bist run's own
+  // tests goes on from their state
+  task test_bist_start(input bit fresh = 1'b1);
+    realtime transfer;
+    realtime sending;
+    logic [31:0] value;
+    int estimate;
+    int low;
+    int high;
+    int middle;
+    int first_accepted;
+    int last_refused;
+    bit accepted;
+    if (fresh) chip_reset();
+    sweep_points = 0;
+    sweep_results = 32'h0;
+    sweep_refusal_seen = 1'b0;
+    sweep_outcome.delete();
+
+    // Size the backlog so that it outlasts the start transfer by about 30
+    // cycles, and check that the release lands before the first single
+    // waits out the hold-off
+    transfer = spi_lead + 56 * spi_period + 150.0;
+    sweep_frames = int'($ceil((transfer / clk_period - 2 * SWEEP_TAIL) / 3.0)) + 8;
+    sending = (sweep_frames + SWEEP_TAIL + 1) * 10 * link_period + 400.0 + clk_period + transfer;
+    note($sformatf("BIST start sweep: %0d frames on links 0 and 1 and %0d on link 2 a point, hold-off 4,095 cycles, link 3 silent",
+                   sweep_frames, sweep_frames + SWEEP_TAIL));
+    if (sending > 4095 * clk_period)
+      fail($sformatf("bench: the sweep's frames take %0.0f ns, beyond the hold-off of %0.0f ns", sending, 4095 * clk_period));
+    sweep_load(1'b1);
+    set_register(R_HOLDOFF, 4095);
+    reg_write(R_LINK_CTRL, 32'h7);
+    links_on();
+    reg_read(C_FORWARDED, value);
+    sweep_forwarded = longint'(value);
+    reg_read(R_BIST_STATUS, sweep_results);
+
+    // Step coarsely from just below the estimated boundary to the first
+    // accepted start, with a refused one below it
+    estimate = 3 * sweep_frames + 2 * SWEEP_TAIL - int'(transfer / clk_period);
+    if (estimate < 0) estimate = 0;
+    sweep_point(estimate, accepted);
+    high = accepted ? estimate : -1;
+    low = accepted ? -1 : estimate;
+    while (low < 0 && high > 0) begin
+      middle = (high > SWEEP_STEP) ? high - SWEEP_STEP : 0;
+      sweep_point(middle, accepted);
+      if (accepted) high = middle;
+      else low = middle;
+    end
+    while (high < 0 && low < 40 * SWEEP_STEP) begin
+      sweep_point(low + SWEEP_STEP, accepted);
+      if (accepted) high = low + SWEEP_STEP;
+      else low = low + SWEEP_STEP;
+    end
+    if (high < 0) fail("BIST start sweep: no start accepted within the coarse steps");
+    if (low < 0) fail("bench: the first start was accepted, so the backlog did not reach it");
+
+    // Halve the step to the first accepted delay, then run every delay from
+    // four below it to one past it. The merge only goes from busy to empty
+    // here, so a start refused after a shorter accepted delay is a fault.
+    while (low >= 0 && high - low > 1) begin
+      middle = (low + high) / 2;
+      sweep_point(middle, accepted);
+      if (accepted) high = middle;
+      else low = middle;
+    end
+    for (int d = high - 4; d <= high + 1; d++)
+      if (d >= 0 && !sweep_outcome.exists(d)) sweep_point(d, accepted);
+
+    first_accepted = -1;
+    last_refused = -1;
+    foreach (sweep_outcome[d]) begin
+      if (sweep_outcome[d] && first_accepted < 0) first_accepted = d;
+      if (!sweep_outcome[d]) last_refused = d;
+    end
+    if (last_refused > first_accepted)
+      fail($sformatf("start accepted %0d cycles after the first delay and refused at %0d, later", first_accepted, last_refused));
+
+    // Every single passes the merge whatever the start did
+    reg_expect(C_FORWARDED, 32'(sweep_forwarded), "sweep: singles forwarded");
+    for (int k = 0; k < 4; k++) reg_expect(lane_counter(k, L_BUFFER_DROP), 32'h0, $sformatf("sweep: lane %0d buffer drops", k));
+    reg_expect(C_LATE, 32'h0, "sweep: late singles");
+    note($sformatf("BIST start sweep: %0d points, last refused at +%0d, first accepted at +%0d", sweep_points, last_refused,
+                   first_accepted));
+    set_register(R_HOLDOFF, 256);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Link receiver resets in mid-traffic
+
+  longint accepted_count [4];
+
+  // Check the pairs, and the events accepted and framing errors of the lanes given
+  task link_reset_check(input string name, input bit [3:0] lanes = 4'hF);
+    logic [31:0] value;
+    drain();
+    check_pairs(name);
+    for (int k = 0; k < 4; k++) begin
+      if (lanes[k]) begin
+        reg_read(lane_counter(k, L_ACCEPTED), value);
+        if (longint'(value) != accepted_count[k])
+          fail($sformatf("%s: lane %0d accepted %0d events, expected %0d", name, k, value, accepted_count[k]));
+        reg_expect(lane_counter(k, L_FRAMING), 32'h0, $sformatf("%s: link %0d framing errors", name, k));
+      end
+    end
+  endtask
+
+  // First frames after a reset on every link, pairing link 0 with 2 and
+  // link 1 with 3, with the pairs 1,000 counts apart
+  task first_frames(input longint cycle [4]);
+    int unsigned stamp;
+    logic [79:0] ev [4];
+    int id [4];
+    int kind;
+    stamp = (module_time($realtime) - 600) & TS_MASK;
+    for (int k = 0; k < 4; k++) begin
+      ev[k] = directed_event(KEPT, 250 + 5 * k, (stamp + 1000 * (k % 2) + 2 * (k / 2)) & TS_MASK);
+      id[k] = send_frame_at(k, cycle[k], ev[k]);
+      accepted_count[k]++;
+    end
+    plan_pair(make_pair(expected_single(ev[0], 0, kind), expected_single(ev[2], 2, kind), 1'b0, 1'b0, epoch), id[0], id[2]);
+    plan_pair(make_pair(expected_single(ev[1], 1, kind), expected_single(ev[3], 3, kind), 1'b0, 1'b0, epoch), id[1], id[3]);
+  endtask
+
+  // Soft reset of link k in mid-traffic. Six frames end well before the
+  // write lands, one is in progress when it lands, and during frames arrive
+  // while the reset holds. The first frame 120 ns after the last edge of the
+  // write that clears it meets a partner on the opposing head.
+  task soft_reset_case(input int k, input int during);
+    realtime set_edge;
+    realtime clear_edge;
+    realtime start;
+    int unsigned stamp;
+    logic [79:0] ev;
+    logic [79:0] partner;
+    int id;
+    int id_partner;
+    int kind;
+    int p;
+    string name;
+    name = $sformatf("link %0d soft reset, %0d frames during it", k, during);
+    p = (k + 2) % 4;
+
+    // Plan around the last edge of the write that sets the reset
+    set_edge = next_edge_time(56);
+    for (int i = 0; i < 6; i++) begin
+      start = set_edge - 1500.0 + 15 * link_period * i;
+      void'(send_frame_at(k, link_cycle_at(k, start), directed_event(KEPT, 250, (module_time(start) - 600) & TS_MASK)));
+    end
+    accepted_count[k] += 6;
+    void'(send_frame_at(k, link_cycle_at(k, set_edge - 2 * link_period),
+                        directed_event(KEPT, 250, (module_time(set_edge) - 600) & TS_MASK)));
+    reg_write(R_LINK_CTRL, 32'hF | (32'h10 << k));
+
+    // Frames while the reset holds, and the count read meanwhile
+    for (int i = 0; i < during; i++) begin
+      start = $realtime + 1000.0 + 20 * link_period * i;
+      void'(send_frame_at(k, link_cycle_at(k, start), directed_event(KEPT, 250, (module_time(start) - 600) & TS_MASK)));
+    end
+    reg_expect(lane_counter(k, L_ACCEPTED), 32'(accepted_count[k]), $sformatf("%s: lane %0d events accepted in the reset", name, k));
+
+    // First frame 120 ns after the last edge of the write that clears it
+    clear_edge = next_edge_time(56);
+    start = clear_edge + 120.0;
+    stamp = (module_time(start) - 600) & TS_MASK;
+    ev = directed_event(KEPT, 250, stamp);
+    partner = directed_event(KEPT, 260, (stamp + 2) & TS_MASK);
+    id = send_frame_at(k, link_cycle_from(k, start), ev);
+    id_partner = send_frame_at(p, link_cycle_from(p, start), partner);
+    accepted_count[k]++;
+    accepted_count[p]++;
+    plan_pair(make_pair(expected_single(ev, k, kind), expected_single(partner, p, kind), 1'b0, 1'b0, epoch), id, id_partner);
+    reg_write(R_LINK_CTRL, 32'hF);
+    link_reset_check(name, (4'b1 << k) | (4'b1 << p));
+    if (!frame_start_time.exists(id) || frame_start_time[id] < start || frame_start_time[id] - start > link_period + 0.5)
+      fail("bench: first frame after the soft reset not sent within a link cycle of its time");
+  endtask
+
+  // Frames at a spacing of 12 link cycles on every link, partners 200 counts apart
+  task reset_traffic(input int frames);
+    realtime start;
+    longint cycle [4];
+    start = $realtime + 50.0;
+    for (int k = 0; k < 4; k++) cycle[k] = link_cycle_at(k, start);
+    for (int i = 0; i < frames; i++)
+      for (int k = 0; k < 4; k++)
+        void'(send_frame_at(k, cycle[k] + 12 * i,
+                            directed_event(KEPT, 250, (module_time(start + 12 * i * link_period) - 600 + 200 * (k / 2)) & TS_MASK)));
+  endtask
+
+  // A fresh run loads the memories, and one after the link run's own tests
+  // keeps their words through the chip reset that clears the counters
+  task test_link_reset(input bit fresh = 1'b1);
+    longint cycle [4];
+    logic [31:0] value;
+    string name;
+    note("link receiver resets in mid-traffic");
+    chip_reset();
+    if (fresh) load_directed_all();
+    enable_all();
+    accepted_count = '{0, 0, 0, 0};
+
+    // Soft reset of each link alone, with both parities of the frames that
+    // a running receiver would have counted through it
+    for (int k = 0; k < 4; k++) begin
+      soft_reset_case(k, 2);
+      soft_reset_case(k, 3);
+    end
+
+    // Chip reset in mid-traffic with every link clock running: the frames
+    // around it give no event, and the first frames after the set-up pair
+    name = "chip reset with the link clocks running";
+    reset_traffic(20);
+    #(800.0 * link_scale);
+    chip_reset();
+    pins.got_pairs.delete();
+    pins.got_cycles.delete();
+    plans.delete();
+    while (!links_idle()) #(100.0);
+    accepted_count = '{0, 0, 0, 0};
+    enable_all();
+    for (int k = 0; k < 4; k++) cycle[k] = link_cycle_at(k, $realtime + 100.0);
+    first_frames(cycle);
+    link_reset_check(name);
+
+    // Chip reset with the link clocks stopped inside a frame after 2 and
+    // then 1 complete frames. The clocks start again after the lanes and
+    // links are enabled, and each lane must accept exactly the one frame
+    // sent from about the seventh link clock edge on.
+    for (int complete = 2; complete >= 1; complete--) begin
+      int sent;
+      name = $sformatf("chip reset with the link clocks stopped after %0d frames", complete);
+      reset_traffic(complete + 1);
+      do begin
+        @(posedge pins.clk);
+        sent = 0;
+        for (int k = 0; k < 4; k++) if (schedule_q[k].size() == 0 && link_busy[k] && link_byte[k] >= 5) sent++;
+      end while (sent < 4);
+      for (int k = 0; k < 4; k++) begin
+        link_hold[k] = 1'b1;
+        link_drop[k] = 1'b1;
+      end
+      short_reset(12);
+      pins.got_pairs.delete();
+      pins.got_cycles.delete();
+      plans.delete();
+      accepted_count = '{0, 0, 0, 0};
+      reg_write(R_LANE_CTRL, 32'hF);
+      reg_write(R_LINK_CTRL, 32'hF);
+      for (int k = 0; k < 4; k++) link_hold[k] = 1'b0;
+      for (int k = 0; k < 4; k++) while (!link_running[k]) #(1.0);
+      for (int k = 0; k < 4; k++) cycle[k] = link_cycle[k] + 6;
+      first_frames(cycle);
+      link_reset_check(name);
+    end
+    reg_expect(C_LATE, 32'h0, "link resets: late singles");
+    note("link resets: no event from a receiver in reset, the first frames after each reset paired");
+  endtask
+
+  // rst_n low for a number of core cycles with the link clocks as they are
+  task short_reset(input int low_cycles);
+    @(posedge pins.clk);
+    #(0.4 * clk_period);
+    pins.rst_n = 1'b0;
+    reset_fall = $realtime;
+    cycles(low_cycles);
+    pins.rst_n = 1'b1;
+    reset_rise = $realtime;
+    settings_to_reset_values();
+    spi_cs_rise = $realtime;
   endtask
 
 
@@ -2703,13 +3184,13 @@ class melanite_bench;
     if (!$value$plusargs("phase=%d", phase_step)) phase_step = 0;
     void'($urandom(seed));
     for (int k = 0; k < 4; k++) begin
-    for (int a = 0; a < 1024; a++) map_image[k][a] = 16'h0;
+      for (int a = 0; a < MAP_WORDS; a++) map_image[k][a] = 16'h0;
       for (int a = 0; a < 256; a++) cal_image[k][a] = 48'h0;
       pins.link_frame[k] = 1'b0;
       pins.link_data[k] = 8'h00;
     end
-    $display("[%s] Melanite-CP chip testbench for release %s, clk %0.2f ns, links %0.2f ns, phase step %0d", test_name,
-             RELEASE, clk_period, link_period, phase_step);
+    $display("[%s] %s chip testbench for release %s, clk %0.2f ns, links %0.2f ns, phase step %0d", test_name,
+             part_name(GRID_BITS), RELEASE, clk_period, link_period, phase_step);
     fork
       link_tx(0);
       link_tx(1);
@@ -2720,10 +3201,19 @@ class melanite_bench;
     case (test_name)
       "workload": test_workload();
       "coinc": test_coinc();
-      "bist": test_bist();
+      "bist": begin
+        test_bist();
+        test_bist_start(1'b0);
+      end
       "bist_run": test_bist_run();
+      "bist_start": test_bist_start();
+      "link_reset": test_link_reset();
       "spi": test_spi();
-      "link": test_link();
+      "link": begin
+        test_link();
+        test_link_reset(1'b0);
+        test_mode_links();
+      end
       "sync": test_sync();
       "reset": test_reset();
       "offsets": test_offsets();

@@ -3,11 +3,13 @@
 `timescale 1ns / 1ps
 
 // One single-port SRAM with its BIST port. A fault is injected into one
-// instance during one BIST run, named by +mem_faultN=LANE:MEMORY:KIND for
-// the Nth BIST run of the simulation, for example +mem_fault1=1:map:coupling.
-// The kinds are stuck (bit 5 of word 85 reads 1), address (address bit 2
-// reads 0, so a word with that bit set aliases the word below) and coupling
-// (a write that clears bit 0 of word 0 sets bit 0 of the last word).
+// instance during one BIST run, named by +mem_faultN=LANE:MEMORY:KIND[:BIT]
+// for the Nth BIST run of the simulation, for example
+// +mem_fault1=1:map:coupling or +mem_fault2=0:map:stuck:63. The kinds are
+// stuck (bit BIT of word 85 reads 1, bit 5 unless given), address (address
+// bit 2 reads 0, so a word with that bit set aliases the word below) and
+// coupling (a write that clears bit BIT of word 0 sets that bit of the last
+// word, bit 0 unless given).
 module melanite_sram_core #(
   parameter int ADDR_WIDTH = 10,
   parameter int DATA_WIDTH = 16,
@@ -33,9 +35,7 @@ module melanite_sram_core #(
 
   localparam int DEPTH = 1 << ADDR_WIDTH;
   localparam int STUCK_WORD = 85;
-  localparam int STUCK_BIT = 5;
   localparam int ADDRESS_BIT = 2;
-  localparam int COUPLING_BIT = 0;
 
   localparam int NO_FAULT = 0;
   localparam int STUCK = 1;
@@ -57,6 +57,7 @@ module melanite_sram_core #(
   // Fault schedule of this instance, one kind for each BIST run
   int lane = -1;
   int fault_kind [1:8];
+  int fault_bit [1:8];
   int bist_run = 0;
   int bist_low_cycles = 0;
   bit fault_reported = 1'b0;
@@ -91,9 +92,13 @@ module melanite_sram_core #(
   initial begin
     string path;
     string text;
-    string fields [3];
+    string fields [4];
     int field;
-    for (int n = 1; n <= 8; n++) fault_kind[n] = NO_FAULT;
+    int bit_index;
+    for (int n = 1; n <= 8; n++) begin
+      fault_kind[n] = NO_FAULT;
+      fault_bit[n] = 0;
+    end
 
     // Find the lane index in the instance path
     path = $sformatf("%m");
@@ -104,16 +109,21 @@ module melanite_sram_core #(
     for (int n = 1; n <= 8; n++) begin
       if ($value$plusargs($sformatf("mem_fault%0d=%%s", n), text)) begin
         field = 0;
-        fields = '{"", "", ""};
+        fields = '{"", "", "", ""};
         for (int i = 0; i < text.len(); i++) begin
           if (text[i] == ":") field++;
-          else if (field < 3) fields[field] = {fields[field], string'(text[i])};
+          else if (field < 4) fields[field] = {fields[field], string'(text[i])};
         end
-        if (field != 2 || kind_of(fields[2]) < 0 || fields[0].len() != 1 ||
-            !(fields[1] inside {"map", "cal", "buf"}))
-          $error("memory fault: cannot read +mem_fault%0d=%s, expected LANE:MEMORY:KIND", n, text);
-        else if (fields[0].atoi() == lane && fields[1] == memory_name())
+        bit_index = (field == 3) ? fields[3].atoi() : (kind_of(fields[2]) == STUCK) ? 5 : 0;
+        if (field < 2 || field > 3 || kind_of(fields[2]) < 0 || fields[0].len() != 1 ||
+            !(fields[1] inside {"map", "cal", "buf"}) || (field == 3 && fields[3].len() == 0))
+          $error("memory fault: cannot read +mem_fault%0d=%s, expected LANE:MEMORY:KIND[:BIT]", n, text);
+        else if (fields[0].atoi() == lane && fields[1] == memory_name()) begin
+          if (bit_index >= DATA_WIDTH)
+            $error("memory fault: +mem_fault%0d=%s names bit %0d of a %0d-bit word", n, text, bit_index, DATA_WIDTH);
           fault_kind[n] = kind_of(fields[2]);
+          fault_bit[n] = bit_index;
+        end
       end
     end
   end
@@ -133,6 +143,10 @@ module melanite_sram_core #(
     return fault_kind[bist_run];
   endfunction
 
+  function automatic int active_bit();
+    return fault_bit[bist_run];
+  endfunction
+
   function automatic logic [ADDR_WIDTH-1:0] cell_address(logic [ADDR_WIDTH-1:0] address);
     if (active_fault() == ADDRESS) return address & ~(ADDR_WIDTH'(1) << ADDRESS_BIT);
     return address;
@@ -142,7 +156,7 @@ module melanite_sram_core #(
     logic [DATA_WIDTH-1:0] word;
     word = memory[cell_address(address)];
     if (active_fault() == STUCK && cell_address(address) == ADDR_WIDTH'(STUCK_WORD % DEPTH))
-      word[STUCK_BIT] = 1'b1;
+      word[active_bit()] = 1'b1;
     return word;
   endfunction
 
@@ -153,8 +167,8 @@ module melanite_sram_core #(
     address = cell_address(port_addr);
     if (port_men && port_wen) begin
       word = (memory[address] & ~port_bm) | (port_din & port_bm);
-      if (active_fault() == COUPLING && address == '0 && memory[address][COUPLING_BIT] && !word[COUPLING_BIT])
-        memory[DEPTH - 1][COUPLING_BIT] = 1'b1;
+      if (active_fault() == COUPLING && address == '0 && memory[address][active_bit()] && !word[active_bit()])
+        memory[DEPTH - 1][active_bit()] = 1'b1;
       memory[address] = word;
       if (port_ren) read_data <= word;
     end else if (port_men && port_ren) begin
@@ -162,8 +176,8 @@ module melanite_sram_core #(
     end
     if (active_fault() != NO_FAULT && !fault_reported) begin
       fault_reported = 1'b1;
-      $display("memory fault: lane %0d %s, %s fault in BIST run %0d", lane, memory_name(), kind_name(active_fault()),
-               bist_run);
+      $display("memory fault: lane %0d %s, %s fault on bit %0d in BIST run %0d", lane, memory_name(),
+               kind_name(active_fault()), (active_fault() == ADDRESS) ? ADDRESS_BIT : active_bit(), bist_run);
     end
   end
 
@@ -192,6 +206,31 @@ module RM_IHPSG13_1P_1024x16_c2_bm_bist (
 );
 
   melanite_sram_core #(.ADDR_WIDTH(10), .DATA_WIDTH(16), .MEMORY(0)) u_core (.*);
+
+endmodule
+
+// Crystal map of the 64 x 64 grid, four entries a word
+module RM_IHPSG13_1P_1024x64_c2_bm_bist (
+  input  wire        A_CLK,
+  input  wire        A_MEN,
+  input  wire        A_WEN,
+  input  wire        A_REN,
+  input  wire [9:0]  A_ADDR,
+  input  wire [63:0] A_DIN,
+  input  wire        A_DLY,
+  output wire [63:0] A_DOUT,
+  input  wire [63:0] A_BM,
+  input  wire        A_BIST_CLK,
+  input  wire        A_BIST_EN,
+  input  wire        A_BIST_MEN,
+  input  wire        A_BIST_WEN,
+  input  wire        A_BIST_REN,
+  input  wire [9:0]  A_BIST_ADDR,
+  input  wire [63:0] A_BIST_DIN,
+  input  wire [63:0] A_BIST_BM
+);
+
+  melanite_sram_core #(.ADDR_WIDTH(10), .DATA_WIDTH(64), .MEMORY(0)) u_core (.*);
 
 endmodule
 

@@ -4,16 +4,12 @@ package melanite_tb_pkg;
 
   localparam int unsigned TS_MASK = 32'hFFFFF;
 
-  // Register values that differ between releases, from the register map
-`ifdef MELANITE_RELEASE_1_0
-  localparam string RELEASE = "1.0";
-  localparam logic [31:0] CHIP_ID = 32'h4D43_0001;
-  localparam logic [31:0] ENERGY_WIN_RESET = 32'h028A_015E;
-`else
-  localparam string RELEASE = "1.1";
-  localparam logic [31:0] CHIP_ID = 32'h4D43_0002;
+  // Register values of this release, from the register map
+  localparam string RELEASE = "2.0";
+  localparam logic [31:0] CHIP_ID = 32'h4D43_0004;
+  localparam logic [31:0] CHIP_ID_HR = 32'h4D48_0001;
   localparam logic [31:0] ENERGY_WIN_RESET = 32'h028A_01B3;
-`endif
+  localparam int SYNC_GUARD_RESET = 240;
   localparam int E_LOW_RESET = int'(ENERGY_WIN_RESET[9:0]);
   localparam int E_HIGH_RESET = int'(ENERGY_WIN_RESET[25:16]);
 
@@ -34,32 +30,39 @@ package melanite_tb_pkg;
     return ev;
   endfunction
 
-  // Crystal map address {Y, X} of an event
-  function automatic logic [9:0] map_address(logic [79:0] ev);
-    int unsigned a;
+  // Identifier and name of a part, from its grid bits
+  function automatic logic [31:0] chip_id(int grid_bits);
+    return (grid_bits == 6) ? CHIP_ID_HR : CHIP_ID;
+  endfunction
+
+  function automatic string part_name(int grid_bits);
+    return (grid_bits == 6) ? "Melanite-CP HR" : "Melanite-CP";
+  endfunction
+
+  // Crystal map address {Y, X} of an event on a grid of 2^grid_bits a side
+  function automatic logic [11:0] map_address(logic [79:0] ev, int grid_bits = 5);
     int unsigned b;
     int unsigned c;
     int unsigned d;
     int unsigned front;
+    int unsigned side;
     int unsigned x;
     int unsigned y;
-    logic [9:0] address;
-    a = ev[79:68];
     b = ev[67:56];
     c = ev[55:44];
     d = ev[43:32];
-    front = a + b + c + d;
+    front = ev[79:68] + b + c + d;
+    side = 1 << grid_bits;
     if (front == 0) begin
-      x = 31;
-      y = 31;
+      x = side - 1;
+      y = side - 1;
     end else begin
-      x = (32 * (b + c)) / front;
-      y = (32 * (c + d)) / front;
-      if (x > 31) x = 31;
-      if (y > 31) y = 31;
+      x = (side * (b + c)) / front;
+      y = (side * (c + d)) / front;
+      if (x > side - 1) x = side - 1;
+      if (y > side - 1) y = side - 1;
     end
-    address = {y[4:0], x[4:0]};
-    return address;
+    return 12'((y << grid_bits) | x);
   endfunction
 
   // Single of an event, from its map entry and calibration word

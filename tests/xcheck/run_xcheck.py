@@ -45,7 +45,9 @@ def main():
     try:
         design = json.load(open(args.design))
         files = design["files"]
+        folders = design.get("inc", [])
         defines = design.get("defines", [])
+        top = design["top"]
     except (OSError, ValueError, KeyError) as error:
         result(False, f"design files not read from {args.design}: {error}")
         finish()
@@ -61,11 +63,16 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     with open(os.path.join(args.work, "files.f"), "w") as out:
         out.write("+define+FUNCTIONAL\n")
+        out.write(f"+define+XCHECK_CHIP={top}\n")
         for define in defines:
             out.write(f"+define+{define}\n")
+        for folder in folders:
+            copies = {os.path.dirname(copy) for original, copy in replacements.items() if os.path.dirname(original) == folder}
+            for path in sorted(copies) + [folder]:
+                out.write(f"+incdir+{os.path.abspath(path)}\n")
         for path in args.models + sources + [args.bench]:
             out.write(os.path.abspath(path) + "\n")
-    report(f"{len(sources)} design files, {len(args.models)} kit models, defines: {' '.join(defines) or 'none'}")
+    report(f"{top}: {len(sources)} design files, {len(args.models)} kit models, defines: {' '.join(defines) or 'none'}")
 
     # Run each simulation and collect the bench's results
     for item in args.run:

@@ -10,11 +10,13 @@ module xcheck_tb;
   localparam realtime SPI_PERIOD = 100.0;
   localparam realtime RESET_LENGTH = 50.0;
   localparam int CHECK_CYCLES = 400;
-`ifdef MELANITE_RELEASE_1_0
-  localparam logic [31:0] CHIP_ID = 32'h4D430001;
-`else
-  localparam logic [31:0] CHIP_ID = 32'h4D430002;
+
+  // Chip of the design description, and its identifier
+`ifndef XCHECK_CHIP
+`define XCHECK_CHIP melanite
 `endif
+  localparam string CHIP = `"`XCHECK_CHIP`";
+  localparam logic [31:0] CHIP_ID = (CHIP == "melanite_hr") ? 32'h4D480001 : 32'h4D430004;
 
   logic clk = 1'b0;
   logic [3:0] link_clk = 4'b0000;
@@ -33,7 +35,7 @@ module xcheck_tb;
   int phase_failures;
   logic [31:0] chip_id;
 
-  melanite u_chip (
+  `XCHECK_CHIP u_chip (
     .clk(clk),
     .rst_n(rst_n),
     .sync(1'b0),
