@@ -542,3 +542,93 @@ span within 12,000 cycles, the reset lengths at 8 ns, the merge's new stage,
 the output framing with the CRC ahead, ``sync`` with the new stages, resets in
 mid-traffic with the new registers and the functional ``A_MEN`` rule around
 ``A_BIST_EN``.
+
+Melanite-CP HR review
+---------------------
+
+The plan of Melanite-CP HR, now the specification's sections on HR, was
+reviewed before its RTL was written by working concrete cases through it
+against the requirements and the plan of Melanite-CP. A test is named by its
+bench (``lane_hr`` or ``melanite_hr``) and the run's plusargs. The runs of
+HR's first full pass are recorded in ``runs/hr-trial.rst`` and
+``runs/hr-first-pass.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The entry select X[1:0] was registered once beside the map address.
+       The lane takes an event every cycle, so events in cycles n and n+1
+       with X[1:0] = 1 and 2 leave 2 in the register at cycle n+7, and event
+       n reads its neighbour's entry. An SPI read granted in the cycle after
+       an event's read fails the same way if it shares the register.
+     - high
+     - X[1:0] travels with its event through the cycle 5 and 6 registers,
+       and an SPI read takes its select from its own access address.
+     - ``lane_hr`` ``+test=entries``: back-to-back events in one map word
+       with all 16 pairs of entry selects; ``+test=map_access``: SPI map
+       reads granted in the cycle after bursts of 1 to 8 event reads, with
+       all 16 select pairs, each checked against the model. A copy of the
+       RTL with the select registered once fails 10 of the 12 runs.
+   * - H2
+     - A read of the 1024 x 64 costs 91.8 pJ against 26.5 pJ for the
+       1024 x 16 (typical Liberty). At 12.5 M map reads a second in each lane
+       the four maps add 3.3 mW, above Melanite-CP's 29.5 mW target.
+     - medium
+     - HR's own target of 29.5 + 3.3 = 32.8 mW at the 8 ns workload,
+       derived in the specification's section Power of HR.
+     - Power breakdown of HR at the 8 ns workload (``make PART=hr
+       power-breakdown``, run ``hr-first-pass``).
+   * - H3
+     - The lane's 875,000 um2 was the row area. With Melanite-CP's ratio of
+       outline to rows the outline is about 910,000 um2, 1,030 um tall at
+       884 um wide, and the west column (350 + 1,030 + 30 + 1,030 um)
+       exceeds a 2,430 um core. The top's cells take 575,000 um2, not
+       546,000.
+     - medium
+     - The lane is set at about 925 x 985 um and the core at about
+       2,450 um square from the trial placement.
+     - Floorplan checks of HR's placed lane and chip (``make PART=hr
+       lane-check melanite-check``: utilization, keep-out, pin sides, macro
+       orientation, chains), runs ``hr-trial`` and ``hr-first-pass``.
+   * - H4
+     - Melanite-CP's outline goals (7,260,000 and 620,000 um2) would fail
+       HR's 9.2 and 0.91 mm2.
+     - medium
+     - HR's levels have limits of their own, with outline goals added at
+       RTL freeze.
+     - ``signoff validate`` of both limits files and HR's sign-off runs
+       (run ``hr-first-pass``).
+   * - H5
+     - Rebuilding Melanite-CP from the changed RTL means that release 1.3's
+       database and the 1.4 change on it no longer rebuild from the main
+       branch, and a rebuilt part with new masks on every layer would read
+       the same ``ID`` as release 1.4.
+     - medium
+     - Releases 1.0 to 1.4 build from their own commits, and the rebuilt
+       Melanite-CP reads revision 4. Its function is otherwise proved equal
+       to release 1.4's.
+     - ``make release-1.4-equiv`` (run ``release-1.4-equivalence``) and
+       Melanite-CP's sign-off against its own limits (run
+       ``melanite-rebuild``).
+   * - H6
+     - The fallback row moved the select "into cycle 7", where it already
+       was.
+     - low
+     - The select gets cycle 7 alone and the calibration address moves to
+       cycle 8, with 14 of 17 cycles. The fallback was not needed.
+     - ``lane_hr`` ``+test=latency``: ``event_latency_cycles`` 13.
+   * - H7
+     - With the same clock advance the map read keeps +0.27 ns, below the
+       0.3 to 0.4 ns that Melanite-CP sized its advance for (S3).
+     - low
+     - The HR lane sizes its own advance from the 1024 x 64's tables, in
+       the clock tree step, from the read's own slack.
+     - Sign-off setup of the map read at slow in ``lane_hr`` (run
+       ``hr-first-pass``).

@@ -207,6 +207,11 @@ With ``test_mode`` = 1, scan chain c (0 to 7) enters on
 to 1,383 flops in releases 1.3 and 1.4, and no synchronizer first stage lies on a
 chain. *Melanite-CP integration notes* list each chain's length.
 
+``test_mode`` is static. Change it only while ``rst_n`` is low. In test
+mode the clock multiplexers put ``clk`` on the SPI shift logic, so the
+registers can't be reached over SPI and keep their reset values until the
+scan chains load them.
+
 SPI protocol
 ------------
 
