@@ -83,3 +83,5 @@ release-1.4-signoff,melanite-1.4,gds,0.126,0.000,0.062,,0,581706,"make signoff i
 ci-1.4,melanite-1.4,rtl,,,,,,,".ci/run in a clean clone at 704cffd with an empty HOME: 15 of 15 checks passed in 13.5 min"
 release-1.4,lane,gds,0.430,0.000,0.038,,0,141454,"signoff run --release on the build of release-1.4-signoff: SIGNOFF PASS (32 checks)"
 release-1.4,melanite-1.4,gds,0.126,0.000,0.062,,0,581706,"signoff run --release on the build of release-1.4-signoff: SIGNOFF PASS (33 checks, frozen, lock and goals among them, 16 planted faults caught), nothing open to the sign-off command"
+hr-trial,lane_hr,place,-0.286,-18.228,-0.646,,,108514,"first synthesis 5,247 cells (5,164 logic, plan about 5,200) at 8 ns; placed by timing on 920.16 x 979.02 um at 71.8% (by wire length the multiply missed by 0.339 ns); only the 64 map capture flops miss with ideal clocks, +0.366 ns after the tree with no advance; dividers +0.257, multiply +0.392, calibration address +4.206 ns; no RTL change"
+hr-trial,melanite_hr,place,-4.135,-69.546,0.363,,,1663560,"first synthesis 18,711 cells, chip 39,699 against about 39,500; core 2,406.24 x 2,407.86 um set from the trial placement, 52.4% placed, pads at 113 um; only out_* miss before the tree (+0.11 ns after it); clk +2.00, links +2.02 ns; link clock delay 1.4 ns, since 0.8 ns left the link inputs at -0.332 ns in sign-off slack (+0.221 ns with 1.4, worst +0.091 ns); no RTL change"
