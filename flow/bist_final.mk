@@ -6,13 +6,15 @@
 # (lane, memory and kind, as the chip bench's +mem_faultN takes it).
 BIST_FINAL_WORK ?= $(CHECKS)/bist_final
 BIST_FINAL_TOP ?= $(MELANITE)/eco.v
-BIST_FINAL_LANE ?= $(LANE)/abstract/lane.v
+BIST_FINAL_LANE ?= $(LANE)/abstract/$(LANE_TOP).v
 BIST_FINAL_FAULT ?= 2:cal:stuck
-BIST_FINAL_BENCH ?= tb/melanite_tb_pkg.sv tb/melanite_pins.sv tb/melanite_bench.sv tb/melanite_tb.sv
 BIST_FINAL_FAULT_MODEL ?= tb/melanite_sram_model.sv
 
-# Core period of the design description's first clock
-BIST_FINAL_DESIGN ?= design.json
+# Bench and core period of the design description's first clock
+BIST_FINAL_DESIGN ?= $(MELANITE_DESIGN)
+BIST_FINAL_BENCH ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BIST_FINAL_DESIGN)"))["bench"]["files"]))')
+BIST_FINAL_BENCH_TOP ?= $(shell python3 -c 'import json; print(json.load(open("$(BIST_FINAL_DESIGN)"))["bench"]["top"])')
+BIST_FINAL_BENCH_INC ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BIST_FINAL_DESIGN)"))["bench"].get("inc") or []))')
 BIST_FINAL_PERIOD ?= $(shell python3 -c 'import json; print(json.load(open("$(BIST_FINAL_DESIGN)"))["clocks"][0]["period_ns"])')
 .PHONY: bist-final
 
@@ -20,11 +22,11 @@ BIST_FINAL_PERIOD ?= $(shell python3 -c 'import json; print(json.load(open("$(BI
 # when the simulator exits 0 and the bench ends on BENCH PASS.
 bist_final_run = \
 	mkdir -p $(BIST_FINAL_WORK)/$(1); \
-	{ echo +define+FUNCTIONAL; printf '%s\n' $(abspath $(LIBERTY_CELL_MODELS) $(IO_MODEL) $(2) $(BIST_FINAL_LANE) \
+	{ echo +define+FUNCTIONAL; $(foreach folder,$(BIST_FINAL_BENCH_INC),echo +incdir+$(abspath $(folder));) printf '%s\n' $(abspath $(LIBERTY_CELL_MODELS) $(IO_MODEL) $(2) $(BIST_FINAL_LANE) \
 	  $(BIST_FINAL_TOP) $(BIST_FINAL_BENCH)); } > $(BIST_FINAL_WORK)/$(1)/files.f; \
 	echo "bist-final: $(1) run, +test=bist_run $(3) +period_ns=$(BIST_FINAL_PERIOD)"; \
 	status=0; \
-	$(call simulate,$(BIST_FINAL_WORK)/$(1)/files.f,melanite_tb) +test=bist_run $(3) +period_ns=$(BIST_FINAL_PERIOD) \
+	$(call simulate,$(BIST_FINAL_WORK)/$(1)/files.f,$(BIST_FINAL_BENCH_TOP)) +test=bist_run $(3) +period_ns=$(BIST_FINAL_PERIOD) \
 	  > $(BIST_FINAL_WORK)/$(1)/simulation.log 2>&1 || status=$$?; \
 	grep -E '^memory fault|BIST run|^BENCH' $(BIST_FINAL_WORK)/$(1)/simulation.log | sed 's/^/  /'; \
 	if [ $$status -ne 0 ] || grep -q 'BENCH FAIL' $(BIST_FINAL_WORK)/$(1)/simulation.log \

@@ -1,6 +1,6 @@
 # Project checks outside sign-off
 
-CHECKS := build/checks
+CHECKS := build/checks/$(CHIP_TOP)
 .PHONY: scan-shift-check xcheck
 
 # Kit models for simulation, with the cells built from their Liberty functions
@@ -17,13 +17,13 @@ $(LIBERTY_CELL_MODELS): $(CELL_TYP_LIB) tests/scan/cell_models.py
 # chains.
 SCAN_TOP_NETLISTS ?= $(MELANITE)/eco.v $(MELANITE)/route.v \
 	$(MELANITE)/cts.v $(MELANITE)/place.v
-SCAN_LANE_NETLISTS ?= $(LANE)/abstract/lane.v $(LANE)/eco.v
+SCAN_LANE_NETLISTS ?= $(LANE)/abstract/$(LANE_TOP).v $(LANE)/eco.v
 SCAN_FIRST_STAGE_RULE := --no-first-stages
 SCAN_WORK ?= $(CHECKS)/scan
 scan-shift-check: $(LIBERTY_CELL_MODELS)
 	@rm -rf $(SCAN_WORK) && mkdir -p $(SCAN_WORK)
 	python3 tests/scan/scan_shift.py --top $(SCAN_TOP_NETLISTS) --lane $(SCAN_LANE_NETLISTS) \
-	  --liberty $(CELL_TYP_LIB) --models $(LIBERTY_CELL_MODELS) $(IO_MODEL) $(SRAM_MODELS) \
+	  --top-module $(CHIP_TOP) --lane-module $(LANE_TOP) --liberty $(CELL_TYP_LIB) --models $(LIBERTY_CELL_MODELS) $(IO_MODEL) $(SRAM_MODELS) \
 	  --bench tests/scan/scan_shift_tb.sv --work $(SCAN_WORK) $(SCAN_FIRST_STAGE_RULE) $(SCAN_ARGS) \
 	  --simulate '$(call simulate,$(SCAN_WORK)/files.f,scan_shift_tb)'
 
@@ -32,7 +32,7 @@ scan-shift-check: $(LIBERTY_CELL_MODELS)
 XCHECK_WORK ?= $(CHECKS)/xcheck
 XCHECK_SEEDS := 1 2 3
 KIT_CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-XCHECK_DESIGN ?= design.json
+XCHECK_DESIGN ?= $(MELANITE_DESIGN)
 
 # Identifier that the bench expects, as +chip_id=HEX, where a release reads
 # another one than the bench's own
@@ -42,4 +42,4 @@ xcheck:
 	python3 tests/xcheck/run_xcheck.py --design $(XCHECK_DESIGN) --models $(KIT_CELL_MODELS) $(IO_MODEL) $(SRAM_MODELS) \
 	  --bench tests/xcheck/xcheck_tb.sv --work $(XCHECK_WORK) $(XCHECK_ARGS) \
 	  --run 'four_state=$(call simulate,$(XCHECK_WORK)/files.f,xcheck_tb)$(if $(XCHECK_PLUSARGS), $(XCHECK_PLUSARGS))' \
-	  $(foreach seed,$(XCHECK_SEEDS),--run 'random_$(seed)=$(call simulate_random,$(XCHECK_WORK)/files.f,xcheck_tb,melanite,$(seed))$(if $(XCHECK_PLUSARGS), $(XCHECK_PLUSARGS))')
+	  $(foreach seed,$(XCHECK_SEEDS),--run 'random_$(seed)=$(call simulate_random,$(XCHECK_WORK)/files.f,xcheck_tb,$(CHIP_TOP),$(seed))$(if $(XCHECK_PLUSARGS), $(XCHECK_PLUSARGS))')

@@ -1,6 +1,9 @@
 # Melanite chip top
 
-MELANITE := build/melanite
+# Every name follows the part's chip top, CHIP_TOP, and the lane it places,
+# LANE_TOP: melanite with lane, melanite_hr with lane_hr
+MELANITE := build/$(CHIP_TOP)
+MELANITE_DESIGN := $(if $(filter melanite,$(CHIP_TOP)),design.json,designs/$(CHIP_TOP).json)
 
 # The layout reads the flow platform's technology, cell and pad views, the
 # ones that sign-off reads the DEF with
@@ -9,59 +12,66 @@ MELANITE_CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
 IO_LEF := $(PLATFORM)/lef/sg13g2_io.lef
 IO_SLOW_LIB := $(PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 
-# The lane is hardened, so the top reads its abstract and timing view
-MELANITE_LANE_LEF := $(LANE)/abstract/lane.lef
-MELANITE_LANE_LIB := $(LANE)/abstract/lane_slow_1p08V_125C.lib
+# The lane is hardened, so the top reads its abstract and timing views. A
+# trial floorplan can name a folder with views of a planned outline.
+MELANITE_LANE_VIEWS ?= $(LANE)/abstract
+MELANITE_LANE_LEF := $(MELANITE_LANE_VIEWS)/$(LANE_TOP).lef
+MELANITE_LANE_LIB := $(MELANITE_LANE_VIEWS)/$(LANE_TOP)_slow_1p08V_125C.lib
 
 MELANITE_LEFS := $(MELANITE_TECH_LEF) $(MELANITE_CELL_LEF) $(IO_LEF) $(MELANITE_LANE_LEF)
 MELANITE_SLOW_LIBS := $(CELL_SLOW_LIB) $(IO_SLOW_LIB) $(MELANITE_LANE_LIB)
 MELANITE_FAST_LIBS := $(CELL_FAST_LIB) $(PLATFORM)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-	$(LANE)/abstract/lane_fast_1p32V_m40C.lib
+	$(MELANITE_LANE_VIEWS)/$(LANE_TOP)_fast_1p32V_m40C.lib
 
-# The top's RTL; the lane stays a black box, taken from its timing view
-MELANITE_RTL ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv)
+# The top's RTL from the design description, without the lane's files: the
+# lane stays a black box, taken from its timing view. The include folders
+# hold the body that both parts' top modules share.
+MELANITE_RTL ?= $(filter-out rtl/lane/%,$(call design_list,$(MELANITE_DESIGN),files))
+MELANITE_INC ?= $(call design_list,$(MELANITE_DESIGN),inc)
+MELANITE_HEADERS := $(filter-out rtl/lane/%,$(wildcard $(addsuffix /*.svh,$(MELANITE_INC))))
 MELANITE_SDC_FILES := $(wildcard constraints/melanite/*.sdc)
 MELANITE_FUNC_SDC := constraints/melanite/func.sdc
-MELANITE_FLOW := flow/lib/flow.tcl flow/lib/scan.tcl flow/melanite/setup.tcl
+MELANITE_PART := flow/melanite/$(CHIP_TOP).tcl
+MELANITE_FLOW := flow/lib/flow.tcl flow/lib/scan.tcl flow/melanite/setup.tcl $(MELANITE_PART)
+MELANITE_NETLIST := $(MELANITE)/synth/$(CHIP_TOP).v
 
-melanite_flow_env = FLOW_LEFS='$(MELANITE_LEFS)' FLOW_LIBS='$(MELANITE_SLOW_LIBS)' \
+melanite_flow_env = FLOW_TOP=$(CHIP_TOP) FLOW_LANE=$(LANE_TOP) FLOW_LEFS='$(MELANITE_LEFS)' FLOW_LIBS='$(MELANITE_SLOW_LIBS)' \
 	FLOW_SDC='$(MELANITE_FUNC_SDC)' FLOW_RC='$(WIRE_RC)' FLOW_RCX='$(EXTRACTION_RULES)' \
-	FLOW_OUT='$(MELANITE)' FLOW_NETLIST='$(MELANITE)/synth/melanite.v'
+	FLOW_OUT='$(MELANITE)' FLOW_NETLIST='$(MELANITE_NETLIST)'
 
 .PHONY: melanite-synth melanite-floorplan melanite-pdn melanite-place melanite-picture \
 	melanite-check melanite-early clean-melanite melanite-cts melanite-route melanite-eco melanite-gds \
 	melanite-routed-picture melanite-final-check melanite-flat-timing melanite-signoff-backend melanite-signoff
 
-# Synthesis at the slow corner. The define MELANITE_RELEASE_1_0 would select
-# release 1.0's function, which this release does not build.
+# Synthesis at the slow corner
 MELANITE_BASE_DEFINES :=
-MELANITE_SYNTH_INPUTS := $(MELANITE_RTL) $(MELANITE_SDC_FILES) tools/synth.tcl tools/cell_counts.awk \
+MELANITE_SYNTH_INPUTS := $(MELANITE_RTL) $(MELANITE_HEADERS) $(MELANITE_SDC_FILES) tools/synth.tcl tools/cell_counts.awk \
 	$(MELANITE_SLOW_LIBS) $(MELANITE_LEFS)
-MELANITE_SYNTH_SETTINGS := $(DONT_USE) $(THREADS) $(MELANITE_BASE_DEFINES)
-melanite-synth: $(MELANITE)/synth/melanite.v
-	@cat $(MELANITE)/synth/melanite.counts.txt
-$(MELANITE)/synth/melanite.v: SYNTH_LIBS := $(MELANITE_SLOW_LIBS)
-$(MELANITE)/synth/melanite.v: SYNTH_LEFS := $(MELANITE_LEFS)
-$(MELANITE)/synth/melanite.v: $(LANE)/abstract/lane.lef FORCE
-	@if $(call unchanged,melanite-synth,$(MELANITE_SYNTH_INPUTS),$@,$(MELANITE_SYNTH_SETTINGS)); then \
-	  echo "melanite-synth: up to date"; \
+MELANITE_SYNTH_SETTINGS := $(DONT_USE) $(THREADS) $(MELANITE_BASE_DEFINES) $(MELANITE_INC)
+melanite-synth: $(MELANITE_NETLIST)
+	@cat $(MELANITE)/synth/$(CHIP_TOP).counts.txt
+$(MELANITE_NETLIST): SYNTH_LIBS := $(MELANITE_SLOW_LIBS)
+$(MELANITE_NETLIST): SYNTH_LEFS := $(MELANITE_LEFS)
+$(MELANITE_NETLIST): $(MELANITE_LANE_LEF) FORCE
+	@if $(call unchanged,$(CHIP_TOP)-synth,$(MELANITE_SYNTH_INPUTS),$@,$(MELANITE_SYNTH_SETTINGS)); then \
+	  echo "melanite-synth: $(CHIP_TOP) up to date"; \
 	else \
-	  echo "melanite-synth: synthesizing melanite from $(words $(MELANITE_RTL)) files, lane as a black box"; \
+	  echo "melanite-synth: synthesizing $(CHIP_TOP) from $(words $(MELANITE_RTL)) files, $(LANE_TOP) as a black box"; \
 	  rm -rf $(MELANITE)/synth && mkdir -p $(MELANITE)/synth; \
 	  start=$$(date +%s); \
-	  $(call synthesize,melanite,rst_n,$(MELANITE_RTL),$(MELANITE_FUNC_SDC),$@,$(MELANITE)/synth/stages,$(MELANITE)/synth/synth.log,$(MELANITE_BASE_DEFINES)) \
+	  $(call synthesize,$(CHIP_TOP),rst_n,$(MELANITE_RTL),$(MELANITE_FUNC_SDC),$@,$(MELANITE)/synth/stages,$(MELANITE)/synth/synth.log,$(MELANITE_BASE_DEFINES),$(MELANITE_INC)) \
 	    || $(call show_log,melanite-synth,$(MELANITE)/synth/synth.log); \
-	  $(call count_cells,$(MELANITE)/synth/melanite.cells.txt,$(MELANITE)/synth/melanite.counts.txt); \
+	  $(call count_cells,$(MELANITE)/synth/$(CHIP_TOP).cells.txt,$(MELANITE)/synth/$(CHIP_TOP).counts.txt); \
 	  echo "melanite-synth: done in $$(( $$(date +%s) - start )) s"; \
-	  $(call record,melanite-synth,$(MELANITE_SYNTH_INPUTS),$(MELANITE_SYNTH_SETTINGS)); \
+	  $(call record,$(CHIP_TOP)-synth,$(MELANITE_SYNTH_INPUTS),$(MELANITE_SYNTH_SETTINGS)); \
 	fi
 
 # Die, pad ring, lanes, keep-out, window region and output flops
-MELANITE_FLOORPLAN_INPUTS := $(MELANITE)/synth/melanite.v $(MELANITE_SDC_FILES) $(MELANITE_FLOW) \
+MELANITE_FLOORPLAN_INPUTS := $(MELANITE_NETLIST) $(MELANITE_SDC_FILES) $(MELANITE_FLOW) \
 	flow/melanite/floorplan.tcl flow/melanite/pads.tcl $(MELANITE_LEFS) $(MELANITE_SLOW_LIBS)
 melanite-floorplan: $(MELANITE)/floorplan.odb
-$(MELANITE)/floorplan.odb: $(MELANITE)/synth/melanite.v FORCE
-	@if $(call unchanged,melanite-floorplan,$(MELANITE_FLOORPLAN_INPUTS),$@ $(MELANITE)/floorplan.def,$(THREADS)); then \
+$(MELANITE)/floorplan.odb: $(MELANITE_NETLIST) FORCE
+	@if $(call unchanged,$(CHIP_TOP)-floorplan,$(MELANITE_FLOORPLAN_INPUTS),$@ $(MELANITE)/floorplan.def,$(THREADS)); then \
 	  echo "melanite-floorplan: up to date"; \
 	else \
 	  echo "melanite-floorplan: die, pads, lanes, keep-out and regions"; \
@@ -69,7 +79,7 @@ $(MELANITE)/floorplan.odb: $(MELANITE)/synth/melanite.v FORCE
 	  $(melanite_flow_env) $(call layout,flow/melanite/floorplan.tcl,$(MELANITE)/floorplan.log) \
 	    || $(call show_log,melanite-floorplan,$(MELANITE)/floorplan.log); \
 	  echo "melanite-floorplan: done in $$(( $$(date +%s) - start )) s"; \
-	  $(call record,melanite-floorplan,$(MELANITE_FLOORPLAN_INPUTS),$(THREADS)); \
+	  $(call record,$(CHIP_TOP)-floorplan,$(MELANITE_FLOORPLAN_INPUTS),$(THREADS)); \
 	fi
 
 # Power grid
@@ -77,7 +87,7 @@ MELANITE_PDN_INPUTS := $(MELANITE)/floorplan.odb $(MELANITE_SDC_FILES) $(MELANIT
 	$(MELANITE_SLOW_LIBS)
 melanite-pdn: $(MELANITE)/pdn.odb
 $(MELANITE)/pdn.odb: $(MELANITE)/floorplan.odb FORCE
-	@if $(call unchanged,melanite-pdn,$(MELANITE_PDN_INPUTS),$@ $(MELANITE)/pdn.def,$(THREADS)); then \
+	@if $(call unchanged,$(CHIP_TOP)-pdn,$(MELANITE_PDN_INPUTS),$@ $(MELANITE)/pdn.def,$(THREADS)); then \
 	  echo "melanite-pdn: up to date"; \
 	else \
 	  echo "melanite-pdn: core ring, straps and lane connections"; \
@@ -85,8 +95,13 @@ $(MELANITE)/pdn.odb: $(MELANITE)/floorplan.odb FORCE
 	  $(melanite_flow_env) $(call layout,flow/melanite/pdn.tcl,$(MELANITE)/pdn.log) \
 	    || $(call show_log,melanite-pdn,$(MELANITE)/pdn.log); \
 	  echo "melanite-pdn: done in $$(( $$(date +%s) - start )) s"; \
-	  $(call record,melanite-pdn,$(MELANITE_PDN_INPUTS),$(THREADS)); \
+	  $(call record,$(CHIP_TOP)-pdn,$(MELANITE_PDN_INPUTS),$(THREADS)); \
 	fi
+
+# Supply sources of the sign-off configuration against the grid's joints
+.PHONY: melanite-supply-sources
+melanite-supply-sources: $(MELANITE)/pdn.odb
+	python3 scripts/supply_sources.py $(MELANITE)/supply_sources.txt signoff/$(CHIP_TOP).toml
 
 # Scan flops, global placement, chain segments, repair and detailed placement
 MELANITE_PLACE_INPUTS := $(MELANITE)/pdn.odb $(MELANITE_SDC_FILES) $(MELANITE_FLOW) flow/melanite/place.tcl \
@@ -94,7 +109,7 @@ MELANITE_PLACE_INPUTS := $(MELANITE)/pdn.odb $(MELANITE_SDC_FILES) $(MELANITE_FL
 melanite-place: $(MELANITE)/place.odb
 	@sed -n '/== report_wns/,/== report_check_types/p' $(MELANITE)/place.rpt | grep -v '^==' | grep .
 $(MELANITE)/place.odb: $(MELANITE)/pdn.odb FORCE
-	@if $(call unchanged,melanite-place,$(MELANITE_PLACE_INPUTS),$@ $(MELANITE)/place.def,$(THREADS)); then \
+	@if $(call unchanged,$(CHIP_TOP)-place,$(MELANITE_PLACE_INPUTS),$@ $(MELANITE)/place.def,$(THREADS)); then \
 	  echo "melanite-place: up to date"; \
 	else \
 	  echo "melanite-place: scan flops, placement, chain segments and repair"; \
@@ -102,7 +117,7 @@ $(MELANITE)/place.odb: $(MELANITE)/pdn.odb FORCE
 	  $(melanite_flow_env) $(call layout,flow/melanite/place.tcl,$(MELANITE)/place.log) \
 	    || $(call show_log,melanite-place,$(MELANITE)/place.log); \
 	  echo "melanite-place: done in $$(( $$(date +%s) - start )) s"; \
-	  $(call record,melanite-place,$(MELANITE_PLACE_INPUTS),$(THREADS)); \
+	  $(call record,$(CHIP_TOP)-place,$(MELANITE_PLACE_INPUTS),$(THREADS)); \
 	fi
 
 # Clock trees and repair against them
@@ -111,7 +126,7 @@ MELANITE_CTS_INPUTS := $(MELANITE)/place.odb $(MELANITE_SDC_FILES) $(MELANITE_FL
 melanite-cts: $(MELANITE)/cts.odb
 	@sed -n '/== report_wns/,/== report_check_types/p' $(MELANITE)/cts.rpt | grep -v '^==' | grep .
 $(MELANITE)/cts.odb: $(MELANITE)/place.odb FORCE
-	@if $(call unchanged,melanite-cts,$(MELANITE_CTS_INPUTS),$@ $(MELANITE)/cts.def,$(THREADS)); then \
+	@if $(call unchanged,$(CHIP_TOP)-cts,$(MELANITE_CTS_INPUTS),$@ $(MELANITE)/cts.def,$(THREADS)); then \
 	  echo "melanite-cts: up to date"; \
 	else \
 	  echo "melanite-cts: output branch, clock trees and repair"; \
@@ -119,7 +134,7 @@ $(MELANITE)/cts.odb: $(MELANITE)/place.odb FORCE
 	  $(melanite_flow_env) $(call layout,flow/melanite/cts.tcl,$(MELANITE)/cts.log) \
 	    || $(call show_log,melanite-cts,$(MELANITE)/cts.log); \
 	  echo "melanite-cts: done in $$(( $$(date +%s) - start )) s"; \
-	  $(call record,melanite-cts,$(MELANITE_CTS_INPUTS),$(THREADS)); \
+	  $(call record,$(CHIP_TOP)-cts,$(MELANITE_CTS_INPUTS),$(THREADS)); \
 	fi
 
 # Lane edge diodes, global and detailed routing, fill cells
@@ -128,7 +143,7 @@ MELANITE_ROUTE_INPUTS := $(MELANITE)/cts.odb $(MELANITE_SDC_FILES) $(MELANITE_FL
 melanite-route: $(MELANITE)/route.odb
 	@sed -n '/== report_wns/,/== report_check_types/p' $(MELANITE)/route.rpt | grep -v '^==' | grep .
 $(MELANITE)/route.odb: $(MELANITE)/cts.odb FORCE
-	@if $(call unchanged,melanite-route,$(MELANITE_ROUTE_INPUTS),$@ $(MELANITE)/route.def,$(THREADS)); then \
+	@if $(call unchanged,$(CHIP_TOP)-route,$(MELANITE_ROUTE_INPUTS),$@ $(MELANITE)/route.def,$(THREADS)); then \
 	  echo "melanite-route: up to date"; \
 	else \
 	  echo "melanite-route: diodes, global and detailed routing"; \
@@ -136,7 +151,7 @@ $(MELANITE)/route.odb: $(MELANITE)/cts.odb FORCE
 	  $(melanite_flow_env) $(call layout,flow/melanite/route.tcl,$(MELANITE)/route.log) \
 	    || $(call show_log,melanite-route,$(MELANITE)/route.log); \
 	  echo "melanite-route: done in $$(( $$(date +%s) - start )) s"; \
-	  $(call record,melanite-route,$(MELANITE_ROUTE_INPUTS),$(THREADS)); \
+	  $(call record,$(CHIP_TOP)-route,$(MELANITE_ROUTE_INPUTS),$(THREADS)); \
 	fi
 
 # Repairs on the routed database, with an optional change script, in the
@@ -148,7 +163,7 @@ MELANITE_ECO_INPUTS := $(MELANITE)/route.odb $(MELANITE_SDC_FILES) $(MELANITE_FL
 melanite-eco: $(MELANITE)/eco.odb
 	@sed -n '/== report_wns/,/== report_check_types/p' $(MELANITE)/eco.rpt | grep -v '^==' | grep .
 $(MELANITE)/eco.odb: $(MELANITE)/route.odb FORCE
-	@if $(call unchanged,melanite-eco,$(MELANITE_ECO_INPUTS),$@ $(MELANITE)/eco.def,$(THREADS)); then \
+	@if $(call unchanged,$(CHIP_TOP)-eco,$(MELANITE_ECO_INPUTS),$@ $(MELANITE)/eco.def,$(THREADS)); then \
 	  echo "melanite-eco: up to date"; \
 	else \
 	  echo "melanite-eco: change $(or $(MELANITE_ECO),none) and repairs on the routed top"; \
@@ -164,7 +179,7 @@ $(MELANITE)/eco.odb: $(MELANITE)/route.odb FORCE
 	    $(melanite_flow_env) FLOW_LIBS='$(MELANITE_FAST_LIBS)' FLOW_SDC=constraints/melanite/shift.sdc \
 	    $(call layout,flow/melanite/eco.tcl,$(MELANITE)/eco.log) || $(call show_log,melanite-eco fast shift,$(MELANITE)/eco.log); \
 	  echo "melanite-eco: done in $$(( $$(date +%s) - start )) s"; \
-	  $(call record,melanite-eco,$(MELANITE_ECO_INPUTS),$(THREADS)); \
+	  $(call record,$(CHIP_TOP)-eco,$(MELANITE_ECO_INPUTS),$(THREADS)); \
 	fi
 
 # GDS of the chip: the final DEF streamed with the kit's cell and pad layouts
@@ -173,11 +188,11 @@ $(MELANITE)/eco.odb: $(MELANITE)/route.odb FORCE
 # on this die, so it is left out.
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 kit_klayout = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
-MELANITE_GDS := $(MELANITE)/melanite.gds
+MELANITE_GDS := $(MELANITE)/$(CHIP_TOP).gds
 MELANITE_CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 MELANITE_IO_GDS := $(PLATFORM)/gds/sg13g2_io.gds
-MELANITE_GDS_INPUTS = flow/melanite/stream.py flow/melanite/fill.py flow/melanite/setup.tcl $(MELANITE_LEFS) \
-	$(LANE)/lane.gds $(MELANITE_CELL_GDS) $(MELANITE_IO_GDS) $(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.map flow/lane/fill.py
+MELANITE_GDS_INPUTS = flow/melanite/stream.py flow/melanite/fill.py $(MELANITE_PART) $(MELANITE_LEFS) \
+	$(LANE_GDS) $(MELANITE_CELL_GDS) $(MELANITE_IO_GDS) $(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.map flow/lane/fill.py
 
 # One layout to GDS: $(call melanite_stream,NAME,DEF,GDS,WORK)
 melanite_stream = \
@@ -193,53 +208,53 @@ melanite_stream = \
 	    -rd output=$(4)/sealring.gds > $(4)/sealring.log 2>&1 \
 	    || $(call show_log,$(1) seal ring,$(4)/sealring.log); \
 	  klayout -zz -r flow/melanite/stream.py -rd def_file=$(2) -rd out_file=$(4)/unfilled.gds \
-	    -rd top=melanite -rd work_dir=$(4) -rd technology=$(PLATFORM)/sg13g2.lyt -rd map_file=$(PLATFORM)/sg13g2.map \
-	    -rd lef_files='$(MELANITE_LEFS)' -rd block_files='$(LANE)/lane.gds' \
+	    -rd top=$(CHIP_TOP) -rd work_dir=$(4) -rd technology=$(PLATFORM)/sg13g2.lyt -rd map_file=$(PLATFORM)/sg13g2.map \
+	    -rd lef_files='$(MELANITE_LEFS)' -rd block_files='$(LANE_GDS)' \
 	    -rd gds_files='$(MELANITE_CELL_GDS) $(MELANITE_IO_GDS)' -rd seal_file=$(4)/sealring.gds \
 	    > $(4)/stream.log 2>&1 || $(call show_log,$(1) stream,$(4)/stream.log); \
-	  $${PYTHON_EXE:-python3} flow/melanite/fill.py $(4)/unfilled.gds $(3) --settings flow/melanite/setup.tcl \
-	    --threads $(THREADS) > $(4)/fill.log 2>&1 || $(call show_log,$(1) fill,$(4)/fill.log); \
+	  $${PYTHON_EXE:-python3} flow/melanite/fill.py $(4)/unfilled.gds $(3) --settings $(MELANITE_PART) \
+	    --block $(LANE_TOP) --threads $(THREADS) > $(4)/fill.log 2>&1 || $(call show_log,$(1) fill,$(4)/fill.log); \
 	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
 	  $(call record,$(1),$(2) $(MELANITE_GDS_INPUTS),); \
 	fi
 
 melanite-gds: $(MELANITE_GDS)
 $(MELANITE_GDS): $(MELANITE)/eco.odb $(LANE_GDS) FORCE
-	@$(call melanite_stream,melanite-gds,$(MELANITE)/eco.def,$@,$(MELANITE)/gds)
+	@$(call melanite_stream,$(CHIP_TOP)-gds,$(MELANITE)/eco.def,$@,$(MELANITE)/gds)
 
 # Picture of the placed top
 melanite-picture: $(MELANITE)/melanite_placed.png
 $(MELANITE)/melanite_placed.png: $(MELANITE)/place.odb FORCE
-	@if $(call unchanged,melanite-picture,$(MELANITE)/place.def flow/lib/picture.tcl,$@,); then \
+	@if $(call unchanged,$(CHIP_TOP)-picture,$(MELANITE)/place.def flow/lib/picture.tcl,$@,); then \
 	  echo "melanite-picture: up to date"; \
 	else \
 	  echo "melanite-picture: drawing $@"; \
 	  FLOW_LEFS='$(MELANITE_LEFS)' PICTURE_DEF=$(MELANITE)/place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -threads $(THREADS) -no_init -no_splash -exit flow/lib/picture.tcl > $(MELANITE)/picture.log 2>&1 \
 	    || $(call show_log,melanite-picture,$(MELANITE)/picture.log); \
-	  $(call record,melanite-picture,$(MELANITE)/place.def flow/lib/picture.tcl,); \
+	  $(call record,$(CHIP_TOP)-picture,$(MELANITE)/place.def flow/lib/picture.tcl,); \
 	fi
 
 # Floorplan and scan targets of the placed top, with every synchronizer
-# first stage off the chains
-MELANITE_CHECK_ARGS = --level top --def $(MELANITE)/place.def --settings flow/melanite/setup.tcl \
+# first stage off the chains. The part's settings follow the common ones.
+MELANITE_CHECK_ARGS = --level top --def $(MELANITE)/place.def --settings flow/melanite/setup.tcl $(MELANITE_PART) \
 	--lef $(MELANITE_LEFS) $(LANE_MACRO_LEFS) --lane-def $(LANE)/place.def --pad-order doc/interface.rst --no-first-stages
 melanite-check: $(MELANITE)/place.odb
 	python3 scripts/check_floorplan.py $(MELANITE_CHECK_ARGS)
 
 # Early sign-off of the constraints on the placed top
 melanite-early: $(MELANITE)/place.odb
-	signoff run signoff/melanite.toml --early $(MELANITE)/place.def --out build/signoff/melanite.early
+	signoff run signoff/$(CHIP_TOP).toml --early $(MELANITE)/place.def --out build/signoff/$(CHIP_TOP).early
 
 clean-melanite:
 	rm -rf $(MELANITE)/synth $(MELANITE)/*.odb $(MELANITE)/*.def $(MELANITE)/*.log $(MELANITE)/*.rpt \
-	  $(MELANITE)/*.v $(MELANITE)/gds $(MELANITE)/flat $(MELANITE_GDS) $(STAMPS)/melanite-*
+	  $(MELANITE)/*.v $(MELANITE)/gds $(MELANITE)/flat $(MELANITE_GDS) $(STAMPS)/$(CHIP_TOP)-*
 
 # Flat timing of the chip with both levels' final netlists and parasitics,
 # each mode at the slow and the fast corner. The top's come from its
 # sign-off run, the lane's from its hand-off views.
-MELANITE_SIGNOFF_OUT ?= build/signoff/melanite.backend
-FLAT_LANE_NETLIST ?= $(LANE)/abstract/lane.v
+MELANITE_SIGNOFF_OUT ?= build/signoff/$(CHIP_TOP).backend
+FLAT_LANE_NETLIST ?= $(LANE)/abstract/$(LANE_TOP).v
 FLAT_LANE_SPEF_DIR ?= $(LANE)/abstract
 FLAT_WORK ?= $(MELANITE)/flat
 FLAT_SRAM_LIBS = $(foreach macro,$(LANE_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_$(1).lib)
@@ -250,9 +265,10 @@ melanite-flat-timing:
 	for mode in func bist shift; do \
 	  for corner in slow_1p08V_125C fast_1p32V_m40C; do \
 	    libs="$(flat_libs_slow_1p08V_125C)"; [ $$corner = fast_1p32V_m40C ] && libs="$(flat_libs_fast_1p32V_m40C)"; \
-	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=constraints/melanite/$$mode.sdc \
+	    FLAT_TOP=$(CHIP_TOP) FLAT_LANE=$(LANE_TOP) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" \
+	    FLAT_SDC=constraints/melanite/$$mode.sdc \
 	    FLAT_TOP_NETLIST=$(MELANITE_SIGNOFF_OUT)/layout/final.v FLAT_TOP_SPEF=$(MELANITE_SIGNOFF_OUT)/parasitics/$$corner.spef \
-	    FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF_DIR)/lane_$$corner.spef \
+	    FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF_DIR)/$(LANE_TOP)_$$corner.spef \
 	      sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(FLAT_WORK)/$$mode.$$corner.log 2>&1 \
 	      || failed=1; \
 	    grep '^flat: .*\(WNS\|FAIL\|pass\)' $(FLAT_WORK)/$$mode.$$corner.log \
@@ -264,28 +280,28 @@ melanite-flat-timing:
 # Picture of the routed top
 melanite-routed-picture: $(MELANITE)/melanite_routed.png
 $(MELANITE)/melanite_routed.png: $(MELANITE)/eco.odb FORCE
-	@if $(call unchanged,melanite-routed-picture,$(MELANITE)/eco.def flow/lib/picture.tcl,$@,); then \
+	@if $(call unchanged,$(CHIP_TOP)-routed-picture,$(MELANITE)/eco.def flow/lib/picture.tcl,$@,); then \
 	  echo "melanite-routed-picture: up to date"; \
 	else \
 	  echo "melanite-routed-picture: drawing $@"; \
 	  FLOW_LEFS='$(MELANITE_LEFS)' PICTURE_DEF=$(MELANITE)/eco.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -threads $(THREADS) -no_init -no_splash -exit flow/lib/picture.tcl > $(MELANITE)/routed_picture.log 2>&1 \
 	    || $(call show_log,melanite-routed-picture,$(MELANITE)/routed_picture.log); \
-	  $(call record,melanite-routed-picture,$(MELANITE)/eco.def flow/lib/picture.tcl,); \
+	  $(call record,$(CHIP_TOP)-routed-picture,$(MELANITE)/eco.def flow/lib/picture.tcl,); \
 	fi
 
 # Picture of the routed top's clock nets
 .PHONY: melanite-clock-picture
 melanite-clock-picture: $(MELANITE)/melanite_clock.png
 $(MELANITE)/melanite_clock.png: $(MELANITE)/eco.odb FORCE
-	@if $(call unchanged,melanite-clock-picture,$(MELANITE)/eco.def flow/lib/picture.tcl,$@,); then \
+	@if $(call unchanged,$(CHIP_TOP)-clock-picture,$(MELANITE)/eco.def flow/lib/picture.tcl,$@,); then \
 	  echo "melanite-clock-picture: up to date"; \
 	else \
 	  echo "melanite-clock-picture: drawing $@"; \
 	  FLOW_LEFS='$(MELANITE_LEFS)' PICTURE_DEF=$(MELANITE)/eco.def PICTURE_PNG=$@ PICTURE_CLOCK=1 QT_QPA_PLATFORM=offscreen \
 	    openroad -threads $(THREADS) -no_init -no_splash -exit flow/lib/picture.tcl > $(MELANITE)/clock_picture.log 2>&1 \
 	    || $(call show_log,melanite-clock-picture,$(MELANITE)/clock_picture.log); \
-	  $(call record,melanite-clock-picture,$(MELANITE)/eco.def flow/lib/picture.tcl,); \
+	  $(call record,$(CHIP_TOP)-clock-picture,$(MELANITE)/eco.def flow/lib/picture.tcl,); \
 	fi
 
 # Floorplan, keep-out and layer checks of the final layout, and the
@@ -300,7 +316,7 @@ melanite-final-check: $(MELANITE_FINAL_GDS)
 
 # Sign-off of the back end, and the whole run
 melanite-signoff-backend: $(MELANITE_GDS)
-	signoff run signoff/melanite.toml --only layout,decks,timing,logic --out $(MELANITE_SIGNOFF_OUT) -j $(THREADS)
+	signoff run signoff/$(CHIP_TOP).toml --only layout,decks,timing,logic --out $(MELANITE_SIGNOFF_OUT) -j $(THREADS)
 
 melanite-signoff: $(MELANITE_GDS)
-	signoff run signoff/melanite.toml --out build/signoff/melanite -j $(THREADS)
+	signoff run signoff/$(CHIP_TOP).toml --out build/signoff/$(CHIP_TOP) -j $(THREADS)

@@ -4,10 +4,10 @@
 # The session reads the inputs of the sign-off power run: the typical
 # libraries, with the macros' views as that run wrote them, the typical
 # parasitics, its port loads and its activity.
-POWER_TOP_OUT ?= build/signoff/melanite
-POWER_LANE_OUT ?= build/signoff/lane
+POWER_TOP_OUT ?= build/signoff/$(CHIP_TOP)
+POWER_LANE_OUT ?= build/signoff/$(LANE_TOP)
 POWER_BUILD ?= build
-POWER_WORK ?= build/checks/power
+POWER_WORK ?= $(CHECKS)/power
 POWER_CELL_LIB := $(CELL_TYP_LIB)
 POWER_IO_LIB := $(PLATFORM)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 POWER_LANE_LIBS = $(POWER_CELL_LIB) $(sort $(wildcard $(POWER_LANE_OUT)/power/macro*.lib))
@@ -18,8 +18,8 @@ POWER_LANE_STAGES ?= place cts route eco
 POWER_TOP_STAGES ?= place cts route eco_func eco_shift eco_fast_func eco
 
 # Stage netlists in flow order, as STAGE=NETLIST
-POWER_LANE_STAGE_FILES ?= $(foreach stage,$(POWER_LANE_STAGES),$(stage)=$(POWER_BUILD)/lane/$(stage).v)
-POWER_TOP_STAGE_FILES ?= $(foreach stage,$(POWER_TOP_STAGES),$(stage)=$(POWER_BUILD)/melanite/$(stage).v)
+POWER_LANE_STAGE_FILES ?= $(foreach stage,$(POWER_LANE_STAGES),$(stage)=$(POWER_BUILD)/$(LANE_TOP)/$(stage).v)
+POWER_TOP_STAGE_FILES ?= $(foreach stage,$(POWER_TOP_STAGES),$(stage)=$(POWER_BUILD)/$(CHIP_TOP)/$(stage).v)
 
 # A difference from the sign-off total that is understood, as MW=REASON
 POWER_LANE_DIFFERENCE ?=
@@ -42,17 +42,17 @@ power_cells = python3 scripts/clock_cells.py --level $(1) --instances $(4).insta
 	--out $(4).cells.txt $(5)
 
 # Inputs of each level by its top's name
-power_out_lane = $(POWER_LANE_OUT)
-power_out_melanite = $(POWER_TOP_OUT)
-power_libs_lane = $(POWER_LANE_LIBS)
-power_libs_melanite = $(POWER_TOP_LIBS)
-power_clocks_lane = $(POWER_LANE_CLOCKS)
-power_clocks_melanite = $(POWER_TOP_CLOCKS)
-power_stages_lane = $(POWER_LANE_STAGE_FILES)
-power_stages_melanite = $(POWER_TOP_STAGE_FILES)
-power_difference_lane = $(POWER_LANE_DIFFERENCE)
-power_difference_melanite = $(POWER_TOP_DIFFERENCE)
-power_partition_melanite = lane
+power_out_$(LANE_TOP) = $(POWER_LANE_OUT)
+power_out_$(CHIP_TOP) = $(POWER_TOP_OUT)
+power_libs_$(LANE_TOP) = $(POWER_LANE_LIBS)
+power_libs_$(CHIP_TOP) = $(POWER_TOP_LIBS)
+power_clocks_$(LANE_TOP) = $(POWER_LANE_CLOCKS)
+power_clocks_$(CHIP_TOP) = $(POWER_TOP_CLOCKS)
+power_stages_$(LANE_TOP) = $(POWER_LANE_STAGE_FILES)
+power_stages_$(CHIP_TOP) = $(POWER_TOP_STAGE_FILES)
+power_difference_$(LANE_TOP) = $(POWER_LANE_DIFFERENCE)
+power_difference_$(CHIP_TOP) = $(POWER_TOP_DIFFERENCE)
+power_partition_$(CHIP_TOP) = $(LANE_TOP)
 
 # Whole report of one level: $(call power_report,TOP)
 power_report = rm -f $(POWER_WORK)/$(1).*; echo "power-breakdown: $(1) from $(power_out_$(1))"; \
@@ -67,16 +67,18 @@ power_report = rm -f $(POWER_WORK)/$(1).*; echo "power-breakdown: $(1) from $(po
 .PHONY: power-breakdown power-breakdown-test
 power-breakdown:
 	@mkdir -p $(POWER_WORK); failed=0; \
-	$(call power_report,lane); \
-	$(call power_report,melanite); \
-	[ $$failed -eq 0 ] && echo "power-breakdown: pass, $(POWER_WORK)/lane.txt $(POWER_WORK)/melanite.txt" \
+	$(call power_report,$(LANE_TOP)); \
+	$(call power_report,$(CHIP_TOP)); \
+	[ $$failed -eq 0 ] && echo "power-breakdown: pass, $(POWER_WORK)/$(LANE_TOP).txt $(POWER_WORK)/$(CHIP_TOP).txt" \
 	  || { echo "power-breakdown: FAIL"; exit 1; }
 
-# The lane's check on two bad inputs: the activity without the lines of
-# u_position, whose pins then take propagated or default activity, and a cut
-# instance table. Each must fail with its own message.
+# The lane's check on two bad inputs: the activity without the lines of one
+# module, whose pins then take propagated or default activity, and a cut
+# instance table. Each must fail with its own message. The module's activity
+# must move the lane's power by more than the check's 1%. On lane_hr the map
+# reads take most of it, and u_position's does not.
 POWER_TEST_WORK := $(POWER_WORK)/test
-POWER_TEST_MODULE := u_position
+POWER_TEST_MODULE := $(if $(filter lane_hr,$(LANE_TOP)),u_lookup,u_position)
 POWER_TEST_ACTIVITY := $(POWER_TEST_WORK)/activity.tcl
 POWER_TEST_SUM := sum check on the activity without $(POWER_TEST_MODULE)
 power_expect = if grep -q '$(2)' $(1); then echo "power-breakdown-test: pass, $(3)"; \
@@ -89,15 +91,15 @@ power-breakdown-test:
 	removed=$$(( $$(wc -l < $(POWER_LANE_OUT)/activity/activity.tcl) - $$(wc -l < $(POWER_TEST_ACTIVITY)) )); \
 	echo "power-breakdown-test: activity without $$removed lines of $(POWER_TEST_MODULE)"; \
 	[ $$removed -gt 0 ] || { echo "power-breakdown-test: FAIL, no line of $(POWER_TEST_MODULE) to remove"; exit 1; }; \
-	$(call power_level,lane,$(POWER_LANE_OUT),$(POWER_LANE_LIBS),$(POWER_TEST_ACTIVITY),$$prefix); \
+	$(call power_level,$(LANE_TOP),$(POWER_LANE_OUT),$(POWER_LANE_LIBS),$(POWER_TEST_ACTIVITY),$$prefix); \
 	[ $$failed -eq 0 ] || { echo "power-breakdown-test: FAIL, the session did not run"; exit 1; }; \
-	if $(call power_groups,lane,$(POWER_LANE_OUT),$(POWER_LANE_CLOCKS),$$prefix) > $$prefix.out; then \
+	if $(call power_groups,$(LANE_TOP),$(POWER_LANE_OUT),$(POWER_LANE_CLOCKS),$$prefix) > $$prefix.out; then \
 	  echo "power-breakdown-test: FAIL, the check passed on the activity without $(POWER_TEST_MODULE)"; failed=1; \
 	else $(call power_expect,$$prefix.out,the groups differ from sign-off power_mw,$(POWER_TEST_SUM)); fi; \
 	head -n 1000 $$prefix.instances.tsv > $(POWER_TEST_WORK)/cut.instances.tsv; \
 	cp $$prefix.pins.tsv $(POWER_TEST_WORK)/cut.pins.tsv; \
 	echo "power-breakdown-test: instance table cut at 1000 lines"; \
-	if $(call power_groups,lane,$(POWER_LANE_OUT),$(POWER_LANE_CLOCKS),$(POWER_TEST_WORK)/cut) > $$prefix.cut.out; then \
+	if $(call power_groups,$(LANE_TOP),$(POWER_LANE_OUT),$(POWER_LANE_CLOCKS),$(POWER_TEST_WORK)/cut) > $$prefix.cut.out; then \
 	  echo "power-breakdown-test: FAIL, the check passed on the cut table"; failed=1; \
 	else $(call power_expect,$$prefix.cut.out,is truncated: no end line,cut instance table); fi; \
 	[ $$failed -eq 0 ] && echo "power-breakdown-test: pass" || { echo "power-breakdown-test: FAIL"; exit 1; }

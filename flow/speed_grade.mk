@@ -4,13 +4,13 @@
 # constraints. The inputs default to this checkout's build.
 SPEED_PERIOD ?= 8.0
 SPEED_MARGIN ?= 1.0
-SPEED_OUT ?= build/speed_grade
-SPEED_TOP_NETLIST ?= build/signoff/melanite/layout/final.v
-SPEED_TOP_SPEF ?= build/signoff/melanite/parasitics/%.spef
+SPEED_OUT ?= build/speed_grade/$(CHIP_TOP)
+SPEED_TOP_NETLIST ?= build/signoff/$(CHIP_TOP)/layout/final.v
+SPEED_TOP_SPEF ?= build/signoff/$(CHIP_TOP)/parasitics/%.spef
 SPEED_LANE_NETLIST ?= $(LANE)/eco.v
-SPEED_LANE_VIEWS ?= $(LANE)/abstract
-SPEED_LANE_REPORT ?= build/signoff/lane/report.json
-SPEED_TOP_REPORT ?= build/signoff/melanite/report.json
+SPEED_LANE_VIEWS ?= $(LANE_ABSTRACT)
+SPEED_LANE_REPORT ?= build/signoff/$(LANE_TOP)/report.json
+SPEED_TOP_REPORT ?= build/signoff/$(CHIP_TOP)/report.json
 SPEED_MODES := func bist shift
 SPEED_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 SPEED_WORK = $(SPEED_OUT)/period_$(SPEED_PERIOD)
@@ -26,11 +26,11 @@ speed_sram_corner_slow_1p08V_125C := slow_1p08V_125C
 speed_sram_corner_typ_1p20V_25C := typ_1p20V_25C
 speed_sram_corner_fast_1p32V_m40C := fast_1p32V_m55C
 speed_lane_libs = $(call speed_cells,$(1)) $(call speed_srams,$(speed_sram_corner_$(1)))
-speed_top_libs = $(call speed_cells,$(1)) $(speed_io_$(1)) $(SPEED_LANE_VIEWS)/lane_$(1).lib
+speed_top_libs = $(call speed_cells,$(1)) $(speed_io_$(1)) $(SPEED_LANE_VIEWS)/$(LANE_TOP)_$(1).lib
 speed_flat_libs = $(call speed_cells,$(1)) $(speed_io_$(1)) $(call speed_srams,$(speed_sram_corner_$(1)))
 
 # One session: $(call speed_session,LEVEL,MODE,CORNER,LIBS,NETLISTS,SDC,SPEF,LANE_SPEF,PATHS)
-speed_session = SPEED_LEVEL=$(1) SPEED_MODE=$(2) SPEED_CORNER=$(3) SPEED_LIBS='$(strip $(4))' \
+speed_session = SPEED_TOP_MODULE=$(CHIP_TOP) SPEED_LANE_MODULE=$(LANE_TOP) SPEED_LEVEL=$(1) SPEED_MODE=$(2) SPEED_CORNER=$(3) SPEED_LIBS='$(strip $(4))' \
 	SPEED_NETLISTS='$(strip $(5))' SPEED_SDC='$(strip $(6))' SPEED_SDC_ROOT=$(abspath $(SPEED_WORK)) \
 	SPEED_SPEF='$(strip $(7))' SPEED_LANE_SPEF='$(strip $(8))' SPEED_OUT=$(SPEED_WORK)/$(1)/$(2)/$(3) \
 	SPEED_PATHS='$(strip $(9))' SPEED_MARGIN=$(SPEED_MARGIN) \
@@ -42,11 +42,11 @@ speed_session = SPEED_LEVEL=$(1) SPEED_MODE=$(2) SPEED_CORNER=$(3) SPEED_LIBS='$
 speed_levels = \
 	$(call speed_session,lane,$(1),$(2),$(call speed_lane_libs,$(2)),$(SPEED_LANE_NETLIST), \
 	  constraints/lane/$(1).sdc constraints/lane/boundary.sdc constraints/lane/ports.sdc, \
-	  $(SPEED_LANE_VIEWS)/lane_$(2).spef,,$(if $(3),$(SPEED_WORK)/lane/$(1)/$(2)/worst_paths.tsv)); \
+	  $(SPEED_LANE_VIEWS)/$(LANE_TOP)_$(2).spef,,$(if $(3),$(SPEED_WORK)/lane/$(1)/$(2)/worst_paths.tsv)); \
 	$(call speed_session,top,$(1),$(2),$(call speed_top_libs,$(2)),$(SPEED_TOP_NETLIST), \
 	  constraints/melanite/$(1).sdc,$(patsubst %,$(SPEED_TOP_SPEF),$(2)),,$(if $(3),$(SPEED_WORK)/top/$(1)/$(2)/worst_paths.tsv)); \
 	$(call speed_session,flat,$(1),$(2),$(call speed_flat_libs,$(2)),$(SPEED_LANE_NETLIST) $(SPEED_TOP_NETLIST), \
-	  constraints/melanite/$(1).sdc,$(patsubst %,$(SPEED_TOP_SPEF),$(2)),$(SPEED_LANE_VIEWS)/lane_$(2).spef, \
+	  constraints/melanite/$(1).sdc,$(patsubst %,$(SPEED_TOP_SPEF),$(2)),$(SPEED_LANE_VIEWS)/$(LANE_TOP)_$(2).spef, \
 	  $(if $(3),$(SPEED_WORK)/flat/$(1)/$(2)/worst_paths.tsv))
 
 .PHONY: speed-grade-timing

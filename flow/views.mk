@@ -10,8 +10,8 @@ VIEW_TOP_GDS_TARGET ?= melanite-gds
 VIEW_STAMP ?=
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func bist shift
-VIEW_LANE := $(VIEWS)/lane
-VIEW_TOP := $(VIEWS)/melanite
+VIEW_LANE := $(VIEWS)/$(LANE_TOP)
+VIEW_TOP := $(VIEWS)/$(CHIP_TOP)
 
 .PHONY: handoff-views views-lane views-melanite views-readback views-readback-bad-input pad-table pad-table-check
 
@@ -26,7 +26,7 @@ view_io_lib_fast_1p32V_m40C := $(PLATFORM)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.li
 view_lane_libs_slow_1p08V_125C := $(LANE_SLOW_LIBS)
 view_lane_libs_typ_1p20V_25C := $(LANE_TYP_LIBS)
 view_lane_libs_fast_1p32V_m40C := $(LANE_FAST_LIBS)
-view_top_libs = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib $(view_io_lib_$(1)) $(VIEW_LANE)/lane_$(1).lib
+view_top_libs = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib $(view_io_lib_$(1)) $(VIEW_LANE)/$(LANE_TOP)_$(1).lib
 
 # Constraints of each mode, as sign-off reads them
 view_lane_sdc = constraints/lane/$(1).sdc constraints/lane/boundary.sdc constraints/lane/ports.sdc
@@ -34,26 +34,26 @@ view_top_sdc = constraints/melanite/$(1).sdc
 
 # Lane views: the abstract, timing views, SPEF and netlist of the abstract
 # step, the GDS, and each mode's constraints written on the final lane
-VIEW_LANE_FILES := $(addprefix $(VIEW_LANE)/,lane.gds lane.lef lane.v $(foreach corner,$(VIEW_CORNERS),lane_$(corner).lib lane_$(corner).spef) \
-	$(foreach mode,$(VIEW_MODES),lane_$(mode).sdc))
-VIEW_LANE_INPUTS := $(LANE_GDS) $(LANE_ABSTRACT)/lane.lef $(LANE_ABSTRACT)/lane.v $(LANE)/eco.odb \
-	$(foreach corner,$(VIEW_CORNERS),$(LANE_ABSTRACT)/lane_$(corner).lib $(LANE_ABSTRACT)/lane_$(corner).spef) \
+VIEW_LANE_FILES := $(addprefix $(VIEW_LANE)/,$(LANE_TOP).gds $(LANE_TOP).lef $(LANE_TOP).v $(foreach corner,$(VIEW_CORNERS),$(LANE_TOP)_$(corner).lib $(LANE_TOP)_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(LANE_TOP)_$(mode).sdc))
+VIEW_LANE_INPUTS := $(LANE_GDS) $(LANE_ABSTRACT)/$(LANE_TOP).lef $(LANE_ABSTRACT)/$(LANE_TOP).v $(LANE)/eco.odb \
+	$(foreach corner,$(VIEW_CORNERS),$(LANE_ABSTRACT)/$(LANE_TOP)_$(corner).lib $(LANE_ABSTRACT)/$(LANE_TOP)_$(corner).spef) \
 	$(wildcard constraints/lane/*.sdc) flow/lib/flow.tcl flow/views/sdc.tcl $(LANE_SLOW_LIBS)
 views-lane: lane-abstract lane-gds
-	@if $(call unchanged,views-lane$(VIEW_STAMP),$(VIEW_LANE_INPUTS),$(VIEW_LANE_FILES),); then \
+	@if $(call unchanged,views-$(LANE_TOP)$(VIEW_STAMP),$(VIEW_LANE_INPUTS),$(VIEW_LANE_FILES),); then \
 	  echo "views-lane: up to date"; \
 	else \
 	  echo "views-lane: collecting the lane's views in $(VIEW_LANE)"; \
 	  rm -rf $(VIEW_LANE) && mkdir -p $(VIEW_LANE)/logs; \
-	  cp $(LANE_GDS) $(LANE_ABSTRACT)/lane.lef $(LANE_ABSTRACT)/lane.v $(VIEW_LANE)/; \
+	  cp $(LANE_GDS) $(LANE_ABSTRACT)/$(LANE_TOP).lef $(LANE_ABSTRACT)/$(LANE_TOP).v $(VIEW_LANE)/; \
 	  for corner in $(VIEW_CORNERS); do \
-	    cp $(LANE_ABSTRACT)/lane_$$corner.lib $(LANE_ABSTRACT)/lane_$$corner.spef $(VIEW_LANE)/; \
+	    cp $(LANE_ABSTRACT)/$(LANE_TOP)_$$corner.lib $(LANE_ABSTRACT)/$(LANE_TOP)_$$corner.spef $(VIEW_LANE)/; \
 	  done; \
 	  $(foreach mode,$(VIEW_MODES),echo "views-lane: constraints of $(mode)"; \
-	    VIEW_DB=$(LANE)/eco.odb VIEW_MODE_SDC='$(call view_lane_sdc,$(mode))' VIEW_SDC=$(VIEW_LANE)/lane_$(mode).sdc \
+	    VIEW_DB=$(LANE)/eco.odb VIEW_MODE_SDC='$(call view_lane_sdc,$(mode))' VIEW_SDC=$(VIEW_LANE)/$(LANE_TOP)_$(mode).sdc \
 	    FLOW_LIBS='$(LANE_SLOW_LIBS)' $(call layout,flow/views/sdc.tcl,$(VIEW_LANE)/logs/sdc_$(mode).log) \
 	    || $(call show_log,views-lane $(mode),$(VIEW_LANE)/logs/sdc_$(mode).log);) \
-	  $(call record,views-lane$(VIEW_STAMP),$(VIEW_LANE_INPUTS),); \
+	  $(call record,views-$(LANE_TOP)$(VIEW_STAMP),$(VIEW_LANE_INPUTS),); \
 	fi
 
 # Chip views: the GDS with seal ring and fill, the final netlist, the final
@@ -61,22 +61,22 @@ views-lane: lane-abstract lane-gds
 # constraints. Every port's pin lies on its pad's bond pin with no wire of
 # the router, so the extraction reports those nets open. It keeps them, and
 # any other open net or fault of the extraction stops the build.
-VIEW_TOP_FILES := $(addprefix $(VIEW_TOP)/,melanite.gds melanite.v $(foreach corner,$(VIEW_CORNERS),melanite_$(corner).spef) \
-	$(foreach mode,$(VIEW_MODES),melanite_$(mode).sdc))
+VIEW_TOP_FILES := $(addprefix $(VIEW_TOP)/,$(CHIP_TOP).gds $(CHIP_TOP).v $(foreach corner,$(VIEW_CORNERS),$(CHIP_TOP)_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(CHIP_TOP)_$(mode).sdc))
 VIEW_TOP_INPUTS := $(VIEW_TOP_GDS) $(VIEW_TOP_LAYOUT).odb $(VIEW_TOP_LAYOUT).v $(VIEW_TOP_LAYOUT).def $(MELANITE_SDC_FILES) \
 	flow/lib/flow.tcl flow/views/extract.tcl flow/views/sdc.tcl $(EXTRACTION_RULES) \
 	$(foreach corner,$(VIEW_CORNERS),$(call view_top_libs,$(corner)))
 views-melanite: $(VIEW_TOP_GDS_TARGET) views-lane
-	@if $(call unchanged,views-melanite$(VIEW_STAMP),$(VIEW_TOP_INPUTS),$(VIEW_TOP_FILES),); then \
+	@if $(call unchanged,views-$(CHIP_TOP)$(VIEW_STAMP),$(VIEW_TOP_INPUTS),$(VIEW_TOP_FILES),); then \
 	  echo "views-melanite: up to date"; \
 	else \
 	  echo "views-melanite: collecting the chip's views in $(VIEW_TOP)"; \
 	  rm -rf $(VIEW_TOP) && mkdir -p $(VIEW_TOP)/logs; \
-	  cp $(VIEW_TOP_GDS) $(VIEW_TOP)/melanite.gds; \
-	  cp $(VIEW_TOP_LAYOUT).v $(VIEW_TOP)/melanite.v; \
+	  cp $(VIEW_TOP_GDS) $(VIEW_TOP)/$(CHIP_TOP).gds; \
+	  cp $(VIEW_TOP_LAYOUT).v $(VIEW_TOP)/$(CHIP_TOP).v; \
 	  sed -n 's/^    - \([^ ]*\) + NET .*/\1/p' $(VIEW_TOP_LAYOUT).def > $(VIEW_TOP)/logs/ports.txt; \
 	  $(foreach corner,$(VIEW_CORNERS),echo "views-melanite: extracting at $(corner)"; \
-	    VIEW_DB=$(VIEW_TOP_LAYOUT).odb VIEW_SPEF=$(VIEW_TOP)/melanite_$(corner).spef FLOW_RCX=$(EXTRACTION_RULES) \
+	    VIEW_DB=$(VIEW_TOP_LAYOUT).odb VIEW_SPEF=$(VIEW_TOP)/$(CHIP_TOP)_$(corner).spef FLOW_RCX=$(EXTRACTION_RULES) \
 	    FLOW_LIBS='$(call view_top_libs,$(corner))' $(call layout,flow/views/extract.tcl,$(VIEW_TOP)/logs/extract_$(corner).log) \
 	    || $(call show_log,views-melanite $(corner),$(VIEW_TOP)/logs/extract_$(corner).log); \
 	    faults=$$(grep '\[\(WARNING\|ERROR\) RCX' $(VIEW_TOP)/logs/extract_$(corner).log \
@@ -86,68 +86,68 @@ views-melanite: $(VIEW_TOP_GDS_TARGET) views-lane
 	      echo "$$faults" | head -20; exit 1; }; \
 	    echo "views-melanite: $$(grep -c 'RCX-0570' $(VIEW_TOP)/logs/extract_$(corner).log) port nets open at their bond pins, no other fault";) \
 	  $(foreach mode,$(VIEW_MODES),echo "views-melanite: constraints of $(mode)"; \
-	    VIEW_DB=$(VIEW_TOP_LAYOUT).odb VIEW_MODE_SDC='$(call view_top_sdc,$(mode))' VIEW_SDC=$(VIEW_TOP)/melanite_$(mode).sdc \
+	    VIEW_DB=$(VIEW_TOP_LAYOUT).odb VIEW_MODE_SDC='$(call view_top_sdc,$(mode))' VIEW_SDC=$(VIEW_TOP)/$(CHIP_TOP)_$(mode).sdc \
 	    FLOW_LIBS='$(call view_top_libs,slow_1p08V_125C)' $(call layout,flow/views/sdc.tcl,$(VIEW_TOP)/logs/sdc_$(mode).log) \
 	    || $(call show_log,views-melanite $(mode),$(VIEW_TOP)/logs/sdc_$(mode).log);) \
-	  $(call record,views-melanite$(VIEW_STAMP),$(VIEW_TOP_INPUTS),); \
+	  $(call record,views-$(CHIP_TOP)$(VIEW_STAMP),$(VIEW_TOP_INPUTS),); \
 	fi
 
 # Read-back of every view once: the abstract and the Liberty by the timer,
 # each netlist with its SPEF at every corner and with each mode's
 # constraints, and each GDS by the viewer against its outline, the chip's
 # also over its keep-out
-VIEW_READBACK := $(VIEWS)/readback
+VIEW_READBACK := $(VIEWS)/readback/$(CHIP_TOP)
 VIEW_READBACK_SCRIPTS := flow/views/read_abstract.tcl flow/views/read_netlist.tcl flow/views/read_gds.py \
-	flow/melanite/setup.tcl
-view_lane_netlist_libs = $(view_lane_libs_$(1)) $(VIEW_LANE)/lane_$(1).lib
+	$(MELANITE_PART)
+view_lane_netlist_libs = $(view_lane_libs_$(1)) $(VIEW_LANE)/$(LANE_TOP)_$(1).lib
 readback = { $(2) > $(VIEW_READBACK)/$(1).log 2>&1 && grep '^readback: pass' $(VIEW_READBACK)/$(1).log; } \
 	|| { echo "readback: FAIL: $(1), last lines of $(VIEW_READBACK)/$(1).log:"; tail -n 5 $(VIEW_READBACK)/$(1).log; failed=1; }
-read_abstract = VIEW_TOP=lane VIEW_TECH_LEF=$(TECH_LEF) VIEW_LEF=$(1) VIEW_DEF=$(LANE)/eco.def \
-	VIEW_LIBS='$(foreach corner,$(VIEW_CORNERS),$(VIEW_LANE)/lane_$(corner).lib)' \
+read_abstract = VIEW_TOP=$(LANE_TOP) VIEW_TECH_LEF=$(TECH_LEF) VIEW_LEF=$(1) VIEW_DEF=$(LANE)/eco.def \
+	VIEW_LIBS='$(foreach corner,$(VIEW_CORNERS),$(VIEW_LANE)/$(LANE_TOP)_$(corner).lib)' \
 	openroad -no_init -no_splash -exit flow/views/read_abstract.tcl
 read_netlist = VIEW_TOP=$(1) VIEW_NETLIST=$(2) VIEW_LIBS='$(3)' $(4) sta -no_splash -threads $(THREADS) -exit flow/views/read_netlist.tcl
 views-readback: views-lane views-melanite
-	@if $(call unchanged,views-readback$(VIEW_STAMP),$(VIEW_LANE_FILES) $(VIEW_TOP_FILES) $(VIEW_READBACK_SCRIPTS),$(VIEW_READBACK)/summary.txt,); then \
+	@if $(call unchanged,views-readback-$(CHIP_TOP)$(VIEW_STAMP),$(VIEW_LANE_FILES) $(VIEW_TOP_FILES) $(VIEW_READBACK_SCRIPTS),$(VIEW_READBACK)/summary.txt,); then \
 	  echo "views-readback: up to date (passed)"; \
 	else \
 	  echo "views-readback: reading every view back"; \
 	  rm -rf $(VIEW_READBACK) && mkdir -p $(VIEW_READBACK); \
 	  failed=0; \
-	  $(call readback,lane_abstract,$(call read_abstract,$(VIEW_LANE)/lane.lef)); \
-	  $(call readback,lane_gds,$${PYTHON_EXE:-python3} flow/views/read_gds.py --gds $(VIEW_LANE)/lane.gds --top lane \
-	    --lef $(VIEW_LANE)/lane.lef); \
-	  $(call readback,melanite_gds,$${PYTHON_EXE:-python3} flow/views/read_gds.py --gds $(VIEW_TOP)/melanite.gds --top melanite \
-	    --def $(VIEW_TOP_LAYOUT).def --block lane --block-lef $(VIEW_LANE)/lane.lef --keepout flow/melanite/setup.tcl); \
+	  $(call readback,lane_abstract,$(call read_abstract,$(VIEW_LANE)/$(LANE_TOP).lef)); \
+	  $(call readback,lane_gds,$${PYTHON_EXE:-python3} flow/views/read_gds.py --gds $(VIEW_LANE)/$(LANE_TOP).gds --top $(LANE_TOP) \
+	    --lef $(VIEW_LANE)/$(LANE_TOP).lef); \
+	  $(call readback,melanite_gds,$${PYTHON_EXE:-python3} flow/views/read_gds.py --gds $(VIEW_TOP)/$(CHIP_TOP).gds --top $(CHIP_TOP) \
+	    --def $(VIEW_TOP_LAYOUT).def --block $(LANE_TOP) --block-lef $(VIEW_LANE)/$(LANE_TOP).lef --keepout $(MELANITE_PART)); \
 	  $(foreach corner,$(VIEW_CORNERS), \
-	    $(call readback,lane_spef_$(corner),$(call read_netlist,lane,$(VIEW_LANE)/lane.v, \
-	      $(view_lane_libs_$(corner)),VIEW_SPEF=$(VIEW_LANE)/lane_$(corner).spef)); \
-	    $(call readback,melanite_spef_$(corner),$(call read_netlist,melanite,$(VIEW_TOP)/melanite.v, \
-	      $(call view_top_libs,$(corner)),VIEW_SPEF=$(VIEW_TOP)/melanite_$(corner).spef));) \
+	    $(call readback,lane_spef_$(corner),$(call read_netlist,$(LANE_TOP),$(VIEW_LANE)/$(LANE_TOP).v, \
+	      $(view_lane_libs_$(corner)),VIEW_SPEF=$(VIEW_LANE)/$(LANE_TOP)_$(corner).spef)); \
+	    $(call readback,melanite_spef_$(corner),$(call read_netlist,$(CHIP_TOP),$(VIEW_TOP)/$(CHIP_TOP).v, \
+	      $(call view_top_libs,$(corner)),VIEW_SPEF=$(VIEW_TOP)/$(CHIP_TOP)_$(corner).spef));) \
 	  $(foreach mode,$(VIEW_MODES), \
-	    $(call readback,lane_sdc_$(mode),$(call read_netlist,lane,$(VIEW_LANE)/lane.v,$(LANE_SLOW_LIBS), \
-	      VIEW_SPEF=$(VIEW_LANE)/lane_slow_1p08V_125C.spef VIEW_SDC=$(VIEW_LANE)/lane_$(mode).sdc)); \
-	    $(call readback,melanite_sdc_$(mode),$(call read_netlist,melanite,$(VIEW_TOP)/melanite.v, \
-	      $(call view_top_libs,slow_1p08V_125C),VIEW_SPEF=$(VIEW_TOP)/melanite_slow_1p08V_125C.spef \
-	      VIEW_SDC=$(VIEW_TOP)/melanite_$(mode).sdc));) \
+	    $(call readback,lane_sdc_$(mode),$(call read_netlist,$(LANE_TOP),$(VIEW_LANE)/$(LANE_TOP).v,$(LANE_SLOW_LIBS), \
+	      VIEW_SPEF=$(VIEW_LANE)/$(LANE_TOP)_slow_1p08V_125C.spef VIEW_SDC=$(VIEW_LANE)/$(LANE_TOP)_$(mode).sdc)); \
+	    $(call readback,melanite_sdc_$(mode),$(call read_netlist,$(CHIP_TOP),$(VIEW_TOP)/$(CHIP_TOP).v, \
+	      $(call view_top_libs,slow_1p08V_125C),VIEW_SPEF=$(VIEW_TOP)/$(CHIP_TOP)_slow_1p08V_125C.spef \
+	      VIEW_SDC=$(VIEW_TOP)/$(CHIP_TOP)_$(mode).sdc));) \
 	  grep -h '^readback: \(pass\|FAIL\)' $(VIEW_READBACK)/*.log > $(VIEW_READBACK)/summary.txt || true; \
 	  echo "views-readback: $$(grep -c ': pass' $(VIEW_READBACK)/summary.txt) passed, $$(grep -c ': FAIL' $(VIEW_READBACK)/summary.txt) failed"; \
 	  [ $$failed -eq 0 ] || { rm -f $(VIEW_READBACK)/summary.txt; echo "views-readback: FAIL"; exit 1; }; \
-	  $(call record,views-readback$(VIEW_STAMP),$(VIEW_LANE_FILES) $(VIEW_TOP_FILES) $(VIEW_READBACK_SCRIPTS),); \
+	  $(call record,views-readback-$(CHIP_TOP)$(VIEW_STAMP),$(VIEW_LANE_FILES) $(VIEW_TOP_FILES) $(VIEW_READBACK_SCRIPTS),); \
 	fi
 
 # The read-back, seen to fail on a copy of the lane's abstract whose SIZE is
 # 1 um wider than the lane
-VIEW_BAD_INPUT := $(VIEWS)/bad_input
+VIEW_BAD_INPUT := $(VIEWS)/bad_input/$(LANE_TOP)
 views-readback-bad-input: views-lane
 	@rm -rf $(VIEW_BAD_INPUT) && mkdir -p $(VIEW_BAD_INPUT)
-	@awk '$$1 == "SIZE" && !done { $$2 = sprintf("%.2f", $$2 + 1.0); done = 1 } { print }' $(VIEW_LANE)/lane.lef \
-	  > $(VIEW_BAD_INPUT)/lane.lef
-	@grep -m1 'SIZE' $(VIEW_LANE)/lane.lef $(VIEW_BAD_INPUT)/lane.lef
+	@awk '$$1 == "SIZE" && !done { $$2 = sprintf("%.2f", $$2 + 1.0); done = 1 } { print }' $(VIEW_LANE)/$(LANE_TOP).lef \
+	  > $(VIEW_BAD_INPUT)/$(LANE_TOP).lef
+	@grep -m1 'SIZE' $(VIEW_LANE)/$(LANE_TOP).lef $(VIEW_BAD_INPUT)/$(LANE_TOP).lef
 	@failed=0; for check in abstract gds; do \
 	  if [ $$check = abstract ]; then \
-	    $(call read_abstract,$(VIEW_BAD_INPUT)/lane.lef) > $(VIEW_BAD_INPUT)/$$check.log 2>&1 && status=0 || status=$$?; \
+	    $(call read_abstract,$(VIEW_BAD_INPUT)/$(LANE_TOP).lef) > $(VIEW_BAD_INPUT)/$$check.log 2>&1 && status=0 || status=$$?; \
 	  else \
-	    $${PYTHON_EXE:-python3} flow/views/read_gds.py --gds $(VIEW_LANE)/lane.gds --top lane --lef $(VIEW_BAD_INPUT)/lane.lef \
+	    $${PYTHON_EXE:-python3} flow/views/read_gds.py --gds $(VIEW_LANE)/$(LANE_TOP).gds --top $(LANE_TOP) --lef $(VIEW_BAD_INPUT)/$(LANE_TOP).lef \
 	      > $(VIEW_BAD_INPUT)/$$check.log 2>&1 && status=0 || status=$$?; \
 	  fi; \
 	  grep '^readback: FAIL' $(VIEW_BAD_INPUT)/$$check.log || true; \
@@ -159,7 +159,8 @@ views-readback-bad-input: views-lane
 	done; [ $$failed -eq 0 ]
 
 # Pad table of the interface document, from the chip's final DEF
-PAD_TABLE_ARGS = --def $(VIEW_TOP_LAYOUT).def --lef $(IO_LEF) --doc doc/interface.rst
+# HR keeps Melanite-CP's leads on its own die, so its places are not compared
+PAD_TABLE_ARGS = --def $(VIEW_TOP_LAYOUT).def --lef $(IO_LEF) --doc doc/interface.rst $(if $(filter melanite,$(CHIP_TOP)),,--order-only)
 pad-table:
 	python3 scripts/pad_table.py $(PAD_TABLE_ARGS) --update
 

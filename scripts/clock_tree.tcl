@@ -38,7 +38,9 @@ foreach netlist $::env(CLOCK_NETLISTS) {
   puts "clock_tree: netlist $netlist"
   read_verilog $netlist
 }
-set top [expr {$level eq "lane" ? "lane" : "melanite"}]
+set lane_module [expr {[info exists ::env(CLOCK_LANE_MODULE)] ? $::env(CLOCK_LANE_MODULE) : "lane"}]
+set chip_module [expr {[info exists ::env(CLOCK_TOP_MODULE)] ? $::env(CLOCK_TOP_MODULE) : "melanite"}]
+set top [expr {$level eq "lane" ? $lane_module : $chip_module}]
 link_design $top
 
 # Read the mode's constraints with the trees built
@@ -51,7 +53,7 @@ foreach sdc $::env(CLOCK_SDC) {
 set_propagated_clock [all_clocks]
 
 # Read the parasitics, each lane's at its instance in the flat run
-set lanes [lsort [lmap cell [get_cells -filter "ref_name == lane" *] { get_full_name $cell }]]
+set lanes [lsort [lmap cell [get_cells -filter "ref_name == $lane_module" *] { get_full_name $cell }]]
 foreach spef $::env(CLOCK_SPEF) {
   if {![file exists $spef]} { error "clock_tree: no parasitics $spef" }
 }
@@ -114,7 +116,7 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     set name [get_full_name $pin]
     if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
       lappend macros $pin
-    } elseif {[get_property $cell ref_name] eq "lane"} {
+    } elseif {[get_property $cell ref_name] eq $lane_module} {
       continue
     } elseif {$level eq "flat" && [string match u_lane?/* $name]} {
       lappend lane_flops $pin

@@ -18,9 +18,11 @@ foreach netlist [list $::env(FLAT_LANE_NETLIST) $::env(FLAT_TOP_NETLIST)] {
   puts "flat: reading $netlist"
   read_verilog $netlist
 }
-link_design melanite
+set top [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "melanite"}]
+set lane_master [expr {[info exists ::env(FLAT_LANE)] ? $::env(FLAT_LANE) : "lane"}]
+link_design $top
 set lanes {}
-foreach cell [get_cells -filter "ref_name == lane" *] { lappend lanes [get_full_name $cell] }
+foreach cell [get_cells -filter "ref_name == $lane_master" *] { lappend lanes [get_full_name $cell] }
 set lanes [lsort $lanes]
 if {[llength $lanes] != 4} { error "flat: expected 4 lanes, found [llength $lanes]" }
 

@@ -166,6 +166,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="LEF of the pad library")
     parser.add_argument("--doc", help="document whose marked table is compared or rewritten")
     parser.add_argument("--update", action="store_true", help="rewrite the marked table in the document")
+    parser.add_argument("--order-only", action="store_true",
+                        help="compare leads, sides, pad cells, nets and directions alone, for a part on another die")
     args = parser.parse_args()
 
     print(f"pad-table: reading {args.def_file}", flush=True)
@@ -195,6 +197,14 @@ def main():
     if args.update:
         open(args.doc, "w").write(text[:begin] + table + text[end:])
         print(f"pad-table: table written into {args.doc}")
+    elif args.order_only:
+        # Compare each lead's row without its place on the die
+        def order(table_text):
+            return [line.split()[:5] for line in table_text.splitlines() if re.match(r"^\d+\s", line)]
+        if order(text[begin:end]) != order(table):
+            print(f"pad-table: FAIL: the leads of {args.doc} differ from {args.def_file} in side, cell, net or direction")
+            sys.exit(1)
+        print(f"pad-table: pass: the leads of {args.doc} match {args.def_file}, places aside")
     elif text[begin:end] != table:
         print(f"pad-table: FAIL: the table in {args.doc} differs from {args.def_file}; "
               f"rewrite it with --update")

@@ -20,11 +20,13 @@ foreach netlist $::env(SPEED_NETLISTS) {
   puts "speed-grade: reading $netlist"
   read_verilog $netlist
 }
-set design [expr {$level eq "lane" ? "lane" : "melanite"}]
+set lane_module [expr {[info exists ::env(SPEED_LANE_MODULE)] ? $::env(SPEED_LANE_MODULE) : "lane"}]
+set chip_module [expr {[info exists ::env(SPEED_TOP_MODULE)] ? $::env(SPEED_TOP_MODULE) : "melanite"}]
+set design [expr {$level eq "lane" ? $lane_module : $chip_module}]
 link_design $design
 set lanes {}
 if {$level ne "lane"} {
-  foreach cell [get_cells -filter "ref_name == lane" *] { lappend lanes [get_full_name $cell] }
+  foreach cell [get_cells -filter "ref_name == $lane_module" *] { lappend lanes [get_full_name $cell] }
   set lanes [lsort $lanes]
   if {[llength $lanes] != 4} { error "speed-grade: expected 4 lanes, found [llength $lanes]" }
 }

@@ -10,6 +10,7 @@ parser = argparse.ArgumentParser(description="Fill of the chip inside its seal r
 parser.add_argument("input")
 parser.add_argument("output")
 parser.add_argument("--settings", required=True, help="floorplan settings with the keep-out")
+parser.add_argument("--block", default="lane", help="the hardened block, which carries its own fill")
 parser.add_argument("--threads", type=int, default=1)
 arguments = parser.parse_args()
 
@@ -38,5 +39,5 @@ size = values["keepout_size"]
 lane_fill.main([
     arguments.input, arguments.output, "--seal", "--threads", str(arguments.threads),
     "--keepout", str(x0), str(y0), str(x0 + size), str(y0 + size),
-    "--block", "lane",
+    "--block", arguments.block,
 ])

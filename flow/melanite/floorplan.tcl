@@ -5,7 +5,7 @@ source flow/melanite/setup.tcl
 # Read the views and the synthesized netlist
 read_views
 read_verilog $::env(FLOW_NETLIST)
-link_design melanite
+link_design $chip_top
 read_constraints
 set_wire_values
 set block [ord::get_db_block]

@@ -122,11 +122,12 @@ proc ring_boxes {net} {
   return $boxes
 }
 
-# Boxes of a net on a layer that overlap a box
-proc net_boxes_over {net layer x0 y0 x1 y1} {
+# Boxes of a net on a layer that overlap a box, less those of a shape type
+proc net_boxes_over {net layer x0 y0 x1 y1 {skip_type ""}} {
   set found {}
   foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
     foreach wire [$swire getWires] {
+      if {[$wire getWireShapeType] eq $skip_type} continue
       if {[$wire isVia]} {
         set boxes {}
         foreach box [[expr {[$wire getBlockVia] ne "NULL" ? [$wire getBlockVia] : [$wire getTechVia]}] getBoxes] {
@@ -269,12 +270,16 @@ foreach {net master u0 u1 v0} {
     set start [expr {min($from, $to)}]
     set end [expr {max($from, $to)}]
 
-    # Cut the pad's span around the other net's shapes on the strap's layer
+    # Cut the pad's span around the other net's shapes on the strap's layer,
+    # those beside the span within the clearance included. On a larger die a
+    # corner pad's strap ran 1.6 um beside the other net's ring.
     set pieces [list [list [expr {$low + [dbu $u0]}] [expr {$low + [dbu $u1]}]]]
+    set near0 [expr {$low + [dbu $u0] - $strap_clearance}]
+    set near1 [expr {$low + [dbu $u1] + $strap_clearance}]
     if {$along eq "x"} {
-      set blocking [net_boxes_over $other $layer [expr {$low + [dbu $u0]}] $start [expr {$low + [dbu $u1]}] $end]
+      set blocking [net_boxes_over $other $layer $near0 $start $near1 $end]
     } else {
-      set blocking [net_boxes_over $other $layer $start [expr {$low + [dbu $u0]}] $end [expr {$low + [dbu $u1]}]]
+      set blocking [net_boxes_over $other $layer $start $near0 $end $near1]
     }
     foreach item $blocking {
       lassign $item bx0 by0 bx1 by1
@@ -291,6 +296,30 @@ foreach {net master u0 u1 v0} {
     }
     set pieces [lmap piece $pieces { expr {[lindex $piece 1] - [lindex $piece 0] >= $strap_min_width ? $piece : [continue]} }]
     if {[llength $pieces] == 0} { error "pdn: no room for a strap from [$pad getName] to the $net ring" }
+
+    # Keep a piece the clearance away from a grid shape of its own net that
+    # ends closer beside it, because the two would otherwise leave a gap
+    # below the layer's spacing. The piece can't run into that shape, as it
+    # must stay on the pad's tab across the pad. The ring is left out: the
+    # strap joins it, and its corner shapes with it.
+    if {$along eq "x"} {
+      set own [net_boxes_over $net $layer $near0 $start $near1 $end RING]
+    } else {
+      set own [net_boxes_over $net $layer $start $near0 $end $near1 RING]
+    }
+    foreach item $own {
+      lassign $item bx0 by0 bx1 by1
+      if {$along eq "x"} { set c0 $bx0; set c1 $bx1 } else { set c0 $by0; set c1 $by1 }
+      set kept {}
+      foreach piece $pieces {
+        lassign $piece a b
+        if {$c0 >= $b && $c0 - $b < $strap_clearance} { set b [expr {$c0 - $strap_clearance}] }
+        if {$c1 <= $a && $a - $c1 < $strap_clearance} { set a [expr {$c1 + $strap_clearance}] }
+        if {$b - $a >= $strap_min_width} { lappend kept [list $a $b] }
+      }
+      set pieces $kept
+    }
+    if {[llength $pieces] == 0} { error "pdn: no room for a strap from [$pad getName] beside its own net" }
 
     # Split pieces wider than the top metals' slot limit of 30 um, 6 um apart
     set split {}

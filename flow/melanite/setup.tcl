@@ -3,21 +3,11 @@
 source flow/lib/flow.tcl
 source flow/lib/scan.tcl
 
-# Floorplan settings, in microns. The core is a whole number of sites and
-# rows, and its lower left corner lies on the site and track grid. The pad
-# ring stands 60 um inside the die edge, where the seal ring goes, and the
-# core lies 60 um inside the pads, which leaves room for the core ring.
-set core_x 300.00
-set core_y 302.40
-set core_sites 4882
-set core_rows 492
-set die_margin 300.0
-set seal_margin 60.0
-set keepout_size 300.0
-set south_band 350.0
-set receiver_strip 70.0
-set lane_gap 30.0
-set target_utilization 52.0
+# Part of the make flow: the chip's top, the lane it places, and that
+# part's floorplan sizes and link clock delay
+set chip_top [expr {[info exists ::env(FLOW_TOP)] ? $::env(FLOW_TOP) : "melanite"}]
+set lane_master [expr {[info exists ::env(FLOW_LANE)] ? $::env(FLOW_LANE) : "lane"}]
+source flow/melanite/$chip_top.tcl
 
 # Window region, sized from the cells of the window at this density. Its
 # compare logic is dense in wires, and at 0.55 it did not route.
@@ -39,8 +29,8 @@ set spare_bin 30.0
 # Scan settings: top chain segments, one behind each half chain of a lane
 set scan_segments 8
 
-# Delay of each link clock ahead of its test multiplexer, at slow, in ns
-set link_clock_delay 0.8
+# Cell of each link clock's delay ahead of its test multiplexer. The part
+# sets the delay.
 set link_delay_cell sg13g2_dlygate4sd2_1
 
 # Routing layers. The clock nets keep to Metal4 and above, whose lower
@@ -61,7 +51,7 @@ proc keepout_box {} {
 
 # Instances of the lane, by master
 proc lane_instances {} {
-  return [lsort [lmap inst [instances_of_master lane] { $inst getName }]]
+  return [lsort [lmap inst [instances_of_master $::lane_master] { $inst getName }]]
 }
 
 # Instances whose names begin with a prefix, in either hierarchy separator

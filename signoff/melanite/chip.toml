@@ -1,5 +1,5 @@
-# Melanite chip top: views, modes, macros, power, scan, ports and crossings of
-# every release's layout
+# Melanite chip top: views, modes, shared macros, scan, ports and crossings of
+# both parts' layouts
 
 # The kit's cell views with its pad library beside them, as the layout was made
 [platform]
@@ -37,19 +37,8 @@ sdc = ["constraints/melanite/bist.sdc"]
 name = "shift"
 sdc = ["constraints/melanite/shift.sdc"]
 
-# Hardened lane, placed four times
-[[macro]]
-name = "lane"
-lef = "build/lane/abstract/lane.lef"
-gds = "build/lane/lane.gds"
-lib = { slow = "build/lane/abstract/lane_slow_1p08V_125C.lib", typical = "build/lane/abstract/lane_typ_1p20V_25C.lib", fast = "build/lane/abstract/lane_fast_1p32V_m40C.lib" }
-report = "build/signoff/lane/report.json"
-
-# SRAMs inside the lanes
-[[macro]]
-name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
-model = "tb/melanite_sram_model.sv"
-
+# SRAMs inside the lanes that both parts share. Each part's configuration
+# names its lane and crystal map.
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 model = "tb/melanite_sram_model.sv"
@@ -57,21 +46,6 @@ model = "tb/melanite_sram_model.sv"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = "tb/melanite_sram_model.sv"
-
-# Power from the sustained workload with SPI at its specified 100 ns. The
-# window is the first case's traffic on all four links after the loads, as
-# the bench prints it.
-[power]
-mode = "func"
-workload = "+test=workload"
-from_ns = "workload_from_ns"
-to_ns = "workload_to_ns"
-
-# Core supply feeds: the joints where each core supply pad's own strap meets
-# the core ring, as the grid step lists them in supply_sources.txt. The pad
-# ring's rails are not counted on.
-sources.VDD = [["TopMetal1", 2672.36, 354.95], ["TopMetal1", 2672.36, 397.45], ["TopMetal2", 286.33, 273.40], ["TopMetal2", 310.00, 273.40], ["TopMetal2", 333.67, 273.40], ["TopMetal2", 726.33, 273.40], ["TopMetal2", 750.00, 273.40], ["TopMetal2", 773.66, 273.40], ["TopMetal2", 2046.33, 273.40], ["TopMetal2", 2070.00, 273.40], ["TopMetal2", 2093.66, 273.40], ["TopMetal2", 2486.33, 273.40], ["TopMetal2", 2510.00, 273.40], ["TopMetal2", 2533.66, 273.40], ["TopMetal1", 271.00, 354.95], ["TopMetal1", 271.00, 397.45]]
-sources.VSS = [["TopMetal1", 2656.36, 292.80], ["TopMetal1", 2656.36, 315.60], ["TopMetal2", 394.67, 289.40], ["TopMetal2", 420.00, 289.40], ["TopMetal2", 445.33, 289.40], ["TopMetal2", 833.50, 289.40], ["TopMetal2", 870.00, 289.40], ["TopMetal2", 2153.50, 289.40], ["TopMetal2", 2190.00, 289.40], ["TopMetal2", 2593.50, 289.40], ["TopMetal2", 2625.75, 289.40], ["TopMetal2", 2647.25, 289.40], ["TopMetal1", 287.00, 292.80], ["TopMetal1", 287.00, 315.60]]
 
 # Scan: the top's flops are swapped for scan flops after the floorplan and
 # stitched after global placement. The chains use existing pads.

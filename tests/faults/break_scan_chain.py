@@ -46,6 +46,8 @@ def main():
                       help="put a synchronizer first stage whose scan input is tied back on the chain, after a segment "
                       "flop, as the base layout has it")
     parser.add_argument("--stage", help="first stage to plant, by default the first by name")
+    parser.add_argument("--top-module", default="melanite")
+    parser.add_argument("--lane-module", default="lane")
     parser.add_argument("--chain", type=int, default=2)
     parser.add_argument("--position", type=int, default=300, help="flop of the segment, counted from the lane")
     args = parser.parse_args()
@@ -57,8 +59,8 @@ def main():
 
     # Trace the segment that leaves the chain's lane
     cells = netlist.liberty_cells(args.liberty)
-    lane = netlist.read_modules(args.lane_netlist)["lane"]
-    top = scan_shift.Design(netlist.read_modules(path)["melanite"], cells, {"lane": lane})
+    lane = netlist.read_modules(args.lane_netlist)[args.lane_module]
+    top = scan_shift.Design(netlist.read_modules(path)[args.top_module], cells, {args.lane_module: lane})
     link, bit = args.chain // 2, args.chain % 2
     tail = top.module.instances[f"u_lane{link}"][1]["scan_out"][1 - bit]
     flops, _, _ = scan_shift.segment(top, tail)

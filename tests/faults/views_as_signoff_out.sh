@@ -6,9 +6,10 @@ set -euo pipefail
 
 folder="$1"
 views="${2:-build/views/melanite}"
+top="${3:-$(basename "$views")}"
 mkdir -p "$folder/layout" "$folder/parasitics"
-ln -sfr "$views/melanite.v" "$folder/layout/final.v"
+ln -sfr "$views/$top.v" "$folder/layout/final.v"
 for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do
-  ln -sfr "$views/melanite_$corner.spef" "$folder/parasitics/$corner.spef"
+  ln -sfr "$views/${top}_$corner.spef" "$folder/parasitics/$corner.spef"
 done
 echo "views_as_signoff_out: $views linked into $folder"

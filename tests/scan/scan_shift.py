@@ -368,6 +368,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", nargs="+", required=True, help="top netlists, the first that exists is used")
     parser.add_argument("--lane", nargs="+", required=True, help="lane netlists, the first that exists is used")
+    parser.add_argument("--top-module", default="melanite", help="module of the chip top")
+    parser.add_argument("--lane-module", default="lane", help="module of the hardened lane")
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--models", nargs="+", help="cell, pad and SRAM models")
     parser.add_argument("--bench")
@@ -415,9 +417,9 @@ def main():
         cells = netlist.liberty_cells(args.liberty)
         top_modules = netlist.read_modules(top_path)
         lane_modules = netlist.read_modules(lane_path)
-        blocks = {"lane": lane_modules["lane"]}
-        top = Design(top_modules["melanite"], cells, blocks)
-        lane = Design(lane_modules["lane"], cells, {})
+        blocks = {args.lane_module: lane_modules[args.lane_module]}
+        top = Design(top_modules[args.top_module], cells, blocks)
+        lane = Design(lane_modules[args.lane_module], cells, {})
     except (ValueError, IndexError, KeyError) as error:
         result(False, f"netlist not read: {error!r}")
         finish()
@@ -581,6 +583,7 @@ def main():
         os.remove(sample_file)
     with open(os.path.join(args.work, "files.f"), "w") as out:
         out.write("+define+FUNCTIONAL\n")
+        out.write(f"+define+SCAN_CHIP={args.top_module}\n")
         for path in args.models + [lane_path, top_path, args.bench]:
             out.write(os.path.abspath(path) + "\n")
         out.write(f"+pattern={os.path.abspath(pattern_file)}\n+samples={os.path.abspath(sample_file)}\n+cycles={cycles}\n")

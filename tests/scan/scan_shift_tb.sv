@@ -24,7 +24,8 @@ module scan_shift_tb;
   int cycles;
   int samples;
 
-  melanite u_chip (
+  // Instantiate the chip top that the script names
+  `SCAN_CHIP u_chip (
     .clk(clk),
     .rst_n(1'b1),
     .sync(1'b0),
