@@ -288,9 +288,11 @@ lane-supply-sources: $(LANE)/eco.odb
 	  --note "Made by make PART=$(PART) lane-supply-sources: every crossing of the lane's TopMetal1 straps" \
 	  --note "with the top's TopMetal2 straps of the same net over u_lane0, $(LANE_TOP_STRAP_PITCH) um apart, $(LANE_TOP_STRAPS_$(PART))."
 
-# Whole sign-off of the lane
+# Whole sign-off of the lane. SIGNOFF_FLAGS=--record renews the level's
+# row of runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 lane-signoff: lane-gds
-	signoff run -j $(THREADS) signoff/$(LANE_TOP).toml --out build/signoff/$(LANE_TOP)
+	signoff run -j $(THREADS) signoff/$(LANE_TOP).toml --out build/signoff/$(LANE_TOP) $(SIGNOFF_FLAGS)
 
 # Picture of the routed lane
 lane-routed-picture: $(LANE)/$(LANE_TOP)_routed.png
@@ -336,21 +338,18 @@ ci:
 
 # Small copies of the routed pictures for runs/, which are committed
 runs-pictures: lane-routed-picture melanite-routed-picture melanite-clock-picture
-	convert $(LANE)/$(LANE_TOP)_routed.png -resize 640x -colors 128 PNG8:runs/lane/$(LANE_TOP)_routed.png
-	convert $(MELANITE)/melanite_routed.png -resize 800x -colors 128 PNG8:runs/melanite/melanite_routed.png
-	convert $(MELANITE)/melanite_clock.png -resize 800x -colors 128 PNG8:runs/melanite/melanite_clock.png
+	mkdir -p runs/$(LANE_TOP) runs/$(CHIP_TOP)
+	convert $(LANE)/$(LANE_TOP)_routed.png -resize 640x -colors 128 PNG8:runs/$(LANE_TOP)/$(LANE_TOP)_routed.png
+	convert $(MELANITE)/melanite_routed.png -resize 800x -colors 128 PNG8:runs/$(CHIP_TOP)/$(CHIP_TOP)_routed.png
+	convert $(MELANITE)/melanite_clock.png -resize 800x -colors 128 PNG8:runs/$(CHIP_TOP)/$(CHIP_TOP)_clock.png
 
 # Hand-off views of both levels
 views: handoff-views
 
-# Every level to GDS with its sign-off run, and the project's own checks:
-# release 1.4, and release 1.3 by its own target
-.PHONY: release-1.3-signoff
+# Every level of both parts to GDS with its sign-off run, and the project's
+# own checks
 signoff:
 	bash scripts/run_checks.sh scripts/signoff_checks.txt
-
-release-1.3-signoff:
-	bash scripts/run_checks.sh scripts/release_1_3_checks.txt
 
 -include flow/melanite.mk
 -include flow/checks.mk

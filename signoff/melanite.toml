@@ -120,3 +120,10 @@ name = "link2_reset_release_kept"
 patch = "tests/faults/link2_reset_release_kept.patch"
 command = "make mutant-tests MUTANT_TESTS=link_reset THREADS=1"
 says = "lane 2 accepted 11 events, expected 9"
+
+# Planted fault of the merge's unit testbench
+[[fault]]
+name = "merge_entry_cleared_at_pop"
+patch = "tests/faults/merge_entry_cleared_at_pop.patch"
+command = "make merge-check THREADS=1"
+says = "the single popped two cycles earlier was"

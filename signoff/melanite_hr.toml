@@ -84,3 +84,10 @@ command = "bash tests/faults/views_as_signoff_out.sh build/checks_work/flat_view
 says = "flat: FAIL func slow_1p08V_125C"
 needs = ["build/views/melanite_hr/melanite_hr.v", "build/views/melanite_hr/melanite_hr_slow_1p08V_125C.spef", "build/views/melanite_hr/melanite_hr_fast_1p32V_m40C.spef", "build/lane_hr/abstract/lane_hr.v", "build/lane_hr/abstract/lane_hr_slow_1p08V_125C.spef", "build/lane_hr/abstract/lane_hr_fast_1p32V_m40C.spef"]
 release = true
+
+# Planted fault of the merge's unit testbench
+[[fault]]
+name = "merge_entry_cleared_at_pop"
+patch = "tests/faults/merge_entry_cleared_at_pop.patch"
+command = "make merge-check THREADS=1"
+says = "the single popped two cycles earlier was"
