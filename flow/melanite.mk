@@ -319,4 +319,4 @@ melanite-signoff-backend: $(MELANITE_GDS)
 	signoff run signoff/$(CHIP_TOP).toml --only layout,decks,timing,logic --out $(MELANITE_SIGNOFF_OUT) -j $(THREADS)
 
 melanite-signoff: $(MELANITE_GDS)
-	signoff run signoff/$(CHIP_TOP).toml --out build/signoff/$(CHIP_TOP) -j $(THREADS)
+	signoff run signoff/$(CHIP_TOP).toml --out build/signoff/$(CHIP_TOP) -j $(THREADS) $(SIGNOFF_FLAGS)
