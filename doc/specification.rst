@@ -949,7 +949,7 @@ Release  Part         ``ID``      Builds from  What it was
                                                function, for power
 1.3      Melanite-CP  0x4D430002  fce9a0d      the 125 MHz speed grade, a new layout on all
                                                layers
-1.4      Melanite-CP  0x4D430003  704cffd      a metal change on release 1.3's layout that
+1.4      Melanite-CP  0x4D430003  a36c2d7      a metal change on release 1.3's layout that
                                                resets ``SYNC_GUARD`` to 240
 2.0      Melanite-CP  0x4D430004  main         release 1.4's function rebuilt from the RTL that
                                                it shares with HR, new masks on every layer

@@ -143,7 +143,7 @@ inputs bound the worst slack.
 Under the same Liberty release 1.4 equals release 1.3 to the picosecond at
 every worst endpoint, because the changed paths keep ample slack. Flat
 timing (``make release-1.4-flat-timing``) has no failing endpoint in any
-mode at slow, typical and fast. The issue's bars of +0.136 ns at the output
+mode at slow, typical and fast. The change's own bars of +0.136 ns at the output
 pins and +0.280 ns at the link inputs are release 1.3's figures with the
 platform's Liberty. Release 1.4 misses them by 0.010 and 0.027 ns, and the
 whole difference is the Liberty revision. Both stand in ``tb/pending``. A
