@@ -106,13 +106,15 @@ interface's pad order gives. Bond every supply pad. Each core supply pad
 joins the core ring through straps of its own, and the static IR drop is
 analyzed with current entering the ring at those joints, against the
 specification's 2% at the top and 1% inside a lane. The analysis leaves out
-the package, the bond wires and the pad ring. On Melanite-CP's release 1.4
-layout it gave 0.453% at the top and 0.024% inside a lane at 125 MHz, and
+the package, the bond wires and the pad ring. On Melanite-CP's release 2.0
+layout it gave 0.458% at the top and 0.024% inside a lane at 125 MHz, and
 the same run put the chip's power at 79.5 mW with the workload's traffic on
 all four links, 52.1 mW of it in the pad cells and their I/O supply and
-27.4 mW in the core (run ``release-1.4-record``). HR's core power target is
-32.8 mW at the same workload, 3.3 mW above Melanite-CP's 29.5 mW for its
-wider map reads (*Melanite-CP specification*, section Power of HR).
+27.4 mW in the core. HR gave 0.637% and 0.045%, and 86.1 mW, 53.0 mW of it
+in the pads and 33.1 mW in the core (run ``release-2.0-record``), against
+HR's core power target of 32.8 mW at the same workload, 3.3 mW above
+Melanite-CP's 29.5 mW for its wider map reads (*Melanite-CP
+specification*, section Power of HR).
 
 Pins and board timing
 ---------------------
@@ -139,10 +141,9 @@ layouts.
 * ``out_clk`` runs continuously at the ``clk`` rate. ``out_data`` and
   ``out_frame`` change within 1.0 ns of its rising edge at the pins into
   10 pF, so the FPGA samples them on the falling edge. Sign-off timing met
-  that window at 8 ns with 0.126 ns to spare at the slow corner and
-  0.320 ns at the fast corner in release 1.4, with the PDK's cell Liberty
-  (run ``release-1.4-record``; release 1.3 read 0.136 and 0.328 ns with the
-  flow platform's). At 125 MHz ``out_clk`` does not fully settle between
+  that window at 8 ns with 0.128 ns to spare at the slow corner in
+  Melanite-CP and 0.098 ns in HR (run ``release-2.0-record``; release 1.4
+  read 0.126 ns). At 125 MHz ``out_clk`` does not fully settle between
   its edges, and a simulation of the pad's output stage puts its rising
   edge 0.100 ns earlier than a settled one, which leaves 0.026 ns of the
   window's setup side (run ``pad-settling-125``).
@@ -268,41 +269,39 @@ Shift and capture run at 25 MHz (40 ns period), the period at which the
 shift mode is timed. The 125 MHz rate applies to functional operation and
 BIST only. The tester drives the scan inputs and ``scan_en`` up to 4 ns
 after the rising edge of ``clk`` and samples ``out_data[7:0]`` at the next
-rising edge. Sign-off timing of the shift mode left 1.717 ns of setup
-slack at the slow corner and 0.062 ns of hold slack at the fast corner on
-Melanite-CP's release 1.4 layout (run ``release-1.4-record``).
+rising edge. Sign-off timing of the shift mode left 1.918 ns of setup
+slack at the slow corner and 0.063 ns of hold slack at the fast corner in
+Melanite-CP, and 1.654 and 0.056 ns in HR (run ``release-2.0-record``).
 
 Each chain passes half of one lane's flops, one eighth of the chip top's
 own flops and the output flop beside its ``out_data`` pad, which the chain
 tail passes through, so a chain is one flop longer than its scan cells. The
-22 synchronizer first stages lie on no chain. In Melanite-CP's release 1.3
-each chain held 700 lane flops and 681 or 682 of the top's, as the table
-gives. HR's lanes hold more flops, among them 48 more capture flops at each
-map, so its chains are longer. ``make scan-shift-check`` traces every chain
+22 synchronizer first stages lie on no chain. In Melanite-CP each chain
+holds 700 lane flops and 681 or 682 of the top's, as the table gives. HR's
+lanes hold 728 a chain, among them 48 more capture flops at each map, so
+its chains are longer. ``make scan-shift-check`` traces every chain
 of a part's final netlists and shifts a random pattern through them.
 
 =====  ===================  ===============  ===========  ===========
-Chain  Scan in              Scan out         Flops (1.3)  Flops (1.2)
+Chain  Scan in              Scan out         Melanite-CP  HR
 =====  ===================  ===============  ===========  ===========
-0      ``link0_data[0]``    ``out_data[0]``  1,383        1,380
-1      ``link0_data[1]``    ``out_data[1]``  1,382        1,380
-2      ``link1_data[0]``    ``out_data[2]``  1,382        1,380
-3      ``link1_data[1]``    ``out_data[3]``  1,382        1,380
-4      ``link2_data[0]``    ``out_data[4]``  1,382        1,380
-5      ``link2_data[1]``    ``out_data[5]``  1,382        1,380
-6      ``link3_data[0]``    ``out_data[6]``  1,382        1,380
-7      ``link3_data[1]``    ``out_data[7]``  1,382        1,379
+0      ``link0_data[0]``    ``out_data[0]``  1,383        1,411
+1      ``link0_data[1]``    ``out_data[1]``  1,382        1,410
+2      ``link1_data[0]``    ``out_data[2]``  1,382        1,411
+3      ``link1_data[1]``    ``out_data[3]``  1,382        1,410
+4      ``link2_data[0]``    ``out_data[4]``  1,382        1,411
+5      ``link2_data[1]``    ``out_data[5]``  1,382        1,410
+6      ``link3_data[0]``    ``out_data[6]``  1,382        1,410
+7      ``link3_data[1]``    ``out_data[7]``  1,382        1,410
 =====  ===================  ===============  ===========  ===========
 
-A pattern therefore takes 1,383 shift cycles, 55.3 us at 25 MHz, to load or
-unload the longest chain of release 1.3. The lengths were traced, and a
-random pattern was shifted through all eight chains, by
-``make scan-shift-check`` on the chip netlist of release 1.3
-(``build/melanite/eco.v``) and the lane netlist in run
-``release-1.3-record``. The chains are balanced within 0.07%. Each lane's
-scan inputs pass an AND gate with ``test_mode`` at the top, so hold
-``test_mode`` at 1 before the first shift. Release 1.4 kept release 1.3's
-chains flop for flop.
+A pattern therefore takes 1,383 shift cycles in Melanite-CP and 1,411 in
+HR, 55.3 and 56.4 us at 25 MHz, to load or unload the longest chain. The
+lengths were traced, and a random pattern was shifted through all eight
+chains, by ``make scan-shift-check`` on each part's final chip and lane
+netlists in run ``release-2.0-signoff-1``. The chains are balanced within
+0.07%. Each lane's scan inputs pass an AND gate with ``test_mode`` at the
+top, so hold ``test_mode`` at 1 before the first shift.
 
 Stored complements
 ~~~~~~~~~~~~~~~~~~
@@ -338,8 +337,8 @@ lane is disabled after reset.
 
 The sequence, its length and the meaning of ``BIST_FAIL`` are the same in
 both parts. In HR the map's bit covers all 64 bits of its macro's word. On
-Melanite-CP's release 1.4 the chip testbench's BIST run passed on the RTL
-and on the final netlist at 8 ns and measured 10,266 core cycles from the
-start write to ``irq`` (run ``release-1.4-record``). BIST leaves the crystal
+release 2.0 the chip testbench's BIST run passed on the RTL and on the
+final netlist at 8 ns and measured 10,265 core cycles from the start write
+to ``irq`` in Melanite-CP and 10,266 in HR (run ``release-2.0-record``). BIST leaves the crystal
 map and calibration memories undefined, so a functional test after it must
 load them again.

@@ -204,8 +204,8 @@ Test mode
 With ``test_mode`` = 1, scan chain c (0 to 7) enters on
 ``link{c/2}_data[c%2]`` and leaves on ``out_data[c]``. ``out_data[15:8]``,
 ``out_frame`` and ``out_clk`` keep their functions. The chains hold 1,382
-to 1,383 flops in releases 1.3 and 1.4, and no synchronizer first stage lies on a
-chain. *Melanite-CP integration notes* list each chain's length.
+to 1,383 flops in Melanite-CP and 1,410 to 1,411 in HR (run
+``release-2.0-record``), and no synchronizer first stage lies on a chain. *Melanite-CP integration notes* list each chain's length.
 
 ``test_mode`` is static. Change it only while ``rst_n`` is low. In test
 mode the clock multiplexers put ``clk`` on the SPI shift logic, so the
