@@ -85,3 +85,7 @@ release-1.4,lane,gds,0.430,0.000,0.038,,0,141454,"signoff run --release on the b
 release-1.4,melanite-1.4,gds,0.126,0.000,0.062,,0,581706,"signoff run --release on the build of release-1.4-signoff: SIGNOFF PASS (33 checks, frozen, lock and goals among them, 16 planted faults caught), nothing open to the sign-off command"
 hr-trial,lane_hr,place,-0.286,-18.228,-0.646,,,108514,"first synthesis 5,247 cells (5,164 logic, plan about 5,200) at 8 ns; placed by timing on 920.16 x 979.02 um at 71.8% (by wire length the multiply missed by 0.339 ns); only the 64 map capture flops miss with ideal clocks, +0.366 ns after the tree with no advance; dividers +0.257, multiply +0.392, calibration address +4.206 ns; no RTL change"
 hr-trial,melanite_hr,place,-4.135,-69.546,0.363,,,1663560,"first synthesis 18,711 cells, chip 39,699 against about 39,500; core 2,406.24 x 2,407.86 um set from the trial placement, 52.4% placed, pads at 113 um; only out_* miss before the tree (+0.11 ns after it); clk +2.00, links +2.02 ns; link clock delay 1.4 ns, since 0.8 ns left the link inputs at -0.332 ns in sign-off slack (+0.221 ns with 1.4, worst +0.091 ns); no RTL change"
+release-2.0-signoff-1,lane,gds,0.430,0.000,0.038,,0,141454,"make signoff SIGNOFF_FLAGS=--record in a clean checkout at e05d50e (58 min, 17 of 21 project checks): SIGNOFF PASS (30 checks), figures recorded and equal to release 1.4's lane; mutants 27 of 30 and 20 of 20"
+release-2.0-signoff-1,lane_hr,gds,0.380,0.000,0.010,,0,148901,"make signoff SIGNOFF_FLAGS=--record in a clean checkout at e05d50e: SIGNOFF PASS (30 checks), figures recorded; map read +0.423 ns at slow (review H7), entry select +1.327 ns, hold at fast +0.010 ns into the calibration memory; power 4.10 mW"
+release-2.0-record,melanite,gds,0.056,0.000,0.063,,0,583313,"melanite-rebuild: make PART=cp melanite-signoff SIGNOFF_FLAGS=--record at f09032f on the build of release-2.0-signoff-1 (whose chip sign-off failed record alone): SIGNOFF PASS (30 checks, 40 min); merge take +0.056, link inputs +0.228, output pins +0.128 ns; core 27.43 mW (chip 79.52 mW); 585 hold buffers; clock tree targets missed (0.591, 0.887, 3.169 ns)"
+release-2.0-record,melanite_hr,gds,0.091,0.000,0.056,,0,583988,"hr-first-pass: make PART=hr melanite-signoff SIGNOFF_FLAGS=--record at f09032f on the build of release-2.0-signoff-1 (whose chip sign-off failed record alone): SIGNOFF PASS (30 checks, 45 min); link inputs +0.221, output pins +0.098 ns; core 33.10 mW against 32.8 mW; 1,032 hold buffers; clock tree targets missed (0.780, 1.009, 3.382 ns)"
