@@ -46,14 +46,16 @@ The Melanite-CP levels of these runs are recorded as run `melanite-rebuild`
 |---|---|---|---|
 | Melanite-CP | `lane` | SIGNOFF PASS | none |
 | Melanite-CP | `melanite` | SIGNOFF PASS | the three clock tree targets, link input setup against release 1.4, hold buffers against release 1.2 |
-| HR | `lane_hr` | SIGNOFF PASS | none |
-| HR | `melanite_hr` | SIGNOFF PASS | the three clock tree targets, core power 0.30 mW over its target |
+| HR | `lane_hr` | SIGNOFF PASS | the outline goal that its locked limits lack |
+| HR | `melanite_hr` | SIGNOFF PASS | the three clock tree targets, core power 0.30 mW over its target, the outline goal that its locked limits lack |
 
 Melanite-CP release 2.0 is signed off against its unchanged limits. Its
 function is release 1.4's but for `ID`, as the proof against release 1.4's
 RTL shows (`make release-1.4-equiv`, `runs/release-1.4-equivalence.rst`),
 and its masks are new on every layer. HR has had its first full pass;
-closure and its release follow. HR's limits have no outline goal yet.
+closure and its release follow. HR's locked limits hold no outline goal,
+although the outline joins the limits at RTL freeze, so it stands open in
+`tb/pending` (`hr-outline-goal`) with the outlines to add.
 
 **RTL freeze** is declared at commit b2662c8, whose `rtl/` is that of commit
 96eaa20, the RTL of both sign-off runs above. A later change of `rtl/` needs a
