@@ -33,9 +33,10 @@ emptied ``build/signoff/melanite_hr`` while it read it::
 In run ``release-2.0-record`` the chip ended SIGNOFF PASS with 30 checks in
 45 minutes, and ``make PART=hr clock-tree-report`` and ``make PART=hr
 power-breakdown`` passed on its reports. ``runs/signoff.csv`` took these
-figures in commit b2662c8. The confirming run is ``release-2.0-signoff``,
-``make signoff`` in a clean checkout of b2662c8, whose verdict is given here
-when it ends.
+figures in commit b2662c8. In the confirming run ``release-2.0-signoff``,
+``make signoff`` in a clean checkout of b2662c8, all 21 checks passed in 62
+minutes, with SIGNOFF PASS for ``lane_hr`` and ``melanite_hr`` (31 checks
+each, ``record`` among them) and the same figures.
 
 Project checks
 --------------

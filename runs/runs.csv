@@ -90,3 +90,7 @@ release-2.0-signoff-1,lane_hr,gds,0.380,0.000,0.010,,0,148901,"make signoff SIGN
 release-2.0-record,melanite,gds,0.056,0.000,0.063,,0,583313,"melanite-rebuild: make PART=cp melanite-signoff SIGNOFF_FLAGS=--record at f09032f on the build of release-2.0-signoff-1 (whose chip sign-off failed record alone): SIGNOFF PASS (30 checks, 40 min); merge take +0.056, link inputs +0.228, output pins +0.128 ns; core 27.43 mW (chip 79.52 mW); 585 hold buffers; clock tree targets missed (0.591, 0.887, 3.169 ns)"
 release-2.0-record,melanite_hr,gds,0.091,0.000,0.056,,0,583988,"hr-first-pass: make PART=hr melanite-signoff SIGNOFF_FLAGS=--record at f09032f on the build of release-2.0-signoff-1 (whose chip sign-off failed record alone): SIGNOFF PASS (30 checks, 45 min); link inputs +0.221, output pins +0.098 ns; core 33.10 mW against 32.8 mW; 1,032 hold buffers; clock tree targets missed (0.780, 1.009, 3.382 ns)"
 ci-2.0,melanite,rtl,,,,,,,".ci/run in a clean clone at e05d50e with an empty HOME, beside a sign-off run on the same machine: 21 of 21 checks passed in 17.5 min"
+release-2.0-signoff,lane,gds,0.430,0.000,0.038,,0,141454,"make signoff in a clean checkout at b2662c8 (62 min, 21 of 21 checks passed): SIGNOFF PASS (31 checks)"
+release-2.0-signoff,lane_hr,gds,0.380,0.000,0.010,,0,148901,"make signoff in a clean checkout at b2662c8: SIGNOFF PASS (31 checks)"
+release-2.0-signoff,melanite,gds,0.056,0.000,0.063,,0,583313,"make signoff in a clean checkout at b2662c8: SIGNOFF PASS (31 checks, record among them); figures as release-2.0-record"
+release-2.0-signoff,melanite_hr,gds,0.091,0.000,0.056,,0,583988,"make signoff in a clean checkout at b2662c8: SIGNOFF PASS (31 checks, record among them); figures as release-2.0-record"

@@ -38,6 +38,9 @@ e05d50e (run `release-2.0-signoff-1`) passed every sign-off check of every
 level but the chips' `record`, whose rows of `runs/signoff.csv` were still
 release 1.4's. The chips were then signed off again on that build with
 `--record` (run `release-2.0-record`), and their figures were committed.
+`make signoff` in a clean checkout at commit b2662c8 (run
+`release-2.0-signoff`, 62 minutes) then passed all 21 checks, with SIGNOFF
+PASS for all four levels, `record` among their 31 checks each.
 The Melanite-CP levels of these runs are recorded as run `melanite-rebuild`
 (`runs/melanite-rebuild.rst`) and the HR levels as run `hr-first-pass`
 (`runs/hr-first-pass.rst`).
