@@ -43,3 +43,8 @@ uncertainty_ns = [0.05, 0.3]
 figure = "bench_event_latency_cycles"
 max = 17
 
+
+# Outline of the lane, which the chip's floorplan and utilization are built on
+[[goal]]
+figure = "die_area_um2"
+max = 905000

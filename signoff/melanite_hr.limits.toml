@@ -115,3 +115,9 @@ max = 6
 figure = "bench_bist_cycles"
 max = 12000
 
+
+# Outline: the core at 52% utilization (the top's cells and the four lanes'
+# cells and SRAMs), with the pad ring around it
+[[goal]]
+figure = "die_area_um2"
+max = 9060000
