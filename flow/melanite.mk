@@ -172,10 +172,10 @@ $(MELANITE)/eco.odb: $(MELANITE)/route.odb FORCE
 	    $(call layout,flow/melanite/eco.tcl,$(MELANITE)/eco_func.log) || $(call show_log,melanite-eco,$(MELANITE)/eco_func.log); \
 	  FLOW_ECO_FROM=eco_func FLOW_ECO_TO=eco_shift $(melanite_flow_env) FLOW_SDC=constraints/melanite/shift.sdc \
 	    $(call layout,flow/melanite/eco.tcl,$(MELANITE)/eco_shift.log) || $(call show_log,melanite-eco shift,$(MELANITE)/eco_shift.log); \
-	  FLOW_ECO_FROM=eco_shift FLOW_ECO_TO=eco_fast_func FLOW_HOLD_ONLY=1 \
+	  FLOW_ECO_FROM=eco_shift FLOW_ECO_TO=eco_fast_func FLOW_HOLD_ONLY=1 FLOW_CORNER=fast \
 	    $(melanite_flow_env) FLOW_LIBS='$(MELANITE_FAST_LIBS)' \
 	    $(call layout,flow/melanite/eco.tcl,$(MELANITE)/eco_fast_func.log) || $(call show_log,melanite-eco fast func,$(MELANITE)/eco_fast_func.log); \
-	  FLOW_ECO_FROM=eco_fast_func FLOW_ECO_TO=eco FLOW_HOLD_ONLY=1 \
+	  FLOW_ECO_FROM=eco_fast_func FLOW_ECO_TO=eco FLOW_HOLD_ONLY=1 FLOW_CORNER=fast \
 	    $(melanite_flow_env) FLOW_LIBS='$(MELANITE_FAST_LIBS)' FLOW_SDC=constraints/melanite/shift.sdc \
 	    $(call layout,flow/melanite/eco.tcl,$(MELANITE)/eco.log) || $(call show_log,melanite-eco fast shift,$(MELANITE)/eco.log); \
 	  echo "melanite-eco: done in $$(( $$(date +%s) - start )) s"; \

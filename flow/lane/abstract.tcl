@@ -16,7 +16,11 @@ set_propagated_clock [all_clocks]
 release_case_analysis $mode_controls
 set_wire_values
 set view $::env(FLOW_VIEW)
-extract_wires abstract/[file rootname [file tail $view]]
+set corner typ
+foreach name {slow fast} {
+    if {[string match "*_${name}_*" [file tail $view]]} { set corner $name }
+}
+extract_wires abstract/[file rootname [file tail $view]] $corner
 
 # Write the timing view of this corner
 puts "abstract: timing view $view"

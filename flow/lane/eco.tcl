@@ -16,11 +16,14 @@ release_case_analysis $mode_controls
 set_wire_values
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
-# Time the routed wires as extracted
+# Time the routed wires as extracted, at each corner's capacitance
+set_cut_resistances
 extract_parasitics -ext_model_file $::env(FLOW_RCX)
 write_spef [stage_file eco_start spef]
-read_spef -corner slow [stage_file eco_start spef]
-read_spef -corner fast [stage_file eco_start spef]
+foreach corner {slow fast} {
+    scale_spef [stage_file eco_start spef] $corner [stage_file eco_start_$corner spef]
+    read_spef -corner $corner [stage_file eco_start_$corner spef]
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -65,7 +68,7 @@ global_connect
 # kept at the fast corner, where the SRAMs' inputs have least to spare.
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 
 # Legalize the new and resized cells alone. The others are locked around the
 # placement, because legalizing moves neighbours, the clock tree's among them.

@@ -43,10 +43,10 @@ set scan_avoid_end {*.meta$*}
 # Fill with filler cells alone, because decap cells break rule M1.b
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
-# Hold slack that the ECO keeps in hand. The extracted wires, the
-# constraints' 5% on-chip variation and their 50 ps hold uncertainty time
-# hold as sign-off does, so no margin is added.
-set eco_hold_margin 0.0
+# Hold slack that the ECO keeps in hand at the ends that it repairs. The top
+# sees a lane only through its timing views, so each lane keeps 0.04 ns of
+# its own at every corner.
+set eco_hold_margin 0.04
 
 # Antenna diode, for repairs and beside each input pin
 set antenna_diode sg13g2_antennanp

@@ -44,11 +44,62 @@ proc load_stage {stage} {
     set_wire_values
 }
 
-# Extract the routed wires and time with them. Timing sees an extraction
-# only once it is read back as SPEF.
-proc extract_wires {name} {
+# Capacitance of the extracted wires at each corner. Sign-off times the slow
+# corner with maximum RC and the fast one with minimum RC, which scale the
+# extracted capacitance by 1.12 and 0.88.
+set ::wire_cap_scale [dict create slow 1.12 typ 1.0 fast 0.88]
+
+# Write a copy of an extraction whose capacitance unit carries a corner's scale
+proc scale_spef {spef corner out} {
+    set scale [dict get $::wire_cap_scale $corner]
+    set channel [open $spef]
+    set text [read $channel]
+    close $channel
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+        error "flow: no capacitance unit of 1 PF in $spef"
+    }
+    set channel [open $out w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
+# Give each cut layer the resistance of the technology LEF. The kit's wire
+# values set the vias to a few milliohms for the estimates, and extraction
+# takes that for every routed via too, which left up to 0.12 ns of clock
+# latency out at the fast corner.
+proc set_cut_resistances {} {
+    set tech [ord::get_db_tech]
+    foreach lef $::env(FLOW_LEFS) {
+        set channel [open $lef]
+        set lines [split [read $channel] \n]
+        close $channel
+        set layer ""
+        set cut 0
+        foreach line $lines {
+            set line [string trim $line]
+            if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} {
+                set layer $name
+                set cut 0
+            } elseif {[regexp {^TYPE\s+CUT\s*;} $line]} {
+                set cut 1
+            } elseif {$cut && [regexp {^RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+                [$tech findLayer $layer] setResistance $ohms
+            } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
+                set cut 0
+            }
+        }
+    }
+}
+
+# Extract the routed wires and time with them at a corner's capacitance.
+# Timing sees an extraction only once it is read back as SPEF.
+proc extract_wires {name {corner typ}} {
+    set_cut_resistances
     extract_parasitics -ext_model_file $::env(FLOW_RCX)
     write_spef [stage_file $name spef]
+    if {$corner ne "typ"} {
+        scale_spef [stage_file $name spef] $corner [stage_file $name spef]
+    }
     read_spef [stage_file $name spef]
 }
 

@@ -13,11 +13,15 @@ read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Time the routed wires as extracted. Extraction refuses the ports' nets,
-# whose pins lie on the pads' bond pins, so it keeps them as they are.
+# Time the routed wires as extracted, at the capacitance of the session's
+# corner. Extraction refuses the ports' nets, whose pins lie on the pads' bond
+# pins, so it keeps them as they are.
+set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow"}]
+set_cut_resistances
 extract_parasitics -ext_model_file $::env(FLOW_RCX) -allow_connection_faults
 write_spef [stage_file ${to_stage}_start spef]
-read_spef [stage_file ${to_stage}_start spef]
+scale_spef [stage_file ${to_stage}_start spef] $corner [stage_file ${to_stage}_start_$corner spef]
+read_spef [stage_file ${to_stage}_start_$corner spef]
 
 # Count what the routed layout still misses
 report_worst_slack -max -digits 3
@@ -67,9 +71,10 @@ foreach name [lsort -unique $limit_nets] {
 }
 
 # Setup is repaired to a margin of 0.1 ns. The sessions with the fast
-# views repair hold alone, with the constraints' 5% on-chip variation and
-# 50 ps hold uncertainty and no margin of their own, as do the slow ones.
-set hold_margin 0.0
+# views repair hold alone. Every session repairs only the ends that miss its
+# own mode's hold margin, because padding the ends that meet it narrowly put
+# hold cells on paths that no mode needed.
+set hold_margin $eco_hold_margin
 if {![info exists ::env(FLOW_HOLD_ONLY)]} {
   # Take out the edge buffers that the routing step's repair strung along
   # paths with under 0.4 ns of slack. They meet no limit of their own, and
@@ -91,7 +96,7 @@ if {![info exists ::env(FLOW_HOLD_ONLY)]} {
   }
   repair_timing -setup -skip_pin_swap -setup_margin 0.1
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 
 # Legalize with the unchanged cells locked, so that only new and resized
 # cells move

@@ -33,6 +33,10 @@ set scan_segments 8
 # sets the delay.
 set link_delay_cell sg13g2_dlygate4sd2_1
 
+# Hold slack that each ECO session keeps in hand at the ends it repairs, for
+# the difference between the layout's extraction and sign-off's
+set eco_hold_margin 0.03
+
 # Routing layers. The clock nets keep to Metal4 and above, whose lower
 # resistance took 0.09 ns off the top's latest clock arrival.
 set signal_layers Metal2-TopMetal1
