@@ -62,9 +62,11 @@ set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 global_route -congestion_report_file [stage_file route_congestion rpt] -allow_congestion
 
 # Repair limits and timing on the global routes. Of repair_design, keep the
-# resized cells and take out the buffers that it adds: over 9,000 of them sit
-# on nets over the lanes for the router's own crosstalk aim, which no limit
-# of sign-off asks for, and took 2% of the core. Without its resizing, the
+# resized cells and the fanout buffers, and take out the slew and wire
+# buffers that it adds: over 9,000 of them sit on nets over the lanes for the
+# router's own crosstalk aim, which no limit of sign-off asks for, and took
+# 2% of the core. Its wire buffers put ten of these between the stages of the
+# merge's compare chain, 0.17 ns each. Without its resizing, the
 # output link's CRC paths missed flat timing by 0.3 ns. Setup repair changes
 # the cells of failing paths alone: sizing all cells together before
 # detailed routing buffered 8,117 nets of paths that met, for slack that
@@ -72,16 +74,31 @@ global_route -congestion_report_file [stage_file route_congestion rpt] -allow_co
 estimate_parasitics -global_routing
 global_route -start_incremental
 set before_repair [dict create]
-foreach inst [$block getInsts] { dict set before_repair [$inst getName] 1 }
+foreach inst [$block getInsts] { dict set before_repair [$inst getName] [$inst getMaster] }
 repair_design
 set added {}
 foreach inst [$block getInsts] {
-  if {![dict exists $before_repair [$inst getName]] && [string match load_slew* [$inst getName]]} {
+  set name [$inst getName]
+  if {![dict exists $before_repair $name] && ([string match load_slew* $name] || [regexp {^wire[0-9]+$} $name])} {
     lappend added [$inst getName]
   }
 }
 if {[llength $added]} { remove_buffers {*}$added }
-puts "route: kept the cells that repair_design resized and removed its [llength $added] new buffers"
+
+# Give back their size to the drivers that repair_design made smaller behind
+# its new buffers, because they drive the whole net again
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_repair $name]} continue
+  set master [dict get $before_repair $name]
+  if {[$inst getMaster] ne $master && [$master getWidth] > [[$inst getMaster] getWidth]} {
+    $inst swapMaster $master
+    incr restored
+  }
+}
+puts "route: $restored drivers that repair_design made smaller took their size back"
+puts "route: kept the cells that repair_design resized and its fanout buffers, and removed its [llength $added] slew and wire buffers"
 repair_timing -setup -skip_pin_swap -few_cells
 
 # Add spare clusters for the logic that the clock tree and the repairs put
