@@ -102,9 +102,10 @@ set_propagated_clock [all_clocks]
 
 # Delay each link clock ahead of its test multiplexer. Link data is valid up
 # to 4.0 ns after its clock at the pins, and the hold cells that scan shift
-# needs on the link pins take about as much again, so at 8 ns the receivers'
-# capture flops need their clock about 0.8 ns later at slow. Ahead of the
-# multiplexer the delay is left out of scan shift, where clk drives the flops.
+# needs on the link pins take most of the rest of the period, so the
+# receivers' capture flops need their clock a little later at slow. Ahead of
+# the multiplexer the delay is left out of scan shift, where clk drives the
+# flops.
 estimate_parasitics -placement
 foreach link {0 1 2 3} {
   set mux_input [get_pins u_rx${link}.u_link_clock_mux.u_cell/A0]

@@ -19,8 +19,7 @@ set target_utilization 52.0
 
 # Delay of each link clock ahead of its test multiplexer, at slow, in ns.
 # Link data is valid up to 4.0 ns after its clock at the pins, and the hold
-# cells on the link pins take about 4.5 ns more at slow, because the layout
-# repairs hold with the test controls free, where clk reaches the receivers
-# through their test multiplexers. With release 1.3's 0.8 ns the rebuilt
-# chip missed setup at the link inputs by 0.06 ns.
-set link_clock_delay 1.0
+# cells that scan shift needs on the link pins, where clk reaches the
+# receivers through their test multiplexers, take about 2.6 ns more at slow.
+# Two delay cells leave the link inputs about 0.6 ns of setup.
+set link_clock_delay 0.5
