@@ -14,28 +14,34 @@ in *Melanite-CP interface*.
 Hand-off views
 --------------
 
-``make views`` builds every view of a part under ``build/views`` from the
-final stage outputs of both its levels, and reads each one back once. It
-runs the stage targets that it depends on (the lane's abstract and GDS and
-the chip's GDS) first, so views from a clean checkout take the whole build.
-Each step records a digest of its inputs, as the stages do, and runs again
-only when one of them changes. Nothing below is committed.
+``make views`` builds every view of one part under ``build/views`` from the
+final stage outputs of both its levels, and reads each one back once. Like
+every other target it builds Melanite-CP by default and HR with
+``PART=hr``, so the views of all four levels take ``make views`` and
+``make views PART=hr``. ``make signoff`` runs both (its ``views`` check).
+The target runs the stage targets that it depends on (the lane's abstract
+and GDS and the chip's GDS) first, so views from a clean checkout take the
+whole build. Each step records a digest of its inputs, as the stages do, and
+runs again only when one of them changes. Nothing below is committed.
 
-=====================  ==========================================  ==============================================
-View                   Lane (``build/views/LANE``)                 Chip (``build/views/CHIP``)
-=====================  ==========================================  ==============================================
-GDS                    ``LANE.gds``                                ``CHIP.gds``, with seal ring and fill
-LEF abstract           ``LANE.lef``                                \-
-Liberty, per corner    ``LANE_CORNER.lib``                         \-
-Netlist                ``LANE.v``                                  ``CHIP.v``
-SPEF, per corner       ``LANE_CORNER.spef``                        ``CHIP_CORNER.spef``
-SDC, per mode          ``LANE_MODE.sdc``                           ``CHIP_MODE.sdc``
-=====================  ==========================================  ==============================================
+===================  ====================  ========================  =======================  ===========================
+View                 ``build/views/lane``  ``build/views/melanite``  ``build/views/lane_hr``  ``build/views/melanite_hr``
+===================  ====================  ========================  =======================  ===========================
+GDS                  ``lane.gds``          ``melanite.gds``          ``lane_hr.gds``          ``melanite_hr.gds``
+DEF                  ``lane.def``          ``melanite.def``          ``lane_hr.def``          ``melanite_hr.def``
+LEF abstract         ``lane.lef``          \-                        ``lane_hr.lef``          \-
+Liberty, per corner  ``lane_CORNER.lib``   \-                        ``lane_hr_CORNER.lib``   \-
+Netlist              ``lane.v``            ``melanite.v``            ``lane_hr.v``            ``melanite_hr.v``
+SPEF, per corner     ``lane_CORNER.spef``  ``melanite_CORNER.spef``  ``lane_hr_CORNER.spef``  ``melanite_hr_CORNER.spef``
+SDF, per corner      ``lane_CORNER.sdf``   ``melanite_CORNER.sdf``   ``lane_hr_CORNER.sdf``   ``melanite_hr_CORNER.sdf``
+SDC, per mode        ``lane_MODE.sdc``     ``melanite_MODE.sdc``     ``lane_hr_MODE.sdc``     ``melanite_hr_MODE.sdc``
+===================  ====================  ========================  =======================  ===========================
 
-LANE is ``lane`` or ``lane_hr`` and CHIP is ``melanite`` or
-``melanite_hr``, which are also the GDS top cells. CORNER is
-``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``, and MODE is
-``func``, ``bist`` or ``shift``.
+The level names are also the GDS top cells and the top modules of the
+netlists. CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
+``fast_1p32V_m40C``, and MODE is ``func``, ``bist`` or ``shift``. At the
+three corners the pads' Liberty is that of 3.0 V, 3.3 V and 3.6 V on the I/O
+supply, and the SRAMs' fast view is characterized at -55 C.
 
 * The lane's abstract, Liberty, SPEF and netlist are those of its abstract
   step, which writes each corner's Liberty and SPEF in a session of its own.
@@ -48,7 +54,9 @@ LANE is ``lane`` or ``lane_hr`` and CHIP is ``melanite`` or
   extraction reports those 68 nets open and keeps them. Any other open net or
   extraction fault stops the build. Sign-off extracts again with its own
   rules, so timing with these files differs slightly from the sign-off
-  figures.
+  figures. The flow's rules hold one process corner, so the SPEF files of
+  the three corners of a level carry the same parasitics, and only the
+  Liberty differs between them.
 * Each SDC is written by the timer on the final database from the committed
   constraints of that mode (``constraints/lane`` and
   ``constraints/melanite``, which serve both parts), with the clock tree
@@ -56,32 +64,59 @@ LANE is ``lane`` or ``lane_hr`` and CHIP is ``melanite`` or
   constraints source. The
   lane's port delays are taken against the mean clock arrival of this layout,
   and the reason for each exception stands in the committed constraints.
+* Each SDF is written by OpenSTA in a session of its own for its corner,
+  from the level's netlist view, the corner's SPEF and Liberty and the
+  ``func`` SDC. It holds the delay of every cell and net (minimum and
+  maximum) and every timing check, the reset-to-output delays of the flops
+  among them, and the delays of the test controls' paths, which the ``func``
+  SDC holds constant. The chip's SDF treats each lane as one cell with the
+  arcs of its timing view. A simulation of the chip with the lanes' own
+  netlists would take the lane's SDF under each lane instance, which has
+  not been tried.
+* Each DEF is a copy of the level's final layout (``build/LEVEL/eco.def``),
+  written beside the final database by the router.
 
-Every view was read back once by ``make views``, and the target fails on any
-mismatch. The results are listed in ``build/views/readback/summary.txt``.
+Every view is read back once by ``make views``, and the target fails on any
+mismatch. The results are listed in ``build/views/readback/CHIP/summary.txt``.
 
 =====================  ===========================================================================
 View                   Read-back
 =====================  ===========================================================================
 LEF                    OpenROAD reads the abstract, and its SIZE must equal the die of the lane's
                        final DEF.
-Liberty                OpenROAD reads each corner's view, whose ``lane`` cell must have exactly
+Liberty                OpenROAD reads each corner's view, whose lane cell must have exactly
                        the LEF's signal pins with the same directions, and setup, hold and
                        clock-to-output arcs. The report lists one arc of each kind.
 Netlist and SPEF       OpenSTA links each netlist with the Liberty of each corner and reads that
                        corner's SPEF, and no driven net may be left without parasitics.
 SDC                    OpenSTA reads each mode's SDC on the netlist with the slow SPEF, which must
                        define its clocks, and reports the worst setup slack as a sign of the read.
+SDF                    OpenSTA links each netlist with the corner's Liberty and reads that
+                       corner's SDF. An entry that matches no instance, pin or arc of the
+                       netlist fails, and every delay and timing check must be annotated. The
+                       only exception is the period check at each lane's ``clk`` pin in the
+                       chip. The SDF holds it as ``PERIOD`` for each lane instance, but the
+                       reader does not annotate that entry onto the period check, so these
+                       4 checks of the 57,769 in Melanite-CP's chip stay unannotated.
+DEF                    The router reads each DEF with the technology, cell, SRAM, pad and lane
+                       abstracts, and in another session the final database. The design name
+                       and the numbers of instances, nets and ports must agree, and so must
+                       the die.
 GDS                    KLayout reads each GDS. The lane's top cell must span exactly the LEF
                        SIZE. The chip's top cell must span the DEF die with the seal ring, every
                        lane instance must span the lane's LEF outline, and the keep-out may
                        hold nothing but TopMetal2 and the die's outline markers.
 =====================  ===========================================================================
 
-``make views-readback-bad-input`` writes a copy of the lane's LEF whose SIZE
-is 1 um wider and shows that the LEF and GDS read-backs refuse it. The
-target also checks that the pad table of the interface document matches
-Melanite-CP's final DEF (``make pad-table`` rewrites it).
+``make views`` also runs ``make views-readback-bad-input``, which shows
+that the read-backs refuse bad copies of the lane's views, each with its
+own message: a LEF whose SIZE is 1 um wider (the LEF and GDS read-backs),
+the slow SDF with one instance renamed, a DEF without one filler cell and a
+DEF whose die is 1 um wider. The target also checks that the pad table of
+the interface document matches Melanite-CP's final DEF, and its pad order
+HR's (``make pad-table`` rewrites it). In run ``views-2.0-trial`` the views of both parts were built
+and read back on the layouts that the flow of commit 40495ba builds
+(``runs/melanite/views.txt``).
 
 Supplies
 --------
@@ -102,19 +137,22 @@ IOVSS     4      ``sg13g2_IOPadIOVss``     north 2, south 2            I/O groun
 ========  =====  ========================  ==========================  ==================================
 
 Both parts have the same supply pads on the same leads, which the
-interface's pad order gives. Bond every supply pad. Each core supply pad
-joins the core ring through straps of its own, and the static IR drop is
-analyzed with current entering the ring at those joints, against the
-specification's 2% at the top and 1% inside a lane. The analysis leaves out
-the package, the bond wires and the pad ring. On Melanite-CP's release 2.0
-layout it gave 0.458% at the top and 0.024% inside a lane at 125 MHz, and
-the same run put the chip's power at 79.5 mW with the workload's traffic on
-all four links, 52.1 mW of it in the pad cells and their I/O supply and
-27.4 mW in the core. HR gave 0.637% and 0.045%, and 86.1 mW, 53.0 mW of it
-in the pads and 33.1 mW in the core (run ``release-2.0-record``), against
-HR's core power target of 32.8 mW at the same workload, 3.3 mW above
-Melanite-CP's 29.5 mW for its wider map reads (*Melanite-CP
-specification*, section Power of HR).
+interface's pad order gives. In the views the lane's supplies are the
+``VDD`` and ``VSS`` pins of its LEF (its TopMetal1 straps) and the ``VDD``
+and ``VSS`` power pins of its Liberty, and each chip's DEF carries the four
+supplies as special nets. The netlists have no supply ports. Bond every
+supply pad. Each core supply pad joins the core ring through straps of its
+own, and the static IR drop is analyzed with current entering the ring at
+those joints, against the specification's 2% at the top and 1% inside a
+lane. The analysis leaves out the package, the bond wires and the pad ring.
+On Melanite-CP's release 2.0 layout it gave 0.458% at the top and 0.024%
+inside a lane at 125 MHz, and the same run put the chip's power at 79.5 mW
+with the workload's traffic on all four links, 52.1 mW of it in the pad
+cells and their I/O supply and 27.4 mW in the core. HR gave 0.637% and
+0.045%, and 86.1 mW, 53.0 mW of it in the pads and 33.1 mW in the core (run
+``release-2.0-record``), against HR's core power target of 32.8 mW at the
+same workload, 3.3 mW above Melanite-CP's 29.5 mW for its wider map reads
+(*Melanite-CP specification*, section Power of HR).
 
 Pins and board timing
 ---------------------
@@ -199,6 +237,38 @@ core during the guard time after the edge (``SYNC_GUARD`` core cycles) are
 dropped. ``rst_n`` and ``sync`` have no timing against any clock, and the
 constraints bound each of them to one core period into its synchronizer.
 
+Identification and HR's memory access
+-------------------------------------
+
+Software tells the parts apart by ``ID`` (chip code in bits 31:16, 0 in
+bits 15:8, revision in bits 7:0) and sees them differ only in the crystal
+map and its address. The pins, pad order, SPI protocol, registers and BIST
+sequence are the same in both.
+
+=====================  ==============  ==============================  ===========  ========================================
+Part                   ``ID``          ``MEM_ADDR`` of a map access    Map entries  Map word
+=====================  ==============  ==============================  ===========  ========================================
+Melanite-CP 2.0        0x4D430004      10 bits, {Y[4:0], X[4:0]}       1,024        one entry of 16 bits
+Melanite-CP HR 2.0     0x4D480001      12 bits, {Y[5:0], X[5:0]}       4,096        four entries, entry k in bits 16k+15:16k
+=====================  ==============  ==============================  ===========  ========================================
+
+In HR a map access goes to the word that ``MEM_ADDR`` bits 11:2 address,
+and bits 1:0 select its entry.
+
+* A map write takes ``MEM_WDATA_LO`` bits 15:0 and changes only the
+  addressed entry. The macro's bit mask leaves the other three entries of
+  the word as they were, so software needs no read before a write.
+* A map read returns the addressed entry in ``MEM_RDATA_LO`` bits 15:0, and
+  ``MEM_RDATA_HI`` reads 0, as in Melanite-CP.
+* With auto-increment set, ``MEM_ADDR`` wraps from 4095 to 0, so a whole
+  map loads with one ``MEM_ADDR`` write and 4,096 map writes.
+* A calibration access uses bits 7:0 in both parts, and the bits above
+  them (9:8, or 11:8 in HR) must be written 0.
+* The map's bit of ``BIST_FAIL`` covers all 64 bits of the macro's word.
+
+*Melanite-CP interface*, sections Registers and Memory access, gives the
+registers and the access sequence.
+
 Keep-out for the temperature sensor
 -----------------------------------
 
@@ -225,9 +295,9 @@ The lane is placed four times, ``lane`` in ``melanite`` and ``lane_hr`` in
 ``mem_addr`` has 12 bits against 10. Lanes 0 and 1 stand in the west column
 in orientation N, and lanes 2 and 3 are mirrored about the vertical axis
 (FN), so the event pins always face their link pads and the single, control
-and clock pins face the center. ``lane`` is 883.68 x 699.30 um. ``lane_hr``
-is planned at about 925 x 985 um, around the 784 um pin edges of its map and
-singles buffer, and its outline is set from its trial placement.
+and clock pins face the center. ``lane`` is 883.68 x 699.30 um and
+``lane_hr`` 920.16 x 979.02 um, around the 784 um pin edges of its map and
+singles buffer (the abstracts of run ``views-2.0-trial``).
 
 * The lane's supply pins are its TopMetal1 straps (``VDD``, ``VSS``). Join
   them from TopMetal2. Inside the lane, Metal5 straps cross the SRAM supply
@@ -240,6 +310,30 @@ singles buffer, and its outline is set from its trial placement.
 * The lane's share of the static IR drop limit is 1%, and the chip's own
   share is 2%.
 * The lane's two scan chains are ports (``scan_in[1:0]``, ``scan_out[1:0]``).
+
+The lane's Liberty views give the pin timing below, against the rising edge
+of its ``clk`` pin, evaluated at 0.1 ns on the clock and data pins and a
+0.02 pF load on each output by ``scripts/lane_pin_timing.py``. Setup and
+hold are the largest over the inputs, the clock-to-output delay spans all
+outputs, early and late, and the clock tree path spans the lane's
+registers and SRAM clock pins. The figures are those of run
+``views-2.0-trial`` on the layouts that the flow of commit 40495ba builds.
+The release's views are built again from its own commit.
+
+===========  ===============  ==========  =========  ====================  ====================  ===================
+Lane         Corner           Setup (ns)  Hold (ns)  Clock to output (ns)  Clock tree path (ns)  Minimum period (ns)
+===========  ===============  ==========  =========  ====================  ====================  ===================
+``lane``     slow_1p08V_125C  0.939       1.055      1.772 to 2.502        0.450 to 1.347        7.571
+``lane``     typ_1p20V_25C    0.619       0.675      1.134 to 1.594        0.303 to 0.872        4.832
+``lane``     fast_1p32V_m40C  0.421       0.462      0.763 to 1.061        0.211 to 0.590        3.314
+``lane_hr``  slow_1p08V_125C  0.968       0.988      1.713 to 2.143        0.476 to 1.341        7.604
+``lane_hr``  typ_1p20V_25C    0.578       0.634      1.091 to 1.368        0.322 to 0.873        4.935
+``lane_hr``  fast_1p32V_m40C  0.362       0.439      0.736 to 0.917        0.226 to 0.599        3.386
+===========  ===============  ==========  =========  ====================  ====================  ===================
+
+The hold times include the clock tree path from the ``clk`` pin to the
+input registers, which the chip's tree balances with each lane's insertion
+delay (section Clocks).
 
 Clocks
 ------

@@ -94,3 +94,5 @@ release-2.0-signoff,lane,gds,0.430,0.000,0.038,,0,141454,"make signoff in a clea
 release-2.0-signoff,lane_hr,gds,0.380,0.000,0.010,,0,148901,"make signoff in a clean checkout at b2662c8: SIGNOFF PASS (31 checks)"
 release-2.0-signoff,melanite,gds,0.056,0.000,0.063,,0,583313,"make signoff in a clean checkout at b2662c8: SIGNOFF PASS (31 checks, record among them); figures as release-2.0-record"
 release-2.0-signoff,melanite_hr,gds,0.091,0.000,0.056,,0,583988,"make signoff in a clean checkout at b2662c8: SIGNOFF PASS (31 checks, record among them); figures as release-2.0-record"
+views-2.0-trial,melanite,gds,,,,,,,"make views at 85d05da on the layouts of the flow at 40495ba: GDS, DEF, LEF, Liberty, netlist, SPEF, SDF and SDC of lane and melanite, 34 of 34 read-backs passed, the 5 bad inputs refused; 60 s"
+views-2.0-trial,melanite_hr,gds,,,,,,,"make views PART=hr at 85d05da on the layouts of the flow at 40495ba: the same views of lane_hr and melanite_hr, 34 of 34 read-backs passed, the 5 bad inputs refused; 60 s"

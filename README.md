@@ -160,6 +160,11 @@ typical-only SRAM model.
   stood in a folder with no locked files beside them, so their `lock` check
   was not applicable. `signoff lock` in the working checkout passes on the
   same files.
+* The hand-off SDF has not been used in a gate-level simulation, and the
+  SPEF of the three corners carry the same parasitics, because the flow's
+  extraction rules hold one process corner. The router's own SDF differs
+  from OpenSTA's in many timing checks (`tools/README.rst`), and which of
+  the two is nearer the sign-off's was not measured.
 * `make release-1.4-equiv` takes release 1.4's RTL from the repository's
   history, so it runs in `make signoff` and stops with a message in a
   checkout without that history.
@@ -205,7 +210,7 @@ and builds in `build/LEVEL` from the level's own settings in `flow/lane/` or
 | `make PART=hr melanite-gds` | the chip to GDS with its lanes, seal ring and fill |
 | `make release-1.4-equiv` | Melanite-CP's lane and chip top, at revision 3, proved equal to release 1.4's RTL from commit 766ed78 with its patch |
 | `make power-breakdown` | the power of both levels by group, from their sign-off runs |
-| `make views` | the hand-off views of both levels, each read back once |
+| `make views`, `make views PART=hr` | the hand-off views of both levels of one part (GDS, DEF, LEF, Liberty, netlist, SPEF, SDF and SDC), each read back once, and the read-back's bad-input test; `make signoff` builds both parts' |
 | `make bist-final`, `make scan-shift-check` | BIST and scan shift on the final netlists |
 | `make melanite-flat-timing`, `make clock-tree-report` | flat timing and clock trees across the levels |
 | `make bench-clocks`, `make bench-clocks-final` | every chip testbench run at 10/10, 8/8 and 8/10 ns (core/link), on the RTL and on the final chip netlist |
