@@ -34,7 +34,7 @@ view_top_sdc = constraints/melanite/$(1).sdc
 
 # SDF of each corner, timed in the functional mode. It is written in OpenSTA,
 # as the flat timing is, because the router's own SDF differs from it
-# (tools/README.rst).
+# (*Tools*, section Notes).
 VIEW_SDF_MODE := func
 write_sdf = VIEW_TOP=$(strip $(1)) VIEW_NETLIST=$(strip $(2)) VIEW_LIBS='$(strip $(3))' VIEW_SPEF=$(strip $(4)) \
 	VIEW_SDC=$(strip $(5)) VIEW_SDF=$(strip $(6)) sta -no_splash -threads $(THREADS) -exit flow/views/sdf.tcl > $(7) 2>&1 \
