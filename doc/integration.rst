@@ -54,9 +54,10 @@ supply, and the SRAMs' fast view is characterized at -55 C.
   extraction reports those 68 nets open and keeps them. Any other open net or
   extraction fault stops the build. Sign-off extracts again with its own
   rules, so timing with these files differs slightly from the sign-off
-  figures. The flow's rules hold one process corner, so the SPEF files of
-  the three corners of a level carry the same parasitics, and only the
-  Liberty differs between them.
+  figures. The flow's rules hold one process corner. The vias carry the
+  technology LEF's cut resistances, and the capacitance unit of each file
+  carries its corner's scale, 1.12 at slow and 0.88 at fast, as sign-off's
+  maximum and minimum RC corners take it.
 * Each SDC is written by the timer on the final database from the committed
   constraints of that mode (``constraints/lane`` and
   ``constraints/melanite``, which serve both parts), with the clock tree

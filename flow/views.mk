@@ -96,7 +96,7 @@ views-melanite: $(VIEW_TOP_GDS_TARGET) views-lane
 	  cp $(VIEW_TOP_LAYOUT).def $(VIEW_TOP)/$(CHIP_TOP).def; \
 	  sed -n 's/^    - \([^ ]*\) + NET .*/\1/p' $(VIEW_TOP_LAYOUT).def > $(VIEW_TOP)/logs/ports.txt; \
 	  $(foreach corner,$(VIEW_CORNERS),echo "views-melanite: extracting at $(corner)"; \
-	    VIEW_DB=$(VIEW_TOP_LAYOUT).odb VIEW_SPEF=$(VIEW_TOP)/$(CHIP_TOP)_$(corner).spef FLOW_RCX=$(EXTRACTION_RULES) \
+	    VIEW_DB=$(VIEW_TOP_LAYOUT).odb VIEW_SPEF=$(VIEW_TOP)/$(CHIP_TOP)_$(corner).spef FLOW_RCX=$(EXTRACTION_RULES) FLOW_LEFS='$(TECH_LEF)' \
 	    FLOW_LIBS='$(call view_top_libs,$(corner))' $(call layout,flow/views/extract.tcl,$(VIEW_TOP)/logs/extract_$(corner).log) \
 	    || $(call show_log,views-melanite $(corner),$(VIEW_TOP)/logs/extract_$(corner).log); \
 	    faults=$$(grep '\[\(WARNING\|ERROR\) RCX' $(VIEW_TOP)/logs/extract_$(corner).log \

@@ -160,9 +160,9 @@ typical-only SRAM model.
   stood in a folder with no locked files beside them, so their `lock` check
   was not applicable. `signoff lock` in the working checkout passes on the
   same files.
-* The hand-off SDF has not been used in a gate-level simulation, and the
-  SPEF of the three corners carry the same parasitics, because the flow's
-  extraction rules hold one process corner. The router's own SDF differs
+* The hand-off SDF has not been used in a gate-level simulation. The SPEF
+  of the three corners differ only by the capacitance scale of each corner,
+  because the flow's extraction rules hold one process corner. The router's own SDF differs
   from OpenSTA's in many timing checks (`tools/README.rst`), and which of
   the two is nearer the sign-off's was not measured.
 * `make release-1.4-equiv` takes release 1.4's RTL from the repository's
