@@ -71,5 +71,13 @@ verilate_bench = poppy verilate --timing --timescale 1ns/1ps -Wno-fatal -Wno-lin
 	-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
 	--cc --main --exe --build -j $(THREADS) --Mdir $(1) -o bench --top-module $(2) $(3) > $(4) 2>&1
 
+# The same testbench with its own C++ main, which traces a window of the run
+# into SAIF: $(call verilate_saif_bench,FOLDER,TOP,FILES,MAIN,LOG). The
+# program is FOLDER/bench, and the model's class Vbench.
+verilate_saif_bench = poppy verilate --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+	--trace-saif --trace-underscore --prefix Vbench \
+	--cc --exe --build -j $(THREADS) --Mdir $(1) -o bench --top-module $(2) $(3) $(abspath $(4)) > $(5) 2>&1
+
 # One run of a built testbench, output on stdout: $(call run_bench,PROGRAM,PLUSARGS)
 run_bench = $(1) +verilator+seed+1 $(2)
