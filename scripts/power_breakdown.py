@@ -11,11 +11,13 @@ INSTANCE_COLUMNS = ["instance", "cell", "area_um2", "register", "macro", "buffer
                     "internal_w", "switching_w", "leakage_w", "total_w"]
 PIN_COLUMNS = ["instance", "pin", "direction", "net", "clock", "density", "duty", "origin"]
 SUM_LIMIT = 0.01
+ANNOTATED_LIMIT = 0.95
 IDLE_SHARE = 0.02
 FULL_RATE = 0.99
 TOP_NETS = 20
 FOLD_SHARE = 0.01
 
+PADS = "Pads, I/O supply included (output pads switch the port loads)"
 HOLD_NAMES = ("hold",)
 TIMING_REPAIR_NAMES = ("rebuffer", "split")
 DESIGN_REPAIR_NAMES = ("fanout", "load_slew", "wire", "max_cap", "max_length")
@@ -325,7 +327,7 @@ def group_rows(level, clocks, partitions):
         totals[cell] = count * figures["power_mw"]
 
     if pads:
-        group("Pads, I/O supply included (output pads switch the port loads)", by_cell(pads))
+        group(PADS, by_cell(pads))
 
     rows.append(["Sum of the groups", len(level.instances), "", "", "", mw(sum(totals.values()))])
     return rows, totals, clock_cells, registers
@@ -438,12 +440,93 @@ def idle_table(level, clocks, registers):
     return lines
 
 
+def annotated_share(level):
+    pins = list(level.ports.values()) + [pin for i in level.instances.values() for pin in i.pins]
+    return sum(1 for pin in pins if pin.origin == "user"), len(pins)
+
+
+def read_map_accesses(path):
+    """Map reads of each lane instance in the traced window, from the simulation log"""
+    found = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Failure(f"can't read {path}: {error.strerror}")
+    for line in lines:
+        if not line.startswith("MAP_ACCESS "):
+            continue
+        match = re.fullmatch(r"MAP_ACCESS \S*\.dut\.(\w+)\.\S+ reads (\d+) writes (\d+) clock_edges (\d+) "
+                             r"window_ns ([\d.]+) ([\d.]+)", line)
+        if not match:
+            raise Failure(f"{path}: unparsed line {line[:80]}")
+        instance = match.group(1)
+        reads, writes, edges = (int(match.group(index)) for index in (2, 3, 4))
+        found[instance] = (reads, writes, edges, float(match.group(6)) - float(match.group(5)))
+    return found
+
+
+def workload_lanes(args, level, partitions):
+    """Each lane instance at the chip's workload, as {instance: (Level, map accesses)}"""
+    accesses = read_map_accesses(args.map_accesses) if args.map_accesses else {}
+    lanes = {}
+    for item in args.workload_lane:
+        instance, _, prefix = item.partition("=")
+        if instance not in level.instances or level.instances[instance].kind != "partition":
+            raise Failure(f"{instance} is not a hardened level of {args.level}")
+        lane = Level(prefix + ".instances.tsv", prefix + ".pins.tsv", {})
+        annotated, pins = annotated_share(lane)
+        if annotated < ANNOTATED_LIMIT * pins:
+            raise Failure(f"the workload activity of {instance} sets {annotated} of {pins} pins, "
+                          f"under {100 * ANNOTATED_LIMIT:.0f}%")
+        if args.map_accesses and instance not in accesses:
+            raise Failure(f"{args.map_accesses} counts no map access of {instance}")
+        lanes[instance] = (lane, accesses.get(instance))
+    missing = sorted(name for name, i in level.instances.items() if i.kind == "partition" and name not in lanes)
+    if lanes and missing:
+        raise Failure(f"no workload power for {', '.join(missing)}")
+    return lanes
+
+
+def core_power_lines(args, level, totals, partitions, lanes):
+    """Core power by both methods, and each lane at the chip's workload"""
+    pads = totals.get(PADS, 0.0)
+    old = sum(totals.values()) - pads
+    own = sum(figures["power_mw"] for cell, figures in partitions.items()
+              for i in level.instances.values() if i.kind == "partition" and i.cell == cell)
+    top = old - own
+    lines = ["Core power at the workload (all groups but the pads)"]
+    rows = [["lanes at their own sign-off power (old method)", mw(own), mw(top), mw(old)]]
+    new = None
+    if lanes:
+        at_workload = sum(i.total for lane, _ in lanes.values() for i in lane.instances.values())
+        new = top + at_workload
+        rows.append(["lanes at the chip's workload", mw(at_workload), mw(top), mw(new)])
+    lines += format_table(["method", "lanes", "top", "core"], rows) + [""]
+    if lanes:
+        lines += [f"Lanes at the chip's workload, traced over {args.workload_window} (map reads in that window)"]
+        rows = []
+        for instance, (lane, access) in sorted(lanes.items()):
+            cell = level.instances[instance].cell
+            maps = [i for i in lane.instances.values() if i.kind == "macro" and ".u_map." in i.name + "."]
+            reads = rate = "-"
+            if access:
+                reads = f"{access[0]} in {access[2]} clock edges"
+                rate = f"{access[0] / (access[3] * 1e-9) / 1e6:.2f}"
+            rows.append([instance, reads, rate, mw(sum(i.total for i in maps)),
+                         mw(sum(i.total for i in lane.instances.values())), mw(partitions[cell]["power_mw"])])
+        lines += format_table(["instance", "map reads", "M reads/s", "map macro", "lane at workload",
+                               "own sign-off run"], rows) + [""]
+    return lines, old, new
+
+
 def breakdown(args):
     partitions = {}
     for item in args.partition:
         cell, _, path = item.partition("=")
         partitions[cell] = read_figures(path)
-    figures = read_figures(args.figures)
+    figures = read_figures(args.figures) if args.figures else None
+    if figures is None and not args.workload:
+        raise Failure("--figures is needed unless --workload names the activity")
     level = Level(args.instances, args.pins, partitions)
     print(f"power_breakdown: {args.level}: {len(level.instances)} instances, {len(level.ports)} ports")
     clocks = ClockNetwork(level, args.clocks)
@@ -451,36 +534,52 @@ def breakdown(args):
           f"{len(clocks.sinks)} clock pins")
     rows, totals, clock_cells, registers = group_rows(level, clocks, partitions)
 
-    # Compare the sum with the sign-off figure, less any named difference
+    # Compare the sum with the sign-off figure, less any named difference.
+    # Another workload than the sign-off's has no figure to meet, so its
+    # activity must reach the pins instead.
     total = sum(totals.values())
-    signoff = figures["power_mw"]
-    difference = total - signoff
+    annotated, pin_count = annotated_share(level)
     named = []
     for item in args.known_difference:
         amount, _, reason = item.partition("=")
         named.append((float(amount), reason))
-    unnamed = difference - sum(amount for amount, _ in named)
-    passed = abs(unnamed) <= SUM_LIMIT * signoff
-    check = (f"Sum {total:.4f} mW against sign-off power_mw {signoff:.4f} mW: difference {difference:+.4f} mW "
-             f"({100 * difference / signoff:+.3f}%)" + (f", {unnamed:+.4f} mW beyond the named" if named else "") +
-             f", limit {100 * SUM_LIMIT:.0f}%: {'pass' if passed else 'FAIL'}")
+    if args.workload:
+        passed = annotated >= ANNOTATED_LIMIT * pin_count
+        check = (f"Sum {total:.4f} mW at {args.workload}, whose activity sets {annotated} of {pin_count} pins "
+                 f"({100 * annotated / pin_count:.2f}%), limit {100 * ANNOTATED_LIMIT:.0f}%: "
+                 f"{'pass' if passed else 'FAIL'}")
+    else:
+        signoff = figures["power_mw"]
+        difference = total - signoff
+        unnamed = difference - sum(amount for amount, _ in named)
+        passed = abs(unnamed) <= SUM_LIMIT * signoff
+        check = (f"Sum {total:.4f} mW against sign-off power_mw {signoff:.4f} mW: difference {difference:+.4f} mW "
+                 f"({100 * difference / signoff:+.3f}%)" +
+                 (f", {unnamed:+.4f} mW beyond the named" if named else "") +
+                 f", limit {100 * SUM_LIMIT:.0f}%: {'pass' if passed else 'FAIL'}")
+    lanes = workload_lanes(args, level, partitions) if args.workload_lane else {}
+    core_lines, core_old, core_new = core_power_lines(args, level, totals, partitions, lanes) \
+        if partitions else ([], None, None)
 
     # Write the report
-    pins = list(level.ports.values()) + [pin for i in level.instances.values() for pin in i.pins]
-    annotated = sum(1 for pin in pins if pin.origin == "user")
+    activity = args.workload or "the sign-off activity"
     lines = [f"Power breakdown of {args.level}", "",
-             f"Instances   {args.instances}", f"Pins        {args.pins}", f"Figures     {args.figures}"]
+             f"Instances   {args.instances}", f"Pins        {args.pins}", f"Figures     {args.figures or '-'}"]
     lines += [f"{cell:<11} {item.partition('=')[2]}" for cell, item in zip(partitions, args.partition)]
-    lines += ["", "Power in mW at the typical corner with the sign-off activity, which sets "
-              f"{annotated} of {len(pins)} connected pins and ports.",
+    lines += [f"{'Workload':<11} {item.partition('=')[2]}.instances.tsv ({item.partition('=')[0]})"
+              for item in args.workload_lane]
+    lines += ["", f"Power in mW at the typical corner with {activity}, which sets "
+              f"{annotated} of {pin_count} connected pins and ports.",
               "A net's switching is booked on its driver, so a clock net's switching counts in the clock network "
               "and a Q net's on its register.", ""]
     lines += format_table(["group", "cells", "internal", "switching", "leakage", "total"], rows)
     lines += [""] + [f"Named difference {amount:+.4f} mW: {reason}" for amount, reason in named] + [check]
-    lines += ["Sign-off's own groups (mW): " + ", ".join(
-        f"{name[:-9]} {figures[name]:.4f}" for name in
-        ("clock_power_mw", "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "pad_power_mw")
-        if name in figures), ""]
+    if figures and not args.workload:
+        lines += ["Sign-off's own groups (mW): " + ", ".join(
+            f"{name[:-9]} {figures[name]:.4f}" for name in
+            ("clock_power_mw", "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "pad_power_mw")
+            if name in figures)]
+    lines += [""] + core_lines
     lines += source_table(level, clocks, clock_cells, registers)
     lines += net_table(level, clocks, args.clock_nets)
     lines += idle_table(level, clocks, registers)
@@ -488,6 +587,15 @@ def breakdown(args):
         report.write("\n".join(lines) + "\n")
 
     print(f"power_breakdown: {args.level}: {check}")
+    if core_new is not None:
+        print(f"power_breakdown: {args.level}: core power {core_new:.2f} mW with the lanes at the chip's workload "
+              f"(old method, each lane at its own sign-off power: {core_old:.2f} mW)")
+    elif core_old is not None:
+        print(f"power_breakdown: {args.level}: core power {core_old:.2f} mW with each lane at its own sign-off power")
+    if not passed and args.workload:
+        print(f"power_breakdown: FAIL {args.level}: the activity of {args.workload} sets {annotated} of "
+              f"{pin_count} pins, under {100 * ANNOTATED_LIMIT:.0f}%")
+        return 1
     if not passed:
         print(f"power_breakdown: FAIL {args.level}: the groups differ from sign-off power_mw by "
               f"{unnamed:+.4f} mW ({100 * unnamed / signoff:+.3f}%) beyond any named difference, "
@@ -502,10 +610,15 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--instances", required=True, help="instance table of the timer session")
     parser.add_argument("--pins", required=True, help="pin table of the timer session")
-    parser.add_argument("--figures", required=True, help="sign-off report.json of the level")
+    parser.add_argument("--figures", help="sign-off report.json of the level")
+    parser.add_argument("--workload", help="name of the activity when it is not the sign-off's")
     parser.add_argument("--clocks", nargs="+", required=True, help="clock ports, inputs and outputs")
     parser.add_argument("--partition", action="append", default=[], help="CELL=report.json of a hardened level")
     parser.add_argument("--known-difference", action="append", default=[], help="MW=REASON of a named difference")
+    parser.add_argument("--workload-lane", action="append", default=[],
+                        help="INSTANCE=PREFIX of a lane's tables at the chip's workload")
+    parser.add_argument("--workload-window", default="the chip's workload", help="window of the lanes' trace")
+    parser.add_argument("--map-accesses", help="simulation log with the lanes' map accesses")
     parser.add_argument("--clock-nets", help="table of every clock net to write")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
