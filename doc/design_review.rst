@@ -583,8 +583,10 @@ HR's first full pass are recorded in ``runs/hr-trial.rst`` and
      - medium
      - HR's own target of 29.5 + 3.3 = 32.8 mW at the 8 ns workload,
        derived in the specification's section Power of HR.
-     - Power breakdown of HR at the 8 ns workload (``make PART=hr
-       power-breakdown``, run ``hr-first-pass``).
+     - Power breakdown of HR at the 8 ns workload with the lanes traced in
+       the chip's workload (``make PART=hr power-breakdown``, run
+       ``power-workload-hr``): the four maps draw 3.33 mW more than
+       Melanite-CP's, and the core's 34.70 mW stays open in ``tb/pending``.
    * - H3
      - The lane's 875,000 um2 was the row area. With Melanite-CP's ratio of
        outline to rows the outline is about 910,000 um2, 1,030 um tall at

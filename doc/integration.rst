@@ -142,18 +142,23 @@ interface's pad order gives. In the views the lane's supplies are the
 ``VDD`` and ``VSS`` pins of its LEF (its TopMetal1 straps) and the ``VDD``
 and ``VSS`` power pins of its Liberty, and each chip's DEF carries the four
 supplies as special nets. The netlists have no supply ports. Bond every
-supply pad. Each core supply pad joins the core ring through straps of its
-own, and the static IR drop is analyzed with current entering the ring at
-those joints, against the specification's 2% at the top and 1% inside a
-lane. The analysis leaves out the package, the bond wires and the pad ring.
-On Melanite-CP's release 2.0 layout it gave 0.458% at the top and 0.024%
-inside a lane at 125 MHz, and the same run put the chip's power at 79.5 mW
-with the workload's traffic on all four links, 52.1 mW of it in the pad
-cells and their I/O supply and 27.4 mW in the core. HR gave 0.637% and
-0.045%, and 86.1 mW, 53.0 mW of it in the pads and 33.1 mW in the core (run
-``release-2.0-record``), against HR's core power target of 32.8 mW at the
-same workload, 3.3 mW above Melanite-CP's 29.5 mW for its wider map reads
-(*Melanite-CP specification*, section Power of HR).
+supply pad. Each core supply pad
+joins the core ring through straps of its own, and the static IR drop is
+analyzed with current entering the ring at those joints, against the
+specification's 2% at the top and 1% inside a lane. The analysis leaves out
+the package, the bond wires and the pad ring. On Melanite-CP's release 2.0
+layout it gave 0.458% at the top and 0.024% inside a lane at 125 MHz, and
+the same run put the chip's power at 79.5 mW with the workload's traffic on
+all four links, 52.1 mW of it in the pad cells and their I/O supply and
+27.4 mW in the core. HR gave 0.637% and 0.045%, and 86.1 mW, 53.0 mW of it
+in the pads and 33.1 mW in the core (run ``release-2.0-record``). These
+figures count each lane at the power of the lane's own sign-off run. With
+the lanes traced in the chip's workload the core draws 31.1 mW in
+Melanite-CP and 34.7 mW in HR (runs ``power-workload-cp`` and
+``power-workload-hr``), against targets of 29.5 mW and 32.8 mW, HR's being
+3.3 mW above Melanite-CP's for its wider map reads (*Melanite-CP
+specification*, section Power of HR). Plan the core supply for the traced
+figures. The IR drop above was not analysed again at them.
 
 Pins and board timing
 ---------------------

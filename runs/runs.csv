@@ -96,3 +96,5 @@ release-2.0-signoff,melanite,gds,0.056,0.000,0.063,,0,583313,"make signoff in a 
 release-2.0-signoff,melanite_hr,gds,0.091,0.000,0.056,,0,583988,"make signoff in a clean checkout at b2662c8: SIGNOFF PASS (31 checks, record among them); figures as release-2.0-record"
 views-2.0-trial,melanite,gds,,,,,,,"make views at 85d05da on the layouts of the flow at 40495ba: GDS, DEF, LEF, Liberty, netlist, SPEF, SDF and SDC of lane and melanite, 34 of 34 read-backs passed, the 5 bad inputs refused; 60 s"
 views-2.0-trial,melanite_hr,gds,,,,,,,"make views PART=hr at 85d05da on the layouts of the flow at 40495ba: the same views of lane_hr and melanite_hr, 34 of 34 read-backs passed, the 5 bad inputs refused; 60 s"
+power-workload-cp,melanite,gds,,,,,,,"make PART=cp power-breakdown at cd56b6d: lanes traced in the chip's workload window on the final netlists, 12.49 to 12.52 M map reads/s a lane; lanes 14.965 mW against 4 x 2.825 mW, core 31.10 mW (old method 27.43 mW) against 29.5 mW; trace at the top within +0.041% of sign-off power"
+power-workload-hr,melanite_hr,gds,,,,,,,"make PART=hr power-breakdown at cd56b6d: lanes traced in the chip's workload window on the final netlists, 12.49 M map reads/s a lane; lanes 17.991 mW against 4 x 4.100 mW, core 34.70 mW (old method 33.10 mW) against 32.8 mW; trace at the top within +0.014% of sign-off power"

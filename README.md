@@ -48,9 +48,9 @@ The Melanite-CP levels of these runs are recorded as run `melanite-rebuild`
 | Part | Level | Sign-off | Open (`tb/pending`) |
 |---|---|---|---|
 | Melanite-CP | `lane` | SIGNOFF PASS | none |
-| Melanite-CP | `melanite` | SIGNOFF PASS | the three clock tree targets, link input setup against release 1.4, hold buffers against release 1.2 |
+| Melanite-CP | `melanite` | SIGNOFF PASS | the three clock tree targets, core power 1.60 mW over its target, link input setup against release 1.4, hold buffers against release 1.2 |
 | HR | `lane_hr` | SIGNOFF PASS | the outline goal that its locked limits lack |
-| HR | `melanite_hr` | SIGNOFF PASS | the three clock tree targets, core power 0.30 mW over its target, the outline goal that its locked limits lack |
+| HR | `melanite_hr` | SIGNOFF PASS | the three clock tree targets, core power 1.90 mW over its target, the outline goal that its locked limits lack |
 
 Melanite-CP release 2.0 is signed off against its unchanged limits. Its
 function is release 1.4's but for `ID`, as the proof against release 1.4's
@@ -85,7 +85,8 @@ parasitics. Release 1.4's figures are from its runs `release-1.4-record` and
 | Pair rate | 6 cycles a pair | 6.00 | 6.00 | 6.00 |
 | BIST | 12,000 cycles | 10,265 | 10,266 | 10,266 |
 | Static IR drop | lane 1%, top 2% | 0.024%, 0.458% | 0.024%, 0.453% | 0.045%, 0.637% |
-| Core power, 8 ns workload | 29.5 mW (HR: 32.8 mW) | 27.43 mW | 27.37 mW | 33.10 mW (open) |
+| Core power, 8 ns workload, lanes traced in the chip's workload (runs `power-workload-cp`, `power-workload-hr`) | 29.5 mW (HR: 32.8 mW) | 31.10 mW (open) | | 34.70 mW (open) |
+| Core power, each lane at its own sign-off run (the former method) | | 27.43 mW | 27.37 mW | 33.10 mW |
 | Scan | 8 chains within 5% | 1,382 to 1,383 flops | 1,382 to 1,383 | 1,410 to 1,411 |
 | Utilization, outline | core at 52% | 53.1% chip, 73.2% lane; 2,944 x 2,463 um | the same | 53.2% chip, 71.8% lane; 3,007 x 3,011 um |
 | Cells at synthesis | limits' ceilings | 18,652 top, 4,950 a lane | 18,623, 4,950 | 18,691 top, 5,244 a lane |
@@ -108,10 +109,15 @@ typical-only SRAM model.
   their registers 1.15 to 1.40 ns later, so no top register is balanced to
   them before about 2.3 ns, and the derates alone add about 0.26 ns of the
   top's skew. HR's larger die adds about 0.2 ns.
-* HR's core power is counted with each lane at its own testbench's
-  activity, whose sustained run reads the map about twice as often as the
-  chip's 8 ns workload, so the 1024 x 64's extra read energy costs 1.69 mW
-  a lane there against the plan's 0.82 mW.
+* Both parts miss their core power targets once the lanes are counted at
+  the chip's workload (runs `power-workload-cp` and `power-workload-hr`): Melanite-CP by
+  1.60 mW and HR by 1.90 mW. The lane's own sign-off run, by which the
+  lanes were counted before, spends most of its cycles loading the
+  memories, so it leaves the singles buffer, the registers and the lane's
+  clock tree quiet and over-counts HR's map by its writes. HR's maps add
+  3.33 mW at the workload, the plan's 3.3 mW. Smaller clock buffers in both
+  levels would save about 2.1 mW in HR and 1.65 mW in Melanite-CP, by
+  resizing in a timer session without a new tree or timing.
 * Melanite-CP's link inputs keep +0.228 ns against release 1.4's +0.253 ns.
   The ECO's functional session repairs hold on the link pins with
   `test_mode` free, so it adds hold cells that only the shift mode's
@@ -209,7 +215,7 @@ and builds in `build/LEVEL` from the level's own settings in `flow/lane/` or
 | `make PART=hr lane-signoff`, `make PART=hr melanite-signoff` | a level's whole sign-off run (`SIGNOFF_FLAGS=--record` renews its row of `runs/signoff.csv`) |
 | `make PART=hr melanite-gds` | the chip to GDS with its lanes, seal ring and fill |
 | `make release-1.4-equiv` | Melanite-CP's lane and chip top, at revision 3, proved equal to release 1.4's RTL from commit 766ed78 with its patch |
-| `make power-breakdown` | the power of both levels by group, from their sign-off runs |
+| `make power-breakdown` | the power of both levels by group from their sign-off runs, and the core power with each lane traced in the chip's workload on the final netlists beside the former figure |
 | `make views`, `make views PART=hr` | the hand-off views of both levels of one part (GDS, DEF, LEF, Liberty, netlist, SPEF, SDF and SDC), each read back once, and the read-back's bad-input test; `make signoff` builds both parts' |
 | `make bist-final`, `make scan-shift-check` | BIST and scan shift on the final netlists |
 | `make melanite-flat-timing`, `make clock-tree-report` | flat timing and clock trees across the levels |
