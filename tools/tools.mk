@@ -40,6 +40,14 @@ equivalence_netlists_job = sed -e 's|@TOP@|$(1)|g' -e "s|@GOLDEN@|$(call quoted_
 	-e 's|@THREADS@|$(THREADS)|g' tools/equiv_netlists_job.yaml.in > $(6)
 quoted_list = [$(subst $(space),$(comma) ,$(foreach word,$(1),'$(word)'))]
 
+# Equivalence job of a changed netlist against the design's, both from the
+# reset on rst_n, with inputs held at constants such as {test_mode: 0} and a
+# budget in seconds: $(call equivalence_reset_job,TOP,GOLDEN,CANDIDATE,BOXES,CLOCKS,CONSTANTS,BUDGET,JOB)
+equivalence_reset_job = sed -e 's|@TOP@|$(1)|g' -e "s|@GOLDEN@|$(call quoted_list,$(2) $(4))|g" \
+	-e "s|@CANDIDATE@|$(call quoted_list,$(3) $(4))|g" -e "s|@CLOCKS@|$(call quoted_list,$(5))|g" \
+	-e 's|@CONSTANTS@|$(or $(6),{})|g' -e 's|@BUDGET@|$(or $(7),1800)|g' \
+	-e 's|@LIBS@|$(subst $(space),$(comma) ,$(SYNTH_LIBS))|g' -e 's|@THREADS@|$(THREADS)|g' tools/equiv_mutant_job.yaml.in > $(8)
+
 # Equivalence check, run in its own real folder: $(call equivalence,FOLDER,JOB,LOG)
 equivalence = ( cd $(1) && eqcheck --config $(2) > $(3) 2>&1 )
 
