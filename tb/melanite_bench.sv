@@ -1898,7 +1898,10 @@ class melanite_bench #(
   // clk, with its own link clock stopped, and every output must stay known
   // and idle: no pair, irq low with every interrupt masked, and spi_miso low
   // with chip select high. The chip then leaves test mode through a reset
-  // and must read its reset values.
+  // and must read its reset values. LINK_CTRL keeps its reset value of 0 in
+  // test mode, so the receivers drop these frames, and no output of the RTL
+  // shows whether a receiver's flops get clk. Only the scan shift check of
+  // the final netlist, with the link clocks held at 0, clocks them there.
   task test_mode_links();
     int bad;
     note("link receivers on clk in test mode");
