@@ -41,10 +41,12 @@ equivalence_netlists_job = sed -e 's|@TOP@|$(1)|g' -e "s|@GOLDEN@|$(call quoted_
 quoted_list = [$(subst $(space),$(comma) ,$(foreach word,$(1),'$(word)'))]
 
 # Equivalence job of a changed netlist against the design's, both from the
-# reset on rst_n, with inputs held at constants such as {test_mode: 0} and a
-# budget in seconds: $(call equivalence_reset_job,TOP,GOLDEN,CANDIDATE,BOXES,CLOCKS,CONSTANTS,BUDGET,JOB)
+# reset on rst_n, with inputs held at constants such as {test_mode: 0}, a
+# budget in seconds and control_rule off where there are several clocks:
+# $(call equivalence_reset_job,TOP,GOLDEN,CANDIDATE,BOXES,CLOCKS,CONSTANTS,BUDGET,JOB)
 equivalence_reset_job = sed -e 's|@TOP@|$(1)|g' -e "s|@GOLDEN@|$(call quoted_list,$(2) $(4))|g" \
 	-e "s|@CANDIDATE@|$(call quoted_list,$(3) $(4))|g" -e "s|@CLOCKS@|$(call quoted_list,$(5))|g" \
+	-e 's|@CONTROL_RULE@|$(if $(word 2,$(5)),off,on)|g' \
 	-e 's|@CONSTANTS@|$(or $(6),{})|g' -e 's|@BUDGET@|$(or $(7),1800)|g' \
 	-e 's|@LIBS@|$(subst $(space),$(comma) ,$(SYNTH_LIBS))|g' -e 's|@THREADS@|$(THREADS)|g' tools/equiv_mutant_job.yaml.in > $(8)
 
