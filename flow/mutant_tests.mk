@@ -116,3 +116,77 @@ merge-check-kill: mutant-tests-models
 	$(call mutant_test_run,merge-check-kill,$$copy/run,+seed=1); \
 	if [ $$status -eq 0 ]; then echo "merge-check-kill: FAIL, the merge check passes on the broken merge"; exit 1; \
 	else echo "merge-check-kill: the merge check fails on the broken merge, as it must"; fi
+
+# Proof that a mutant changes no output. The proof's top is synthesized
+# from the RTL and from a copy with the mutant's patch, and the two netlists
+# are proved equal from reset with test_mode held at 0. mutant-proof-kill
+# runs the same proof on a patch that changes the pairs, where it must fail.
+# The top is the merge with the coincidence window, the only reader of the
+# merge's fwd_epoch. The same proof of the chip top with the lanes as black
+# boxes did not finish (see the record of the release 2.0 chip mutants).
+MUTANT_PROOF_WORK ?= $(CHECKS)/mutant_proof
+MUTANT_PROOF_PATCH ?= tests/faults/fwd_epoch_loaded_always.patch
+MUTANT_PROOF_BAD_PATCH ?= tests/faults/fwd_epoch_inverted.patch
+MUTANT_PROOF_SECONDS ?= 600
+MUTANT_PROOF_TOP ?= merge_window
+MUTANT_PROOF_RTL ?= rtl/common/clock_gate.sv rtl/top/merge_fifo.sv rtl/top/merge.sv rtl/top/pair_fifo.sv \
+	rtl/top/coinc_window.sv tests/equiv/merge_window.sv
+MUTANT_PROOF_INC ?=
+MUTANT_PROOF_BOXES ?=
+MUTANT_PROOF_SDC ?=
+MUTANT_PROOF_CLOCKS ?= clk
+MUTANT_PROOF_LIBS ?= $(CELL_SLOW_LIB)
+MUTANT_PROOF_LEFS ?= $(MELANITE_TECH_LEF) $(MELANITE_CELL_LEF)
+MUTANT_PROOF_CONSTANTS ?= {test_mode: 0}
+.PHONY: mutant-proof mutant-proof-kill mutant-proof-design
+
+# Synthesize one side of the proof: $(call mutant_proof_synthesize,NAME,ROOT)
+# with ROOT empty for the checkout or a copy's folder with a trailing slash
+mutant_proof_synthesize = \
+	echo "mutant-proof: synthesizing $(MUTANT_PROOF_TOP) $(1)$(if $(MUTANT_PROOF_BOXES),$(comma) $(MUTANT_PROOF_BOXES) as a black box)"; \
+	rm -rf $(MUTANT_PROOF_WORK)/$(1) && mkdir -p $(MUTANT_PROOF_WORK)/$(1); \
+	$(call synthesize,$(MUTANT_PROOF_TOP),rst_n,$(addprefix $(2),$(MUTANT_PROOF_RTL)),$(MUTANT_PROOF_SDC),$(MUTANT_PROOF_WORK)/$(1)/$(MUTANT_PROOF_TOP).v,$(MUTANT_PROOF_WORK)/$(1)/stages,$(MUTANT_PROOF_WORK)/$(1)/synth.log,,$(addprefix $(2),$(MUTANT_PROOF_INC)),,$(MUTANT_PROOF_BOXES)) \
+	  || $(call show_log,mutant-proof $(1),$(MUTANT_PROOF_WORK)/$(1)/synth.log); \
+	$(call synthesis_summary,$(MUTANT_PROOF_WORK)/$(1)/synth.log)
+
+# Prove a patched copy of the RTL equal to the design:
+# $(call mutant_proof_run,NAME,PATCH), status 0 for a proof
+mutant_proof_run = \
+	copy=$(MUTANT_PROOF_WORK)/$(1)_rtl; rm -rf $$copy && mkdir -p $$copy; \
+	cp --parents $(MUTANT_PROOF_RTL) $(foreach folder,$(MUTANT_PROOF_INC),$(wildcard $(folder)/*.svh)) $$copy/; \
+	echo "mutant-proof: $(1), the RTL with $(2)"; \
+	patch -d $$copy -p1 --quiet < $(2) || { echo "mutant-proof: FAIL, $(2) does not apply"; exit 1; }; \
+	$(call mutant_proof_synthesize,$(1),$(MUTANT_PROOF_WORK)/$(1)_rtl/); \
+	folder=$(MUTANT_PROOF_WORK)/$(1)_proof; rm -rf $$folder && mkdir -p $$folder/in; \
+	cp $(MUTANT_PROOF_WORK)/design/$(MUTANT_PROOF_TOP).v $$folder/in/golden.v; \
+	cp $(MUTANT_PROOF_WORK)/$(1)/$(MUTANT_PROOF_TOP).v $$folder/in/candidate.v; \
+	$(if $(MUTANT_PROOF_BOXES),cp $(MUTANT_PROOF_WORK)/design/reference.v.boxes $$folder/in/boxes.v;) \
+	$(call equivalence_reset_job,$(MUTANT_PROOF_TOP),in/golden.v,in/candidate.v,$(if $(MUTANT_PROOF_BOXES),in/boxes.v),$(MUTANT_PROOF_CLOCKS),$(MUTANT_PROOF_CONSTANTS),$(MUTANT_PROOF_SECONDS),$$folder/job.yaml); \
+	echo "mutant-proof: proving $(1) equal to the design from reset, inputs held at $(MUTANT_PROOF_CONSTANTS)"; \
+	start=$$(date +%s); status=0; \
+	$(call equivalence,$$(realpath $$folder),job.yaml,run.log) || status=$$?; \
+	echo "mutant-proof: $(1) exit $$status in $$(( $$(date +%s) - start )) s"; \
+	$(call equivalence_verdict,$$folder/run.log)
+
+mutant-proof-design: SYNTH_LIBS = $(MUTANT_PROOF_LIBS)
+mutant-proof-design: SYNTH_LEFS = $(MUTANT_PROOF_LEFS)
+mutant-proof-design:
+	@mkdir -p $(MUTANT_PROOF_WORK)
+	@$(call mutant_proof_synthesize,design,)
+	@$(if $(MUTANT_PROOF_BOXES),$(call equivalence_reference,$(MUTANT_PROOF_TOP),$(MUTANT_PROOF_RTL),$(MUTANT_PROOF_WORK)/design/reference.v,$(MUTANT_PROOF_WORK)/design/reference.log,,,$(MUTANT_PROOF_INC),$(MUTANT_PROOF_BOXES)) \
+	  || $(call show_log,mutant-proof black boxes,$(MUTANT_PROOF_WORK)/design/reference.log),true)
+
+mutant-proof: SYNTH_LIBS = $(MUTANT_PROOF_LIBS)
+mutant-proof: SYNTH_LEFS = $(MUTANT_PROOF_LEFS)
+mutant-proof: mutant-proof-design
+	@$(call mutant_proof_run,mutant,$(MUTANT_PROOF_PATCH)); \
+	[ $$status -eq 0 ] && echo "mutant-proof: pass, $(MUTANT_PROOF_PATCH) changes no output of $(MUTANT_PROOF_TOP) with $(MUTANT_PROOF_CONSTANTS)" \
+	  || { echo "mutant-proof: FAIL, no proof for $(MUTANT_PROOF_PATCH), last lines of $(MUTANT_PROOF_WORK)/mutant_proof/run.log:"; \
+	       tail -n 12 $(MUTANT_PROOF_WORK)/mutant_proof/run.log; exit 1; }
+
+mutant-proof-kill: SYNTH_LIBS = $(MUTANT_PROOF_LIBS)
+mutant-proof-kill: SYNTH_LEFS = $(MUTANT_PROOF_LEFS)
+mutant-proof-kill: mutant-proof-design
+	@$(call mutant_proof_run,bad,$(MUTANT_PROOF_BAD_PATCH)); \
+	if [ $$status -eq 1 ]; then echo "mutant-proof-kill: the proof finds the difference of $(MUTANT_PROOF_BAD_PATCH), as it must"; \
+	else echo "mutant-proof-kill: FAIL, exit $$status on $(MUTANT_PROOF_BAD_PATCH), where a difference must be found"; exit 1; fi
