@@ -1,4 +1,4 @@
-# Tests of the chip's surviving mutants and the merge check
+# Tests and proofs of the chip's surviving mutants, and the merge check
 
 # The mutant tests are runs of the chip testbench (+test=NAME), so that the
 # sign-off's mutant check counts them too: the BIST start sweep over the

@@ -98,3 +98,7 @@ views-2.0-trial,melanite,gds,,,,,,,"make views at 85d05da on the layouts of the 
 views-2.0-trial,melanite_hr,gds,,,,,,,"make views PART=hr at 85d05da on the layouts of the flow at 40495ba: the same views of lane_hr and melanite_hr, 34 of 34 read-backs passed, the 5 bad inputs refused; 60 s"
 power-workload-cp,melanite,gds,,,,,,,"make PART=cp power-breakdown at cd56b6d: lanes traced in the chip's workload window on the final netlists, 12.49 to 12.52 M map reads/s a lane; lanes 14.965 mW against 4 x 2.825 mW, core 31.10 mW (old method 27.43 mW) against 29.5 mW; trace at the top within +0.041% of sign-off power"
 power-workload-hr,melanite_hr,gds,,,,,,,"make PART=hr power-breakdown at cd56b6d: lanes traced in the chip's workload window on the final netlists, 12.49 M map reads/s a lane; lanes 17.991 mW against 4 x 4.100 mW, core 34.70 mW (old method 33.10 mW) against 32.8 mW; trace at the top within +0.014% of sign-off power"
+mutants-2.0-cp,melanite,rtl,,,,,,,"signoff run signoff/melanite.toml --only lock,design,bench,coverage,mutants -j 2 at 2e6cf32: SIGNOFF PARTIAL, 4 passed, lock n/a; mutants 29 of 30 and 18 of 20, survivors 28, 99, 107; bench runs 80 s; mutant check 1,280 s"
+mutants-2.0-hr,melanite_hr,rtl,,,,,,,"signoff run signoff/melanite_hr.toml --only lock,design,bench,coverage,mutants -j 2 at 2e6cf32: SIGNOFF PARTIAL, 4 passed, lock n/a; mutants 29 of 30 and 18 of 20, survivors 27, 99, 107 (19 caught by the bist run); bench runs 88 s; mutant check 1,305 s"
+mutant-proof-1,melanite,rtl,,,,,,,"make mutant-proof && make mutant-proof-kill, PART=cp and PART=hr: fwd_epoch loaded in every cycle proved equal on merge_window from reset with test_mode at 0 (7 to 9 s); the chip top with the lanes as black boxes gave no answer after 501 s and 1,141 s; the inverted epoch tag found at pair_data[1] (exit 1)"
+mutant-tests-2.0,melanite,rtl,,,,,,,"make mutant-tests && make mutant-tests-kill, PART=cp and PART=hr, on the RTL and testbench of 2e6cf32: both tests pass in 2 s each and fail on their mutants"

@@ -125,11 +125,17 @@ typical-only SRAM model.
   1.4) pays for them.
 * `lane_hr` keeps only +0.010 ns of hold at the fast corner, because the
   lane's ECO repairs hold with no margin of its own.
-* The surviving chip mutants are the test-clock input of link receiver 3's
-  clock multiplexer stuck at 0, which shows only with `test_mode` high,
-  where the testbench sets no register, the SPI write address hold
-  condition, and `fwd_epoch` loaded in every cycle, which is argued to
-  change no output, with no proof.
+* Three chip mutants survive in both parts (runs `mutants-2.0-cp` and
+  `mutants-2.0-hr`, `runs/closure-mutants-2.0.rst`), and no test within the
+  interface can catch them at the RTL. The test clock input of link
+  receiver 3's clock multiplexer stuck at 0 acts only in test mode, where
+  `LINK_CTRL` keeps its reset value and no receiver takes a frame. The SPI
+  write address hold loaded at every edge but the write's differs only
+  from the next rising edge of `spi_sclk`, at least 100 ns after the 56th,
+  when the core has taken the address. Neither has a proof. `fwd_epoch`
+  loaded in every cycle is proved to change no output of the merge and
+  window with `test_mode` at 0 (`make mutant-proof`), and test mode rests
+  on the argument.
 * In test mode the SPI shift logic runs on `clk`, so no register can be
   written over SPI, and the chip testbench's test-mode step only checks
   that every output stays idle and known.
@@ -210,7 +216,7 @@ and builds in `build/LEVEL` from the level's own settings in `flow/lane/` or
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: model and cases of both parts, the function checks of all four levels (lock, design, bench, coverage and mutants), every level's flow through placement with its equivalence checks, floorplan check and early sign-off, the floorplan check's bad-input test, the four-state reset check, the merge check, the chip testbench at its three clock sets, the idle expiry sweep and the mutant tests |
+| `make ci` | the test command of CI: model and cases of both parts, the function checks of all four levels (lock, design, bench, coverage and mutants), every level's flow through placement with its equivalence checks, floorplan check and early sign-off, the floorplan check's bad-input test, the four-state reset check, the merge check, the chip testbench at its three clock sets, the idle expiry sweep, the mutant tests and the mutant proof |
 | `make signoff` | every level of both parts from a clean checkout to GDS, their sign-off runs and every project check (`scripts/signoff_checks.txt`) |
 | `make PART=hr lane-signoff`, `make PART=hr melanite-signoff` | a level's whole sign-off run (`SIGNOFF_FLAGS=--record` renews its row of `runs/signoff.csv`) |
 | `make PART=hr melanite-gds` | the chip to GDS with its lanes, seal ring and fill |
@@ -222,6 +228,7 @@ and builds in `build/LEVEL` from the level's own settings in `flow/lane/` or
 | `make bench-clocks`, `make bench-clocks-final` | every chip testbench run at 10/10, 8/8 and 8/10 ns (core/link), on the RTL and on the final chip netlist |
 | `make merge-check`, `make merge-check-kill` | the merge's unit testbench, and the same on a copy whose entries are cleared at their pop, which must fail |
 | `make mutant-tests`, `make mutant-tests-kill` | the BIST start sweep and the link receiver resets alone, and each on its mutant, which must fail |
+| `make mutant-proof`, `make mutant-proof-kill` | the merge and window with `fwd_epoch` loaded in every cycle proved equal to the design from reset with `test_mode` at 0, and the same proof on an inverted epoch tag, which must fail |
 | `make idle-expiry` | the coincidence window's idle expiry swept cycle by cycle at 8 and 10 ns |
 | `make speed-grade-timing` | both levels' final layouts timed at `SPEED_PERIOD`, every mode and corner, paths grouped by cause |
 | `make pad-settling` | a transistor-level simulation of the output pad's last stage into 10 pF, outside CI |
