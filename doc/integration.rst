@@ -178,10 +178,10 @@ layouts.
 * Each ``linkK_clk`` is forwarded by its module at any period from 8 ns to
   10 ns and may run asynchronously to ``clk`` and to the other links. Frame
   and data must be valid from 1.0 ns to 4.0 ns after its rising edge, at
-  every period. Each link clock passes three delay cells, about 0.85 ns at
+  every period. Each link clock passes two delay cells, about 0.57 ns at
   the slow corner, before its receiver's flops, so that data valid at 4.0 ns
-  meets the next edge at 8 ns; its receiver's flops see it 2.07 to 2.59 ns
-  after the pin at slow.
+  meets the next edge at 8 ns; its receiver's flops see it 1.74 to 2.34 ns
+  after the pin at slow in both parts (run ``closure-1``).
 * ``out_clk`` runs continuously at the ``clk`` rate. ``out_data`` and
   ``out_frame`` change within 1.0 ns of its rising edge at the pins into
   10 pF, so the FPGA samples them on the falling edge. Sign-off timing met

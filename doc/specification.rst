@@ -866,8 +866,9 @@ on one branch of their own at the middle of the north pads, and each output
 pad is driven through one ``sg13g2_buf_8``. Every buffer of that branch is
 ``sg13g2_buf_8``, so both sides of the branch see nearly the same delay. The link clocks and ``spi_sclk``
 reach their flops through the test clock multiplexers with local trees.
-Each link clock passes three delay cells ahead of its multiplexer, so that
-its receivers capture later in functional mode (see Clock tree targets).
+Each link clock passes two delay cells ahead of its multiplexer (three in
+release 1.3), so that its receivers capture later in functional mode (see
+Clock tree targets).
 ``scan_en`` has its own buffer tree.
 
 Each lane's tree hangs the clock pins of its SRAMs on an early branch, and
@@ -951,9 +952,9 @@ Release  Part         ``ID``      Builds from  What it was
                                                layers
 1.4      Melanite-CP  0x4D430003  a36c2d7      a metal change on release 1.3's layout that
                                                resets ``SYNC_GUARD`` to 240
-2.0      Melanite-CP  0x4D430004  main         release 1.4's function rebuilt from the RTL that
+2.0      Melanite-CP  0x4D430004  d5a51fd      release 1.4's function rebuilt from the RTL that
                                                it shares with HR, new masks on every layer
-2.0      HR           0x4D480001  main         the first release of Melanite-CP HR
+2.0      HR           0x4D480001  d5a51fd      the first release of Melanite-CP HR
 =======  ===========  ==========  ===========  =================================================
 
 Release 1.1 stepped the revision from 1 to 2, reset ``ENERGY_WIN`` to
@@ -974,6 +975,23 @@ register but ``ID``, whose revision field reads 4 because every mask is new.
 Its equivalence proof against release 1.4's RTL synthesizes it with
 ``REVISION`` set to 3. The release 1.0 function that the RTL held behind a
 define is removed.
+
+The closure of release 2.0 after the RTL freeze changed the layout flow
+alone, so the function, the cycle figures and the timing bounds of both
+parts are those of the frozen RTL:
+
+* The layout's extraction gives every via the technology LEF's resistance
+  and times each corner at sign-off's capacitance scale, 1.12 at slow and
+  0.88 at fast, in the ECO sessions, the lane's ECO and every SPEF view.
+* Each ECO session repairs only the hold ends that miss its own mode's
+  margin, 0.03 ns at the top and 0.04 ns in a lane, and pads no others.
+* The routing step takes out the wire buffers of the router's crosstalk aim
+  with its slew buffers, and gives back their size to the drivers that it
+  shrank behind them.
+* The link clock delay ahead of each receiver's test multiplexer is two
+  delay cells in both parts (``link_clock_delay`` 0.5 ns and 0.4 ns, 0.57 ns
+  built), against part 1's four and five, because the link pins now carry
+  only the hold cells that scan shift needs.
 
 Speed grade 125 MHz
 -------------------
