@@ -115,9 +115,10 @@ own message: a LEF whose SIZE is 1 um wider (the LEF and GDS read-backs),
 the slow SDF with one instance renamed, a DEF without one filler cell and a
 DEF whose die is 1 um wider. The target also checks that the pad table of
 the interface document matches Melanite-CP's final DEF, and its pad order
-HR's (``make pad-table`` rewrites it). In run ``views-2.0-trial`` the views of both parts were built
-and read back on the layouts that the flow of commit 40495ba builds
-(``runs/melanite/views.txt``).
+HR's (``make pad-table`` rewrites it). ``make signoff`` builds and reads
+back the views of both parts. In run ``closure-1`` every read-back passed on
+the release 2.0 layouts and the five bad copies were refused (the trial
+of the views is run ``views-2.0-trial``, ``runs/melanite/views.txt``).
 
 Supplies
 --------
@@ -322,19 +323,18 @@ of its ``clk`` pin, evaluated at 0.1 ns on the clock and data pins and a
 0.02 pF load on each output by ``scripts/lane_pin_timing.py``. Setup and
 hold are the largest over the inputs, the clock-to-output delay spans all
 outputs, early and late, and the clock tree path spans the lane's
-registers and SRAM clock pins. The figures are those of run
-``views-2.0-trial`` on the layouts that the flow of commit 40495ba builds.
-The release's views are built again from its own commit.
+registers and SRAM clock pins. The figures are those of the release 2.0
+views (run ``closure-1``, whose layouts run ``release-2.0`` builds again).
 
 ===========  ===============  ==========  =========  ====================  ====================  ===================
 Lane         Corner           Setup (ns)  Hold (ns)  Clock to output (ns)  Clock tree path (ns)  Minimum period (ns)
 ===========  ===============  ==========  =========  ====================  ====================  ===================
-``lane``     slow_1p08V_125C  0.939       1.055      1.772 to 2.502        0.450 to 1.347        7.571
-``lane``     typ_1p20V_25C    0.619       0.675      1.134 to 1.594        0.303 to 0.872        4.832
-``lane``     fast_1p32V_m40C  0.421       0.462      0.763 to 1.061        0.211 to 0.590        3.314
-``lane_hr``  slow_1p08V_125C  0.968       0.988      1.713 to 2.143        0.476 to 1.341        7.604
-``lane_hr``  typ_1p20V_25C    0.578       0.634      1.091 to 1.368        0.322 to 0.873        4.935
-``lane_hr``  fast_1p32V_m40C  0.362       0.439      0.736 to 0.917        0.226 to 0.599        3.386
+``lane``     slow_1p08V_125C  0.941       1.124      1.833 to 2.639        0.472 to 1.414        7.573
+``lane``     typ_1p20V_25C    0.621       0.708      1.158 to 1.630        0.313 to 0.900        4.840
+``lane``     fast_1p32V_m40C  0.429       0.478      0.772 to 1.054        0.215 to 0.606        3.282
+``lane_hr``  slow_1p08V_125C  0.993       1.074      1.784 to 2.245        0.519 to 1.445        7.716
+``lane_hr``  typ_1p20V_25C    0.555       0.693      1.127 to 1.413        0.358 to 0.941        4.947
+``lane_hr``  fast_1p32V_m40C  0.318       0.487      0.761 to 0.939        0.254 to 0.649        3.360
 ===========  ===============  ==========  =========  ====================  ====================  ===================
 
 The hold times include the clock tree path from the ``clk`` pin to the
