@@ -102,3 +102,12 @@ mutants-2.0-cp,melanite,rtl,,,,,,,"signoff run signoff/melanite.toml --only lock
 mutants-2.0-hr,melanite_hr,rtl,,,,,,,"signoff run signoff/melanite_hr.toml --only lock,design,bench,coverage,mutants -j 2 at 2e6cf32: SIGNOFF PARTIAL, 4 passed, lock n/a; mutants 29 of 30 and 18 of 20, survivors 27, 99, 107 (19 caught by the bist run); bench runs 88 s; mutant check 1,305 s"
 mutant-proof-1,melanite,rtl,,,,,,,"make mutant-proof && make mutant-proof-kill, PART=cp and PART=hr: fwd_epoch loaded in every cycle proved equal on merge_window from reset with test_mode at 0 (7 to 9 s); the chip top with the lanes as black boxes gave no answer after 501 s and 1,141 s; the inverted epoch tag found at pair_data[1] (exit 1)"
 mutant-tests-2.0,melanite,rtl,,,,,,,"make mutant-tests && make mutant-tests-kill, PART=cp and PART=hr, on the RTL and testbench of 2e6cf32: both tests pass in 2 s each and fail on their mutants"
+closure-1,lane,gds,0.430,0.000,0.038,,0,141447,"make signoff SIGNOFF_FLAGS=--record in the working checkout at 6c7b3cd (55 min, 21 of 21 checks): SIGNOFF PASS, figures recorded; hold at fast +0.038 ns with the lane ECO's 0.04 ns margin, 24 hold buffers"
+closure-1,lane_hr,gds,0.380,0.000,0.040,,0,149040,"make signoff SIGNOFF_FLAGS=--record at 6c7b3cd: SIGNOFF PASS, figures recorded; hold at fast +0.040 ns (part 1: +0.010 ns), 32 hold buffers; outline goal 900,855 of at most 905,000 um2 met"
+closure-1,melanite,gds,0.134,0.000,0.034,,0,584652,"make signoff SIGNOFF_FLAGS=--record at 6c7b3cd: SIGNOFF PASS; internal setup +0.677 ns, link inputs +0.588 ns, output pins +0.134 ns; 283 hold buffers; core power 31.11 mW with the lanes at the workload (27.45 mW former method); clock tree 0.711, 1.041, 3.202 ns"
+closure-1,melanite_hr,gds,0.128,0.000,0.032,,0,576458,"make signoff SIGNOFF_FLAGS=--record at 6c7b3cd: SIGNOFF PASS; internal setup +0.269 ns, link inputs +0.909 ns, output pins +0.128 ns; 343 hold buffers; core power 33.99 mW at the workload (32.40 mW former method); die 9,054,077 of at most 9,060,000 um2; clock tree 0.750, 1.076, 3.194 ns"
+closure-clock-trial,melanite,eco,0.118,0.000,0.045,,,,"trial, not taken: top tree of buffers of at most 8x with an 8x root, lane tree of at most 8x, link clock delay 0.8 ns; signoff run --only slack,electrical,power: link inputs +0.327 ns, top clock network 4.92 mW against 5.58 mW, lane clock 0.603 mW against 0.598 mW"
+closure-clock-trial,melanite_hr,eco,0.027,0.000,0.008,,,,"trial, not taken: the same trees with link clock delay 0.4 ns; signoff run --only slack,electrical: link inputs +0.028 ns, hold at fast +0.008 ns, 467 hold buffers against 343"
+ci-2.0-closure,melanite,rtl,,,,,,,".ci/run in a clean clone at d5a51fd with an empty HOME, beside the release-2.0 sign-off run: 22 of 22 checks passed in 16.5 min"
+release-2.0,lane,gds,0.430,0.000,0.038,,0,141447,"make signoff in a clean clone of d5a51fd beside the project (56 min, 22 of 22 checks): SIGNOFF PASS (32 checks, LOCK PASS, record), figures equal to closure-1; signoff run --release: SIGNOFF PASS"
+release-2.0,lane_hr,gds,0.380,0.000,0.040,,0,149040,"make signoff in a clean clone of d5a51fd beside the project: SIGNOFF PASS (32 checks, LOCK PASS, goals with the outline, record); signoff run --release: SIGNOFF PASS"

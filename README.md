@@ -22,109 +22,113 @@ parameter `GRID_BITS` (5 or 6) sets every width that follows from the grid.
 
 ![Routed chip of Melanite-CP HR](runs/melanite_hr/melanite_hr_routed.png)
 
-The picture shows HR's routed chip (run `hr-first-pass`, drawn by
-`make PART=hr runs-pictures`): the four lanes in two columns, lanes 2 and 3
-mirrored, the merge, window and output link in the center column under the
-north pads, the south band below them, and the empty keep-out at the
+The picture shows HR's routed chip of release 2.0 (run `release-2.0`, drawn
+by `make PART=hr runs-pictures`): the four lanes in two columns, lanes 2 and
+3 mirrored, the merge, window and output link in the center column under
+the north pads, the south band below them, and the empty keep-out at the
 southwest core corner. Melanite-CP's chip has the same arrangement on a
 smaller die (`runs/melanite/melanite_routed.png`).
 
 ## Status
 
-Both parts come from one commit. `make signoff` in a clean checkout builds
-all four levels to GDS with seal ring and fill and runs their sign-off and
-every project check (`scripts/signoff_checks.txt`). Its first run at commit
-e05d50e (run `release-2.0-signoff-1`) passed every sign-off check of every
-level but the chips' `record`, whose rows of `runs/signoff.csv` were still
-release 1.4's. The chips were then signed off again on that build with
-`--record` (run `release-2.0-record`), and their figures were committed.
-`make signoff` in a clean checkout at commit b2662c8 (run
-`release-2.0-signoff`, 62 minutes) then passed all 21 checks, with SIGNOFF
-PASS for all four levels, `record` among their 31 checks each.
-The Melanite-CP levels of these runs are recorded as run `melanite-rebuild`
-(`runs/melanite-rebuild.rst`) and the HR levels as run `hr-first-pass`
-(`runs/hr-first-pass.rst`).
+Release 2.0 of both parts is built from commit d5a51fd. `make signoff` in a
+clean clone of that commit placed beside the project builds all four levels
+to GDS with seal ring and fill and runs their sign-off and every project
+check (`scripts/signoff_checks.txt`). In run `release-2.0` it passed all 22
+checks with SIGNOFF PASS for all four levels, the lock compared (LOCK PASS)
+and HR's outline goals among the checks, and `signoff run --release` then
+passed at each level. Later commits change only records and documents. The
+release and its closure are recorded in `runs/release-2.0.rst`.
 
 | Part | Level | Sign-off | Open (`tb/pending`) |
 |---|---|---|---|
-| Melanite-CP | `lane` | SIGNOFF PASS | none |
-| Melanite-CP | `melanite` | SIGNOFF PASS | the three clock tree targets, core power 1.60 mW over its target, link input setup against release 1.4, hold buffers against release 1.2 |
-| HR | `lane_hr` | SIGNOFF PASS | the outline goal that its locked limits lack |
-| HR | `melanite_hr` | SIGNOFF PASS | the three clock tree targets, core power 1.90 mW over its target, the outline goal that its locked limits lack |
+| Melanite-CP | `lane` | SIGNOFF PASS, release | none |
+| Melanite-CP | `melanite` | SIGNOFF PASS, release | core power at the workload, the three clock tree targets, three surviving chip mutants |
+| HR | `lane_hr` | SIGNOFF PASS, release | none |
+| HR | `melanite_hr` | SIGNOFF PASS, release | core power at the workload, hold buffers against Melanite-CP's, the three clock tree targets, three surviving chip mutants |
 
-Melanite-CP release 2.0 is signed off against its unchanged limits. Its
+Both parts are signed off against their locked limits. Melanite-CP's
 function is release 1.4's but for `ID`, as the proof against release 1.4's
-RTL shows (`make release-1.4-equiv`, `runs/release-1.4-equivalence.rst`),
-and its masks are new on every layer. HR has had its first full pass;
-closure and its release follow. HR's locked limits hold no outline goal,
-although the outline joins the limits at RTL freeze, so it stands open in
-`tb/pending` (`hr-outline-goal`) with the outlines to add.
+RTL shows (`make release-1.4-equiv`, `runs/release-1.4-equivalence.rst`).
+The closure after the RTL freeze changed only the layout flow: the layout's
+extraction now times the vias and each corner's wires as sign-off does, the
+ECO repairs only the hold ends that miss its margin, the routing step takes
+out the buffers of the router's crosstalk aim, and the link clock delay is
+back to two cells.
 
 **RTL freeze** is declared at commit b2662c8, whose `rtl/` is that of commit
-96eaa20, the RTL of both sign-off runs above. A later change of `rtl/` needs a
-reason from a report, a review or a failing test, named in its commit.
+96eaa20. `rtl/` has not changed since. A change of `rtl/` needs a reason
+from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
-Figures are those of runs `release-2.0-signoff-1` (the lanes) and
-`release-2.0-record` (the chips and the project checks) unless a row names
-another run. Slacks are sign-off's, at 8 ns with the PDK's cell
-Liberty, 5% OCV, 300 ps setup and 50 ps hold uncertainty and extracted
-parasitics. Release 1.4's figures are from its runs `release-1.4-record` and
-`release-1.4-signoff`.
+Figures are those of run `release-2.0` unless a row names another run, and
+equal those of run `closure-1`, whose figures `runs/signoff.csv` records.
+Slacks are sign-off's, at 8 ns with the PDK's cell Liberty, 5% OCV, 300 ps
+setup and 50 ps hold uncertainty and extracted parasitics. Release 1.4's
+figures are from its runs `release-1.4-record` and `release-1.4-signoff`.
 
-| Target | Limit | Melanite-CP 2.0 | Release 1.4 | HR |
+| Target | Limit | Melanite-CP 2.0 | Release 1.4 | HR 2.0 |
 |---|---|---|---|---|
-| Sign-off, modes func, bist, shift | SIGNOFF PASS at every level | PASS, both levels | PASS | PASS, both levels |
+| Sign-off, modes func, bist, shift | SIGNOFF PASS at every level | PASS, both levels, and release | PASS | PASS, both levels, and release |
 | Function of Melanite-CP | release 1.4's, `ID` revision 4 | equal to release 1.4 at revision 3, both levels | | |
-| Setup, chip, slow | no failing endpoint | internal +0.056 ns, output pins +0.128 ns, link inputs +0.228 ns (open) | +0.169, +0.126, +0.253 ns | +0.091 ns |
-| Hold, chip, fast | no failing endpoint | +0.063 ns | +0.062 ns | +0.056 ns |
-| Setup and hold, lane | no failing endpoint | +0.430 and +0.038 ns | +0.430 and +0.038 ns | +0.380 and +0.010 ns |
-| Flat timing across the levels | no failing endpoint | pass in every mode, hold +0.044 ns | pass | pass, hold +0.041 ns |
+| Setup, chip, slow | no failing endpoint | internal +0.677 ns, output pins +0.134 ns, link inputs +0.588 ns | +0.169, +0.126, +0.253 ns | +0.269, +0.128, +0.909 ns |
+| Link input setup | release 1.4's +0.253 ns | +0.588 ns | +0.253 ns | +0.909 ns |
+| Hold, chip, fast | no failing endpoint | +0.034 ns | +0.062 ns | +0.032 ns |
+| Setup and hold, lane | no failing endpoint, hold 0.030 ns at fast | +0.430 and +0.038 ns | +0.430 and +0.038 ns | +0.380 and +0.040 ns |
+| Flat timing across the levels | no failing endpoint | pass in every mode, hold +0.034 ns | pass | pass, hold +0.031 ns |
 | Event to single | 17 cycles | 13 | 13 | 13 |
 | Pair rate | 6 cycles a pair | 6.00 | 6.00 | 6.00 |
 | BIST | 12,000 cycles | 10,265 | 10,266 | 10,266 |
-| Static IR drop | lane 1%, top 2% | 0.024%, 0.458% | 0.024%, 0.453% | 0.045%, 0.637% |
-| Core power, 8 ns workload, lanes traced in the chip's workload (runs `power-workload-cp`, `power-workload-hr`) | 29.5 mW (HR: 32.8 mW) | 31.10 mW (open) | | 34.70 mW (open) |
-| Core power, each lane at its own sign-off run (the former method) | | 27.43 mW | 27.37 mW | 33.10 mW |
+| Static IR drop | lane 1%, top 2% | 0.024%, 0.462% | 0.024%, 0.453% | 0.045%, 0.626% |
+| Core power, lanes at the 8 ns workload | 29.5 mW (HR: 32.8 mW) | 31.11 mW (open) | \- | 33.99 mW (open) |
+| Core power, lanes at their own runs | | 27.45 mW | 27.37 mW | 32.40 mW |
 | Scan | 8 chains within 5% | 1,382 to 1,383 flops | 1,382 to 1,383 | 1,410 to 1,411 |
-| Utilization, outline | core at 52% | 53.1% chip, 73.2% lane; 2,944 x 2,463 um | the same | 53.2% chip, 71.8% lane; 3,007 x 3,011 um |
-| Cells at synthesis | limits' ceilings | 18,652 top, 4,950 a lane | 18,623, 4,950 | 18,691 top, 5,244 a lane |
+| Utilization, outline | core at 52%; HR lane 905,000 um2, HR die 9,060,000 um2 | 53.1% chip, 74.0% lane; 2,944 x 2,463 um | 53.1%, 73.2%; the same | 53.1% chip, 72.3% lane; 920 x 979 um lane (900,855 um2), 3,007 x 3,011 um die (9,054,077 um2) |
+| Cells at synthesis | limits' ceilings | 18,689 top, 4,950 a lane | 18,623, 4,950 | 18,638 top, 5,244 a lane |
 | Chip mutants | release 1.2's 29 of 30 and 18 of 20 | 29 and 18 | 28 and 17 | 29 and 18 |
 | Lane mutants | 26 of 30 and 14 of 20 | 27 and 20 | 27 and 20 | 27 and 20 |
 | Coverage, chip and lane | 90% of lines and branches | chip 100% and 99.70%, lane 100% and 100% | chip 100% and 99.70% | the same as Melanite-CP |
 | DRC and LVS, no waiver | clean | clean | clean | clean |
-| Hold buffers at the top | fewer than release 1.2's 525 | 585 (open) | 456 | 1,032 |
-| Top clock skew, slow | 0.35 ns | 0.591 ns (open) | 0.701 ns | 0.780 ns (open) |
-| All registers' skew flat, slow | 0.50 ns | 0.887 ns (open) | 0.871 ns | 1.009 ns (open) |
-| Latest clock arrival flat, slow | 2.6 ns | 3.169 ns (open) | 2.973 ns | 3.382 ns (open) |
+| Hold buffers at the top | fewer than release 1.2's 525 (HR: Melanite-CP's and what the die explains) | 283 | 456 | 343 (open) |
+| Top clock skew, slow | 0.35 ns | 0.711 ns (open) | 0.701 ns | 0.750 ns (open) |
+| All registers' skew flat, slow | 0.50 ns | 1.041 ns (open) | 0.871 ns | 1.076 ns (open) |
+| Latest clock arrival flat, slow | 2.6 ns | 3.202 ns (open) | 2.973 ns | 3.194 ns (open) |
 
-Every figure above was read from a run of this repository; none rests on a
-typical-only SRAM model.
+Core power is the chip's power less its pads. With the lanes traced in the
+chip's workload (`make power-breakdown`, each lane reading its map 12.5 M
+times a second) both parts miss their targets, which the former count at
+each lane's own run had hidden (`runs/power-at-workload.rst`). Every figure
+above was read from a run of this repository; none rests on a typical-only
+SRAM model.
 
 ## Known weaknesses
 
 * The three clock tree targets are missed in both parts, judged on the
-  derated figures. The lanes' pins arrive about 1 ns after the root and
-  their registers 1.15 to 1.40 ns later, so no top register is balanced to
-  them before about 2.3 ns, and the derates alone add about 0.26 ns of the
-  top's skew. HR's larger die adds about 0.2 ns.
+  derated figures. The lanes' registers arrive 1.21 to 1.47 ns after the
+  lane's pin, so no top register is balanced to them before about 2.5 ns,
+  and the derates alone add about 0.28 ns of the top's skew. Melanite-CP's
+  figures rose with the closure's layout changes (0.591 to 0.711 ns at the
+  top), and which paths moved was not read.
 * Both parts miss their core power targets once the lanes are counted at
-  the chip's workload (runs `power-workload-cp` and `power-workload-hr`): Melanite-CP by
-  1.60 mW and HR by 1.90 mW. The lane's own sign-off run, by which the
-  lanes were counted before, spends most of its cycles loading the
-  memories, so it leaves the singles buffer, the registers and the lane's
-  clock tree quiet and over-counts HR's map by its writes. HR's maps add
-  3.33 mW at the workload, the plan's 3.3 mW. Smaller clock buffers in both
-  levels would save about 2.1 mW in HR and 1.65 mW in Melanite-CP, by
-  resizing in a timer session without a new tree or timing.
-* Melanite-CP's link inputs keep +0.228 ns against release 1.4's +0.253 ns.
-  The ECO's functional session repairs hold on the link pins with
-  `test_mode` free, so it adds hold cells that only the shift mode's
-  clock path needs, and the link clock delay of 1.0 ns (0.8 ns in release
-  1.4) pays for them.
-* `lane_hr` keeps only +0.010 ns of hold at the fast corner, because the
-  lane's ECO repairs hold with no margin of its own.
+  the chip's workload: Melanite-CP by 1.61 mW and HR by 1.19 mW (run
+  `release-2.0`). The lane's own sign-off run, by which the lanes were
+  counted before, spends most of its cycles loading the memories, so it
+  leaves the singles buffer, the registers and the lane's clock tree quiet.
+  A trial of smaller clock buffers (run `closure-clock-trial`) saved 0.66 mW
+  at Melanite-CP's top, cost HR 124 hold buffers and left it +0.008 ns of
+  hold, and was not taken. Clock gating inferred at synthesis was not tried.
+* HR's top has 343 hold buffers against Melanite-CP's 283. The 60 more sit
+  on the merge FIFO entries of lanes 1 and 3, whose clock structure is the
+  same as in Melanite-CP, so the larger die does not explain them.
+* The tops keep +0.032 ns (HR) and +0.034 ns (Melanite-CP) of hold at fast,
+  since the ECO repairs hold to a margin of 0.03 ns at the ends that miss
+  it and pads no other.
+* The placement step's setup repair, aimed at output ports that close only
+  once the clock tree's output branch exists, keeps its result when it ties
+  with the start and takes it back otherwise. That choice moved the
+  internal setup by up to 0.8 ns between releases with no flow file
+  changed, and the flow does not yet fix it.
 * Three chip mutants survive in both parts (runs `mutants-2.0-cp` and
   `mutants-2.0-hr`, `runs/closure-mutants-2.0.rst`), and no test within the
   interface can catch them at the RTL. The test clock input of link
@@ -151,15 +155,15 @@ typical-only SRAM model.
   pad's settling at 125 MHz is counted (run `pad-settling-125` on release
   1.3's layout). That simulation covers only the pad's output stage at the
   slow corner, without its first stages, diodes, package and board.
-* Size: 37,012 cells in all levels of Melanite-CP against about 32,000, at
+* Size: 37,038 cells in all levels of Melanite-CP against about 32,000, at
   `WINDOW_DEPTH` 12; the specification's Size section gives the unit
   estimates.
 * The spare cells take about 2% of the top's standard-cell area, more than
   the 1% planned, because the top's logic lies in thin strips and 150 um of
   reach takes many clusters.
-* The routing step does not buffer nets over the lanes for the router's
-  crosstalk aim; crosstalk and glitches are not analysed by sign-off or by
-  the project.
+* The routing step takes out the buffers that the router adds for its own
+  crosstalk aim over the lanes; crosstalk and glitches are not analysed by
+  sign-off or by the project.
 * The chip testbench simulates the SRAMs with the project's own
   fault-injecting model; the kit's models run only in `make bist-final` and
   the scan shift.
@@ -168,10 +172,6 @@ typical-only SRAM model.
   against the offered rate with a 0.97 pace factor (`runs/bench-clocks.rst`).
 * At a design of over 10,000 cells the sign-off command leaves out the
   kit's extra DRC rules.
-* The clean checkouts of runs `release-2.0-signoff-1` and `release-2.0-record`
-  stood in a folder with no locked files beside them, so their `lock` check
-  was not applicable. `signoff lock` in the working checkout passes on the
-  same files.
 * The hand-off SDF has not been used in a gate-level simulation. The SPEF
   of the three corners differ only by the capacitance scale of each corner,
   because the flow's extraction rules hold one process corner. The router's own SDF differs
@@ -185,7 +185,7 @@ typical-only SRAM model.
 
 | Release | Part | What it is | Builds from |
 |---|---|---|---|
-| 2.0 | Melanite-CP and HR | both parts from one RTL; Melanite-CP rebuilt with release 1.4's function and `ID` revision 4 | this branch |
+| 2.0 | Melanite-CP and HR | both parts from one RTL; Melanite-CP rebuilt with release 1.4's function and `ID` revision 4, HR's first release | commit d5a51fd |
 | 1.4 | Melanite-CP | `SYNC_GUARD` reset 240 and `ID` revision 3, in metal only on release 1.3 | commit a36c2d7 |
 | 1.3 | Melanite-CP | the 125 MHz speed grade, a new layout on all layers | commit fce9a0d |
 | 1.2 | Melanite-CP | a new layout on all layers with release 1.1's function, for power, at 100 MHz | commit c34f565 |
@@ -234,9 +234,9 @@ and builds in `build/LEVEL` from the level's own settings in `flow/lane/` or
 | `make pad-settling` | a transistor-level simulation of the output pad's last stage into 10 pF, outside CI |
 
 `.ci/run` installs what the checks use and calls `make ci`, which ends with a
-line giving the number of passed and failed checks (21 checks in 17.5
-minutes in a clean clone at commit e05d50e with an empty `HOME`, run
-`ci-2.0`, beside a sign-off run on the same machine).
+line giving the number of passed and failed checks (22 checks in 16.5
+minutes in a clean clone at commit d5a51fd with an empty `HOME`, run
+`ci-2.0-closure`, beside a sign-off run on the same machine).
 
 ## Documents
 
