@@ -118,9 +118,11 @@ Power at the workload
 
 ``make power-breakdown`` now repeats the chip's workload run on the final
 chip and lane netlists, traces the window of sign-off's power run, and times
-each lane instance with its own share of that activity. Each lane reads its
-map 550 times in the 44.0 us window, 12.5 M reads a second, which is the
-workload that the targets name. The former method, each lane at its own
+each lane instance with its own share of that activity. In run
+``release-2.0`` each lane read its map 550 or 551 times in Melanite-CP's
+44.03 us window (5,503 clock edges) and 550 times in HR's 44.04 us window
+(5,504 edges), 12.5 M reads a second, which is the workload that the targets
+name. The former method, each lane at its own
 sign-off run, is printed beside it::
 
     power_breakdown: melanite: core power 31.11 mW with the lanes at the chip's workload (old method, each lane at its own sign-off power: 27.45 mW)
