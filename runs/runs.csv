@@ -111,3 +111,5 @@ closure-clock-trial,melanite_hr,eco,0.027,0.000,0.008,,,,"trial, not taken: the 
 ci-2.0-closure,melanite,rtl,,,,,,,".ci/run in a clean clone at d5a51fd with an empty HOME, beside the release-2.0 sign-off run: 22 of 22 checks passed in 16.5 min"
 release-2.0,lane,gds,0.430,0.000,0.038,,0,141447,"make signoff in a clean clone of d5a51fd beside the project (56 min, 22 of 22 checks): SIGNOFF PASS (32 checks, LOCK PASS, record), figures equal to closure-1; signoff run --release: SIGNOFF PASS"
 release-2.0,lane_hr,gds,0.380,0.000,0.040,,0,149040,"make signoff in a clean clone of d5a51fd beside the project: SIGNOFF PASS (32 checks, LOCK PASS, goals with the outline, record); signoff run --release: SIGNOFF PASS"
+release-2.0,melanite,gds,0.134,0.000,0.034,,0,584652,"make signoff in a clean clone of d5a51fd beside the project: SIGNOFF PASS (32 checks, LOCK PASS, record), figures equal to closure-1; signoff run --release -j 4: SIGNOFF PASS (32 checks, 33 min)"
+release-2.0,melanite_hr,gds,0.128,0.000,0.032,,0,576458,"make signoff in a clean clone of d5a51fd beside the project: SIGNOFF PASS (32 checks, LOCK PASS, goals with the outline, record); signoff run --release -j 4: SIGNOFF PASS (32 checks, 33 min)"
