@@ -50,11 +50,11 @@ release and its closure are recorded in `runs/release-2.0.rst`.
 Both parts are signed off against their locked limits. Melanite-CP's
 function is release 1.4's but for `ID`, as the proof against release 1.4's
 RTL shows (`make release-1.4-equiv`, `runs/release-1.4-equivalence.rst`).
-The closure after the RTL freeze changed only the layout flow: the layout's
-extraction now times the vias and each corner's wires as sign-off does, the
-ECO repairs only the hold ends that miss its margin, the routing step takes
-out the buffers of the router's crosstalk aim, and the link clock delay is
-back to two cells.
+The closure after the RTL freeze changed the layout flow and the project's
+checks, not the RTL. In the flow, the layout's extraction now times the vias
+and each corner's wires as sign-off does, the ECO repairs only the hold ends
+that miss its margin, the routing step takes out the buffers of the router's
+crosstalk aim, and the link clock delay is back to two cells.
 
 **RTL freeze** is declared at commit b2662c8, whose `rtl/` is that of commit
 96eaa20. `rtl/` has not changed since. A change of `rtl/` needs a reason
