@@ -11,11 +11,9 @@ module link_rx (
   input  logic        enable,
   input  logic        soft_reset,
   input  logic [15:0] cycle_count,
-  input  logic        epoch_tag,
   output logic        ev_valid,
   output logic [79:0] ev_data,
   output logic [15:0] ev_stamp,
-  output logic        ev_epoch,
   output logic        frame_error
 );
 
@@ -224,7 +222,6 @@ module link_rx (
   always_ff @(posedge capture_clock) begin
     ev_data <= holding[event_seen];
     ev_stamp <= cycle_count;
-    ev_epoch <= epoch_tag;
   end
 
 endmodule

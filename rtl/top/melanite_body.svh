@@ -22,7 +22,9 @@
   logic        core_rst_n;
   logic        sync_pulse;
   logic        epoch;
-  logic        epoch_tag;
+  logic        guard_open;
+  logic [15:0] guard_end;
+  logic        guard_recent;
   logic [15:0] cycle_count;
 
   // register access
@@ -81,7 +83,6 @@
   logic [3:0]  ev_valid;
   logic [79:0] ev_data [4];
   logic [15:0] ev_stamp [4];
-  logic [3:0]  ev_epoch;
   logic [3:0]  link_frame_error;
 
   // singles out of the lanes
@@ -188,7 +189,9 @@
     .rst_n(core_rst_n),
     .sync_pulse(sync_pulse),
     .epoch(epoch),
-    .epoch_tag(epoch_tag),
+    .guard_open(guard_open),
+    .guard_end(guard_end),
+    .guard_recent(guard_recent),
     .cycle_count(cycle_count)
   );
 
@@ -316,11 +319,9 @@
     .enable(link_enable[0]),
     .soft_reset(link_soft_reset[0]),
     .cycle_count(cycle_count),
-    .epoch_tag(epoch_tag),
     .ev_valid(ev_valid[0]),
     .ev_data(ev_data[0]),
     .ev_stamp(ev_stamp[0]),
-    .ev_epoch(ev_epoch[0]),
     .frame_error(link_frame_error[0])
   );
 
@@ -335,11 +336,9 @@
     .enable(link_enable[1]),
     .soft_reset(link_soft_reset[1]),
     .cycle_count(cycle_count),
-    .epoch_tag(epoch_tag),
     .ev_valid(ev_valid[1]),
     .ev_data(ev_data[1]),
     .ev_stamp(ev_stamp[1]),
-    .ev_epoch(ev_epoch[1]),
     .frame_error(link_frame_error[1])
   );
 
@@ -354,11 +353,9 @@
     .enable(link_enable[2]),
     .soft_reset(link_soft_reset[2]),
     .cycle_count(cycle_count),
-    .epoch_tag(epoch_tag),
     .ev_valid(ev_valid[2]),
     .ev_data(ev_data[2]),
     .ev_stamp(ev_stamp[2]),
-    .ev_epoch(ev_epoch[2]),
     .frame_error(link_frame_error[2])
   );
 
@@ -373,11 +370,9 @@
     .enable(link_enable[3]),
     .soft_reset(link_soft_reset[3]),
     .cycle_count(cycle_count),
-    .epoch_tag(epoch_tag),
     .ev_valid(ev_valid[3]),
     .ev_data(ev_data[3]),
     .ev_stamp(ev_stamp[3]),
-    .ev_epoch(ev_epoch[3]),
     .frame_error(link_frame_error[3])
   );
 
@@ -388,7 +383,7 @@
     .ev_valid(ev_valid[0]),
     .ev_data(ev_data[0]),
     .ev_stamp(ev_stamp[0]),
-    .ev_epoch(ev_epoch[0]),
+    .ev_epoch(1'b0),
     .sg_valid(sg_valid[0]),
     .sg_data(sg_data[0]),
     .sg_credit(sg_credit[0]),
@@ -429,7 +424,7 @@
     .ev_valid(ev_valid[1]),
     .ev_data(ev_data[1]),
     .ev_stamp(ev_stamp[1]),
-    .ev_epoch(ev_epoch[1]),
+    .ev_epoch(1'b0),
     .sg_valid(sg_valid[1]),
     .sg_data(sg_data[1]),
     .sg_credit(sg_credit[1]),
@@ -470,7 +465,7 @@
     .ev_valid(ev_valid[2]),
     .ev_data(ev_data[2]),
     .ev_stamp(ev_stamp[2]),
-    .ev_epoch(ev_epoch[2]),
+    .ev_epoch(1'b0),
     .sg_valid(sg_valid[2]),
     .sg_data(sg_data[2]),
     .sg_credit(sg_credit[2]),
@@ -511,7 +506,7 @@
     .ev_valid(ev_valid[3]),
     .ev_data(ev_data[3]),
     .ev_stamp(ev_stamp[3]),
-    .ev_epoch(ev_epoch[3]),
+    .ev_epoch(1'b0),
     .sg_valid(sg_valid[3]),
     .sg_data(sg_data[3]),
     .sg_credit(sg_credit[3]),
@@ -552,14 +547,18 @@
     .rst_n(core_rst_n),
     .test_mode(test_mode_core),
     .sg_valid(sg_valid),
-    .sg_data0(sg_data[0]),
-    .sg_data1(sg_data[1]),
-    .sg_data2(sg_data[2]),
-    .sg_data3(sg_data[3]),
+    .sg_data0(sg_data[0][57:0]),
+    .sg_data1(sg_data[1][57:0]),
+    .sg_data2(sg_data[2][57:0]),
+    .sg_data3(sg_data[3][57:0]),
     .sg_credit(sg_credit),
     .lane_enable(lane_enable),
     .holdoff(holdoff),
     .epoch(epoch),
+    .new_epoch(sync_pulse),
+    .guard_open(guard_open),
+    .guard_end(guard_end),
+    .guard_recent(guard_recent),
     .cycle_count(cycle_count),
     .flush(flush),
     .forward_ready(forward_ready),

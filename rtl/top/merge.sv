@@ -5,14 +5,18 @@ module merge (
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic [3:0]  sg_valid,
-  input  logic [58:0] sg_data0,
-  input  logic [58:0] sg_data1,
-  input  logic [58:0] sg_data2,
-  input  logic [58:0] sg_data3,
+  input  logic [57:0] sg_data0,
+  input  logic [57:0] sg_data1,
+  input  logic [57:0] sg_data2,
+  input  logic [57:0] sg_data3,
   output logic [3:0]  sg_credit,
   input  logic [3:0]  lane_enable,
   input  logic [11:0] holdoff,
   input  logic        epoch,
+  input  logic        new_epoch,
+  input  logic        guard_open,
+  input  logic [15:0] guard_end,
+  input  logic        guard_recent,
   input  logic [15:0] cycle_count,
   input  logic        flush,
   input  logic        forward_ready,
@@ -31,9 +35,9 @@ module merge (
   // long pause, in which the timestamps may wrap, flags no late single.
   localparam logic [11:0] LAST_EXPIRY = 12'd4095;
 
-  logic [58:0] push_data [4];
+  logic [57:0] push_data [4];
   logic [3:0]  head_valid;
-  logic [58:0] head [4];
+  logic [57:0] head [4];
   logic [1:0]  head_index [4];
   logic [41:0] select_single [4];
   logic [19:0] head_time [4];
@@ -59,12 +63,15 @@ module merge (
 
   logic [19:0] last_time;
   logic        last_valid;
-  logic        last_epoch;
   logic [11:0] last_age;
 
   // sign of a - b, or of a - b - 1 when at_most is set
   function automatic logic difference_sign(input logic [19:0] a, input logic [19:0] b, input logic at_most);
     return $signed(a - b - 20'(at_most)) < 20'sd0;
+  endfunction
+
+  function automatic logic entered_before(input logic [15:0] stamp, input logic [15:0] mark);
+    return $signed(stamp - mark) < 16'sd0;
   endfunction
 
   assign push_data[0] = sg_data0;
@@ -93,8 +100,8 @@ module merge (
     assign head_age[k] = cycle_count - head[k][57:42];
     assign aged[k] = head_age[k] >= {4'd0, holdoff};
 
-    // drop heads of the old epoch
-    assign stale[k] = head_valid[k] & (head[k][58] != epoch);
+    // drop heads that entered before the latest guard time ended
+    assign stale[k] = head_valid[k] & (guard_open | (guard_recent & entered_before(head[k][57:42], guard_end)));
     assign candidate[k] = head_valid[k] & ~stale[k];
   end
 
@@ -181,7 +188,7 @@ module merge (
     end
   end
 
-  assign picked_late = last_valid & (last_epoch == pick_epoch) & difference_sign(picked_single[41:22], last_time, 1'b0);
+  assign picked_late = last_valid & difference_sign(picked_single[41:22], last_time, 1'b0);
 
   // register the forwarded single
   always_ff @(posedge clk or negedge rst_n) begin
@@ -207,18 +214,17 @@ module merge (
     end
   end
 
-  // remember the last single forwarded
+  // Remember the last single forwarded. A new epoch forgets it, also one
+  // picked in the cycle of the edge, which was picked in the old epoch.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_valid <= 1'b0;
-      last_epoch <= 1'b0;
       last_age <= 12'd0;
-    end else if (flush) begin
+    end else if (flush | new_epoch) begin
       last_valid <= 1'b0;
       last_age <= 12'd0;
     end else if (pick_valid) begin
       last_valid <= 1'b1;
-      last_epoch <= pick_epoch;
       last_age <= 12'd0;
     end else if (last_age == LAST_EXPIRY) begin
       last_valid <= 1'b0;

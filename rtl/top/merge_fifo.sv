@@ -6,16 +6,16 @@ module merge_fifo (
   input  logic        test_mode,
   input  logic        flush,
   input  logic        push,
-  input  logic [58:0] push_data,
+  input  logic [57:0] push_data,
   input  logic        pop,
   output logic        head_valid,
-  output logic [58:0] head_data,
+  output logic [57:0] head_data,
   output logic [1:0]  head_index,
   input  logic [1:0]  select_index,
   output logic [41:0] select_single
 );
 
-  logic [58:0] storage [4];
+  logic [57:0] storage [4];
   logic [2:0]  write_pointer;
   logic [2:0]  read_pointer;
 
@@ -55,7 +55,7 @@ module merge_fifo (
       .gclk(entry_clk)
     );
 
-    logic [58:0] entry;
+    logic [57:0] entry;
 
     always_ff @(posedge entry_clk) begin
       entry <= push_data;

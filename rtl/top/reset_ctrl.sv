@@ -9,7 +9,9 @@ module reset_ctrl (
   output logic        rst_n,
   output logic        sync_pulse,
   output logic        epoch,
-  output logic        epoch_tag,
+  output logic        guard_open,
+  output logic [15:0] guard_end,
+  output logic        guard_recent,
   output logic [15:0] cycle_count
 );
 
@@ -19,6 +21,7 @@ module reset_ctrl (
   logic [11:0] guard_count;
   logic [11:0] guard_next;
   logic        epoch_next;
+  logic [15:0] guard_elapsed;
   logic        guard_active;
   logic        guard_clock;
   logic [4:0]  cycle_count_low;
@@ -67,21 +70,38 @@ module reset_ctrl (
     end
   end
 
-  // register epoch and tag
+  // register the epoch
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sync_pulse <= 1'b0;
       epoch <= 1'b0;
-      epoch_tag <= 1'b0;
     end else begin
       sync_pulse <= sync_edge;
       epoch <= epoch_next;
-      epoch_tag <= (guard_next != 12'd0) ? ~epoch_next : epoch_next;
+    end
+  end
+
+  // Keep the first cycle after the latest edge and its guard time. A single
+  // that entered the core before it is old. The mark is dropped 32,767
+  // cycles later, before its signed 16-bit compare with an arrival stamp
+  // could wrap, since no single stays in the core that long.
+  assign guard_elapsed = cycle_count - guard_end;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      guard_end <= 16'd0;
+      guard_recent <= 1'b0;
+    end else if (sync_edge | guard_open) begin
+      guard_end <= cycle_count + 16'd1;
+      guard_recent <= 1'b1;
+    end else if (guard_elapsed == 16'h7FFF) begin
+      guard_recent <= 1'b0;
     end
   end
 
   // clock the guard count only while it runs
-  assign guard_active = sync_edge | (guard_count != 12'd0);
+  assign guard_open = guard_count != 12'd0;
+  assign guard_active = sync_edge | guard_open;
 
   clock_gate u_guard_gate (
     .clk(clk),

@@ -10,7 +10,7 @@ module merge_tb;
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic [3:0]  sg_valid = 4'b0;
-  logic [58:0] sg_data [4];
+  logic [57:0] sg_data [4];
   wire  [3:0]  sg_credit;
   logic [3:0]  lane_enable = 4'hF;
   logic [11:0] holdoff = 12'd6;
@@ -39,6 +39,10 @@ module merge_tb;
     .lane_enable(lane_enable),
     .holdoff(holdoff),
     .epoch(1'b0),
+    .new_epoch(1'b0),
+    .guard_open(1'b0),
+    .guard_end(16'd0),
+    .guard_recent(1'b0),
     .cycle_count(cycle_count),
     .flush(1'b0),
     .forward_ready(forward_ready),
@@ -125,7 +129,7 @@ module merge_tb;
         else if ($urandom_range(0, 99) < 3) pause[k] = $urandom_range(1, 12);
         if (credits[k] > 0 && backlog[k].size() > 0 && pause[k] == 0) begin
           push = 1'b1;
-          sg_data[k] <= {1'b0, cycle_count + 16'd1, backlog[k][0]};
+          sg_data[k] <= {cycle_count + 16'd1, backlog[k][0]};
           pushed[k].push_back(backlog[k].pop_front());
           credits[k]--;
           if (pop_cycle[k].size() > 0 && cycle - pop_cycle[k][$] == 0) refills++;
