@@ -184,8 +184,9 @@ Second review
      - After ``rst_n`` rises in mid-transfer, the SPI takes the rest of the
        bits as a new command.
      - medium
-     - The SPI shift logic stays in reset until the core clock has sampled
-       ``spi_cs_n`` high.
+     - After ``rst_n`` rises, a transfer counts only if the core clock had
+       sampled ``spi_cs_n`` high before it began, so the rest of a transfer
+       that began in reset is ignored.
      - ``melanite`` ``+test=spi``: ``rst_n`` rising in mid-transfer, the rest ignored
    * - S6
      - The epoch was listed as a static lane setting, although it must travel
@@ -499,8 +500,9 @@ it.
        cycles of run, on which 11,456 and 11,754 are built.
      - low
      - Both figures stand for different spans: ``BIST_CYCLES`` counts 10,260
-       from the accepted start to done, and the testbench measures 10,266
-       from the start write's last ``spi_sclk`` edge to ``irq``. The
+       from the accepted start to done, and the testbench measures 10,265 or
+       10,266 core cycles from the last rising edge of ``spi_sclk`` in the
+       start write to ``irq``, by the phase of ``spi_sclk`` against ``clk``. The
        specification names each span.
      - ``melanite`` ``+test=bist`` at 10/10 and 8/8 ns (run ``bench-clocks``):
        ``BIST_CYCLES`` 10,260, 10,266 cycles to done, fail bits read at

@@ -182,7 +182,9 @@ layouts.
   every period. Each link clock passes two delay cells, about 0.57 ns at
   the slow corner, before its receiver's flops, so that data valid at 4.0 ns
   meets the next edge at 8 ns; its receiver's flops see it 1.74 to 2.34 ns
-  after the pin at slow in both parts (run ``closure-1``).
+  after the pin at slow in both parts (run ``closure-1``). A link clock may
+  stop between frames and start again; the receiver takes the next frame
+  without a reset.
 * ``out_clk`` runs continuously at the ``clk`` rate. ``out_data`` and
   ``out_frame`` change within 1.0 ns of its rising edge at the pins into
   10 pF, so the FPGA samples them on the falling edge. Sign-off timing met
@@ -238,7 +240,8 @@ more events whose timestamps are new are dropped after each edge.
 ``WIN_IDLE`` at both ends of the clock range.
 
 ``sync`` is synchronized to ``clk``, so each of its levels must last longer
-than one core period to be seen. Its rising edge starts a new epoch, and the
+than one core period to be seen. A rising edge of ``sync`` within 4 core
+cycles after ``rst_n`` rises may be lost. Its rising edge starts a new epoch, and the
 modules restart their timestamps at the same edge. Events that enter the
 core during the guard time after the edge (``SYNC_GUARD`` core cycles) are
 dropped. ``rst_n`` and ``sync`` have no timing against any clock, and the
@@ -439,6 +442,9 @@ The sequence, its length and the meaning of ``BIST_FAIL`` are the same in
 both parts. In HR the map's bit covers all 64 bits of its macro's word. On
 release 2.0 the chip testbench's BIST run passed on the RTL and on the
 final netlist at 8 ns and measured 10,265 core cycles from the start write
-to ``irq`` in Melanite-CP and 10,266 in HR (run ``release-2.0-record``). BIST leaves the crystal
+to ``irq`` in Melanite-CP and 10,266 in HR (run ``release-2.0-record``).
+Either part gives 10,265 or 10,266 core cycles from the last rising edge of
+``spi_sclk`` in the start write to ``irq``, by the phase of ``spi_sclk``
+against ``clk``. BIST leaves the crystal
 map and calibration memories undefined, so a functional test after it must
 load them again.

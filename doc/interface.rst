@@ -386,7 +386,9 @@ Register                Outcome
                         take the register's value again when the run ends.
 ``LINK_CTRL``           A link's receiver is held in reset on both sides of its crossing for as
                         long as its soft reset bit is 1. Clearing an enable abandons a frame in
-                        progress without a framing error.
+                        progress without a framing error. A change reaches the receiver within
+                        5 link cycles after the write takes effect, and a frame that starts
+                        within that time may follow the old or the new setting.
 ``ENERGY_WIN``          Both bounds change in one cycle, and each lane takes them one cycle
                         later. An event in flight is judged against the old or the new window,
                         according to the cycle in which it reaches the energy check, never a mix.
@@ -477,7 +479,9 @@ write to ``MEM_READ`` reads the word into ``MEM_RDATA_LO`` and
 ``MEM_RDATA_HI``, or for the map the addressed entry. An access completes
 within 8 core cycles, well inside one SPI transfer. With auto-increment set,
 ``MEM_ADDR`` increments after each access, so a whole map loads with one
-``MEM_ADDR`` write and 1,024 map writes (4,096 in HR).
+``MEM_ADDR`` write and 1,024 map writes (4,096 in HR). A chip reset, like
+BIST, leaves the crystal map and calibration contents undefined, so load them
+after every reset.
 
 BIST sequence
 -------------
@@ -520,8 +524,10 @@ exit, one result cycle and the cycle that accepts the start. That is 82.1 us
 at 125 MHz and 102.6 us at 100 MHz. In the sign-off of run ``release-1.3-record``, at 8 ns,
 the chip testbench read 10,260 from ``BIST_CYCLES`` and measured 10,266 core
 cycles from the last rising edge of ``spi_sclk`` in the start write to
-``irq`` (figure ``bench_bist_cycles``). The difference is the SPI crossing and the interrupt
-register.
+``irq`` (figure ``bench_bist_cycles``). Either part gives 10,265 or 10,266
+core cycles from the last rising edge of ``spi_sclk`` in the start write to
+``irq``, by the phase of ``spi_sclk`` against ``clk``. The 5 or 6 cycles
+above ``BIST_CYCLES`` are the SPI crossing and the interrupt register.
 
 While the run goes on, the chip behaves as follows.
 
@@ -530,6 +536,8 @@ While the run goes on, the chip behaves as follows.
 * Every other register can be read and written. ``STATUS`` bit 1 and
   ``BIST_STATUS`` bit 1 read 1.
 * A second start is refused and does not disturb the run.
+* The link receivers keep running and count framing errors, and the held
+  lanes ignore their events. A run clears no counter.
 
 When the run ends, the singles buffer and merge FIFO pointers are reset and
 the window is cleared. The crystal map and calibration contents are

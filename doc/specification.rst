@@ -414,8 +414,9 @@ one single a cycle.
 
 A head whose epoch tag differs from the current epoch is taken and dropped in
 the cycle in which it reaches the head, and counted as an epoch drop. A single
-that is older than the last one forwarded in the same epoch is flagged late,
-counted and still forwarded. The last single is forgotten after a flush or
+is late when its corrected timestamp is smaller, by the signed difference,
+than that of the last single forwarded in the same epoch; an equal timestamp
+is not late. A late single is flagged, counted and still forwarded. The last single is forgotten after a flush or
 after 4,095 cycles without a forward. Old-epoch heads are dropped one a cycle,
 lowest lane first, and each is counted.
 
@@ -493,8 +494,11 @@ therefore keeps its entries for ``WIN_IDLE`` cycles after the last
 insertion. The clear at ``sync`` and the flush at the end of BIST also drop
 the single in the compare stage and every single that the merge presents in
 the cycle of the clear and the four cycles after it, which can only be
-old-epoch singles from the merge's select and output stages. The idle clear
-drops no single.
+old-epoch singles from the merge's select and output stages. The clear counts
+nothing: the singles that it discards stay counted as taken and count neither
+as forwarded nor as epoch drops, and the pairs that it removes from the pair
+FIFO stay counted as formed and are not pair FIFO drops. The idle clear drops
+no single.
 
 ``WIN_IDLE`` must exceed the hold-off plus R/80, rounded up, plus 32 cycles
 and must stay below 6,000 cycles. Its smallest value is thus the hold-off
@@ -617,8 +621,8 @@ link soft reset         4 core cycles and 4 link cycles        the receiver of t
 ======================  =====================================  ===================================================
 
 While a receiver is in reset its link is ignored, and no event reaches its
-lane. A frame in progress is lost. After ``rst_n`` rises the SPI shift logic
-stays in reset until the core clock has sampled ``spi_cs_n`` high, so the
+lane. A frame in progress is lost. After ``rst_n`` rises, a transfer counts
+only if the core clock had sampled ``spi_cs_n`` high before it began, so the
 rest of a transfer that began in reset is ignored. The first transfer may
 start 100 ns after ``rst_n`` rises, with ``spi_cs_n`` high until then.
 
@@ -1606,10 +1610,11 @@ release 1.3's reset value left in place it fails at 8 ns (run
 6,000 cycles leave below half the timestamp range at 100 MHz.
 
 The testbench's span from the BIST start transfer to the last edge of the fail
-bit read holds 11.9 us of SPI transfers at 10 MHz and the 10,266 cycles that
-the testbench measures from the start write's last ``spi_sclk`` edge to
-``irq``. Of these, ``BIST_CYCLES`` counts the 10,260 from the accepted start
-to done, and the SPI crossing and the interrupt register take the other 6.
+bit read holds 11.9 us of SPI transfers at 10 MHz and the 10,265 or 10,266
+core cycles from the last rising edge of ``spi_sclk`` in the start write to
+``irq``, by the phase of ``spi_sclk`` against ``clk``. Of these,
+``BIST_CYCLES`` counts the 10,260 from the accepted start to done, and the
+SPI crossing and the interrupt register take the other 5 or 6.
 At 125 MHz those transfers take 1,488 cycles instead of 1,190, so the span
 grows to 11,754 cycles, 246 under the limit. The sign-off bench at 8 ns
 measures 10,266 cycles to done and 11,754 cycles to the fail bits read, on

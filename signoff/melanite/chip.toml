@@ -134,7 +134,7 @@ reason = "outside pin, synchronized to clk"
 [[crossing]]
 scheme = "synchroniser"
 from = ["spi_cs_n"]
-reason = "outside pin, synchronized to clk so that the SPI shift logic leaves reset after the core has seen it high"
+reason = "outside pin, synchronized to clk so that after rst_n rises a transfer counts only if the core clock had sampled spi_cs_n high before it began"
 
 [[crossing]]
 scheme = "synchroniser"
