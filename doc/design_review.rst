@@ -117,8 +117,9 @@ First review
      - ``sync`` under traffic clears the merge while old-epoch events are in
        flight, so old singles pair in the new epoch.
      - medium
-     - Each event carries an epoch tag from the receiver, and the merge
-       drops old-epoch singles.
+     - Each event carries its arrival stamp from the receiver, and the
+       merge drops the singles that entered before the latest guard time
+       ended (Y1 to Y3).
      - ``melanite`` ``+test=sync``: ``sync`` at four phases of a frame, no pair across epochs, drop count in bounds
    * - R15
      - Counting the bound at the lane input register leaves the crossing
@@ -156,8 +157,7 @@ Second review
        single and blocks its lane.
      - high
      - Events entering during the guard time after the edge (``SYNC_GUARD``,
-       reset value 192 cycles) get the old epoch tag and are dropped at the
-       merge.
+       reset value 192 cycles) are old and are dropped at the merge.
      - ``melanite`` ``+test=sync``: events with old timestamps entering after the edge are dropped and block no lane
    * - S2
      - A window entry survives a quiet period of a whole timestamp period
@@ -193,7 +193,8 @@ Second review
        with each event.
      - medium
      - ``ev_stamp`` and ``ev_epoch`` are lane ports captured with
-       ``ev_valid``.
+       ``ev_valid``. The merge judges the epoch from the arrival stamp, and
+       the chip drives ``ev_epoch`` with 0 (Y1).
      - ``melanite`` ``+test=sync``: events entering 5 cycles before and after the edge are dropped as old epoch; ``lane`` ``+test=random`` checks the stamp and epoch carried with each single
 
 Closure review
@@ -636,3 +637,47 @@ HR's first full pass are recorded in ``runs/hr-trial.rst`` and
        the clock tree step, from the read's own slack.
      - Sign-off setup of the map read at slow in ``lane_hr`` (run
        ``hr-first-pass``).
+
+Sync spacing review
+-------------------
+
+No document set a least time between two rising edges of ``sync``, and the
+one-bit epoch tag aliased after a second edge. The cases below were worked
+on the RTL of release 2.0 in both parts. The tests are runs of the chip
+testbench of both parts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - Two edges 26 cycles apart, ``HOLDOFF`` 0: events that enter during
+       the first guard time carry the tag that the second edge makes current
+       again, and 25 of 32 are forwarded and pair.
+     - high
+     - A single is old when its event entered the core before the end of
+       the guard time after the latest edge. The merge compares the arrival
+       stamp with the cycle count at which that guard time ended, and drops
+       every head while a guard time runs.
+     - ``melanite`` ``+test=sync_close``, first case
+   * - Y2
+     - A backlog in the singles buffers at two edges 63 cycles apart: after
+       the second edge the rest of the backlog, stamped before the first,
+       leaves as 600 pairs of the old time base.
+     - high
+     - As Y1. A single in a lane, its buffer or the merge when further edges
+       come stays old.
+     - ``melanite`` ``+test=sync_close``, second case
+   * - Y3
+     - Two edges 4 to 40 cycles apart with nothing in flight: the first new
+       single after them is compared with the last single of two epochs
+       back and counted late.
+     - medium
+     - Each rising edge of ``sync`` makes the merge forget the last single
+       forwarded.
+     - ``melanite`` ``+test=sync_close``, third case

@@ -240,12 +240,14 @@ more events whose timestamps are new are dropped after each edge.
 ``WIN_IDLE`` at both ends of the clock range.
 
 ``sync`` is synchronized to ``clk``, so each of its levels must last longer
-than one core period to be seen. A rising edge of ``sync`` within 4 core
-cycles after ``rst_n`` rises may be lost. Its rising edge starts a new epoch, and the
-modules restart their timestamps at the same edge. Events that enter the
-core during the guard time after the edge (``SYNC_GUARD`` core cycles) are
-dropped. ``rst_n`` and ``sync`` have no timing against any clock, and the
-constraints bound each of them to one core period into its synchronizer.
+than one core period to be seen. Its edges may follow each other at any
+spacing, each level longer than one core period. A rising edge of ``sync``
+within 4 core cycles after ``rst_n`` rises may be lost. Each rising edge
+starts a new epoch, and the modules restart their timestamps at the same edge.
+Events that entered the core before the end of the guard time after the latest
+edge (``SYNC_GUARD`` core cycles) are dropped. ``rst_n`` and ``sync`` have no
+timing against any clock, and the constraints bound each of them to one core
+period into its synchronizer.
 
 Identification and HR's memory access
 -------------------------------------

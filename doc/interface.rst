@@ -568,7 +568,7 @@ Port                   Dir    Width  Function
 ``ev_valid``           in     1      an event is presented in this cycle
 ``ev_data``            in     80     the event
 ``ev_stamp``           in     16     arrival stamp
-``ev_epoch``           in     1      epoch tag
+``ev_epoch``           in     1      epoch tag, carried to ``sg_data`` (0 in the chip)
 ``sg_valid``           out    1      push of one single, costs one credit
 ``sg_data``            out    59     epoch tag, arrival stamp and single
 ``sg_credit``          in     1      one credit returned
@@ -654,9 +654,11 @@ BIST start and functional traffic           The start is refused unless every la
                                             busy and no run is in progress. A refused start
                                             sets ``BIST_STATUS`` bit 2 and ``IRQ_STATUS`` bit 1.
 SPI memory access during BIST               Refused, ``IRQ_STATUS`` bit 2 set, nothing done.
-``sync`` and frames in flight               Events entering the core during the guard time are
-                                            dropped at the merge. The output link completes its
-                                            frame, and the pair FIFO and window are cleared.
+``sync`` and frames in flight               Singles that entered the core before the end of the
+                                            guard time after the latest edge are dropped at the
+                                            merge, also when edges follow each other closely.
+                                            The output link completes its frame, and the pair
+                                            FIFO and window are cleared.
 ``sync`` and an SPI write in one cycle      Independent; both take effect.
 Two forwards due in one cycle               The oldest head goes, then the others in later
                                             cycles.

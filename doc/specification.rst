@@ -275,7 +275,10 @@ Bits       Field
 =========  =====================================================
 
 The singles buffer word and the lane output ``sg_data`` add the arrival stamp
-and the epoch tag (59 bits). Bits 63:59 of the buffer word are written 0.
+and the epoch tag (59 bits). Bits 63:59 of the buffer word are written 0. The
+lane carries the epoch tag from ``ev_epoch`` unchanged. The chip drives
+``ev_epoch`` with 0 and the merge ignores bit 58, because it judges a single
+old by its arrival stamp (section Epochs and sync).
 
 =========  =====================================================
 Bits       Field
@@ -412,13 +415,14 @@ the returned credit and refill the entry two cycles after the pop at the
 earliest. The merge can pick again in the second cycle, so it still forwards
 one single a cycle.
 
-A head whose epoch tag differs from the current epoch is taken and dropped in
-the cycle in which it reaches the head, and counted as an epoch drop. A single
+A head that is old (section Epochs and sync) is taken and dropped in the cycle
+in which it reaches the head, or in the first cycle in which it is old, and
+counted as an epoch drop. A single
 is late when its corrected timestamp is smaller, by the signed difference,
 than that of the last single forwarded in the same epoch; an equal timestamp
-is not late. A late single is flagged, counted and still forwarded. The last single is forgotten after a flush or
-after 4,095 cycles without a forward. Old-epoch heads are dropped one a cycle,
-lowest lane first, and each is counted.
+is not late. A late single is flagged, counted and still forwarded. The last single is forgotten after a flush, at
+each rising edge of ``sync``, and after 4,095 cycles without a forward. Old
+heads are dropped one a cycle, lowest lane first, and each is counted.
 
 Heads of a disabled lane still take part in the oldest-first pick, so its
 FIFO drains, but the merge never waits for a disabled lane.
@@ -585,7 +589,7 @@ The assembled event is handed to the core clock through two holding
 registers, used in turn, and a toggle that is synchronized into the core
 clock. The core-side register drives the lane's ``ev_*`` ports for one cycle
 and adds the arrival stamp (the low 16 bits of a free-running core cycle
-count) and the epoch tag. One event per ten link cycles leaves at least 20
+count). One event per ten link cycles leaves at least 20
 link cycles per holding register.
 
 Epochs and sync
@@ -597,15 +601,29 @@ clears the window and the pair FIFO, and starts the guard time of
 and then takes only pairs formed after the edge. While it has no pair to
 send, ``out_frame`` and ``out_data`` are 0.
 
-An event that enters the core during the guard time gets the old epoch tag,
-and every other event gets the current epoch. The merge then drops every
-single with the old tag. The guard time covers the events whose timestamps
-come from before the edge. Such an event enters the core at most 164 cycles
+Edges may follow each other at any spacing. A single is old when its event
+entered the core before the end of the guard time after the latest edge, so
+while a guard time runs every single in the core is old. The merge drops the
+old singles that are still in a lane, its singles buffer or the merge FIFOs
+and counts each as an epoch drop, and the clear removes those that the merge
+has already picked. No old single is forwarded, however close the edges. The
+guard time covers the events whose timestamps come from before the edge. Such an event enters the core at most 164 cycles
 after it at 100 MHz (150 + 10 + 4), and at most 202 cycles after it at
 125 MHz, or 204 with modules that keep 10 ns links (see Counts derived from
 time). The reset value of ``SYNC_GUARD``, 240, covers every clock from 8 to
 10 ns in both parts. Events whose timestamps are new but that enter during
 the guard time are dropped too.
+
+The reset and sync logic keeps the cycle count of the first cycle after the
+latest edge and its guard time, and the merge compares each head's arrival
+stamp with it as the signed 16-bit difference. The mark is kept for 32,767
+cycles and then dropped, before that difference could wrap. While the
+modules keep their bound, a single leaves the merge within about 17,700
+cycles of entering the core: the 202 cycles in which singles with older
+timestamps can still enter, the hold-off of at most 4,095 cycles, and six
+cycles for each of the about 2,220 singles that can be ahead of it (535 in
+each lane's pipeline, buffer and merge FIFO, and those entering meanwhile),
+because the output link sends a pair every six cycles.
 
 Resets
 ------
@@ -979,6 +997,18 @@ register but ``ID``, whose revision field reads 4 because every mask is new.
 Its equivalence proof against release 1.4's RTL synthesizes it with
 ``REVISION`` set to 3. The release 1.0 function that the RTL held behind a
 define is removed.
+
+The main branch differs from releases 1.4 and 2.0 in one function, the
+judgement of old singles (section Epochs and sync). Those releases tag each
+event with a one-bit epoch. After two rising edges of ``sync`` closer than
+the guard time and the time that singles wait in the core, they forward
+singles of two epochs back as current, and can count the first new single
+late against the last single of two epochs back. The main branch drops
+those singles and forgets the last single at each edge. With edges further
+apart every output is the same. The proof against release 1.4 applies this
+repair's patch to release 1.4's sources before it compares them, so it
+shows that nothing else differs (``make release-1.4-equiv``). The main
+branch keeps release 2.0's ``ID``, so software cannot tell the two apart.
 
 The closure of release 2.0 after the RTL freeze changed the layout flow
 alone, so the function, the cycle figures and the timing bounds of both
@@ -1752,3 +1782,9 @@ review give (*Melanite-CP design review*). It adds the ``GRID_BITS`` and
 and the wider memory address. It also folds release 1.4's reset value of
 ``SYNC_GUARD`` into the RTL and removes the release 1.0 define. Melanite-CP's
 function stays release 1.4's but for ``ID``.
+
+After release 2.0 the RTL changed at commit 0a0d475, for the failing cases
+of two close ``sync`` edges (*Melanite-CP design review*, section Sync
+spacing review). The merge judges a single old by its arrival stamp, the
+merge forgets the last single forwarded at each edge, and the receivers no
+longer tag events. The lanes did not change.

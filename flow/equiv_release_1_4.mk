@@ -4,11 +4,14 @@
 # beside this file. Its lane and its chip top, with the lanes as black boxes,
 # are synthesized from that commit's sources as the golden netlists.
 # Melanite-CP's lane netlist, and its chip top synthesized at ID revision 3,
-# must equal them.
+# must equal them. The chip top differs from release 1.4 by the repair of
+# close sync edges alone, so the golden top's sources carry that repair's
+# patch too, and the lane's do not need it.
 RELEASE_1_4_COMMIT := 766ed78
 RELEASE_1_4_EQUIV := build/equiv
 RELEASE_1_4_OLD := $(RELEASE_1_4_EQUIV)/release-1.4
 RELEASE_1_4_PATCH := flow/equiv_release_1_4/release-1.4-rtl.patch
+RELEASE_1_4_SYNC_PATCH := flow/equiv_release_1_4/sync-repair.patch
 RELEASE_1_4_EQUIV_REVISION ?= 3
 RELEASE_1_4_EQUIV_PARAMETERS ?= REVISION=$(RELEASE_1_4_EQUIV_REVISION)
 
@@ -40,7 +43,7 @@ RELEASE_1_4_TOP_CLOCKS := clk link0_clk link1_clk link2_clk link3_clk spi_sclk
 .PHONY: release-1.4-equiv release-1.4-equiv-lane release-1.4-equiv-top release-1.4-equiv-sources
 
 release-1.4-equiv: release-1.4-equiv-lane release-1.4-equiv-top
-	@echo "release-1.4-equiv: pass, the lane and the chip top equal release 1.4's at revision $(RELEASE_1_4_EQUIV_REVISION)"
+	@echo "release-1.4-equiv: pass, the lane equals release 1.4's, and the chip top at revision $(RELEASE_1_4_EQUIV_REVISION) equals release 1.4's with the repair of close sync edges"
 
 # Take release 1.4's sources from git and apply its RTL change. The SDC
 # files source each other by paths from the project's root, so the copies
@@ -55,6 +58,10 @@ release-1.4-equiv-sources:
 	@patch -p1 --forward --no-backup-if-mismatch -r - -d $(RELEASE_1_4_OLD) < $(RELEASE_1_4_PATCH) > $(RELEASE_1_4_EQUIV)/patch.log 2>&1 \
 	  || { echo "release-1.4-equiv: FAIL, $(RELEASE_1_4_PATCH) does not apply:"; cat $(RELEASE_1_4_EQUIV)/patch.log; exit 1; }
 	@sed 's/^/  /' $(RELEASE_1_4_EQUIV)/patch.log
+	@echo "release-1.4-equiv: applying the repair of close sync edges, the chip top's one change of function"
+	@patch -p1 --forward --no-backup-if-mismatch -r - -d $(RELEASE_1_4_OLD) < $(RELEASE_1_4_SYNC_PATCH) > $(RELEASE_1_4_EQUIV)/sync-patch.log 2>&1 \
+	  || { echo "release-1.4-equiv: FAIL, $(RELEASE_1_4_SYNC_PATCH) does not apply:"; cat $(RELEASE_1_4_EQUIV)/sync-patch.log; exit 1; }
+	@sed 's/^/  /' $(RELEASE_1_4_EQUIV)/sync-patch.log
 	@sed -i 's|^source constraints/|source $(RELEASE_1_4_OLD)/constraints/|' $(RELEASE_1_4_OLD)/constraints/*/*.sdc
 
 # Synthesize one netlist of the proof:
