@@ -2290,6 +2290,344 @@ class melanite_bench #(
     return 0;
   endfunction
 
+  // ------------------------------------------------------------------
+  // Sync edges close together
+
+  // Raise sync count times, spacing core cycles apart from t_first, each
+  // time for two core cycles, and start the bench's epoch at each edge
+  task sync_pulses(input realtime t_first, input int count, input int spacing = 0);
+    if (t_first > $realtime) #(t_first - $realtime);
+    for (int number = 0; number < count; number++) begin
+      if (number > 0) #(t_first + number * spacing * clk_period - $realtime);
+      pins.sync = 1'b1;
+      epoch = ~epoch;
+      epoch_start = $realtime;
+      #(2 * clk_period);
+      pins.sync = 1'b0;
+    end
+  endtask
+
+  // Time 0.3 core cycles after a rising edge of clk, the given number of
+  // cycles from now
+  task clock_aligned(input int ahead, output realtime when);
+    @(posedge pins.clk);
+    when = $realtime + (ahead + 0.3) * clk_period;
+  endtask
+
+  // Coincidences of the current time base, lanes 0 and 2 and then lanes 1
+  // and 3 where their links are enabled. The second frame of each starts 20
+  // link cycles after the first and carries the younger timestamp, so that
+  // the singles reach the merge in time order and none is late at any
+  // hold-off. Each must leave as a pair.
+  task sync_close_new_base(input bit [3:0] links, output int singles);
+    realtime t_a;
+    int unsigned stamp;
+    logic [79:0] ev_a;
+    logic [79:0] ev_b;
+    logic [41:0] s_a;
+    logic [41:0] s_b;
+    int id_a;
+    int id_b;
+    int kind;
+    singles = 0;
+    for (int n = 0; n < 2; n++) begin
+      if (!links[n] || !links[n + 2]) continue;
+      t_a = $realtime + 200.0 + n * 400.0 * link_scale;
+      stamp = (module_time(t_a) - 600) & TS_MASK;
+      ev_a = directed_event(KEPT, 250, stamp);
+      ev_b = directed_event(KEPT, 260, (stamp + 4) & TS_MASK);
+      s_a = expected_single(ev_a, n, kind);
+      s_b = expected_single(ev_b, n + 2, kind);
+      id_a = send_frame_at(n, link_cycle_at(n, t_a), ev_a);
+      id_b = send_frame_at(n + 2, link_cycle_at(n + 2, t_a + 200.0 * link_scale), ev_b);
+      plan_pair(make_pair(s_a, s_b, 1'b0, 1'b0, epoch), id_a, id_b);
+      singles += 2;
+    end
+  endtask
+
+  // Two sync edges close together: events of the first guard, a backlog at
+  // the edges, and a late reference across them
+  task test_sync_close();
+    logic [31:0] value;
+    chip_reset();
+    write_sync_guard();
+    load_directed_all();
+    enable_all();
+    sync_close_guard_events();
+    sync_close_backlog();
+    sync_close_late_reference();
+    reg_read(R_STATUS, value);
+    if (value[0] !== epoch) fail($sformatf("STATUS epoch %0b after the close sync edges, expected %0b", value[0], epoch));
+  endtask
+
+  // Eight rounds of one frame a link whose event enters the core in the
+  // guard of a first edge, the frames ending 0 to 16 cycles before a second
+  // edge 26 cycles after the first. The merge forwards at once (HOLDOFF 0).
+  // Every event is old, so each single must be dropped as an epoch drop and
+  // none may pair. The rounds step each link through the frame ends.
+  task sync_close_guard_events();
+    real ahead [8] = '{0.0, 2.0, 4.0, 6.0, 8.0, 10.0, 12.0, 14.0};
+    int stamp_step [4] = '{0, 10, 5, 15};
+    realtime t_first;
+    realtime t_second;
+    real lead;
+    real lead_min;
+    real lead_max;
+    int unsigned stamp;
+    int id [4];
+    int pairs_before;
+    int pairs_left;
+    int singles;
+    logic [31:0] drops;
+    logic [31:0] forwarded;
+    note("events of a first sync guard, their frames ending 0 to 16 cycles before a second edge 26 cycles later, HOLDOFF 0");
+    set_register(R_HOLDOFF, 0);
+    lead_min = 1.0e9;
+    lead_max = -1.0e9;
+    for (int round = 0; round < 8; round++) begin
+      pairs_before = pins.got_pairs.size();
+      clock_aligned(40, t_first);
+      t_second = t_first + 26 * clk_period;
+
+      // Events stamped 10 ns before the first edge
+      stamp = (module_time(t_first) - 80) & TS_MASK;
+      for (int k = 0; k < 4; k++)
+        id[k] = send_frame_at(k, link_cycle_by(k, t_second - ahead[(round + 3 * k) % 8] * clk_period - 9.5 * link_period_seen[k]),
+                              directed_event(KEPT, 240 + 10 * k, (stamp + stamp_step[k]) & TS_MASK));
+      sync_pulses(t_first, 2, 26);
+      #((set_guard + 20) * clk_period);
+
+      // Frame ends against the second edge
+      for (int k = 0; k < 4; k++) begin
+        if (!frame_done.exists(id[k])) begin
+          fail($sformatf("bench: guard round %0d frame on link %0d not sent", round, k));
+          continue;
+        end
+        lead = (t_second - frame_end_time[id[k]]) / clk_period;
+        if (lead < 0.0 || lead > 16.0)
+          fail($sformatf("bench: guard round %0d frame on link %0d ends %0.2f cycles before the second edge", round, k, lead));
+        if (lead < lead_min) lead_min = lead;
+        if (lead > lead_max) lead_max = lead;
+      end
+
+      pairs_left = pins.got_pairs.size() - pairs_before;
+      reg_read(C_EPOCH_DROP, drops);
+      reg_read(C_FORWARDED, forwarded);
+      note($sformatf("guard round %0d: frames ending %0.1f, %0.1f, %0.1f and %0.1f cycles before the second edge; %0d epoch drops and %0d singles forwarded so far",
+                     round, (t_second - frame_end_time[id[0]]) / clk_period, (t_second - frame_end_time[id[1]]) / clk_period,
+                     (t_second - frame_end_time[id[2]]) / clk_period, (t_second - frame_end_time[id[3]]) / clk_period,
+                     drops, forwarded));
+      if (pairs_left != 0 || drops != 32'(4 * (round + 1)) || forwarded != 32'h0)
+        fail($sformatf("guard round %0d: %0d pairs left, %0d epoch drops and %0d singles forwarded so far, expected no pair, %0d and 0",
+                       round, pairs_left, drops, forwarded, 4 * (round + 1)));
+    end
+    note($sformatf("guard rounds: 32 frames ending %0.2f to %0.2f cycles before the second edge", lead_min, lead_max));
+
+    // The new time base still pairs at HOLDOFF 0
+    sync_close_new_base(4'hF, singles);
+    drain();
+    check_pairs("events of a first sync guard");
+    reg_expect(C_EPOCH_DROP, 32'd32, "epoch drops of the events of a first sync guard");
+    reg_expect(C_FORWARDED, 32'(singles), "singles forwarded after the guard rounds");
+    reg_expect(C_PAIRS, 32'(singles / 2), "pairs formed after the guard rounds");
+    reg_expect(C_LATE, 32'h0, "late singles in the guard rounds");
+    set_register(R_HOLDOFF, 256);
+  endtask
+
+  // Every link at full rate, every event coincident, so that the pairs
+  // outrun the output link and the singles buffers hold a backlog. Two edges
+  // 63 cycles apart follow the last frame. No single may be forwarded and no
+  // pair may leave after the first edge; the singles left then are epoch
+  // drops, but for the few in the merge's pick and output stages, which the
+  // window's clear removes.
+  localparam int BACKLOG_FRAMES = 1000;
+
+  task sync_close_backlog();
+    realtime t_first;
+    longint edge_cycle;
+    longint start;
+    longint latest;
+    longint taken;
+    longint cleared;
+    int first_plan;
+    int after_edge;
+    int received;
+    int singles;
+    bit backlog;
+    logic [31:0] value;
+    logic [31:0] forwarded_then;
+    logic [31:0] forwarded;
+    logic [31:0] drops;
+    note($sformatf("backlog of %0d coincident frames a link at two sync edges 63 cycles apart", BACKLOG_FRAMES));
+    backlog = 0.2 * (clk_period / link_period) > 1.0 / 6.0;
+    if (!backlog)
+      clock_note($sformatf("links at %0.2f ns bound the pairs to %0.3f a cycle, under the output link's one in six, so no backlog builds; checking the singles in flight at the edges instead",
+                           link_period, 0.2 * (clk_period / link_period)));
+    clear_counters(1'b0);
+    for (int k = 0; k < 4; k++) reg_write(lane_counter(k, L_TAKEN), 32'h0);
+    first_plan = plans.size();
+    stream_reset_counts();
+    stream(BACKLOG_FRAMES, 4'hF, 600, 10, 1'b1);
+    for (int i = first_plan; i < plans.size(); i++) plans[i].optional = 1'b1;
+
+    // Edges after the last frame, and a read of the forward count that
+    // starts at the first edge and samples it after the second
+    while (!links_idle()) #(clk_period);
+    clock_aligned(0, t_first);
+    edge_cycle = longint'((t_first - 0.37) / clk_period);
+    fork
+      sync_pulses(t_first, 2, 63);
+      begin
+        #(t_first + 10.0 - $realtime);
+        reg_read(C_FORWARDED, forwarded_then);
+      end
+    join
+    drain();
+
+    // Pairs on the output link: none may start after the first edge
+    latest = -1000000;
+    after_edge = 0;
+    received = pins.got_pairs.size();
+    foreach (pins.got_cycles[i]) begin
+      start = pins.got_cycles[i] - 5 - edge_cycle;
+      if (start > latest) latest = start;
+      if (start > 10) begin
+        after_edge++;
+        if (after_edge <= 5)
+          fail($sformatf("backlog: pair started %0d cycles after the first edge: %s", start, pair_text(pins.got_pairs[i])));
+      end
+    end
+    if (after_edge > 5) fail($sformatf("backlog: %0d pairs in all started after the first edge", after_edge));
+    note($sformatf("backlog: %0d pairs left, %0d of them after the first edge, the last starting %0d cycles from it",
+                   received, after_edge, latest));
+    check_pairs("backlog at two sync edges");
+
+    // Every single taken is forwarded before the first edge, dropped as old
+    // or cleared with the merge's pick and output stages
+    taken = 0;
+    for (int k = 0; k < 4; k++) begin
+      reg_read(lane_counter(k, L_TAKEN), value);
+      taken += longint'(value);
+    end
+    reg_read(C_FORWARDED, forwarded);
+    reg_read(C_EPOCH_DROP, drops);
+    cleared = taken - longint'(forwarded) - longint'(drops);
+    note($sformatf("backlog: %0d singles taken, %0d forwarded (%0d when read across the edges), %0d epoch drops, %0d cleared at the edge",
+                   taken, forwarded, forwarded_then, drops, cleared));
+    if (taken != 4 * BACKLOG_FRAMES) fail($sformatf("backlog: %0d singles taken, expected %0d", taken, 4 * BACKLOG_FRAMES));
+    if (forwarded != forwarded_then)
+      fail($sformatf("backlog: %0d singles forwarded after the first edge", longint'(forwarded) - longint'(forwarded_then)));
+    if (cleared < 0 || cleared > 4)
+      fail($sformatf("backlog: %0d singles taken, not %0d forwarded plus %0d epoch drops plus at most 4 cleared",
+                     taken, forwarded, drops));
+    if (backlog && taken - longint'(forwarded_then) < 200)
+      fail($sformatf("bench: only %0d singles left at the first edge, no backlog", taken - longint'(forwarded_then)));
+    reg_expect(C_SENT, 32'(received), "backlog: pairs sent");
+    reg_expect(C_LATE, 32'h0, "backlog: late singles");
+
+    // Well after the guard the new time base pairs
+    sync_close_new_base(4'hF, singles);
+    drain();
+    check_pairs("new time base after the backlog");
+    reg_expect(C_FORWARDED, forwarded + 32'(singles), "singles forwarded after the backlog");
+    reg_expect(C_EPOCH_DROP, drops, "epoch drops after the backlog");
+  endtask
+
+  // Lanes 0 and 2: ten pairs with timestamps near 300,000 counts, then two
+  // edges a few cycles apart with nothing in flight, then pairs of the new
+  // time base (timestamps near 20,000) once the guard has ended. The last
+  // single forwarded before the edges must not make any of them late.
+  task sync_close_late_reference();
+    int spacings [4] = '{4, 15, 27, 40};
+    realtime t_old;
+    realtime t_first;
+    realtime t_frame;
+    realtime t_last_pair;
+    realtime first_end;
+    int unsigned stamp;
+    logic [79:0] ev_a;
+    logic [79:0] ev_b;
+    logic [41:0] s_a;
+    logic [41:0] s_b;
+    int id_a;
+    int id_b;
+    int first_id;
+    int kind;
+    int pairs_before;
+    int waited;
+    logic [31:0] late;
+    logic [31:0] irq_status;
+    note("late reference: ten pairs near 300,000 counts, two sync edges 4 to 40 cycles apart, pairs near 20,000 after the guard");
+    reg_write(R_LANE_CTRL, 32'h5);
+    reg_write(R_LINK_CTRL, 32'h5);
+    clear_counters(1'b0);
+    reg_write(R_IRQ_STATUS, 32'h20);
+    for (int round = 0; round < 4; round++) begin
+
+      // Restart the time base where it has already passed 300,000 counts
+      t_old = epoch_start + (300000.0 + 600.0) / 8.0 - 200.0;
+      if (t_old < $realtime + 100.0) begin
+        note("late reference: one sync edge restarts the time base");
+        clock_aligned(0, t_first);
+        sync_pulses(t_first, 1);
+        #((set_guard + 20) * clk_period);
+        t_old = epoch_start + (300000.0 + 600.0) / 8.0 - 200.0;
+      end
+      #(t_old - $realtime);
+
+      // Ten pairs of the old time base
+      pairs_before = pins.got_pairs.size();
+      for (int i = 0; i < 10; i++) coincidence(0, 2, 200.0 + 300.0 * i * link_scale, id_a, id_b);
+      for (waited = 0; pins.got_pairs.size() < pairs_before + 10 && waited < 20000; waited++) #(clk_period);
+      if (pins.got_pairs.size() < pairs_before + 10)
+        fail($sformatf("late reference round %0d: %0d of 10 pairs near 300,000 left", round, pins.got_pairs.size() - pairs_before));
+      t_last_pair = $realtime;
+
+      // Two edges, the first four cycles after the last pair
+      clock_aligned(3, t_first);
+      sync_pulses(t_first, 2, spacings[round]);
+
+      // Three pairs of the new time base, entering after the guard
+      first_id = 0;
+      for (int i = 0; i < 3; i++) begin
+        stamp = 20000 + int'(2400 * i * link_scale);
+        t_frame = epoch_start + real'(stamp + 600) / 8.0;
+        ev_a = directed_event(KEPT, 250, stamp);
+        ev_b = directed_event(KEPT, 260, stamp + 4);
+        s_a = expected_single(ev_a, 0, kind);
+        s_b = expected_single(ev_b, 2, kind);
+        id_a = send_frame_at(0, link_cycle_at(0, t_frame), ev_a);
+        id_b = send_frame_at(2, link_cycle_at(2, t_frame), ev_b);
+        if (i == 0) first_id = id_a;
+        plan_pair(make_pair(s_a, s_b, 1'b0, 1'b0, epoch), id_a, id_b);
+      end
+      drain();
+      first_end = frame_end_time[first_id];
+      if (first_end < epoch_start + (set_guard + 7) * clk_period)
+        fail($sformatf("bench: late reference round %0d: first new frame ends inside the guard", round));
+      note($sformatf("late reference round %0d: edges %0d cycles apart, the first new frame ends %0.0f cycles after the last pair",
+                     round, spacings[round], (first_end - t_last_pair) / clk_period));
+      if (first_end - t_last_pair > 700.0 * clk_period)
+        fail($sformatf("bench: late reference round %0d: first new frame %0.0f cycles after the last pair", round,
+                       (first_end - t_last_pair) / clk_period));
+      check_pairs($sformatf("late reference, edges %0d cycles apart", spacings[round]));
+
+      // No late single, counted or flagged
+      reg_read(C_LATE, late);
+      reg_read(R_IRQ_STATUS, irq_status);
+      if (late != 32'h0 || irq_status[5])
+        fail($sformatf("late reference, edges %0d cycles apart: %0d late singles, IRQ_STATUS bit 5 %0b",
+                       spacings[round], late, irq_status[5]));
+      if (late != 32'h0) reg_write(C_LATE, 32'h0);
+      if (irq_status[5]) reg_write(R_IRQ_STATUS, 32'h20);
+    end
+    reg_expect(C_EPOCH_DROP, 32'h0, "late reference: epoch drops");
+    reg_expect(C_PAIRS, 32'd52, "late reference: pairs formed");
+    reg_expect(C_FORWARDED, 32'd104, "late reference: singles forwarded");
+    reg_write(R_LANE_CTRL, 32'hF);
+    reg_write(R_LINK_CTRL, 32'hF);
+  endtask
+
   // Resets alone, together, at minimum length and across a crossing
   task test_reset();
     logic [31:0] value;
@@ -3218,6 +3556,7 @@ class melanite_bench #(
         test_mode_links();
       end
       "sync": test_sync();
+      "sync_close": test_sync_close();
       "reset": test_reset();
       "offsets": test_offsets();
       "lanes": test_lanes();
