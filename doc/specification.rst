@@ -156,6 +156,12 @@ and checks that each is dropped as old epoch. ``+sync_guard_reset`` keeps the
 reset value whatever the clocks need, which fails the case on a part whose
 reset value is short (release 1.3 at 8 ns).
 
+``sync_close`` raises ``sync`` twice within 4 to 63 cycles, after events of the
+first guard time, over a backlog in the singles buffers and after a late
+reference, and checks that every old single is dropped as an epoch drop, that
+no single is late and that the new time base still pairs. At 8/10 no backlog
+builds, which its ``note:`` line says.
+
 Time base
 ---------
 
