@@ -118,14 +118,14 @@ merge-check-kill: mutant-tests-models
 	else echo "merge-check-kill: the merge check fails on the broken merge, as it must"; fi
 
 # Proof that a mutant changes no output. The proof's top is synthesized
-# from the RTL and from a copy with the mutant's patch, and the two netlists
+# from the RTL and from a copy with each mutant's patch, and the netlists
 # are proved equal from reset with test_mode held at 0. mutant-proof-kill
 # runs the same proof on a patch that changes the pairs, where it must fail.
 # The top is the merge with the coincidence window, the only reader of the
-# merge's fwd_epoch. The same proof of the chip top with the lanes as black
+# merge's fwd_epoch and fwd_single. The same proof of the chip top with the lanes as black
 # boxes did not finish (see the record of the release 2.0 chip mutants).
 MUTANT_PROOF_WORK ?= $(CHECKS)/mutant_proof
-MUTANT_PROOF_PATCH ?= tests/faults/fwd_epoch_loaded_always.patch
+MUTANT_PROOF_PATCHES ?= tests/faults/fwd_epoch_loaded_always.patch tests/faults/fwd_single_hold_inverted.patch
 MUTANT_PROOF_BAD_PATCH ?= tests/faults/fwd_epoch_inverted.patch
 MUTANT_PROOF_SECONDS ?= 600
 MUTANT_PROOF_TOP ?= merge_window
@@ -179,10 +179,14 @@ mutant-proof-design:
 mutant-proof: SYNTH_LIBS = $(MUTANT_PROOF_LIBS)
 mutant-proof: SYNTH_LEFS = $(MUTANT_PROOF_LEFS)
 mutant-proof: mutant-proof-design
-	@$(call mutant_proof_run,mutant,$(MUTANT_PROOF_PATCH)); \
-	[ $$status -eq 0 ] && echo "mutant-proof: pass, $(MUTANT_PROOF_PATCH) changes no output of $(MUTANT_PROOF_TOP) with $(MUTANT_PROOF_CONSTANTS)" \
-	  || { echo "mutant-proof: FAIL, no proof for $(MUTANT_PROOF_PATCH), last lines of $(MUTANT_PROOF_WORK)/mutant_proof/run.log:"; \
-	       tail -n 12 $(MUTANT_PROOF_WORK)/mutant_proof/run.log; exit 1; }
+	@$(foreach patch,$(MUTANT_PROOF_PATCHES),$(call mutant_proof_one,$(basename $(notdir $(patch))),$(patch));) true
+
+# Prove one mutant: $(call mutant_proof_one,NAME,PATCH)
+mutant_proof_one = \
+	$(call mutant_proof_run,$(1),$(2)); \
+	[ $$status -eq 0 ] && echo "mutant-proof: pass, $(2) changes no output of $(MUTANT_PROOF_TOP) with $(MUTANT_PROOF_CONSTANTS)" \
+	  || { echo "mutant-proof: FAIL, no proof for $(2), last lines of $(MUTANT_PROOF_WORK)/$(1)_proof/run.log:"; \
+	       tail -n 12 $(MUTANT_PROOF_WORK)/$(1)_proof/run.log; exit 1; }
 
 mutant-proof-kill: SYNTH_LIBS = $(MUTANT_PROOF_LIBS)
 mutant-proof-kill: SYNTH_LEFS = $(MUTANT_PROOF_LEFS)
