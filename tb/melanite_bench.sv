@@ -2307,6 +2307,29 @@ class melanite_bench #(
     end
   endtask
 
+  // Raise sync at t_first and then after each spacing in core cycles, each
+  // time for two core cycles, and start the bench's epoch at each edge
+  task sync_edges(input realtime t_first, input int spacings [$]);
+    realtime t_edge;
+    t_edge = t_first;
+    for (int number = 0; number <= spacings.size(); number++) begin
+      if (number > 0) t_edge += spacings[number - 1] * clk_period;
+      #(t_edge - $realtime);
+      pins.sync = 1'b1;
+      epoch = ~epoch;
+      epoch_start = $realtime;
+      #(2 * clk_period);
+      pins.sync = 1'b0;
+    end
+  endtask
+
+  // Start of the first core cycle after the guard time of an edge raised
+  // 0.3 cycles after a clock edge, 2.7 cycles of synchronizer and edge
+  // detect later than the edge. An event entering the core before it is old.
+  function realtime guard_end_after(realtime t_edge);
+    return t_edge + (set_guard + 2.7) * clk_period;
+  endfunction
+
   // Time 0.3 core cycles after a rising edge of clk, the given number of
   // cycles from now
   task clock_aligned(input int ahead, output realtime when);
@@ -2345,17 +2368,26 @@ class melanite_bench #(
     end
   endtask
 
-  // Two sync edges close together: events of the first guard, a backlog at
-  // the edges, and a late reference across them
+  // Sync edges close together: events of the first guard, a backlog at two
+  // edges, at six edges 4 to 10 cycles apart and at three edges each after
+  // the previous guard, a late reference across two edges, and long pauses
+  // after an edge
   task test_sync_close();
+    int close_edges [$] = '{63};
+    int many_edges [$] = '{4, 10, 6, 4, 8};
+    int spaced_edges [$];
     logic [31:0] value;
     chip_reset();
     write_sync_guard();
     load_directed_all();
     enable_all();
     sync_close_guard_events();
-    sync_close_backlog();
+    sync_close_backlog(close_edges);
+    sync_close_backlog(many_edges, 1'b0, 1'b1, 600);
+    spaced_edges = '{set_guard + 20, set_guard + 20};
+    sync_close_backlog(spaced_edges, 1'b1, 1'b1, 600);
     sync_close_late_reference();
+    sync_close_long_pause();
     reg_read(R_STATUS, value);
     if (value[0] !== epoch) fail($sformatf("STATUS epoch %0b after the close sync edges, expected %0b", value[0], epoch));
   endtask
@@ -2435,54 +2467,125 @@ class melanite_bench #(
   endtask
 
   // Every link at full rate, every event coincident, so that the pairs
-  // outrun the output link and the singles buffers hold a backlog. Two edges
-  // 63 cycles apart follow the last frame. No single may be forwarded and no
-  // pair may leave after the first edge; the singles left then are epoch
-  // drops, but for the few in the merge's pick and output stages, which the
-  // window's clear removes.
+  // outrun the output link and the singles buffers hold a backlog. Sync
+  // edges follow the last frame at the given spacings in core cycles. No
+  // single may be forwarded and no pair may leave after the first edge. The
+  // singles left then are epoch drops, but for the few in the merge's pick
+  // and output stages, which the window's clear removes. With between set,
+  // a coincidence enters the core after each guard time and before the next
+  // edge, and with tail set two enter in the last cycles of the last guard.
+  // These are old at the latest edge and must be epoch drops too, the tail
+  // ones although they reach the merge after the guard has ended.
   localparam int BACKLOG_FRAMES = 1000;
+  bit backlog_noted = 1'b0;
 
-  task sync_close_backlog();
+  task sync_close_backlog(input int spacings [$], input bit between = 1'b0, input bit tail = 1'b0,
+                          input int frames = BACKLOG_FRAMES);
     realtime t_first;
+    realtime t_edge;
+    realtime edge_time [$];
+    realtime end_time;
     longint edge_cycle;
     longint start;
     longint latest;
     longint taken;
     longint cleared;
     int first_plan;
+    int extra_plan;
+    int extra_edge [$];
+    int extra_singles;
     int after_edge;
     int received;
     int singles;
     bit backlog;
+    bit final_epoch;
+    string edges_text;
+    string between_text;
+    string tail_text;
+    string separator;
     logic [31:0] value;
     logic [31:0] forwarded_then;
     logic [31:0] forwarded;
     logic [31:0] drops;
-    note($sformatf("backlog of %0d coincident frames a link at two sync edges 63 cycles apart", BACKLOG_FRAMES));
+    edges_text = $sformatf("%0d", spacings[0]);
+    for (int i = 1; i < spacings.size(); i++) begin
+      separator = (i == spacings.size() - 1) ? " and " : ", ";
+      edges_text = $sformatf("%s%s%0d", edges_text, separator, spacings[i]);
+    end
+    between_text = between ? ", coincidences entering between a guard's end and the next edge" : "";
+    tail_text = tail ? ", two entering at the end of the last guard" : "";
+    note($sformatf("backlog of %0d coincident frames a link at %0d sync edges %s cycles apart%s%s", frames,
+                   spacings.size() + 1, edges_text, between_text, tail_text));
     backlog = 0.2 * (clk_period / link_period) > 1.0 / 6.0;
-    if (!backlog)
+    if (!backlog && !backlog_noted)
       clock_note($sformatf("links at %0.2f ns bound the pairs to %0.3f a cycle, under the output link's one in six, so no backlog builds; checking the singles in flight at the edges instead",
                            link_period, 0.2 * (clk_period / link_period)));
+    backlog_noted = 1'b1;
     clear_counters(1'b0);
     for (int k = 0; k < 4; k++) reg_write(lane_counter(k, L_TAKEN), 32'h0);
     first_plan = plans.size();
     stream_reset_counts();
-    stream(BACKLOG_FRAMES, 4'hF, 600, 10, 1'b1);
+    stream(frames, 4'hF, 600, 10, 1'b1);
     for (int i = first_plan; i < plans.size(); i++) plans[i].optional = 1'b1;
 
-    // Edges after the last frame, and a read of the forward count that
-    // starts at the first edge and samples it after the second
+    // Edge times after the last frame
     while (!links_idle()) #(clk_period);
     clock_aligned(0, t_first);
     edge_cycle = longint'((t_first - 0.37) / clk_period);
+    t_edge = t_first;
+    edge_time.push_back(t_edge);
+    foreach (spacings[i]) begin
+      t_edge += spacings[i] * clk_period;
+      edge_time.push_back(t_edge);
+    end
+
+    // Coincidences of the new time base around the guard ends, pairs that
+    // must not leave
+    extra_plan = plans.size();
+    final_epoch = epoch ^ 1'(edge_time.size() % 2);
+    if (between) begin
+      for (int i = 0; i < spacings.size(); i++) begin
+        queue_old_coincidence(0, 2, guard_end_after(edge_time[i]) + 6 * clk_period, edge_time[i], final_epoch);
+        extra_edge.push_back(i);
+      end
+    end
+    if (tail) begin
+      t_edge = edge_time[spacings.size()];
+      queue_old_coincidence(0, 2, guard_end_after(t_edge) - 8 * clk_period, t_edge, final_epoch);
+      queue_old_coincidence(1, 3, guard_end_after(t_edge) - 12 * clk_period, t_edge, final_epoch);
+      extra_edge.push_back(spacings.size());
+      extra_edge.push_back(spacings.size());
+    end
+    extra_singles = 2 * (plans.size() - extra_plan);
+
+    // Edges, and a read of the forward count that starts at the first edge
+    // and samples it after the second
     fork
-      sync_pulses(t_first, 2, 63);
+      sync_edges(t_first, spacings);
       begin
         #(t_first + 10.0 - $realtime);
         reg_read(C_FORWARDED, forwarded_then);
       end
     join
     drain();
+
+    // Frame ends against the guard ends
+    foreach (extra_edge[j]) begin
+      int plan;
+      int edge_number;
+      real lead;
+      plan = extra_plan + j;
+      edge_number = extra_edge[j];
+      end_time = frame_end_time[plans[plan].frame_a];
+      if (frame_end_time[plans[plan].frame_b] > end_time) end_time = frame_end_time[plans[plan].frame_b];
+      lead = (end_time - guard_end_after(edge_time[edge_number])) / clk_period;
+      if (edge_number < spacings.size()) begin
+        if (lead < 1.0 || end_time + 5 * clk_period > edge_time[edge_number + 1])
+          fail($sformatf("bench: coincidence after guard %0d ends %0.2f cycles after it, not between it and the next edge", edge_number, lead));
+      end else if (lead > -5.0 || lead < -16.0) begin
+        fail($sformatf("bench: coincidence at the end of the last guard ends %0.2f cycles from it, not 5 to 16 before", lead));
+      end
+    end
 
     // Pairs on the output link: none may start after the first edge
     latest = -1000000;
@@ -2500,7 +2603,7 @@ class melanite_bench #(
     if (after_edge > 5) fail($sformatf("backlog: %0d pairs in all started after the first edge", after_edge));
     note($sformatf("backlog: %0d pairs left, %0d of them after the first edge, the last starting %0d cycles from it",
                    received, after_edge, latest));
-    check_pairs("backlog at two sync edges");
+    check_pairs($sformatf("backlog at %0d sync edges", spacings.size() + 1));
 
     // Every single taken is forwarded before the first edge, dropped as old
     // or cleared with the merge's pick and output stages
@@ -2512,9 +2615,10 @@ class melanite_bench #(
     reg_read(C_FORWARDED, forwarded);
     reg_read(C_EPOCH_DROP, drops);
     cleared = taken - longint'(forwarded) - longint'(drops);
-    note($sformatf("backlog: %0d singles taken, %0d forwarded (%0d when read across the edges), %0d epoch drops, %0d cleared at the edge",
-                   taken, forwarded, forwarded_then, drops, cleared));
-    if (taken != 4 * BACKLOG_FRAMES) fail($sformatf("backlog: %0d singles taken, expected %0d", taken, 4 * BACKLOG_FRAMES));
+    note($sformatf("backlog: %0d singles taken, %0d of them around the guard ends, %0d forwarded (%0d when read across the edges), %0d epoch drops, %0d cleared at the edge",
+                   taken, extra_singles, forwarded, forwarded_then, drops, cleared));
+    if (taken != 4 * frames + extra_singles)
+      fail($sformatf("backlog: %0d singles taken, expected %0d", taken, 4 * frames + extra_singles));
     if (forwarded != forwarded_then)
       fail($sformatf("backlog: %0d singles forwarded after the first edge", longint'(forwarded) - longint'(forwarded_then)));
     if (cleared < 0 || cleared > 4)
@@ -2532,6 +2636,28 @@ class melanite_bench #(
     reg_expect(C_FORWARDED, forwarded + 32'(singles), "singles forwarded after the backlog");
     reg_expect(C_EPOCH_DROP, drops, "epoch drops after the backlog");
   endtask
+
+  // A coincidence on lanes ka and kb whose frames end by t_end, stamped in
+  // the time base of an edge at t_edge, planned as a pair that must not leave
+  function void queue_old_coincidence(int ka, int kb, realtime t_end, realtime t_edge, bit pair_epoch);
+    int unsigned stamp;
+    logic [79:0] ev_a;
+    logic [79:0] ev_b;
+    logic [41:0] s_a;
+    logic [41:0] s_b;
+    int id_a;
+    int id_b;
+    int kind;
+    stamp = int'(longint'((t_end - 10.0 * link_period - t_edge) * 8.0) - 600) & TS_MASK;
+    ev_a = directed_event(KEPT, 250, stamp);
+    ev_b = directed_event(KEPT, 260, (stamp + 4) & TS_MASK);
+    s_a = expected_single(ev_a, ka, kind);
+    s_b = expected_single(ev_b, kb, kind);
+    id_a = send_frame_at(ka, link_cycle_by(ka, t_end - 9.5 * link_period_seen[ka]), ev_a);
+    id_b = send_frame_at(kb, link_cycle_by(kb, t_end - 9.5 * link_period_seen[kb]), ev_b);
+    plan_pair(make_pair(s_a, s_b, 1'b0, 1'b0, pair_epoch), id_a, id_b);
+    plans[plans.size() - 1].forbidden = 1'b1;
+  endfunction
 
   // Lanes 0 and 2: ten pairs with timestamps near 300,000 counts, then two
   // edges a few cycles apart with nothing in flight, then pairs of the new
@@ -2626,6 +2752,79 @@ class melanite_bench #(
     reg_expect(C_FORWARDED, 32'd104, "late reference: singles forwarded");
     reg_write(R_LANE_CTRL, 32'hF);
     reg_write(R_LINK_CTRL, 32'hF);
+  endtask
+
+  // One sync edge and its guard time, the chip idle for a pause, then
+  // coincidences of the time base that the edge started. They must pair,
+  // with no epoch drop and no late single. From 32,768 to 65,535 cycles
+  // after the guard the signed 16-bit difference of an arrival stamp and a
+  // mark still kept would be negative, so the mark must be gone by then.
+  // The last pause shares the edge of the one before to save simulation
+  // time, so its chip is idle only from the checks of that one on.
+  localparam int PAUSES [3] = '{32400, 33000, 60000};
+  localparam bit PAUSE_EDGE [3] = '{1'b1, 1'b1, 1'b0};
+
+  task sync_close_long_pause();
+    realtime t_edge;
+    realtime guard_end;
+    real entry;
+    real entry_first;
+    real entry_last;
+    int first_plan;
+    int singles;
+    int forwarded;
+    bit in_range;
+    string edge_text;
+    reg_write(C_EPOCH_DROP, 32'h0);
+    reg_write(C_LATE, 32'h0);
+    reg_write(C_FORWARDED, 32'h0);
+    forwarded = 0;
+    foreach (PAUSES[round]) begin
+      if (PAUSE_EDGE[round]) begin
+        clock_aligned(0, t_edge);
+        sync_pulses(t_edge, 1);
+        guard_end = guard_end_after(t_edge);
+      end
+      edge_text = PAUSE_EDGE[round] ? "a new" : "the same";
+      note($sformatf("long pause: %0d idle cycles after the guard of %s sync edge", PAUSES[round], edge_text));
+
+      // Idle to the end of the pause, with the link clocks stopped, which
+      // only makes it cheaper to simulate
+      links_off();
+      #(guard_end + PAUSES[round] * clk_period - 100.0 - $realtime);
+      links_on();
+
+      // Coincidences of the new time base after the pause
+      first_plan = plans.size();
+      sync_close_new_base(4'hF, singles);
+      forwarded += singles;
+      drain();
+
+      // Arrivals against the range of the signed 16-bit compare, with 4
+      // cycles of crossing after each frame
+      entry_first = 1.0e9;
+      entry_last = -1.0e9;
+      for (int i = first_plan; i < plans.size(); i++) begin
+        entry = (frame_end_time[plans[i].frame_a] - guard_end) / clk_period + 4.0;
+        if (entry < entry_first) entry_first = entry;
+        if (entry > entry_last) entry_last = entry;
+        entry = (frame_end_time[plans[i].frame_b] - guard_end) / clk_period + 4.0;
+        if (entry < entry_first) entry_first = entry;
+        if (entry > entry_last) entry_last = entry;
+      end
+      note($sformatf("long pause: %0d singles entering %0.1f to %0.1f cycles after the guard", singles, entry_first, entry_last));
+      if (PAUSES[round] < 32768) in_range = entry_first > 0.0 && entry_last < 32760.0;
+      else in_range = entry_first > 32776.0 && entry_last < 65528.0;
+      if (!in_range)
+        fail($sformatf("bench: long pause of %0d cycles: singles entering %0.1f to %0.1f cycles after the guard, outside the range meant",
+                       PAUSES[round], entry_first, entry_last));
+
+      // Pairs, with no epoch drop and no late single
+      check_pairs($sformatf("long pause of %0d cycles", PAUSES[round]));
+      reg_expect(C_EPOCH_DROP, 32'h0, $sformatf("epoch drops after a pause of %0d cycles", PAUSES[round]));
+      reg_expect(C_LATE, 32'h0, $sformatf("late singles after a pause of %0d cycles", PAUSES[round]));
+    end
+    reg_expect(C_FORWARDED, 32'(forwarded), "singles forwarded after the long pauses");
   endtask
 
   // Resets alone, together, at minimum length and across a crossing
