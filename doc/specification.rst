@@ -158,9 +158,14 @@ reset value is short (release 1.3 at 8 ns).
 
 ``sync_close`` raises ``sync`` twice within 4 to 63 cycles, after events of the
 first guard time, over a backlog in the singles buffers and after a late
-reference, and checks that every old single is dropped as an epoch drop, that
-no single is late and that the new time base still pairs. At 8/10 no backlog
-builds, which its ``note:`` line says.
+reference. Over a smaller backlog it raises ``sync`` six times 4 to 10 cycles
+apart, and three times 20 cycles after each guard time has ended, with
+events entering the core between the edges and in the last cycles of the last
+guard time. It also sends coincidences 32,400 cycles after the guard time of
+one edge, and 33,000 and 60,000 cycles after that of another, with the chip
+idle in between. It checks that every old single is dropped as an epoch drop,
+that no single is late and that the new time base still pairs. At 8/10 no
+backlog builds, which its ``note:`` line says.
 
 Time base
 ---------
