@@ -2388,6 +2388,7 @@ class melanite_bench #(
     sync_close_backlog(spaced_edges, 1'b1, 1'b1, 600);
     sync_close_late_reference();
     sync_close_long_pause();
+    sync_close_zero_guard();
     reg_read(R_STATUS, value);
     if (value[0] !== epoch) fail($sformatf("STATUS epoch %0b after the close sync edges, expected %0b", value[0], epoch));
   endtask
@@ -2825,6 +2826,307 @@ class melanite_bench #(
       reg_expect(C_LATE, 32'h0, $sformatf("late singles after a pause of %0d cycles", PAUSES[round]));
     end
     reg_expect(C_FORWARDED, 32'(forwarded), "singles forwarded after the long pauses");
+  endtask
+
+  // SYNC_GUARD at 0: the guard time ends at the edge itself, so a single
+  // whose event entered the core before the latest edge is old and one that
+  // entered after it is current. The merge waits 960 cycles on a head, so
+  // that singles still wait at the edge where no backlog builds, and the
+  // window idle clear (1,024) still covers that hold-off. The case runs
+  // last and restores both registers.
+  localparam int ZERO_GUARD_HOLDOFF = 960;
+  localparam int ZERO_GUARD_FRAMES = 400;
+
+  task sync_close_zero_guard();
+    int guard_before;
+    int one_edge [$];
+    int two_edges [$] = '{7};
+    guard_before = set_guard;
+    note($sformatf("SYNC_GUARD 0 and HOLDOFF %0d", ZERO_GUARD_HOLDOFF));
+    set_register(R_SYNC_GUARD, 0);
+    set_register(R_HOLDOFF, ZERO_GUARD_HOLDOFF);
+    reg_expect(R_SYNC_GUARD, 32'h0, "SYNC_GUARD written 0");
+    sync_close_zero_waiting(0);
+    sync_close_zero_waiting(10);
+    sync_close_zero_backlog(one_edge);
+    sync_close_zero_backlog(two_edges);
+    set_register(R_HOLDOFF, 256);
+    set_register(R_SYNC_GUARD, 32'(guard_before));
+  endtask
+
+  // A coincidence on lanes ka and kb whose frames end by end_a and end_b,
+  // planned as a pair, or as one that must not leave
+  function void queue_timed_coincidence(int ka, int kb, realtime end_a, realtime end_b, int unsigned stamp,
+                                        bit pair_epoch, bit forbidden);
+    logic [79:0] ev_a;
+    logic [79:0] ev_b;
+    logic [41:0] s_a;
+    logic [41:0] s_b;
+    int id_a;
+    int id_b;
+    int kind_a;
+    int kind_b;
+    ev_a = directed_event(KEPT, 250, stamp & TS_MASK);
+    ev_b = directed_event(KEPT, 260, (stamp + 4) & TS_MASK);
+    s_a = expected_single(ev_a, ka, kind_a);
+    s_b = expected_single(ev_b, kb, kind_b);
+    if (kind_a != KEPT || kind_b != KEPT) fail("bench: timed coincidence not kept");
+    id_a = send_frame_at(ka, link_cycle_by(ka, end_a - 9.5 * link_period_seen[ka]), ev_a);
+    id_b = send_frame_at(kb, link_cycle_by(kb, end_b - 9.5 * link_period_seen[kb]), ev_b);
+    plan_pair(make_pair(s_a, s_b, 1'b0, 1'b0, pair_epoch), id_a, id_b);
+    plans[plans.size() - 1].forbidden = forbidden;
+  endfunction
+
+  // Timestamp in the time base of an edge at t_edge of an event 5 ns before
+  // the frame that ends at t_end, whose start lies half a link cycle later
+  function int unsigned stamp_after(realtime t_end, realtime t_edge);
+    int stamp;
+    stamp = int'((t_end - 10.0 * link_period - t_edge) * 8.0) - 40;
+    if (stamp < 0) fail($sformatf("bench: frame ending %0.1f ns after an edge starts before it", t_end - t_edge));
+    return stamp & TS_MASK;
+  endfunction
+
+  // Core cycles from t_ref to the entry of a frame's event, 4 cycles of
+  // crossing after its last byte
+  function real entry_after(int id, realtime t_ref);
+    return (frame_end_time[id] + 4.0 * clk_period - t_ref) / clk_period;
+  endfunction
+
+  // Three coincidences, on lanes 0 and 2, 1 and 2 and again 0 and 2,
+  // entering 10 to 40 cycles before an edge, the third between the two
+  // edges' marks where spacing is set. Lane 3 stays silent, so every single
+  // waits out the hold-off and is still at the merge or in its lane at the
+  // edge. All must be epoch drops. Two coincidences entering about 20 to 60
+  // cycles after the last edge must pair, with no late single.
+  task sync_close_zero_waiting(input int spacing);
+    realtime t_first;
+    realtime t_last;
+    realtime t_end;
+    real old_end [3];
+    int old_lane [3] = '{0, 1, 0};
+    real entry;
+    real old_first;
+    real old_last;
+    real new_first;
+    real between;
+    int spacings [$];
+    int first_plan;
+    int new_plan;
+    bit final_epoch;
+    string edges_text;
+    logic [31:0] forwarded_then;
+    if (spacing > 0) begin
+      spacings.push_back(spacing);
+      edges_text = $sformatf("two sync edges %0d cycles apart, one coincidence entering between them", spacing);
+    end else begin
+      edges_text = "one sync edge";
+    end
+    note($sformatf("guard 0: coincidences waiting at the merge at %s, lane 3 silent", edges_text));
+    clear_counters(1'b0);
+    clock_aligned(80, t_first);
+    t_last = t_first + spacing * clk_period;
+    final_epoch = epoch ^ 1'(spacings.size() + 1);
+
+    // Old coincidences, stamped in the current time base. Lane 2's frames
+    // end 13.5 cycles apart or more, over ten link cycles at 8/10.
+    first_plan = plans.size();
+    old_end = '{-42.5, -29.0, (spacing > 0) ? 3.0 : -15.0};
+    for (int n = 0; n < 3; n++) begin
+      t_end = t_first + old_end[n] * clk_period;
+      queue_timed_coincidence(old_lane[n], 2, t_end, t_end, (module_time(t_end - 10.0 * link_period) - 600) & TS_MASK,
+                              final_epoch, 1'b1);
+    end
+
+    // New coincidences in the time base of the last edge, each partner
+    // 14 cycles behind with the younger timestamp
+    new_plan = plans.size();
+    queue_timed_coincidence(0, 2, t_last + 16.0 * clk_period, t_last + 30.0 * clk_period,
+                            stamp_after(t_last + 16.0 * clk_period, t_last), final_epoch, 1'b0);
+    queue_timed_coincidence(1, 2, t_last + 44.0 * clk_period, t_last + 58.0 * clk_period,
+                            stamp_after(t_last + 44.0 * clk_period, t_last), final_epoch, 1'b0);
+
+    // Edges, then nothing forwarded before the hold-off
+    sync_edges(t_first, spacings);
+    reg_read(C_FORWARDED, forwarded_then);
+    drain();
+
+    // Entries against the edges
+    old_first = 1.0e9;
+    old_last = -1.0e9;
+    new_first = 1.0e9;
+    between = 0.0;
+    for (int i = first_plan; i < plans.size(); i++) begin
+      for (int side = 0; side < 2; side++) begin
+        int id;
+        id = (side == 0) ? plans[i].frame_a : plans[i].frame_b;
+        if (!frame_done.exists(id)) begin
+          fail($sformatf("bench: guard 0 frame %0d not sent", id));
+          continue;
+        end
+        if (i >= new_plan) begin
+          entry = entry_after(id, t_last);
+          if (entry < new_first) new_first = entry;
+          if (entry_after(id, guard_end_after(t_last)) < 5.0)
+            fail($sformatf("bench: guard 0 new event enters %0.2f cycles after the last edge, less than 5 after its mark", entry));
+        end else if (spacing > 0 && i == new_plan - 1) begin
+          entry = entry_after(id, t_first);
+          between = entry;
+          if (entry_after(id, guard_end_after(t_first)) < 2.0 || entry_after(id, guard_end_after(t_last)) > -2.0)
+            fail($sformatf("bench: guard 0 event enters %0.2f cycles after the first edge, not between the edges' marks", entry));
+        end else begin
+          entry = -entry_after(id, t_first);
+          if (entry < old_first) old_first = entry;
+          if (entry > old_last) old_last = entry;
+          if (entry < 10.0 || entry > 40.0)
+            fail($sformatf("bench: guard 0 old event enters %0.2f cycles before the edge, not 10 to 40", entry));
+        end
+      end
+    end
+    if (spacing > 0)
+      note($sformatf("guard 0: old events entering %0.1f to %0.1f cycles before the first edge and %0.1f after it, new ones from %0.1f cycles after the last edge",
+                     old_first, old_last, between, new_first));
+    else
+      note($sformatf("guard 0: old events entering %0.1f to %0.1f cycles before the edge, new ones from %0.1f cycles after it",
+                     old_first, old_last, new_first));
+
+    // Old singles dropped, the new ones paired
+    if (forwarded_then != 32'h0)
+      fail($sformatf("guard 0, %s: %0d singles forwarded before the hold-off", edges_text, forwarded_then));
+    check_pairs($sformatf("guard 0, coincidences waiting at %s", edges_text));
+    reg_expect(C_EPOCH_DROP, 32'd6, $sformatf("guard 0, %s: epoch drops", edges_text));
+    reg_expect(C_FORWARDED, 32'd4, $sformatf("guard 0, %s: singles forwarded", edges_text));
+    reg_expect(C_PAIRS, 32'd2, $sformatf("guard 0, %s: pairs formed", edges_text));
+    reg_expect(C_SENT, 32'd2, $sformatf("guard 0, %s: pairs sent", edges_text));
+    reg_expect(C_MULTIPLES, 32'd0, $sformatf("guard 0, %s: multiples", edges_text));
+    reg_expect(C_LATE, 32'd0, $sformatf("guard 0, %s: late singles", edges_text));
+  endtask
+
+  // Every link at full rate as in the backlog case, then sync edges at the
+  // given spacings once the last event has entered. No old single may be
+  // forwarded or pair after the first edge, and every one is an epoch drop
+  // but for the few that the clear removes. Two coincidences on lanes 0 and
+  // 2 entering about 20 to 60 cycles after the last edge, while the backlog
+  // is dropped, must pair with no late single. They wait out the hold-off,
+  // so the forward count read across the edges excludes them.
+  task sync_close_zero_backlog(input int spacings [$], input int frames = ZERO_GUARD_FRAMES);
+    realtime t_first;
+    realtime t_last;
+    real entry;
+    real new_first;
+    real new_last;
+    longint edge_cycle;
+    longint start;
+    longint taken;
+    longint cleared;
+    longint left;
+    int first_plan;
+    int new_plan;
+    int after_edge;
+    int received;
+    int new_pairs [string];
+    bit backlog;
+    bit final_epoch;
+    string edges_text;
+    logic [31:0] value;
+    logic [31:0] forwarded_then;
+    logic [31:0] forwarded;
+    logic [31:0] drops;
+    if (spacings.size() > 0) edges_text = $sformatf("two sync edges %0d cycles apart", spacings[0]);
+    else edges_text = "one sync edge";
+    note($sformatf("guard 0: backlog of %0d coincident frames a link at %s", frames, edges_text));
+    backlog = 0.2 * (clk_period / link_period) > 1.0 / 6.0;
+    clear_counters(1'b0);
+    for (int k = 0; k < 4; k++) reg_write(lane_counter(k, L_TAKEN), 32'h0);
+    first_plan = plans.size();
+    stream_reset_counts();
+    stream(frames, 4'hF, 600, 10, 1'b1);
+    for (int i = first_plan; i < plans.size(); i++) plans[i].optional = 1'b1;
+
+    // First edge 30 cycles after the last frame. Every event of the stream
+    // has entered by then, and where no backlog builds the merge has
+    // forwarded the last complete heads, so that the clear finds none of
+    // them in its stages.
+    while (!links_idle()) #(clk_period);
+    if (last_frame_end + 30.0 * clk_period > $realtime) #(last_frame_end + 30.0 * clk_period - $realtime);
+    clock_aligned(0, t_first);
+    edge_cycle = longint'((t_first - 0.37) / clk_period);
+    t_last = t_first;
+    foreach (spacings[i]) t_last += spacings[i] * clk_period;
+    final_epoch = epoch ^ 1'(spacings.size() + 1);
+    if (guard_end_after(t_first) - (last_frame_end + 4.0 * clk_period) < 2.0 * clk_period)
+      fail("bench: guard 0 backlog's last event enters less than 2 cycles before the edge's mark");
+
+    // New coincidences in the time base of the last edge
+    new_plan = plans.size();
+    queue_timed_coincidence(0, 2, t_last + 16.0 * clk_period, t_last + 30.0 * clk_period,
+                            stamp_after(t_last + 16.0 * clk_period, t_last), final_epoch, 1'b0);
+    queue_timed_coincidence(0, 2, t_last + 44.0 * clk_period, t_last + 58.0 * clk_period,
+                            stamp_after(t_last + 44.0 * clk_period, t_last), final_epoch, 1'b0);
+    for (int i = new_plan; i < plans.size(); i++) new_pairs[$sformatf("%022h", plans[i].pair)] = 1;
+
+    // Edges, and a read of the forward count across them
+    fork
+      sync_edges(t_first, spacings);
+      begin
+        #(t_first + 10.0 - $realtime);
+        reg_read(C_FORWARDED, forwarded_then);
+      end
+    join
+    drain();
+
+    // New events after the last edge
+    new_first = 1.0e9;
+    new_last = -1.0e9;
+    for (int i = new_plan; i < plans.size(); i++) begin
+      for (int side = 0; side < 2; side++) begin
+        entry = entry_after((side == 0) ? plans[i].frame_a : plans[i].frame_b, t_last);
+        if (entry < new_first) new_first = entry;
+        if (entry > new_last) new_last = entry;
+      end
+    end
+    if (new_first < 7.7 || new_last > 70.0)
+      fail($sformatf("bench: guard 0 new events enter %0.1f to %0.1f cycles after the last edge, not from 5 after its mark to 70",
+                     new_first, new_last));
+
+    // Pairs after the first edge: only the new ones
+    after_edge = 0;
+    received = pins.got_pairs.size();
+    foreach (pins.got_cycles[i]) begin
+      start = pins.got_cycles[i] - 5 - edge_cycle;
+      if (start > 10 && !new_pairs.exists($sformatf("%022h", pins.got_pairs[i]))) begin
+        after_edge++;
+        if (after_edge <= 5)
+          fail($sformatf("guard 0 backlog: old pair started %0d cycles after the first edge: %s", start, pair_text(pins.got_pairs[i])));
+      end
+    end
+    if (after_edge > 5) fail($sformatf("guard 0 backlog: %0d old pairs in all started after the first edge", after_edge));
+    check_pairs($sformatf("guard 0 backlog at %s", edges_text));
+
+    // Every single taken is forwarded before the edge, dropped as old,
+    // cleared at the edge or one of the four new ones
+    taken = 0;
+    for (int k = 0; k < 4; k++) begin
+      reg_read(lane_counter(k, L_TAKEN), value);
+      taken += longint'(value);
+    end
+    reg_read(C_FORWARDED, forwarded);
+    reg_read(C_EPOCH_DROP, drops);
+    cleared = taken - longint'(forwarded) - longint'(drops);
+    left = 4 * frames - longint'(forwarded_then);
+    note($sformatf("guard 0 backlog: %0d singles left at the first edge, %0d epoch drops, %0d cleared at the edge, new events entering %0.1f to %0.1f cycles after the last edge, %0d forwarded after it",
+                   left, drops, cleared, new_first, new_last, longint'(forwarded) - longint'(forwarded_then)));
+    if (taken != 4 * frames + 4)
+      fail($sformatf("guard 0 backlog: %0d singles taken, expected %0d", taken, 4 * frames + 4));
+    if (longint'(forwarded) - longint'(forwarded_then) != 4)
+      fail($sformatf("guard 0 backlog: %0d singles forwarded after the first edge, expected the 4 new ones",
+                     longint'(forwarded) - longint'(forwarded_then)));
+    if (cleared < 0 || cleared > 4)
+      fail($sformatf("guard 0 backlog: %0d singles taken, not %0d forwarded plus %0d epoch drops plus at most 4 cleared",
+                     taken, forwarded, drops));
+    if (backlog && left < 200)
+      fail($sformatf("bench: only %0d singles left at the first edge with guard 0, no backlog", left));
+    reg_expect(C_SENT, 32'(received), "guard 0 backlog: pairs sent");
+    reg_expect(C_LATE, 32'h0, "guard 0 backlog: late singles");
   endtask
 
   // Resets alone, together, at minimum length and across a crossing
