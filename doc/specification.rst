@@ -163,9 +163,12 @@ apart, and three times 20 cycles after each guard time has ended, with
 events entering the core between the edges and in the last cycles of the last
 guard time. It also sends coincidences 32,400 cycles after the guard time of
 one edge, and 33,000 and 60,000 cycles after that of another, with the chip
-idle in between. It checks that every old single is dropped as an epoch drop,
-that no single is late and that the new time base still pairs. At 8/10 no
-backlog builds, which its ``note:`` line says.
+idle in between. Last, with ``SYNC_GUARD`` at 0, it raises ``sync`` once and
+twice 7 cycles apart over a backlog of 400 frames a link, and once and twice 10
+cycles apart while coincidences that entered the core 10 to 40 cycles before
+the edge wait at the merge. It checks that every old single is dropped as an
+epoch drop, that no single is late and that the new time base still pairs. At
+8/10 no backlog builds, which its ``note:`` line says.
 
 Time base
 ---------
