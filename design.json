@@ -99,7 +99,6 @@
       "+test=spi",
       "+test=link",
       "+test=sync",
-      "+test=sync_close",
       "+test=reset +phase=3 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=offsets",
       "+test=lanes",

@@ -664,7 +664,7 @@ testbench of both parts.
        the guard time after the latest edge. The merge compares the arrival
        stamp with the cycle count at which that guard time ended, and drops
        every head while a guard time runs.
-     - ``melanite`` ``+test=sync_close``, first case
+     - ``melanite`` ``+test=sync``, first case of close edges
    * - Y2
      - A backlog in the singles buffers at two edges 63 cycles apart: after
        the second edge the rest of the backlog, stamped before the first,
@@ -672,7 +672,7 @@ testbench of both parts.
      - high
      - As Y1. A single in a lane, its buffer or the merge when further edges
        come stays old.
-     - ``melanite`` ``+test=sync_close``, second case
+     - ``melanite`` ``+test=sync``, second case of close edges
    * - Y3
      - Two edges 4 to 40 cycles apart with nothing in flight: the first new
        single after them is compared with the last single of two epochs
@@ -680,4 +680,4 @@ testbench of both parts.
      - medium
      - Each rising edge of ``sync`` makes the merge forget the last single
        forwarded.
-     - ``melanite`` ``+test=sync_close``, third case
+     - ``melanite`` ``+test=sync``, third case of close edges

@@ -156,8 +156,9 @@ and checks that each is dropped as old epoch. ``+sync_guard_reset`` keeps the
 reset value whatever the clocks need, which fails the case on a part whose
 reset value is short (release 1.3 at 8 ns).
 
-``sync_close`` raises ``sync`` twice within 4 to 63 cycles, after events of the
-first guard time, over a backlog in the singles buffers and after a late
+The ``sync`` run goes on with the cases of close edges (``sync_close``, which
+also runs alone). It raises ``sync`` twice within 4 to 63 cycles, after events
+of the first guard time, over a backlog in the singles buffers and after a late
 reference. Over a smaller backlog it raises ``sync`` six times 4 to 10 cycles
 apart, and three times 20 cycles after each guard time has ended, with
 events entering the core between the edges and in the last cycles of the last

@@ -4056,7 +4056,10 @@ class melanite_bench #(
         test_link_reset(1'b0);
         test_mode_links();
       end
-      "sync": test_sync();
+      "sync": begin
+        test_sync();
+        test_sync_close();
+      end
       "sync_close": test_sync_close();
       "reset": test_reset();
       "offsets": test_offsets();
