@@ -37,7 +37,9 @@ LANE_UNITS = {"u_memory_port": "SPI and registers"}
 LANE_PIN = re.compile(r"^(u_lane\d)/(.*)$")
 MACRO_PIN = re.compile(r"\.u_macro/(A_\w+)(\[\d+\])?$")
 GATE_ENABLE = re.compile(r"\.u_cell/GATE$|^u_gate_\w+\.u_cell/GATE$")
-UNANNOTATED_ALLOWED = re.compile(r"^(u_lane\d/)?spare_\w+/\w+$|/L_(HI|LO)$")
+# Spare and tie cells drive no net, and neither do the lanes' epoch tag
+# pins (sg_data[58]), which the chip top leaves unconnected
+UNANNOTATED_ALLOWED = re.compile(r"^(u_lane\d/)?spare_\w+/\w+$|/L_(HI|LO)$|^u_lane\d/sg_data\[58\]$")
 
 
 class ReportError(Exception):
