@@ -618,7 +618,8 @@ HR's first full pass are recorded in ``runs/hr-trial.rst`` and
      - medium
      - Releases 1.0 to 1.4 build from their own commits, and the rebuilt
        Melanite-CP reads revision 4. Its function is otherwise proved equal
-       to release 1.4's.
+       to release 1.4's, and since the repair of close ``sync`` edges (Y1 to
+       Y3) equal to release 1.4's with that repair.
      - ``make release-1.4-equiv`` (run ``release-1.4-equivalence``) and
        Melanite-CP's sign-off against its own limits (run
        ``melanite-rebuild``).
