@@ -622,12 +622,12 @@ while a guard time runs every single in the core is old. The merge drops the
 old singles that are still in a lane, its singles buffer or the merge FIFOs
 and counts each as an epoch drop, and the clear removes those that the merge
 has already picked. No old single is forwarded, however close the edges. The
-guard time covers the events whose timestamps come from before the edge. Such an event enters the core at most 164 cycles
-after it at 100 MHz (150 + 10 + 4), and at most 202 cycles after it at
-125 MHz, or 204 with modules that keep 10 ns links (see Counts derived from
-time). The reset value of ``SYNC_GUARD``, 240, covers every clock from 8 to
-10 ns in both parts. Events whose timestamps are new but that enter during
-the guard time are dropped too.
+guard time covers the events whose timestamps come from before the edge. Such
+an event enters the core at most 164 cycles after it at 100 MHz (150 + 10 +
+4), and at most 202 cycles after it at 125 MHz, or 204 with modules that keep
+10 ns links (see Counts derived from time). The reset value of ``SYNC_GUARD``,
+240, covers every clock from 8 to 10 ns in both parts. Events whose timestamps
+are new but that enter during the guard time are dropped too.
 
 The reset and sync logic keeps the cycle count of the first cycle after the
 latest edge and its guard time, and the merge compares each head's arrival
