@@ -432,10 +432,10 @@ one single a cycle.
 
 A head that is old (section Epochs and sync) is taken and dropped in the cycle
 in which it reaches the head, or in the first cycle in which it is old, and
-counted as an epoch drop. A single
-is late when its corrected timestamp is smaller, by the signed difference,
-than that of the last single forwarded in the same epoch; an equal timestamp
-is not late. A late single is flagged, counted and still forwarded. The last single is forgotten after a flush, at
+counted as an epoch drop. A single is late when its corrected timestamp is
+smaller, by the signed difference, than that of the last single forwarded in
+the same epoch; an equal timestamp is not late. A late single is flagged,
+counted and still forwarded. The last single is forgotten after a flush, at
 each rising edge of ``sync``, and after 4,095 cycles without a forward. Old
 heads are dropped one a cycle, lowest lane first, and each is counted.
 
