@@ -103,7 +103,10 @@ Timing and figures
 
 Slacks are sign-off's at 8 ns, at slow unless a row names fast. The link
 input figures come from ``make speed-grade-timing`` on the same build, whose
-other figures equal sign-off's.
+other figures equal sign-off's. At commit a6e4032 that check failed in every
+top session on the lanes' ``sg_data[58]`` pins, which now drive no net and
+so have no parasitics. With the path grouping of commit a97d90e, which
+allows those four pins alone, it passed in both parts.
 
 =====================================  ==============  ==============  ==============  ==============
 Figure                                 CP 2.0          CP now          HR 2.0          HR now
