@@ -114,10 +114,10 @@ release-2.0,lane_hr,gds,0.380,0.000,0.040,,0,149040,"make signoff in a clean clo
 release-2.0,melanite,gds,0.134,0.000,0.034,,0,584652,"make signoff in a clean clone of d5a51fd beside the project: SIGNOFF PASS (32 checks, LOCK PASS, record), figures equal to closure-1; signoff run --release -j 4: SIGNOFF PASS (32 checks, 33 min)"
 release-2.0,melanite_hr,gds,0.128,0.000,0.032,,0,576458,"make signoff in a clean clone of d5a51fd beside the project: SIGNOFF PASS (32 checks, LOCK PASS, goals with the outline, record); signoff run --release -j 4: SIGNOFF PASS (32 checks, 33 min)"
 sync-repair-functions-cp,melanite,rtl,,,,,,,"signoff run --only lock,design,bench,coverage,mutants on the repaired RTL before the new testbench cases: PASS, survivors 14 (fwd_single hold path, later proved), 28, 99 (sync_edge in the load of guard_end, later caught by the SYNC_GUARD 0 cases), 100, 108"
-sync-repair-1,melanite,gds,0.106,0.000,0.055,,0,584367,"make signoff in a clean clone of 49dbcd2, trial: design FAIL (13 bench runs, at most 12) and record FAIL (excepted_endpoints 6,788 against 6,766); stopped after the sign-off runs"
-sync-repair-1,melanite_hr,gds,0.119,0.000,0.037,,0,577172,"make signoff in a clean clone of 49dbcd2, trial: design FAIL (13 bench runs) and record FAIL (excepted_endpoints 6,752 against 6,710); mutants stopped from outside"
-sync-repair-2,lane,gds,0.430,0.000,0.038,,0,141447,"make signoff SIGNOFF_FLAGS=--record in a clean clone of a6e4032 beside the project (106 min, 22 of 22 checks): SIGNOFF PASS, figures equal to release 2.0"
-sync-repair-2,lane_hr,gds,0.380,0.000,0.040,,0,149040,"make signoff SIGNOFF_FLAGS=--record in a clean clone of a6e4032 beside the project: SIGNOFF PASS, figures equal to release 2.0"
-sync-repair-2,melanite,gds,0.106,0.000,0.055,,0,584367,"make signoff SIGNOFF_FLAGS=--record in a clean clone of a6e4032 beside the project: SIGNOFF PASS (31 checks, LOCK PASS), internal setup +0.485 ns, link inputs +0.613 ns, 270 hold buffers, chip mutants 28/30 and 18/20"
-sync-repair-2,melanite_hr,gds,0.119,0.000,0.037,,0,577172,"make signoff SIGNOFF_FLAGS=--record in a clean clone of a6e4032 beside the project: SIGNOFF PASS (31 checks, LOCK PASS, goals), internal setup +0.757 ns, link inputs +0.886 ns, 365 hold buffers, chip mutants 27/30 and 18/20"
-ci-sync-repair,melanite,rtl,,,,,,,".ci/run in a clean clone at a6e4032 with an empty HOME, beside the sync-repair-2 sign-off run: 22 of 22 checks passed in 30 min"
+sync-repair-1,melanite,gds,0.106,0.000,0.055,,0,584367,"make signoff in a clean clone of 2f4972d, trial: design FAIL (13 bench runs, at most 12) and record FAIL (excepted_endpoints 6,788 against 6,766); stopped after the sign-off runs"
+sync-repair-1,melanite_hr,gds,0.119,0.000,0.037,,0,577172,"make signoff in a clean clone of 2f4972d, trial: design FAIL (13 bench runs) and record FAIL (excepted_endpoints 6,752 against 6,710); mutants stopped from outside"
+sync-repair-2,lane,gds,0.430,0.000,0.038,,0,141447,"make signoff SIGNOFF_FLAGS=--record in a clean clone of 6cd9cdc beside the project (106 min, 22 of 22 checks): SIGNOFF PASS, figures equal to release 2.0"
+sync-repair-2,lane_hr,gds,0.380,0.000,0.040,,0,149040,"make signoff SIGNOFF_FLAGS=--record in a clean clone of 6cd9cdc beside the project: SIGNOFF PASS, figures equal to release 2.0"
+sync-repair-2,melanite,gds,0.106,0.000,0.055,,0,584367,"make signoff SIGNOFF_FLAGS=--record in a clean clone of 6cd9cdc beside the project: SIGNOFF PASS (31 checks, LOCK PASS), internal setup +0.485 ns, link inputs +0.613 ns, 270 hold buffers, chip mutants 28/30 and 18/20"
+sync-repair-2,melanite_hr,gds,0.119,0.000,0.037,,0,577172,"make signoff SIGNOFF_FLAGS=--record in a clean clone of 6cd9cdc beside the project: SIGNOFF PASS (31 checks, LOCK PASS, goals), internal setup +0.757 ns, link inputs +0.886 ns, 365 hold buffers, chip mutants 27/30 and 18/20"
+ci-sync-repair,melanite,rtl,,,,,,,".ci/run in a clean clone at 6cd9cdc with an empty HOME, beside the sync-repair-2 sign-off run: 22 of 22 checks passed in 30 min"

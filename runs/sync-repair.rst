@@ -9,8 +9,12 @@ laid out and signed off again.
 Runs
 ----
 
+The runs' clones were made before one earlier commit message of this work
+was reworded, so their commits bore other names. Each commit named below
+holds the same tree as the clone of its run.
+
 ``sync-repair-1``
-  ``make signoff`` in a clean clone of commit 49dbcd2 placed beside the
+  ``make signoff`` in a clean clone of commit 2f4972d placed beside the
   project, as a trial. The lanes passed. Both tops failed the ``design``
   check on the bench alone (13 runs, at most 12) and the ``record`` check
   on ``excepted_endpoints`` (6,788 against 6,766 recorded for Melanite-CP,
@@ -20,7 +24,7 @@ Runs
 
 ``sync-repair-2``
   ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit
-  a6e4032 placed beside the project, after the close-edge cases moved into
+  6cd9cdc placed beside the project, after the close-edge cases moved into
   the ``sync`` run. All 22 project checks passed in 106 minutes, with
   SIGNOFF PASS for all four levels (31 checks each, LOCK PASS, HR's outline
   goals) and their figures written to ``runs/signoff.csv``. The lanes'
@@ -32,7 +36,7 @@ Runs
   testbench cases, whose survivors led to two more tests.
 
 ``ci-sync-repair``
-  ``.ci/run`` in a clean clone of commit a6e4032 with an empty ``HOME``,
+  ``.ci/run`` in a clean clone of commit 6cd9cdc with an empty ``HOME``,
   beside ``sync-repair-2`` and other jobs: 22 of 22 checks in 30 minutes.
 
 Cause
@@ -103,9 +107,9 @@ Timing and figures
 
 Slacks are sign-off's at 8 ns, at slow unless a row names fast. The link
 input figures come from ``make speed-grade-timing`` on the same build, whose
-other figures equal sign-off's. At commit a6e4032 that check failed in every
+other figures equal sign-off's. At commit 6cd9cdc that check failed in every
 top session on the lanes' ``sg_data[58]`` pins, which now drive no net and
-so have no parasitics. With the path grouping of commit a97d90e, which
+so have no parasitics. With the path grouping of commit e08cdfb, which
 allows those four pins alone, it passed in both parts.
 
 =====================================  ==============  ==============  ==============  ==============

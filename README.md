@@ -37,7 +37,7 @@ edges of `sync` close together no longer let old singles through (commit
 arrival stamp against the end of the latest guard time, and forgets the last
 single forwarded at each edge. The lanes did not change, and both tops were
 laid out again. `make signoff SIGNOFF_FLAGS=--record` in a clean clone of
-commit a6e4032 placed beside the project built all four levels to GDS with
+commit 6cd9cdc placed beside the project built all four levels to GDS with
 seal ring and fill and ran their sign-off and every project check (run
 `sync-repair-2`): all 22 checks passed in 106 minutes, with SIGNOFF PASS for
 all four levels and the lock compared (LOCK PASS). Its figures went into
@@ -272,7 +272,7 @@ and builds in `build/LEVEL` from the level's own settings in `flow/lane/` or
 
 `.ci/run` installs what the checks use and calls `make ci`, which ends with a
 line giving the number of passed and failed checks (22 checks in 30
-minutes in a clean clone at commit a6e4032 with an empty `HOME`, run
+minutes in a clean clone at commit 6cd9cdc with an empty `HOME`, run
 `ci-sync-repair`, beside a sign-off run and other jobs on the same machine;
 16.5 minutes in run `ci-2.0-closure` before the close-edge cases).
 
